@@ -1,0 +1,336 @@
+=============================
+H2R Regenerator Interface
+=============================
+
+1. Chip Pins
+============
+
+The chip has 55 pads: 37 signal pads and 18 supply pads. Inputs use
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``. The following
+table gives the signal pads.
+
+=================== ===== ===== ========== ====================================
+Pin                 Dir   Edge  Clock      Function
+=================== ===== ===== ========== ====================================
+clk_core            in    N                Core clock, 115.88 MHz
+clk_conv            in    N                Converter clock, 16.384 MHz
+clk_ring            in    N                Register ring clock, 12.5 MHz
+rst_n               in    N     async      Chip reset, active low
+adc_a_data[3:0]     in    W     clk_conv   Span A ADC nibble
+adc_a_frame         in    W     clk_conv   Span A ADC frame
+dac_a_data[3:0]     out   W     dac_a_clk  Span A DAC nibble
+dac_a_frame         out   W     dac_a_clk  Span A DAC frame
+dac_a_clk           out   W                Span A DAC clock, clk_core / 28
+adc_b_data[3:0]     in    E     clk_conv   Span B ADC nibble
+adc_b_frame         in    E     clk_conv   Span B ADC frame
+dac_b_data[3:0]     out   E     dac_b_clk  Span B DAC nibble
+dac_b_frame         out   E     dac_b_clk  Span B DAC frame
+dac_b_clk           out   E                Span B DAC clock, clk_core / 28
+ring_in_data        in    S     clk_ring   Register ring request data
+ring_in_frame       in    S     clk_ring   Register ring request frame
+ring_out_data       out   S     clk_ring   Register ring response data
+ring_out_frame      out   S     clk_ring   Register ring response frame
+ring_irq            out   S     clk_ring   Interrupt, active high
+scan_en             in    S                Scan shift enable
+scan_mode           in    S                Scan test mode
+scan_in[1:0]        in    S                Scan chain inputs
+scan_out[1:0]       out   S                Scan chain outputs, low unless
+                                           scan_mode is 1
+=================== ===== ===== ========== ====================================
+
+Each edge carries one VDD, VSS, IOVDD and IOVSS pad, and the south edge
+carries a second VDD and VSS. The five VDD and five VSS pads are the only
+core supply.
+
+1.1 ADC port
+------------
+
+An ADC sample is 16 bits in four nibbles on consecutive ``clk_conv``
+cycles, most significant nibble first, with ``adc_x_frame`` high on the
+first nibble. A frame starts every eight ``clk_conv`` cycles (2.048 MS/s).
+Inputs are valid 24 ns after the rising ``clk_conv`` edge at the pin and
+are sampled on the next rising edge. A frame high on any nibble other than
+the first is taken as the start of a new sample, so the receiver
+resynchronizes on the frame.
+
+1.2 DAC port
+------------
+
+``dac_x_clk`` is ``clk_core`` divided by 28 (241.63 ns). A DAC word is 16
+bits in four nibbles, most significant first, with ``dac_x_frame`` high on
+the first nibble. Two words are sent per symbol (eight ``dac_x_clk``
+cycles), both equal to the span's ``dac_word`` of that symbol. The outputs
+change on the falling edge of ``dac_x_clk`` and the AFE samples them on
+the rising edge. The first nibble of the first word of symbol n starts
+with the first ``dac_x_clk`` cycle whose rising edge follows ``tx_sync`` of
+symbol n by 4 to 32 core cycles, fixed by the design.
+
+1.3 Register ring
+-----------------
+
+The host sends a request frame on ``ring_in_data`` and the chip answers
+with a response frame on ``ring_out_data``. Both are 48 bits long, most
+significant bit first, one bit per ``clk_ring`` cycle, with the frame
+signal high on the first bit only. Inputs are valid 40 ns after the rising
+``clk_ring`` edge and outputs change 40 ns or less after it.
+
+The following table gives the request frame.
+
+======== ==================================================================
+Bits     Field
+======== ==================================================================
+47       Write (1) or read (0)
+46:45    Target: 0 chip registers, 1 span A, 2 span B, 3 reserved
+44       Reserved, 0
+43:32    Register word address
+31:0     Write data, 0 for a read
+======== ==================================================================
+
+The following table gives the response frame.
+
+======== ==================================================================
+Bits     Field
+======== ==================================================================
+47       Error
+46       Write, as requested
+45:44    Target, as requested
+43:32    Register word address, as requested
+31:0     Read data; 0 for a write or an error
+======== ==================================================================
+
+The response starts within 160 ``clk_ring`` cycles of the last request
+bit. The host must wait for the end of a response before it sends the
+next request. A request frame that starts before the previous response has
+ended is dropped and sets BUS_ERROR.overrun. A request to target 3, to a
+span that is disabled or in soft reset, or to a span that does not answer
+within 1024 core cycles, is answered with the error bit and read data 0,
+and sets the matching BUS_ERROR bit.
+
+``ring_irq`` is the OR of IRQ_STATUS and IRQ_MASK of the chip registers,
+registered on ``clk_ring``.
+
+2. Span Partition Ports
+=======================
+
+Every port of ``h2r_span`` is on ``clk_core`` and is registered inside the
+span, except ``clk_core``, ``rst_n``, ``scan_en``, ``scan_mode`` and
+``bist_mode``. The following table gives the ports.
+
+=============== ===== ===== ===================================================
+Port            Dir   Width Function
+=============== ===== ===== ===================================================
+clk_core        in    1     Span clock, gated at the top
+rst_n           in    1     Span reset, active low, released synchronously
+adc_sample      in    16    ADC sample, valid with adc_valid
+adc_valid       in    1     One-cycle pulse per new ADC sample
+adc_hold        in    1     High while the ADC receiver is in reset
+dac_word        out   16    DAC word of the current symbol
+tx_sync         in    1     One-cycle pulse every 224 cycles
+reg_req         in    1     Register request, held until reg_ack
+reg_we          in    1     Write request
+reg_addr        in    12    Register word address
+reg_wdata       in    32    Write data
+reg_rdata       out   32    Read data, valid with reg_ack
+reg_ack         out   1     One-cycle acknowledge
+xs_req_out      out   1     Triplet request to the other span's store
+xs_data_in      in    3     Triplet from the other span's store
+xs_ok_in        in    1     High when xs_data_in is payload, low for fill
+xs_req_in       in    1     Triplet request from the other span's encoder
+xs_data_out     out   3     Triplet toward the other span's encoder
+xs_ok_out       out   1     High when xs_data_out is payload
+enable          in    1     Span enable from the chip registers
+bist_mode       in    1     BIST mode request from the chip registers
+irq             out   1     Span interrupt, active high
+idle            out   1     High while the span is in idle mode with no
+                            access in flight
+scan_en         in    1     Scan shift enable
+scan_mode       in    1     Scan test mode
+scan_in         in    1     Scan chain input
+scan_out        out   1     Scan chain output
+=============== ===== ===== ===================================================
+
+2.1 Register bus
+----------------
+
+The top holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata``
+stable until the span answers with a one-cycle ``reg_ack``, and drops
+``reg_req`` in the cycle after the acknowledge. Read data is valid with
+``reg_ack``. A span register answers within 4 cycles and a tap window
+within 240 cycles. A new request may start two cycles after an
+acknowledge.
+
+2.2 Store link
+--------------
+
+The encoder of the reading span asserts ``xs_req_out`` for one cycle at
+symbol cycle 8 of each symbol in data mode. The writing span's store
+answers by updating ``xs_data_out`` and ``xs_ok_out`` within three cycles
+and holds them until the next request. The reader registers
+``xs_data_in`` and ``xs_ok_in`` at symbol cycle 16.
+
+2.3 Enable and idle
+-------------------
+
+When ``enable`` falls, ``span_ctrl`` lets every access in flight finish,
+enters idle mode in any mode it was in, stops requesting triplets, and then
+raises ``idle``. The top closes the span's clock gate only while both
+``enable`` is low and ``idle`` is high, and opens it when ``enable`` rises.
+A span that is enabled again starts in idle mode with its taps as they
+were. While ``enable`` is low, writes to MODE are ignored.
+
+3. Chip Registers
+=================
+
+The chip registers are target 0 of the ring. The following table gives
+them. Unlisted addresses read 0 and ignore writes.
+
+======= ============ ====== ======== ==========================================
+Address Name         Access Reset    Fields
+======= ============ ====== ======== ==========================================
+0x000   CHIP_ID      RO     48325201 Chip identifier
+0x001   SPAN_ENABLE  RW     0        [0] span A, [1] span B
+0x002   SPAN_RESET   RW     0        [0] span A, [1] span B soft reset, held
+                                     while 1
+0x003   BIST_MODE    RW     0        [0] span A, [1] span B BIST mode request
+0x004   ADC_RESET    RW     0        [0] ADC receiver A, [1] ADC receiver B
+                                     soft reset, held while 1
+0x005   IRQ_STATUS   RO     0        [0] span A irq, [1] span B irq, [2] bus
+                                     error
+0x006   IRQ_MASK     RW     0        Same fields as IRQ_STATUS
+0x007   BUS_ERROR    W1C    0        [0] span disabled or in reset, [1] span
+                                     time-out, [2] reserved target,
+                                     [3] overrun
+======= ============ ====== ======== ==========================================
+
+4. Span Registers
+=================
+
+The span registers are targets 1 and 2 of the ring. The following table
+gives them. Unlisted addresses read 0 and ignore writes.
+
+======= ============ ====== ======== ==========================================
+Address Name         Access Reset    Fields
+======= ============ ====== ======== ==========================================
+0x000   SPAN_ID      RO     00000001 Span identifier
+0x001   MODE         RW     0        [1:0] 0 idle, 1 training, 2 data; a write
+                                     of 3 is ignored
+0x002   STATUS       RO     see      [1:0] mode, [2] idle, [3] BIST mode
+                                     accepted, [4] BIST running, [5] BIST
+                                     done, [6] BIST fail, [7] store running,
+                                     [8] rate converter fresh
+0x003   ADAPT        RW     8        [3:0] data-mode adaptation period N
+                                     (0 is taken as 1)
+0x004   MU           RW     0x0CA8   [3:0] MU_ECHO, [7:4] MU_FFE,
+                                     [11:8] MU_DFE, [15:12] reserved
+0x005   LOOP         RW     0x0064   [3:0] timing loop proportional shift,
+                                     [7:4] integral shift, [11:8] rate
+                                     converter loop shift
+0x006   SLIP_COUNT   RW     0        [15:0] store slips, saturating; a write
+                                     clears it
+0x007   STORE_FILL   RO     0        [4:0] store fill
+0x008   IRQ_STATUS   W1C    0        [0] slip, [1] BIST done
+0x009   IRQ_MASK     RW     0        Same fields as IRQ_STATUS
+0x00A   BIST_CTRL    WO     0        [0] start, taken only while BIST mode is
+                                     accepted
+0x00B   BIST_RESULT  RO     0        [4:0] failing SRAM map: [0] u_tap[0],
+                                     [1] u_tap[1], [2] u_hist, [3] u_eq,
+                                     [4] u_rcbuf
+0x00C   ECHO_COUNT   RO     0        Echo-cancelled samples produced, 32-bit,
+                                     wrapping
+0x00D   DECISIONS    RO     0        Far-end symbols decided, 32-bit, wrapping
+0x00E   TIMING_FREQ  RO     0        Timing recovery NCO frequency word
+0x00F   RC_FREQ      RO     0        Rate converter frequency word f
+0x100   TAP0         RW     0        Words 0 to 255 of u_tap[0], to 0x1FF
+0x200   TAP1         RW     0        Words 0 to 255 of u_tap[1], to 0x2FF
+0x400   EQ           RW     0        Words 0 to 511 of u_eq, to 0x5FF
+======= ============ ====== ======== ==========================================
+
+The tap window words hold 24-bit taps in bits [23:0], sign-extended on
+read. A write stores bits [23:0]. The SRAM contents are not cleared by any
+reset, and an SRAM word reads as written. After ``rst_n`` and after a span
+soft reset, ``span_ctrl`` clears every word of the five SRAMs to 0 and then
+writes the FFE cursor tap (word 8 of ``u_eq``) to the gain of 4.0
+(0x200000). This initialization takes at most 520 cycles, and a register
+access that arrives during it is acknowledged after it ends.
+
+5. Collisions and Order
+=======================
+
+5.1 Host tap access against the datapath
+----------------------------------------
+
+A host access to a tap window waits for a cycle that the schedule leaves
+free. For ``u_tap[0..1]`` these are slot cycles 104 to 111. For ``u_eq`` the
+host has the lowest priority on port B, after the precoder reads and the
+write-back queue. A host write lands between two sweeps of the same phase.
+The next sweep reads the host's value and adapts from it. A host read
+returns the value of the last write-back before it. The order of a host
+access and a datapath access to the same word is therefore defined by the
+schedule, and the host never sees a half-updated word.
+
+5.2 BIST against function
+-------------------------
+
+BIST mode is accepted only while the span is in idle mode. A BIST_MODE
+bit that rises while the span is training or in data mode is not accepted
+until the span is idle, and STATUS.bist_accepted stays 0. While BIST mode is
+accepted, writes to MODE are ignored and the tap windows answer read data 0.
+Every SRAM port is held without access for at least one cycle on each side
+of a ``BIST_EN`` edge, and the engine starts two cycles after it. A BIST run
+takes about 12,000 cycles and leaves the SRAM contents undefined, so the
+host must rewrite the taps after BIST.
+
+5.3 Span enable, soft reset and mode changes in traffic
+-------------------------------------------------------
+
+A mode change is taken at the next symbol boundary. A change from data to
+another mode stops the store requests at once, so the other span's store
+becomes inactive after two symbols and is held empty. A disable in any mode
+follows section 2.3. A span soft reset clears every register of the span
+at once. While a span is disabled or in reset, the top masks its
+``reg_ack``, ``irq``, ``xs_ok_out`` and ``dac_word`` to 0, so the other
+span's encoder sends fill and the DAC sends 0.
+
+5.4 First access after each reset
+---------------------------------
+
+The following table gives the first access that is accepted after each
+reset ends.
+
+=================== ===========================================================
+Reset               First access
+=================== ===========================================================
+rst_n               A ring request frame that starts in the first ``clk_ring``
+                    cycle after the ring domain's reset synchronizer releases
+                    is received. Span accesses are answered after the span's
+                    SRAM initialization.
+Span soft reset     A ring access to the span in the first cycle after
+                    SPAN_RESET is cleared is answered once the SRAM
+                    initialization ends.
+ADC receiver reset  The first frame that starts after ADC_RESET is cleared and
+                    its synchronizer releases is received.
+=================== ===========================================================
+
+6. Resets
+=========
+
+``rst_n`` resets every domain through a synchronizer per domain with
+asynchronous assertion and synchronous release. In scan mode each domain
+takes its reset straight from the pad. The following table gives what
+each reset clears and what the other domains see.
+
+=================== ========================== ================================
+Reset               Clears                     Seen by the other domains
+=================== ========================== ================================
+rst_n               every register             every domain is in reset
+Span soft reset     every register of one span the other span's encoder
+                                               reads fill; the span's own
+                                               outputs are masked at the top
+ADC receiver reset  the ADC receiver and both  the span sees ``adc_hold`` high
+                    sides of its crossing      and no ``adc_valid``
+=================== ========================== ================================
+
+No port accepts a transfer while the logic behind it is in reset. An ADC
+frame during an ADC receiver reset is dropped, a ring frame during the ring
+domain's reset is dropped, and a span access during a span soft reset is
+answered at the top with an error.

@@ -1,0 +1,428 @@
+=====================================
+H2R Regenerator Design Specification
+=====================================
+
+1. Design
+=========
+
+The H2R is a dual-span HDSL2 regenerator DSP in IHP SG13G2. It receives a
+T1 payload (1.552 Mb/s, three bits per symbol, TC-PAM16 at 517.32 kbaud)
+from the analog front end (AFE) of one span, decodes it and retransmits it
+on the other span, in both directions at once. All signal processing runs
+on the core clock of 115.88 MHz, which gives exactly 224 cycles per local
+transmit symbol and 112 cycles per half-symbol slot.
+
+The chip has two levels. The span partition ``h2r_span`` contains one
+span's receiver, transmitter and five two-port SRAMs, and is hardened once
+and placed twice. The top level ``h2r_top`` contains the pad ring, the clock
+and reset logic, the AFE port logic, the register ring, the transmit symbol
+timer and the wiring between the spans. The span has a single clock, so
+every clock-domain crossing, divided clock and pad timing is at the top.
+
+The ports and registers are given in the interface specification. This
+document gives the line signal, the processing of each unit with its
+schedule and number formats, the memories, the clocks, resets and modes,
+and the floorplan, power grid and test structure.
+
+1.1 Conventions
+---------------
+
+The following operators are used in the arithmetic of every unit. All
+values are two's complement integers.
+
+============== ============================================================
+Operator       Meaning
+============== ============================================================
+asr(v, k)      floor(v / 2^k), an arithmetic shift right
+rnd(v, k)      asr(v + 2^(k-1), k), rounding half up
+sat_N(v)       v limited to the range of an N-bit signed integer
+wrap_N(v)      v reduced modulo 2^N into the N-bit signed range
+sgn(v)         +1 for v >= 0, else -1
+============== ============================================================
+
+2. Line Signal
+==============
+
+2.1 Symbol timing
+-----------------
+
+The local symbol period is 224 core cycles. The top-level ``tx_timer``
+drives ``tx_sync`` high for one cycle every 224 cycles to both spans. Each
+span registers ``tx_sync`` and keeps a symbol cycle count ``symbol_cycle``
+(0 to 223) that is 0 in the cycle after the registered pulse. Slot 0 is
+cycles 0 to 111 and slot 1 is cycles 112 to 223. Both spans therefore run
+on the same symbol grid.
+
+2.2 Trellis code and mapping
+----------------------------
+
+A payload triplet {b2, b1, b0} is sent in each symbol, with b2 the earliest
+bit of the payload stream. Bit b0 enters a 16-state systematic feedback
+encoder with state s[3:0], which starts at 0 on entry to data mode. In each
+symbol the parity bit and the next state are
+
+* p = s[0]
+* s' = {s[0], s[3], s[2] xor b0, s[1] xor s[0]}
+
+The subset label is c = 2p + b0 and the level index is L = 4 {b2, b1} + c
+(0 to 15). The PAM16 amplitude is a = 2L - 15, an odd integer from -15 to
+15. Each state has two successors (b0 = 0 and 1, subsets 2p and 2p + 1) and
+two predecessors, which differ in s[2] and enter through subsets that differ
+in b0.
+
+2.3 Tomlinson-Harashima precoder
+--------------------------------
+
+The transmit sample x is a 12-bit signed value. In data mode
+
+   x[n] = wrap_12(128 a[n] - rnd(sum over k = 1 to 96 of P_k x[n-k], 22))
+
+where P_k is the 24-bit precoder tap k (value P_k / 2^22, range -2 to 2).
+The modulo operation of the precoder is the natural wrap of the 12-bit
+sample, because one level step is 256 and the 32-level period is 4096. With
+every tap at 0 the transmit sample is 128 a. The precoder taps are written
+by the host and are the far-end receiver's trained DFE taps, whose format
+is the same (section 3.7).
+
+2.4 Training signal
+-------------------
+
+In training mode the transmitter sends 2-PAM from a 15-bit PRBS
+(x^15 + x^14 + 1, seeded with all ones at entry to training), one bit per
+symbol. A 1 is sent as x = +1024 (a = +8) and a 0 as x = -1024. The
+precoder is not used in training.
+
+2.5 DAC and ADC words
+---------------------
+
+The DAC word of a symbol is {x[11:0], 4'b0000} and is sent twice per
+symbol. In idle mode x is 0.
+
+The ADC word is a 16-bit signed sample at 2.048 MS/s. The receiver is
+scaled for a far-end amplitude of 512 ADC counts per level unit (training
+peaks of +-4096) and echo within +-12,000 counts. The FFE output scale is
+2048 per level unit, so the FFE cursor tap starts at a gain of 4.0.
+
+3. Span Pipeline
+================
+
+3.1 Units and data flow
+-----------------------
+
+The span contains the units below. The sizing parameter is ``ECHO_LANES``
+(2), a default parameter of ``h2r_span`` that is never overridden.
+
+=================== =======================================================
+Unit                Function
+=================== =======================================================
+``rate_conv``       ADC sample buffer and cubic Farrow interpolator to the
+                    local half-symbol grid, with an NCO steered by the
+                    buffer fill
+``echo_ctrl``       Echo sweep sequencer, history addressing, lane sum,
+                    echo subtraction and error
+``echo_lane``       One polyphase echo canceller lane of 96 taps per phase
+                    with a sign-data LMS update
+``timing_rec``      Cubic interpolator to the far end's half-symbol grid,
+                    timing error detector, PI loop filter and NCO
+``ffe``             32-tap fractionally spaced equalizer with LMS update
+``dfe_slicer``      96-tap DFE on 2-PAM training decisions and the modulo
+                    slicer of data mode
+``eq_port``         Port scheduling of ``u_eq`` for the FFE, DFE, precoder
+                    and host, with the write-back queue
+``viterbi``         16-state Viterbi decoder with modulo branch metrics and
+                    a decision depth of 16
+``elastic_store``   16-triplet store toward the other span's encoder
+``tx_encoder``      PRBS, trellis encoder, mapper and precoder
+``span_ctrl``       Span mode, schedules, unit clock enables, span registers
+                    and tap windows on the register bus
+``span_bist``       March C- engine for the five SRAMs
+=================== =======================================================
+
+The receive path is ``adc_sample`` to ``rate_conv`` to ``echo_ctrl`` to
+``timing_rec`` to ``ffe`` to ``dfe_slicer`` to ``viterbi`` to
+``elastic_store`` and the ``xs_data_out`` port. The transmit path is the
+``xs_data_in`` port to ``tx_encoder``, whose samples are written into the
+history SRAM by ``echo_ctrl`` and leave on ``dac_word``.
+
+3.2 Modes
+---------
+
+The span mode is held only in ``span_ctrl`` and is written through the
+span's MODE register. The following table gives what each unit does in
+each mode.
+
+============== ================== ========================= ==================
+Unit           Idle               Training                  Data
+============== ================== ========================= ==================
+tx_encoder     x = 0              2-PAM PRBS                triplets, trellis,
+                                                            precoder
+rate_conv      clock stopped      runs                      runs
+echo taps      clock stopped      adapt every symbol        adapt 1 in N
+timing_rec     clock stopped      runs                      runs
+ffe            clock stopped      adapt every symbol        adapt 1 in N
+dfe_slicer     clock stopped      2-PAM slicer, DFE adapts  modulo slicer, DFE
+                                                            stopped
+viterbi        clock stopped      clock stopped             decodes
+elastic_store  held empty         held empty                written
+============== ================== ========================= ==================
+
+N is the ADAPT register field (default 8). Full load is both spans in
+training with every echo, FFE and DFE tap adapting on every symbol.
+
+3.3 Rate converter
+------------------
+
+Each ADC sample with ``adc_valid`` is written into ``u_rcbuf`` at the
+8-bit write address w, which then increments. Once per slot the
+interpolator produces r, the received signal at the slot's time.
+
+The read position is a 32-bit value pos (8 integer bits and a 24-bit
+fraction) that advances by the frequency word f in every slot. The
+nominal f is 33,209,274 (2.048 MS/s over 1.034643 MS/s in 8.24 format).
+For i = the integer part of pos and m = the upper 12 bits of its fraction,
+the samples a, b, c, d at addresses i - 1, i, i + 1, i + 2 are read and
+
+* t3 = -a + 3b - 3c + d
+* t2 = 3a - 6b + 3c
+* t1 = -2a - 3b + 6c - d
+* h = t3, then h = t2 + asr(h m, 12), then h = t1 + asr(h m, 12), then
+  h = 6b + asr(h m, 12)
+* r = sat_16(rnd(10923 h, 16))
+
+This is the cubic Lagrange interpolator of the four samples, scaled by 6
+and divided by 6 at the end. The fill loop measures the lag of the read
+position behind the write address once per slot and steers f so that the
+lag stays at 3.5 samples. The lag gains and the lock range (at least
++-1000 ppm) are given in section 3.3.1.
+
+After an ADC receiver reset (``adc_hold`` high) the NCO keeps advancing
+throughout, the write address is advanced by the expected number of
+samples so that the time lag is restored, and ``rate_conv`` marks its
+output as not fresh until the interpolator contains only new samples.
+Echo and FFE adaptation and the fill loop are held while the output is not
+fresh.
+
+3.4 Echo canceller
+------------------
+
+The echo taps are h_p[k] for phase p (0 or 1) and k = 0 to 191, with lane
+L = k / 96. Each tap is a 24-bit signed value in bits [23:0] of word
+p 128 + (k - 96 L) of lane L's tap SRAM ``u_tap[L]``. For slot p of
+symbol n the echo estimate and the echo-cancelled sample are
+
+* y = sat_16(rnd(sum over k of h_p[k] x[n-k], 18))
+* e_p[n] = sat_16(r_p[n] - y)
+
+The history word j of ``u_hist`` (8-bit address, bits [23:0]) holds
+{x[j], x[j-96]}, so one read feeds lane 0 with x[j] and lane 1 with
+x[j-96]. The sweep of slot p at symbol n reads words n down to n - 95.
+
+The update is sign-data LMS with a delay of one symbol. In the sweep of
+slot p at symbol n, tap k is rewritten as
+
+   h_p[k] = sat_24(h_p[k] + sgn(x[n-1-k]) asr(64 e_p[n-1], MU_ECHO))
+
+when the echo adapts on this symbol and e_p[n-1] was fresh. For k up to 94
+of a lane the sample x[n-1-k] is the one that tap k + 1 reads in the same
+sweep. For the last tap of each lane it is held in a register per lane
+that takes the sign of the lane's oldest sample after the slot 1 sweep of
+each symbol, and serves both phases of the next symbol. Note that taking
+it from the previous sweep would give phase 1 the sample of tap 94.
+
+The sweep of each slot reads taps in slot cycles 0 to 95, and the tap
+write-backs, the lane sum and the subtraction finish by slot cycle 104.
+Host accesses to the tap SRAMs are made in slot cycles 104 to 111.
+
+3.5 Timing recovery
+-------------------
+
+``timing_rec`` interpolates the echo-cancelled samples, which arrive on
+the local half-symbol grid, to the far end's half-symbol grid. Its NCO
+advances once per input slot and gives zero, one or two output instants in
+that slot, so it must produce two outputs in one slot when the far end is
+fast. A queue of four samples sits between ``timing_rec`` and ``ffe``, and
+a far-end symbol starts in ``ffe`` only when the previous symbol's sweeps
+and write-backs have finished.
+
+3.6 Feed-forward equalizer
+--------------------------
+
+The FFE has 32 T/2 taps with the cursor at tap 8, in words 0 to 31 of
+``u_eq``. Each tap is 24-bit with the value F / 2^19, so the initial cursor
+gain of 4.0 is 0x200000. Its output q has a scale of 2048 per level unit. It adapts by
+LMS on the slicer error. It takes at most 64 cycles per far-end symbol in
+training and 160 in data mode, where its write-backs wait behind the
+precoder's reads of ``u_eq`` port B in a queue of up to 32 entries.
+
+3.7 DFE and slicer
+------------------
+
+In training the DFE has 96 taps D_k in words 64 to 159 of ``u_eq`` (24-bit,
+value D_k / 256 in FFE output units per decision) on the 2-PAM decisions
+d = +-1. The slicer input is u = sat_16(q - rnd(sum of D_k d[m-k], 8)), the
+decision is d[m] = sgn(u) and the error is u - 16384 d[m]. The trained taps,
+copied to the far end's precoder taps, remove the post-cursor ISI there.
+
+In data mode the DFE is stopped and the slicer folds q into the 32-level
+period by wrap_16(q). The folded value goes to the Viterbi decoder, and the
+nearest odd level gives the decision and error for timing recovery and the
+FFE.
+
+3.8 Viterbi decoder
+-------------------
+
+The branch metric of subset c for the folded value v is taken from
+t = wrap_14(v - (2c - 15) 2048), the distance to the nearest point of
+subset c, since the points of a subset lie 8 levels (16,384) apart. The
+decoder has 16 states and a decision depth of 16 symbols. For the decided
+subset c of symbol m - 16 the uncoded bits are
+{b2, b1} = rnd(wrap_16(v - (2c - 15) 2048), 14) mod 4, from v of that symbol.
+One triplet is decided per far-end symbol.
+
+3.9 Elastic store
+-----------------
+
+The store holds 16 triplets toward the other span's encoder and runs
+centered at 8. Its writer is the span's own Viterbi decoder in data mode,
+and its reader is the other span's encoder through the ``xs_`` ports. The
+following rules define it.
+
+* The reader is active while it has requested a triplet within the last
+  two symbols (448 cycles). While the reader is not active the store is
+  held empty and counts no slip.
+* On the first request of an active reader the store answers fill
+  (``xs_ok_out`` = 0) and does not pop until its fill reaches 8. It is then
+  running, and each request pops one triplet with ``xs_ok_out`` = 1.
+* A request at fill 0 while running is a slip. The store answers fill and
+  waits for a fill of 8 again.
+* A write at fill 16 while running is a slip. The 8 oldest triplets are
+  dropped, so the fill returns to 8.
+* Each slip increments SLIP_COUNT and raises the slip interrupt.
+
+3.10 Transmitter
+----------------
+
+In data mode ``tx_encoder`` asserts ``xs_req_out`` for one cycle at symbol
+cycle 8, registers ``xs_data_in`` and ``xs_ok_in`` at symbol cycle 16, and
+sends the triplet 000 when ``xs_ok_in`` is 0. It encodes the triplet for
+symbol n + 1 and computes the precoder sum during the slot 1 sweep of
+symbol n, riding on the history reads of lane 0 (x[n] down to x[n-95]) and
+reading P_1 to P_96 from ``u_eq`` words 256 to 351 through port B. The new
+sample is written into ``u_hist`` as {x[n+1], x[n-95]} by symbol cycle 220,
+and ``dac_word`` takes it at symbol cycle 0 of symbol n + 1.
+
+3.11 Memories
+-------------
+
+Each span has five two-port SRAMs behind the wrapper ``sram_2p``. Every
+SRAM output is registered at the macro's pin edge with no logic in front
+of the register, so a read issued in cycle k returns its word from cycle
+k + 2. ``A_DLY`` and ``B_DLY`` are tied to 1, and every port's ``MEN``,
+``REN`` and ``WEN`` are low while the port is idle. ``CLK`` and ``BIST_CLK``
+of a macro come from one gated net, and the wrapper asserts the macro's
+rule of no access in the cycle before, at or after a ``BIST_EN`` change.
+
+The following table gives each SRAM's use.
+
+=============== ================================ ==================== ==========================
+Instance        Macro                            Port A               Port B
+=============== ================================ ==================== ==========================
+``u_tap[0..1]`` RM_IHPSG13_2P_256x32_c2_bm_bist  tap read             tap write-back
+``u_hist``      RM_IHPSG13_2P_256x32_c2_bm_bist  sweep read           new sample write
+``u_eq``        RM_IHPSG13_2P_512x32_c2_bm_bist  FFE and DFE reads    write-backs, precoder
+                                                                      reads, host
+``u_rcbuf``     RM_IHPSG13_2P_256x16_c2_bm_bist  Farrow reads         ADC sample writes
+=============== ================================ ==================== ==========================
+
+The following table gives the word map of ``u_eq``.
+
+=========== =================================================
+Words       Contents
+=========== =================================================
+0 to 31     FFE taps, cursor at word 8
+64 to 159   DFE taps D_1 to D_96
+256 to 351  Precoder taps P_1 to P_96
+=========== =================================================
+
+3.12 Unit interfaces
+--------------------
+
+The units of the span connect through the signals below. Every signal is
+on ``clk_core`` and is driven from a register. ``h2r_span`` registers the
+span's inputs once at the boundary (except ``clk_core``, ``rst_n``,
+``scan_en``, ``scan_mode`` and ``bist_mode``) and instantiates the units,
+the SRAM wrappers (``u_tap[L]`` as ``g_lane[L].u_tap``, ``u_hist``,
+``u_eq``, ``u_rcbuf``) and the unit clock gates. Each unit drives the
+functional ports of its own SRAMs and ``span_bist`` drives every BIST port.
+
+The following table gives the shared control signals from ``span_ctrl``.
+
+===================== ====== ==================================================
+Signal                Width  Meaning
+===================== ====== ==================================================
+mode                  2      0 idle, 1 training, 2 data; changes only in the
+                             cycle where symbol_cycle is 0
+symbol_cycle          8      0 to 223, 0 in the cycle after the registered
+                             tx_sync
+adapt_echo            1      Echo taps adapt in this symbol
+adapt_ffe             1      FFE taps adapt in this symbol
+adapt_dfe             1      DFE taps adapt in this symbol (training only)
+mu_echo, mu_ffe,      4 each Step size shifts from the MU register
+mu_dfe
+loop_kp, loop_ki,     4 each Loop shifts from the LOOP register
+rc_shift
+===================== ====== ==================================================
+
+The following table gives the datapath signals between units. A valid
+signal is a one-cycle pulse.
+
+=================== ====== ================ ================ =======================================
+Signal              Width  From             To               Meaning
+=================== ====== ================ ================ =======================================
+rc_sample, rc_valid 16, 1  rate_conv        echo_ctrl        r of the slot, by slot cycle 99
+rc_fresh            1      rate_conv        echo_ctrl        r contains only samples after the last
+                                                             ADC receiver reset
+rc_freq             32     rate_conv        span_ctrl        frequency word f
+ec_sample, ec_valid 16, 1  echo_ctrl        timing_rec       e_p[n], by slot cycle 104
+ec_fresh            1      echo_ctrl        timing_rec       e_p[n] is fresh
+hist_x, hist_k,     12,7,1 echo_ctrl        tx_encoder       lane 0 history sample x[n-k] of the
+hist_valid                                                   slot 1 sweep, k = 0 to 95 in order
+tx_sample,          12, 1  tx_encoder       echo_ctrl        x[n+1], by symbol cycle 216
+tx_sample_valid
+pre_read, pre_index 1, 7   tx_encoder       eq_port          read of precoder tap P_(index+1)
+pre_rdata           24     eq_port          tx_encoder       the tap, exactly 3 cycles after
+                                                             pre_read
+tr_sample, tr_valid 16, 1  timing_rec       ffe              far-end half-symbol sample
+tr_half             1      timing_rec       ffe              0 for the on-time sample, 1 for the
+                                                             sample between symbols
+ted_value,          16,16,1 dfe_slicer      timing_rec       slicer input, decision level and strobe
+ted_decision,                                                of each far-end symbol
+ted_valid
+triplet,            3, 1   viterbi          elastic_store    decided payload triplet
+triplet_valid
+decision_valid      1      dfe_slicer       span_ctrl        one far-end symbol decided
+slip, store_fill,   1,5,1  elastic_store    span_ctrl        slip strobe, fill, store running
+store_running
+timing_freq         32     timing_rec       span_ctrl        timing NCO frequency word
+=================== ====== ================ ================ =======================================
+
+The following table gives the host tap window signals. A request is held
+until its acknowledge, and read data is valid with it.
+
+================================ ====== ============ ============================
+Signal                           Width  Direction    Meaning
+================================ ====== ============ ============================
+host_tap_req, host_tap_we        1, 1   to echo_ctrl Request to u_tap[lane]
+host_tap_lane, host_tap_addr     1, 8   to echo_ctrl Lane and word
+host_tap_wdata                   24     to echo_ctrl Write data
+host_tap_ack, host_tap_rdata     1, 24  from         Acknowledge and read data
+                                        echo_ctrl
+host_eq_req, host_eq_we          1, 1   to eq_port   Request to u_eq
+host_eq_addr, host_eq_wdata      9, 24  to eq_port   Word and write data
+host_eq_ack, host_eq_rdata       1, 24  from eq_port Acknowledge and read data
+================================ ====== ============ ============================
+
+``span_bist`` also clears the five SRAMs through their BIST ports after each
+reset (section 4 of the interface specification) and reports
+``init_done`` to ``span_ctrl``. No unit accesses an SRAM before
+``init_done``.
