@@ -106,8 +106,8 @@ span that is disabled or in soft reset, or to a span that does not answer
 within 1024 core cycles, is answered with the error bit and read data 0,
 and sets the matching BUS_ERROR bit.
 
-``ring_irq`` is the OR of IRQ_STATUS and IRQ_MASK of the chip registers,
-registered on ``clk_ring``.
+``ring_irq`` is high when any bit of IRQ_STATUS is set together with the
+same bit of IRQ_MASK, and is synchronized and registered on ``clk_ring``.
 
 2. Span Partition Ports
 =======================

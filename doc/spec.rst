@@ -426,3 +426,114 @@ host_eq_ack, host_eq_rdata       1, 24  from eq_port Acknowledge and read data
 reset (section 4 of the interface specification) and reports
 ``init_done`` to ``span_ctrl``. No unit accesses an SRAM before
 ``init_done``.
+
+3.13 Latency budget
+-------------------
+
+The bound is 40 symbol periods (77.3 us) from an ADC port to the other
+span's DAC port with the elastic store centered. The following table gives
+the planned share of each stage.
+
+================================================ =========
+Stage                                            Symbols
+================================================ =========
+ADC nibble capture and crossing                  0.3
+Rate converter buffer lag (3.5 samples), Farrow  1.0
+Echo sweep                                       0.5
+Timing recovery interpolator and queue           1.3
+FFE cursor delay (tap 8 of 32) and compute       4.3
+Viterbi decision depth                           16.0
+Elastic store at center                          8.0
+Phase between far-end and local symbol grids     1.0
+Encoder, precoder and DAC serializer             2.5
+Total                                            34.9
+================================================ =========
+
+4. Top Level
+============
+
+The following table gives the top-level units.
+
+============== ================== ===============================================
+Unit           Clock              Function
+============== ================== ===============================================
+``clk_rst``    every clock        Reset synchronizers, span resets, span clock
+                                  gates, scan-mode bypasses and the DAC clock
+                                  test multiplexers
+``tx_timer``   clk_core           Free-running modulo-224 counter, ``tx_sync`` to
+                                  both spans, DAC divider phase
+``adc_rx``     clk_conv           Nibble capture and framing, toggle handshake
+               (one per span)     with held data into clk_core
+``dac_tx``     clk_dac_a,         Divide by 28 of clk_core next to the pads,
+               clk_dac_b          word load, nibble shift and frame, outputs on
+                                  the falling edge of the divided clock
+``ring_if``    clk_ring           Serial register ring, handshake into clk_core,
+                                  register bus master with time-out
+``chip_regs``  clk_core           Chip registers of the interface specification
+``pad_ring``                      55 pads; corners and I/O fillers are placed by
+                                  the flow
+============== ================== ===============================================
+
+The planned cell counts are about 14,000 for each span and 3,000 for the
+top, so 31,000 as placed with two echo lanes.
+
+5. Clocks, Resets and Modes
+===========================
+
+5.1 Clocks
+----------
+
+The clock names below are used in every constraint file and in the
+sign-off limits.
+
+============= ================== =========== ==================================
+Clock         Source             Period (ns) Domain
+============= ================== =========== ==================================
+clk_core      pad, north         8.6296      Spans and top core logic
+clk_conv      pad, north         61.035      ADC receivers
+clk_ring      pad, north         80.0        Register ring interface
+clk_dac_a,    clk_core / 28      241.63      DAC output registers, forwarded
+clk_dac_b                                    on dac_a_clk and dac_b_clk
+============= ================== =========== ==================================
+
+The three pad clocks are mutually asynchronous. Setup uncertainty is
+0.26 ns and hold uncertainty 0.05 ns on every clock, with 5% on-chip
+variation. Setup is closed at the slow corner (1.08 V, 125 C) and hold at
+the slow and fast (1.32 V, -40 C) corners.
+
+5.2 Modes
+---------
+
+The timing modes are ``func``, ``shift`` and ``bist``. In ``shift``,
+``scan_mode`` is 1 by case analysis and ``scan_en`` is left free, so both
+shift and capture cycles are timed, with the three pad clocks at 50 ns and
+timed together. The DAC dividers are bypassed by the test clock
+multiplexers, so no divided clock exists in ``shift``. In ``bist`` the
+constraints are those of ``func`` with the chip's BIST_MODE register held at
+1 by case analysis. Scan outputs are low when ``scan_mode`` is 0.
+
+5.3 Clock gating
+----------------
+
+Clock gating is done at three levels. The span-level gate of each span is
+at the top beside the span's clock pin, and its enable comes from a
+free-running register on the ungated clock, so that it is timed against
+the gate's early clock. Unit-level gates in the span stop each unit group
+in the modes of section 3.2, and register-level gates are inserted by
+synthesis. Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate``
+wrapper, with its test enable on ``scan_en``.
+
+6. Test
+=======
+
+Scan uses ``sg13g2_sdfrbp`` flops in placement-ordered chains. The top has
+two chains: chain 0 from ``scan_in[0]`` through the top's west and south
+logic and span A to ``scan_out[0]``, and chain 1 likewise through span B.
+Each span has one chain on its own ``scan_in`` and ``scan_out`` ports.
+Lockup latches (``sg13g2_dllrq_1``) sit between clock domains, and no chain
+ends on a synchronizer's first stage (Design for Testability of Chips:
+Principles and Practice, from Scan Chains to Low-Power Test, section 3.2).
+
+Memory BIST runs at speed on ``clk_core``, is started and read through the
+span registers, covers all ten SRAMs with March C-, and must pass on the
+final netlist in the testbench.
