@@ -1,0 +1,158 @@
+==================================
+3.3.1 Rate Converter and Fill Loop
+==================================
+
+``rate_conv`` writes every ADC sample into ``u_rcbuf``, and once per slot
+interpolates the received signal at the read position pos with the cubic
+Farrow structure of section 3.3. A PI loop steers the frequency word f so
+that pos stays 3.5 samples behind the write position. The unit is idle and
+touches neither port while ``mode`` is 0, so it behaves the same whether
+``span_ctrl`` stops its clock or not.
+
+3.3.1.1 Number formats
+----------------------
+
+The following table gives the registers that a model must keep.
+
+=============== ====== ========================================================
+Register        Bits   Format
+=============== ====== ========================================================
+w               8      write address, the count of completed writes modulo 256
+w_frac          24     fraction of the write position, nonzero only after a
+                       hold has started and before the first new write
+elapsed         8      core cycles since w last moved, saturating at 255, 0
+                       after reset and in every cycle whose mode is idle
+pos             32     read position, 8.24 unsigned modulo 2^32, 0 after reset
+f               32     frequency word, 8.24, 33,209,274 after reset
+D               27     loop integrator in units of 2^-32 sample per slot,
+                       0 after reset, kept through idle
+first_new       8      address of the first sample after the last start or
+                       hold
+fresh           1      r contains only new samples
+=============== ====== ========================================================
+
+The Farrow values are a, b, c, d (16 bits), t1, t2, t3 (21 bits), h (24
+bits) and an accumulator of 40 bits, and none of them can overflow. The
+product 10923 h is formed with the rounding constant, so
+r = sat_16(asr(10923 h + 2^15, 16)) exactly as in section 3.3.
+
+3.3.1.2 Sample writes and the write position
+--------------------------------------------
+
+A sample with ``adc_valid`` in cycle t, while ``mode`` is not 0, is written
+in cycle t + 1 to address w (to the resume address after a hold, section
+3.3.1.5). At the end of that cycle w becomes the written address plus 1,
+w_frac becomes 0 and ``elapsed`` clears. The write position used by the
+loop is
+
+   W = {w, w_frac} + 296,512 elapsed   (modulo 2^32)
+
+where 296,512 is 2^24 times 2.048 MHz over 115.88 MHz, the fraction of a
+sample per core cycle. The elapsed term makes the measurement smooth to
+1/57 of a sample, so the loop sees no sawtooth from the integer write
+address.
+
+3.3.1.3 Slot schedule
+---------------------
+
+The slot cycle c is ``symbol_cycle`` modulo 112. The following table gives
+the steps of each slot in which ``mode`` is not 0.
+
+========== ===================================================================
+Slot cycle Step
+========== ===================================================================
+0          lag error E = W - pos - 3.5 (0x03800000), signed 32-bit
+1          start or recenter of pos, loop update, new f
+2          i = pos[31:24], m = pos[23:12], freshness check
+3          pos = pos + f (and w.w_frac = w.w_frac + f while held)
+3 to 6     ``u_rcbuf`` port A reads of i - 1, i, i + 1, i + 2
+9          t1, t2, t3 formed
+10 to 63   Horner passes, one multiplier bit per cycle
+65         ``rc_sample``, ``rc_fresh`` and the one-cycle ``rc_valid``
+========== ===================================================================
+
+``rc_freq`` is f, which changes in slot cycle 2.
+
+3.3.1.4 Fill loop
+-----------------
+
+With s = ``rc_shift``, the loop in slot cycle 1 does exactly one of the
+following, in this order of priority.
+
+1. Start. In the first slot after reset or after idle, pos = pos + E, which
+   puts pos 3.5 samples behind W. first_new = w and fresh = 0.
+2. Hold. While ``adc_hold`` is high, f = F0 + asr(D, 8), with F0 the
+   nominal 33,209,274, and D is unchanged.
+3. Recenter. If fresh and E is outside -0.5 <= E < 0.5 (-2^23 to
+   2^23 - 1), pos = pos + E and f = F0 + asr(D, 8), D unchanged.
+4. Track. If fresh and E is inside that window,
+   f = F0 + asr(D, 8) + rnd(E, 6 + s) and D = D + rnd(E, 6 + 2 s), with D
+   then limited to +-2^25.
+5. Otherwise (not fresh), f = F0 + asr(D, 8).
+
+The track step is a PI loop with a proportional gain P = 2^-(6+s) and an
+integral gain of P^2 / 4 per slot, which places both closed-loop poles at
+1 - P / 2, so the loop is critically damped and does not ring or hunt. With
+s = 0 the time constant is 128 slots. The limit on D gives a lock range of
++-131,072 / 33,209,274, which is +-3,947 ppm. The window keeps the newest
+sample read at i + 2 at or below w - 1, so a read never meets the write of
+the same word. Results of the fill-loop test are in section 3.3.1.7.
+
+3.3.1.5 ADC receiver reset
+--------------------------
+
+While ``adc_hold`` is high, fresh is 0 and first_new follows w. In slot
+cycle 3 of the first held slot, {w, w_frac} takes the value W and elapsed
+clears. In slot cycle 3 of every later held slot, {w, w_frac} advances by
+f, the same step as pos, and elapsed clears again. W therefore runs on at
+the tracked sample rate through the hold, and the lag E is unchanged.
+
+The first sample after the hold is written to the resume address
+((W + 2^23) >> 24) - 1 modulo 256, with W taken in the cycle of its
+``adc_valid``. Because a sample arrives when W reaches one more than its
+address, the rounding absorbs up to half a sample of error in W. first_new
+takes the resume address.
+
+fresh becomes 1 in slot cycle 2 of the first slot in which
+(i - 1 - first_new) modulo 256 is below 128, which is when the oldest of
+the four samples was written after the start or the hold. Four new samples
+are then in the interpolator. The loop neither tracks nor recenters until
+then. ``echo_ctrl`` and ``ffe`` hold their adaptation while ``rc_fresh``
+is 0.
+
+3.3.1.6 Idle
+------------
+
+In idle mode the unit does not write, read or produce ``rc_valid``, and
+``span_ctrl`` may stop its clock. elapsed is held at 0, so the start puts
+the newest sample read at w - 2. f and D are kept, so the loop starts again
+near lock. Its clock must run in at least one cycle whose ``mode``
+reads 0, which clears the start flag, so that the next active slot starts
+the unit.
+
+3.3.1.7 Verification
+--------------------
+
+The unit testbench runs ``rate_conv`` with ``u_rcbuf`` (kit SRAM model) on
+Verilator 5.046 for 9,599 slots, with a sine of 12,000 counts at a sample
+rate offset from nominal and a hold of 600 slots from slot 6,000. It checks
+every ``rc_sample`` bit for bit against the arithmetic of section 3.3 on
+the unit's own i and m, ``rc_valid`` in slot cycle 65, settling, recenters
+and the lag after the hold. The following table gives the results. E is
+the lag error of section 3.3.1.3 in samples, and settling is the first slot
+after which E stays within 0.05.
+
+======== ======== ======== ========== ========= ============ ==========
+Offset   rc_shift Settled  Max E      Recenters E after hold Fresh
+ppm               at slot  settled    settled                again
+======== ======== ======== ========== ========= ============ ==========
++1000    0        368      0.0103     0         -0.0088      3 slots
+-1000    0        345      0.0106     0         -0.0045      3 slots
+-3500    0        580      0.0110     0         +0.0085      3 slots
++1000    1        981      0.0178     0         -0.0083      3 slots
+======== ======== ======== ========== ========= ============ ==========
+
+Every run had 0 mismatches. The lag after the hold stays inside the window,
+so no recenter follows the hold. Not covered: offsets beyond the lock
+range, rc_shift above 1, a stream that stops without ``adc_hold``, and
+``rc_fresh`` around idle, which the span testbench must cover.
