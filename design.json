@@ -17,6 +17,7 @@
     "rtl/span/dfe_slicer.sv",
     "rtl/span/eq_port.sv",
     "rtl/span/viterbi.sv",
+    "rtl/span/descrambler.sv",
     "rtl/span/elastic_store.sv",
     "rtl/span/span_ctrl.sv",
     "rtl/span/span_bist.sv",

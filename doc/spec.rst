@@ -53,11 +53,23 @@ span registers ``tx_sync`` and keeps a symbol cycle count ``symbol_cycle``
 cycles 0 to 111 and slot 1 is cycles 112 to 223. Both spans therefore run
 on the same symbol grid.
 
-2.2 Trellis code and mapping
+2.2 Scrambler
+-------------
+
+The payload is scrambled before coding by the self-synchronizing scrambler
+x^23 + x^18 + 1, so that the line carries no constant pattern even when the
+payload or the fill is constant. Each line bit is s[t] = d[t] xor s[t-18]
+xor s[t-23], where d is the payload bit and s the line bit, with the bits of
+a triplet taken b2 first. The scrambler starts with every stored line bit
+at 1 after reset and advances only in data mode. The receiver recovers
+d[t] = s[t] xor s[t-18] xor s[t-23] after the Viterbi decoder, and is in
+step after 23 line bits whatever its start.
+
+2.3 Trellis code and mapping
 ----------------------------
 
-A payload triplet {b2, b1, b0} is sent in each symbol, with b2 the earliest
-bit of the payload stream. Bit b0 enters a 16-state systematic feedback
+A line triplet {b2, b1, b0} is sent in each symbol, with b2 the earliest
+bit. Bit b0 enters a 16-state systematic feedback
 encoder with state s[3:0], which starts at 0 on entry to data mode. In each
 symbol the parity bit and the next state are
 
@@ -70,7 +82,7 @@ The subset label is c = 2p + b0 and the level index is L = 4 {b2, b1} + c
 two predecessors, which differ in s[2] and enter through subsets that differ
 in b0.
 
-2.3 Tomlinson-Harashima precoder
+2.4 Tomlinson-Harashima precoder
 --------------------------------
 
 The transmit sample x is a 12-bit signed value. In data mode
@@ -84,7 +96,7 @@ every tap at 0 the transmit sample is 128 a. The precoder taps are written
 by the host and are the far-end receiver's trained DFE taps, whose format
 is the same (section 3.7).
 
-2.4 Training signal
+2.5 Training signal
 -------------------
 
 In training mode the transmitter sends 2-PAM from a 15-bit PRBS
@@ -92,7 +104,7 @@ In training mode the transmitter sends 2-PAM from a 15-bit PRBS
 symbol. A 1 is sent as x = +1024 (a = +8) and a 0 as x = -1024. The
 precoder is not used in training.
 
-2.5 DAC and ADC words
+2.6 DAC and ADC words
 ---------------------
 
 The DAC word of a symbol is {x[11:0], 4'b0000} and is sent twice per
@@ -131,16 +143,17 @@ Unit                Function
                     and host, with the write-back queue
 ``viterbi``         16-state Viterbi decoder with modulo branch metrics and
                     a decision depth of 16
+``descrambler``     Payload descrambler after the Viterbi decoder
 ``elastic_store``   16-triplet store toward the other span's encoder
-``tx_encoder``      PRBS, trellis encoder, mapper and precoder
+``tx_encoder``      PRBS, scrambler, trellis encoder, mapper and precoder
 ``span_ctrl``       Span mode, schedules, unit clock enables, span registers
                     and tap windows on the register bus
 ``span_bist``       March C- engine for the five SRAMs
 =================== =======================================================
 
 The receive path is ``adc_sample`` to ``rate_conv`` to ``echo_ctrl`` to
-``timing_rec`` to ``ffe`` to ``dfe_slicer`` to ``viterbi`` to
-``elastic_store`` and the ``xs_data_out`` port. The transmit path is the
+``timing_rec`` to ``ffe`` to ``dfe_slicer`` to ``viterbi`` to the
+``descrambler`` to ``elastic_store`` and the ``xs_data_out`` port. The transmit path is the
 ``xs_data_in`` port to ``tx_encoder``, whose samples are written into the
 history SRAM by ``echo_ctrl`` and leave on ``dac_word``.
 
@@ -296,7 +309,7 @@ following rules define it.
 * A request at fill 0 while running is a slip. The store answers fill and
   waits for a fill of 8 again.
 * A write at fill 16 while running is a slip. The 8 oldest triplets are
-  dropped, so the fill returns to 8.
+  dropped and the new one is stored, so the fill becomes 9.
 * Each slip increments SLIP_COUNT and raises the slip interrupt.
 
 3.10 Transmitter
@@ -304,7 +317,8 @@ following rules define it.
 
 In data mode ``tx_encoder`` asserts ``xs_req_out`` for one cycle at symbol
 cycle 8, registers ``xs_data_in`` and ``xs_ok_in`` at symbol cycle 16, and
-sends the triplet 000 when ``xs_ok_in`` is 0. It encodes the triplet for
+sends the triplet 000 when ``xs_ok_in`` is 0. It scrambles the triplet
+(section 2.2), encodes the triplet for
 symbol n + 1 and computes the precoder sum during the slot 1 sweep of
 symbol n, riding on the history reads of lane 0 (x[n] down to x[n-95]) and
 reading P_1 to P_96 from ``u_eq`` words 256 to 351 through port B. The new
@@ -398,8 +412,8 @@ tr_half             1      timing_rec       ffe              0 for the on-time s
 ted_value,          16,16,1 dfe_slicer      timing_rec       slicer input, decision level and strobe
 ted_decision,                                                of each far-end symbol
 ted_valid
-triplet,            3, 1   viterbi          elastic_store    decided payload triplet
-triplet_valid
+triplet,            3, 1   viterbi          descrambler,     decided line triplet; the store
+triplet_valid                               elastic_store    takes it descrambled
 decision_valid      1      dfe_slicer       span_ctrl        one far-end symbol decided
 slip, store_fill,   1,5,1  elastic_store    span_ctrl        slip strobe, fill, store running
 store_running

@@ -781,11 +781,22 @@ module h2r_span #(
         .triplet_valid (triplet_valid)
     );
 
+    logic [2:0] payload;
+
+    descrambler u_descrambler (
+        .clk             (clk_store),
+        .rst_n           (rst_n),
+        .enable          (mode == 2'd2),
+        .scrambled       (triplet),
+        .scrambled_valid (triplet_valid),
+        .payload         (payload)
+    );
+
     elastic_store u_elastic_store (
         .clk           (clk_store),
         .rst_n         (rst_n),
         .mode          (mode),
-        .triplet       (triplet),
+        .triplet       (payload),
         .triplet_valid (triplet_valid),
         .xs_req_in     (xs_req_in_q),
         .xs_data_out   (xs_data_out),

@@ -65,16 +65,45 @@ module tx_encoder (
     // Triplet request and capture
     // ------------------------------------------------------------------------
     logic [2:0] triplet;
+    logic [2:0] payload;
+
+    assign payload = xs_ok_in ? xs_data_in : 3'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             xs_req_out <= 1'b0;
-            triplet    <= 3'd0;
         end else begin
             xs_req_out <= data_mode && (symbol_cycle == 8'd7);
-            if (symbol_cycle == 8'd16) begin
-                triplet <= xs_ok_in ? xs_data_in : 3'd0;
-            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Scrambler, x^23 + x^18 + 1
+    // ------------------------------------------------------------------------
+    // Fill is scrambled like payload, so the line never carries a constant
+    // pattern that would bias the echo update.
+    logic [22:0] line_history;
+    logic [22:0] line_history_1;
+    logic [22:0] line_history_2;
+    logic [22:0] line_history_3;
+    logic [2:0]  scrambled;
+
+    assign scrambled[2]   = payload[2] ^ line_history[17] ^ line_history[22];
+    assign line_history_1 = {line_history[21:0], scrambled[2]};
+
+    assign scrambled[1]   = payload[1] ^ line_history_1[17] ^ line_history_1[22];
+    assign line_history_2 = {line_history_1[21:0], scrambled[1]};
+
+    assign scrambled[0]   = payload[0] ^ line_history_2[17] ^ line_history_2[22];
+    assign line_history_3 = {line_history_2[21:0], scrambled[0]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            triplet      <= 3'd0;
+            line_history <= 23'h7FFFFF;
+        end else if (data_mode && (symbol_cycle == 8'd16)) begin
+            triplet      <= scrambled;
+            line_history <= line_history_3;
         end
     end
 
