@@ -1,0 +1,93 @@
+# ==============================================================================
+# rate_conv.py : ADC buffer, cubic Farrow interpolator and fill loop
+# ==============================================================================
+
+from .ops import asr, rnd, sat, wrap
+
+BUFFER_WORDS = 256
+NOMINAL_FREQ = 33209274
+FRACTION_BITS = 24
+TARGET_LAG = 0x03800000
+WINDOW = 1 << 23
+SAMPLE_PER_CYCLE = 296512
+ELAPSED_MAX = 63
+INTEGRATOR_LIMIT = 1 << 25
+
+
+def farrow(a, b, c, d, m):
+    t3 = -a + 3 * b - 3 * c + d
+    t2 = 3 * a - 6 * b + 3 * c
+    t1 = -2 * a - 3 * b + 6 * c - d
+    h = t3
+    h = t2 + asr(h * m, 12)
+    h = t1 + asr(h * m, 12)
+    h = 6 * b + asr(h * m, 12)
+    return sat(rnd(10923 * h, 16), 16)
+
+
+class RateConverter:
+    """write() takes the core cycle of the u_rcbuf write (the cycle after
+    adc_valid) and slot() the cycle of slot cycle 0, where the lag is
+    measured."""
+
+    def __init__(self, rc_shift=0):
+        self.buffer = [0] * BUFFER_WORDS
+        self.write_address = 0
+        self.last_write = None
+        self.position = 0
+        self.freq = NOMINAL_FREQ
+        self.integrator = 0
+        self.rc_shift = rc_shift
+        self.first_new = 0
+        self.fresh = False
+        self.started = False
+        self.last_error = 0
+
+    def write(self, sample, cycle):
+        self.buffer[self.write_address] = sample
+        self.write_address = (self.write_address + 1) % BUFFER_WORDS
+        self.last_write = cycle
+
+    def write_position(self, cycle):
+        if self.last_write is None:
+            elapsed = ELAPSED_MAX
+        else:
+            elapsed = min(ELAPSED_MAX, cycle - self.last_write - 1)
+        return ((self.write_address << FRACTION_BITS) + SAMPLE_PER_CYCLE * elapsed) & 0xFFFFFFFF
+
+    def lag_error(self, cycle):
+        return wrap(self.write_position(cycle) - self.position - TARGET_LAG, 32)
+
+    def slot(self, cycle):
+        error = self.lag_error(cycle)
+        self.last_error = error
+        base = NOMINAL_FREQ + asr(self.integrator, 8)
+
+        # fill loop
+        shift = self.rc_shift
+        if not self.started:
+            self.position = (self.position + error) & 0xFFFFFFFF
+            self.first_new = self.write_address
+            self.fresh = False
+            self.started = True
+        elif self.fresh and not -WINDOW <= error < WINDOW:
+            self.position = (self.position + error) & 0xFFFFFFFF
+            self.freq = base
+        elif self.fresh:
+            self.freq = base + rnd(error, 6 + shift)
+            self.integrator += rnd(error, 6 + 2 * shift)
+            self.integrator = max(-INTEGRATOR_LIMIT, min(INTEGRATOR_LIMIT, self.integrator))
+        else:
+            self.freq = base
+
+        integer = self.position >> FRACTION_BITS
+        m = (self.position >> (FRACTION_BITS - 12)) & 0xFFF
+        if not self.fresh and (integer - 1 - self.first_new) % BUFFER_WORDS < 128:
+            self.fresh = True
+        self.position = (self.position + self.freq) & 0xFFFFFFFF
+
+        a = self.buffer[(integer - 1) % BUFFER_WORDS]
+        b = self.buffer[integer % BUFFER_WORDS]
+        c = self.buffer[(integer + 1) % BUFFER_WORDS]
+        d = self.buffer[(integer + 2) % BUFFER_WORDS]
+        return farrow(a, b, c, d, m), self.fresh

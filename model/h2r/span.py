@@ -1,0 +1,151 @@
+# ==============================================================================
+# span.py : span receiver and transmitter at sample and symbol level
+# ==============================================================================
+
+import numpy as np
+
+from .dfe_slicer import DfeSlicer
+from .echo import EchoCanceller
+from .ffe import Ffe
+from .rate_conv import RateConverter
+from .timing_rec import TimingRecovery
+from .tx_encoder import MODE_DATA, MODE_IDLE, MODE_TRAINING, Transmitter
+from .viterbi import Viterbi
+
+CYCLES_PER_SYMBOL = 224
+CYCLES_PER_SLOT = 112
+CYCLES_PER_ADC_SAMPLE = 115.88e6 / 2.048e6
+ADC_LATENCY_CYCLES = 40
+# A far-end symbol starts about 3 cycles after the end of the slot of its
+# on-time sample, and its triplet follows 41 + 28 cycles later. Only the
+# store model uses these times.
+SYMBOL_START = 3
+DECISION_DELAY = 69
+
+
+class SpanSettings:
+    def __init__(self, mu_echo=8, mu_ffe=10, mu_dfe=12, adapt_period=8,
+                 loop_kp=4, loop_ki=6, rc_shift=0):
+        self.mu_echo = mu_echo
+        self.mu_ffe = mu_ffe
+        self.mu_dfe = mu_dfe
+        self.adapt_period = max(adapt_period, 1)
+        self.loop_kp = loop_kp
+        self.loop_ki = loop_ki
+        self.rc_shift = rc_shift
+
+
+class Span:
+    """Receiver and transmitter of one span. adc_valid of ADC sample k is
+    taken in core cycle floor(56.58 k + 40), and symbol n starts in core
+    cycle 224 n."""
+
+    def __init__(self, settings=None, precoder_taps=None):
+        self.settings = settings or SpanSettings()
+        s = self.settings
+        self.rate_conv = RateConverter(s.rc_shift)
+        self.echo = EchoCanceller(s.mu_echo)
+        self.timing = TimingRecovery(s.loop_kp, s.loop_ki)
+        self.ffe = Ffe(s.mu_ffe)
+        self.dfe = DfeSlicer(s.mu_dfe)
+        self.viterbi = Viterbi()
+        self.transmitter = Transmitter(precoder_taps)
+        self.mode = MODE_IDLE
+        self.data_symbol = 0
+        # model-only switch that stops the echo update, for experiments
+        self.echo_hold = False
+        self.switch_slot = 0
+        self.trace = {"value": [], "decision": [], "error": [], "mode": [],
+                      "symbol": [], "freq": [], "rc_freq": [], "echo": []}
+        self.triplets = []
+        self.triplet_cycles = []
+
+    def _symbol(self, n, adapt, cycle):
+        # the symbol's mode and adapt flags are those of the cycle that starts it
+        adapt = adapt and self.timing.fresh
+        q = self.ffe.sweep(adapt)
+        if self.mode == MODE_TRAINING:
+            value, decision, error = self.dfe.training(q, adapt)
+        else:
+            value, decision, error = self.dfe.data(q)
+            self.triplets.append(self.viterbi.decode(value))
+            self.triplet_cycles.append(cycle)
+        self.ffe.set_error(error)
+        self.timing.detect(value, decision, self.timing.fresh)
+        trace = self.trace
+        trace["value"].append(value)
+        trace["decision"].append(decision)
+        trace["error"].append(error)
+        trace["mode"].append(self.mode)
+        trace["symbol"].append(n)
+        trace["freq"].append(self.timing.freq)
+
+    def set_mode(self, mode):
+        if mode == MODE_DATA and self.mode != MODE_DATA:
+            self.data_symbol = 0
+        self.mode = mode
+        self.transmitter.set_mode(mode)
+
+    def set_mu(self, mu_echo=None, mu_ffe=None, mu_dfe=None):
+        if mu_echo is not None:
+            self.echo.mu_echo = mu_echo
+        if mu_ffe is not None:
+            self.ffe.mu_ffe = mu_ffe
+        if mu_dfe is not None:
+            self.dfe.mu_dfe = mu_dfe
+
+    def run(self, adc, symbols, host, echo_path=None, triplet_source=None):
+        """host(n, span) is called at the start of local symbol n and may
+        change the mode and step sizes, as register writes would."""
+        adc = np.asarray(adc, dtype=np.int64)
+        valid = np.floor(np.arange(len(adc)) * CYCLES_PER_ADC_SAMPLE
+                         + ADC_LATENCY_CYCLES).astype(np.int64)
+        next_sample = 0
+        transmit = []
+        period = self.settings.adapt_period
+
+        pending = []
+        for n in range(symbols):
+            host(n, self)
+            if self.mode == MODE_DATA:
+                adapt = self.data_symbol % period == 0
+                self.data_symbol += 1
+            else:
+                adapt = self.mode == MODE_TRAINING
+
+            # Outputs of the slot 1 sweep of the last symbol reach the FFE
+            # after this symbol has started, so they take its mode and flags.
+            for value, half in pending:
+                self.ffe.push(value)
+                if half == 0:
+                    self._symbol(n, adapt, n * CYCLES_PER_SYMBOL + SYMBOL_START + DECISION_DELAY)
+            pending = []
+
+            for phase in range(2):
+                cycle = n * CYCLES_PER_SYMBOL + phase * CYCLES_PER_SLOT
+                while next_sample < len(adc) and valid[next_sample] + 1 < cycle:
+                    sample = int(adc[next_sample])
+                    if echo_path is not None:
+                        sample += echo_path(next_sample, transmit)
+                    self.rate_conv.write(max(-32768, min(32767, sample)), valid[next_sample] + 1)
+                    next_sample += 1
+                received, fresh = self.rate_conv.slot(cycle)
+                error = self.echo.sweep(phase, received, adapt and not self.echo_hold, fresh)
+                self.trace["echo"].append(error)
+                outputs = self.timing.push(error, fresh)
+                if phase == 1:
+                    pending = outputs
+                    continue
+                for value, half in outputs:
+                    self.ffe.push(value)
+                    if half == 0:
+                        self._symbol(n, adapt, cycle + CYCLES_PER_SLOT + SYMBOL_START + DECISION_DELAY)
+
+            self.trace["rc_freq"].append(self.rate_conv.freq)
+            triplet = triplet_source(n) if triplet_source else None
+            sample = self.transmitter.next_sample(triplet)
+            transmit.append(sample)
+            # idle symbols leave the history as it was
+            if self.mode != MODE_IDLE:
+                self.echo.push_sample(sample)
+        return transmit

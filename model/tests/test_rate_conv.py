@@ -1,0 +1,81 @@
+# ==============================================================================
+# test_rate_conv.py : Farrow interpolator and fill loop
+# ==============================================================================
+
+import numpy as np
+
+from h2r.rate_conv import (FRACTION_BITS, INTEGRATOR_LIMIT, NOMINAL_FREQ,
+                           RateConverter, farrow)
+
+TOLERANCE = 1.5
+
+
+def lagrange(a, b, c, d, mu):
+    value = (-mu * (mu - 1) * (mu - 2) / 6 * a
+             + (mu + 1) * (mu - 1) * (mu - 2) / 2 * b
+             - (mu + 1) * mu * (mu - 2) / 2 * c
+             + (mu + 1) * mu * (mu - 1) / 6 * d)
+    return min(max(value, -32768.0), 32767.0)
+
+
+def worst_error(interpolator, count=20000):
+    generator = np.random.default_rng(5)
+    worst = 0.0
+    for _ in range(count):
+        a, b, c, d = (int(value) for value in generator.integers(-16000, 16000, 4))
+        m = int(generator.integers(0, 4096))
+        worst = max(worst, abs(interpolator(a, b, c, d, m) - lagrange(a, b, c, d, m / 4096.0)))
+    return worst
+
+
+def test_farrow_matches_lagrange():
+    assert worst_error(farrow) <= TOLERANCE
+
+
+def test_linear_interpolator_is_rejected():
+    def linear(a, b, c, d, m):
+        return b + ((c - b) * m >> 12)
+    assert worst_error(linear, 2000) > 100 * TOLERANCE
+
+
+def test_farrow_end_points_and_saturation():
+    assert farrow(-7, 1234, 99, 5, 0) == 1234
+    assert farrow(32767, 32767, 32767, 32767, 2048) == 32767
+    assert farrow(-32768, -32768, -32768, -32768, 4095) == -32768
+    assert farrow(-32768, 32767, 32767, -32768, 2048) == 32767
+
+
+def run_fill_loop(ppm, slots=20000):
+    converter = RateConverter()
+    cycles_per_sample = 115.88e6 / 2.048e6 / (1.0 + ppm * 1e-6)
+    sample = 0
+    margins, errors, freqs = [], [], []
+    for slot in range(slots):
+        cycle = slot * 112
+        while int(sample * cycles_per_sample + 40) + 1 < cycle:
+            converter.write(0, int(sample * cycles_per_sample + 40) + 1)
+            sample += 1
+        converter.slot(cycle)
+        if converter.fresh:
+            integer = ((converter.position - converter.freq) & 0xFFFFFFFF) >> FRACTION_BITS
+            margins.append((converter.write_address - integer) % 256)
+            errors.append(converter.last_error / float(1 << FRACTION_BITS))
+        freqs.append(converter.freq)
+    return np.array(margins), np.array(errors), np.array(freqs)
+
+
+def test_fill_loop_locks_over_range():
+    for ppm in (-1000.0, 0.0, 1000.0):
+        margins, errors, freqs = run_fill_loop(ppm)
+        # sample d at i + 2 is written before every read
+        assert margins.min() >= 3
+        assert np.abs(errors[5000:]).max() < 0.1
+        ratio = freqs[5000:].mean() / NOMINAL_FREQ - 1.0
+        assert abs(ratio * 1e6 - ppm) < 5.0
+
+
+def test_fill_loop_integrator_limit():
+    # Past 3,947 ppm the integrator is limited and the lag takes a static error
+    _, errors, freqs = run_fill_loop(4500.0, 8000)
+    expected = (4500e-6 * NOMINAL_FREQ - (INTEGRATOR_LIMIT >> 8)) * 64 / float(1 << FRACTION_BITS)
+    assert abs(errors[4000:].mean() - expected) < 0.01

@@ -1,0 +1,72 @@
+# ==============================================================================
+# test_span.py : span receiver on a short far-end signal
+# ==============================================================================
+
+import numpy as np
+
+from h2r.far_end import PULSE_SPAN, Channel, FarEnd, LocalEcho, SparseEcho
+from h2r.span import Span, SpanSettings
+from h2r.tx_encoder import MODE_DATA, MODE_TRAINING, Prbs15, payload_triplets
+
+TRAIN = 1500
+DATA = 1500
+
+
+def receive(mu_echo):
+    far_end = FarEnd(TRAIN, DATA, 0x1111, 0x2222)
+    channel = Channel(50.0, (1.0, 0.08, -0.04), first_time=PULSE_SPAN * 3.9589 + 0.3)
+    adc = channel.adc_samples(far_end.samples)
+    local = payload_triplets(Prbs15(0x0707), TRAIN + DATA + 40)
+    switch = TRAIN + 6
+
+    def host(n, span):
+        if n == 0:
+            span.set_mode(MODE_TRAINING)
+        if n == switch:
+            span.set_mode(MODE_DATA)
+
+    span = Span(SpanSettings(mu_echo=mu_echo))
+    span.run(adc, TRAIN + DATA + 30, host, triplet_source=lambda n: local[n])
+    return span, far_end
+
+
+def payload_errors(span, far_end):
+    decided = np.array(span.triplets[16:])
+    payload = np.array(far_end.payload)
+    best = None
+    for shift in range(-20, 20):
+        first = decided[max(0, shift):]
+        second = payload[max(0, -shift):]
+        length = min(len(first), len(second)) - 300
+        errors = int(np.sum(first[300:length] != second[300:length]))
+        best = errors if best is None else min(best, errors)
+    return best
+
+
+def test_receiver_decodes_payload():
+    span, far_end = receive(15)
+    assert payload_errors(span, far_end) == 0
+
+
+def test_default_echo_step_spoils_data_mode():
+    # The far-end signal drives the echo update as noise at MU_ECHO 8
+    span, far_end = receive(8)
+    assert payload_errors(span, far_end) > 100
+
+
+def echo_residual(echo, symbols=6000):
+    span = Span(SpanSettings(mu_echo=6))
+    span.run(np.zeros(int(symbols * 3.96) + 100, dtype=np.int64), symbols,
+             lambda n, span: span.set_mode(MODE_TRAINING) if n == 0 else None, echo_path=echo)
+    residual = np.array(span.trace["echo"][-2000:], dtype=np.float64)
+    return float(np.sqrt(np.mean(residual ** 2)))
+
+
+def test_smooth_echo_is_cancelled_after_the_rate_converter():
+    assert echo_residual(LocalEcho()) < 20.0
+
+
+def test_stepped_echo_is_not_cancelled():
+    # The Farrow output of a held DAC step depends on where the step falls
+    # between ADC samples, which drifts, so no fixed tap set matches it.
+    assert echo_residual(SparseEcho()) > 500.0
