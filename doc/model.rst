@@ -29,11 +29,11 @@ Module               Contents
 ``dfe_slicer.py``    96-tap training DFE, 2-PAM slicer and modulo slicer
 ``viterbi.py``       16-state decoder with modulo branch metrics, depth 16
 ``elastic_store.py`` Store states and slip rules, on core cycle times
-``tx_encoder.py``    PRBS, trellis encoder, PAM16 mapper, precoder, span
-                     transmitter
+``tx_encoder.py``    PRBS, payload scrambler and descrambler, trellis
+                     encoder, PAM16 mapper, precoder, span transmitter
 ``span.py``          One span's receiver and transmitter on ADC samples
 ``far_end.py``       Far-end transmitter, raised-cosine line, ADC sampling
-                     and the echo paths of the model
+                     and the DAC echo path of section 3.3
 ==================== ==========================================================
 
 2. Operation
@@ -49,42 +49,45 @@ them needs a build step.
 Command                                                   Result
 ========================================================= ======================
 ``python3 model/generate_vectors.py --out tests/cases``   Every case of section
-                                                          4, in about 5 s
+                                                          4, in about 6 s
 ``python3 -m pytest -q model/tests``                      The tests of section
                                                           5, in about 6 s
 ``python3 model/receive.py --case data --span a``         The model receiver on
-                                                          a committed case, in
-                                                          about 3 s
+                                                          a committed case with
+                                                          its echo and host
+                                                          schedule, in about
+                                                          10 s
 ========================================================= ======================
 
 ``generate_vectors.py --case NAME`` rebuilds one case. The following table
 gives the options of ``receive.py``.
 
-======================== =====================================================
-Option                   Meaning
-======================== =====================================================
-``--mu-echo M``          MU_ECHO from the start of training (default 8)
-``--mu-echo-data M``     MU_ECHO written at the change to data mode
-``--writes LIST``        Further writes by local symbol, as
-                         ``symbol:field=value`` (fields mu_echo, mu_ffe,
-                         mu_dfe, loop_kp, loop_ki)
-``--train T``            Far ends start T training symbols before the first
-                         data symbol, as the testbench starts them
-``--echo PATH``          Echo added to the ADC samples: ``none``, ``hybrid``
-                         or ``sparse`` (section 3.3)
-``--preload-echo``       Echo taps start from the values that a silent far end
-                         leaves after 12,000 symbols, as host writes would
-``--local-fill``         The span's own transmitter sends fill in data mode
-``--hold-echo-data``     The echo update stops in data mode (a model switch)
-``--settle S``           Data symbols left out of the error counts (2000)
-======================== =====================================================
+============================== ===============================================
+Option                         Meaning
+============================== ===============================================
+``--echo PATH``                Echo added to the ADC samples: ``case`` (the
+                               DAC echo path of the case, the default),
+                               ``none`` or ``sparse`` (the stepped echo of
+                               section 3.3)
+``--schedule LIST``            MU and LOOP writes as ``symbol:mu:loop`` in
+                               hex, in place of the case's schedule
+``--sign-from-previous-sweep`` The last-tap sign register is loaded after
+                               every sweep, the schedule that section 3.4 of
+                               the specification warns against
+``--local-fill``               The span's own transmitter sends fill in data
+                               mode
+``--hold-echo-data``           The echo update stops in data mode (a model
+                               switch)
+``--settle S``                 Data symbols left out of the second error
+                               count (2000)
+============================== ===============================================
 
-The span enters training at local symbol 0. In a case with data, MODE is
-set to data three local symbols after the instant that lies two far-end
-symbols past the arrival of the first data symbol, which follows the
-testbench. In data mode the span's own transmitter sends a payload of its
-own PRBS (seed 0x1234), unless ``--local-fill`` makes it send fill, which
-section 6.3 shows to be harmful.
+The span enters training at local symbol 0 and follows the host procedure
+of section 2.3. In a case with data, MODE is set to data three local
+symbols after the instant that lies ``mode_data_delay`` far-end symbols
+past the arrival of the first data symbol. In data mode the span's own
+transmitter sends a payload of its own PRBS (seed 0x1234), unless
+``--local-fill`` makes it send fill.
 
 2.2 Span schedule
 -----------------
@@ -122,19 +125,76 @@ Data-mode adaptation runs on data symbols s with s mod N = 0, counted from
 the change to data mode. The Viterbi decoder is never restarted, so the
 first 16 triplets of data mode come from its reset survivor memory.
 
+2.3 Host procedure
+------------------
+
+The echo canceller must converge while the far end is silent. With the far
+end present, its signal is the largest part of the echo error, and the
+echo estimate takes a noise of about 2^((4.6 - MU_ECHO) / 2) times the
+far-end rms. Only MU_ECHO 15 keeps that noise low enough for PAM16, and at
+MU_ECHO 15 a tap converges with a time constant of 2^17 symbols. A least
+squares estimate of 192 taps from t symbols would still leave an error of
+about (192 / t)^0.5 times the far-end rms, so no MU schedule can train the
+echo during far-end training within a few thousand symbols. Every case
+therefore starts with a silent far end for ``quiet_symbols`` far-end
+symbols, and the host runs the following schedule, counted in local
+symbols from the entry to training.
+
+============ ======== ======== ============================================
+Local symbol MU       LOOP     Purpose
+============ ======== ======== ============================================
+0            0x0FFF   0x00FF   MODE written to training. Every step at 15,
+                               timing loop shifts at 15
+300          0x0FF6   0x00FF   MU_ECHO 6, echo converges on the silent line
+1900         0x0CAF   0x0064   MU_ECHO 15 and the reset values of MU_FFE,
+                               MU_DFE and LOOP before the far end starts
+============ ======== ======== ============================================
+
+The echo update waits 300 symbols because the training PRBS is strongly
+correlated for its first few hundred bits after the all-ones seed. The
+largest eigenvalue of the sample correlation of 192 taps over 512 symbols
+is 10.3 times the signal power from bit 0 and 3.6 from bit 250, against
+about 2.6 for random data. Adapting on that start drives every tap in the
+same direction. In model runs on the data echo from symbol 0 the
+echo-cancelled rms grew from 4,800 to 16,200 counts at MU_ECHO 8 and from
+4,700 to 7,300 at MU_ECHO 10 before it came down. After the wait, MU_ECHO 6
+converged with a time constant of about 330 symbols, and a change to
+MU_ECHO 5 at symbol 700 made the residual grow again. The residual at the
+end of the silent period is given in section 6.1. MU_FFE and MU_DFE at
+15 and the timing loop shifts at 15 keep the FFE, DFE and timing NCO
+nearly where they are while the line carries no far-end signal. The far
+end then trains for ``train_symbols`` symbols with the reset values of the
+other steps, and MODE is written to data as in section 2.1.
+
+The schedule leaves about 100 symbols between the last write and the
+first far-end training symbol, so the entry to training can lag the first
+ADC frame by up to that much. A later MU_ECHO write lets the far-end signal
+into the echo taps at MU_ECHO 6 and spoils the convergence within a few
+symbols.
+
 3. Far End and Line
 ===================
 
 3.1 Far-end transmitter
 -----------------------
 
-Each far end sends 2-PAM training from the PRBS of the specification with
-its own seed, and then TC-PAM16 data of its own payload. The payload comes
-from a second PRBS of the same polynomial with its own seed, three bits
-per symbol with b2 first. The trellis encoder, the mapper and the
-precoder are those of the span transmitter, so the precoder taps can be
-given per case (0 by default) and the precoder history holds the training
-samples when data starts.
+Each far end is silent for ``quiet_symbols`` symbols, sends 2-PAM training
+from the PRBS of the specification with its own seed for
+``train_symbols`` symbols, and then sends TC-PAM16 data of its own payload.
+The payload comes from a second PRBS of the same polynomial with its own
+seed, three bits per symbol with b2 first. The far end scrambles the
+payload with its own scrambler, whose stored line bits are all 1 at its
+first data symbol. The payload files hold the payload before scrambling.
+The trellis encoder, the mapper and the precoder are those of the span
+transmitter, so the precoder taps can be given per case (0 by default) and
+the precoder history holds the training samples when data starts.
+
+The span transmitter scrambles every data-mode triplet, fill included,
+with a scrambler that is all ones after reset and holds its state outside
+data mode. The receiver descrambles the Viterbi output with a descrambler
+that starts from zero, so the first 16 triplets of data mode come from the
+reset survivor memory and the next 8 from a descrambler that is not yet in
+step.
 
 3.2 Line and ADC
 ----------------
@@ -148,33 +208,72 @@ counts per level unit (4 counts per transmit unit), so training peaks are
 +-4096 counts at the cursor. Optional white noise is added, and every
 sample is rounded half up and limited to 16 bits.
 
-3.3 Echo paths of the model
----------------------------
+3.3 Echo path
+-------------
 
-The echo is not part of the vectors, because the testbench adds it from
-the chip's own DAC output. ``receive.py`` can add one of two echo paths
-instead. In both the DAC holds x[j] from core cycle 224 j + 30 for one
-symbol. The following table gives them.
+The echo is not part of the vectors, because the testbench computes it
+from the chip's own DAC output while it runs. The DAC word sequence w[m]
+runs at the local half-symbol rate, with the two equal words of symbol n
+at m = 2n and 2n + 1, and w[m] is the 12-bit transmit sample x of the word
+(the word divided by 16). The echo path is
 
-========= ====================================================================
-Path      Response
-========= ====================================================================
-hybrid    2.0 (t / 0.7) e^(1 - t / 0.7) + 0.08 e^(-t / 40) ADC counts per
-          transmit unit, t in symbols, cut at 159 symbols, applied to the
-          held DAC value
-sparse    Three delayed copies of the held DAC word (16 x) with gains 0.30,
-          0.05 and 0.03 at 1.0, 3.1 and 7.9 us, the near echo of the
-          testbench
-========= ====================================================================
+   y[m] = sum over j of g_j w[m - d_j]
 
-The hybrid path is smooth, so the rate converter output of the echo is a
-fixed linear function of the transmit samples, and with a silent far end
-the canceller leaves less than 20 counts rms of it. The sparse path is a
-sum of steps. The Farrow output of a step depends on where the step falls
-between two ADC samples, and that position drifts with the ratio of the
-ADC and core clocks, so no fixed set of taps matches it and more than 500
-counts rms (one level unit) remain. Both bounds are checked by
-``test_span.py``.
+   e(t) = sum over m of y[m] p((t - t0_m) / (T/2))
+
+where d_j are integer delays in half-symbols, g_j are gains in ADC counts
+per unit of x, T/2 is 112 core cycles (966.5 ns) and p is the raised-cosine
+pulse of roll-off 0.5 on the T/2 grid, 1 at 0 and 0 outside +-4
+half-symbols. The instant t0_m is the rising edge of ``dac_x_clk`` at which
+the AFE samples the first nibble of word m, that is, the edge where
+``dac_x_frame`` is sampled high. By section 4.4.2 of the top-level design
+this edge is 36 core cycles after ``tx_sync`` of symbol n for the first
+word and 148 cycles for the second, so t0_(m+1) - t0_m is exactly 112
+cycles. The ADC sample of frame k carries sat_16(far sample + floor(e(t_k)
++ 0.5)), where t_k is the rising ``clk_conv`` edge at which the chip takes
+the first nibble of frame k.
+
+Every delay is at least 5. The pulse reaches 4 half-symbols ahead of its
+centre and the last nibble of a word is sampled 84 cycles after t0_m, so
+with d_j >= 5 every term of e(t) comes from a word that the AFE has fully
+received at least 28 cycles before t, and the testbench can compute e(t)
+from the pins alone. The model takes t0 of the word of symbol n at core
+cycle 224 n + 34 and t_k at 56.58 k, which is 40 cycles before its
+``adc_valid`` (section 2.2).
+
+A word reaches the canceller taps two half-symbols after the delay d, so
+in the model the echo of delay d lands on tap k = (d + 2) / 2 of both
+phases when d is even. The output of the rate converter samples the pulse
+0.07 half-symbols off its centre, so about 6% of each term falls on the
+neighbouring half-symbol. The tail case uses d = 188 and 380, which put
+the echo on taps 95 and 191 of both phases, the last tap of each lane.
+
+The following table gives the echo of each case. The training peak
+``echo_peak`` is taken over 3,000 symbols of the span's own training
+sequence, and the data peak over the data symbols of a ``receive.py`` run
+(section 6.1).
+
+=========== ===================== ============================= ======== =========
+Case        Delays (T/2)          Gains (counts per unit of x)  Training Data peak
+                                                                peak
+=========== ===================== ============================= ======== =========
+workload    5, 6, 7, 8, 9         6, -2.5, 1.2, -0.6, 0.3       8,478
+data        5, 6, 7, 8, 9, 10     6.5, -3, 1.5, -0.8, 0.4, -0.2 9,439    17,187
+offset      6, 7, 8, 9, 10        5, -3, 1.6, -0.8, 0.4         7,233    13,391
+tail        188, 380              0.6, -0.5                     1,594
+=========== ===================== ============================= ======== =========
+
+In data mode x reaches +-1920, so the echo peak is up to twice the
+training peak. With the far-end signal the largest ADC sample was 24,812
+counts, within the 16-bit range.
+
+``receive.py --echo sparse`` adds the stepped echo that the testbench used
+before, three delayed copies of the held DAC word (16 x) with gains 0.30,
+0.05 and 0.03 at 1.0, 3.1 and 7.9 us. The Farrow output of a step depends
+on where the step falls between two ADC samples, and that position drifts
+with the ratio of the ADC and core clocks, so no fixed set of taps matches
+it. With a silent far end more than 500 counts rms remain, against less
+than 120 for a smooth path of the same size (``test_span.py``).
 
 4. Test Cases
 =============
@@ -183,45 +282,57 @@ counts rms (one level unit) remain. Both bounds are checked by
 ---------
 
 The following table gives the committed cases. Both far ends of a case
-use the same channel and differ in rate, seeds and cursor phase (0.37 and
-0.81 of an ADC sample for spans A and B).
+use the same channel and echo and differ in rate, seeds and cursor phase
+(0.37 and 0.81 of an ADC sample for spans A and B). The symbol counts are
+far-end symbols.
 
-=========== ========= ======= ======= ======= ===================== ========
-Case        Training  Data    ppm A   ppm B   Channel taps (T/2)    Samples
-=========== ========= ======= ======= ======= ===================== ========
-workload    20,000    0       +50     -50     1, 0.08, -0.04, 0.02  79,248
-data        3,000     12,000  +50     -50     1, 0.08, -0.04, 0.02  59,452
-offset      2,000     14,000  +1000   -1000   1, 0.06, -0.03        63,470
-tail        12,000    0       0       0       1, 0.05               47,569
-=========== ========= ======= ======= ======= ===================== ========
+=========== ====== ======== ======= ======= ======= ===================== ========
+Case        Quiet  Training Data    ppm A   ppm B   Channel taps (T/2)    Samples
+=========== ====== ======== ======= ======= ======= ===================== ========
+workload    2,000  20,000   0       +50     -50     1, 0.08, -0.04, 0.02  87,166
+data        2,000  1,000    11,000  +50     -50     1, 0.08, -0.04, 0.02  55,493
+offset      2,000  1,000    11,000  +1000   -1000   1, 0.06, -0.03        55,544
+tail        4,000  8,000    0       0       0       1, 0.05               47,569
+=========== ====== ======== ======= ======= ======= ===================== ========
 
 4.2 Files
 ---------
 
 Each case folder contains ``far_a.hex`` and ``far_b.hex`` (one 16-bit ADC
 sample per line, 4 hex digits), ``payload_a.hex`` and ``payload_b.hex``
-(one triplet per line, one hex digit) and ``case.txt``. The hex files
-start with a ``//`` comment line that names the command. The following
-table gives the keys of ``case.txt``.
+(one triplet per line before scrambling, one hex digit) and ``case.txt``.
+The hex files start with a ``//`` comment line that names the command.
+The following table gives the keys of ``case.txt``. The key ``schedule``
+appears once per host write.
 
 ====================== =========================================================
 Key                    Value
 ====================== =========================================================
 samples                Lines of data in each far_x.hex
 ppm_a, ppm_b           Far-end rate offsets
-train_symbols          Far-end training symbols before data
+quiet_symbols          Silent far-end symbols before training
+train_symbols          Far-end training symbols
 data_symbols           Far-end data symbols, the lines of each payload file
 first_data_sample_x    ADC sample nearest to the cursor of the first data
                        symbol, -1 without data
 first_data_time_x      The same instant in ADC samples with its fraction
-first_symbol_time_x    Cursor instant of far-end symbol 0 in ADC samples
+first_symbol_time_x    Cursor instant of far-end symbol 0 (the first silent
+                       symbol) in ADC samples
+first_training_time_x  Cursor instant of the first training symbol
 seed                   Case seed
 train_seed_x           Far-end training PRBS seed
 payload_seed_x         Far-end payload PRBS seed
 isi                    Channel taps at T/2 spacing, cursor first
 precoder_taps          Far-end precoder taps P_1 onwards, or 0
 noise_rms              White noise in ADC counts
-peak_x                 Largest absolute sample
+peak_x                 Largest absolute far-end sample
+echo_delays            Delays d_j of the echo path in half-symbols (section 3.3)
+echo_gains             Gains g_j in ADC counts per unit of x
+echo_peak              Largest echo over 3,000 symbols of the span's training
+schedule               Host write: local symbol from the entry to training,
+                       MU value, LOOP value (section 2.3)
+mode_data_delay        Far-end symbols from the arrival of the first data
+                       symbol to the MODE write, -1 without data
 generator              Command that made the case
 description            Purpose of the case
 ====================== =========================================================
@@ -232,9 +343,9 @@ The following table gives the file sizes in bytes of the run
 =========== ============ ============ ================ ================
 Case        far_a.hex    far_b.hex    payload_a.hex    payload_b.hex
 =========== ============ ============ ================ ================
-workload    396,311      396,311      71               71
-data        297,327      297,327      24,067           24,067
-offset      317,419      317,419      28,069           28,069
+workload    435,901      435,901      71               71
+data        277,532      277,532      22,067           22,067
+offset      277,789      277,789      22,069           22,069
 tail        237,912      237,912      67               67
 =========== ============ ============ ================ ================
 
@@ -254,6 +365,12 @@ test_trellis_viterbi.py    Successors and predecessors of the trellis, PRBS
                            of levels shifted by whole 32-level periods and
                            folded, no triplet error at 900 counts of noise
                            where the slicer makes more than 20 errors
+test_scrambler.py          The descrambler recovers every payload bit from
+                           line bit 23 on from 23 start states, and one with
+                           a wrong tap does not. All-zero payload gives a
+                           line with 50 +- 3% positive samples and a mean
+                           below 3% of the rms, and the same fill without
+                           the scrambler gives only negative samples
 test_precoder.py           The precoder with nonzero taps through the matching
                            post-cursor channel and the modulo slicer returns
                            every level, and the same channel without the
@@ -271,18 +388,20 @@ test_timing_rec.py         Outputs per slot for nominal, fast and slow far
                            ends, interpolation of a ramp
 test_elastic_store.py      Inactive store, fill to center, underflow and
                            overflow slips, reader time-out
-test_span.py               Error-free payload through the whole receiver at
-                           MU_ECHO 15 and failure at MU_ECHO 8, residual of the
-                           hybrid and sparse echo paths
+test_span.py               Error-free payload through the whole receiver and
+                           descrambler at MU_ECHO 15 and failure at MU_ECHO 8,
+                           residual below 120 counts rms of a smooth DAC echo
+                           and above 500 of the stepped echo on a silent line,
+                           refusal of an echo delay within the pulse span
 test_vectors.py            The tail case rebuilds byte for byte, and every
                            committed file follows the format of section 4.2
 ========================== ====================================================
 
-A run with a deliberate fault in one model file at a time (the store
-dropping 9 triplets, a wrong Viterbi predecessor, a wrong trellis state
-update, the fill loop sign, the timing NCO fraction, the last-tap register
-phase, the modulo slicer level and the ADC rounding) failed between one
-and five tests each.
+The earlier run with a deliberate fault in one model file at a time (the
+store dropping 9 triplets, a wrong Viterbi predecessor, a wrong trellis
+state update, the fill loop sign, the timing NCO fraction, the last-tap
+register phase, the modulo slicer level and the ADC rounding) was not
+repeated after the scrambler and echo changes.
 
 6. Results
 ==========
@@ -291,130 +410,72 @@ and five tests each.
 -----------------------------------
 
 The following table gives the model receiver on the committed vectors
-without echo. Each row is one run of ``python3 model/receive.py`` with the
-arguments given. The training errors are counted over the last 1,000
-training symbols, and the data errors after the first 2,000 data symbols.
+with the echo of each case and the schedule of section 2.3. Each row is
+one run of ``python3 model/receive.py --case CASE --span SPAN``. The
+residual is the echo-cancelled rms over the last 100 local symbols before
+the far-end signal arrives. The training errors are counted over the last
+1,000 training symbols (all of them in data and offset), and the triplet
+errors over every data triplet after the first 24 (16 from the reset
+survivor memory and 8 while the descrambler falls into step).
 
-================================== ============ =========== =========== ===========
-Arguments                          Training     Far end     Slicer      Triplet
-                                   errors       rate found  errors      errors
-================================== ============ =========== =========== ===========
---case data --span a               12 of 999    +997.6 ppm  9359 of     8701 of
-                                                            9976        9960
---case data --span b               1 of 999     +595.6 ppm  9338 of     8671 of
-                                                            9992        9976
---case data --span a --mu-echo 15  0 of 999     +52.1 ppm   0 of 9988   0 of 9972
---case data --span b --mu-echo 15  0 of 999     -49.4 ppm   0 of 9986   0 of 9970
---case data --span a --mu-echo 12  0 of 999     -141.2 ppm  2830 of     2324 of
-                                                            9987        9971
---case data --span a --mu-echo 8   12 of 999    -256.2 ppm  8925 of     8049 of
---mu-echo-data 15                                           9988        9972
---case offset --span a             0 of 999     +1001.0 ppm 0 of 12000  0 of 12000
---mu-echo 15
---case offset --span b             0 of 999     -998.6 ppm  0 of 11986  0 of 11970
---mu-echo 15
---case workload --span a           2 of 988     +63.8 ppm
---case workload --span b           3 of 986     -27.6 ppm
---case tail --span a               3 of 985     +5.4 ppm
---case tail --span a --mu-echo 15  0 of 985     +1.6 ppm
-================================== ============ =========== =========== ===========
+=========== ==== ========= ========== ============ =========== =============
+Case        Span Residual  Training   Far end      Slicer      Triplet
+                 (counts)  errors     rate found   errors      errors
+=========== ==== ========= ========== ============ =========== =============
+workload    A    70.9      0 of 988   +55.8 ppm
+workload    B    70.8      0 of 986   -43.5 ppm
+data        A    78.3      0 of 1000  +50.8 ppm    3 of 10987  0 of 10963
+data        B    78.2      1 of 1000  -49.6 ppm    4 of 10985  0 of 10961
+offset      A    65.7      2 of 1000  +998.6 ppm   39 of 10999 0 of 10989
+offset      B    65.9      3 of 1000  -999.1 ppm   11 of 10985 0 of 10961
+tail        A    13.9      0 of 985   +1.9 ppm
+tail        B    13.9      0 of 985   +1.7 ppm
+=========== ==== ========= ========== ============ =========== =============
 
-With the reset value of MU_ECHO (8) the data case fails in both spans. The
-echo update takes the far-end signal as its error, so every tap moves by
-a quarter of the far-end sample on every update, and the canceller adds
-noise whether an echo is present or not. In span A the echo-cancelled
-samples have 4,953 counts rms over the last 4,000 slots against 4,631 at
-MU_ECHO 15, which puts the added noise at about -9 dB of the far-end
-signal. The 2-PAM training tolerates it with a few decision
-errors per thousand, but the PAM16 slicer does not, and the timing loop
-then leaves lock. Lowering the step at the change to data mode does not
-help, because the tap noise of training stays in the taps and decays only
-at the new, smaller step. With MU_ECHO 15 from the start both spans decode
-every triplet, at MU_ECHO 12 the Viterbi decoder corrects only part of
-the slicer errors.
+Every data triplet after the first 24 is decoded in both spans of both
+data cases. The training errors lie in the first symbols of far-end
+training, while the timing loop acquires. In the offset case the store of
+span A (far end at +1000 ppm) slipped once by overflow at local symbol
+11,428 and that of span B once by underflow at local symbol 10,501, with
+the other span reading from the change to data mode at the local rate.
 
-In the offset case the store of span A (far end at +1000 ppm) slipped
-once by overflow at local symbol 10,444, and that of span B once by
-underflow at local symbol 9,486, with the other span reading from the
-change to data mode at the local rate.
+With ``mode_data_delay`` at 2 instead of 4 (a run on the offset case,
+span B, with the earlier vectors of 1,000 training symbols) one training
+symbol was decoded in data mode and one triplet error followed 9 symbols
+later.
 
-6.2 Receiver with an echo
--------------------------
+6.2 Failing variants
+--------------------
 
-The following table gives runs with the echo paths of section 3.3 and
-2,000 training symbols, as in the testbench, or the whole case.
+The following table gives runs that show what the schedule and the
+scrambler are needed for. Each row is one run of
+``python3 model/receive.py`` with the arguments given.
 
-=================================================== =========== ========== ===========
-Arguments                                           Training    Far end    Triplet
-                                                    errors      rate found errors
-=================================================== =========== ========== ===========
---case data --span a --train 2000 --echo sparse     535 of 999  +1009.6    8765 of
-                                                                ppm        9961
---case data --span a --train 2000 --echo sparse     0 of 999    -1272.4    8106 of
---preload-echo --mu-echo 15                                     ppm        9969
---case data --span a --train 2000 --echo hybrid     0 of 999    +51.3 ppm  0 of 9972
---preload-echo --mu-echo 15
---case data --span b --train 2000 --echo hybrid     0 of 999    -48.0 ppm  0 of 9970
---preload-echo --mu-echo 15
---case data --span a --echo hybrid --mu-echo 10     1 of 999    +1229.0    8645 of
---mu-echo-data 15                                               ppm        9973
---case tail --span a --echo hybrid                  523 of 1000 +1331.8
-                                                                ppm
---case tail --span a --echo hybrid --mu-echo 10     0 of 985    -11.1 ppm
---case tail --span a --echo sparse --mu-echo 10     532 of 1000 -967.9 ppm
-=================================================== =========== ========== ===========
+============================================================== =============
+Arguments                                                      Result
+============================================================== =============
+``--case data --span a --schedule 0:0fff:00ff,1900:0ca8:0064,  9614 of 10961
+2300:0caa:0064,2600:0cac:0064,2900:0caf:0064``                 triplet errors
+``--case tail --span a --sign-from-previous-sweep``            583.8 counts
+                                                               residual,
+                                                               training error
+                                                               rms 1218
+``--case tail --span a``                                       13.9 counts,
+                                                               rms 187
+``--case data --span a --local-fill``                          0 of 10963
+                                                               triplet errors
+============================================================== =============
 
-A smooth echo is cancelled and the data case decodes without error when
-the echo taps start near their final values and MU_ECHO is 15. No run in
-which the canceller started from zero taps decoded the data, because a
-step small enough for PAM16 converges too slowly. At MU_ECHO 15 a tap
-moves by 2^-9 of the error per update, so with training samples of +-1024
-the time constant is 2^33 / (64 x 1024), about 131,000 symbols. With MU_ECHO 8 and an echo the timing loop settles at
-about 1,300 ppm off the far end, where the FFE follows the drifting phase
-and the sample line slips by one T/2 sample every few hundred symbols (a
-false lock that the training decisions show as 50% errors against the
-far-end sequence). The sparse echo fails in every setting, for the reason
-given in section 3.3.
-
-6.3 Fill sent by the span's own transmitter
--------------------------------------------
-
-The following table gives the data case with MU_ECHO 15 while the span's
-own transmitter sends fill (triplet 000), as it does whenever the other
-span's store answers fill.
-
-================================================================ ===========
-Arguments                                                        Triplet
-                                                                 errors
-================================================================ ===========
---case data --span a --mu-echo 15 --local-fill                   3689 of
-                                                                 9972
---case data --span a --mu-echo 15 --local-fill --echo hybrid     3474 of
---preload-echo --train 2000                                      9967
-================================================================ ===========
-
-
-Fill maps to levels 0 and 2 only, so every transmit sample is negative and
-every echo update moves all taps of a phase by the same step. Each update
-then shifts the echo estimate by an amount that follows the far-end
-sample, so the estimate takes a wandering offset, and the floor of asr in
-the step adds a steady offset of about 2^(MU_ECHO - 7) counts (256 at
-MU_ECHO 15), because the floors no longer cancel between taps of either
-sign. The following table gives the mean of the echo-cancelled samples
-after the first 2,000 data symbols, from the lines that ``receive.py``
-prints.
-
-=============================================================== ======== =======
-Arguments                                                       Mean     Triplet
-                                                                (counts) errors
-=============================================================== ======== =======
---case data --span a --mu-echo 15                               8        0
---case data --span a --mu-echo 15 --local-fill                  431      3689
---case data --span a --mu-echo 15 --local-fill --hold-echo-data 175      0
-=============================================================== ======== =======
-
-With the echo update held in data mode (a switch of the model, not of the
-chip) the offset is fixed and the decoder makes no error.
+The first run trains the echo only during the 1,000 far-end training
+symbols with a gear shift of MU_ECHO from 8 to 15. The timing loop settled
+at -905 ppm against a far end at +50 ppm and nearly every triplet was
+wrong. In the tail case, loading the last-tap sign register after every
+sweep gives the phase 1 last taps the sign of tap 94, so they never adapt,
+and the residual stays at about 600 counts against 14 when converged. The
+training error rms (in FFE output units of 16,384 per decision) shows the
+same echo. With the scrambler a span whose own transmitter sends fill
+decodes every triplet, where the earlier model without it made 3,689
+errors.
 
 7. Choices and Open Points
 ==========================
@@ -427,7 +488,9 @@ documents, or differ between them. The model takes the choice given.
   returns to 8.
 * The model takes the ADC sample timing of section 2.2 and a symbol grid
   that starts at core cycle 0. The testbench has its own phase between
-  the two.
+  the two, which shifts the echo by a fraction of a half-symbol and moves
+  part of the tail echo from tap 191 of phase 0 to a tap that does not
+  exist.
 * The far-end symbol start is 3 cycles after the end of the slot of its
   on-time sample, and its triplet 69 cycles after the start. Only the
   store model uses these times, and they decide the adaptation flags only
@@ -438,9 +501,11 @@ documents, or differ between them. The model takes the choice given.
   starts, as the span transmitter's history does.
 * The store model of ``receive.py`` reads once per local symbol from the
   change to data mode and ignores the other span's own start.
-* The reset value of MU_ECHO (8) and a transmitter that sends fill both
-  defeat data mode in the model (sections 6.1 and 6.3). Neither is a
-  choice of the model, and both are left to the specification.
+* The echo canceller cannot converge from zero taps while the far end
+  trains (section 2.3). The cases therefore start with a silent far end,
+  which the startup of a real line also gives. A host preload of the echo
+  taps is not used, because the model's taps depend on the testbench's
+  phase between the ADC and core clocks.
 
 8. Not Covered
 ==============
@@ -449,6 +514,8 @@ The model does not cover the ADC receiver reset (``adc_hold``) and the
 recentering of the fill loop after it, the restart of the units after idle
 mode, the register bus, host tap accesses and their timing, BIST, the
 ``eq_port`` queue and its stalls (which do not change the arithmetic), the
-DAC serializer, the interrupt and SLIP_COUNT registers, and cycle-level
-latency. The precoder of the span transmitter is modeled, but every
-committed case uses far-end precoder taps of 0.
+DAC serializer beyond the fixed word times of section 3.3, the interrupt
+and SLIP_COUNT registers, and cycle-level latency. The delay between a
+host write and the span is taken as zero. The precoder of the span
+transmitter is modeled, but every committed case uses far-end precoder
+taps of 0, and no case adds noise.

@@ -14,28 +14,46 @@ os.environ.setdefault("OMP_NUM_THREADS", "1")
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from h2r.far_end import (ADC_RATE_HZ, LOCAL_BAUD, PULSE_SPAN,  # noqa: E402
-                         Channel, FarEnd)
+                         Channel, DacEcho, FarEnd)
+from h2r.tx_encoder import MODE_TRAINING, Transmitter  # noqa: E402
 
 # ------------------------------------------------------------------------------
 # Cases
 # ------------------------------------------------------------------------------
 # Training and payload seeds of each far end are derived from the case seed.
+# Every far end is silent for quiet_symbols, while the span trains its echo
+# canceller from the host schedule, and then starts its training.
+SCHEDULE = (
+    (0, 0x0FFF, 0x00FF),
+    (300, 0x0FF6, 0x00FF),
+    (1900, 0x0CAF, 0x0064),
+)
+
+# MODE is written to data this many far-end symbols after the cursor of the
+# first data symbol reaches the ADC port. With fewer, a training symbol is
+# decoded in data mode and can start an error event.
+MODE_DATA_DELAY = 4
+
 CASES = {
     "workload": dict(
-        train_symbols=20000, data_symbols=0, ppm_a=50.0, ppm_b=-50.0,
+        quiet_symbols=2000, train_symbols=20000, data_symbols=0, ppm_a=50.0, ppm_b=-50.0,
         seed=0x1A2B, isi=(1.0, 0.08, -0.04, 0.02),
+        echo_delays=(5, 6, 7, 8, 9), echo_gains=(6.0, -2.5, 1.2, -0.6, 0.3),
         description="Both far ends in training only, sustained full load"),
     "data": dict(
-        train_symbols=3000, data_symbols=12000, ppm_a=50.0, ppm_b=-50.0,
+        quiet_symbols=2000, train_symbols=1000, data_symbols=11000, ppm_a=50.0, ppm_b=-50.0,
         seed=0x2C3D, isi=(1.0, 0.08, -0.04, 0.02),
+        echo_delays=(5, 6, 7, 8, 9, 10), echo_gains=(6.5, -3.0, 1.5, -0.8, 0.4, -0.2),
         description="Training then TC-PAM16 data, decision error rate"),
     "offset": dict(
-        train_symbols=2000, data_symbols=14000, ppm_a=1000.0, ppm_b=-1000.0,
+        quiet_symbols=2000, train_symbols=1000, data_symbols=11000, ppm_a=1000.0, ppm_b=-1000.0,
         seed=0x3E4F, isi=(1.0, 0.06, -0.03),
+        echo_delays=(6, 7, 8, 9, 10), echo_gains=(5.0, -3.0, 1.6, -0.8, 0.4),
         description="Far ends at +-1000 ppm, elastic store slips"),
     "tail": dict(
-        train_symbols=12000, data_symbols=0, ppm_a=0.0, ppm_b=0.0,
+        quiet_symbols=4000, train_symbols=8000, data_symbols=0, ppm_a=0.0, ppm_b=0.0,
         seed=0x4A5B, isi=(1.0, 0.05),
+        echo_delays=(188, 380), echo_gains=(0.6, -0.5),
         description="Training only at 0 ppm, echo tail convergence"),
 }
 
@@ -58,11 +76,22 @@ def derived_seeds(seed):
 
 def build_span(case, ppm, phase, train_seed, payload_seed):
     far_end = FarEnd(case["train_symbols"], case["data_symbols"],
-                     train_seed, payload_seed, case.get("precoder_taps"))
+                     train_seed, payload_seed, case.get("precoder_taps"),
+                     case["quiet_symbols"])
     channel = Channel(ppm, case["isi"],
                       first_time=PULSE_SPAN * ADC_RATE_HZ / LOCAL_BAUD + phase,
                       noise_rms=case.get("noise_rms", 0.0))
     return far_end, channel
+
+
+def echo_peak(case, symbols=3000):
+    """Largest echo of the span's own training sequence, in ADC counts."""
+    transmitter = Transmitter()
+    transmitter.set_mode(MODE_TRAINING)
+    transmit = [transmitter.next_sample() for _ in range(symbols)]
+    echo = DacEcho(case["echo_delays"], case["echo_gains"])
+    samples = int((symbols - 16) * ADC_RATE_HZ / LOCAL_BAUD)
+    return max(abs(echo(index, transmit)) for index in range(samples))
 
 
 def write_lines(path, header, lines):
@@ -74,7 +103,9 @@ def write_lines(path, header, lines):
 
 def generate_case(name, case, out_dir, command):
     seeds = derived_seeds(case["seed"])
-    symbols = case["train_symbols"] + case["data_symbols"]
+    training = case["quiet_symbols"]
+    data = training + case["train_symbols"]
+    symbols = data + case["data_symbols"]
     spans = {
         "a": build_span(case, case["ppm_a"], PHASE_A,
                         seeds["train_seed_a"], seeds["payload_seed_a"]),
@@ -95,8 +126,9 @@ def generate_case(name, case, out_dir, command):
         write_lines(os.path.join(case_dir, "payload_%s.hex" % span), header,
                     ("%x" % triplet for triplet in far_end.payload))
         # -1 marks a case without data symbols
+        info["first_training_time_" + span] = "%.4f" % channel.symbol_time(training)
         if case["data_symbols"]:
-            first_data = channel.symbol_time(case["train_symbols"])
+            first_data = channel.symbol_time(data)
             info["first_data_sample_" + span] = int(round(first_data))
             info["first_data_time_" + span] = "%.4f" % first_data
         else:
@@ -109,6 +141,7 @@ def generate_case(name, case, out_dir, command):
         ("samples", sample_count),
         ("ppm_a", "%+.1f" % case["ppm_a"]),
         ("ppm_b", "%+.1f" % case["ppm_b"]),
+        ("quiet_symbols", case["quiet_symbols"]),
         ("train_symbols", case["train_symbols"]),
         ("data_symbols", case["data_symbols"]),
         ("first_data_sample_a", info["first_data_sample_a"]),
@@ -117,6 +150,8 @@ def generate_case(name, case, out_dir, command):
         ("first_data_time_b", info["first_data_time_b"]),
         ("first_symbol_time_a", info["first_symbol_time_a"]),
         ("first_symbol_time_b", info["first_symbol_time_b"]),
+        ("first_training_time_a", info["first_training_time_a"]),
+        ("first_training_time_b", info["first_training_time_b"]),
         ("seed", "0x%04x" % case["seed"]),
     ]
     keys += [(key, "0x%04x" % value) for key, value in seeds.items()]
@@ -127,6 +162,13 @@ def generate_case(name, case, out_dir, command):
         ("noise_rms", "%g" % case.get("noise_rms", 0.0)),
         ("peak_a", info["peak_a"]),
         ("peak_b", info["peak_b"]),
+        ("echo_delays", " ".join("%d" % delay for delay in case["echo_delays"])),
+        ("echo_gains", " ".join("%g" % gain for gain in case["echo_gains"])),
+        ("echo_peak", echo_peak(case)),
+    ]
+    keys += [("schedule", "%d 0x%04x 0x%04x" % entry) for entry in SCHEDULE]
+    keys += [("mode_data_delay", MODE_DATA_DELAY if case["data_symbols"] else -1)]
+    keys += [
         ("generator", command),
         ("description", case["description"]),
     ]
@@ -166,7 +208,7 @@ far_a.hex         One 16-bit ADC sample per line (4 hex digits, two's
 far_b.hex         The same for span B
 payload_a.hex     One triplet {{b2, b1, b0}} per line (one hex digit), one per
                   far-end data symbol of span A's far end, from the first
-                  data symbol
+                  data symbol, before scrambling
 payload_b.hex     The same for span B
 case.txt          Lines of key and value, described in the reference model
                   datasheet
@@ -175,16 +217,18 @@ case.txt          Lines of key and value, described in the reference model
 2. Cases
 ========
 
-The following table gives the cases.
+The following table gives the cases in far-end symbols. Each far end is
+silent for the quiet symbols, then trains and then sends data.
 
 {table}
 """
 
 
 def readme_table():
-    rows = [("Case", "Training", "Data", "ppm A", "ppm B", "Use")]
+    rows = [("Case", "Quiet", "Training", "Data", "ppm A", "ppm B", "Use")]
     for name, case in CASES.items():
-        rows.append((name, str(case["train_symbols"]), str(case["data_symbols"]),
+        rows.append((name, str(case["quiet_symbols"]), str(case["train_symbols"]),
+                     str(case["data_symbols"]),
                      "%+g" % case["ppm_a"], "%+g" % case["ppm_b"], case["description"]))
     widths = [max(len(row[index]) for row in rows) for index in range(len(rows[0]))]
     rule = " ".join("=" * width for width in widths)

@@ -16,15 +16,15 @@ import numpy as np  # noqa: E402
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from h2r.elastic_store import ElasticStore  # noqa: E402
-from h2r.far_end import (ADC_RATE_HZ, LOCAL_BAUD, LocalEcho,  # noqa: E402
-                         SparseEcho)
+from h2r.far_end import ADC_RATE_HZ, LOCAL_BAUD, DacEcho, SparseEcho  # noqa: E402
 from h2r.span import (ADC_LATENCY_CYCLES, CYCLES_PER_ADC_SAMPLE,  # noqa: E402
                       CYCLES_PER_SYMBOL, Span, SpanSettings)
 from h2r.tx_encoder import (MODE_DATA, MODE_TRAINING, Prbs15,  # noqa: E402
-                            TrellisEncoder, payload_triplets)
+                            Scrambler, TrellisEncoder, payload_triplets)
 
 ALIGN_WINDOW = 1000
 SEARCH = 64
+LOCAL_SEED = 0x1234
 
 
 def read_hex(path, bits):
@@ -42,12 +42,45 @@ def read_hex(path, bits):
 
 
 def read_case(path):
+    """Keys that repeat, such as schedule, give a list."""
     info = {}
     with open(path) as handle:
         for line in handle:
             key, _, value = line.strip().partition(" ")
-            info[key] = value.strip()
+            value = value.strip()
+            if key in info:
+                if not isinstance(info[key], list):
+                    info[key] = [info[key]]
+                info[key].append(value)
+            else:
+                info[key] = value
     return info
+
+
+def case_schedule(info):
+    entries = info.get("schedule", [])
+    if not isinstance(entries, list):
+        entries = [entries]
+    schedule = []
+    for entry in entries:
+        symbol, mu, loop = entry.split()
+        schedule.append((int(symbol), int(mu, 16), int(loop, 16)))
+    return schedule
+
+
+def parse_schedule(text):
+    schedule = []
+    for item in filter(None, text.split(",")):
+        symbol, mu, loop = item.split(":")
+        schedule.append((int(symbol), int(mu, 16), int(loop, 16)))
+    return schedule
+
+
+def apply_registers(span, mu, loop):
+    span.set_mu(mu_echo=mu & 15, mu_ffe=(mu >> 4) & 15, mu_dfe=(mu >> 8) & 15)
+    span.timing.loop_kp = loop & 15
+    span.timing.loop_ki = (loop >> 4) & 15
+    span.rate_conv.rc_shift = (loop >> 8) & 15
 
 
 def training_signs(seed, count):
@@ -55,14 +88,15 @@ def training_signs(seed, count):
     return np.array([1 if prbs.next_bit() else -1 for _ in range(count)])
 
 
-def payload_levels(payload):
+def line_levels(payload):
+    scrambler = Scrambler()
     encoder = TrellisEncoder()
-    return np.array([encoder.encode(triplet) for triplet in payload])
+    return np.array([encoder.encode(scrambler.scramble(triplet)) for triplet in payload])
 
 
 def training_offset(decisions, signs, center):
-    """Far-end symbol index of decision 0, from the last training decisions."""
-    window = min(ALIGN_WINDOW, len(decisions))
+    """Far-end training symbol of decision 0, from the last training decisions."""
+    window = min(ALIGN_WINDOW, len(decisions), len(signs) // 2)
     tail = np.sign(decisions[-window:])
     base = len(decisions) - window
 
@@ -74,13 +108,9 @@ def training_offset(decisions, signs, center):
     return max(range(center - SEARCH, center + SEARCH), key=score)
 
 
-def converged_echo_taps(samples, echo, symbols=12000):
-    """Echo taps after training on the echo path with a silent far end,
-    as a host would write them through the tap windows."""
-    quiet = Span(SpanSettings(mu_echo=7))
-    quiet.run(np.zeros(samples, dtype=np.int64), symbols,
-              lambda n, span: span.set_mode(MODE_TRAINING), echo_path=echo)
-    return quiet.echo.taps.copy()
+def rms(values):
+    values = np.asarray(values, dtype=np.float64)
+    return float(np.sqrt(np.mean(values ** 2))) if len(values) else 0.0
 
 
 def main():
@@ -88,18 +118,13 @@ def main():
     parser.add_argument("--cases", default="tests/cases")
     parser.add_argument("--case", default="data")
     parser.add_argument("--span", default="a", choices=["a", "b"])
-    parser.add_argument("--mu-echo", type=int, default=8)
-    parser.add_argument("--mu-echo-data", type=int, default=None)
-    parser.add_argument("--echo", choices=["none", "hybrid", "sparse"], default="none",
-                        help="echo path added to the ADC samples")
-    parser.add_argument("--writes", default="",
-                        help="register writes by local symbol, as symbol:field=value,... "
-                             "with field mu_echo, mu_ffe, mu_dfe, loop_kp or loop_ki")
-    parser.add_argument("--preload-echo", action="store_true",
-                        help="start from echo taps converged on the echo path alone")
-    parser.add_argument("--train", type=int, default=None,
-                        help="far-end training symbols before data, counted back from the first data "
-                             "symbol (default all of the case)")
+    parser.add_argument("--echo", choices=["case", "none", "sparse"], default="case",
+                        help="echo added to the ADC samples: the case's DAC echo path, none, "
+                             "or the stepped echo of the earlier testbench")
+    parser.add_argument("--schedule", default=None,
+                        help="MU and LOOP writes as symbol:mu:loop,... in hex, instead of the case's")
+    parser.add_argument("--sign-from-previous-sweep", action="store_true",
+                        help="load the last-tap sign register after every sweep (wrong schedule)")
     parser.add_argument("--hold-echo-data", action="store_true",
                         help="stop the echo update in data mode (no register does this)")
     parser.add_argument("--local-fill", action="store_true",
@@ -112,103 +137,116 @@ def main():
     info = read_case(os.path.join(case_dir, "case.txt"))
     adc = read_hex(os.path.join(case_dir, "far_%s.hex" % arguments.span), 16)
     payload = read_hex(os.path.join(case_dir, "payload_%s.hex" % arguments.span), 4)
+    quiet_symbols = int(info["quiet_symbols"])
     train_symbols = int(info["train_symbols"])
     data_symbols = int(info["data_symbols"])
-    settings = SpanSettings(mu_echo=arguments.mu_echo)
+    schedule = (parse_schedule(arguments.schedule) if arguments.schedule is not None
+                else case_schedule(info))
 
-    # Far ends start so that --train symbols of training precede the data,
-    # and data mode is written two far-end symbols after the first data
-    # symbol reaches the ADC port, as the testbench does. The write reaches
-    # the span about two symbols later.
+    # MODE is set to data mode_data_delay far-end symbols after the first data
+    # symbol reaches the ADC port, and the write reaches the span about two
+    # symbols later.
     period = ADC_RATE_HZ / (LOCAL_BAUD * (1.0 + float(info["ppm_" + arguments.span]) * 1e-6))
-    first_data = float(info["first_data_time_" + arguments.span])
-    skipped = 0
-    if arguments.train is not None and data_symbols:
-        start = max(0, int(first_data - arguments.train * period))
-        skipped = int(round(start / period))
-        adc = adc[start:]
-        first_data -= start
     local_symbols = int(len(adc) * LOCAL_BAUD / ADC_RATE_HZ) - 16
     if data_symbols:
-        arrival = (first_data + 2.0 * period) * CYCLES_PER_ADC_SAMPLE + ADC_LATENCY_CYCLES
+        first_data = float(info["first_data_time_" + arguments.span])
+        delay = float(info["mode_data_delay"])
+        arrival = (first_data + delay * period) * CYCLES_PER_ADC_SAMPLE + ADC_LATENCY_CYCLES
         switch = int(arrival // CYCLES_PER_SYMBOL) + 3
     else:
         switch = local_symbols + 1
+    first_training = float(info["first_training_time_" + arguments.span])
+    far_start = int((first_training - 8 * period) * CYCLES_PER_ADC_SAMPLE // CYCLES_PER_SYMBOL)
 
     writes = {}
-    for item in filter(None, arguments.writes.split(",")):
-        symbol, _, assignment = item.partition(":")
-        field, _, value = assignment.partition("=")
-        writes.setdefault(int(symbol), []).append((field, int(value)))
+    for symbol, mu, loop in schedule:
+        writes[symbol] = (mu, loop)
 
     def host(n, span):
         if n == 0:
             span.set_mode(MODE_TRAINING)
-        for field, value in writes.get(n, []):
-            if field.startswith("mu_"):
-                span.set_mu(**{field: value})
-            else:
-                setattr(span.timing, field, value)
+        if n in writes:
+            apply_registers(span, *writes[n])
+        if n == far_start:
+            span.quiet_taps = span.echo.taps.copy()
         if n == switch:
             span.set_mode(MODE_DATA)
-            span.set_mu(mu_echo=arguments.mu_echo_data)
             span.switch_slot = len(span.trace["echo"])
             span.echo_hold = arguments.hold_echo_data
 
-    local_payload = payload_triplets(Prbs15(0x1234), local_symbols + 1)
-    span = Span(settings)
-    echo = {"none": None, "hybrid": LocalEcho(), "sparse": SparseEcho()}[arguments.echo]
-    if arguments.preload_echo:
-        span.echo.taps[:] = converged_echo_taps(len(adc), echo)
+    local_payload = payload_triplets(Prbs15(LOCAL_SEED), local_symbols + 1)
+    span = Span(SpanSettings())
+    span.echo.last_tap_from_previous_sweep = arguments.sign_from_previous_sweep
+    if arguments.echo == "case":
+        delays = [int(value) for value in info["echo_delays"].split()]
+        gains = [float(value) for value in info["echo_gains"].split()]
+        echo = DacEcho(delays, gains)
+    else:
+        echo = {"none": None, "sparse": SparseEcho()}[arguments.echo]
     source = None if arguments.local_fill else (lambda n: local_payload[n])
-    span.run(adc, local_symbols, host, echo_path=echo, triplet_source=source)
+    transmit = span.run(adc, local_symbols, host, echo_path=echo, triplet_source=source)
+
+    print("echo taps at the end of the silent period, phase 0 and 1, largest in counts per unit:")
+    for phase in range(2):
+        taps = span.quiet_taps[phase] / float(1 << 18)
+        order = np.argsort(-np.abs(taps))[:6]
+        print("  " + ", ".join("%d: %.3f" % (tap, taps[tap]) for tap in sorted(order)))
+    print("case %s span %s, echo %s, schedule %s" % (
+        arguments.case, arguments.span, arguments.echo,
+        " ".join("%d:%04x:%04x" % entry for entry in schedule) or "none"))
+
+    # residual echo while the far end is silent
+    echo_error = np.array(span.trace["echo"], dtype=np.float64)
+    for end in (far_start // 4, far_start // 2, 3 * far_start // 4, far_start):
+        print("echo-cancelled rms %6.1f over local symbols %d to %d (far end silent)" % (
+            rms(echo_error[2 * max(0, end - 100):2 * end]), max(0, end - 100), end))
+    if echo is not None:
+        covered = min(len(adc), int((len(transmit) - 8) * ADC_RATE_HZ / LOCAL_BAUD))
+        reference = np.array([echo(index, transmit) for index in range(covered)], dtype=np.float64)
+        print("echo peak %d in training, %d in data mode" % (
+            np.abs(reference[:int(switch * 3.95)]).max(),
+            np.abs(reference[int(switch * 3.96) + 16:]).max() if data_symbols else 0))
+        combined = np.abs(reference + np.asarray(adc[:covered], dtype=np.float64)).max()
+        print("largest ADC sample with the echo %d" % combined)
 
     trace = span.trace
     error = np.array(trace["error"], dtype=np.float64)
     mode = np.array(trace["mode"])
-    print("case %s span %s, MU_ECHO %d, writes %s, data MU_ECHO %s, echo %s" % (
-        arguments.case, arguments.span, arguments.mu_echo, arguments.writes or "none",
-        arguments.mu_echo_data if arguments.mu_echo_data is not None else "unchanged",
-        arguments.echo))
-    echo_error = np.array(trace["echo"], dtype=np.float64)
-    print("echo-cancelled sample rms %.0f over the last 4000 slots" % np.sqrt(np.mean(echo_error[-4000:] ** 2)))
-    training = error[mode == MODE_TRAINING]
-    for start in range(0, len(training) - 499, max((len(training) - 500) // 6, 1)):
-        chunk = training[start:start + 500]
-        print("training error rms %6.0f at decision %d (of 16384)" % (np.sqrt(np.mean(chunk ** 2)), start))
     signs = training_signs(int(info["train_seed_" + arguments.span], 16), train_symbols)
     decided = np.sign(np.array(trace["decision"], dtype=np.int64)[mode == MODE_TRAINING])
-    offset = training_offset(decided[:max(0, min(len(decided), train_symbols - skipped) - 20)],
-                             signs, skipped - 14)
-    print("first decision is far-end symbol %d" % offset)
+    offset = training_offset(decided[:max(0, min(len(decided), quiet_symbols + train_symbols) - 20)],
+                             signs, -quiet_symbols - 14)
     index = np.arange(len(decided)) + offset
-    counted = max(skipped, train_symbols - 1000)
+    counted = max(0, train_symbols - 1000)
     valid = (index >= counted) & (index < train_symbols)
     wrong = int(np.sum(decided[valid] != signs[index[valid]]))
-    print("training decision errors %d of %d from far-end symbol %d" % (
+    print("training decision errors %d of %d from far-end training symbol %d" % (
         wrong, int(valid.sum()), counted))
     freq = float(np.mean(trace["freq"][-2000:]))
     print("timing freq %.0f (mean of the last 2000 symbols), far end %+.1f ppm" % (
         freq, (2.0 ** 24 / freq - 1.0) * 1e6))
+    print("training error rms %.0f over the last 500 training decisions (of 16384)" % (
+        rms(error[mode == MODE_TRAINING][-500:])))
     if not data_symbols:
         return 0
 
     first = int(np.argmax(mode == MODE_DATA))
-    levels = payload_levels(payload)
+    levels = line_levels(payload)
     decided = (np.array(trace["decision"][first:]) // 2048 + 15) // 2
     lead = first + offset - train_symbols
     start = max(0, -lead)
     count = min(len(decided) - start, len(levels) - max(lead, 0))
     decided = decided[start:start + count]
-    reference = levels[max(lead, 0):max(lead, 0) + count]
-    slicer_errors = decided != reference
+    reference_levels = levels[max(lead, 0):max(lead, 0) + count]
+    slicer_errors = decided != reference_levels
     data_error = error[first + start:first + start + count]
 
-    # the first 16 triplets of data mode come from the reset survivor memory
+    # The first 16 triplets of data mode come from the reset survivor memory,
+    # and the descrambler needs 8 more to fall in step.
     triplets = np.array(span.triplets[16:])
     reference_payload = np.array(payload)
     shift = min(range(-40, 40), key=lambda s: np.sum(
-        triplets[max(0, s):max(0, s) + 1000] != reference_payload[max(0, -s):max(0, -s) + 1000]))
+        triplets[max(0, s) + 8:max(0, s) + 1000] != reference_payload[max(0, -s) + 8:max(0, -s) + 1000]))
     length = min(len(triplets) - max(0, shift), len(reference_payload) - max(0, -shift))
     triplet_errors = (triplets[max(0, shift):max(0, shift) + length]
                       != reference_payload[max(0, -shift):max(0, -shift) + length])
@@ -217,12 +255,17 @@ def main():
     data_echo = echo_error[span.switch_slot + 2 * settle:]
     print("echo-cancelled sample mean %.0f after %d data symbols" % (np.mean(data_echo), settle))
     print("data error rms %.0f over all, %.0f after %d symbols (of 2048)" % (
-        np.sqrt(np.mean(data_error ** 2)), np.sqrt(np.mean(data_error[settle:] ** 2)), settle))
+        rms(data_error), rms(data_error[settle:]), settle))
     print("slicer level errors %d of %d, %d of %d after %d symbols" % (
         slicer_errors.sum(), count, slicer_errors[settle:].sum(), count - settle, settle))
-    print("viterbi triplet errors %d of %d, %d of %d after %d symbols (triplet 16 + %d is payload %d)" % (
-        triplet_errors.sum(), length, triplet_errors[settle:].sum(), length - settle, settle,
-        max(0, shift), max(0, -shift)))
+    print("viterbi triplet errors %d of %d after 8, %d of %d after %d symbols "
+          "(triplet 16 + %d is payload %d)" % (
+              triplet_errors[8:].sum(), length - 8, triplet_errors[settle:].sum(),
+              length - settle, settle, max(0, shift), max(0, -shift)))
+
+    wrong = np.flatnonzero(triplet_errors[8:]) + 8
+    if len(wrong):
+        print("triplet errors at data triplets %s" % " ".join("%d" % (16 + value) for value in wrong[:12]))
 
     # store toward the other span, read once per local symbol from the switch
     store = ElasticStore()
@@ -235,7 +278,7 @@ def main():
         else:
             store.request(cycle)
             fills.append(store.fill)
-    running = [fill for fill, index in zip(fills, range(len(fills))) if index > 64]
+    running = fills[64:]
     print("store slips %d %s, fill %d to %d" % (
         store.slip_count, [(kind, cycle // CYCLES_PER_SYMBOL) for cycle, kind in store.slips],
         min(running), max(running)))

@@ -36,11 +36,13 @@ def raised_cosine(tau):
 # Far-end symbol stream
 # ------------------------------------------------------------------------------
 class FarEnd:
-    """Training symbols, then data symbols of the far end's own payload.
-    Samples are 12-bit transmit words, so one level unit is 128."""
+    """Silent symbols, training symbols, then data symbols of the far end's
+    own payload, scrambled on the line. Samples are 12-bit transmit words,
+    so one level unit is 128."""
 
     def __init__(self, train_symbols, data_symbols, training_seed,
-                 payload_seed, precoder_taps=None):
+                 payload_seed, precoder_taps=None, quiet_symbols=0):
+        self.quiet_symbols = quiet_symbols
         self.train_symbols = train_symbols
         self.data_symbols = data_symbols
         self.transmitter = Transmitter(precoder_taps, training_seed)
@@ -49,13 +51,15 @@ class FarEnd:
         self.samples = self._run()
 
     def _run(self):
-        samples = np.zeros(self.train_symbols + self.data_symbols, dtype=np.int64)
+        training = self.quiet_symbols
+        data = training + self.train_symbols
+        samples = np.zeros(data + self.data_symbols, dtype=np.int64)
         self.transmitter.set_mode(MODE_TRAINING)
-        for index in range(self.train_symbols):
+        for index in range(training, data):
             samples[index] = self.transmitter.next_sample()
         self.transmitter.set_mode(MODE_DATA)
         for index, triplet in enumerate(self.payload):
-            samples[self.train_symbols + index] = self.transmitter.next_sample(triplet)
+            samples[data + index] = self.transmitter.next_sample(triplet)
             self.levels.append(self.transmitter.last_level)
         return samples
 
@@ -114,44 +118,69 @@ class Channel:
 
 
 # ------------------------------------------------------------------------------
-# Echo of the span's own transmitter, for model runs only
+# Echo of the span's own DAC words
 # ------------------------------------------------------------------------------
-class LocalEcho:
-    """Echo of the span's DAC through the hybrid, in ADC counts. x[j] is held
-    from core cycle 224 j + DAC_DELAY for one symbol, and the ADC takes
-    sample k at core cycle 56.58 k. The response is a smooth main pulse
-    plus a slow exponential tail, both given per transmit unit."""
+CYCLES_PER_HALF_SYMBOL = 112
+# Core cycles from the start of symbol n to the rising dac_x_clk edge that
+# takes the first nibble of its first word (timer cycle 36)
+DAC_FIRST_NIBBLE = 34
+# Core cycles from the pin capture of an ADC frame to its adc_valid
+ADC_VALID_DELAY = 40
+ECHO_PULSE_SPAN = 4
 
-    DAC_DELAY = 30
-    SPAN = 160
-    STEPS = 64
 
-    def __init__(self, main_gain=2.0, main_peak=0.7, tail_gain=0.08, tail_symbols=40.0):
-        fine = np.arange(0, (self.SPAN + 1) * self.STEPS) / self.STEPS
-        impulse = main_gain * (fine / main_peak) * np.exp(1.0 - fine / main_peak)
-        impulse += tail_gain * np.exp(-fine / tail_symbols)
-        impulse[fine > self.SPAN - 1] = 0.0
-        # zero-order hold over one symbol
-        padded = np.concatenate((np.zeros(self.STEPS), impulse))
-        running = np.concatenate(([0.0], np.cumsum(padded) / self.STEPS))
-        self.hold = running[self.STEPS:] - running[:-self.STEPS]
+def echo_pulse(tau):
+    """Raised cosine of roll-off 0.5 on the T/2 grid, tau in half-symbols."""
+    tau = np.asarray(tau, dtype=np.float64)
+    denominator = 1.0 - (2.0 * ROLL_OFF * tau) ** 2
+    singular = np.abs(denominator) < 1e-9
+    safe = np.where(singular, 1.0, denominator)
+    pulse = np.sinc(tau) * np.cos(np.pi * ROLL_OFF * tau) / safe
+    pulse = np.where(singular, (np.pi / 4.0) * np.sinc(1.0 / (2.0 * ROLL_OFF)), pulse)
+    return np.where(np.abs(tau) < ECHO_PULSE_SPAN, pulse, 0.0)
+
+
+class DacEcho:
+    """Echo of the DAC word sequence w[m] (two equal words x per symbol):
+    y[m] = sum of g_j w[m - d_j], and e(t) = sum of y[m] p(t - t0_m) with
+    t0_m = 112 m + DAC_FIRST_NIBBLE core cycles and p the T/2 raised cosine.
+    ADC sample k is taken at core cycle 56.58 k, ADC_VALID_DELAY before its
+    adc_valid in the span model."""
+
+    def __init__(self, delays, gains):
+        if min(delays) <= ECHO_PULSE_SPAN:
+            raise ValueError("echo delays must exceed the pulse span")
+        self.delays = np.asarray(delays, dtype=np.int64)
+        self.gains = np.asarray(gains, dtype=np.float64)
         self.cycles_per_sample = CORE_CLOCK_HZ / ADC_RATE_HZ
+        self.symbols = np.zeros(1024)
+        self.known = 1
+
+    def _sync(self, transmit):
+        # symbols[j] is x[j], and transmit[j - 1] is x[j]
+        count = len(transmit) + 1
+        if count > len(self.symbols):
+            self.symbols = np.concatenate((self.symbols, np.zeros(count + 1024)))
+        if count > self.known:
+            self.symbols[self.known:count] = transmit[self.known - 1:count - 1]
+            self.known = count
+
+    def value(self, time, transmit):
+        centre = (time - DAC_FIRST_NIBBLE) / CYCLES_PER_HALF_SYMBOL
+        last = int(np.floor(centre)) + ECHO_PULSE_SPAN
+        if last < 0:
+            return 0.0
+        self._sync(transmit)
+        index = np.arange(last - 2 * ECHO_PULSE_SPAN + 1, last + 1)
+        source = index[:, None] - self.delays[None, :]
+        if source.max() >= 2 * self.known:
+            raise RuntimeError("echo needs a DAC word not yet sent")
+        words = np.where(source >= 0, self.symbols[np.maximum(source, 0) // 2], 0.0)
+        filtered = words @ self.gains
+        return float(np.dot(filtered, echo_pulse(centre - index)))
 
     def __call__(self, index, transmit):
-        # transmit[j - 1] is x[j], because x[0] is the idle sample
-        time = (index * self.cycles_per_sample - self.DAC_DELAY) / CYCLES_PER_SYMBOL
-        newest = min(int(np.floor(time)), len(transmit))
-        if newest < 1:
-            return 0
-        oldest = max(1, newest - self.SPAN + 2)
-        symbols = np.arange(oldest, newest + 1)
-        position = (time - symbols) * self.STEPS
-        lower = np.floor(position).astype(np.int64)
-        fraction = position - lower
-        lower = np.clip(lower, 0, len(self.hold) - 2)
-        gain = self.hold[lower] * (1.0 - fraction) + self.hold[lower + 1] * fraction
-        samples = np.asarray(transmit[oldest - 1:newest], dtype=np.float64)
-        return int(np.floor(np.dot(gain, samples) + 0.5))
+        return int(np.floor(self.value(index * self.cycles_per_sample, transmit) + 0.5))
 
 
 class SparseEcho:
@@ -162,7 +191,7 @@ class SparseEcho:
         self.taps = taps
         self.ns_per_sample = 1e9 / ADC_RATE_HZ
         self.ns_per_symbol = 1e9 / LOCAL_BAUD
-        self.dac_delay_ns = LocalEcho.DAC_DELAY * 1e9 / CORE_CLOCK_HZ
+        self.dac_delay_ns = DAC_FIRST_NIBBLE * 1e9 / CORE_CLOCK_HZ
 
     def __call__(self, index, transmit):
         time = index * self.ns_per_sample - self.dac_delay_ns

@@ -9,7 +9,8 @@ from .echo import EchoCanceller
 from .ffe import Ffe
 from .rate_conv import RateConverter
 from .timing_rec import TimingRecovery
-from .tx_encoder import MODE_DATA, MODE_IDLE, MODE_TRAINING, Transmitter
+from .tx_encoder import (MODE_DATA, MODE_IDLE, MODE_TRAINING, Descrambler,
+                         Transmitter)
 from .viterbi import Viterbi
 
 CYCLES_PER_SYMBOL = 224
@@ -49,6 +50,7 @@ class Span:
         self.ffe = Ffe(s.mu_ffe)
         self.dfe = DfeSlicer(s.mu_dfe)
         self.viterbi = Viterbi()
+        self.descrambler = Descrambler()
         self.transmitter = Transmitter(precoder_taps)
         self.mode = MODE_IDLE
         self.data_symbol = 0
@@ -57,6 +59,7 @@ class Span:
         self.switch_slot = 0
         self.trace = {"value": [], "decision": [], "error": [], "mode": [],
                       "symbol": [], "freq": [], "rc_freq": [], "echo": []}
+        self.line_triplets = []
         self.triplets = []
         self.triplet_cycles = []
 
@@ -68,7 +71,9 @@ class Span:
             value, decision, error = self.dfe.training(q, adapt)
         else:
             value, decision, error = self.dfe.data(q)
-            self.triplets.append(self.viterbi.decode(value))
+            line = self.viterbi.decode(value)
+            self.line_triplets.append(line)
+            self.triplets.append(self.descrambler.descramble(line))
             self.triplet_cycles.append(cycle)
         self.ffe.set_error(error)
         self.timing.detect(value, decision, self.timing.fresh)

@@ -44,6 +44,48 @@ def payload_triplets(prbs, count):
 
 
 # ------------------------------------------------------------------------------
+# Payload scrambler, x^23 + x^18 + 1
+# ------------------------------------------------------------------------------
+SCRAMBLER_BITS = 23
+SCRAMBLER_MASK = (1 << SCRAMBLER_BITS) - 1
+
+
+class Scrambler:
+    """history bit 0 is the newest line bit s[t-1]. The bits of a triplet
+    are taken b2 first."""
+
+    def __init__(self, history=SCRAMBLER_MASK):
+        self.history = history & SCRAMBLER_MASK
+
+    def _line_bit(self, bit):
+        return bit ^ ((self.history >> 17) & 1) ^ ((self.history >> 22) & 1)
+
+    def scramble(self, triplet):
+        line = 0
+        for position in (2, 1, 0):
+            bit = self._line_bit((triplet >> position) & 1)
+            self.history = ((self.history << 1) | bit) & SCRAMBLER_MASK
+            line |= bit << position
+        return line
+
+
+class Descrambler(Scrambler):
+    """Starts from an all-zero history, as after reset, and is in step after
+    23 line bits whatever its start."""
+
+    def __init__(self, history=0):
+        super().__init__(history)
+
+    def descramble(self, line):
+        triplet = 0
+        for position in (2, 1, 0):
+            bit = (line >> position) & 1
+            triplet |= self._line_bit(bit) << position
+            self.history = ((self.history << 1) | bit) & SCRAMBLER_MASK
+        return triplet
+
+
+# ------------------------------------------------------------------------------
 # Trellis code and mapping
 # ------------------------------------------------------------------------------
 def trellis_next(state, b0):
@@ -104,13 +146,15 @@ class Precoder:
 # ------------------------------------------------------------------------------
 class Transmitter:
     """One sample per symbol. The precoder history holds every sample sent
-    outside idle mode, including the training samples before data starts."""
+    outside idle mode, including the training samples before data starts.
+    The scrambler starts with all ones and keeps its state across modes."""
 
     def __init__(self, precoder_taps=None, training_seed=0x7FFF):
         self.training_seed = training_seed
         self.prbs = Prbs15(training_seed)
         self.encoder = TrellisEncoder()
         self.precoder = Precoder(precoder_taps)
+        self.scrambler = Scrambler()
         self.mode = MODE_IDLE
         self.last_level = None
 
@@ -127,7 +171,8 @@ class Transmitter:
             sample = TRAINING_SAMPLE if self.prbs.next_bit() else -TRAINING_SAMPLE
         elif self.mode == MODE_DATA:
             # fill is sent as triplet 000
-            level_index = self.encoder.encode(0 if triplet is None else triplet)
+            line = self.scrambler.scramble(0 if triplet is None else triplet)
+            level_index = self.encoder.encode(line)
             self.last_level = level_index
             sample = self.precoder.precode(level_amplitude(level_index))
         else:

@@ -4,7 +4,7 @@
 
 import numpy as np
 
-from h2r.far_end import PULSE_SPAN, Channel, FarEnd, LocalEcho, SparseEcho
+from h2r.far_end import PULSE_SPAN, Channel, DacEcho, FarEnd, SparseEcho
 from h2r.span import Span, SpanSettings
 from h2r.tx_encoder import MODE_DATA, MODE_TRAINING, Prbs15, payload_triplets
 
@@ -54,19 +54,34 @@ def test_default_echo_step_spoils_data_mode():
     assert payload_errors(span, far_end) > 100
 
 
-def echo_residual(echo, symbols=6000):
-    span = Span(SpanSettings(mu_echo=6))
-    span.run(np.zeros(int(symbols * 3.96) + 100, dtype=np.int64), symbols,
-             lambda n, span: span.set_mode(MODE_TRAINING) if n == 0 else None, echo_path=echo)
-    residual = np.array(span.trace["echo"][-2000:], dtype=np.float64)
+def echo_residual(echo, symbols=2400):
+    # The first training symbols after the all-ones seed are strongly
+    # correlated, so the echo update waits 300 symbols at MU_ECHO 15.
+    def host(n, span):
+        if n == 0:
+            span.set_mode(MODE_TRAINING)
+        if n == 300:
+            span.set_mu(mu_echo=6)
+
+    span = Span(SpanSettings(mu_echo=15))
+    span.run(np.zeros(int(symbols * 3.96) + 100, dtype=np.int64), symbols, host, echo_path=echo)
+    residual = np.array(span.trace["echo"][-400:], dtype=np.float64)
     return float(np.sqrt(np.mean(residual ** 2)))
 
 
 def test_smooth_echo_is_cancelled_after_the_rate_converter():
-    assert echo_residual(LocalEcho()) < 20.0
+    assert echo_residual(DacEcho((5, 6, 7, 8, 9), (6.0, -2.5, 1.2, -0.6, 0.3))) < 120.0
 
 
 def test_stepped_echo_is_not_cancelled():
     # The Farrow output of a held DAC step depends on where the step falls
     # between ADC samples, which drifts, so no fixed tap set matches it.
     assert echo_residual(SparseEcho()) > 500.0
+
+
+def test_echo_needs_no_unsent_word():
+    try:
+        DacEcho((4, 6), (1.0, 0.5))
+    except ValueError:
+        return
+    raise AssertionError("a delay within the pulse span was accepted")

@@ -30,9 +30,14 @@ def test_committed_files_follow_the_format():
     for case in generate_vectors.CASES:
         case_dir = os.path.join(COMMITTED, case)
         info = read_case(os.path.join(case_dir, "case.txt"))
-        for key in ("samples", "ppm_a", "ppm_b", "train_symbols", "data_symbols",
-                    "first_data_sample_a", "first_data_sample_b", "seed", "isi", "description"):
+        for key in ("samples", "ppm_a", "ppm_b", "quiet_symbols", "train_symbols",
+                    "data_symbols", "first_data_sample_a", "first_data_sample_b",
+                    "first_training_time_a", "first_training_time_b", "seed", "isi",
+                    "echo_delays", "echo_gains", "echo_peak", "schedule", "mode_data_delay",
+                    "description"):
             assert key in info, key
+        delays = [int(value) for value in info["echo_delays"].split()]
+        assert len(delays) == len(info["echo_gains"].split()) and min(delays) > 4
         for span in "ab":
             with open(os.path.join(case_dir, "far_%s.hex" % span)) as handle:
                 lines = handle.read().splitlines()
