@@ -6,6 +6,7 @@
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sram_2p.sv",
     "rtl/span/multiply_24x12.sv",
+    "rtl/span/booth_multiply.sv",
     "rtl/span/rate_conv.sv",
     "rtl/span/echo_lane.sv",
     "rtl/span/echo_ctrl.sv",

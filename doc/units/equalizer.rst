@@ -25,7 +25,7 @@ in the next cycle, so s[0] then holds the newest on-time sample and s[8]
 the on-time sample of the cursor, four symbols older. The line is reset to
 0.
 
-Because a symbol takes at most 136 cycles in training and 127 in data mode
+Because a symbol takes at most 136 cycles in training and 105 in data mode
 (section 3.6.1.7) and ``timing_rec`` gives at most two samples per slot,
 the queue never holds more than two entries in the unit tests. It asserts
 that no sample is pushed into a full queue.
@@ -60,6 +60,13 @@ error exists (after reset the first symbol has none). With the reset value
 mu_ffe = 10 the update is close to asr(e s, 14) in tap units, which with
 the training signal on all 32 taps gives a loop gain of about 2^-4.5 per
 symbol and the acquisition figures of section 3.5.1.5.
+
+Each tap passes a four-stage pipeline: the read, the sample selection, both
+products, and the accumulation with the write-back. The selection takes
+only s[j+2] from the line, for the update. The filter takes the same
+sample two taps later from a two-entry delay line, which ``sweep_start``
+loads with s[0] and s[1]. Both products use a radix-4 Booth multiplier
+(16 x 16 bits for the filter and 12 x 12 bits for the update).
 
 3.6.1.4 DFE and training slicer
 -------------------------------
@@ -150,10 +157,10 @@ FFE reads      1 to 32            1 to 32              1 to 32, waiting for
                                                        the queue
 FFE write      7 to 38 (port B)   none                 after the precoder
                                                        reads
-q valid        37                 37                   at most 123
+q valid        37                 37                   at most 101
 DFE reads      34 to 129          none                 none
 DFE write      39 to 134          none                 none
-Slicer output  136                41                   at most 127
+Slicer output  136                41                   at most 105
 ============== ================== ==================== ======================
 
 ``ted_valid``, ``decision_valid`` and the slicer error come in the same
@@ -161,7 +168,7 @@ cycle. The next symbol can start three cycles after the slicer output,
 after the pops of its two samples. In training the FFE takes 37 cycles
 (budget 64) and FFE and DFE together 136 (budget 174). The DFE takes 103
 cycles from its first read to the slicer output (budget 110). In data mode
-an adapting FFE sweep takes at most 123 cycles (budget 160). The host
+an adapting FFE sweep takes at most 101 cycles (budget 160). The host
 waited at most 138 cycles in the unit tests.
 
 3.6.1.8 Interfaces inside the equalizer

@@ -130,27 +130,53 @@ loop pulls in), and the error is at most 0.21 level units over symbols
 1,250 to 1,500, within the 3,000 symbols asked of the chain. The same run
 gives 0.06 to 0.16 level units over symbols 2,750 to 3,000.
 
-3.5.1.6 Schedule
-----------------
+3.5.1.6 Datapath and schedule
+-----------------------------
+
+The interpolator has one 23 x 5 signed multiply-accumulate with a 28-bit
+accumulator, and each output is 30 steps of it. A term step adds one window
+sample times its weight (-6 to 6) while the window rotates by one, so four
+term steps add t3, t2, t1 or 6b and leave the window in place. A digit step
+adds h times four bits of m, least significant first, and shifts the sum
+right by 4 with the result rounded down, so three digit steps give exactly
+asr(h m, 12). The 1/6 scaling is four digit steps on 10923 = 0x2AAB with
+the accumulator preset to 2^15, which gives rnd(10923 h, 16). The following
+table gives the steps of one output.
+
+======== ===================================================================
+Steps    Operation
+======== ===================================================================
+0 to 3   h = t3
+4 to 10  h = t2 + asr(h m, 12)
+11 to 17 h = t1 + asr(h m, 12)
+18 to 24 h = 6b + asr(h m, 12)
+25 to 28 rnd(10923 h, 16)
+29       saturation, NCO step and ``tr_valid`` in the next cycle
+======== ===================================================================
 
 The following table gives the cycles after ``ec_valid`` (cycle 0), from
-the unit test trace. Each output takes 9 cycles, so the two outputs of a
-slot are made by cycle 19, early in the next slot.
+the unit test trace of run train_p1000.
 
 ======== ===================================================================
 Cycle    Step
 ======== ===================================================================
-1        t3 registered, phase tested
-2 to 9   first output: Horner products in cycles 2, 4 and 6, the 1/6
-         scaling in cycle 8, the loop update in cycles 2 to 4 and the NCO
-         step in cycle 9
-10       ``tr_valid``, and phase tested again
-11 to 19 second output, when phase is still below 2^24, with ``tr_valid``
-         in cycle 19
+1        phase tested
+2 to 31  first output, with the queue entry taken in cycle 2, the loop
+         update in cycles 3 and 4 and the NCO step in cycle 31
+32       ``tr_valid``, and phase tested again
+33 to 62 second output, when phase is still below 2^24, with ``tr_valid``
+         in cycle 63
 ======== ===================================================================
 
-The detector output enters the queue of section 3.5.1.4 three cycles after
-``ted_valid``, with one 16 x 5 product in each of the first two.
+Both outputs of a slot are made by cycle 63, so the slot ends idle before
+the next ``ec_valid``. The unit asserts that no sample arrives while it
+interpolates.
+
+The detector forms v[m] o[m-1] - v[m-1] o[m] in ten add steps on one
+21-bit adder, most significant bit of o first, and its output enters the
+queue of section 3.5.1.4 eleven cycles after ``ted_valid``. It reads
+``ted_value`` and ``ted_decision`` in all ten steps, which relies on the
+slicer holding them until the next symbol.
 
 3.5.1.7 Ports
 -------------

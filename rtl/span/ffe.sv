@@ -196,7 +196,7 @@ module ffe (
     logic [4:0]         index2;
     logic [4:0]         index3;
     logic [31:0]        select1;
-    logic signed [15:0] mac_pick;
+    logic signed [15:0] pick_delay [2];
     logic signed [15:0] update_pick;
     logic signed [15:0] mac_sample;
     logic signed [11:0] update_sample;
@@ -217,32 +217,61 @@ module ffe (
         end
     end
 
+    // Products
+    logic signed [31:0] mac_product_next;
+    logic signed [23:0] update_product_next;
+
+    booth_multiply #(
+        .A_WIDTH (16),
+        .B_WIDTH (16)
+    ) u_mac_multiply (
+        .a       ($signed(tap_rdata[23:8])),
+        .b       (mac_sample),
+        .product (mac_product_next)
+    );
+
+    booth_multiply #(
+        .A_WIDTH (12),
+        .B_WIDTH (12)
+    ) u_update_multiply (
+        .a       (error_step),
+        .b       (update_sample),
+        .product (update_product_next)
+    );
+
     // The tap index is decoded one cycle ahead, so the sample selection is a
-    // shallow AND-OR over the line.
+    // shallow AND-OR over the line. Only s[j+2] is selected. The filter
+    // takes it two taps later from a short delay line, which the sweep start
+    // loads with s[0] and s[1].
     always_comb begin
-        mac_pick    = '0;
         update_pick = '0;
         for (int j = 0; j < 32; j++) begin
-            mac_pick    = mac_pick | (line[j] & {16{select1[j]}});
             update_pick = update_pick | (line[j+2] & {16{select1[j]}});
         end
     end
 
     always_ff @(posedge clk) begin
+        if (sweep_start) begin
+            pick_delay[0] <= line[1];
+            pick_delay[1] <= line[0];
+        end else if (pipe_valid1) begin
+            pick_delay[0] <= update_pick;
+            pick_delay[1] <= pick_delay[0];
+        end
         if (ffe_read) begin
             index1  <= ffe_addr;
             select1 <= 32'd1 << ffe_addr;
         end
         if (pipe_valid1) begin
             index2        <= index1;
-            mac_sample    <= mac_pick;
+            mac_sample    <= pick_delay[1];
             update_sample <= 12'(update_pick >>> 4);
         end
         if (pipe_valid2) begin
             index3         <= index2;
             tap_held       <= $signed(tap_rdata);
-            mac_product    <= $signed(tap_rdata[23:8]) * mac_sample;
-            update_product <= error_step * update_sample;
+            mac_product    <= mac_product_next;
+            update_product <= update_product_next;
         end
     end
 

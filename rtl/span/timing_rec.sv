@@ -29,21 +29,127 @@ module timing_rec (
     localparam logic signed [22:0] OFFSET_HIGH  = 23'sd32768;
     localparam logic signed [26:0] KICK_LOW     = -27'sd1048576;
     localparam logic signed [26:0] KICK_HIGH    = 27'sd1048576;
-    localparam logic signed [14:0] SCALE_SIXTH  = 15'sd10923;
+    localparam logic [4:0]         LAST_STEP    = 5'd29;
 
     typedef enum logic [1:0] {
         IDLE,
-        TERMS,
-        HORNER
+        TEST,
+        RUN
     } state_t;
+
+    // ------------------------------------------------------------------------
+    // Microcode
+    // ------------------------------------------------------------------------
+    // Each output is 30 steps on one 23 x 5 multiply-accumulate. A term
+    // adds the four window samples times their weights while the window
+    // rotates once. A digit step adds h times four bits of m (or of 10923)
+    // and shifts the sum right by 4, so three digits give asr(h m, 12).
+    state_t             state;
+    logic [4:0]         step;
+    logic [11:0]        fraction;
+    logic               on_time;
+    logic signed [4:0]  weight;
+    logic               term_step;
+    logic               digit_step;
+    logic               clear_step;
+    logic               round_step;
+    logic               load_step;
+
+    // Step kinds: term, digit, clear, round, load
+    logic [4:0] control;
+
+    always_comb begin
+        case (step)
+            // t3 = -a + 3b - 3c + d
+            5'd0:   control = 5'b10100;
+            5'd1:   control = 5'b10000;
+            5'd2:   control = 5'b10000;
+            5'd3:   control = 5'b10001;
+            // t2 + asr(h m, 12), t2 = 3a - 6b + 3c
+            5'd4:   control = 5'b01100;
+            5'd5:   control = 5'b01000;
+            5'd6:   control = 5'b01000;
+            5'd7:   control = 5'b10000;
+            5'd8:   control = 5'b10000;
+            5'd9:   control = 5'b10000;
+            5'd10:  control = 5'b10001;
+            // t1 + asr(h m, 12), t1 = -2a - 3b + 6c - d
+            5'd11:  control = 5'b01100;
+            5'd12:  control = 5'b01000;
+            5'd13:  control = 5'b01000;
+            5'd14:  control = 5'b10000;
+            5'd15:  control = 5'b10000;
+            5'd16:  control = 5'b10000;
+            5'd17:  control = 5'b10001;
+            // 6b + asr(h m, 12)
+            5'd18:  control = 5'b01100;
+            5'd19:  control = 5'b01000;
+            5'd20:  control = 5'b01000;
+            5'd21:  control = 5'b10000;
+            5'd22:  control = 5'b10000;
+            5'd23:  control = 5'b10000;
+            5'd24:  control = 5'b10001;
+            // rnd(10923 h, 16), digits 0xB, 0xA, 0xA, 0x2
+            5'd25:  control = 5'b01010;
+            5'd26:  control = 5'b01000;
+            5'd27:  control = 5'b01000;
+            5'd28:  control = 5'b01000;
+            default: control = 5'b00000;
+        endcase
+    end
+
+    assign term_step  = control[4];
+    assign digit_step = control[3];
+    assign clear_step = control[2];
+    assign round_step = control[1];
+    assign load_step  = control[0];
+
+    // Weights
+    always_comb begin
+        case (step)
+            5'd0:   weight = -5'sd1;
+            5'd1:   weight = 5'sd3;
+            5'd2:   weight = -5'sd3;
+            5'd3:   weight = 5'sd1;
+            5'd4:   weight = 5'(fraction[3:0]);
+            5'd5:   weight = 5'(fraction[7:4]);
+            5'd6:   weight = 5'(fraction[11:8]);
+            5'd7:   weight = 5'sd3;
+            5'd8:   weight = -5'sd6;
+            5'd9:   weight = 5'sd3;
+            5'd11:  weight = 5'(fraction[3:0]);
+            5'd12:  weight = 5'(fraction[7:4]);
+            5'd13:  weight = 5'(fraction[11:8]);
+            5'd14:  weight = -5'sd2;
+            5'd15:  weight = -5'sd3;
+            5'd16:  weight = 5'sd6;
+            5'd17:  weight = -5'sd1;
+            5'd18:  weight = 5'(fraction[3:0]);
+            5'd19:  weight = 5'(fraction[7:4]);
+            5'd20:  weight = 5'(fraction[11:8]);
+            5'd22:  weight = 5'sd6;
+            5'd25:  weight = 5'sd11;
+            5'd26:  weight = 5'sd10;
+            5'd27:  weight = 5'sd10;
+            5'd28:  weight = 5'sd2;
+            default: weight = '0;
+        endcase
+    end
 
     // ------------------------------------------------------------------------
     // Sample window
     // ------------------------------------------------------------------------
-    logic signed [15:0] sample_a;
-    logic signed [15:0] sample_b;
-    logic signed [15:0] sample_c;
-    logic signed [15:0] sample_d;
+    // Four term steps rotate the window once, so sample_a presents a, b, c
+    // and d in turn and the window is back in place afterwards.
+    logic        running;
+    logic        rotate;
+    logic [15:0] sample_a;
+    logic [15:0] sample_b;
+    logic [15:0] sample_c;
+    logic [15:0] sample_d;
+
+    assign running = (state == RUN);
+    assign rotate  = running && term_step;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -51,48 +157,84 @@ module timing_rec (
             sample_b <= '0;
             sample_c <= '0;
             sample_d <= '0;
-        end else if (ec_valid) begin
+        end else if (ec_valid || rotate) begin
             sample_a <= sample_b;
             sample_b <= sample_c;
             sample_c <= sample_d;
-            sample_d <= ec_sample;
+            sample_d <= ec_valid ? ec_sample : sample_a;
         end
     end
 
-    // Cubic terms
-    logic signed [19:0] term1_next;
-    logic signed [19:0] term2_next;
-    logic signed [19:0] term3_next;
-    logic signed [19:0] a_ext;
-    logic signed [19:0] b_ext;
-    logic signed [19:0] c_ext;
-    logic signed [19:0] d_ext;
+    // ------------------------------------------------------------------------
+    // Multiply-accumulate
+    // ------------------------------------------------------------------------
+    // h wraps at 23 bits and the final sum is exact, as in the Horner form.
+    logic signed [22:0] horner;
+    logic signed [22:0] operand;
+    logic signed [27:0] product;
+    logic signed [27:0] addend;
+    logic signed [27:0] sum;
+    logic signed [27:0] accumulator;
+    logic signed [27:0] accumulator_next;
 
-    assign a_ext = 20'(sample_a);
-    assign b_ext = 20'(sample_b);
-    assign c_ext = 20'(sample_c);
-    assign d_ext = 20'(sample_d);
+    assign operand = term_step ? 23'($signed(sample_a)) : horner;
+    booth_multiply #(
+        .A_WIDTH (23),
+        .B_WIDTH (5)
+    ) u_multiply (
+        .a       (operand),
+        .b       (weight),
+        .product (product)
+    );
 
-    assign term3_next = d_ext - a_ext + 20'sd3 * (b_ext - c_ext);
-    assign term2_next = 20'sd3 * (a_ext + c_ext) - 20'sd6 * b_ext;
-    assign term1_next = 20'sd6 * c_ext - 20'sd2 * a_ext - 20'sd3 * b_ext - d_ext;
+    always_comb begin
+        if (round_step) begin
+            addend = 28'sd32768;
+        end else if (clear_step) begin
+            addend = '0;
+        end else begin
+            addend = accumulator;
+        end
+    end
+
+    assign sum              = addend + product;
+    assign accumulator_next = digit_step ? (sum >>> 4) : sum;
+
+    always_ff @(posedge clk) begin
+        if (running) begin
+            accumulator <= accumulator_next;
+            if (load_step) begin
+                horner <= 23'(accumulator_next);
+            end
+        end
+    end
+
+    // Output saturation
+    logic signed [15:0] sample_next;
+
+    always_comb begin
+        if (accumulator > 28'sd32767) begin
+            sample_next = 16'sh7FFF;
+        end else if (accumulator < -28'sd32768) begin
+            sample_next = 16'sh8000;
+        end else begin
+            sample_next = accumulator[15:0];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
-    state_t             state;
-    logic [2:0]         step;
     logic [25:0]        phase;
     logic signed [16:0] freq_offset;
     logic               half;
-    logic [11:0]        fraction;
-    logic               on_time;
-    logic signed [19:0] term3;
     logic               instant_due;
     logic               pop_entry;
+    logic               output_step;
 
     assign instant_due = (phase[25:24] == 2'd0);
-    assign pop_entry   = (state == HORNER) && (step == 3'd0) && on_time;
+    assign pop_entry   = running && (step == 5'd0) && on_time;
+    assign output_step = running && (step == LAST_STEP);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -104,12 +246,12 @@ module timing_rec (
             case (state)
                 IDLE: begin
                     if (ec_valid) begin
-                        state <= TERMS;
+                        state <= TEST;
                     end
                 end
-                TERMS: begin
+                TEST: begin
                     if (instant_due) begin
-                        state    <= HORNER;
+                        state    <= RUN;
                         step     <= '0;
                         fraction <= phase[23:12];
                         on_time  <= !half;
@@ -118,75 +260,10 @@ module timing_rec (
                     end
                 end
                 default: begin
-                    step <= step + 3'd1;
-                    if (step == 3'd7) begin
-                        state <= TERMS;
+                    step <= step + 5'd1;
+                    if (step == LAST_STEP) begin
+                        state <= TEST;
                     end
-                end
-            endcase
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (state == TERMS) begin
-            term3 <= term3_next;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Horner evaluation
-    // ------------------------------------------------------------------------
-    // Step 0, 2 and 4 multiply by the fraction, step 6 scales by 1/6. The
-    // product register sits between the multiplier and every adder.
-    logic signed [22:0] horner;
-    logic signed [22:0] multiplicand;
-    logic signed [14:0] multiplier;
-    logic signed [37:0] product;
-    logic signed [22:0] product_shifted;
-    logic signed [37:0] product_rounded;
-    logic signed [21:0] sample_wide;
-    logic signed [15:0] sample_next;
-    logic signed [22:0] horner_term;
-    logic signed [22:0] horner_next;
-
-    assign multiplicand    = (step == 3'd0) ? 23'(term3) : horner;
-    assign multiplier      = (step == 3'd6) ? SCALE_SIXTH : $signed({3'b000, fraction});
-    assign product_shifted = 23'(product >>> 12);
-    assign product_rounded = product + 38'sd32768;
-    assign sample_wide     = 22'(product_rounded >>> 16);
-
-    // The window holds still while an output is formed, so t2, t1 and 6b are
-    // taken straight from it into one adder.
-    always_comb begin
-        case (step)
-            3'd1:    horner_term = 23'(term2_next);
-            3'd3:    horner_term = 23'(term1_next);
-            default: horner_term = 23'(b_ext) * 23'sd6;
-        endcase
-    end
-
-    assign horner_next = horner_term + product_shifted;
-
-    always_comb begin
-        if (sample_wide > 22'sd32767) begin
-            sample_next = 16'sh7FFF;
-        end else if (sample_wide < -22'sd32768) begin
-            sample_next = 16'sh8000;
-        end else begin
-            sample_next = sample_wide[15:0];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (state == HORNER) begin
-            case (step)
-                3'd0, 3'd2, 3'd4, 3'd6: begin
-                    product <= multiplicand * 38'(multiplier);
-                end
-                3'd1, 3'd3, 3'd5: begin
-                    horner <= horner_next;
-                end
-                default: begin
                 end
             endcase
         end
@@ -219,7 +296,7 @@ module timing_rec (
             entry_valid <= head_valid;
             entry_tau   <= head_tau;
         end
-        if (state == HORNER && step == 3'd1) begin
+        if (running && step == 5'd1) begin
             if (offset_sum < OFFSET_LOW) begin
                 offset_new <= 17'(OFFSET_LOW);
             end else if (offset_sum > OFFSET_HIGH) begin
@@ -235,7 +312,7 @@ module timing_rec (
                 kick <= 22'(kick_raw);
             end
         end
-        if (state == HORNER && step == 3'd2) begin
+        if (running && step == 5'd2) begin
             if (on_time && entry_valid) begin
                 advance <= 26'h100_0000 + 26'(offset_new) + 26'(kick);
             end else begin
@@ -247,18 +324,14 @@ module timing_rec (
     // ------------------------------------------------------------------------
     // NCO and output
     // ------------------------------------------------------------------------
-    logic output_step;
-
-    assign output_step = (state == HORNER) && (step == 3'd7);
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase       <= '0;
             freq_offset <= '0;
-            half      <= 1'b0;
-            tr_sample <= '0;
-            tr_valid  <= 1'b0;
-            tr_half   <= 1'b0;
+            half        <= 1'b0;
+            tr_sample   <= '0;
+            tr_valid    <= 1'b0;
+            tr_half     <= 1'b0;
         end else begin
             tr_valid <= 1'b0;
             if (output_step) begin
@@ -270,7 +343,7 @@ module timing_rec (
                 if (on_time && entry_valid) begin
                     freq_offset <= offset_new;
                 end
-            end else if (state == TERMS && !instant_due) begin
+            end else if (state == TEST && !instant_due) begin
                 phase <= phase - 26'h100_0000;
             end
         end
@@ -282,38 +355,40 @@ module timing_rec (
     // ------------------------------------------------------------------------
     // Timing error detector
     // ------------------------------------------------------------------------
-    // One 16 x 5 product per cycle: v[m] o[m-1] in the cycle of ted_valid,
-    // then v[m-1] o[m], then the difference. The slicer holds its outputs
-    // until the next symbol.
+    // Ten add steps, most significant bit first, form v[m] o[m-1] - v[m-1]
+    // o[m]. Even steps double the sum and add v[m] at a set bit of o[m-1],
+    // odd steps subtract v[m-1] at a set bit of o[m]. Bit 4 has weight -16,
+    // so its signs are swapped. The slicer holds v[m] and o[m] until the
+    // next symbol, which is more than ten cycles away.
     logic signed [15:0] prev_value;
     logic signed [4:0]  prev_level;
     logic signed [4:0]  level;
-    logic signed [15:0] ted_operand;
-    logic signed [4:0]  ted_scale;
-    logic signed [20:0] ted_product;
-    logic signed [20:0] first_product;
-    logic signed [20:0] second_product;
-    logic signed [20:0] ted_difference;
-    logic signed [17:0] tau_next;
-    logic signed [17:0] tau;
-    logic               tau_step;
-    logic               tau_last;
+    logic [3:0]         ted_count;
+    logic               ted_busy;
+    logic               ted_odd;
+    logic [2:0]         ted_bit;
+    logic               ted_take;
+    logic               ted_negate;
+    logic signed [20:0] ted_operand;
+    logic signed [20:0] ted_base;
+    logic signed [20:0] ted_sum;
+    logic signed [20:0] ted_next;
     logic               tau_push;
     logic               tau_fresh;
 
-    assign level          = $signed(ted_decision[15:11]);
-    assign ted_operand    = tau_step ? prev_value : $signed(ted_value);
-    assign ted_scale      = tau_step ? level : prev_level;
-    assign ted_product    = 21'(ted_operand) * 21'(ted_scale);
-    assign ted_difference = first_product - second_product;
-    assign tau_next       = 18'(ted_difference >>> 3);
+    assign level       = $signed(ted_decision[15:11]);
+    assign ted_odd     = ted_count[0];
+    assign ted_bit     = 3'd4 - 3'(ted_count[3:1]);
+    assign ted_take    = ted_odd ? level[ted_bit] : prev_level[ted_bit];
+    assign ted_negate  = ted_odd ^ (ted_bit == 3'd4);
+    assign ted_operand = ted_odd ? 21'(prev_value) : 21'($signed(ted_value));
+    assign ted_base    = ted_odd ? ted_sum : (ted_count == 4'd0) ? 21'sd0 : (ted_sum <<< 1);
+    assign ted_next    = !ted_take ? ted_base
+                       : ted_negate ? ted_base - ted_operand : ted_base + ted_operand;
 
     always_ff @(posedge clk) begin
-        if (ted_valid) begin
-            first_product <= ted_product;
-        end
-        if (tau_step) begin
-            second_product <= ted_product;
+        if (ted_busy) begin
+            ted_sum <= ted_next;
         end
     end
 
@@ -321,24 +396,24 @@ module timing_rec (
         if (!rst_n) begin
             prev_value <= '0;
             prev_level <= '0;
-            tau_step   <= 1'b0;
-            tau_last   <= 1'b0;
+            ted_count  <= '0;
+            ted_busy   <= 1'b0;
             tau_push   <= 1'b0;
             tau_fresh  <= 1'b0;
-            tau        <= '0;
         end else begin
-            tau_step <= ted_valid;
-            tau_last <= tau_step;
-            tau_push <= tau_last;
+            tau_push <= 1'b0;
             if (ted_valid) begin
+                ted_busy  <= 1'b1;
+                ted_count <= '0;
                 tau_fresh <= ec_fresh;
-            end
-            if (tau_step) begin
-                prev_value <= $signed(ted_value);
-                prev_level <= level;
-            end
-            if (tau_last) begin
-                tau <= tau_next;
+            end else if (ted_busy) begin
+                ted_count <= ted_count + 4'd1;
+                if (ted_count == 4'd9) begin
+                    ted_busy   <= 1'b0;
+                    tau_push   <= 1'b1;
+                    prev_value <= $signed(ted_value);
+                    prev_level <= level;
+                end
             end
         end
     end
@@ -366,7 +441,7 @@ module timing_rec (
             queue_count <= 3'd3;
         end else begin
             if (tau_push) begin
-                queue_entry[queue_write] <= {tau_fresh, tau};
+                queue_entry[queue_write] <= {tau_fresh, 18'(ted_sum >>> 3)};
                 queue_write              <= queue_write + 2'd1;
             end
             if (pop_entry) begin
@@ -390,6 +465,8 @@ module timing_rec (
             else $error("timing_rec: detector queue overflow");
         assert (!(ec_valid && state != IDLE))
             else $error("timing_rec: input sample during interpolation");
+        assert (!(ted_valid && ted_busy))
+            else $error("timing_rec: detector strobe while the detector is busy");
     end
 
 endmodule
