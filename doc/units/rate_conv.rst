@@ -31,10 +31,18 @@ first_new       8      address of the first sample after the last start or
 fresh           1      r contains only new samples
 =============== ====== ========================================================
 
-The Farrow values are a, b, c, d (16 bits), t1, t2, t3 (21 bits), h (24
-bits) and an accumulator of 40 bits, and none of them can overflow. The
-product 10923 h is formed with the rounding constant, so
-r = sat_16(asr(10923 h + 2^15, 16)) exactly as in section 3.3.
+The Farrow values are a, b, c, d (16 bits), a term register of 20 bits,
+h (24 bits) and an accumulator of 25 bits. The term register builds t3,
+t2, t1 and 6 b in turn, which are all below 12 times 2^15 in magnitude.
+Each Horner pass takes the bits of m from the least significant one and
+halves the accumulator after each add, which leaves floor(h m / 2^12)
+after 12 bits, and the pass result is t + asr(h m, 12) modulo 2^24. The
+last pass starts at 2^15, takes the 14 bits of 10923 and is followed by
+two more halvings, so r = sat_16(asr(10923 h + 2^15, 16)) exactly as in
+section 3.3. No sum can overflow for any 24-bit h.
+
+The unit keeps elapsed as the product 4,633 elapsed, in units of 2^-18
+sample (21 bits), so W is formed without a multiplier.
 
 3.3.1.2 Sample writes and the write position
 --------------------------------------------
@@ -62,16 +70,23 @@ the steps of each slot in which ``mode`` is not 0.
 Slot cycle Step
 ========== ===================================================================
 0          lag error E = W - pos - 3.5 (0x03800000), signed 32-bit
-1          start or recenter of pos, loop update, new f
+1          start or recenter of pos, loop decision, new f
 2          i = pos[31:24], m = pos[23:12], freshness check
-3          pos = pos + f (and w.w_frac = w.w_frac + f while held)
+2 to 36    E shifted right 5 + 2 s places for the D update
+3          w.w_frac = w.w_frac + f while held
 3 to 6     ``u_rcbuf`` port A reads of i - 1, i, i + 1, i + 2
-9          t1, t2, t3 formed
+4          pos = pos + f
+5 to 10    t3 formed from the read data of cycles 5 to 8
 10 to 63   Horner passes, one multiplier bit per cycle
+11 to 17   t2 formed, added to the first pass result in cycle 23
+24 to 30   t1 formed, added to the second pass result in cycle 36
+37 to 39   6 b formed, added to the third pass result in cycle 49
+40         D update of the track step
 65         ``rc_sample``, ``rc_fresh`` and the one-cycle ``rc_valid``
 ========== ===================================================================
 
-``rc_freq`` is f, which changes in slot cycle 2.
+``rc_freq`` is f, which changes in slot cycle 2. One 32-bit adder serves
+slot cycles 0, 1, 3 and 4, and one 24-bit adder builds every Farrow term.
 
 3.3.1.4 Fill loop
 -----------------
@@ -89,6 +104,11 @@ following, in this order of priority.
    f = F0 + asr(D, 8) + rnd(E, 6 + s) and D = D + rnd(E, 6 + 2 s), with D
    then limited to +-2^25.
 5. Otherwise (not fresh), f = F0 + asr(D, 8).
+
+f takes its new value at the end of slot cycle 1. The D update of the
+track step uses the E and s of slot cycle 1 and is made in slot cycle 40,
+so D is ready for the next slot. rnd(E, 6 + 2 s) is formed from E shifted
+right 5 + 2 s places, y, as asr(y, 1) plus the low bit of y.
 
 The track step is a PI loop with a proportional gain P = 2^-(6+s) and an
 integral gain of P^2 / 4 per slot, which places both closed-loop poles at
@@ -156,3 +176,30 @@ Every run had 0 mismatches. The lag after the hold stays inside the window,
 so no recenter follows the hold. Not covered: offsets beyond the lock
 range, rc_shift above 1, a stream that stops without ``adc_hold``, and
 ``rc_fresh`` around idle, which the span testbench must cover.
+
+The current RTL gave the same testbench output, line for line, as the
+previous version with parallel coefficient adders. An equality testbench
+runs both versions on shared inputs and compares every port in every
+cycle. Its stimulus draws random episodes with offsets up to +-8,000 ppm,
+holds, ``adc_valid`` pulses during holds, full-scale samples and read
+data, ``rc_shift`` changes in any cycle, idle periods with
+``symbol_cycle`` jumps, and resets. Twenty runs of 20,000,000 cycles had
+0 mismatches over 3,554,830 outputs, of which 230,849 were saturated, and
+64,905 slots with D at its limit. The arithmetic of the rework was proven
+for every input value with Yosys SAT and ABC (resume address, D update,
+proportional term inside the window, Farrow terms). The Horner passes
+were simulated for every 24-bit h in the last pass and for every m with
+16,392 values of h in the others, because a SAT proof of them did not
+finish. A bounded check of the whole unit against the previous version
+reached only 19 cycles from reset, so the sequencing is covered by
+simulation alone.
+
+The following table gives the size of the unit after Yosys
+``synth -flatten`` and ABC with the typical Liberty of the kit.
+
+=============================== ====== ==========
+Version                         Cells  Flip-flops
+=============================== ====== ==========
+Parallel coefficient adders     4,792  427
+Serial terms and shared adders  2,763  390
+=============================== ====== ==========
