@@ -1,3 +1,6 @@
+# ============================================================================
+# placed.def : h2r_span placement that check_floorplan.py must reject
+# ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,40 @@
+# ============================================================================
+# Makefile : H2R regenerator build, test and sign-off targets
+# ============================================================================
+
+PYTHON ?= python3
+SIGNOFF = signoff run
+
+include flow/flow.mk
+
+.DEFAULT_GOAL := help
+
+.PHONY: help ci test lock-check function-span function-top model-test vectors
+
+help:
+	@echo "make ci          everything that CI runs (README, Tests)"
+	@echo "make vectors     regenerate tests/cases from the reference model"
+	@echo "make model-test  reference model tests"
+	@echo "make flow-span-place, flow-top-place, span-abstract  physical design"
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+function-span:
+	$(SIGNOFF) signoff/h2r_span.toml --only lock,design,bench --out build/ci/function-span
+
+function-top:
+	$(SIGNOFF) signoff/h2r_top.toml --only lock,design,bench --out build/ci/function-top
+
+model-test:
+	$(PYTHON) -m pytest -q model/tests
+
+vectors:
+	$(PYTHON) model/generate_vectors.py --out tests/cases
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: model-test function-top function-span ci-flow ci-early check-floorplan-bad check-ci-bad
+
+test: ci

@@ -1,0 +1,306 @@
+# ============================================================================
+# span_plan.py : h2r_span column, macros, blockages and pins
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from plan_common import (ROW_HEIGHT, SITE_WIDTH, TRACK_X, TRACK_Y, cell_area_by_group,  # noqa: E402
+                         load_block, macros_by_master, master_area, master_size_um,
+                         ports_matching, snap, spread, tcl_list, write, write_json)
+
+# ----------------------------------------------------------------------------
+# Column rules
+# ----------------------------------------------------------------------------
+HALO = 20.0              # keep-out around every SRAM, and the outer (west) side
+STRIP = 120.0            # routing strip on the inner (east) side
+MOUTH = 20.0             # soft blockage at the ends of the lane and eq channels
+MARGIN_X = 10 * SITE_WIDTH
+MARGIN_Y = ROW_HEIGHT
+MIN_ROWS_UM = 40.0       # least placeable height of a channel
+
+# Area budget
+TARGET_DENSITY = 0.60    # cells over channel rows, after scan, hold and repair
+GROWTH = 1.18            # clock tree and timing repair
+HOLD_CELLS_PER_PIN = 1.5
+SCAN_FLOP = "sg13g2_sdfrbpq_1"
+HOLD_CELL = "sg13g2_dlygate4sd3_1"
+
+SRAM_256X32 = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+SRAM_512X32 = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+SRAM_256X16 = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Units by channel, matched on the flattened register names. Synthesis
+# leaves gates unnamed, so each channel's share is that of its registers.
+CHANNEL_UNITS = [
+    ("lane", r"^(g_lane|u_lane|echo_lane|u_tap)"),
+    ("eq", r"^(u_tx_encoder|u_echo_ctrl|u_hist|u_eq\.|u_eq_port)"),
+]
+
+# Port groups by edge (span A, west of the die's center line)
+PORT_GROUPS = {
+    "west_afe": r"^(adc_|dac_)",
+    "east_bus": r"^(reg_|enable$|bist_mode$|irq$|idle$)",
+    "east_payload": r"^(xs_|tx_sync$)",
+    "north": r"^(clk_core|rst_n)$",
+    "south": r"^scan_",
+}
+
+
+def tap_index(name):
+    match = re.search(r"\[(\d+)\\?\]", name) or re.search(r"tap_?(\d+)", name)
+    if match is None:
+        raise SystemExit(f"span_plan: no lane index in {name}")
+    return int(match.group(1))
+
+
+def classify_macros(block):
+    found = macros_by_master(block)
+    roles = {}
+    taps = []
+    for inst in found.get(SRAM_256X32, []):
+        name = inst.getName()
+        if "hist" in name:
+            roles["hist"] = inst
+        elif "tap" in name:
+            taps.append(inst)
+    # Taps are ordered by the lane index in the wrapper's name
+    taps.sort(key=lambda inst: tap_index(inst.getName()))
+    for index, inst in enumerate(taps):
+        roles[f"tap{index}"] = inst
+    for master, role in ((SRAM_512X32, "eq"), (SRAM_256X16, "rcbuf")):
+        if len(found.get(master, [])) == 1:
+            roles[role] = found[master][0]
+    missing = {"tap0", "tap1", "hist", "eq", "rcbuf"} - set(roles)
+    if missing:
+        names = {master: [inst.getName() for inst in insts] for master, insts in found.items()}
+        raise SystemExit(f"span_plan: no macro for {sorted(missing)} among {names}")
+    return roles
+
+
+def hold_pins(block, roles):
+    """SRAM input pins that a register or gate drives, one per net and macro."""
+    pins = set()
+    for inst in roles.values():
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or not iterm.isInputSignal() or net.getSigType() != "SIGNAL":
+                continue
+            drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+            if drivers and "tie" in drivers[0].getInst().getMaster().getName():
+                continue
+            pins.add((inst.getName(), net.getName()))
+    return len(pins)
+
+
+def budget(block, roles):
+    areas, flops = cell_area_by_group(block, CHANNEL_UNITS)
+    dbu = block.getDbUnitsPerMicron()
+    buffers = 0.0
+    flop_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if re.match(r"sg13g2_buf_", master.getName()):
+            buffers += area
+        if re.match(r"sg13g2_s?df", master.getName()):
+            flop_area += area
+    logic = sum(areas.values()) - buffers
+    scan = flops * master_area(block, SCAN_FLOP) - flop_area
+    hold = hold_pins(block, roles) * HOLD_CELLS_PER_PIN * master_area(block, HOLD_CELL)
+    total = (logic + scan + hold) * GROWTH
+    shares = {name: area / sum(areas.values()) for name, area in areas.items()}
+    return {
+        "synth_area_um2": round(logic, 1),
+        "abc_buffer_area_um2": round(buffers, 1),
+        "flops": flops,
+        "scan_area_um2": round(scan, 1),
+        "hold_area_um2": round(hold, 1),
+        "budget_area_um2": round(total, 1),
+        "channel_share": {name: round(share, 3) for name, share in shares.items()},
+    }
+
+
+def column(block, roles, area):
+    size = {role: master_size_um(block, inst.getMaster()) for role, inst in roles.items()}
+    sram_width = max(width for width, _ in size.values())
+    core_width = snap(HALO + sram_width + STRIP, SITE_WIDTH, mode="up")
+    rows_needed = area["budget_area_um2"] / TARGET_DENSITY / core_width
+    share = area["channel_share"]
+    usable = {
+        "lane": max(MIN_ROWS_UM, share["lane"] * rows_needed),
+        "eq": max(MIN_ROWS_UM, share["eq"] * rows_needed),
+        "ctrl": max(MIN_ROWS_UM, share["other"] * rows_needed),
+    }
+    channel = {name: snap(height + 2 * HALO, ROW_HEIGHT, mode="up") for name, height in usable.items()}
+
+    # South to north, in core coordinates: pin edges face their channel
+    stack = [
+        ("rcbuf", "MX"),
+        ("ctrl", None),
+        ("eq", "MX"),
+        ("eq", None),
+        ("hist", "R0"),
+        ("gap", None),
+        ("tap1", "MX"),
+        ("lane", None),
+        ("tap0", "R0"),
+        ("north", None),
+    ]
+    places = {}
+    channels = {}
+    y = 0.0
+    for name, orient in stack:
+        if orient is None:
+            height = {"gap": snap(HALO, ROW_HEIGHT, mode="up"),
+                      "north": snap(HALO, ROW_HEIGHT, mode="up")}.get(name, channel.get(name))
+            channels["eq_channel" if name == "eq" else name] = (y, y + height)
+            y = snap(y + height, ROW_HEIGHT, mode="up")
+            continue
+        width, height = size[name]
+        places[name] = {"x": snap(HALO, SITE_WIDTH), "y": y, "orient": orient,
+                        "width": width, "height": height}
+        y = snap(y + height, ROW_HEIGHT, mode="up")
+    core_height = y
+    return core_width, core_height, places, channels
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    database, block = load_block(args.odb)
+    roles = classify_macros(block)
+    area = budget(block, roles)
+    core_width, core_height, places, channels = column(block, roles, area)
+
+    die_width = snap(core_width + 2 * MARGIN_X, TRACK_X, mode="up")
+    die_height = snap(core_height + 2 * MARGIN_Y, ROW_HEIGHT, mode="up")
+    core_x0, core_y0 = MARGIN_X, MARGIN_Y
+    core_x1, core_y1 = core_x0 + core_width, core_y0 + core_height
+    density = round(area["budget_area_um2"] / (core_width * sum(
+        high - low - 2 * HALO for name, (low, high) in channels.items() if name in ("lane", "eq_channel", "ctrl"))), 3)
+    place_density = round(min(0.70, density + 0.04), 2)
+
+    # Die, core and density for the flow
+    write(os.path.join(args.out, "floorplan.mk"), "".join([
+        f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}\n",
+        f"export CORE_AREA = {core_x0:.3f} {core_y0:.3f} {core_x1:.3f} {core_y1:.3f}\n",
+        f"SPAN_PLACE_DENSITY = {place_density}\n",
+    ]))
+
+    # Macros
+    lines = ["# Generated by span_plan.py from " + os.path.basename(args.odb), ""]
+    for role, place in sorted(places.items(), key=lambda item: item[1]["y"]):
+        name = roles[role].getName()
+        x, y = core_x0 + place["x"], core_y0 + place["y"]
+        lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}}"
+                     f" -orientation {place['orient']} -exact")
+    lines.append("")
+
+    # Soft blockages: the inner strip beside every SRAM, so that the wires
+    # between channels find it free, and the mouths of the lane and eq
+    # channels. The strip's ends in the channels stay open for registers.
+    dbu = block.getDbUnitsPerMicron()
+    strip_x0 = max(core_x0 + place["x"] + place["width"] for place in places.values())
+    boxes = []
+    for place in sorted(places.values(), key=lambda item: item["y"]):
+        low, high = core_y0 + place["y"], core_y0 + place["y"] + place["height"]
+        x0 = core_x0 + place["x"] + place["width"]
+        if core_x1 - x0 > STRIP + HALO:
+            continue
+        if boxes and abs(boxes[-1][3] - low) < 2 * HALO + ROW_HEIGHT and boxes[-1][0] == x0:
+            boxes[-1] = (x0, boxes[-1][1], core_x1, high)
+        else:
+            boxes.append((x0, low, core_x1, high))
+    for name in ("lane", "eq_channel"):
+        low, high = channels[name]
+        boxes.append((core_x0, core_y0 + low, core_x0 + MOUTH, core_y0 + high))
+        boxes.append((strip_x0 - MOUTH, core_y0 + low, strip_x0, core_y0 + high))
+    lines.append("set block [ord::get_db_block]")
+    for x0, y0, x1, y1 in boxes:
+        corners = " ".join(str(int(round(value * dbu))) for value in (x0, y0, x1, y1))
+        lines.append(f"[odb::dbBlockage_create $block {corners}] setSoft")
+    lines.append("")
+
+    write(os.path.join(args.out, "macros.tcl"), "\n".join(lines) + "\n")
+
+    # Halos are hard blockages, so that global placement keeps out of them
+    # too. They come after macro placement, which fails on blocked area.
+    lines = ["# Generated by span_plan.py from " + os.path.basename(args.odb), "",
+             "set block [ord::get_db_block]"]
+    halos = []
+    for place in places.values():
+        x0 = max(core_x0, core_x0 + place["x"] - HALO)
+        y0 = max(core_y0, core_y0 + place["y"] - HALO)
+        x1 = min(core_x1, core_x0 + place["x"] + place["width"] + HALO)
+        y1 = min(core_y1, core_y0 + place["y"] + place["height"] + HALO)
+        halos.append((x0, y0, x1, y1))
+        corners = " ".join(str(int(round(value * dbu))) for value in (x0, y0, x1, y1))
+        lines.append(f"odb::dbBlockage_create $block {corners}")
+    write(os.path.join(args.out, "halos.tcl"), "\n".join(lines) + "\n")
+
+    # Pins, each group inside the height of the channel that uses it
+    groups = {key: [name for name in ports_matching(block, pattern)] for key, pattern in PORT_GROUPS.items()}
+    ctrl_low, ctrl_high = channels["ctrl"]
+    eq_low, eq_high = channels["eq_channel"]
+    pins = ["# Generated by span_plan.py from " + os.path.basename(args.odb), ""]
+
+    def edge(names, side, low, high):
+        if side in ("west", "east"):
+            positions = spread(len(names), low, high, TRACK_Y)
+            x = 0.0 if side == "west" else die_width
+            for name, y in zip(names, positions):
+                pins.append(f"place_pin -pin_name {{{name}}} -layer Metal3 -location {{{x:.3f} {y:.3f}}}"
+                            " -pin_size {0.8 0.3} -force_to_die_boundary")
+        else:
+            positions = spread(len(names), low, high, TRACK_X)
+            y = die_height if side == "north" else 0.0
+            for name, x in zip(names, positions):
+                pins.append(f"place_pin -pin_name {{{name}}} -layer Metal2 -location {{{x:.3f} {y:.3f}}}"
+                            " -pin_size {0.3 0.8} -force_to_die_boundary")
+
+    edge(groups["west_afe"], "west", core_y0 + ctrl_low + HALO, core_y0 + ctrl_high - HALO)
+    edge(groups["east_bus"], "east", core_y0 + ctrl_low + HALO, core_y0 + ctrl_high - HALO)
+    edge(groups["east_payload"], "east", core_y0 + eq_low + HALO, core_y0 + eq_high - HALO)
+    # The clock and reset enter over the inner strip, next to the die's center line
+    edge(groups["north"], "north", strip_x0, core_x1)
+    rcbuf_right = core_x0 + places["rcbuf"]["x"] + places["rcbuf"]["width"]
+    edge(groups["south"], "south", rcbuf_right + HALO, rcbuf_right + HALO + 40.0)
+    placed = sum(len(names) for names in groups.values())
+    if placed != len(list(block.getBTerms())):
+        others = sorted(set(bterm.getName() for bterm in block.getBTerms()) - set(sum(groups.values(), [])))
+        raise SystemExit(f"span_plan: ports without an edge: {tcl_list(others)}")
+    write(os.path.join(args.out, "pins.tcl"), "\n".join(pins) + "\n")
+
+    # Record for the floorplan check and the specification
+    write_json(os.path.join(args.out, "plan.json"), {
+        "die_um": [die_width, die_height],
+        "core_um": [core_x0, core_y0, core_x1, core_y1],
+        "halo_um": HALO,
+        "strip_um": STRIP,
+        "target_density": TARGET_DENSITY,
+        "channel_density": density,
+        "place_density": place_density,
+        "area": area,
+        "channels_um": {name: [round(core_y0 + low, 3), round(core_y0 + high, 3)]
+                        for name, (low, high) in channels.items()},
+        "macros": {role: {"name": roles[role].getName(), "master": roles[role].getMaster().getName(),
+                          "x": round(core_x0 + place["x"], 3), "y": round(core_y0 + place["y"], 3),
+                          "orient": place["orient"]} for role, place in places.items()},
+        "pins": {key: names for key, names in groups.items()},
+        "soft_blockages_um": [list(box) for box in boxes],
+        "halo_blockages_um": [list(box) for box in halos],
+    })
+    print(f"span_plan: die {die_width:.2f} x {die_height:.2f} um, channel density {density}, "
+          f"place density {place_density}, budget {area['budget_area_um2']:.0f} um2")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,233 @@
+# ============================================================================
+# flow.mk : physical design targets for h2r_span and h2r_top
+# ============================================================================
+
+H2R_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+H2R_BUILD := $(H2R_ROOT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 4
+PYTHON    ?= python3
+OPENROAD  := $(shell command -v openroad)
+YOSYS     := $(shell command -v yosys)
+STA       := $(shell command -v sta)
+STAGE      = $(PYTHON) $(H2R_ROOT)/flow/scripts/stage.py
+
+export H2R_ROOT H2R_BUILD
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join("$(H2R_ROOT)/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(1))
+
+ifneq ($(wildcard $(H2R_ROOT)/designs/h2r_span.json),)
+  H2R_SPAN_FILES ?= $(call json_files,$(H2R_ROOT)/designs/h2r_span.json)
+else
+  H2R_SPAN_FILES ?= $(wildcard $(H2R_ROOT)/rtl/lib/*.sv) $(wildcard $(H2R_ROOT)/rtl/span/*.sv)
+endif
+ifneq ($(wildcard $(H2R_ROOT)/design.json),)
+  H2R_TOP_FILES ?= $(filter-out $(H2R_ROOT)/rtl/span/%,$(call json_files,$(H2R_ROOT)/design.json))
+else
+  H2R_TOP_FILES ?= $(wildcard $(H2R_ROOT)/rtl/lib/*.sv) $(wildcard $(H2R_ROOT)/rtl/top/*.sv)
+endif
+export H2R_SPAN_FILES H2R_TOP_FILES
+
+# ----------------------------------------------------------------------------
+# OpenROAD-flow-scripts, one work area per level
+# ----------------------------------------------------------------------------
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+       OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) OPENSTA_EXE=$(STA)
+
+SPAN_WORK    = $(H2R_BUILD)/h2r_span
+SPAN_RESULTS = $(SPAN_WORK)/results/ihp-sg13g2/h2r_span/base
+SPAN_STAMPS  = $(SPAN_WORK)/stamps
+SPAN_PLAN    = $(SPAN_WORK)/plan
+SPAN_ORFS    = $(ORFS) DESIGN_CONFIG=$(H2R_ROOT)/flow/h2r_span/config.mk WORK_HOME=$(SPAN_WORK)
+SPAN_ABSTRACT = $(SPAN_WORK)/abstract
+
+TOP_WORK    = $(H2R_BUILD)/h2r_top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/h2r_top/base
+TOP_STAMPS  = $(TOP_WORK)/stamps
+TOP_PLAN    = $(TOP_WORK)/plan
+TOP_ORFS    = $(ORFS) DESIGN_CONFIG=$(H2R_ROOT)/flow/h2r_top/config.mk WORK_HOME=$(TOP_WORK)
+
+SCRIPTS         = $(H2R_ROOT)/flow/scripts
+FLOORPLAN_HOOKS = $(addprefix $(SCRIPTS)/,make_tracks.tcl fastroute.tcl scan_replace.tcl cut_rows.tcl check_grid.tcl)
+PLACE_HOOKS     = $(SCRIPTS)/scan_stitch.tcl
+CTS_HOOKS       = $(SCRIPTS)/post_cts.tcl
+SPAN_PLANS      = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py span_plan.py)
+TOP_PLANS       = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py top_plan.py)
+
+# ----------------------------------------------------------------------------
+# h2r_span
+# ----------------------------------------------------------------------------
+.PHONY: flow-span-synth flow-span-plan flow-span-floorplan flow-span-gpl flow-span-place
+.PHONY: flow-span-cts flow-span-grt span-abstract
+
+flow-span-synth:
+	$(STAGE) --stamp $(SPAN_STAMPS)/synth --outputs $(SPAN_RESULTS)/1_synth.odb \
+	  --inputs $(H2R_SPAN_FILES) $(H2R_ROOT)/constraints/h2r_span/func.sdc \
+	           $(H2R_ROOT)/flow/h2r_span/config.mk $(H2R_ROOT)/flow/scripts/synth.tcl \
+	  -- $(SPAN_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+flow-span-plan: flow-span-synth
+	$(STAGE) --stamp $(SPAN_STAMPS)/plan --after $(SPAN_STAMPS)/synth \
+	  --outputs $(SPAN_PLAN)/floorplan.mk $(SPAN_PLAN)/macros.tcl $(SPAN_PLAN)/halos.tcl $(SPAN_PLAN)/pins.tcl \
+	  --inputs $(SPAN_PLANS) \
+	  -- $(OPENROAD) -python -no_splash -exit $(H2R_ROOT)/flow/floorplan/span_plan.py \
+	       --odb $(SPAN_RESULTS)/1_synth.odb --out $(SPAN_PLAN)
+
+flow-span-floorplan: flow-span-plan
+	$(STAGE) --stamp $(SPAN_STAMPS)/floorplan --after $(SPAN_STAMPS)/plan \
+	  --outputs $(SPAN_RESULTS)/2_floorplan.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(FLOORPLAN_HOOKS) $(SCRIPTS)/pdn_span.tcl \
+	           $(addprefix $(SPAN_PLAN)/,macros.tcl halos.tcl pins.tcl floorplan.mk) \
+	  -- $(SPAN_ORFS) do-floorplan
+
+flow-span-gpl: flow-span-floorplan
+	$(STAGE) --stamp $(SPAN_STAMPS)/gpl --after $(SPAN_STAMPS)/floorplan \
+	  --outputs $(SPAN_RESULTS)/3_3_place_gp.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(PLACE_HOOKS) \
+	  -- $(SPAN_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+flow-span-place: flow-span-gpl
+	$(STAGE) --stamp $(SPAN_STAMPS)/place --after $(SPAN_STAMPS)/gpl \
+	  --outputs $(SPAN_RESULTS)/3_place.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(SCRIPTS)/place.sh \
+	  -- $(SCRIPTS)/place.sh $(SPAN_RESULTS) $(SPAN_ORFS)
+
+flow-span-cts: flow-span-place
+	$(STAGE) --stamp $(SPAN_STAMPS)/cts --after $(SPAN_STAMPS)/place \
+	  --outputs $(SPAN_RESULTS)/4_cts.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(CTS_HOOKS) \
+	  -- $(SPAN_ORFS) do-cts
+
+# The stage ends with its congestion report even when overflow remains, so
+# that the overflow can be read and the database opened
+GRT_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+flow-span-grt: flow-span-cts
+	$(STAGE) --stamp $(SPAN_STAMPS)/grt --after $(SPAN_STAMPS)/cts \
+	  --outputs $(SPAN_RESULTS)/5_1_grt.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk \
+	  -- $(SPAN_ORFS) do-5_1_grt GLOBAL_ROUTE_ARGS='$(GRT_ARGS)'
+
+# Each corner's view is written in a session of its own, because with several
+# corners loaded every view gets the slow clock-to-output.
+span-abstract: flow-span-place
+	$(STAGE) --stamp $(SPAN_STAMPS)/abstract --after $(SPAN_STAMPS)/place \
+	  --outputs $(SPAN_ABSTRACT)/h2r_span.lef $(SPAN_ABSTRACT)/h2r_span_slow.lib \
+	            $(SPAN_ABSTRACT)/h2r_span_fast.lib $(SPAN_ABSTRACT)/h2r_span_typ.lib \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk \
+	  -- $(H2R_ROOT)/flow/scripts/abstract.sh $(SPAN_RESULTS) $(SPAN_ABSTRACT) $(SPAN_ORFS)
+
+# ----------------------------------------------------------------------------
+# h2r_top
+# ----------------------------------------------------------------------------
+.PHONY: flow-top-synth flow-top-plan flow-top-floorplan flow-top-gpl flow-top-place
+
+# SPAN_AS_BUILT=1 takes the span's views as they are, without bringing the
+# span up to date first
+TOP_NEEDS = $(if $(SPAN_AS_BUILT),,span-abstract)
+
+flow-top-synth: $(TOP_NEEDS)
+	$(STAGE) --stamp $(TOP_STAMPS)/synth --after $(SPAN_STAMPS)/abstract \
+	  --outputs $(TOP_RESULTS)/1_synth.odb \
+	  --inputs $(H2R_TOP_FILES) $(H2R_ROOT)/constraints/h2r_top/func.sdc \
+	           $(H2R_ROOT)/flow/h2r_top/config.mk $(H2R_ROOT)/flow/scripts/synth.tcl \
+	  -- $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+flow-top-plan: flow-top-synth
+	$(STAGE) --stamp $(TOP_STAMPS)/plan --after $(TOP_STAMPS)/synth \
+	  --outputs $(addprefix $(TOP_PLAN)/,floorplan.mk macros.tcl halos.tcl pads.tcl) \
+	  --inputs $(TOP_PLANS) \
+	  -- $(OPENROAD) -python -no_splash -exit $(H2R_ROOT)/flow/floorplan/top_plan.py \
+	       --odb $(TOP_RESULTS)/1_synth.odb --out $(TOP_PLAN)
+
+flow-top-floorplan: flow-top-plan
+	$(STAGE) --stamp $(TOP_STAMPS)/floorplan --after $(TOP_STAMPS)/plan \
+	  --outputs $(TOP_RESULTS)/2_floorplan.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(FLOORPLAN_HOOKS) $(SCRIPTS)/pdn_top.tcl \
+	           $(addprefix $(TOP_PLAN)/,floorplan.mk macros.tcl halos.tcl pads.tcl) \
+	  -- $(TOP_ORFS) do-floorplan
+
+flow-top-gpl: flow-top-floorplan
+	$(STAGE) --stamp $(TOP_STAMPS)/gpl --after $(TOP_STAMPS)/floorplan \
+	  --outputs $(TOP_RESULTS)/3_3_place_gp.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(SCRIPTS)/scan_stitch_top.tcl \
+	  -- $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+flow-top-place: flow-top-gpl
+	$(STAGE) --stamp $(TOP_STAMPS)/place --after $(TOP_STAMPS)/gpl \
+	  --outputs $(TOP_RESULTS)/3_place.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(SCRIPTS)/place.sh \
+	  -- $(SCRIPTS)/place.sh $(TOP_RESULTS) $(TOP_ORFS)
+
+# ----------------------------------------------------------------------------
+# Checks for CI
+# ----------------------------------------------------------------------------
+.PHONY: ci-flow ci-checks ci-early check-floorplan check-floorplan-bad check-ci-bad
+
+CI_LOG   = $(SPAN_WORK)/ci
+CI_ODB   = $(SPAN_RESULTS)/3_3_place_gp.odb
+CI_MODES = func shift bist
+SLOW_LIBS = $(shell $(SPAN_ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')
+
+ci-flow: flow-span-gpl
+	$(MAKE) -f $(H2R_ROOT)/flow/flow.mk ci-checks check-floorplan
+
+# The span's constraints and taps on the database that CI placed
+ci-early: flow-span-gpl
+	cd $(H2R_ROOT) && signoff run signoff/h2r_span.toml --early $(CI_ODB) --out build/signoff-early/h2r_span
+
+# One session a mode, as sign-off reads them. An endpoint must be timed in
+# some mode, and no constraint may print a message.
+ci-checks:
+	mkdir -p $(CI_LOG)
+	for mode in $(CI_MODES); do \
+	  SIGNOFF_MODE=$$mode H2R_ODB=$(CI_ODB) H2R_SDC=$(H2R_ROOT)/constraints/h2r_span/$$mode.sdc \
+	    H2R_LIBS="$(SLOW_LIBS)" $(OPENROAD) -no_splash -exit -threads 1 \
+	    $(H2R_ROOT)/flow/scripts/ci_checks.tcl > $(CI_LOG)/$$mode.log 2>&1 & \
+	done; wait
+	$(PYTHON) $(H2R_ROOT)/flow/scripts/ci_verdict.py $(foreach mode,$(CI_MODES),$(CI_LOG)/$(mode).log)
+
+check-floorplan:
+	mkdir -p $(CI_LOG)
+	$(SPAN_ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER > $(CI_LOG)/settings.txt
+	$(OPENROAD) -python -no_splash -exit $(H2R_ROOT)/scripts/check_floorplan.py \
+	  --odb $(CI_ODB) --settings $(CI_LOG)/settings.txt --stage gpl
+
+# The bad cases must fail: a pass here means the check has gone blind
+check-floorplan-bad:
+	@if $(OPENROAD) -python -no_splash -exit $(H2R_ROOT)/scripts/check_floorplan.py \
+	    --def $(H2R_ROOT)/tests/cases/floorplan_bad/placed.def \
+	    --settings $(H2R_ROOT)/tests/cases/floorplan_bad/settings.txt; then \
+	  echo "check-floorplan-bad: the bad floorplan passed"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: failed as expected"; \
+	fi
+
+check-ci-bad:
+	mkdir -p $(CI_LOG)/bad
+	H2R_ODB=$(CI_ODB) H2R_SDC=$(H2R_ROOT)/tests/cases/ci_bad/func.sdc H2R_LIBS="$(SLOW_LIBS)" \
+	  $(OPENROAD) -no_splash -exit -threads 1 $(H2R_ROOT)/flow/scripts/ci_checks.tcl > $(CI_LOG)/bad/func.log 2>&1
+	@if $(PYTHON) $(H2R_ROOT)/flow/scripts/ci_verdict.py $(CI_LOG)/bad/func.log; then \
+	  echo "check-ci-bad: the bad constraints passed"; exit 1; \
+	else \
+	  echo "check-ci-bad: failed as expected"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+.PHONY: span-picture
+
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_*_bm_bist.lef)
+
+span-picture:
+	echo 'read_db $(SPAN_RESULTS)/3_place.odb; write_def $(SPAN_WORK)/3_place.def' > $(SPAN_WORK)/write_def.tcl
+	$(OPENROAD) -no_splash -exit $(SPAN_WORK)/write_def.tcl
+	klayout -b -r $(SCRIPTS)/layout_png.py -rd layout_def=$(SPAN_WORK)/3_place.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd out=$(H2R_ROOT)/runs/h2r_span_placed.png -rd width=240 -rd height=620

@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk : OpenROAD-flow-scripts settings for h2r_span
+# ============================================================================
+
+export DESIGN_NAME     = h2r_span
+export DESIGN_NICKNAME = h2r_span
+export PLATFORM        = ihp-sg13g2
+
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS     = RM_IHPSG13_2P_256x32_c2_bm_bist \
+            RM_IHPSG13_2P_512x32_c2_bm_bist \
+            RM_IHPSG13_2P_256x16_c2_bm_bist
+PLAN_DIR  = $(H2R_BUILD)/h2r_span/plan
+
+# ----------------------------------------------------------------------------
+# Sources and libraries
+# ----------------------------------------------------------------------------
+export VERILOG_FILES      = $(H2R_SPAN_FILES)
+export SDC_FILE           = $(H2R_ROOT)/constraints/h2r_span/func.sdc
+export H2R_SDC            = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Repair closes the slow and the fast corner together
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_SCRIPT           = $(H2R_ROOT)/flow/scripts/synth.tcl
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8630
+export CLOCK_GATE_MIN_FLOPS   = 4
+export CLOCK_GATE_TEST_ENABLE = scan_en
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Die and core come from the plan that flow/floorplan/span_plan.py derives
+# from the synthesized cell area.
+-include $(PLAN_DIR)/floorplan.mk
+
+export REMOVE_ABC_BUFFERS   = 1
+export MAKE_TRACKS          = $(H2R_ROOT)/flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL        = $(H2R_ROOT)/flow/scripts/fastroute.tcl
+export IO_CONSTRAINTS       = $(PLAN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(H2R_ROOT)/flow/scripts/scan_replace.tcl
+export SCAN_ENABLE_PORT     = scan_en
+export MACRO_PLACEMENT_TCL  = $(PLAN_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PLAN_DIR)/halos.tcl
+export TAPCELL_TCL          = $(H2R_ROOT)/flow/scripts/cut_rows.tcl
+export MACRO_ROW_HALO       = 20
+# Rows stop short of the inner strip beside each SRAM, so that no cell rail
+# and no grid via stack takes its vertical tracks
+export MACRO_ROW_HALO_X     = 120
+export PDN_TCL              = $(H2R_ROOT)/flow/scripts/pdn_span.tcl
+export POST_PDN_TCL         = $(H2R_ROOT)/flow/scripts/check_grid.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Global placement is not timing driven with scan on this platform
+export PLACE_DENSITY          = $(SPAN_PLACE_DENSITY)
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(H2R_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAIN_PORTS       = scan_in scan_out
+export SCAN_BAND_UM           = 30
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0
+export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(H2R_ROOT)/flow/scripts/post_cts.tcl
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5

@@ -1,0 +1,83 @@
+# ============================================================================
+# synth.tcl : Yosys synthesis with register-level clock gates
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+
+synth -flatten -run :fine {*}$synth_args
+
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+
+chformal -remove
+delete t:\$print
+
+# Registers keep their RTL names, so that equivalence and path reports match
+renames -wire
+opt -purge
+
+# ----------------------------------------------------------------------------
+# Register-level clock gates
+# ----------------------------------------------------------------------------
+# Each group of enabled flops that share a clock and an enable gets one
+# sg13g2_slgcp_1. Yosys can only tie the test enable low, so SCE is wired to
+# the scan enable net afterwards; a gate with a floating SCE would leave its
+# registers unclocked in shift.
+set gate_min_flops $::env(CLOCK_GATE_MIN_FLOPS)
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $gate_min_flops
+
+set test_enable $::env(CLOCK_GATE_TEST_ENABLE)
+yosys cd $::env(DESIGN_NAME)
+set inserted_gates [tee -q -s result.string select -list t:sg13g2_slgcp_1 n:*clockgate* %i]
+foreach gate [split [string trim $inserted_gates] "\n"] {
+  if { $gate eq "" } {
+    continue
+  }
+  set cell [lindex [split $gate "/"] end]
+  connect -port $cell SCE $test_enable
+}
+yosys cd ..
+puts "Register-level clock gates: [llength [split [string trim $inserted_gates] "\n"]]"
+
+# ----------------------------------------------------------------------------
+# Technology mapping
+# ----------------------------------------------------------------------------
+techmap -map $::env(LATCH_MAP_FILE)
+
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+
+setundef -zero
+
+log_cmd abc {*}$abc_args
+
+splitnets
+opt_clean -purge
+
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+log_cmd exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc

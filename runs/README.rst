@@ -1,0 +1,45 @@
+====================
+Physical design runs
+====================
+
+Each run below is recorded in its own file. Runs 01 and 03 used a
+throwaway span netlist to bring the flow up, and their timing says nothing
+about the design. The span RTL changed between runs 02, 04, 06 and 07, so
+their cell counts differ; runs 07 to 09 share one version. Overflow is the
+global router's total over all layers after its first pass.
+
+The following table gives one row for each run and stage. Timing is at the
+slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, from
+placement parasitics, with ideal clocks before the clock tree. Hold is the
+worst hold slack at either corner; the top's row of run 09 gives shift at
+the fast corner. Area is the standard-cell area without the SRAMs.
+
+=== ======================= ======== ========= ========= ======== ======= ==========
+Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (um2)
+=== ======================= ======== ========= ========= ======== ======= ==========
+01  span, placed, no repair -5.20    -1,364.02 not read  not run  not run 235,576
+02  span, placed, repaired  -2.25    -1,454.22 0.00      not run  not run 650,725
+03  top, placed             not read not read  not read  not run  not run not read
+04  span, placed, repaired  -0.20    -3.34     0.00      not run  not run 650,139
+05  stopped                 none     none      none      none     none    none
+06  span, placed, repaired  -0.25    -1.62     0.00      not run  not run 643,860
+06  span, clock tree        -1.34    -4.18     0.05      not run  not run not read
+06  top, placed             0.00     0.00      0.01      not run  not run 26,677
+06  span, global route      stopped  stopped   stopped   stopped  not run not read
+07  span, placed, repaired  -0.35    -1.43     not read  not run  not run 567,423
+07  span, clock tree        -0.64    -2.35     0.03      not run  not run 652,690
+07  span, global route      not read not read  not read  404      not run 652,690
+08  span, placed, repaired  -0.09    -0.58     not read  not run  not run 567,020
+08  span, clock tree        -0.03    -0.04     0.05      not run  not run 653,716
+08  span, global route      not read not read  not read  486      not run 653,716
+09  span, placed, repaired  -0.91    -16.53    not read  not run  not run 567,443
+09  span, clock tree        -0.12    -0.89     0.05      not run  not run 653,676
+09  top, placed, with scan  0.00     0.00      0.11      not run  not run 32,910
+=== ======================= ======== ========= ========= ======== ======= ==========
+
+Detailed routing was not run, so no DRC count exists.
+
+The placed span of run 09 is shown below (SRAMs in yellow, north up, the
+grid and Metal4 and up hidden).
+
+.. image:: h2r_span_placed.png

@@ -1,0 +1,94 @@
+# h2r_span: one span, hardened once and placed twice at the top
+include = "signoff/h2r_span.limits.toml"
+design = "designs/h2r_span.json"
+
+[files]
+synth = "build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base/1_2_yosys.v"
+odb   = "build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base/6_final.odb"
+gds   = "build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base/6_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/h2r_span/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/h2r_span/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/h2r_span/bist.sdc"]
+
+# Port budgets, the project's own. Every interface port is registered on both
+# sides, and the top's wire to it crosses at most the center channel and one
+# span width, so the outside gets 5.0 ns of the 8.63 ns period. rst_n comes
+# unregistered from the top's reset synchronizer and leaves the span 5.6 ns
+# for its own reset tree.
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func", "bist"]
+input_ns = [0.2, 3.0]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "*"
+modes     = ["func", "bist"]
+input_ns  = [0.2, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 100
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 100
+
+# SRAMs, from the kit. Its fast view is characterised at -55 C, so the fast
+# role names that file.
+
+[[macro]]
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lef   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
+gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
+
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib"
+
+[[macro]]
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lef   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
+gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib"
+
+[[macro]]
+name  = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+lef   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef"
+gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v"]
+
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib"
+
+# Scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
