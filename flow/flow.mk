@@ -37,12 +37,12 @@ export H2R_SPAN_FILES H2R_TOP_FILES
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
        OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) OPENSTA_EXE=$(STA)
 
-SPAN_WORK    = $(H2R_BUILD)/h2r_span
-SPAN_RESULTS = $(SPAN_WORK)/results/ihp-sg13g2/h2r_span/base
-SPAN_STAMPS  = $(SPAN_WORK)/stamps
-SPAN_PLAN    = $(SPAN_WORK)/plan
-SPAN_ORFS    = $(ORFS) DESIGN_CONFIG=$(H2R_ROOT)/flow/h2r_span/config.mk WORK_HOME=$(SPAN_WORK)
+SPAN_WORK     = $(H2R_BUILD)/h2r_span
+SPAN_RESULTS  = $(SPAN_WORK)/results/ihp-sg13g2/h2r_span/base
+SPAN_STAMPS   = $(SPAN_WORK)/stamps
+SPAN_PLAN     = $(SPAN_WORK)/plan
 SPAN_ABSTRACT = $(SPAN_WORK)/abstract
+SPAN_ORFS     = $(ORFS) DESIGN_CONFIG=$(H2R_ROOT)/flow/h2r_span/config.mk WORK_HOME=$(SPAN_WORK)
 
 TOP_WORK    = $(H2R_BUILD)/h2r_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/h2r_top/base
@@ -217,9 +217,17 @@ check-ci-bad:
 	fi
 
 # ----------------------------------------------------------------------------
-# Layout picture
+# Worst paths and layout picture
 # ----------------------------------------------------------------------------
-.PHONY: span-picture
+.PHONY: span-paths span-picture
+
+PATH_STAGE ?= 3_place
+
+span-paths:
+	$(SPAN_ORFS) run RUN_SCRIPT=$(SCRIPTS)/report_paths.tcl RUN_LOG_NAME_STEM=paths \
+	  H2R_STAGE=$(PATH_STAGE) H2R_STAGE_SDC=$(PATH_STAGE) H2R_PATHS=2000 \
+	  H2R_REPORT=$(SPAN_WORK)/paths_$(PATH_STAGE).rpt
+	$(PYTHON) $(SCRIPTS)/path_triage.py $(SPAN_WORK)/paths_$(PATH_STAGE).rpt 40
 
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -3,7 +3,7 @@ Run 01: span flow bring-up
 ==========================
 
 The span flow was brought up before ``rtl/span/h2r_span.sv`` existed, on a
-throwaway netlist that had exactly the span's ports and its five SRAM
+bring-up netlist, not kept, that had exactly the span's ports and its five SRAM
 wrappers and about 16,000 cells. Synthesis gave 16,148 cells with 1,284
 flops, 16 register-level clock gates and the 7 unit gates of that netlist.
 Four faults of the flow scripts showed up on the way to detailed placement.

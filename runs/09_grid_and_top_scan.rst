@@ -79,8 +79,22 @@ span ``crossings`` passed and ``structure`` failed on the RTL:
 ``dac_word[3:0]`` are constant and ``reg_wdata[31:24]`` and one more input
 are unread.
 
-3. Not run
+3. Global route
+===============
+
+The first pass of global route on this grid overflowed more than run 08::
+
+    Metal2          180261         93850           52.06%             0 /  1 / 636
+    Metal4          181572         47159           25.97%             0 /  1 / 434
+    Total           926587        287705           31.05%             2 /  3 / 1079
+
+because the via stacks of the denser stripes take a fifth of the vertical
+tracks (Metal2 fell from 221,272 to 180,261). The repair and incremental
+route that follow had not ended after 40 minutes and were stopped. Run 10
+records the attempt to win the tracks back.
+
+4. Not run
 ==========
 
-Global route was not run on this grid, and the top was not taken past
-placement. The top's figures rest on the span abstract and are estimates.
+The top was not taken past placement, and its figures rest on the span
+abstract, so they are estimates.

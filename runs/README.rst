@@ -3,9 +3,11 @@ Physical design runs
 ====================
 
 Each run below is recorded in its own file. Runs 01 and 03 used a
-throwaway span netlist to bring the flow up, and their timing says nothing
+bring-up span netlist that was not kept, and their timing says nothing
 about the design. The span RTL changed between runs 02, 04, 06 and 07, so
-their cell counts differ; runs 07 to 09 share one version. Overflow is the
+their cell counts differ; runs 07 to 11 share one version. Runs 10 and 11
+tried changes in a separate work area that were then taken out again, so
+the flow's state is that of run 09. Overflow is the
 global router's total over all layers after its first pass.
 
 The following table gives one row for each run and stage. Timing is at the
@@ -34,7 +36,13 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 08  span, global route      not read not read  not read  486      not run 653,716
 09  span, placed, repaired  -0.91    -16.53    not read  not run  not run 567,443
 09  span, clock tree        -0.12    -0.89     0.05      not run  not run 653,676
+09  span, global route      not read not read  not read  1,079    not run 653,676
 09  top, placed, with scan  0.00     0.00      0.11      not run  not run 32,910
+10  span, placed, repaired  -0.07    -0.44     not read  not run  not run 567,194
+10  span, clock tree        -0.94    -1.09     0.05      not run  not run 654,031
+10  span, global route      not read not read  not read  1,478    not run 654,031
+11  span, placed, repaired  -0.23    -2.67     not read  not run  not run 567,172
+11  span, clock tree        -0.11    -0.68     0.05      not run  not run 652,006
 === ======================= ======== ========= ========= ======== ======= ==========
 
 Detailed routing was not run, so no DRC count exists.

@@ -1,5 +1,5 @@
 # ============================================================================
-# plan_common.py : database queries and grid helpers for floorplans
+# plan_common.py : database queries and grid arithmetic for floorplans
 # ============================================================================
 
 import json
@@ -53,7 +53,7 @@ def master_size_um(block, master):
 
 
 def cell_area_by_group(block, groups):
-    """Standard-cell area in um2, shared out over groups of register names."""
+    """Standard-cell area in um2, spread over groups of register names."""
     dbu = block.getDbUnitsPerMicron()
     total = 0.0
     registers = {name: 0.0 for name, _ in groups}

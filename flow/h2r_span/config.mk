@@ -60,9 +60,6 @@ export MACRO_PLACEMENT_TCL  = $(PLAN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PLAN_DIR)/halos.tcl
 export TAPCELL_TCL          = $(H2R_ROOT)/flow/scripts/cut_rows.tcl
 export MACRO_ROW_HALO       = 20
-# Rows stop short of the inner strip beside each SRAM, so that no cell rail
-# and no grid via stack takes its vertical tracks
-export MACRO_ROW_HALO_X     = 120
 export PDN_TCL              = $(H2R_ROOT)/flow/scripts/pdn_span.tcl
 export POST_PDN_TCL         = $(H2R_ROOT)/flow/scripts/check_grid.tcl
 

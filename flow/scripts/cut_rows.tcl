@@ -3,8 +3,4 @@
 # ============================================================================
 
 set halo $::env(MACRO_ROW_HALO)
-set halo_x $halo
-if { [info exists ::env(MACRO_ROW_HALO_X)] } {
-  set halo_x $::env(MACRO_ROW_HALO_X)
-}
-cut_rows -halo_width_x $halo_x -halo_width_y $halo
+cut_rows -halo_width_x $halo -halo_width_y $halo
