@@ -64,6 +64,7 @@ module echo_lane (
     logic [7:0] addr_3;
     logic [7:0] addr_4;
     logic [7:0] addr_5;
+    logic       last_5;
     logic       first_6;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -88,7 +89,8 @@ module echo_lane (
             addr_4 <= addr_3;
         end
         if (sweep_4) begin
-            addr_5 <= addr_4;
+            addr_5  <= addr_4;
+            last_5  <= (addr_4[6:0] == LAST_TAP);
         end
         if (sweep_5) begin
             first_6 <= (addr_5[6:0] == 7'd0);
@@ -146,7 +148,7 @@ module echo_lane (
         end
     end
 
-    assign is_last     = (addr_5[6:0] == LAST_TAP);
+    assign is_last     = last_5;
     assign update_sign = is_last ? last_sign : x_in[11];
     assign update_sum  = update_sign ? (25'(tap_held) - 25'(step))
                                      : (25'(tap_held) + 25'(step));

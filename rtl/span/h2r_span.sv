@@ -93,6 +93,7 @@ module h2r_span #(
     // ========================================================================
     logic [1:0]  mode;
     logic [7:0]  symbol_cycle;
+    logic [7:0]  symbol_cycle_front;
     logic        adapt_echo;
     logic        adapt_ffe;
     logic        adapt_dfe;
@@ -169,6 +170,7 @@ module h2r_span #(
         .idle                 (idle),
         .mode                 (mode),
         .symbol_cycle         (symbol_cycle),
+        .symbol_cycle_front   (symbol_cycle_front),
         .adapt_echo           (adapt_echo),
         .adapt_ffe            (adapt_ffe),
         .adapt_dfe            (adapt_dfe),
@@ -348,7 +350,7 @@ module h2r_span #(
         .clk          (clk_front),
         .rst_n        (rst_n),
         .mode         (mode),
-        .symbol_cycle (symbol_cycle),
+        .symbol_cycle (symbol_cycle_front),
         .rc_shift     (rc_shift),
         .adc_sample   (adc_sample_q),
         .adc_valid    (adc_valid_q),

@@ -24,6 +24,7 @@ module span_ctrl (
     // shared control
     output logic [1:0]  mode,
     output logic [7:0]  symbol_cycle,
+    output logic [7:0]  symbol_cycle_front,
     output logic        adapt_echo,
     output logic        adapt_ffe,
     output logic        adapt_dfe,
@@ -126,6 +127,22 @@ module span_ctrl (
             symbol_cycle <= symbol_cycle + 8'd1;
         end
     end
+
+    // A second copy of the count for the rate converter, which sits at the
+    // far end of the column. Keep stops synthesis from merging the two.
+    (* keep *) logic [7:0] front_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            front_count <= 8'd0;
+        end else if (symbol_boundary) begin
+            front_count <= 8'd0;
+        end else begin
+            front_count <= front_count + 8'd1;
+        end
+    end
+
+    assign symbol_cycle_front = front_count;
 
     // ========================================================================
     // Register decode
@@ -241,17 +258,22 @@ module span_ctrl (
     logic [11:0] mu;
     logic [11:0] loop_shifts;
 
+    // The FFE's copy of its step, placed near the FFE
+    (* keep *) logic [3:0] mu_ffe_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             adapt_period <= 4'd8;
             mu           <= 12'hCA8;
+            mu_ffe_q     <= 4'hA;
             loop_shifts  <= 12'h064;
         end else begin
             if (write_adapt) begin
                 adapt_period <= reg_wdata[3:0] == 4'd0 ? 4'd1 : reg_wdata[3:0];
             end
             if (write_mu) begin
-                mu <= reg_wdata[11:0];
+                mu       <= reg_wdata[11:0];
+                mu_ffe_q <= reg_wdata[7:4];
             end
             if (write_loop) begin
                 loop_shifts <= reg_wdata[11:0];
@@ -260,7 +282,7 @@ module span_ctrl (
     end
 
     assign mu_echo  = mu[3:0];
-    assign mu_ffe   = mu[7:4];
+    assign mu_ffe   = mu_ffe_q;
     assign mu_dfe   = mu[11:8];
     assign loop_kp  = loop_shifts[3:0];
     assign loop_ki  = loop_shifts[7:4];
