@@ -22,7 +22,12 @@ every clock-domain crossing, divided clock and pad timing is at the top.
 The ports and registers are given in the interface specification. This
 document gives the line signal, the processing of each unit with its
 schedule and number formats, the memories, the clocks, resets and modes,
-and the floorplan, power grid and test structure.
+and the test structure. The exact arithmetic and cycle schedule of each
+unit are given in the unit documents, which carry the numbers of the
+subsections they belong to (for example 3.3.1 Rate Converter and Fill
+Loop), and the top level's in the document 4. Top Level. The reference
+model and its channel models are described in the H2R Span Reference Model
+Datasheet.
 
 1.1 Conventions
 ---------------
@@ -551,3 +556,222 @@ Principles and Practice, from Scan Chains to Low-Power Test, section 3.2).
 Memory BIST runs at speed on ``clk_core``, is started and read through the
 span registers, covers all ten SRAMs with March C-, and must pass on the
 final netlist in the testbench.
+
+7. Floorplan, Clocking and Power Grid
+=====================================
+
+7.1 Span column
+---------------
+
+Each span is one column of its five SRAMs, with every SRAM pin edge facing
+a channel of logic. Span A is placed as drawn (R0), west of the die's center
+line, and span B is the same block mirrored about the vertical axis (MY), so
+its AFE edge faces east. All macros are placed with ``place_macro -exact`` on
+the 0.48 um site grid and the 3.78 um row grid, which are also the Metal2 and
+Metal3 track grids.
+
+The following table gives the column from south to north. Heights and
+positions are from run 07 (die 852.48 um by 2,177.28 um), in die
+coordinates.
+
+=============== ========================== ============ ============ ============
+Element         Contents                   Orientation  Height (um)  Bottom (um)
+=============== ========================== ============ ============ ============
+``u_rcbuf``     256x16, pins up            MX           136.97       3.78
+ctrl channel    span_ctrl, rate_conv,                   869.40       143.64
+                timing_rec, FFE, DFE,
+                Viterbi, store, BIST
+``u_eq``        512x32, pins up            MX           219.77       1,013.04
+eq channel      echo_ctrl, tx_encoder,                  279.72       1,236.06
+                eq_port
+``u_hist``      256x32, pins down          R0           136.97       1,515.78
+back to back    no cells                                22.68        1,655.64
+``u_tap[1]``    256x32, pins up            MX           136.97       1,678.32
+lane channel    echo lanes                              192.78       1,818.18
+``u_tap[0]``    256x32, pins down          R0           136.97       2,010.96
+north margin    no cells                                22.68        2,150.82
+=============== ========================== ============ ============ ============
+
+The width is the widest SRAM (702.83 um) plus a 20 um halo on the outer
+(west) side and a 120 um routing strip on the inner (east) side, 842.83 um,
+which rounds up to a core of 842.88 um (1,756 sites) inside 4.8 um margins.
+The strip was first 60 um. Global route of run 06 showed that 304 nets cross
+``u_eq`` and 236 cross the ``u_hist`` and ``u_tap[1]`` pair, against 283 and
+234 vertical tracks beside the SRAMs at 60 um. At 120 um there are about 460
+and 410.
+
+Every SRAM has a 20 um halo, made of cut rows and a hard placement blockage.
+Soft blockages keep cells out of the inner strip beside the SRAMs and out of
+a 20 um mouth at both ends of the lane and eq channels, and leave the strip
+open where it crosses a channel, for the registers at its ends.
+
+The channel heights follow from the span's area budget. The following table
+gives the budget of run 07.
+
+============================================ ============
+Item                                         Area (um2)
+============================================ ============
+Synthesized cells, without ABC buffers       444,532
+Scan flops, 4,801 x (63.50 - 48.99)          69,688
+SRAM hold buffers, 341 inputs x 1.5 x 16.33  8,353
+Sum                                          522,572
+Budget, x 1.18 for clock tree and repair     616,635
+============================================ ============
+
+The budget is spread at a density of 0.60 over rows as wide as the core, so
+the channels need 1,219 um of rows, shared in proportion to the registers of
+their units (control 68%, eq 20%, lanes 12%), plus two 20 um halos each.
+With the SRAMs (767.65 um) and the two 22.68 um gaps, the core is 2,169.72 um
+tall. Global placement runs at a target density of 0.64. Run 07 placed
+33,955 cells in 567,423 um2, 58.2% of the core with the SRAMs. The clock
+tree and its repair brought the cell area to 652,690 um2, which is 1.25
+times the synthesized, scan and hold area rather than 1.18, so the channels
+reach a density of 0.64 instead of 0.60.
+
+The following table gives the span's pins by edge, as span A.
+
+============ ========================================= ==========================
+Edge         Ports                                     Placed along
+============ ========================================= ==========================
+north        ``clk_core``, ``rst_n``                   the inner strip
+west         ``adc_*``, ``dac_word``                   the ctrl channel
+east         ``reg_*``, ``enable``, ``bist_mode``,     the ctrl channel
+             ``irq``, ``idle``
+east         ``xs_*``, ``tx_sync``                     the eq channel
+south        ``scan_*``                                east of ``u_rcbuf``
+============ ========================================= ==========================
+
+East and west pins are on Metal3 and north and south pins on Metal2, each
+on a track.
+
+7.2 Top floorplan
+-----------------
+
+The pads' inner edge lies 320 um inside the die (70 um seal ring offset,
+70 um bond pad and 180 um pad cell), and the core ring needs 20 um more.
+The core is square and holds both span columns, a 60 um strip between each
+span and the core edge for ``adc_rx`` and ``dac_tx``, a 120 um center
+channel, and 80 um north and south for ``clk_rst``, ``tx_timer``,
+``ring_if`` and scan. With the run 07 span this needs a core of
+2 x 60 + 2 x 852.48 + 120 = 1,944.96 um in width and 80 + 2,177.28 + 80 =
+2,337.28 um in height, so the square core is 2,337.6 um and the die 3,018 um,
+as placed in run 09. The plan's 2.5 mm die holds a span column of at most
+about 1,660 um, which leaves 0.61 mm2 of channel rows, so each span's
+synthesized, scan and hold area must fall from 0.52 mm2 (run 07) to about
+0.31 mm2, or the die must grow. The outline is derived again at RTL freeze.
+
+The following table gives the pads by edge, in the order of the pad script
+(north and south from west to east, west and east from south to north).
+
+====== =====================================================================
+Edge   Pads
+====== =====================================================================
+North  iovdd, vdd, clk_conv, clk_core, rst_n, clk_ring, vss, iovss
+West   vss, iovss, dac_a_clk, dac_a_frame, dac_a_data3 to 0, adc_a_frame,
+       adc_a_data3 to 0, iovdd, vdd
+East   as west, for span B
+South  vdd, vss, scan_in0, scan_out0, ring_in_data, ring_in_frame, iovdd,
+       scan_en, scan_mode, iovss, ring_irq, ring_out_data, ring_out_frame,
+       scan_in1, scan_out1, vss, vdd
+====== =====================================================================
+
+Pads are spread evenly along each edge, so no two supply pads abut and I/O
+fillers close every gap. Corners are ``sg13g2_Corner``.
+
+7.3 Clocking
+------------
+
+``clk_core`` enters the top from its north pad and runs down the center
+channel to the two span-level gates in ``clk_rst``, each beside its span's
+clock pin. The span's ``clk_core`` pin sits on the north edge over the inner
+strip, within 95 um of the corner nearest the die's center line. Inside the
+span the unit-level gates and the register-level gates from synthesis (147
+in run 07, at least 4 flops each) sit below the root. The tree is built with
+clusters of at most 8 sinks (the Liberty fanout limit), a cluster diameter
+of 60 um and buffers every 100 um.
+
+The generated clocks are declared as follows.
+
+============== =============================== ==================================
+Clock          Declared on                     Definition
+============== =============================== ==================================
+clk_dac_a      ``u_dac_a.u_clock_mux.u_mux/X`` clk_core divided by 28
+clk_dac_b      ``u_dac_b.u_clock_mux.u_mux/X`` clk_core divided by 28
+clk_dac_a_pin  port ``dac_a_clk``              clk_dac_a divided by 1
+clk_dac_b_pin  port ``dac_b_clk``              clk_dac_b divided by 1
+============== =============================== ==================================
+
+The divided clocks are declared on the test-mode multiplexer after the
+divider register, because the tree builder crashes on a clock declared on a
+register's output. In ``shift`` the multiplexers select clk_core, and the
+three clock pads are one 50 ns test clock.
+
+Every crossing between the three pad clocks, and ``rst_n``, is bounded by
+``set_max_delay 8.6 -ignore_clock_latency`` with no hold check: clk_conv and
+clk_ring into clk_core, clk_core into clk_ring, and clk_core into clk_conv
+for the ADC receiver resets.
+
+The span's port budgets count from the mean clock arrival at its registers.
+Every interface port is registered on both sides, and the wire to the top's
+register crosses at most the center channel and one span width, so the
+outside gets 5.0 ns of the 8.63 ns period, each way. ``rst_n`` gets 3.0 ns,
+which leaves 5.6 ns for the span's reset tree. Inputs are driven by
+``sg13g2_buf_4`` and outputs carry 100 fF. In ``shift`` every port has 10 ns
+each way.
+
+7.4 Scan chains
+---------------
+
+``scan_replace`` maps every flop to ``sg13g2_sdfrbpq_1``, the variant of
+``sg13g2_sdfrbp`` without ``Q_N``. Each span has one chain from ``scan_in``
+to ``scan_out`` through all of its flops (4,801 in run 09), in a serpentine
+over 30 um bands of the placed flops, with a synchronizer's second stage
+right after its first stage. At the top each span's chain is preceded by the
+top's flops on its side of the center line (84 west and 313 east in run
+09), by clock domain with clk_core last, and a lockup latch
+``sg13g2_dllrq_1`` on the launching clock sits at each of the 5 changes of
+domain.
+
+7.5 Power grid
+--------------
+
+The following table gives the span's grid. The TopMetal1 stripes are the
+span's supply pins.
+
+============= ========= =========== =========== ===========================
+Layer         Direction Width (um)  Pitch (um)  Use
+============= ========= =========== =========== ===========================
+Metal1        H         0.44        7.56 pair   cell rails
+Metal5        H         2.0         12.0        straps over each SRAM
+TopMetal1     V         4.0         25.2        stripes and supply pins
+============= ========= =========== =========== ===========================
+
+The Metal5 straps cross every SRAM's Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and reach the TopMetal1 stripes above. Signals use
+Metal2 to Metal5, and no signal crosses an SRAM vertically.
+
+The following table gives the top's grid.
+
+============= ========= =========== =========== ===========================
+Layer         Direction Width (um)  Pitch (um)  Use
+============= ========= =========== =========== ===========================
+TopMetal1/2   ring      5.0         2.0 space   core ring, fed by the pads
+Metal1        H         0.44        7.56 pair   cell rails
+TopMetal1     V         4.0         75.6        stripes, beside the spans
+TopMetal2     H         4.0         50.4        stripes, across the spans
+============= ========= =========== =========== ===========================
+
+The ring is fed only by the five VDD and five VSS core pads. The top reaches
+each span's TopMetal1 pins from its TopMetal2 stripes by a macro grid that
+only adds vias.
+
+The span's stripes were first 50.4 um apart for each net. An estimate of the
+static drop on the clock tree database, fed on the TopMetal1 stripes at the
+slow corner with an input activity of 0.2, gave 14.4 mV (1.33%) at 57.5 mW
+in run 08, at cell rails 35 um from the nearest VDD stripe, against the
+span's share of 0.6%. At 25.2 um it gave 4.75 mV (0.44%) at 62.8 mW in run
+09, and at 37.8 um 1.35% in run 11. The denser stripes cost routing: their
+via stacks from Metal1 take a fifth of the vertical tracks, and the first
+global routing pass overflowed 1,079 gcells in run 09 against 486 in run 08.
+A grid that meets both is still open. The top's drop has not been estimated,
+so its share of 1.0% is not shown, and neither figure is sign-off's.
