@@ -35,6 +35,6 @@ vectors:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-test function-top function-span ci-flow ci-early check-floorplan-bad check-ci-bad
+ci: model-test function-top function-span ci-flow ci-early ci-early-top check-floorplan-bad check-ci-bad
 
 test: ci

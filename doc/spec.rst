@@ -571,25 +571,25 @@ the 0.48 um site grid and the 3.78 um row grid, which are also the Metal2 and
 Metal3 track grids.
 
 The following table gives the column from south to north. Heights and
-positions are from run 07 (die 852.48 um by 2,177.28 um), in die
+positions are from run 12 (die 852.48 um by 2,188.62 um), in die
 coordinates.
 
 =============== ========================== ============ ============ ============
 Element         Contents                   Orientation  Height (um)  Bottom (um)
 =============== ========================== ============ ============ ============
 ``u_rcbuf``     256x16, pins up            MX           136.97       3.78
-ctrl channel    span_ctrl, rate_conv,                   869.40       143.64
+ctrl channel    span_ctrl, rate_conv,                   873.18       143.64
                 timing_rec, FFE, DFE,
                 Viterbi, store, BIST
-``u_eq``        512x32, pins up            MX           219.77       1,013.04
-eq channel      echo_ctrl, tx_encoder,                  279.72       1,236.06
+``u_eq``        512x32, pins up            MX           219.77       1,016.82
+eq channel      echo_ctrl, tx_encoder,                  283.50       1,239.84
                 eq_port
-``u_hist``      256x32, pins down          R0           136.97       1,515.78
-back to back    no cells                                22.68        1,655.64
-``u_tap[1]``    256x32, pins up            MX           136.97       1,678.32
-lane channel    echo lanes                              192.78       1,818.18
-``u_tap[0]``    256x32, pins down          R0           136.97       2,010.96
-north margin    no cells                                22.68        2,150.82
+``u_hist``      256x32, pins down          R0           136.97       1,523.34
+back to back    no cells                                22.68        1,663.20
+``u_tap[1]``    256x32, pins up            MX           136.97       1,685.88
+lane channel    echo lanes                              196.56       1,825.74
+``u_tap[0]``    256x32, pins down          R0           136.97       2,022.30
+north margin    no cells                                22.68        2,162.16
 =============== ========================== ============ ============ ============
 
 The width is the widest SRAM (702.83 um) plus a 20 um halo on the outer
@@ -606,25 +606,25 @@ a 20 um mouth at both ends of the lane and eq channels, and leave the strip
 open where it crosses a channel, for the registers at its ends.
 
 The channel heights follow from the span's area budget. The following table
-gives the budget of run 07.
+gives the budget of run 12.
 
 ============================================ ============
 Item                                         Area (um2)
 ============================================ ============
-Synthesized cells, without ABC buffers       444,532
-Scan flops, 4,801 x (63.50 - 48.99)          69,688
+Synthesized cells, without ABC buffers       446,019
+Scan flops, 4,811 x (63.50 - 48.99)          69,833
 SRAM hold buffers, 341 inputs x 1.5 x 16.33  8,353
-Sum                                          522,572
-Budget, x 1.18 for clock tree and repair     616,635
+Sum                                          524,205
+Budget, x 1.18 for clock tree and repair     618,562
 ============================================ ============
 
 The budget is spread at a density of 0.60 over rows as wide as the core, so
-the channels need 1,219 um of rows, shared in proportion to the registers of
-their units (control 68%, eq 20%, lanes 12%), plus two 20 um halos each.
-With the SRAMs (767.65 um) and the two 22.68 um gaps, the core is 2,169.72 um
-tall. Global placement runs at a target density of 0.64. Run 07 placed
-33,955 cells in 567,423 um2, 58.2% of the core with the SRAMs. The clock
-tree and its repair brought the cell area to 652,690 um2, which is 1.25
+the channels need 1,223.1 um of rows, shared in proportion to the registers
+of their units (control 68%, eq 20%, lanes 12.5%), plus two 20 um halos
+each. With the SRAMs (767.65 um) and the two 22.68 um gaps, the core is
+2,181.06 um tall. Global placement runs at a target density of 0.64. Run 12
+placed 33,978 cells in 568,648 um2, 58.0% of the core with the SRAMs. In run
+07 the clock tree and its repair brought the cell area to 652,690 um2, 1.25
 times the synthesized, scan and hold area rather than 1.18, so the channels
 reach a density of 0.64 instead of 0.60.
 
@@ -652,12 +652,12 @@ The pads' inner edge lies 320 um inside the die (70 um seal ring offset,
 The core is square and holds both span columns, a 60 um strip between each
 span and the core edge for ``adc_rx`` and ``dac_tx``, a 120 um center
 channel, and 80 um north and south for ``clk_rst``, ``tx_timer``,
-``ring_if`` and scan. With the run 07 span this needs a core of
-2 x 60 + 2 x 852.48 + 120 = 1,944.96 um in width and 80 + 2,177.28 + 80 =
-2,337.28 um in height, so the square core is 2,337.6 um and the die 3,018 um,
-as placed in run 09. The plan's 2.5 mm die holds a span column of at most
+``ring_if`` and scan. With the run 12 span this needs a core of
+2 x 60 + 2 x 852.48 + 120 = 1,944.96 um in width and 80 + 2,188.62 + 80 =
+2,348.62 um in height, so the square core is 2,348.64 um and the die
+3,029 um, as placed in run 13. The plan's 2.5 mm die holds a span column of at most
 about 1,660 um, which leaves 0.61 mm2 of channel rows, so each span's
-synthesized, scan and hold area must fall from 0.52 mm2 (run 07) to about
+synthesized, scan and hold area must fall from 0.52 mm2 (run 12) to about
 0.31 mm2, or the die must grow. The outline is derived again at RTL freeze.
 
 The following table gives the pads by edge, in the order of the pad script
@@ -724,11 +724,11 @@ each way.
 
 ``scan_replace`` maps every flop to ``sg13g2_sdfrbpq_1``, the variant of
 ``sg13g2_sdfrbp`` without ``Q_N``. Each span has one chain from ``scan_in``
-to ``scan_out`` through all of its flops (4,801 in run 09), in a serpentine
+to ``scan_out`` through all of its flops (4,811 in run 12), in a serpentine
 over 30 um bands of the placed flops, with a synchronizer's second stage
 right after its first stage. At the top each span's chain is preceded by the
 top's flops on its side of the center line (84 west and 313 east in run
-09), by clock domain with clk_core last, and a lockup latch
+13), by clock domain with clk_core last, and a lockup latch
 ``sg13g2_dllrq_1`` on the launching clock sits at each of the 5 changes of
 domain.
 

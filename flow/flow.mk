@@ -165,7 +165,8 @@ flow-top-place: flow-top-gpl
 # ----------------------------------------------------------------------------
 # Checks for CI
 # ----------------------------------------------------------------------------
-.PHONY: ci-flow ci-checks ci-early check-floorplan check-floorplan-bad check-ci-bad
+.PHONY: ci-flow ci-checks ci-early ci-early-top flow-top-early-synth
+.PHONY: check-floorplan check-floorplan-bad check-ci-bad
 
 CI_LOG   = $(SPAN_WORK)/ci
 CI_ODB   = $(SPAN_RESULTS)/3_3_place_gp.odb
@@ -178,6 +179,23 @@ ci-flow: flow-span-gpl
 # The span's constraints and taps on the database that CI placed
 ci-early: flow-span-gpl
 	cd $(H2R_ROOT) && signoff run signoff/h2r_span.toml --early $(CI_ODB) --out build/signoff-early/h2r_span
+
+# The top's constraints on a netlist with the span as a black box, so that CI
+# need not place the span. Without the span's views, paths into and out of
+# the spans are not judged.
+TOP_EARLY_WORK    = $(H2R_BUILD)/h2r_top_early
+TOP_EARLY_NETLIST = $(TOP_EARLY_WORK)/results/ihp-sg13g2/h2r_top/base/1_2_yosys.v
+
+flow-top-early-synth:
+	$(STAGE) --stamp $(TOP_EARLY_WORK)/stamps/synth --outputs $(TOP_EARLY_NETLIST) \
+	  --inputs $(H2R_TOP_FILES) $(filter $(H2R_ROOT)/rtl/span/%,$(H2R_SPAN_FILES)) \
+	           $(H2R_ROOT)/constraints/h2r_top/func.sdc $(H2R_ROOT)/flow/h2r_top/config.mk \
+	           $(H2R_ROOT)/flow/scripts/synth.tcl $(H2R_ROOT)/flow/scripts/black_box.tcl \
+	  -- $(ORFS) DESIGN_CONFIG=$(H2R_ROOT)/flow/h2r_top/config.mk WORK_HOME=$(TOP_EARLY_WORK) \
+	       SPAN_BLACK_BOX=1 do-yosys-canonicalize do-yosys
+
+ci-early-top: flow-top-early-synth
+	cd $(H2R_ROOT) && signoff run signoff/h2r_top.toml --early $(TOP_EARLY_NETLIST) --out build/signoff-early/h2r_top
 
 # One session a mode, as sign-off reads them. An endpoint must be timed in
 # some mode, and no constraint may print a message.
@@ -219,7 +237,7 @@ check-ci-bad:
 # ----------------------------------------------------------------------------
 # Worst paths and layout picture
 # ----------------------------------------------------------------------------
-.PHONY: span-paths span-picture
+.PHONY: span-paths span-picture top-picture
 
 PATH_STAGE ?= 3_place
 
@@ -239,3 +257,14 @@ span-picture:
 	klayout -b -r $(SCRIPTS)/layout_png.py -rd layout_def=$(SPAN_WORK)/3_place.def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd out=$(H2R_ROOT)/runs/h2r_span_placed.png -rd width=240 -rd height=620
+
+TOP_PICTURE_LEFS = $(filter-out %RM_IHPSG13_2P_%,$(PICTURE_LEFS)) \
+                   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+                   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(SPAN_ABSTRACT)/h2r_span.lef
+
+top-picture:
+	echo 'read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def' > $(TOP_WORK)/write_def.tcl
+	$(OPENROAD) -no_splash -exit $(TOP_WORK)/write_def.tcl
+	klayout -b -r $(SCRIPTS)/layout_png.py -rd layout_def=$(TOP_WORK)/3_place.def \
+	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd out=$(H2R_ROOT)/runs/h2r_top_placed.png -rd width=500 -rd height=500

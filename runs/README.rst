@@ -6,15 +6,17 @@ Each run below is recorded in its own file. Runs 01 and 03 used a
 bring-up span netlist that was not kept, and their timing says nothing
 about the design. The span RTL changed between runs 02, 04, 06 and 07, so
 their cell counts differ; runs 07 to 11 share one version. Runs 10 and 11
-tried changes in a separate work area that were then taken out again, so
-the flow's state is that of run 09. Overflow is the
-global router's total over all layers after its first pass.
+tried changes in a separate work area that were then taken out again. Runs
+12 and 13 use run 09's grid on the RTL with the three worst placed paths
+cut, and the flow's state is theirs. Overflow is the global router's total
+over all layers after its first pass.
 
 The following table gives one row for each run and stage. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, from
 placement parasitics, with ideal clocks before the clock tree. Hold is the
 worst hold slack at either corner; the top's row of run 09 gives shift at
-the fast corner. Area is the standard-cell area without the SRAMs.
+the fast corner, and that of run 13 the worst of every mode. Area is the
+standard-cell area without the SRAMs.
 
 === ======================= ======== ========= ========= ======== ======= ==========
 Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (um2)
@@ -43,11 +45,19 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 10  span, global route      not read not read  not read  1,478    not run 654,031
 11  span, placed, repaired  -0.23    -2.67     not read  not run  not run 567,172
 11  span, clock tree        -0.11    -0.68     0.05      not run  not run 652,006
+12  span, placed, repaired  -0.42    -1.96     0.00      not run  not run 568,648
+13  top, placed, with scan  0.00     0.00      0.12      not run  not run 32,857
+14  top, early sign-off     none     none      none      none     none    none
 === ======================= ======== ========= ========= ======== ======= ==========
 
 Detailed routing was not run, so no DRC count exists.
 
-The placed span of run 09 is shown below (SRAMs in yellow, north up, the
+The placed span of run 12 is shown below (SRAMs in yellow, north up, the
 grid and Metal4 and up hidden).
 
 .. image:: h2r_span_placed.png
+
+The placed top of run 13 is shown below, with both spans as the outlines
+of their abstract.
+
+.. image:: h2r_top_placed.png

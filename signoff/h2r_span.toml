@@ -85,6 +85,24 @@ slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2
 typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib"
 fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib"
 
+# Structure
+
+[[allow]]
+what   = "constant_output"
+names  = ["dac_word[0]", "dac_word[1]", "dac_word[2]", "dac_word[3]"]
+reason = "the DAC word is the 12-bit transmit sample followed by four zero bits (H2R Regenerator Design Specification, section 2.6)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no span register field is wider than 24 bits (H2R Regenerator Interface, section 4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the span's functional logic does not use it, and the flow's scan chain shifts on scan_en alone"
+
 # Scan
 
 [[inserted]]

@@ -20,15 +20,37 @@ export SDC_FILE           = $(H2R_ROOT)/constraints/h2r_top/func.sdc
 export H2R_SDC            = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 
-export ADDITIONAL_LEFS = $(SPAN_VIEW)/h2r_span.lef $(IO_DIR)/lef/sg13g2_io.lef $(IO_DIR)/lef/bondpad_70x70.lef
+SPAN_LEF  = $(SPAN_VIEW)/h2r_span.lef
+SPAN_TYP  = $(SPAN_VIEW)/h2r_span_typ.lib
+SPAN_SLOW = $(SPAN_VIEW)/h2r_span_slow.lib
+SPAN_FAST = $(SPAN_VIEW)/h2r_span_fast.lib
+
+# SPAN_BLACK_BOX=1 synthesizes the top without the span's views, for the
+# early check of the top's constraints in CI. The span's ports then come from
+# its RTL, and the netlist cannot be floorplanned. The front end elaborates
+# the black box's body all the same, so it reads the SRAMs' typical views.
+SRAM_TYP = $(foreach m,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+             RM_IHPSG13_2P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+
+ifeq ($(SPAN_BLACK_BOX),1)
+  export VERILOG_FILES          += $(filter $(H2R_ROOT)/rtl/span/%,$(H2R_SPAN_FILES))
+  export SYNTH_BLACKBOXES        = h2r_span
+  export SYNTH_CANONICALIZE_TCL  = $(H2R_ROOT)/flow/scripts/black_box.tcl
+  SPAN_LEF  =
+  SPAN_TYP  = $(SRAM_TYP)
+  SPAN_SLOW =
+  SPAN_FAST =
+endif
+
+export ADDITIONAL_LEFS = $(SPAN_LEF) $(IO_DIR)/lef/sg13g2_io.lef $(IO_DIR)/lef/bondpad_70x70.lef
 export ADDITIONAL_GDS  = $(IO_DIR)/gds/sg13g2_io.gds $(IO_DIR)/gds/bondpad_70x70.gds
-export ADDITIONAL_LIBS = $(SPAN_VIEW)/h2r_span_typ.lib $(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+export ADDITIONAL_LIBS = $(SPAN_TYP) $(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(SPAN_VIEW)/h2r_span_slow.lib
+                        $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(SPAN_SLOW)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(IO_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SPAN_VIEW)/h2r_span_fast.lib
+                        $(IO_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SPAN_FAST)
 export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
 export LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
 

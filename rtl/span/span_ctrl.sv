@@ -258,22 +258,17 @@ module span_ctrl (
     logic [11:0] mu;
     logic [11:0] loop_shifts;
 
-    // The FFE's copy of its step, placed near the FFE
-    (* keep *) logic [3:0] mu_ffe_q;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             adapt_period <= 4'd8;
             mu           <= 12'hCA8;
-            mu_ffe_q     <= 4'hA;
             loop_shifts  <= 12'h064;
         end else begin
             if (write_adapt) begin
                 adapt_period <= reg_wdata[3:0] == 4'd0 ? 4'd1 : reg_wdata[3:0];
             end
             if (write_mu) begin
-                mu       <= reg_wdata[11:0];
-                mu_ffe_q <= reg_wdata[7:4];
+                mu <= reg_wdata[11:0];
             end
             if (write_loop) begin
                 loop_shifts <= reg_wdata[11:0];
@@ -282,7 +277,7 @@ module span_ctrl (
     end
 
     assign mu_echo  = mu[3:0];
-    assign mu_ffe   = mu_ffe_q;
+    assign mu_ffe   = mu[7:4];
     assign mu_dfe   = mu[11:8];
     assign loop_kp  = loop_shifts[3:0];
     assign loop_ki  = loop_shifts[7:4];
