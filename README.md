@@ -11,7 +11,7 @@ a Tomlinson-Harashima precoder. The chip has 55 pads and ten two-port SRAMs;
 the span partition `h2r_span` is hardened once and placed twice in the top
 `h2r_top`.
 
-![Placed h2r_span](runs/h2r_span_placed.png)
+![Placed h2r_span, run 12](runs/h2r_span_placed.png)
 
 ## Status
 
@@ -23,16 +23,24 @@ each figure (runs/ holds the records).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, placed span | 8.6296 ns, WNS >= -0.43 ns | see runs/README.rst | runs/ |
-| Cells as placed, chip | about 31,000 | see runs/README.rst | runs/ |
+| Placed span timing at the slow corner, 8.6296 ns with 5% OCV | WNS no worse than -0.43 ns | WNS -0.42 ns, TNS -1.96 ns | runs/ run 12 |
+| Placed top timing from the span abstract (estimate) | WNS >= 0 | setup +0.30 ns, hold +0.12 ns | runs/ run 13 |
+| Cells as placed, chip | about 31,000 | 69,203 (2 x 33,978 + 1,247) | runs/ runs 12 and 13 |
+| Echo lanes per span | 2 or 3, nearest 31,000 cells | 2 | runs/ run 13 |
+| Die | square, 52% flat core utilization at freeze | 3,029 um square (placement only) | runs/ run 13 |
 | Echo-cancelled sample interval | <= 112 cycles | not yet measured | testbench `test=workload` |
 | Decision interval | <= 224.5 cycles | not yet measured | testbench `test=workload` |
 | ADC to other span's DAC latency | <= 40 symbols | not yet measured | testbench `test=data` |
 | Idle power ratio | <= 15% | not run | |
 | One-span power ratio | <= 45% | not run | |
 | Flops behind clock gates | >= 90% | not run | |
-| Static IR drop | <= 0.6% span, 1.0% top | not run | |
-| Flat core utilization | 52% at RTL freeze | not run | |
+| Static IR drop | <= 0.6% span, 1.0% top | span 0.44% (own estimate, not sign-off's) | runs/ run 09 |
+
+The chip places at more than twice the planned 31,000 cells. Each span
+holds 4,811 flops, most of them in the equalizer's sample line, the Viterbi
+decoder's survivor and metric registers, timing recovery, the rate
+converter and the write-back queue, and the span column and the die have
+grown with it (section 7 of the specification).
 
 ## Tools
 
