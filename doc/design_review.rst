@@ -103,3 +103,32 @@ S4    A span disabled in traffic never        serious  The span's ``enable`` inp
       only copy of the mode and the host               enter idle in any mode, and the gate
       could no longer reach it.                        closes after ``idle``.
 ===== ======================================= ======== ======================================= ==========================
+
+1.3 Findings of the implementation
+----------------------------------
+
+The following table gives the faults that the reference model and the
+first placement found in the plan after the reviews.
+
+===== ======================================= ======== ======================================= ==========================
+No.   Failing case                            Severity Fix                                     Covering test or run
+===== ======================================= ======== ======================================= ==========================
+S5    A span whose encoder sends fill         serious  The payload and the fill are scrambled  Model test of the
+      (triplet 000) transmits only negative            on the line (x^23 + x^18 + 1) and       scrambler; test=one_span
+      samples. The sign-data echo update               descrambled after the Viterbi decoder.
+      then drives a DC offset of about 256
+      counts into the received samples, and
+      the model decoded with 3,689 triplet
+      errors.
+S6    A 192-tap canceller trained against a   serious  Activation starts with the far end      The model's data and
+      far end that is already training keeps           silent, so the echo trains alone (MU     offset cases; test=data
+      about sqrt(192/t) of the far-end rms             register schedule in the reference
+      after t symbols, so data mode failed             model datasheet).
+      in the model at every step size.
+S7    The span holds 4,811 flops and places   minor    ECHO_LANES stays 2, the span column     runs/ runs 12 and 13
+      at 33,978 cells against the planned              and the die are derived from the
+      14,000, so the 780 by 1,560 um column            measured area (section 7 of the
+      and the 2.5 mm die do not hold it.               specification), and the outline is
+                                                       set at RTL freeze.
+===== ======================================= ======== ======================================= ==========================
+
