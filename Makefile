@@ -9,7 +9,7 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := help
 
-.PHONY: help ci test lock-check function-span function-top model-test vectors
+.PHONY: help ci test print-ci-steps function-span function-top model-test vectors
 
 help:
 	@echo "make ci          everything that CI runs (README, Tests)"
@@ -35,6 +35,12 @@ vectors:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-test function-top function-span ci-flow ci-early ci-early-top check-floorplan-bad check-ci-bad
+CI_STEPS = model-test function-top function-span ci-flow ci-early ci-early-top \
+           check-floorplan-bad check-ci-bad
+
+ci: $(CI_STEPS)
+
+print-ci-steps:
+	@echo $(CI_STEPS)
 
 test: ci

@@ -67,7 +67,7 @@ Python 3 with numpy and pytest. `.ci/run` installs pytest.
 
 ## Tests
 
-`make ci` is the test command, and `.ci/run` calls it. It runs the model
+`make ci` is the test command, and `.ci/run` runs its steps one by one and ends with a line that counts the passed and failed steps. It runs the model
 tests, `signoff run --only lock,design,bench` at both levels, the span flow
 through global placement with its constraint, macro and supply checks, the
 floorplan check and its bad cases, and `signoff run --early` at both
