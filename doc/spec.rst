@@ -600,6 +600,16 @@ The strip was first 60 um. Global route of run 06 showed that 304 nets cross
 234 vertical tracks beside the SRAMs at 60 um. At 120 um there are about 460
 and 410.
 
+Global route of run 15 overflowed 1,561 gcells, 82% of them over the SRAMs,
+because 313 nets cross ``u_eq`` and the strip beside it holds about 294
+vertical tracks. A third of the strip's tracks went to via stacks on rails
+that feed no cell, so the rows beside every SRAM in the strip are removed
+(run 16). With ``u_eq`` turned to face the ctrl channel (R0), ``eq_port``
+sits beside the FFE, DFE and span_ctrl, 244 nets cross ``u_eq``, and the
+first routing pass has no overflow (run 17). That orientation is not yet
+the flow's default, because its timing after the clock tree (-0.27 ns) has
+not been closed.
+
 Every SRAM has a 20 um halo, made of cut rows and a hard placement blockage.
 Soft blockages keep cells out of the inner strip beside the SRAMs and out of
 a 20 um mouth at both ends of the lane and eq channels, and leave the strip
@@ -634,10 +644,14 @@ The following table gives the span's pins by edge, as span A.
 Edge         Ports                                     Placed along
 ============ ========================================= ==========================
 north        ``clk_core``, ``rst_n``                   the inner strip
-west         ``adc_*``, ``dac_word``                   the ctrl channel
+west         ``adc_*``                                 the ctrl channel
+west         ``dac_word``                              the eq channel
 east         ``reg_*``, ``enable``, ``bist_mode``,     the ctrl channel
-             ``irq``, ``idle``
-east         ``xs_*``, ``tx_sync``                     the eq channel
+             ``irq``, ``idle``, ``tx_sync``,
+             ``xs_req_in``, ``xs_data_out``,
+             ``xs_ok_out``
+east         ``xs_req_out``, ``xs_data_in``,           the eq channel
+             ``xs_ok_in``
 south        ``scan_*``                                east of ``u_rcbuf``
 ============ ========================================= ==========================
 
@@ -773,5 +787,10 @@ span's share of 0.6%. At 25.2 um it gave 4.75 mV (0.44%) at 62.8 mW in run
 09, and at 37.8 um 1.35% in run 11. The denser stripes cost routing: their
 via stacks from Metal1 take a fifth of the vertical tracks, and the first
 global routing pass overflowed 1,079 gcells in run 09 against 486 in run 08.
-A grid that meets both is still open. The top's drop has not been estimated,
+The drop is set by the via stacks next to a few cells of high estimated
+power, since a stack of ten cuts has about 9 ohms, the same as 30 um of
+Metal1 rail. With the stripes at 50.4 um the estimate on the same database
+rose from 3.52 mV to 6.12 mV (0.51% of 1.2 V, run 15), too close to the
+share, so the stripes stay at 25.2 um. The rows beside the SRAMs in the
+inner strip are removed, so that strip has no via stacks (run 16). The top's drop has not been estimated,
 so its share of 1.0% is not shown, and neither figure is sign-off's.

@@ -69,18 +69,22 @@ flow-span-synth:
 	           $(H2R_ROOT)/flow/h2r_span/config.mk $(H2R_ROOT)/flow/scripts/synth.tcl \
 	  -- $(SPAN_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
+# R0 turns the pins of u_eq down to the ctrl channel, which routes (run 17).
+# check_floorplan.py still expects MX.
+SPAN_EQ_ORIENT ?= MX
+
 flow-span-plan: flow-span-synth
 	$(STAGE) --stamp $(SPAN_STAMPS)/plan --after $(SPAN_STAMPS)/synth \
-	  --outputs $(SPAN_PLAN)/floorplan.mk $(SPAN_PLAN)/macros.tcl $(SPAN_PLAN)/halos.tcl $(SPAN_PLAN)/pins.tcl \
+	  --outputs $(addprefix $(SPAN_PLAN)/,floorplan.mk macros.tcl halos.tcl pins.tcl strip_rows.tcl) \
 	  --inputs $(SPAN_PLANS) \
 	  -- $(OPENROAD) -python -no_splash -exit $(H2R_ROOT)/flow/floorplan/span_plan.py \
-	       --odb $(SPAN_RESULTS)/1_synth.odb --out $(SPAN_PLAN)
+	       --odb $(SPAN_RESULTS)/1_synth.odb --out $(SPAN_PLAN) --eq-orient $(SPAN_EQ_ORIENT)
 
 flow-span-floorplan: flow-span-plan
 	$(STAGE) --stamp $(SPAN_STAMPS)/floorplan --after $(SPAN_STAMPS)/plan \
 	  --outputs $(SPAN_RESULTS)/2_floorplan.odb \
 	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(FLOORPLAN_HOOKS) $(SCRIPTS)/pdn_span.tcl \
-	           $(addprefix $(SPAN_PLAN)/,macros.tcl halos.tcl pins.tcl floorplan.mk) \
+	           $(addprefix $(SPAN_PLAN)/,macros.tcl halos.tcl pins.tcl strip_rows.tcl floorplan.mk) \
 	  -- $(SPAN_ORFS) do-floorplan
 
 flow-span-gpl: flow-span-floorplan

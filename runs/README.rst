@@ -8,8 +8,10 @@ about the design. The span RTL changed between runs 02, 04, 06 and 07, so
 their cell counts differ; runs 07 to 11 share one version. Runs 10 and 11
 tried changes in a separate work area that were then taken out again. Runs
 12 and 13 use run 09's grid on the RTL with the three worst placed paths
-cut, and the flow's state is theirs. Overflow is the global router's total
-over all layers after its first pass.
+cut. Runs 15 to 17 ran in separate work areas, and the flow's state is that
+of run 16. Overflow is the global router's total over all layers after its
+first pass. After the tree, runs 15 to 17 give the repair's own WNS rather
+than that of ``report_paths.tcl``.
 
 The following table gives one row for each run and stage. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, from
@@ -48,12 +50,20 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 12  span, placed, repaired  -0.42    -1.96     0.00      not run  not run 568,648
 13  top, placed, with scan  0.00     0.00      0.12      not run  not run 32,857
 14  top, early sign-off     none     none      none      none     none    none
+15  span, clock tree        -0.38    not read  0.05      not run  not run not read
+15  span, global route      not read not read  not read  1,561    not run not read
+16  span, placed, repaired  -0.43    -3.57     not read  not run  not run not read
+16  span, clock tree        -0.01    not read  0.05      not run  not run not read
+16  span, global route      stopped  stopped   stopped   stopped  not run not read
+17  span, placed, repaired  -0.43    -1.02     not read  not run  not run not read
+17  span, clock tree        -0.27    not read  0.05      not run  not run not read
+17  span, global route      not read not read  not read  0        not run not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 Detailed routing was not run, so no DRC count exists.
 
-The placed span of run 12 is shown below (SRAMs in yellow, north up, the
-grid and Metal4 and up hidden).
+The placed span of run 16 is shown below (SRAMs in yellow, north up, the
+grid and Metal4 and up hidden). The strip beside the SRAMs has no rows.
 
 .. image:: h2r_span_placed.png
 

@@ -59,6 +59,7 @@ export SCAN_ENABLE_PORT     = scan_en
 export MACRO_PLACEMENT_TCL  = $(PLAN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PLAN_DIR)/halos.tcl
 export TAPCELL_TCL          = $(H2R_ROOT)/flow/scripts/cut_rows.tcl
+export STRIP_ROWS           = $(PLAN_DIR)/strip_rows.tcl
 export MACRO_ROW_HALO       = 20
 export PDN_TCL              = $(H2R_ROOT)/flow/scripts/pdn_span.tcl
 export POST_PDN_TCL         = $(H2R_ROOT)/flow/scripts/check_grid.tcl
