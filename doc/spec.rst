@@ -306,8 +306,10 @@ and its reader is the other span's encoder through the ``xs_`` ports. The
 following rules define it.
 
 * The reader is active while it has requested a triplet within the last
-  two symbols (448 cycles). While the reader is not active the store is
-  held empty and counts no slip.
+  two symbols (448 cycles). While the reader is not active, or the store's
+  own span is not in data mode, the store is held empty and counts no slip,
+  so a span that stops decoding never hands out triplets from before the
+  stop.
 * On the first request of an active reader the store answers fill
   (``xs_ok_out`` = 0) and does not pop until its fill reaches 8. It is then
   running, and each request pops one triplet with ``xs_ok_out`` = 1.

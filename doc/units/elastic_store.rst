@@ -43,8 +43,9 @@ the write (``triplet_valid`` while ``mode`` is 2 and the store is not
 inactive) in the order below. The new fill, pointers and state are taken at
 the end of the cycle.
 
-1. Expiry. If the timer is 1 and no request is present, the store becomes
-   inactive and nothing else happens in that cycle.
+1. Expiry. If the timer is 1 and no request is present, or the span's own
+   ``mode`` is not 2 (data), the store becomes inactive and nothing else
+   happens in that cycle.
 2. Request. In the inactive state the request moves the store to filling
    and is answered with fill. In the filling state it is answered with fill.
    In the running state at fill 1 to 16 it pops the oldest triplet. In the

@@ -84,7 +84,10 @@ module elastic_store (
         end else begin
             slip <= underflow || overflow;
 
-            if (reader_expires) begin
+            // The store is held empty while the reader has gone away or
+            // while its own span is not in data mode, so a span that stops
+            // decoding never hands out triplets from before the stop.
+            if (reader_expires || mode != MODE_DATA) begin
                 filling       <= 1'b0;
                 running       <= 1'b0;
                 read_pointer  <= 4'd0;

@@ -17,135 +17,118 @@ module viterbi (
 
     typedef enum logic [2:0] {
         IDLE,
+        METRIC,
         ACS,
-        SEARCH,
+        UPDATE,
         SETTLE,
         TRACE
     } state_t;
 
     state_t      state;
-    logic [13:0] value;
-    logic [4:0]  step;
+    logic [15:0] value;
     logic [4:0]  count;
-    logic [2:0]  butterfly;
-    logic [1:0]  phase;
-
-    assign butterfly = step[4:2];
-    assign phase     = step[1:0];
 
     // ------------------------------------------------------------------------
-    // Branch metrics
+    // Branch metrics and uncoded bits
     // ------------------------------------------------------------------------
-    // Subset c is offset by (15 - 2c) 2048, which touches only bits 13:11 of
-    // t_c. One squarer serves both subsets of a butterfly, and the pair is
-    // loaded in the read cycles of butterflies 0 and 4.
-    logic [1:0]         subset;
-    logic [2:0]         offset_high;
-    logic signed [13:0] distance;
-    logic [13:0]        magnitude;
-    logic [6:0]         scaled;
-    logic [12:0]        square;
-    logic [12:0]        branch_even;
-    logic [12:0]        branch_odd;
+    // Subset c is offset by (15 - 2c) 2048 so that its points sit at
+    // multiples of 16384.
+    logic [12:0] branch      [4];
+    logic [1:0]  uncoded     [4];
+    logic [12:0] branch_next [4];
+    logic [1:0]  uncoded_next [4];
 
-    assign subset      = {butterfly[2], phase[0]};
-    assign offset_high = value[13:11] + (3'd7 - {subset, 1'b0});
-    assign distance    = $signed({offset_high, value[10:0]});
-    assign magnitude   = distance[13] ? 14'(-distance) : 14'(distance);
-    assign scaled      = magnitude[13:7];
-    assign square      = 13'(scaled) * 13'(scaled);
+    for (genvar c = 0; c < 4; c++) begin : g_subset
+        logic [15:0]        offset;
+        logic signed [13:0] distance;
+        logic [13:0]        magnitude;
+        logic [6:0]         scaled;
+        logic [15:0]        rounded;
 
-    always_ff @(posedge clk) begin
-        if (state == ACS && butterfly[1:0] == 2'd0 && phase == 2'd0) begin
-            branch_even <= square;
-        end
-        if (state == ACS && butterfly[1:0] == 2'd0 && phase == 2'd1) begin
-            branch_odd <= square;
-        end
+        assign offset          = value + 16'(30720 - 4096 * c);
+        assign distance        = $signed(offset[13:0]);
+        assign magnitude       = distance[13] ? 14'(-distance) : 14'(distance);
+        assign scaled          = magnitude[13:7];
+        assign branch_next[c]  = 13'(scaled) * 13'(scaled);
+        assign rounded         = offset + 16'd8192;
+        assign uncoded_next[c] = rounded[15:14];
     end
 
-    // ------------------------------------------------------------------------
-    // Path metric slots
-    // ------------------------------------------------------------------------
-    // The metrics are updated in place. New state s' = {n3, n2, n1, n0}
-    // takes the slot of its b0 = 0 predecessor {n2, n1, n0 ^ n3, n3}, so the
-    // slot of a state is a linear map of its number that changes every
-    // symbol. slot_basis[i] holds the slot of state 2^i.
-    logic [15:0] metric     [16];
-    logic [3:0]  slot_basis [4];
-    logic [3:0]  slot;
-    logic [15:0] slot_metric;
+    // The compare uses bm(2 n3 + 1) - bm(2 n3), so that it runs beside the
+    // two additions instead of after them.
+    logic signed [13:0] branch_step [2];
 
-    assign slot = ({4{butterfly[1]}} & slot_basis[3])
-                ^ ({4{phase[0]}} & slot_basis[2])
-                ^ ({4{butterfly[0] ^ butterfly[2]}} & slot_basis[1])
-                ^ ({4{butterfly[2]}} & slot_basis[0]);
-
-    assign slot_metric = metric[slot];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < 4; i++) begin
-                slot_basis[i] <= 4'(1 << i);
+    always_ff @(posedge clk) begin
+        if (state == METRIC) begin
+            for (int c = 0; c < 4; c++) begin
+                branch[c]  <= branch_next[c];
+                uncoded[c] <= uncoded_next[c];
             end
-        end else if (state == SEARCH) begin
-            slot_basis[0] <= slot_basis[1];
-            slot_basis[1] <= slot_basis[2];
-            slot_basis[2] <= slot_basis[3];
-            slot_basis[3] <= slot_basis[1] ^ slot_basis[0];
+            branch_step[0] <= $signed({1'b0, branch_next[1]}) - $signed({1'b0, branch_next[0]});
+            branch_step[1] <= $signed({1'b0, branch_next[3]}) - $signed({1'b0, branch_next[2]});
         end
     end
 
     // ------------------------------------------------------------------------
     // Add, compare, select
     // ------------------------------------------------------------------------
-    // Butterfly {n3, n2, n0} takes four cycles: the old metrics of
-    // {n2, 0, n0 ^ n3, n3} and {n2, 1, n0 ^ n3, n3} are read in phases 0 and
-    // 1, and the new states {n3, n2, 0, n0} and {n3, n2, 1, n0} are decided
-    // in phases 2 and 3. Metrics wrap at 16 bits and are compared by the sign
-    // of their difference.
-    logic [15:0] hold_zero;
-    logic [15:0] hold_one;
-    logic        upper;
-    logic [15:0] path_zero;
-    logic [15:0] path_one;
-    logic [15:0] gap;
-    logic        gap_negative;
-    logic        gap_positive;
-    logic        choice;
-    logic [15:0] survivor;
-    logic [3:0]  new_state;
+    // One butterfly per cycle. Butterfly {n3, n2, n0} reads the old states
+    // {n2, 0, n0^n3, n3} and {n2, 1, n0^n3, n3} and writes the new states
+    // {n3, n2, 0, n0} and {n3, n2, 1, n0}. Path metrics wrap at 16 bits and
+    // are compared by the sign of their difference, which is exact because
+    // their spread stays below 4 x 4096.
+    logic [15:0] metric     [16];
+    logic [15:0] metric_new [16];
+    logic [2:0]  butterfly;
+    logic [3:0]  old_zero;
+    logic [3:0]  old_one;
+    logic [3:0]  new_zero;
+    logic [3:0]  new_one;
+    logic [15:0] branch_even;
+    logic [15:0] branch_odd;
+    logic [15:0] path_zero_even;
+    logic [15:0] path_one_odd;
+    logic [15:0] path_one_even;
+    logic [15:0] path_zero_odd;
+    logic [15:0] gap_zero;
+    logic [15:0] gap_one;
+    logic        choice_zero;
+    logic        choice_one;
+    logic [15:0] survivor_zero;
+    logic [15:0] survivor_one;
+    logic [15:0] choice_row;
+
+    assign old_zero = {butterfly[1], 1'b0, butterfly[0] ^ butterfly[2], butterfly[2]};
+    assign old_one  = {butterfly[1], 1'b1, butterfly[0] ^ butterfly[2], butterfly[2]};
+    assign new_zero = {butterfly[2], butterfly[1], 1'b0, butterfly[0]};
+    assign new_one  = {butterfly[2], butterfly[1], 1'b1, butterfly[0]};
+
+    assign branch_even = 16'(branch[{butterfly[2], 1'b0}]);
+    assign branch_odd  = 16'(branch[{butterfly[2], 1'b1}]);
+
+    assign path_zero_even = metric[old_zero] + branch_even;
+    assign path_one_odd   = metric[old_one] + branch_odd;
+    assign path_one_even  = metric[old_one] + branch_even;
+    assign path_zero_odd  = metric[old_zero] + branch_odd;
+
+    assign gap_zero      = metric[old_one] - metric[old_zero] + 16'(branch_step[butterfly[2]]);
+    assign gap_one       = metric[old_zero] - metric[old_one] + 16'(branch_step[butterfly[2]]);
+    assign choice_zero   = gap_zero[15];
+    assign choice_one    = gap_one[15];
+    assign survivor_zero = choice_zero ? path_one_odd : path_zero_even;
+    assign survivor_one  = choice_one ? path_zero_odd : path_one_even;
 
     always_ff @(posedge clk) begin
-        if (state == ACS && phase == 2'd0) begin
-            hold_zero <= slot_metric;
-        end
-        if (state == ACS && phase == 2'd1) begin
-            hold_one <= slot_metric;
+        if (state == ACS) begin
+            metric_new[new_zero] <= survivor_zero;
+            metric_new[new_one]  <= survivor_one;
         end
     end
 
-    // Phase 3 swaps the branch metrics and the sense of the compare, so
-    // that one adder pair and one subtractor serve both new states. There
-    // gap_positive is the sign of -gap, which is also set for gap = 8000h.
-    assign upper     = phase[0];
-    assign new_state = {butterfly[2], butterfly[1], upper, butterfly[0]};
-    assign path_zero = hold_zero + 16'(upper ? branch_odd : branch_even);
-    assign path_one  = hold_one + 16'(upper ? branch_even : branch_odd);
-    assign gap       = path_one - path_zero;
-
-    assign gap_negative = gap[15];
-    assign gap_positive = (gap != 16'd0) && (!gap[15] || gap[14:0] == 15'd0);
-    assign choice       = upper ? gap_positive : gap_negative;
-    assign survivor     = (choice ^ upper) ? path_one : path_zero;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int s = 0; s < 16; s++) begin
-                metric[s] <= '0;
-            end
-        end else if (state == ACS && phase[1]) begin
-            metric[slot] <= survivor;
+    always_ff @(posedge clk) begin
+        if (state == ACS) begin
+            choice_row[new_zero] <= choice_zero;
+            choice_row[new_one]  <= choice_one;
         end
     end
 
@@ -153,72 +136,80 @@ module viterbi (
     // Best state
     // ------------------------------------------------------------------------
     // The lowest metric wins, and the lower state number on a tie, so the
-    // result does not depend on the decision order. The search runs one
-    // cycle behind the decisions.
-    logic        candidate_valid;
-    logic        candidate_first;
-    logic [15:0] candidate_metric;
-    logic [3:0]  candidate_state;
+    // result does not depend on the butterfly order. The search runs one
+    // cycle behind the butterflies on registered survivors.
     logic [3:0]  best_state;
     logic [15:0] best_metric;
+    logic        pair_valid;
+    logic        pair_first;
+    logic [15:0] pair_zero;
+    logic [15:0] pair_one;
+    logic [3:0]  pair_zero_state;
+    logic [3:0]  pair_one_state;
+    logic [3:0]  pair_state;
+    logic [15:0] pair_metric;
+    logic [15:0] gap_pair;
     logic [15:0] gap_best;
-    logic        candidate_wins;
+    logic        pair_wins;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            candidate_valid <= 1'b0;
+            pair_valid <= 1'b0;
         end else begin
-            candidate_valid <= (state == ACS && phase[1]);
+            pair_valid <= (state == ACS);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (state == ACS && phase[1]) begin
-            candidate_first  <= (step == 5'd2);
-            candidate_metric <= survivor;
-            candidate_state  <= new_state;
+        if (state == ACS) begin
+            pair_first      <= (butterfly == 3'd0);
+            pair_zero       <= survivor_zero;
+            pair_one        <= survivor_one;
+            pair_zero_state <= new_zero;
+            pair_one_state  <= new_one;
         end
     end
 
-    assign gap_best       = candidate_metric - best_metric;
-    assign candidate_wins = candidate_first || gap_best[15]
-                         || (gap_best == 16'd0 && candidate_state < best_state);
+    assign gap_pair    = pair_one - pair_zero;
+    assign pair_state  = gap_pair[15] ? pair_one_state : pair_zero_state;
+    assign pair_metric = gap_pair[15] ? pair_one : pair_zero;
+    assign gap_best    = pair_metric - best_metric;
+    assign pair_wins   = pair_first || gap_best[15]
+                      || (gap_best == 16'd0 && pair_state < best_state);
 
     always_ff @(posedge clk) begin
-        if (candidate_valid && candidate_wins) begin
-            best_state  <= candidate_state;
-            best_metric <= candidate_metric;
+        if (pair_valid && pair_wins) begin
+            best_state  <= pair_state;
+            best_metric <= pair_metric;
         end
     end
 
     // ------------------------------------------------------------------------
     // Survivor memory
     // ------------------------------------------------------------------------
-    // Row 0 holds the choices of the newest symbol. The choice bits are
-    // shifted into row 0 in decision order, so bit {n3, n2, n0, n1} of a row
-    // belongs to state {n3, n2, n1, n0}. Only bits 15:11 of the folded value
-    // are kept, because the uncoded bits of every subset depend on nothing
-    // below bit 11. They are stored XOR 19 so that a reset row decodes to
-    // uncoded bits 0 for every subset, as a reset row of uncoded bits would.
-    logic [15:0] choice_history [DEPTH];
-    logic [4:0]  fold_history   [DEPTH];
+    // Entry 0 holds the choices of the newest symbol. The uncoded bits of
+    // every subset are kept instead of the folded value.
+    logic [15:0] choice_history  [DEPTH];
+    logic [7:0]  uncoded_history [DEPTH];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            for (int s = 0; s < 16; s++) begin
+                metric[s] <= '0;
+            end
             for (int j = 0; j < DEPTH; j++) begin
-                choice_history[j] <= '0;
-                fold_history[j]   <= '0;
+                choice_history[j]  <= '0;
+                uncoded_history[j] <= '0;
             end
-        end else begin
-            if (state == IDLE && fold_valid) begin
-                for (int j = 1; j < DEPTH; j++) begin
-                    choice_history[j] <= choice_history[j-1];
-                    fold_history[j]   <= fold_history[j-1];
-                end
-                fold_history[0] <= fold_value[15:11] ^ 5'd19;
+        end else if (state == UPDATE) begin
+            for (int s = 0; s < 16; s++) begin
+                metric[s] <= metric_new[s];
             end
-            if (state == ACS && phase[1]) begin
-                choice_history[0] <= {choice, choice_history[0][15:1]};
+            choice_history[0]  <= choice_row;
+            uncoded_history[0] <= {uncoded[3], uncoded[2], uncoded[1], uncoded[0]};
+            for (int j = 1; j < DEPTH; j++) begin
+                choice_history[j]  <= choice_history[j-1];
+                uncoded_history[j] <= uncoded_history[j-1];
             end
         end
     end
@@ -229,12 +220,11 @@ module viterbi (
     logic [3:0]  trace_state;
     logic        trace_choice;
     logic [1:0]  trace_subset;
-    logic [4:0]  trace_rounded;
+    logic [7:0]  oldest_uncoded;
 
-    assign trace_choice  = choice_history[count][{trace_state[3], trace_state[2],
-                                                  trace_state[0], trace_state[1]}];
-    assign trace_subset  = {trace_state[3], trace_choice};
-    assign trace_rounded = (fold_history[DEPTH-1] ^ 5'd19) + (5'd19 - {2'd0, trace_subset, 1'b0});
+    assign trace_choice   = choice_history[count][trace_state];
+    assign trace_subset   = {trace_state[3], trace_choice};
+    assign oldest_uncoded = uncoded_history[DEPTH-1];
 
     // ------------------------------------------------------------------------
     // Sequencer
@@ -243,8 +233,8 @@ module viterbi (
         if (!rst_n) begin
             state         <= IDLE;
             value         <= '0;
-            step          <= '0;
             count         <= '0;
+            butterfly     <= '0;
             trace_state   <= '0;
             triplet       <= '0;
             triplet_valid <= 1'b0;
@@ -253,18 +243,21 @@ module viterbi (
             case (state)
                 IDLE: begin
                     if (fold_valid) begin
-                        value <= fold_value[13:0];
-                        step  <= '0;
-                        state <= ACS;
+                        value <= fold_value;
+                        state <= METRIC;
                     end
+                end
+                METRIC: begin
+                    butterfly <= '0;
+                    state     <= ACS;
                 end
                 ACS: begin
-                    step <= step + 5'd1;
-                    if (step == 5'd31) begin
-                        state <= SEARCH;
+                    butterfly <= butterfly + 3'd1;
+                    if (butterfly == 3'd7) begin
+                        state <= UPDATE;
                     end
                 end
-                SEARCH: begin
+                UPDATE: begin
                     state <= SETTLE;
                 end
                 SETTLE: begin
@@ -277,7 +270,7 @@ module viterbi (
                                     trace_state[0] ^ trace_state[3], trace_state[3]};
                     count       <= count + 5'd1;
                     if (count == 5'(DEPTH - 1)) begin
-                        triplet       <= {trace_rounded[4:3], trace_choice};
+                        triplet       <= {oldest_uncoded[2*trace_subset +: 2], trace_choice};
                         triplet_valid <= 1'b1;
                         state         <= IDLE;
                     end
