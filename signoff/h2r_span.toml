@@ -7,6 +7,21 @@ synth = "build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base/1_2_yosys.v"
 odb   = "build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base/6_final.odb"
 gds   = "build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base/6_final.gds"
 
+# Corners: the span is tested where it stands, in the top's testbench, whose
+# pads need the kit's pad views
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 # Modes
 
 [[mode]]
