@@ -16,8 +16,10 @@ the span partition `h2r_span` is hardened once and placed twice in the top
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints
-and the flow through placement exist at full size; routing, GDS and the
-whole sign-off run have not been run. The table gives the targets of the
+and the flow through placement exist at full size; clock tree, routing,
+GDS and the whole sign-off run have not been run to completion, and
+gate-level simulation, coverage and mutants have not been run. The RTL is
+not frozen. The table gives the targets of the
 specification against what has been measured, with the run that measured
 each figure (runs/ holds the records).
 
@@ -28,9 +30,10 @@ each figure (runs/ holds the records).
 | Cells as placed, chip | about 31,000 | 69,203 (2 x 33,978 + 1,247) | runs/ runs 12 and 13 |
 | Echo lanes per span | 2 or 3, nearest 31,000 cells | 2 | runs/ run 13 |
 | Die | square, 52% flat core utilization at freeze | 3,029 um square (placement only) | runs/ run 13 |
-| Echo-cancelled sample interval | <= 112 cycles | not yet measured | testbench `test=workload` |
-| Decision interval | <= 224.5 cycles | not yet measured | testbench `test=workload` |
-| ADC to other span's DAC latency | <= 40 symbols | not yet measured | testbench `test=data` |
+| Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 | `signoff run --only bench`, `test=workload` |
+| Decision interval, full load | <= 224.5 cycles | 224.0 | `signoff run --only bench`, `test=workload` |
+| ADC to other span's DAC latency, store centered | <= 40 symbols | 30.98 | `signoff run --only bench`, `test=data` |
+| Testbench runs passing on RTL | 12 of 12 | 11 of 12 (`test=reset_adc` fails, listed in signoff/pending) | `signoff run --only bench` |
 | Idle power ratio | <= 15% | not run | |
 | One-span power ratio | <= 45% | not run | |
 | Flops behind clock gates | >= 90% | not run | |
