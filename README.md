@@ -66,12 +66,22 @@ Python 3 with numpy and pytest. `.ci/run` installs pytest.
 | `constraints/` | SDC of each level in the modes `func`, `shift` and `bist` |
 | `flow/` | OpenROAD-flow-scripts settings, Tcl hooks and the floorplan generators |
 | `signoff/` | Sign-off configurations, the specification's limits and the open items |
-| `runs/` | Run table, run records and the layout picture |
+| `runs/` | Run table, run records and the layout pictures |
 
 ## Tests
 
-`make ci` is the test command, and `.ci/run` runs its steps one by one and ends with a line that counts the passed and failed steps. It runs the model
-tests, `signoff run --only lock,design,bench` at both levels, the span flow
-through global placement with its constraint, macro and supply checks, the
-floorplan check and its bad cases, and `signoff run --early` at both
-levels.
+`make ci` is the test command. `.ci/run` runs its steps one by one and
+ends with a line that counts the passed and failed steps. The steps are the
+model tests, `signoff run --only lock,design,bench` at both levels, the
+span flow through global placement with its checks for unconstrained
+endpoints, unmatched constraints, illegal macros and unconnected supplies,
+the floorplan check, `signoff run --early` at both levels, and the two bad
+cases that the project's own checks must fail. A run from a fresh clone
+took 4 min 14 s, most of it in the testbench's twelve runs (168 s), which
+are over the 40 s that the sign-off command asks for, because each trained
+run needs 3,000 symbols of bring-up before data.
+
+Other targets: `make vectors` regenerates tests/cases from the reference
+model, `make flow-span-place`, `make span-abstract` and `make
+flow-top-place` build the levels through placement, and `make span-paths`
+reports the worst paths by unit.
