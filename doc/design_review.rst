@@ -44,8 +44,8 @@ R4    BIST mode set while a span trains       serious  BIST mode is accepted onl
       its model does not check.                        edge, and the SRAM wrapper asserts the
                                                        rule.
 R5    No mode timed the capture cycle, and    serious  ``shift`` holds ``scan_mode`` at 1 and  Sign-off timing in
-      registering ``scan_en`` and ``rst_n``            leaves ``scan_en`` free. ``clk_core``,  ``shift``; the scan
-      at the span boundary would delay the             ``rst_n``, ``scan_en``, ``scan_mode``    shift simulation
+      registering ``scan_en`` and ``rst_n``            leaves ``scan_en`` free. The clock,     ``shift``; the scan
+      at the span boundary would delay the             ``rst_n``, ``scan_en``, ``scan_mode``   shift simulation
       span's shift by a cycle.                         and ``bist_mode`` are not registered at
                                                        the span boundary.
 R6    Every output's 5 pF board load is above serious  Outputs use 30 mA pads, and each        Sign-off electrical and

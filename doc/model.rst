@@ -454,8 +454,8 @@ scrambler are needed for. Each row is one run of
 ============================================================== =============
 Arguments                                                      Result
 ============================================================== =============
-``--case data --span a --schedule 0:0fff:00ff,1900:0ca8:0064,  9614 of 10961
-2300:0caa:0064,2600:0cac:0064,2900:0caf:0064``                 triplet errors
+``--case data --span a --schedule`` with MU_ECHO stepped from  9614 of 10961
+8 to 15 over symbols 1,900 to 2,900                            triplet errors
 ``--case tail --span a --sign-from-previous-sweep``            583.8 counts
                                                                residual,
                                                                training error

@@ -397,35 +397,35 @@ rc_shift
 The following table gives the datapath signals between units. A valid
 signal is a one-cycle pulse.
 
-=================== ====== ================ ================ =======================================
-Signal              Width  From             To               Meaning
-=================== ====== ================ ================ =======================================
-rc_sample, rc_valid 16, 1  rate_conv        echo_ctrl        r of the slot, by slot cycle 99
-rc_fresh            1      rate_conv        echo_ctrl        r contains only samples after the last
-                                                             ADC receiver reset
-rc_freq             32     rate_conv        span_ctrl        frequency word f
-ec_sample, ec_valid 16, 1  echo_ctrl        timing_rec       e_p[n], by slot cycle 104
-ec_fresh            1      echo_ctrl        timing_rec       e_p[n] is fresh
-hist_x, hist_k,     12,7,1 echo_ctrl        tx_encoder       lane 0 history sample x[n-k] of the
-hist_valid                                                   slot 1 sweep, k = 0 to 95 in order
-tx_sample,          12, 1  tx_encoder       echo_ctrl        x[n+1], by symbol cycle 216
-tx_sample_valid
-pre_read, pre_index 1, 7   tx_encoder       eq_port          read of precoder tap P_(index+1)
-pre_rdata           24     eq_port          tx_encoder       the tap, exactly 3 cycles after
-                                                             pre_read
-tr_sample, tr_valid 16, 1  timing_rec       ffe              far-end half-symbol sample
-tr_half             1      timing_rec       ffe              0 for the on-time sample, 1 for the
-                                                             sample between symbols
-ted_value,          16,16,1 dfe_slicer      timing_rec       slicer input, decision level and strobe
-ted_decision,                                                of each far-end symbol
-ted_valid
-triplet,            3, 1   viterbi          descrambler,     decided line triplet; the store
-triplet_valid                               elastic_store    takes it descrambled
-decision_valid      1      dfe_slicer       span_ctrl        one far-end symbol decided
-slip, store_fill,   1,5,1  elastic_store    span_ctrl        slip strobe, fill, store running
-store_running
-timing_freq         32     timing_rec       span_ctrl        timing NCO frequency word
-=================== ====== ================ ================ =======================================
+=================== ======== ================ ================ =======================================
+Signal              Width    From             To               Meaning
+=================== ======== ================ ================ =======================================
+rc_sample, rc_valid 16, 1    rate_conv        echo_ctrl        r of the slot, by slot cycle 99
+rc_fresh            1        rate_conv        echo_ctrl        r contains only samples after the last
+                                                               ADC receiver reset
+rc_freq             32       rate_conv        span_ctrl        frequency word f
+ec_sample, ec_valid 16, 1    echo_ctrl        timing_rec       e_p[n], by slot cycle 104
+ec_fresh            1        echo_ctrl        timing_rec       e_p[n] is fresh
+hist_x, hist_k,     12,7,1   echo_ctrl        tx_encoder       lane 0 history sample x[n-k] of the
+hist_valid                                                     slot 1 sweep, k = 0 to 95 in order
+tx_sample,          12, 1    tx_encoder       echo_ctrl        x[n+1], by symbol cycle 216
+tx_sample_valid              
+pre_read, pre_index 1, 7     tx_encoder       eq_port          read of precoder tap P_(index+1)
+pre_rdata           24       eq_port          tx_encoder       the tap, exactly 3 cycles after
+                                                               pre_read
+tr_sample, tr_valid 16, 1    timing_rec       ffe              far-end half-symbol sample
+tr_half             1        timing_rec       ffe              0 for the on-time sample, 1 for the
+                                                               sample between symbols
+ted_value,          16,16,1  dfe_slicer       timing_rec       slicer input, decision level and strobe
+ted_decision,                                                  of each far-end symbol
+ted_valid                    
+triplet,            3, 1     viterbi          descrambler,     decided line triplet; the store
+triplet_valid                                 elastic_store    takes it descrambled
+decision_valid      1        dfe_slicer       span_ctrl        one far-end symbol decided
+slip, store_fill,   1,5,1    elastic_store    span_ctrl        slip strobe, fill, store running
+store_running                
+timing_freq         32       timing_rec       span_ctrl        timing NCO frequency word
+=================== ======== ================ ================ =======================================
 
 The following table gives the host tap window signals. A request is held
 until its acknowledge, and read data is valid with it.

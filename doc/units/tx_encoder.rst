@@ -1,6 +1,6 @@
-=================
+==================
 3.10.1 Transmitter
-=================
+==================
 
 ``tx_encoder`` produces one 12-bit sample per symbol. In symbol n it forms
 x[n+1], hands it to ``echo_ctrl`` for the history and puts it on
