@@ -6,6 +6,7 @@ PYTHON ?= python3
 SIGNOFF = signoff run
 
 include flow/flow.mk
+include flow/own_checks.mk
 
 .DEFAULT_GOAL := help
 
@@ -16,6 +17,7 @@ help:
 	@echo "make vectors     regenerate tests/cases from the reference model"
 	@echo "make model-test  reference model tests"
 	@echo "make flow-span-place, flow-top-place, span-abstract  physical design"
+	@echo "make own-checks  clock gating share, flat utilization, reset X check"
 
 # ----------------------------------------------------------------------------
 # Function

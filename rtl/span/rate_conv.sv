@@ -432,7 +432,9 @@ module rate_conv (
     logic signed [24:0] accumulator_sum;
     logic signed [22:0] result_shifted;
 
-    assign fraction_reversed = {<<{fraction}};
+    assign fraction_reversed = {fraction[0], fraction[1], fraction[2],  fraction[3],
+                                fraction[4], fraction[5], fraction[6],  fraction[7],
+                                fraction[8], fraction[9], fraction[10], fraction[11]};
     assign multiplier_bit    = (pass == 2'd3) ? ONE_SIXTH_REVERSED[bit_index] : fraction_reversed[bit_index];
     assign accumulator_sum   = accumulator + (multiplier_bit ? 25'(multiplicand) : 25'sd0);
     assign result_shifted    = 23'(accumulator >>> 2);

@@ -1,0 +1,197 @@
+=====================================================
+Own Checks: Clock Gating, Utilization and Reset State
+=====================================================
+
+Three figures of the H2R are measured by the project's own scripts, because
+the sign-off command does not measure them. They are the share of flops
+behind clock gates, the flat core utilization of the chip, and the state of
+the chip's outputs after reset in a four-state simulation. Each script
+prints its figures and ends with one line that starts with its name and
+PASS or FAIL, and it exits 0 only on PASS. A script that cannot read its
+inputs or cannot run its tool fails.
+
+1. Checks
+=========
+
+The following table gives the checks, their make targets in
+``flow/own_checks.mk`` and their limits.
+
+==================== ================================= ================== ===============
+Figure               Script                            Target             Limit
+==================== ================================= ================== ===============
+Flops behind gates   ``scripts/clock_gate_share.py``   own-clock-gates    at least 90%
+Flat utilization     ``scripts/flat_utilization.py``   own-utilization    50% to 54%
+Outputs after reset  ``scripts/reset_xcheck/``         own-reset-xcheck   no X or Z
+==================== ================================= ================== ===============
+
+The utilization band is centered on the specification's 52%, which is the
+target at RTL freeze. The band can be given with ``OWN_BAND`` (make) or
+``--band`` (script). ``make -f flow/own_checks.mk own-checks-bad`` runs each
+script on its bad case of section 5 and fails if any of them passes. Logs are
+written to ``build/own_checks/``.
+
+2. Clock Gate Share
+===================
+
+2.1 Method
+----------
+
+The script reads the Verilog netlists that the flow writes for the span and
+the top (``1_2_yosys.v`` by default, any later netlist works too) and the
+kit's typical Liberty of the standard cells and the pads. A flop is any
+cell with an ``ff`` or ``latch`` group in Liberty, so scan flops and lockup
+latches are counted and the integrated clock gates are not. From each
+flop's clock pin (``clocked_on`` or ``enable``) the clock net is followed
+back through assignments and through cells whose only output is a copy or
+the inverse of their only input. The flop is gated when the walk ends on
+the ``GCLK`` pin of a clock-gating cell (``sg13g2_slgcp_1`` or
+``sg13g2_lgcp_1``). A walk that ends on any other cell or on a port stops
+there, so flops behind the DAC clock multiplexers count as not gated.
+
+Each ``h2r_span`` instance in the top contributes the span's flops. Its flops
+that are clocked straight from the span's ``clk_core`` port count as gated
+when the top drives that pin from a gate, which is the span-level gate of
+section 5.3 of the specification. The verdict is taken on the chip figure.
+The figure with only the gates inside each level is printed too.
+
+2.2 Result
+----------
+
+The following table gives the result of ``own-clock-gates`` on the
+synthesized netlists in the flow's work areas, from which the span of run 12
+(4,811 flops) and the top of run 13 were placed.
+
+======================= ======== ======== ======= ====================================
+Level                   Flops    Gated    Share   Clock of the others
+======================= ======== ======== ======= ====================================
+h2r_span, own gates     4,811    4,699    97.7%   ``clk_core`` port 112
+h2r_top, own gates      397      244      61.5%   ``clk_core`` 67, clock mux 48,
+                                                  ``clk_conv`` 20, ``clk_ring`` 18
+u_span_a in the top     4,811    4,811    100.0%  ``clk_core`` from ``sg13g2_slgcp_1``
+u_span_b in the top     4,811    4,811    100.0%  ``clk_core`` from ``sg13g2_slgcp_1``
+Chip, own gates only    10,019   9,642    96.2%
+Chip                    10,019   9,866    98.5%
+======================= ======== ======== ======= ====================================
+
+The check passes with 98.5%. Note that the netlists are from synthesis, so
+the scan flops and the clock tree of placement are not in them. Scan
+replacement keeps every flop's clock pin, and the tree adds only buffers,
+which the walk passes through.
+
+3. Flat Core Utilization
+========================
+
+3.1 Method
+----------
+
+The script runs in ``openroad -python`` and reads the placed databases of
+the span and the top (``3_place.odb`` by default), or DEF files with the
+kit's LEFs. The flat utilization is the area of the SRAMs and the
+standard cells of both span instances and of the top, over the top's core
+area. Fill, tap, decap and filler cells are left out by their LEF class
+(``CORE SPACER``, ``CORE WELLTAP``, ``ENDCAP``) or their name, and so are the
+pads, pad fillers and bond pads. The span's terms are counted once for every
+``h2r_span`` instance in the top.
+
+3.2 Result
+----------
+
+The following table gives the terms of ``own-utilization`` on the placed
+databases of the flow's work areas. The span database holds 33,978 cells in
+568,648 um2 as placed in run 12, and the top is that of run 13 (core
+2,348.64 um by 2,347.38 um).
+
+======================================= ======== ============
+Term                                    Count    Area (um2)
+======================================= ======== ============
+SRAMs, two spans                        10       993,941
+Standard cells, two spans               67,956   1,137,295
+Standard cells, top                     1,247    32,857
+Sum                                              2,164,093
+Top core area                                    5,513,151
+Left out in the top (pads, bond pads)   360      2,119,180
+Flat core utilization                            39.3%
+======================================= ======== ============
+
+The check fails at 39.3%, as expected while the die is sized to the span
+column (section 7.2 of the specification). At the same cell and SRAM area,
+52% needs a square core of 2,040 um. The cell area is that of placement
+with its repair, so the clock tree and the repair after it will add to it.
+
+4. Reset State of the Outputs
+=============================
+
+4.1 Method
+----------
+
+``run_xcheck.py`` compiles ``h2r_top`` from the files of ``design.json`` with
+Icarus (``iverilog -g2012 -DFUNCTIONAL``), the kit's cell, primitive and pad
+models, and the kit's models of the three two-port SRAMs that
+``sram_2p`` uses. The testbench ``reset_xcheck_tb.sv`` runs the three pad
+clocks at their periods with every input at 0, holds ``rst_n`` low for 120
+core cycles and then releases it. From core cycle 300 after the release it
+samples every output pin for 200 core cycles at the falling edge of
+``clk_core``. The spans' control outputs are seen at ``dac_*`` and
+``ring_irq``. The testbench judges the pins only, and any X or Z bit fails
+the run. The option ``--no-reset`` holds ``rst_n`` high from time zero.
+
+The following table gives the pins that are sampled.
+
+======================================= ======
+Pins                                    Bits
+======================================= ======
+``dac_a_data``, ``dac_b_data``          4 each
+``dac_a_frame``, ``dac_b_frame``        1 each
+``dac_a_clk``, ``dac_b_clk``            1 each
+``ring_out_data``, ``ring_out_frame``   1 each
+``ring_irq``                            1
+``scan_out``                            2
+======================================= ======
+
+4.2 Result
+----------
+
+Icarus 13.0 first could not compile the RTL, because ``rate_conv`` reversed
+a bit field with a streaming concatenation and ``pad_ring`` declared the
+pad-driven chip outputs as variables. Both are now written in forms that
+every tool reads (an explicit bit concatenation and ``output wire``), with
+no change of function. The following table gives the runs on the RTL as
+committed.
+
+======================== ========= ====================================== =======
+Run                      rst_n     Testbench                              Verdict
+======================== ========= ====================================== =======
+own-reset-xcheck         asserted  no X or Z in 200 cycles                PASS
+``--no-reset``           never     2,600 X samples (13 bits x 200)        FAIL
+======================== ========= ====================================== =======
+
+Without reset, the 13 bits of ``dac_a_*``, ``dac_b_*`` and ``ring_irq`` are
+X in every sample, so the testbench detects registers that are never reset.
+Note that in the run with reset each of the 14 immediate assertions of the
+span units fired once in each span (28 messages, all at one instant). The
+outputs stayed known, and the cause was not looked into.
+
+5. Bad Cases
+============
+
+The following table gives the bad case of each check, under
+``tests/cases/own_checks/``, and the result of ``own-checks-bad``.
+
+===================== ================================================= ==================================
+Check                 Bad case                                          Result
+===================== ================================================= ==================================
+clock_gate_share      ``clock_gates_bad/``, a span of 4 flops with 2    FAIL, 4 of 10 flops behind
+                      behind a gate, and a top with 2 flops that        gates (40.0%)
+                      clocks both spans from ungated nets
+flat_utilization      ``utilization_bad/``, DEFs of a small span and    FAIL, 89.2%
+                      top, two spans of one SRAM each in a 360 um core
+reset_xcheck          ``--no-reset``, ``rst_n`` never asserted          FAIL, 2,600 X samples
+===================== ================================================= ==================================
+
+6. Not Run
+==========
+
+The clock gate share has not been measured on the netlist after the clock
+tree, and the utilization has not been measured after the clock tree or
+with the final die. The reset check has not passed on the RTL as written,
+and it has not been run on a netlist.
