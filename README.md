@@ -29,14 +29,16 @@ each figure (runs/ holds the records).
 | Placed top timing from the span abstract (estimate) | WNS >= 0 | setup +0.30 ns, hold +0.12 ns | runs/ run 13 |
 | Cells as placed, chip | about 31,000 | 69,203 (2 x 33,978 + 1,247) | runs/ runs 12 and 13 |
 | Echo lanes per span | 2 or 3, nearest 31,000 cells | 2 | runs/ run 13 |
-| Die | square, 52% flat core utilization at freeze | 3,029 um square (placement only) | runs/ run 13 |
+| Die | square | 3,029 um square (placement only) | runs/ run 13 |
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 | `signoff run --only bench`, `test=workload` |
 | Decision interval, full load | <= 224.5 cycles | 224.0 | `signoff run --only bench`, `test=workload` |
 | ADC to other span's DAC latency, store centered | <= 40 symbols | 30.98 | `signoff run --only bench`, `test=data` |
 | Testbench runs passing on RTL | 12 of 12 | 11 of 12 (`test=reset_adc` fails, listed in signoff/pending) | `signoff run --only bench` |
 | Idle power ratio | <= 15% | not run | |
 | One-span power ratio | <= 45% | not run | |
-| Flops behind clock gates | >= 90% | not run | |
+| Flops behind clock gates | >= 90% | 98.5% (96.2% without the span-level gates) | `make own-clock-gates`, netlists of runs 12 and 13 |
+| Flat core utilization | 52% at RTL freeze | 39.3% (die still sized to the span column) | `make own-utilization`, runs 12 and 13 |
+| No output X or Z after reset, four-state | none | none in 200 cycles | `make own-reset-xcheck` (Icarus, RTL) |
 | Static IR drop | <= 0.6% span, 1.0% top | span 0.44% (own estimate, not sign-off's) | runs/ run 09 |
 
 The chip places at more than twice the planned 31,000 cells. Each span
