@@ -248,7 +248,8 @@ each symbol, and serves both phases of the next symbol. Note that taking
 it from the previous sweep would give phase 1 the sample of tap 94.
 
 The sweep of each slot reads taps in slot cycles 0 to 95, and the tap
-write-backs, the lane sum and the subtraction finish by slot cycle 104.
+write-backs finish by slot cycle 101, and the lane sum and the subtraction
+by slot cycle 104.
 Host accesses to the tap SRAMs are made in slot cycles 104 to 111.
 
 3.5 Timing recovery
@@ -404,11 +405,11 @@ rc_sample, rc_valid 16, 1    rate_conv        echo_ctrl        r of the slot, by
 rc_fresh            1        rate_conv        echo_ctrl        r contains only samples after the last
                                                                ADC receiver reset
 rc_freq             32       rate_conv        span_ctrl        frequency word f
-ec_sample, ec_valid 16, 1    echo_ctrl        timing_rec       e_p[n], by slot cycle 104
+ec_sample, ec_valid 16, 1    echo_ctrl        timing_rec       e_p[n], in slot cycle 105
 ec_fresh            1        echo_ctrl        timing_rec       e_p[n] is fresh
 hist_x, hist_k,     12,7,1   echo_ctrl        tx_encoder       lane 0 history sample x[n-k] of the
 hist_valid                                                     slot 1 sweep, k = 0 to 95 in order
-tx_sample,          12, 1    tx_encoder       echo_ctrl        x[n+1], by symbol cycle 216
+tx_sample,          12, 1    tx_encoder       echo_ctrl        x[n+1], by symbol cycle 217
 tx_sample_valid              
 pre_read, pre_index 1, 7     tx_encoder       eq_port          read of precoder tap P_(index+1)
 pre_rdata           24       eq_port          tx_encoder       the tap, exactly 3 cycles after

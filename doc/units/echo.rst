@@ -54,17 +54,23 @@ i            ``echo_ctrl`` issues the sweep command
 i + 1        ``u_hist`` port A reads word head - i (port B reads word
              head - i - 96 when ``ECHO_LANES`` is 3)
 i + 2        ``u_tap[L]`` port A reads word 128 p + i
-i + 4        history word and tap are at the lane, first multiplier stage
-i + 5        product final stage, tap update formed
-i + 6        ``u_tap[L]`` port B writes the updated tap, product added
+i + 4        history word and tap are registered at the lane
+i + 5        first multiplier stage, tap update formed
+i + 6        ``u_tap[L]`` port B writes the updated tap, product final stage
+i + 7        product added
 ============ ============================================================
 
 The history reads therefore fall in slot cycles 1 to 96, the tap reads in
 2 to 97 and the write-backs in 6 to 101. The lane sums are complete in slot
-cycle 102, the estimate in 103, and ``ec_sample`` with its one-cycle
-``ec_valid`` is presented in slot cycle 104. ``ec_fresh`` is ``rc_fresh``
+cycle 103, the estimate in 104, and ``ec_sample`` with its one-cycle
+``ec_valid`` is presented in slot cycle 105. ``ec_fresh`` is ``rc_fresh``
 of the slot's ``rc_sample``, and is 0 when no ``rc_valid`` came in the slot
-before cycle 103.
+before cycle 104.
+
+Both multiplier operands are registered in the lane before the first
+multiplier stage. The history sample comes from ``echo_ctrl`` in the eq
+channel, across ``u_hist`` and ``u_tap[1]``, and the tap from the SRAM's
+output, so neither wire shares a cycle with the multiplier.
 
 Every command register is loaded from the mode and ``symbol_cycle`` of the
 current cycle, so the accesses of tap 0 fall one cycle after slot cycle 0.
@@ -92,8 +98,8 @@ n + 1. It is 0 (positive) after reset.
 ---------------
 
 The history pointer head is the word of x[n]. ``tx_sample`` with
-``tx_sample_valid`` in symbol cycle 215 is written to word head + 1 in
-symbol cycle 216 as {x[n+1], x[n-95]}, where x[n-95] is the lane 0 sample
+``tx_sample_valid`` in symbol cycle 216 is written to word head + 1 in
+symbol cycle 217 as {x[n+1], x[n-95]}, where x[n-95] is the lane 0 sample
 of tap 95 of the slot 1 sweep. head then increments, and it is 0 after
 reset. In idle mode no sample is written and head stays, so the first
 sweeps after idle read the history of the last active symbols.
@@ -139,7 +145,7 @@ tap_addr          8      in    Word, {phase, tap index} for the sweep
 host_wdata        24     in    Host write data
 x_in              12     in    Lane's history sample
 adapt, step       1, 22  in    Adapt enable and step of the sweep
-lane_sum          42     out   Lane sum, complete in slot cycle 102
+lane_sum          42     out   Lane sum, complete in slot cycle 103
 host_rdata        24     out   Bits [23:0] of the port A read data
 tap_a_*, tap_b_*         out   Functional ports of ``u_tap[L]``
 ================= ====== ===== ================================================
@@ -208,5 +214,5 @@ The specification reads the taps in slot cycles 0 to 95. The commands are
 issued in those cycles, but the ``u_hist`` reads fall in slot cycles 1 to
 96 and the ``u_tap`` reads in 2 to 97, because every command register is
 loaded from the mode of the cycle it is issued in and the mode of a symbol
-is first visible in its cycle 0. The error is still ready in slot cycle 104
-and slot cycles 104 to 111 stay free for the host.
+is first visible in its cycle 0. The error is ready in slot cycle 105, and
+slot cycles 104 to 111 stay free for the host.

@@ -23,10 +23,10 @@ Symbol cycle Step
              ``xs_ok_in`` is 0
 17           trellis step and mapping of the triplet (data mode)
 113 to 208   ``pre_read`` with ``pre_index`` = k, k = 0 to 95 (data mode)
-116 to 211   ``pre_rdata`` = P_(k+1) meets ``hist_x`` = x[n-k]
-119 to 214   precoder sum
-214          x[n+1] formed, PRBS step (training)
-215          ``tx_sample`` with one-cycle ``tx_sample_valid`` (not in idle)
+116 to 211   ``pre_rdata`` = P_(k+1) meets ``hist_x`` = x[n-k], both registered
+120 to 215   precoder sum
+215          x[n+1] formed, PRBS step (training)
+216          ``tx_sample`` with one-cycle ``tx_sample_valid`` (not in idle)
 ============ ==================================================================
 
 3.10.1.2 Trellis encoder and mapper
@@ -47,7 +47,10 @@ the sample. With S the sum of P_(k+1) x[n-k] over k = 0 to 95,
 
 which is exactly wrap_12(128 a - rnd(S, 22)). The sum rides on the slot 1
 sweep of ``echo_ctrl`` and on three-cycle reads of ``u_eq`` through
-``eq_port``, and it uses its own two-stage multiplier. No precoder tap is
+``eq_port``, and it uses its own two-stage multiplier. Both operands are
+registered in ``tx_encoder`` before the multiplier, because ``tx_encoder``
+is placed beside ``eq_port`` in the ctrl channel and the history sample
+comes from ``echo_ctrl`` in the eq channel, across ``u_eq``. No precoder tap is
 read in training or idle.
 
 3.10.1.4 Training sequence
@@ -55,7 +58,7 @@ read in training or idle.
 
 The PRBS is a 15-bit register r, set to all ones after reset and in symbol
 cycle 0 of the first training symbol after any other mode. In symbol cycle
-214 of every training symbol the bit b = r[14] xor r[13] is sent as
+215 of every training symbol the bit b = r[14] xor r[13] is sent as
 x[n+1] = +1024 when 1 and -1024 when 0, and r becomes {r[13:0], b}. The
 first bit after a restart is 0.
 

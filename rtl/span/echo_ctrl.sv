@@ -250,8 +250,8 @@ module echo_ctrl #(
     end
 
     assign total_shifted  = total >>> 18;
-    assign estimate_issue = active && (slot_cycle == 7'd102);
-    assign error_issue    = active && (slot_cycle == 7'd103);
+    assign estimate_issue = active && (slot_cycle == 7'd103);
+    assign error_issue    = active && (slot_cycle == 7'd104);
     assign difference     = 17'(received) - 17'(estimate);
 
     always_ff @(posedge clk) begin

@@ -61,11 +61,13 @@ module echo_lane (
     logic       sweep_4;
     logic       sweep_5;
     logic       sweep_6;
+    logic       sweep_7;
     logic [7:0] addr_3;
     logic [7:0] addr_4;
     logic [7:0] addr_5;
     logic       last_5;
     logic       first_6;
+    logic       first_7;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -73,11 +75,13 @@ module echo_lane (
             sweep_4 <= 1'b0;
             sweep_5 <= 1'b0;
             sweep_6 <= 1'b0;
+            sweep_7 <= 1'b0;
         end else begin
             sweep_3 <= sweep_2;
             sweep_4 <= sweep_3;
             sweep_5 <= sweep_4;
             sweep_6 <= sweep_5;
+            sweep_7 <= sweep_6;
         end
     end
 
@@ -95,22 +99,37 @@ module echo_lane (
         if (sweep_5) begin
             first_6 <= (addr_5[6:0] == 7'd0);
         end
+        if (sweep_6) begin
+            first_7 <= first_6;
+        end
     end
 
     // ------------------------------------------------------------------------
     // Product h x
     // ------------------------------------------------------------------------
+    // Both operands are registered in the lane first, because the history
+    // sample comes from echo_ctrl across the SRAM column and the tap from
+    // the SRAM's output.
     logic signed [23:0] tap_value;
+    logic signed [23:0] tap_operand;
+    logic signed [11:0] x_operand;
     logic signed [35:0] product;
 
     assign tap_value = $signed(tap_a_rdata[23:0]);
 
+    always_ff @(posedge clk) begin
+        if (sweep_4) begin
+            tap_operand <= tap_value;
+            x_operand   <= x_in;
+        end
+    end
+
     multiply_24x12 u_multiply (
         .clk          (clk),
         .rst_n        (rst_n),
-        .load         (sweep_4),
-        .multiplicand (tap_value),
-        .multiplier   (x_in),
+        .load         (sweep_5),
+        .multiplicand (tap_operand),
+        .multiplier   (x_operand),
         .product      (product)
     );
 
@@ -118,8 +137,8 @@ module echo_lane (
     // Lane sum
     // ------------------------------------------------------------------------
     always_ff @(posedge clk) begin
-        if (sweep_6) begin
-            if (first_6) begin
+        if (sweep_7) begin
+            if (first_7) begin
                 lane_sum <= 42'(product);
             end else begin
                 lane_sum <= lane_sum + 42'(product);
@@ -133,25 +152,16 @@ module echo_lane (
     // Tap k takes the sign of the sample that tap k+1 reads one cycle later.
     // The last tap of the lane uses last_sign, which holds the oldest sample
     // of the previous symbol's slot 1 sweep.
-    logic signed [23:0] tap_held;
-    logic               own_sign;
     logic               last_sign;
     logic               update_sign;
     logic signed [24:0] update_sum;
     logic signed [23:0] update_value;
     logic               is_last;
 
-    always_ff @(posedge clk) begin
-        if (sweep_4) begin
-            tap_held <= tap_value;
-            own_sign <= x_in[11];
-        end
-    end
-
     assign is_last     = last_5;
     assign update_sign = is_last ? last_sign : x_in[11];
-    assign update_sum  = update_sign ? (25'(tap_held) - 25'(step))
-                                     : (25'(tap_held) + 25'(step));
+    assign update_sum  = update_sign ? (25'(tap_operand) - 25'(step))
+                                     : (25'(tap_operand) + 25'(step));
 
     always_comb begin
         if (update_sum > 25'sd8388607) begin
@@ -167,7 +177,7 @@ module echo_lane (
         if (!rst_n) begin
             last_sign <= 1'b0;
         end else if (sweep_5 && is_last && addr_5[7]) begin
-            last_sign <= own_sign;
+            last_sign <= x_operand[11];
         end
     end
 

@@ -155,23 +155,35 @@ module tx_encoder (
     // Precoder sum
     // ------------------------------------------------------------------------
     // Only bits 33:21 of the sum reach the wrapped sample, so the sum is kept
-    // modulo 2^34.
+    // modulo 2^34. Both operands are registered here first, because the
+    // history sample comes from echo_ctrl across u_eq.
     logic               mac_load;
     logic               mac_2;
     logic               mac_3;
+    logic               mac_4;
     logic               first_2;
     logic               first_3;
+    logic               first_4;
+    logic signed [23:0] tap_operand;
+    logic signed [11:0] x_operand;
     logic signed [35:0] product;
     logic [33:0]        feedback_sum;
 
     assign mac_load = hist_valid && data_mode;
 
+    always_ff @(posedge clk) begin
+        if (mac_load) begin
+            tap_operand <= pre_rdata;
+            x_operand   <= hist_x;
+        end
+    end
+
     multiply_24x12 u_multiply (
         .clk          (clk),
         .rst_n        (rst_n),
-        .load         (mac_load),
-        .multiplicand (pre_rdata),
-        .multiplier   (hist_x),
+        .load         (mac_2),
+        .multiplicand (tap_operand),
+        .multiplier   (x_operand),
         .product      (product)
     );
 
@@ -179,9 +191,11 @@ module tx_encoder (
         if (!rst_n) begin
             mac_2 <= 1'b0;
             mac_3 <= 1'b0;
+            mac_4 <= 1'b0;
         end else begin
             mac_2 <= mac_load;
             mac_3 <= mac_2;
+            mac_4 <= mac_3;
         end
     end
 
@@ -193,7 +207,10 @@ module tx_encoder (
             first_3 <= first_2;
         end
         if (mac_3) begin
-            if (first_3) begin
+            first_4 <= first_3;
+        end
+        if (mac_4) begin
+            if (first_4) begin
                 feedback_sum <= product[33:0];
             end else begin
                 feedback_sum <= feedback_sum + product[33:0];
@@ -209,7 +226,7 @@ module tx_encoder (
     logic        sample_issue;
 
     assign prbs_bit     = prbs[14] ^ prbs[13];
-    assign sample_issue = (symbol_cycle == 8'd214);
+    assign sample_issue = (symbol_cycle == 8'd215);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
