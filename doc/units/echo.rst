@@ -55,13 +55,13 @@ i + 1        ``u_hist`` port A reads word head - i (port B reads word
              head - i - 96 when ``ECHO_LANES`` is 3)
 i + 2        ``u_tap[L]`` port A reads word 128 p + i
 i + 4        history word and tap are registered at the lane
-i + 5        first multiplier stage, tap update formed
-i + 6        ``u_tap[L]`` port B writes the updated tap, product final stage
-i + 7        product added
+i + 5        first multiplier stage
+i + 6        product final stage, tap update formed
+i + 7        ``u_tap[L]`` port B writes the updated tap, product added
 ============ ============================================================
 
 The history reads therefore fall in slot cycles 1 to 96, the tap reads in
-2 to 97 and the write-backs in 6 to 101. The lane sums are complete in slot
+2 to 97 and the write-backs in 7 to 102. The lane sums are complete in slot
 cycle 103, the estimate in 104, and ``ec_sample`` with its one-cycle
 ``ec_valid`` is presented in slot cycle 105. ``ec_fresh`` is ``rc_fresh``
 of the slot's ``rc_sample``, and is 0 when no ``rc_valid`` came in the slot
@@ -70,7 +70,11 @@ before cycle 104.
 Both multiplier operands are registered in the lane before the first
 multiplier stage. The history sample comes from ``echo_ctrl`` in the eq
 channel, across ``u_hist`` and ``u_tap[1]``, and the tap from the SRAM's
-output, so neither wire shares a cycle with the multiplier.
+output, so neither wire shares a cycle with the multiplier. For the same
+reason the update of tap k is formed only from lane registers: the held
+tap, the sign of the sample of tap k + 1 in the lane's history operand,
+and the step and adapt flag, which the lane registers one cycle after
+``echo_ctrl`` takes them.
 
 Every command register is loaded from the mode and ``symbol_cycle`` of the
 current cycle, so the accesses of tap 0 fall one cycle after slot cycle 0.
@@ -89,7 +93,7 @@ their freshness in every cycle whose mode is idle, so the first symbol
 after idle never adapts. When the lanes do not adapt, no write-back is made.
 
 Each lane holds the sign of its oldest sample in a register. The register
-is loaded in slot cycle 100 of slot 1, after tap 95 of that sweep has used
+is loaded in slot cycle 101 of slot 1, after tap 95 of that sweep has used
 its old value, with the sign of the sample that tap 95 read (x[n-95] for
 lane 0, x[n-191] for lane 1). It serves tap 95 in both sweeps of symbol
 n + 1. It is 0 (positive) after reset.

@@ -23,9 +23,9 @@ Cycle           Event
 s               ``bist_en`` = 1, no access
 s + 1           No access
 s + 2 to e      Accesses of the pass
-e + 1           No access, ``bist_en`` = 1
-e + 2           ``bist_en`` = 0, no access
-e + 3           End of pass (``init_done`` or the run result), no access
+e + 1, e + 2    No access, ``bist_en`` = 1
+e + 3           ``bist_en`` = 0, no access
+e + 4           End of pass (``init_done`` or the run result), no access
 =============== ===========================================================
 
 Every port is therefore without access for at least one cycle on each side
@@ -39,8 +39,8 @@ first cycle after reset (cycle 1, with cycle 0 the first cycle with
 ``rst_n`` high). In accesses 0 to 255 (cycles 3 to 258) port A writes word
 i of every SRAM and port B writes word 256 + i of ``u_eq``, all with data 0.
 In cycle 259 port A writes word 8 of ``u_eq`` with 0x00200000, the FFE cursor
-gain of 4.0. ``bist_en`` falls in cycle 261 and ``init_done`` is 1 from cycle
-262, which meets the specification's limit of 520 cycles. The SRAM
+gain of 4.0. ``bist_en`` falls in cycle 262 and ``init_done`` is 1 from cycle
+263, which meets the specification's limit of 520 cycles. The SRAM
 contents before the clear do not matter.
 
 3.11.1.3 March C- run
@@ -80,16 +80,21 @@ Background  d0            d1            Reads on      Writes on
 10 x 512 = 5,120 access cycles, so a run has 10,240 access cycles. With
 ``bist_start`` in cycle b, ``bist_en`` rises in b + 1, the first access is
 in b + 3, the last in b + 10,242, and STATUS.bist_running falls with
-STATUS.bist_done rising in b + 10,245. The specification's figure of about
+STATUS.bist_done rising in b + 10,246. The specification's figure of about
 12,000 cycles is an estimate, and the run is shorter.
 
 3.11.1.4 Compare and result
 ---------------------------
 
 The read data of a BIST read issued in cycle k is on the wrapper's
-``a_rdata`` or ``b_rdata`` in cycle k + 2, where it is compared with the
-expected background over the SRAM's full width (32 bits, 16 for
-``u_rcbuf``). A mismatch sets the SRAM's bit of BIST_RESULT in cycle k + 3,
+``a_rdata`` or ``b_rdata`` in cycle k + 2. The wrapper compares it there
+with ``bist_expect`` over the SRAM's full width (32 bits, 16 for
+``u_rcbuf``) and registers the result, so that only one bit per SRAM
+crosses the SRAM column to the engine; ``bist_expect`` and
+``bist_check_b`` (port B's data, else port A's) come from registers of the
+engine in cycle k + 2. The engine takes the result in cycle k + 3 for the
+SRAMs that the read addressed, and a mismatch sets the SRAM's bit of
+BIST_RESULT in cycle k + 4,
 and the bits stay set until the next run starts. STATUS.bist_fail is the OR
 of BIST_RESULT. The end of a run also gives ``bist_finished`` for one
 cycle, which sets IRQ_STATUS.bist_done. After a run every word holds the

@@ -33,7 +33,12 @@ module sram_2p #(
     input  logic                  bist_b_read,
     input  logic                  bist_b_write,
     input  logic [ADDR_WIDTH-1:0] bist_b_addr,
-    input  logic [WIDTH-1:0]      bist_b_wdata
+    input  logic [WIDTH-1:0]      bist_b_wdata,
+
+    // BIST compare beside the SRAM
+    input  logic                  bist_check_b,
+    input  logic [WIDTH-1:0]      bist_expect,
+    output logic                  bist_mismatch
 );
 
     // Macro clock
@@ -196,6 +201,17 @@ module sram_2p #(
         end
         if (b_read_q) begin
             b_rdata <= b_dout;
+        end
+    end
+
+    // BIST compare
+    // The read data is compared here and only the result leaves, so that no
+    // read data has to cross the SRAM column to span_bist. The result is
+    // used only in the cycle after a BIST read has returned, so it has no
+    // reset.
+    always_ff @(posedge clk) begin
+        if (bist_en) begin
+            bist_mismatch <= (bist_check_b ? b_rdata : a_rdata) != bist_expect;
         end
     end
 

@@ -305,7 +305,7 @@ module echo_ctrl #(
         end
     end
 
-    // Step and adapt are taken in slot cycle 4, one cycle before the first
+    // Step and adapt are taken in slot cycle 4, two cycles before the first
     // write-back decision, so that span_ctrl may update adapt_echo late.
     logic signed [21:0] step_full;
 

@@ -65,7 +65,9 @@ module echo_lane (
     logic [7:0] addr_3;
     logic [7:0] addr_4;
     logic [7:0] addr_5;
+    logic [7:0] addr_6;
     logic       last_5;
+    logic       last_6;
     logic       first_6;
     logic       first_7;
 
@@ -97,6 +99,8 @@ module echo_lane (
             last_5  <= (addr_4[6:0] == LAST_TAP);
         end
         if (sweep_5) begin
+            addr_6  <= addr_5;
+            last_6  <= last_5;
             first_6 <= (addr_5[6:0] == 7'd0);
         end
         if (sweep_6) begin
@@ -149,19 +153,39 @@ module echo_lane (
     // ------------------------------------------------------------------------
     // Sign-data update
     // ------------------------------------------------------------------------
-    // Tap k takes the sign of the sample that tap k+1 reads one cycle later.
-    // The last tap of the lane uses last_sign, which holds the oldest sample
-    // of the previous symbol's slot 1 sweep.
+    // Tap k takes the sign of the sample that tap k+1 reads one cycle later,
+    // which is in x_operand when tap k is updated. The last tap of the lane
+    // uses last_sign, which holds the oldest sample of the previous symbol's
+    // slot 1 sweep. The step and adapt flag are registered here too, so that
+    // the update uses only lane registers.
+    logic signed [23:0] tap_held;
+    logic signed [21:0] step_held;
+    logic               adapt_held;
     logic               last_sign;
     logic               update_sign;
     logic signed [24:0] update_sum;
     logic signed [23:0] update_value;
     logic               is_last;
 
-    assign is_last     = last_5;
-    assign update_sign = is_last ? last_sign : x_in[11];
-    assign update_sum  = update_sign ? (25'(tap_operand) - 25'(step))
-                                     : (25'(tap_operand) + 25'(step));
+    always_ff @(posedge clk) begin
+        if (sweep_5) begin
+            tap_held <= tap_operand;
+        end
+        step_held <= step;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            adapt_held <= 1'b0;
+        end else begin
+            adapt_held <= adapt;
+        end
+    end
+
+    assign is_last     = last_6;
+    assign update_sign = is_last ? last_sign : x_operand[11];
+    assign update_sum  = update_sign ? (25'(tap_held) - 25'(step_held))
+                                     : (25'(tap_held) + 25'(step_held));
 
     always_comb begin
         if (update_sum > 25'sd8388607) begin
@@ -176,7 +200,7 @@ module echo_lane (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_sign <= 1'b0;
-        end else if (sweep_5 && is_last && addr_5[7]) begin
+        end else if (sweep_6 && is_last && addr_6[7]) begin
             last_sign <= x_operand[11];
         end
     end
@@ -188,7 +212,7 @@ module echo_lane (
         if (!rst_n) begin
             tap_b_write <= 1'b0;
         end else begin
-            tap_b_write <= (sweep_5 & adapt) | host_write;
+            tap_b_write <= (sweep_6 & adapt_held) | host_write;
         end
     end
 
@@ -196,8 +220,8 @@ module echo_lane (
         if (host_write) begin
             tap_b_addr  <= tap_addr;
             tap_b_wdata <= {8'd0, host_wdata};
-        end else if (sweep_5 & adapt) begin
-            tap_b_addr  <= addr_5;
+        end else if (sweep_6 & adapt_held) begin
+            tap_b_addr  <= addr_6;
             tap_b_wdata <= {8'd0, update_value};
         end
     end

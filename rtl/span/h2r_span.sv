@@ -298,6 +298,9 @@ module h2r_span #(
     logic [8:0]  bist_b_addr;
     logic [31:0] bist_b_wdata;
 
+    logic                        bist_check_b;
+    logic [31:0]                 bist_expect;
+    logic [4:0]                  bist_mismatch;
     logic [ECHO_LANES-1:0][31:0] tap_a_rdata;
     logic [ECHO_LANES-1:0][31:0] tap_b_rdata;
     logic [31:0]                 hist_a_rdata;
@@ -325,16 +328,9 @@ module h2r_span #(
         .bist_b_write  (bist_b_write),
         .bist_b_addr   (bist_b_addr),
         .bist_b_wdata  (bist_b_wdata),
-        .tap0_a_rdata  (tap_a_rdata[0]),
-        .tap0_b_rdata  (tap_b_rdata[0]),
-        .tap1_a_rdata  (tap_a_rdata[1]),
-        .tap1_b_rdata  (tap_b_rdata[1]),
-        .hist_a_rdata  (hist_a_rdata),
-        .hist_b_rdata  (hist_b_rdata),
-        .eq_a_rdata    (eq_a_rdata),
-        .eq_b_rdata    (eq_b_rdata),
-        .rcbuf_a_rdata (rcbuf_a_rdata),
-        .rcbuf_b_rdata (rcbuf_b_rdata)
+        .bist_check_b  (bist_check_b),
+        .bist_expect   (bist_expect),
+        .bist_mismatch (bist_mismatch)
     );
 
     // ========================================================================
@@ -391,7 +387,10 @@ module h2r_span #(
         .bist_b_read  (bist_b_read[4]),
         .bist_b_write (bist_b_write[4]),
         .bist_b_addr  (bist_b_addr[7:0]),
-        .bist_b_wdata (bist_b_wdata[15:0])
+        .bist_b_wdata (bist_b_wdata[15:0]),
+        .bist_check_b  (bist_check_b),
+        .bist_expect   (bist_expect[15:0]),
+        .bist_mismatch (bist_mismatch[4])
     );
 
     // ========================================================================
@@ -492,7 +491,10 @@ module h2r_span #(
         .bist_b_read  (bist_b_read[2]),
         .bist_b_write (bist_b_write[2]),
         .bist_b_addr  (bist_b_addr[7:0]),
-        .bist_b_wdata (bist_b_wdata)
+        .bist_b_wdata (bist_b_wdata),
+        .bist_check_b  (bist_check_b),
+        .bist_expect   (bist_expect),
+        .bist_mismatch (bist_mismatch[2])
     );
 
     logic [ECHO_LANES-1:0]       tap_a_read;
@@ -547,7 +549,10 @@ module h2r_span #(
             .bist_b_read  (bist_b_read[L]),
             .bist_b_write (bist_b_write[L]),
             .bist_b_addr  (bist_b_addr[7:0]),
-            .bist_b_wdata (bist_b_wdata)
+            .bist_b_wdata (bist_b_wdata),
+            .bist_check_b  (bist_check_b),
+            .bist_expect   (bist_expect),
+            .bist_mismatch (bist_mismatch[L])
         );
     end
 
@@ -763,7 +768,10 @@ module h2r_span #(
         .bist_b_read  (bist_b_read[3]),
         .bist_b_write (bist_b_write[3]),
         .bist_b_addr  (bist_b_addr),
-        .bist_b_wdata (bist_b_wdata)
+        .bist_b_wdata (bist_b_wdata),
+        .bist_check_b  (bist_check_b),
+        .bist_expect   (bist_expect),
+        .bist_mismatch (bist_mismatch[3])
     );
 
     // No unit may use an SRAM before the clear has ended.

@@ -25,17 +25,10 @@ module span_bist (
     output logic [8:0]  bist_b_addr,
     output logic [31:0] bist_b_wdata,
 
-    // read data
-    input  logic [31:0] tap0_a_rdata,
-    input  logic [31:0] tap0_b_rdata,
-    input  logic [31:0] tap1_a_rdata,
-    input  logic [31:0] tap1_b_rdata,
-    input  logic [31:0] hist_a_rdata,
-    input  logic [31:0] hist_b_rdata,
-    input  logic [31:0] eq_a_rdata,
-    input  logic [31:0] eq_b_rdata,
-    input  logic [15:0] rcbuf_a_rdata,
-    input  logic [15:0] rcbuf_b_rdata
+    // compare in the SRAM wrappers
+    output logic        bist_check_b,
+    output logic [31:0] bist_expect,
+    input  logic [4:0]  bist_mismatch
 );
 
     // ========================================================================
@@ -68,6 +61,7 @@ module span_bist (
     // and r0. Background 0 writes on port B and reads on port A, background 1
     // swaps the ports.
     bist_phase_t phase;
+    logic        drain_wait;
     logic        init_pass;
     logic        background;
     logic [2:0]  element;
@@ -107,6 +101,7 @@ module span_bist (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase         <= PHASE_RESET;
+            drain_wait    <= 1'b0;
             init_pass     <= 1'b1;
             init_done     <= 1'b0;
             bist_running  <= 1'b0;
@@ -219,8 +214,13 @@ module span_bist (
                     end
                 end
 
+                // Two cycles, so that the last read's compare result is in
+                // BIST_RESULT by the end of the pass
                 PHASE_DRAIN: begin
-                    phase <= PHASE_DISABLE;
+                    drain_wait <= !drain_wait;
+                    if (drain_wait) begin
+                        phase <= PHASE_DISABLE;
+                    end
                 end
 
                 PHASE_DISABLE: begin
@@ -249,35 +249,34 @@ module span_bist (
     // ========================================================================
     // Read compare
     // ========================================================================
-    // Read data is on the wrapper outputs two cycles after the read, so the
-    // expected value follows the read through two more stages.
+    // Read data is on the wrapper outputs two cycles after the read. The
+    // wrappers compare it with bist_expect in that cycle, and their results
+    // are taken here one cycle later.
     logic [4:0] compare_valid_0;
     logic [4:0] compare_valid_1;
     logic [4:0] compare_valid_2;
+    logic [4:0] compare_valid_3;
     logic       compare_port_0;
     logic       compare_port_1;
-    logic       compare_port_2;
     logic       compare_bit_0;
     logic       compare_bit_1;
-    logic       compare_bit_2;
     logic       compare_background_0;
     logic       compare_background_1;
-    logic       compare_background_2;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             compare_valid_0      <= 5'd0;
             compare_valid_1      <= 5'd0;
             compare_valid_2      <= 5'd0;
+            compare_valid_3      <= 5'd0;
             compare_port_0       <= 1'b0;
             compare_port_1       <= 1'b0;
-            compare_port_2       <= 1'b0;
             compare_bit_0        <= 1'b0;
             compare_bit_1        <= 1'b0;
-            compare_bit_2        <= 1'b0;
             compare_background_0 <= 1'b0;
             compare_background_1 <= 1'b0;
-            compare_background_2 <= 1'b0;
+            bist_check_b         <= 1'b0;
+            bist_expect          <= 32'd0;
         end else begin
             if (phase == PHASE_MARCH && step_is_read) begin
                 compare_valid_0 <= step_srams;
@@ -293,33 +292,17 @@ module span_bist (
             compare_bit_1        <= compare_bit_0;
             compare_background_1 <= compare_background_0;
 
-            compare_valid_2      <= compare_valid_1;
-            compare_port_2       <= compare_port_1;
-            compare_bit_2        <= compare_bit_1;
-            compare_background_2 <= compare_background_1;
+            compare_valid_2 <= compare_valid_1;
+            bist_check_b    <= compare_port_1;
+            bist_expect     <= (compare_background_1 ? BACKGROUND_1 : BACKGROUND_0) ^ {32{compare_bit_1}};
+
+            compare_valid_3 <= compare_valid_2;
         end
     end
 
-    logic [31:0] expected;
-    logic [31:0] tap0_data;
-    logic [31:0] tap1_data;
-    logic [31:0] hist_data;
-    logic [31:0] eq_data;
-    logic [15:0] rcbuf_data;
-    logic [4:0]  mismatch;
+    logic [4:0] mismatch;
 
-    assign expected   = (compare_background_2 ? BACKGROUND_1 : BACKGROUND_0) ^ {32{compare_bit_2}};
-    assign tap0_data  = compare_port_2 ? tap0_b_rdata : tap0_a_rdata;
-    assign tap1_data  = compare_port_2 ? tap1_b_rdata : tap1_a_rdata;
-    assign hist_data  = compare_port_2 ? hist_b_rdata : hist_a_rdata;
-    assign eq_data    = compare_port_2 ? eq_b_rdata : eq_a_rdata;
-    assign rcbuf_data = compare_port_2 ? rcbuf_b_rdata : rcbuf_a_rdata;
-
-    assign mismatch[0] = compare_valid_2[0] && tap0_data != expected;
-    assign mismatch[1] = compare_valid_2[1] && tap1_data != expected;
-    assign mismatch[2] = compare_valid_2[2] && hist_data != expected;
-    assign mismatch[3] = compare_valid_2[3] && eq_data != expected;
-    assign mismatch[4] = compare_valid_2[4] && rcbuf_data != expected[15:0];
+    assign mismatch = compare_valid_3 & bist_mismatch;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
