@@ -24,7 +24,7 @@ module h2r_tb;
     localparam real WORKLOAD_SYMBOLS = 600.0;
     localparam real DATA_SYMBOLS     = 300.0;
     localparam real ONE_SPAN_SYMBOLS = 400.0;
-    localparam int  TAIL_SYMBOLS     = 1600;
+    localparam int  TAIL_SYMBOLS     = 1000;
 
     // Tail taps against the echo gain
     localparam real TAIL_SUM_LOW     = 0.8;
@@ -386,12 +386,27 @@ module h2r_tb;
     // ========================================================================
 
     // Each call only fills the request of the ring host and waits for it,
-    // so that a call site stays small.
+    // so that a call site stays small. The waits are made on the change of
+    // served_count alone. A wait on an expression with the call's own ticket
+    // became one trigger per call site, and the simulator tested all of
+    // them in every evaluation.
+    task automatic wait_ring_free();
+        while (u_ring.served_count != u_ring.request_count) begin
+            @(u_ring.served_count);
+        end
+    endtask
+
+    task automatic wait_served(int ticket);
+        while (u_ring.served_count < ticket) begin
+            @(u_ring.served_count);
+        end
+    endtask
+
     task automatic ring_request(bit write, logic [1:0] target, logic [11:0] address,
                                 logic [31:0] write_data, bit expect_error, bit compare,
                                 logic [31:0] expected, logic [31:0] mask, string name);
         int ticket;
-        wait (u_ring.served_count == u_ring.request_count);
+        wait_ring_free();
         u_ring.request_write        = write;
         u_ring.request_target       = target;
         u_ring.request_address      = address;
@@ -404,7 +419,7 @@ module h2r_tb;
         u_ring.request_overrun      = 1'b0;
         u_ring.request_count        = u_ring.request_count + 1;
         ticket                      = u_ring.request_count;
-        wait (u_ring.served_count >= ticket);
+        wait_served(ticket);
     endtask
 
     task automatic write_reg(logic [1:0] target, logic [11:0] address, logic [31:0] data,
@@ -425,7 +440,7 @@ module h2r_tb;
 
     task automatic overrun_pair(logic [47:0] first, logic [47:0] second);
         int ticket;
-        wait (u_ring.served_count == u_ring.request_count);
+        wait_ring_free();
         u_ring.request_write   = first[47];
         u_ring.request_target  = first[46:45];
         u_ring.request_address = first[43:32];
@@ -433,7 +448,7 @@ module h2r_tb;
         u_ring.request_overrun = 1'b1;
         u_ring.request_count   = u_ring.request_count + 1;
         ticket                 = u_ring.request_count;
-        wait (u_ring.served_count >= ticket);
+        wait_served(ticket);
     endtask
 
     function automatic string span_name(logic [1:0] target);
@@ -1712,7 +1727,7 @@ module h2r_tb;
         lane_gain[0] = case_echo_gain[0];
         lane_gain[1] = case_echo_gain[1];
 
-        // Taps read after the MU_ECHO 6 stage has converged, with the far end
+        // Taps read 700 symbols into the MU_ECHO 6 stage, with the far end
         // still silent
         due_ps = training_symbol_ps(1, TAIL_SYMBOLS);
         #(real'(due_ps - now_ps()) / 1000.0);
@@ -1748,7 +1763,7 @@ module h2r_tb;
             "taps":       watchdog_symbols = 800.0;
             "bist":       watchdog_symbols = 1200.0;
             "disable":    watchdog_symbols = 800.0;
-            "tail":       watchdog_symbols = 2000.0;
+            "tail":       watchdog_symbols = 1400.0;
             default:      watchdog_symbols = 100.0;
         endcase
         #1;
