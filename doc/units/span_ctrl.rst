@@ -22,6 +22,11 @@ grid holds while ``tx_sync`` is missing. A pulse at any other count restarts
 the count at 0. A symbol boundary is the clock edge at which
 ``symbol_cycle`` becomes 0.
 
+Two more copies of the count, equal to ``symbol_cycle`` in every cycle,
+serve ``rate_conv`` and ``echo_ctrl``. The floorplan places each copy
+beside its unit, so that the decodes of the count do not share a cycle with
+a wire across the SRAM column.
+
 3.2.1.2 Mode
 ------------
 

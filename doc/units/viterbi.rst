@@ -7,7 +7,7 @@ input v of each far-end symbol in data mode. It computes the four branch
 metrics of the symbol, runs the sixteen add-compare-select steps as eight
 butterflies in eight cycles, and traces back from the best state through
 17 stored symbols, so the triplet of symbol m - 16 is decided after symbol
-m. The decoder takes 29 cycles per symbol, which is less than the shortest
+m. The decoder takes 30 cycles per symbol, which is less than the shortest
 spacing of two data-mode symbols (44 cycles), and it asserts that no symbol
 arrives while it is busy.
 
@@ -71,13 +71,16 @@ the unit test trace.
 Cycle     Step
 ========= =================================================================
 1         branch metrics and uncoded bits registered
-2 to 9    one butterfly per cycle: states {n3, n2, 0, n0} and
-          {n3, n2, 1, n0} for butterfly {n3, n2, n0}
-3 to 10   best-state search on the registered survivors of each butterfly
-10        new metrics, choice bits and uncoded bits stored
-11        traceback starts from the best state
-12 to 28  traceback, one symbol per cycle
-29        ``triplet_valid``
+2 to 9    one butterfly per cycle: old metrics of states {n2, 0, n0^n3, n3}
+          and {n2, 1, n0^n3, n3} and the branch metrics selected and
+          registered for butterfly {n3, n2, n0}
+3 to 10   add, compare and select, new states {n3, n2, 0, n0} and
+          {n3, n2, 1, n0} written
+4 to 11   best-state search on the registered survivors of each butterfly
+11        new metrics, choice bits and uncoded bits stored
+12        traceback starts from the best state
+13 to 29  traceback, one symbol per cycle
+30        ``triplet_valid``
 ========= =================================================================
 
 3.8.1.5 Ports

@@ -18,6 +18,7 @@ module dfe_slicer (
     input  logic        ffe_reads_done,
     output logic [16:0] slicer_error,
     output logic        slicer_done,
+    output logic        slicer_plausible,
 
     // Decisions
     output logic [15:0] ted_value,
@@ -256,6 +257,13 @@ module dfe_slicer (
 
     assign error_next = 17'(slicer_input) - 17'(level);
 
+    // Training symbol off the 2-PAM levels
+    logic plausible_next;
+
+    assign plausible_next = !training
+                         || ((slicer_input >= 16'sd8192) && (slicer_input <= 16'sd24576))
+                         || ((slicer_input <= -16'sd8192) && (slicer_input >= -16'sd24576));
+
     always_ff @(posedge clk) begin
         if (state == SLICE) begin
             slicer_input <= u_next;
@@ -264,29 +272,31 @@ module dfe_slicer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            history        <= '0;
-            error_held     <= 1'b0;
-            slicer_error   <= '0;
-            slicer_done    <= 1'b0;
-            ted_value      <= '0;
-            ted_decision   <= '0;
-            ted_valid      <= 1'b0;
-            decision_valid <= 1'b0;
-            fold_value     <= '0;
-            fold_valid     <= 1'b0;
+            history          <= '0;
+            error_held       <= 1'b0;
+            slicer_error     <= '0;
+            slicer_done      <= 1'b0;
+            slicer_plausible <= 1'b0;
+            ted_value        <= '0;
+            ted_decision     <= '0;
+            ted_valid        <= 1'b0;
+            decision_valid   <= 1'b0;
+            fold_value       <= '0;
+            fold_valid       <= 1'b0;
         end else begin
-            slicer_done    <= 1'b0;
-            ted_valid      <= 1'b0;
-            decision_valid <= 1'b0;
-            fold_valid     <= 1'b0;
+            slicer_done      <= 1'b0;
+            ted_valid        <= 1'b0;
+            decision_valid   <= 1'b0;
+            fold_valid       <= 1'b0;
             if (state == DECIDE) begin
-                slicer_error   <= error_next;
-                slicer_done    <= 1'b1;
-                error_held     <= 1'b1;
-                ted_value      <= slicer_input;
-                ted_decision   <= level;
-                ted_valid      <= 1'b1;
-                decision_valid <= 1'b1;
+                slicer_error     <= error_next;
+                slicer_done      <= 1'b1;
+                error_held       <= plausible_next;
+                slicer_plausible <= plausible_next;
+                ted_value        <= slicer_input;
+                ted_decision     <= level;
+                ted_valid        <= 1'b1;
+                decision_valid   <= 1'b1;
                 if (training) begin
                     history <= {history[95:0], decision_negative};
                 end else begin

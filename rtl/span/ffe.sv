@@ -24,6 +24,7 @@ module ffe (
     output logic        ffe_reads_done,
     input  logic [16:0] slicer_error,
     input  logic        slicer_done,
+    input  logic        slicer_plausible,
 
     // u_eq port side
     output logic        ffe_read,
@@ -170,7 +171,7 @@ module ffe (
             error_held <= 1'b0;
             error_step <= '0;
         end else if (slicer_done) begin
-            error_held <= 1'b1;
+            error_held <= slicer_plausible;
             error_step <= error_step_next;
         end
     end

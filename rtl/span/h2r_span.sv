@@ -94,6 +94,7 @@ module h2r_span #(
     logic [1:0]  mode;
     logic [7:0]  symbol_cycle;
     logic [7:0]  symbol_cycle_front;
+    logic [7:0]  symbol_cycle_echo;
     logic        adapt_echo;
     logic        adapt_ffe;
     logic        adapt_dfe;
@@ -171,6 +172,7 @@ module h2r_span #(
         .mode                 (mode),
         .symbol_cycle         (symbol_cycle),
         .symbol_cycle_front   (symbol_cycle_front),
+        .symbol_cycle_echo    (symbol_cycle_echo),
         .adapt_echo           (adapt_echo),
         .adapt_ffe            (adapt_ffe),
         .adapt_dfe            (adapt_dfe),
@@ -426,7 +428,7 @@ module h2r_span #(
         .clk             (clk_echo),
         .rst_n           (rst_n),
         .mode            (mode),
-        .symbol_cycle    (symbol_cycle),
+        .symbol_cycle    (symbol_cycle_echo),
         .adapt_echo      (adapt_echo),
         .mu_echo         (mu_echo),
         .rc_sample       (rc_sample),
@@ -593,6 +595,7 @@ module h2r_span #(
     logic        ffe_reads_done;
     logic [16:0] slicer_error;
     logic        slicer_done;
+    logic        slicer_plausible;
     logic [15:0] fold_value;
     logic        fold_valid;
 
@@ -649,6 +652,7 @@ module h2r_span #(
         .ffe_reads_done (ffe_reads_done),
         .slicer_error   (slicer_error),
         .slicer_done    (slicer_done),
+        .slicer_plausible (slicer_plausible),
         .ffe_read       (ffe_read),
         .ffe_addr       (ffe_addr),
         .ffe_rmw        (ffe_rmw),
@@ -674,6 +678,7 @@ module h2r_span #(
         .ffe_reads_done (ffe_reads_done),
         .slicer_error   (slicer_error),
         .slicer_done    (slicer_done),
+        .slicer_plausible (slicer_plausible),
         .ted_value      (ted_value),
         .ted_decision   (ted_decision),
         .ted_valid      (ted_valid),

@@ -25,6 +25,7 @@ module span_ctrl (
     output logic [1:0]  mode,
     output logic [7:0]  symbol_cycle,
     output logic [7:0]  symbol_cycle_front,
+    output logic [7:0]  symbol_cycle_echo,
     output logic        adapt_echo,
     output logic        adapt_ffe,
     output logic        adapt_dfe,
@@ -128,9 +129,11 @@ module span_ctrl (
         end
     end
 
-    // A second copy of the count for the rate converter, which sits at the
-    // far end of the column. Keep stops synthesis from merging the two.
+    // Copies of the count for the rate converter, which sits at the far end
+    // of the column, and for echo_ctrl across u_eq, which the floorplan
+    // places in the eq channel. Keep stops synthesis from merging them.
     (* keep *) logic [7:0] front_count;
+    (* keep *) logic [7:0] echo_cycle;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -142,7 +145,18 @@ module span_ctrl (
         end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            echo_cycle <= 8'd0;
+        end else if (symbol_boundary) begin
+            echo_cycle <= 8'd0;
+        end else begin
+            echo_cycle <= echo_cycle + 8'd1;
+        end
+    end
+
     assign symbol_cycle_front = front_count;
+    assign symbol_cycle_echo  = echo_cycle;
 
     // ========================================================================
     // Register decode

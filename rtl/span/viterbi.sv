@@ -19,6 +19,7 @@ module viterbi (
         IDLE,
         METRIC,
         ACS,
+        ACS_END,
         UPDATE,
         SETTLE,
         TRACE
@@ -76,7 +77,10 @@ module viterbi (
     // {n2, 0, n0^n3, n3} and {n2, 1, n0^n3, n3} and writes the new states
     // {n3, n2, 0, n0} and {n3, n2, 1, n0}. Path metrics wrap at 16 bits and
     // are compared by the sign of their difference, which is exact because
-    // their spread stays below 4 x 4096.
+    // their spread stays below 4 x 4096. The old metrics and branch metrics
+    // are selected and registered in one cycle and added, compared and
+    // stored in the next; the new metrics go to metric_new, so no butterfly
+    // reads what another writes.
     logic [15:0] metric     [16];
     logic [15:0] metric_new [16];
     logic [2:0]  butterfly;
@@ -97,6 +101,15 @@ module viterbi (
     logic [15:0] survivor_zero;
     logic [15:0] survivor_one;
     logic [15:0] choice_row;
+    logic        acs_stored;
+    logic        first_stored;
+    logic [15:0] metric_zero;
+    logic [15:0] metric_one;
+    logic [15:0] branch_even_q;
+    logic [15:0] branch_odd_q;
+    logic [15:0] branch_step_q;
+    logic [3:0]  new_zero_q;
+    logic [3:0]  new_one_q;
 
     assign old_zero = {butterfly[1], 1'b0, butterfly[0] ^ butterfly[2], butterfly[2]};
     assign old_one  = {butterfly[1], 1'b1, butterfly[0] ^ butterfly[2], butterfly[2]};
@@ -106,29 +119,50 @@ module viterbi (
     assign branch_even = 16'(branch[{butterfly[2], 1'b0}]);
     assign branch_odd  = 16'(branch[{butterfly[2], 1'b1}]);
 
-    assign path_zero_even = metric[old_zero] + branch_even;
-    assign path_one_odd   = metric[old_one] + branch_odd;
-    assign path_one_even  = metric[old_one] + branch_even;
-    assign path_zero_odd  = metric[old_zero] + branch_odd;
+    always_ff @(posedge clk) begin
+        if (state == ACS) begin
+            metric_zero   <= metric[old_zero];
+            metric_one    <= metric[old_one];
+            branch_even_q <= branch_even;
+            branch_odd_q  <= branch_odd;
+            branch_step_q <= 16'(branch_step[butterfly[2]]);
+            new_zero_q    <= new_zero;
+            new_one_q     <= new_one;
+            first_stored  <= (butterfly == 3'd0);
+        end
+    end
 
-    assign gap_zero      = metric[old_one] - metric[old_zero] + 16'(branch_step[butterfly[2]]);
-    assign gap_one       = metric[old_zero] - metric[old_one] + 16'(branch_step[butterfly[2]]);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acs_stored <= 1'b0;
+        end else begin
+            acs_stored <= (state == ACS);
+        end
+    end
+
+    assign path_zero_even = metric_zero + branch_even_q;
+    assign path_one_odd   = metric_one + branch_odd_q;
+    assign path_one_even  = metric_one + branch_even_q;
+    assign path_zero_odd  = metric_zero + branch_odd_q;
+
+    assign gap_zero      = metric_one - metric_zero + branch_step_q;
+    assign gap_one       = metric_zero - metric_one + branch_step_q;
     assign choice_zero   = gap_zero[15];
     assign choice_one    = gap_one[15];
     assign survivor_zero = choice_zero ? path_one_odd : path_zero_even;
     assign survivor_one  = choice_one ? path_zero_odd : path_one_even;
 
     always_ff @(posedge clk) begin
-        if (state == ACS) begin
-            metric_new[new_zero] <= survivor_zero;
-            metric_new[new_one]  <= survivor_one;
+        if (acs_stored) begin
+            metric_new[new_zero_q] <= survivor_zero;
+            metric_new[new_one_q]  <= survivor_one;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (state == ACS) begin
-            choice_row[new_zero] <= choice_zero;
-            choice_row[new_one]  <= choice_one;
+        if (acs_stored) begin
+            choice_row[new_zero_q] <= choice_zero;
+            choice_row[new_one_q]  <= choice_one;
         end
     end
 
@@ -156,17 +190,17 @@ module viterbi (
         if (!rst_n) begin
             pair_valid <= 1'b0;
         end else begin
-            pair_valid <= (state == ACS);
+            pair_valid <= acs_stored;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (state == ACS) begin
-            pair_first      <= (butterfly == 3'd0);
+        if (acs_stored) begin
+            pair_first      <= first_stored;
             pair_zero       <= survivor_zero;
             pair_one        <= survivor_one;
-            pair_zero_state <= new_zero;
-            pair_one_state  <= new_one;
+            pair_zero_state <= new_zero_q;
+            pair_one_state  <= new_one_q;
         end
     end
 
@@ -254,8 +288,11 @@ module viterbi (
                 ACS: begin
                     butterfly <= butterfly + 3'd1;
                     if (butterfly == 3'd7) begin
-                        state <= UPDATE;
+                        state <= ACS_END;
                     end
+                end
+                ACS_END: begin
+                    state <= UPDATE;
                 end
                 UPDATE: begin
                     state <= SETTLE;
