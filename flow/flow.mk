@@ -5,7 +5,7 @@
 H2R_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 H2R_BUILD := $(H2R_ROOT)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 4
+NUM_CORES := 8
 PYTHON    ?= python3
 OPENROAD  := $(shell command -v openroad)
 YOSYS     := $(shell command -v yosys)
@@ -13,6 +13,11 @@ STA       := $(shell command -v sta)
 STAGE      = $(PYTHON) $(H2R_ROOT)/flow/scripts/stage.py
 
 export H2R_ROOT H2R_BUILD
+
+# Settings of the stages after global routing, outside the level configs so
+# that a change there does not rerun synthesis
+ROUTE_CONFIG := $(H2R_ROOT)/flow/route.mk
+include $(ROUTE_CONFIG)
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -52,16 +57,16 @@ TOP_ORFS    = $(ORFS) DESIGN_CONFIG=$(H2R_ROOT)/flow/h2r_top/config.mk WORK_HOME
 
 SCRIPTS         = $(H2R_ROOT)/flow/scripts
 FLOORPLAN_HOOKS = $(addprefix $(SCRIPTS)/,make_tracks.tcl fastroute.tcl scan_replace.tcl cut_rows.tcl check_grid.tcl)
-PLACE_HOOKS     = $(SCRIPTS)/scan_stitch.tcl
+PLACE_HOOKS     = $(addprefix $(SCRIPTS)/,post_global_place.tcl scan_stitch.tcl)
 CTS_HOOKS       = $(SCRIPTS)/post_cts.tcl
-SPAN_PLANS      = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py span_plan.py)
+SPAN_PLANS      = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py span_plan.py channels.py)
 TOP_PLANS       = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py top_plan.py)
 
 # ----------------------------------------------------------------------------
 # h2r_span
 # ----------------------------------------------------------------------------
 .PHONY: flow-span-synth flow-span-plan flow-span-floorplan flow-span-gpl flow-span-place
-.PHONY: flow-span-cts flow-span-grt span-abstract
+.PHONY: flow-span-cts flow-span-grt flow-span-route flow-span-final span-abstract
 
 flow-span-synth:
 	$(STAGE) --stamp $(SPAN_STAMPS)/synth --outputs $(SPAN_RESULTS)/1_synth.odb \
@@ -69,13 +74,13 @@ flow-span-synth:
 	           $(H2R_ROOT)/flow/h2r_span/config.mk $(H2R_ROOT)/flow/scripts/synth.tcl \
 	  -- $(SPAN_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-# R0 turns the pins of u_eq down to the ctrl channel, which routes (run 17).
-# check_floorplan.py still expects MX.
-SPAN_EQ_ORIENT ?= MX
+# R0 turns the pins of u_eq down to the ctrl channel, which routes (run 17);
+# MX, facing the eq channel, overflowed global route (run 15).
+SPAN_EQ_ORIENT ?= R0
 
 flow-span-plan: flow-span-synth
 	$(STAGE) --stamp $(SPAN_STAMPS)/plan --after $(SPAN_STAMPS)/synth \
-	  --outputs $(addprefix $(SPAN_PLAN)/,floorplan.mk macros.tcl halos.tcl pins.tcl strip_rows.tcl) \
+	  --outputs $(addprefix $(SPAN_PLAN)/,floorplan.mk macros.tcl halos.tcl pins.tcl strip_rows.tcl channels.tcl) \
 	  --inputs $(SPAN_PLANS) \
 	  -- $(OPENROAD) -python -no_splash -exit $(H2R_ROOT)/flow/floorplan/span_plan.py \
 	       --odb $(SPAN_RESULTS)/1_synth.odb --out $(SPAN_PLAN) --eq-orient $(SPAN_EQ_ORIENT)
@@ -90,7 +95,7 @@ flow-span-floorplan: flow-span-plan
 flow-span-gpl: flow-span-floorplan
 	$(STAGE) --stamp $(SPAN_STAMPS)/gpl --after $(SPAN_STAMPS)/floorplan \
 	  --outputs $(SPAN_RESULTS)/3_3_place_gp.odb \
-	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(PLACE_HOOKS) \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(PLACE_HOOKS) $(SPAN_PLAN)/channels.tcl \
 	  -- $(SPAN_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 flow-span-place: flow-span-gpl
@@ -112,22 +117,36 @@ GRT_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_conge
 flow-span-grt: flow-span-cts
 	$(STAGE) --stamp $(SPAN_STAMPS)/grt --after $(SPAN_STAMPS)/cts \
 	  --outputs $(SPAN_RESULTS)/5_1_grt.odb \
-	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(SCRIPTS)/fastroute.tcl \
 	  -- $(SPAN_ORFS) do-5_1_grt GLOBAL_ROUTE_ARGS='$(GRT_ARGS)'
+
+flow-span-route: flow-span-grt
+	$(STAGE) --stamp $(SPAN_STAMPS)/route --after $(SPAN_STAMPS)/grt \
+	  --outputs $(SPAN_RESULTS)/5_route.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) \
+	  -- $(SPAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+flow-span-final: flow-span-route
+	$(STAGE) --stamp $(SPAN_STAMPS)/final --after $(SPAN_STAMPS)/route \
+	  --outputs $(SPAN_RESULTS)/6_final.odb $(SPAN_RESULTS)/6_final.gds $(SPAN_RESULTS)/6_final.v \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) \
+	  -- $(SPAN_ORFS) do-finish do-gds
 
 # Each corner's view is written in a session of its own, because with several
 # corners loaded every view gets the slow clock-to-output.
-span-abstract: flow-span-place
-	$(STAGE) --stamp $(SPAN_STAMPS)/abstract --after $(SPAN_STAMPS)/place \
+span-abstract: flow-span-final
+	$(STAGE) --stamp $(SPAN_STAMPS)/abstract --after $(SPAN_STAMPS)/final \
 	  --outputs $(SPAN_ABSTRACT)/h2r_span.lef $(SPAN_ABSTRACT)/h2r_span_slow.lib \
 	            $(SPAN_ABSTRACT)/h2r_span_fast.lib $(SPAN_ABSTRACT)/h2r_span_typ.lib \
-	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk \
-	  -- $(H2R_ROOT)/flow/scripts/abstract.sh $(SPAN_RESULTS) $(SPAN_ABSTRACT) $(SPAN_ORFS)
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(SCRIPTS)/abstract.sh $(SCRIPTS)/write_views.tcl \
+	            $(H2R_ROOT)/constraints/h2r_span/func.sdc \
+	  -- $(H2R_ROOT)/flow/scripts/abstract.sh $(SPAN_RESULTS) $(SPAN_ABSTRACT) $(SCRIPTS)/write_views.tcl $(SPAN_ORFS)
 
 # ----------------------------------------------------------------------------
 # h2r_top
 # ----------------------------------------------------------------------------
 .PHONY: flow-top-synth flow-top-plan flow-top-floorplan flow-top-gpl flow-top-place
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final top-seal
 
 # SPAN_AS_BUILT=1 takes the span's views as they are, without bringing the
 # span up to date first
@@ -165,6 +184,39 @@ flow-top-place: flow-top-gpl
 	  --outputs $(TOP_RESULTS)/3_place.odb \
 	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(SCRIPTS)/place.sh \
 	  -- $(SCRIPTS)/place.sh $(TOP_RESULTS) $(TOP_ORFS)
+
+flow-top-cts: flow-top-place
+	$(STAGE) --stamp $(TOP_STAMPS)/cts --after $(TOP_STAMPS)/place \
+	  --outputs $(TOP_RESULTS)/4_cts.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(CTS_HOOKS) \
+	  -- $(TOP_ORFS) do-cts
+
+flow-top-grt: flow-top-cts
+	$(STAGE) --stamp $(TOP_STAMPS)/grt --after $(TOP_STAMPS)/cts \
+	  --outputs $(TOP_RESULTS)/5_1_grt.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(SCRIPTS)/fastroute.tcl $(SCRIPTS)/span_antennas.tcl \
+	  -- $(TOP_ORFS) do-5_1_grt GLOBAL_ROUTE_ARGS='$(GRT_ARGS)'
+
+flow-top-route: flow-top-grt
+	$(STAGE) --stamp $(TOP_STAMPS)/route --after $(TOP_STAMPS)/grt \
+	  --outputs $(TOP_RESULTS)/5_route.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) \
+	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The kit's seal ring, as large as the die, merged into the top's GDS
+TOP_SEAL    = $(TOP_WORK)/seal/sealring.gds
+SEALRING_PY = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+
+top-seal: flow-top-plan
+	$(STAGE) --stamp $(TOP_STAMPS)/seal --after $(TOP_STAMPS)/plan \
+	  --outputs $(TOP_SEAL) --inputs $(TOP_PLAN)/plan.json \
+	  -- $(SCRIPTS)/sealring.sh $(TOP_PLAN)/plan.json $(SEALRING_PY) $(TOP_SEAL)
+
+flow-top-final: flow-top-route top-seal
+	$(STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/route $(TOP_STAMPS)/seal \
+	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(SPAN_RESULTS)/6_final.gds \
+	  -- $(TOP_ORFS) SEAL_GDS=$(TOP_SEAL) do-finish do-gds
 
 # ----------------------------------------------------------------------------
 # Checks for CI

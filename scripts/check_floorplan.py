@@ -29,7 +29,7 @@ MACROS = [
     ("tap0", "RM_IHPSG13_2P_256x32_c2_bm_bist", r"tap\D*0|\[0\\?\].*tap|tap.*\[0", "R0"),
     ("tap1", "RM_IHPSG13_2P_256x32_c2_bm_bist", r"tap\D*1|\[1\\?\].*tap|tap.*\[1", "MX"),
     ("hist", "RM_IHPSG13_2P_256x32_c2_bm_bist", r"hist", "R0"),
-    ("eq", "RM_IHPSG13_2P_512x32_c2_bm_bist", r"u_eq", "MX"),
+    ("eq", "RM_IHPSG13_2P_512x32_c2_bm_bist", r"u_eq", "R0"),
     ("rcbuf", "RM_IHPSG13_2P_256x16_c2_bm_bist", r"rcbuf", "MX"),
 ]
 

@@ -37,7 +37,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # ----------------------------------------------------------------------------
 # Port electrical environment
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The span's timing views are written without a driver on the clock port,
+# whose delay the model would add to every arc.
+if {[info exists ::env(H2R_VIEWS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.100 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from channels import channel_areas, channel_tcl, label_cells  # noqa: E402
 from plan_common import (ROW_HEIGHT, SITE_WIDTH, TRACK_X, TRACK_Y, cell_area_by_group,  # noqa: E402
                          load_block, macros_by_master, master_area, master_size_um,
                          ports_matching, snap, spread, tcl_list, write, write_json)
@@ -17,11 +18,12 @@ from plan_common import (ROW_HEIGHT, SITE_WIDTH, TRACK_X, TRACK_Y, cell_area_by_
 # Column rules
 # ----------------------------------------------------------------------------
 HALO = 20.0              # keep-out around every SRAM, and the outer (west) side
-STRIP = 120.0            # routing strip on the inner (east) side
+STRIP = 150.0            # routing strip on the inner (east) side
 MOUTH = 20.0             # soft blockage at the ends of the lane and eq channels
 MARGIN_X = 10 * SITE_WIDTH
 MARGIN_Y = ROW_HEIGHT
 MIN_ROWS_UM = 40.0       # least placeable height of a channel
+EQ_MIN_ROWS_UM = 140.0   # the eq channel carries the echo wiring to the strip
 
 # Area budget
 TARGET_DENSITY = 0.60    # cells over channel rows, after scan, hold and repair
@@ -40,16 +42,27 @@ CHANNEL_UNITS = [
     ("lane", r"^(g_lane|u_lane|echo_lane|u_tap)"),
     ("eq", r"^(u_tx_encoder|u_echo_ctrl|u_hist|u_eq\.|u_eq_port)"),
 ]
-# With u_eq facing the ctrl channel (R0), eq_port sits there too
+# With u_eq facing the ctrl channel (R0), eq_port and the transmitter, which
+# reads the precoder taps through it, sit there too
+# The echo estimate is formed beside the lanes and the host's tap read data
+# is taken there, so that 16 and 24 wires cross u_hist and u_tap[1] instead
+# of both lane sums and both lanes' read data.
 CHANNEL_UNITS_EQ_DOWN = [
-    ("lane", r"^(g_lane|u_lane|echo_lane|u_tap)"),
-    ("eq", r"^(u_tx_encoder|u_echo_ctrl|u_hist)"),
+    ("lane", r"^(g_lane|u_lane|echo_lane|u_tap|u_echo_ctrl\.(estimate|host_tap_rdata))"),
+    ("eq", r"^(u_echo_ctrl|u_hist|u_span_ctrl\.echo_cycle)"),
+]
+
+# Channel of each SRAM's pins, for the vote that places the gates
+MACRO_CHANNEL = [
+    (r"tap", "lane"),
+    (r"u_hist", "eq"),
+    (r"u_rcbuf", "ctrl"),
 ]
 
 # Port groups by edge (span A, west of the die's center line). Each group
 # lies beside the channel of the unit that registers it, so that no port net
-# crosses u_eq: the transmitter's ports face the eq channel, the store's and
-# span_ctrl's the ctrl channel.
+# crosses u_eq. With u_eq turned down (R0) every port faces the ctrl
+# channel; with MX the transmitter's ports face the eq channel.
 PORT_GROUPS = {
     "west_adc": r"^adc_",
     "west_dac": r"^dac_",
@@ -142,7 +155,7 @@ def column(block, roles, area, eq_orient):
     share = area["channel_share"]
     usable = {
         "lane": max(MIN_ROWS_UM, share["lane"] * rows_needed),
-        "eq": max(MIN_ROWS_UM, share["eq"] * rows_needed),
+        "eq": max(EQ_MIN_ROWS_UM, share["eq"] * rows_needed),
         "ctrl": max(MIN_ROWS_UM, share["other"] * rows_needed),
     }
     channel = {name: snap(height + 2 * HALO, ROW_HEIGHT, mode="up") for name, height in usable.items()}
@@ -182,12 +195,25 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--eq-orient", choices=["MX", "R0"], default="MX")
+    parser.add_argument("--eq-orient", choices=["MX", "R0"], default="R0")
     args = parser.parse_args()
 
     database, block = load_block(args.odb)
     roles = classify_macros(block)
-    area = budget(block, roles, CHANNEL_UNITS if args.eq_orient == "MX" else CHANNEL_UNITS_EQ_DOWN)
+    units = CHANNEL_UNITS if args.eq_orient == "MX" else CHANNEL_UNITS_EQ_DOWN
+    area = budget(block, roles, units)
+
+    # Gates go with the registers and SRAM pins they connect to. The
+    # channels are sized by those shares, and after global placement every
+    # cell is brought into its channel, so that no unit is split across an
+    # SRAM.
+    eq_channel = "eq" if args.eq_orient == "MX" else "ctrl"
+    labels = label_cells(block, units, MACRO_CHANNEL + [(r"u_eq\.", eq_channel)], "ctrl")
+    labelled = channel_areas(block, labels)
+    total = sum(labelled.values())
+    area["channel_share"] = {"lane": round(labelled["lane"] / total, 3),
+                             "eq": round(labelled["eq"] / total, 3),
+                             "other": round(labelled["ctrl"] / total, 3)}
     core_width, core_height, places, channels = column(block, roles, area, args.eq_orient)
 
     die_width = snap(core_width + 2 * MARGIN_X, TRACK_X, mode="up")
@@ -265,6 +291,13 @@ def main():
         lines.append(f"odb::dbBlockage_create $block {corners}")
     write(os.path.join(args.out, "halos.tcl"), "\n".join(lines) + "\n")
 
+    # Placeable box of each channel, between its halos and west of the strip
+    fences = {}
+    for channel, key in (("lane", "lane"), ("eq", "eq_channel"), ("ctrl", "ctrl")):
+        low, high = channels[key]
+        fences[channel] = (core_x0 + MOUTH, core_y0 + low + HALO, strip_x0 - MOUTH, core_y0 + high - HALO)
+    write(os.path.join(args.out, "channels.tcl"), channel_tcl(block, labels, fences, os.path.basename(args.odb)))
+
     # Pins, each group inside the height of the channel that uses it
     groups = {key: [name for name in ports_matching(block, pattern)] for key, pattern in PORT_GROUPS.items()}
     ctrl_low, ctrl_high = channels["ctrl"]
@@ -285,10 +318,15 @@ def main():
                 pins.append(f"place_pin -pin_name {{{name}}} -layer Metal2 -location {{{x:.3f} {y:.3f}}}"
                             " -pin_size {0.3 0.8} -force_to_die_boundary")
 
-    edge(groups["west_adc"], "west", core_y0 + ctrl_low + HALO, core_y0 + ctrl_high - HALO)
-    edge(groups["west_dac"], "west", core_y0 + eq_low + HALO, core_y0 + eq_high - HALO)
-    edge(groups["east_bus"], "east", core_y0 + ctrl_low + HALO, core_y0 + ctrl_high - HALO)
-    edge(groups["east_payload"], "east", core_y0 + eq_low + HALO, core_y0 + eq_high - HALO)
+    if args.eq_orient == "MX":
+        edge(groups["west_adc"], "west", core_y0 + ctrl_low + HALO, core_y0 + ctrl_high - HALO)
+        edge(groups["west_dac"], "west", core_y0 + eq_low + HALO, core_y0 + eq_high - HALO)
+        edge(groups["east_bus"], "east", core_y0 + ctrl_low + HALO, core_y0 + ctrl_high - HALO)
+        edge(groups["east_payload"], "east", core_y0 + eq_low + HALO, core_y0 + eq_high - HALO)
+    else:
+        edge(groups["west_adc"] + groups["west_dac"], "west", core_y0 + ctrl_low + HALO, core_y0 + ctrl_high - HALO)
+        edge(groups["east_bus"] + groups["east_payload"], "east",
+             core_y0 + ctrl_low + HALO, core_y0 + ctrl_high - HALO)
     # The clock and reset enter over the inner strip, next to the die's center line
     edge(groups["north"], "north", strip_x0, core_x1)
     rcbuf_right = core_x0 + places["rcbuf"]["x"] + places["rcbuf"]["width"]
@@ -318,6 +356,8 @@ def main():
         "soft_blockages_um": [list(box) for box in boxes],
         "strip_boxes_um": [list(box) for box in strips],
         "halo_blockages_um": [list(box) for box in halos],
+        "channel_boxes_um": {channel: [round(value, 3) for value in box] for channel, box in fences.items()},
+        "channel_area_um2": {channel: round(labelled[channel], 1) for channel in sorted(labelled)},
     })
     print(f"span_plan: die {die_width:.2f} x {die_height:.2f} um, channel density {density}, "
           f"place density {place_density}, budget {area['budget_area_um2']:.0f} um2")

@@ -20,6 +20,10 @@ export SDC_FILE           = $(H2R_ROOT)/constraints/h2r_top/func.sdc
 export H2R_SDC            = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 
+SPAN_GDS  = $(H2R_BUILD)/h2r_span/results/ihp-sg13g2/h2r_span/base/6_final.gds
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS     = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+            RM_IHPSG13_2P_256x16_c2_bm_bist
 SPAN_LEF  = $(SPAN_VIEW)/h2r_span.lef
 SPAN_TYP  = $(SPAN_VIEW)/h2r_span_typ.lib
 SPAN_SLOW = $(SPAN_VIEW)/h2r_span_slow.lib
@@ -29,8 +33,7 @@ SPAN_FAST = $(SPAN_VIEW)/h2r_span_fast.lib
 # early check of the top's constraints in CI. The span's ports then come from
 # its RTL, and the netlist cannot be floorplanned. The front end elaborates
 # the black box's body all the same, so it reads the SRAMs' typical views.
-SRAM_TYP = $(foreach m,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
-             RM_IHPSG13_2P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+SRAM_TYP = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
 ifeq ($(SPAN_BLACK_BOX),1)
   export VERILOG_FILES          += $(filter $(H2R_ROOT)/rtl/span/%,$(H2R_SPAN_FILES))
@@ -43,7 +46,8 @@ ifeq ($(SPAN_BLACK_BOX),1)
 endif
 
 export ADDITIONAL_LEFS = $(SPAN_LEF) $(IO_DIR)/lef/sg13g2_io.lef $(IO_DIR)/lef/bondpad_70x70.lef
-export ADDITIONAL_GDS  = $(IO_DIR)/gds/sg13g2_io.gds $(IO_DIR)/gds/bondpad_70x70.gds
+# The span's GDS holds its SRAMs
+export ADDITIONAL_GDS  = $(IO_DIR)/gds/sg13g2_io.gds $(IO_DIR)/gds/bondpad_70x70.gds $(SPAN_GDS)
 export ADDITIONAL_LIBS = $(SPAN_TYP) $(IO_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 
 export CORNERS        = slow fast
@@ -108,5 +112,6 @@ export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(H2R_ROOT)/flow/scripts/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(H2R_ROOT)/flow/scripts/span_antennas.tcl
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5

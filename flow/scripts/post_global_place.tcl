@@ -1,0 +1,40 @@
+# ============================================================================
+# post_global_place.tcl : cells into their channels, then scan stitching
+# ============================================================================
+
+# Global placement splits units that talk across an SRAM, such as an echo
+# lane between its tap SRAM and echo_ctrl. Every cell outside its channel is
+# moved into it, its height mapped from the channel it was in, and detailed
+# placement legalizes it. Fence regions were not used: global placement
+# diverged with them beside the SRAMs (GPL-0305).
+source $::env(H2R_CHANNELS)
+set block [ord::get_db_block]
+set channels [lsort [array names ::channel_box]]
+
+set moved 0
+foreach channel $channels {
+  lassign $::channel_box($channel) x0 y0 x1 y1
+  foreach name $::channel_cells($channel) {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { $y >= $y0 && $y <= $y1 } {
+      continue
+    }
+    set ynew [expr { $y < $y0 ? $y0 : $y1 }]
+    foreach other $channels {
+      lassign $::channel_box($other) ox0 oy0 ox1 oy1
+      if { $y >= $oy0 && $y <= $oy1 } {
+        set ynew [expr { $y0 + round(double($y - $oy0) / ($oy1 - $oy0) * ($y1 - $y0)) }]
+      }
+    }
+    set xnew [expr { min(max($x, $x0), $x1) }]
+    $inst setLocation $xnew $ynew
+    incr moved
+  }
+}
+puts "post_global_place: $moved cells moved into their channels"
+
+source $::env(H2R_ROOT)/flow/scripts/scan_stitch.tcl
