@@ -11,7 +11,9 @@ tried changes in a separate work area that were then taken out again. Runs
 cut. Runs 15 to 17 ran in separate work areas, and the flow's state is that
 of run 16. Overflow is the global router's total over all layers after its
 first pass. After the tree, runs 15 to 17 give the repair's own WNS rather
-than that of ``report_paths.tcl``.
+than that of ``report_paths.tcl``. Runs 18 to 21 give the repair's own WNS
+and endpoint TNS at every stage, and the overflow of run 21 is that after
+25 extra iterations.
 
 The following table gives one row for each run and stage. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, from
@@ -58,6 +60,13 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 17  span, placed, repaired  -0.43    -1.02     not read  not run  not run not read
 17  span, clock tree        -0.27    not read  0.05      not run  not run not read
 17  span, global route      not read not read  not read  0        not run not read
+18  span, placed, repaired  -0.01    -0.01     0.00      not run  not run not read
+19  span, placed, repaired  -0.95    -7.50     0.00      not run  not run not read
+19  span, global route      stopped  stopped   stopped   1,079    not run not read
+20  span, placed, repaired  -1.10    -145.00   0.00      not run  not run not read
+20  span, clock tree        -2.01    -271.50   0.05      not run  not run not read
+21  span, clock tree        -0.66    -3.50     0.05      not run  not run not read
+21  span, global route      stopped  stopped   stopped   16,144   not run not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 Detailed routing was not run, so no DRC count exists.
