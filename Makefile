@@ -7,6 +7,7 @@ SIGNOFF = signoff run
 
 include flow/flow.mk
 include flow/own_checks.mk
+include flow/own_scan.mk
 
 .DEFAULT_GOAL := help
 
@@ -18,6 +19,7 @@ help:
 	@echo "make model-test  reference model tests"
 	@echo "make flow-span-place, flow-top-place, span-abstract  physical design"
 	@echo "make own-checks  clock gating share, flat utilization, reset X check"
+	@echo "make own-scan    scan shift and capture through every chain"
 
 # ----------------------------------------------------------------------------
 # Function

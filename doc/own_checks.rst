@@ -14,7 +14,7 @@ inputs or cannot run its tool fails.
 =========
 
 The following table gives the checks, their make targets in
-``flow/own_checks.mk`` and their limits.
+``flow/own_checks.mk`` and ``flow/own_scan.mk``, and their limits.
 
 ==================== ================================= ================== ===============
 Figure               Script                            Target             Limit
@@ -22,12 +22,13 @@ Figure               Script                            Target             Limit
 Flops behind gates   ``scripts/clock_gate_share.py``   own-clock-gates    at least 90%
 Flat utilization     ``scripts/flat_utilization.py``   own-utilization    50% to 54%
 Outputs after reset  ``scripts/reset_xcheck/``         own-reset-xcheck   no X or Z
+Scan chains          ``scripts/scan_sim/``             own-scan           every chain
 ==================== ================================= ================== ===============
 
 The utilization band is centered on the specification's 52%, which is the
 target at RTL freeze. The band can be given with ``OWN_BAND`` (make) or
 ``--band`` (script). ``make -f flow/own_checks.mk own-checks-bad`` runs each
-script on its bad case of section 5 and fails if any of them passes. Logs are
+script on its bad case of section 6 and fails if any of them passes. Logs are
 written to ``build/own_checks/``.
 
 2. Clock Gate Share
@@ -171,7 +172,163 @@ Note that in the run with reset each of the 14 immediate assertions of the
 span units fired once in each span (28 messages, all at one instant). The
 outputs stayed known, and the cause was not looked into.
 
-5. Bad Cases
+5. Scan Shift and Capture
+=========================
+
+The scan chains of the H2R exist only in the flow's databases, because
+``scan_replace.tcl`` swaps the flops for ``sg13g2_sdfrbpq`` scan flops
+after the floorplan and ``scan_stitch.tcl`` and ``scan_stitch_top.tcl``
+stitch them in placement order. Each span has one chain from ``scan_in`` to
+``scan_out``. The top has two, chain 0 through the top's west and south
+logic and span A, and chain 1 through the top's east logic and span B.
+``scripts/scan_sim/run_scan_sim.py`` shifts and captures through every
+chain in a simulation of the netlist. It prints one line for each chain and
+ends with ``scan_sim: PASS`` or ``scan_sim: FAIL``. It exits 0 only on
+PASS, and a missing tool or file, a crash, a time-out or a line it cannot
+parse is a FAIL.
+
+5.1 Method
+----------
+
+The netlists are written from the databases with ``openroad``
+(``read_db``, ``write_verilog``). At the top, both ``h2r_span`` instances
+take the span's own netlist, so the top's chains run through the spans.
+
+The chain is found in the netlist by following each scan data pin (``SCD``)
+from the ``scan_in`` port. The walk passes cells whose output follows the
+bit with ``scan_mode`` and ``scan_en`` at 1 and ``rst_n`` at 1, such as
+buffers, inverters, pads and the gates on ``scan_out``, and it passes the
+lockup latches. The check fails on a break, a branch, a flop reached twice,
+a scan flop on no chain or a chain whose last flop is a synchronizer's
+first stage (``*stage1*``). The clock of every flop and latch is followed
+back through the clock tree, the clock gates and the DAC clock multiplexers
+to a clock pad, which gives its edge.
+
+Verilator 5.046 simulates the netlist. The cell models are written by Yosys
+from the kit's typical Liberty of the standard cells and pads. The clock
+gate ``sg13g2_slgcp_1`` and the lockup latch ``sg13g2_dllrq_1`` have models
+of their own beside the script. The latch's output follows 0.1 ns late,
+because in a zero-delay run a flop on the edge that opens the latch takes
+the new value, which the hold check of the ``shift`` mode rules out. The
+SRAMs are stubs whose outputs are constants chosen from the seed, and pad
+fillers, corners and bond pads are empty. The three clock pads take one
+tester clock, ``rst_n`` and ``scan_mode`` are held at 1, and every other
+functional input is held at a random value.
+
+The following table gives the tester cycle of 50 ns.
+
+===================== =================
+Event                 Time (ns)
+===================== =================
+Clock rises           0, from cycle 1
+Inputs change         10
+Clock falls           25
+Outputs strobed       45
+===================== =================
+
+The run has three parts, all with ``scan_mode`` at 1.
+
+1. Shift. With ``scan_en`` at 1, 0011 is shifted in for the length of the
+   longest chain plus 256 cycles, followed by random bits for as long again.
+   ``scan_out`` must repeat ``scan_in`` after exactly as many cycles as the
+   chain has flops, and no other delay may match.
+2. Capture. A random state is shifted in, ``scan_en`` is 0 for one cycle,
+   and the state is shifted out while the next one is shifted in. This is
+   done for 32 states.
+3. Compare. The value that every flop captures is computed in Python from
+   the Liberty functions of the cells, in three-valued logic, and compared
+   with the bit at ``scan_out``. The model opens a flop's clock only when
+   every clock gate on its path is enabled, takes the falling-edge flops
+   before the rising-edge ones, and applies asynchronous clears. An unknown
+   or a differing bit fails.
+
+The following table gives the make targets in ``flow/own_scan.mk``. Logs
+and work files are written to ``build/scan_sim/``.
+
+================= ==============================================================
+Target            Run
+================= ==============================================================
+own-scan-span     ``h2r_span`` from ``SCAN_SPAN_DB``
+own-scan-top      ``h2r_top`` from ``SCAN_TOP_DB`` with the span from
+                  ``SCAN_SPAN_DB`` in both instances
+own-scan-bad      the good twin and the three defects of section 7.3
+================= ==============================================================
+
+``SCAN_SPAN_DB`` and ``SCAN_TOP_DB`` default to ``6_final.odb`` in the
+span's work area of run 17 and in the top's work area.
+
+5.2 Result
+----------
+
+The following table gives the runs on the span of run 17 after the clock
+tree (``4_cts.odb``) and on the top as placed in run 13 (``3_place.odb``),
+with seed 1. The time is the wall time of the make target, of which the
+Verilator build takes 95 s for the span and 110 s for the top.
+
+========================== ======= ======== ======== ========= ========= ======== =======
+Chain                      Flops   Falling  Lockup   Latency   Captured  Time (s) Verdict
+                                   edge     latches  (cycles)  bits
+========================== ======= ======== ======== ========= ========= ======== =======
+``h2r_span``               4,811   0        0        4,811     153,952   110      PASS
+top chain 0 (84 top flops  4,895   5        2        4,895     156,640   171      PASS
+and ``u_span_a``)
+top chain 1 (313 top       5,124   5        3        5,124     163,968   171      PASS
+flops and ``u_span_b``)
+========================== ======= ======== ======== ========= ========= ======== =======
+
+The two top chains are run together, so they share the time of 171 s. Every
+one of the 10,019 scan flops of the chip is on exactly one chain. The
+falling-edge flops are the DAC output registers of ``dac_tx``.
+
+Most flops keep their value in a capture, because the random state leaves
+their clock gates closed. The following table gives how many flops were
+clocked in at least one of the 32 captures.
+
+============ ======== ======== ========
+Level        Flops    Clocked  Changed
+============ ======== ======== ========
+``h2r_span`` 4,811    3,521    3,056
+``h2r_top``  10,019   6,959    5,481
+============ ======== ======== ========
+
+With a latch model without delay, the first run of the top found each top
+chain one cycle short (4,894 and 5,123 cycles), which is the race that the
+latch's delay now removes.
+
+5.3 Bad Cases
+-------------
+
+The bad cases are small ``h2r_span`` netlists of eight flops under
+``tests/cases/own_checks/scan_bad/``. They are written by
+``make_scan_bad.py`` in that folder, and ``good.v`` is the same netlist
+without a defect. The following table gives the result of
+``own-scan-bad``, which took 17 s.
+
+====================== ============================================= ====================================
+Case                   Defect                                        Result
+====================== ============================================= ====================================
+``good.v``             none                                          PASS
+``broken_chain.v``     ``SCD`` of ``f5`` tied low                    FAIL, chain breaks after ``f4``
+``reset_in_shift.v``   ``RESET_B`` of ``f6`` driven from ``f2``      FAIL, no fixed shift latency, 16
+                                                                     shift and 101 captured bits wrong
+``floating_input.v``   an input of the gate before ``f2`` undriven   FAIL, 15 captured bits unknown
+====================== ============================================= ====================================
+
+5.4 Not Checked
+---------------
+
+The final netlists (``6_final.odb``) did not exist yet, so the check has
+run only on the span after the clock tree and the top after placement. The
+run is functional with zero delay, so it shows the connection and the
+logic of shift and capture but not their timing, which is the ``shift``
+mode of sign-off. Verilator has two states, so unknown values are judged
+only in the Python model. The SRAMs are constant stubs, so the paths
+through them and BIST are not exercised. The 1,290 span flops and 3,060
+chip flops that no capture clocked were checked in shift only. ``rst_n``
+was held high, so the reset bypasses of scan mode were not exercised, and
+only seed 1 was run.
+
+6. Bad Cases
 ============
 
 The following table gives the bad case of each check, under
@@ -188,7 +345,7 @@ flat_utilization      ``utilization_bad/``, DEFs of a small span and    FAIL, 89
 reset_xcheck          ``--no-reset``, ``rst_n`` never asserted          FAIL, 2,600 X samples
 ===================== ================================================= ==================================
 
-6. Not Run
+7. Not Run
 ==========
 
 The clock gate share has not been measured on the netlist after the clock
