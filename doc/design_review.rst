@@ -107,8 +107,9 @@ S4    A span disabled in traffic never        serious  The span's ``enable`` inp
 1.3 Findings of the implementation
 ----------------------------------
 
-The following table gives the faults that the reference model and the
-first placement found in the plan after the reviews.
+The following table gives the faults that the reference model, the
+top-level testbench and the first placement found in the plan after the
+reviews.
 
 ===== ======================================= ======== ======================================= ==========================
 No.   Failing case                            Severity Fix                                     Covering test or run
@@ -130,5 +131,16 @@ S7    The span holds 4,811 flops and places   minor    ECHO_LANES stays 2, the s
       14,000, so the 780 by 1,560 um column            measured area (section 7 of the
       and the 2.5 mm die do not hold it.               specification), and the outline is
                                                        set at RTL freeze.
+S8    In training the FFE and DFE adapted     serious  A training symbol whose slicer input    test=reset_adc; the model
+      while the far end was silent, and the            lies outside 8,192 to 24,576 in         test of the training gate
+      2-PAM slicer decided on residual echo            magnitude gives no FFE or DFE update,   at ADC latencies of 33 and
+      with errors near 16,384. The DFE drove           and timing recovery still takes it. A   54 cycles
+      itself into a self-sustained +-16,384            far end whose level at the slicer is
+      sequence, and at some ADC latencies the          more than 50% off nominal never trains.
+      receiver ran at twice the model's
+      slicer error in data mode. Span B of
+      test=reset_adc failed from triplet 382,
+      and the model at 33 and 54 cycles made
+      thousands of triplet errors.
 ===== ======================================= ======== ======================================= ==========================
 

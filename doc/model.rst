@@ -26,7 +26,8 @@ Module               Contents
 ``timing_rec.py``    Interpolator to the far-end grid, NCO, Mueller-Muller
                      detector and PI loop
 ``ffe.py``           32-tap T/2 equalizer with delayed LMS update
-``dfe_slicer.py``    96-tap training DFE, 2-PAM slicer and modulo slicer
+``dfe_slicer.py``    96-tap training DFE, 2-PAM slicer with the training
+                     gate, modulo slicer
 ``viterbi.py``       16-state decoder with modulo branch metrics, depth 16
 ``elastic_store.py`` Store states and slip rules, on core cycle times
 ``tx_encoder.py``    PRBS, payload scrambler and descrambler, trellis
@@ -51,7 +52,7 @@ Command                                                   Result
 ``python3 model/generate_vectors.py --out tests/cases``   Every case of section
                                                           4, in about 6 s
 ``python3 -m pytest -q model/tests``                      The tests of section
-                                                          5, in about 6 s
+                                                          5, in about 12 s
 ``python3 model/receive.py --case data --span a``         The model receiver on
                                                           a committed case with
                                                           its echo and host
@@ -78,6 +79,10 @@ Option                         Meaning
                                mode
 ``--hold-echo-data``           The echo update stops in data mode (a model
                                switch)
+``--adc-latency L``            Core cycles from the ADC sample instant to
+                               ``adc_valid`` (40, section 2.2)
+``--no-training-gate``         The FFE and DFE adapt on every training
+                               symbol, without the gate of section 2.3
 ``--settle S``                 Data symbols left out of the second error
                                count (2000)
 ============================== ===============================================
@@ -93,9 +98,11 @@ transmitter sends a payload of its own PRBS (seed 0x1234), unless
 -----------------
 
 Symbol n of the span starts in core cycle 224 n. ``adc_valid`` of ADC
-sample k is taken in core cycle floor(56.58 k + 40), which is close to the
-port timing of the top level (five ``clk_conv`` edges from the first nibble
-to the toggle, then the synchronizer and the boundary register). The
+sample k is taken in core cycle floor(56.58 k + L). The ADC latency L is
+40 unless ``--adc-latency`` sets it, which is close to the port timing of
+the top level (five ``clk_conv`` edges from the first nibble to the
+toggle, then the synchronizer and the boundary register). Other values of
+L move the far-end signal on the local symbol grid (section 6.3). The
 sample is written into ``u_rcbuf`` one cycle later. The fill loop measures
 the write position in slot cycle 0, with the elapsed-cycle term counted
 from that write.
@@ -117,7 +124,8 @@ The following updates are delayed, as in the RTL.
   takes its sign from a register loaded after the slot 1 sweep.
 * The FFE and DFE sweeps of far-end symbol m sum with the taps as read and
   write back the update made from the error of symbol m - 1 and the line
-  and decisions of that symbol.
+  and decisions of that symbol. In training there is no update when
+  symbol m - 1 failed the gate of section 2.3.
 * The timing detector output of far-end symbol m is applied at on-time
   output m + 3.
 
@@ -160,11 +168,42 @@ echo-cancelled rms grew from 4,800 to 16,200 counts at MU_ECHO 8 and from
 4,700 to 7,300 at MU_ECHO 10 before it came down. After the wait, MU_ECHO 6
 converged with a time constant of about 330 symbols, and a change to
 MU_ECHO 5 at symbol 700 made the residual grow again. The residual at the
-end of the silent period is given in section 6.1. MU_FFE and MU_DFE at
-15 and the timing loop shifts at 15 keep the FFE, DFE and timing NCO
-nearly where they are while the line carries no far-end signal. The far
-end then trains for ``train_symbols`` symbols with the reset values of the
-other steps, and MODE is written to data as in section 2.1.
+end of the silent period is given in section 6.1. The timing loop shifts
+at 15 keep the timing NCO nearly where it is while the line carries no
+far-end signal, but MU_FFE and MU_DFE at 15 do not hold the FFE and DFE.
+The training slicer decides on the residual echo, which puts the slicer
+input near 0, with errors near 16,384, and at MU_DFE 15 each such error moves
+every DFE tap by 8 FFE output units. The DFE feedback then takes over the
+slicer input, and the decisions and taps lock into a self-sustained
++-16,384 sequence. The far end then trains for ``train_symbols`` symbols
+with the reset values of the other steps, and MODE is written to data as
+in section 2.1.
+
+The model therefore applies the training gate of section 3.7 of the
+specification, as the RTL does. A training symbol with a slicer input u
+outside 8,192 <= abs(u) <= 24,576 leaves no error for the next FFE and DFE
+sweeps, as after reset, and timing recovery still takes it. The settings
+option ``training_gate=False`` and the option ``--no-training-gate`` of
+``receive.py`` switch the gate off. The following table gives the DFE
+taps at the end of the silent period of the data case, in FFE output
+units, and the silent symbols that the gate rejected. Each row is one run
+of ``python3 model/receive.py --case data`` with the span, ADC latency and
+gate given.
+
+==== ======= ===== =============== ============ ======================
+Span Latency Gate  Sum of abs(D_k) Largest D_k  Symbols without update
+==== ======= ===== =============== ============ ======================
+A    40      off   18,731          552 (D_11)   0 of 1,999
+A    40      on    3,325           162 (D_1)    1,575 of 1,999
+B    54      off   26,363          1,943 (D_7)  0 of 2,000
+B    54      on    2,767           218 (D_1)    1,517 of 2,000
+==== ======= ===== =============== ============ ======================
+
+Without the gate the FFE and DFE enter far-end training with these
+off-cursor taps, and at some ADC latencies the receiver keeps twice the
+slicer error in data mode and fails (section 6.3). A far-end signal that
+reaches the slicer more than 50% above or below the nominal 16,384 never
+passes the gate, so the FFE and DFE never train on it.
 
 The schedule leaves about 100 symbols between the last write and the
 first far-end training symbol, so the entry to training can lag the first
@@ -393,6 +432,11 @@ test_span.py               Error-free payload through the whole receiver and
                            residual below 120 counts rms of a smooth DAC echo
                            and above 500 of the stepped echo on a silent line,
                            refusal of an echo delay within the pulse span
+test_training_gate.py      Span B of the data case, cut after 1,500 data
+                           symbols, at ADC latencies of 33 and 54 cycles: no
+                           triplet error and a data error below 600 rms with
+                           the training gate, and above 900 rms with more
+                           than 100 triplet errors without it
 test_vectors.py            The tail case rebuilds byte for byte, and every
                            committed file follows the format of section 4.2
 ========================== ====================================================
@@ -422,21 +466,21 @@ survivor memory and 8 while the descrambler falls into step).
 Case        Span Residual  Training   Far end      Slicer      Triplet
                  (counts)  errors     rate found   errors      errors
 =========== ==== ========= ========== ============ =========== =============
-workload    A    70.9      0 of 988   +55.8 ppm
+workload    A    70.9      0 of 988   +55.7 ppm
 workload    B    70.8      0 of 986   -43.5 ppm
-data        A    78.3      0 of 1000  +50.8 ppm    3 of 10987  0 of 10963
-data        B    78.2      1 of 1000  -49.6 ppm    4 of 10985  0 of 10961
-offset      A    65.7      2 of 1000  +998.6 ppm   39 of 10999 0 of 10989
-offset      B    65.9      3 of 1000  -999.1 ppm   11 of 10985 0 of 10961
+data        A    78.3      0 of 1000  +50.9 ppm    1 of 10987  0 of 10963
+data        B    78.2      0 of 1000  -49.7 ppm    2 of 10985  0 of 10961
+offset      A    65.7      0 of 1000  +998.9 ppm   2 of 10999  0 of 10989
+offset      B    65.9      0 of 1000  -999.4 ppm   3 of 10985  0 of 10961
 tail        A    13.9      0 of 985   +1.9 ppm
-tail        B    13.9      0 of 985   +1.7 ppm
+tail        B    13.9      0 of 985   +1.6 ppm
 =========== ==== ========= ========== ============ =========== =============
 
 Every data triplet after the first 24 is decoded in both spans of both
-data cases. The training errors lie in the first symbols of far-end
-training, while the timing loop acquires. In the offset case the store of
-span A (far end at +1000 ppm) slipped once by overflow at local symbol
-11,428 and that of span B once by underflow at local symbol 10,501, with
+data cases, and no counted training decision is wrong. In the offset case
+the store of span A (far end at +1000 ppm) slipped once by overflow at
+local symbol 11,435 and that of span B once by underflow at local symbol
+10,490, with
 the other span reading from the change to data mode at the local rate.
 
 With ``mode_data_delay`` at 2 instead of 4 (a run on the offset case,
@@ -454,21 +498,21 @@ scrambler are needed for. Each row is one run of
 ============================================================== =============
 Arguments                                                      Result
 ============================================================== =============
-``--case data --span a --schedule`` with MU_ECHO stepped from  9614 of 10961
+``--case data --span a --schedule`` with MU_ECHO stepped from  9467 of 10921
 8 to 15 over symbols 1,900 to 2,900                            triplet errors
 ``--case tail --span a --sign-from-previous-sweep``            583.8 counts
                                                                residual,
                                                                training error
-                                                               rms 1218
+                                                               rms 1031
 ``--case tail --span a``                                       13.9 counts,
-                                                               rms 187
+                                                               rms 186
 ``--case data --span a --local-fill``                          0 of 10963
                                                                triplet errors
 ============================================================== =============
 
 The first run trains the echo only during the 1,000 far-end training
 symbols with a gear shift of MU_ECHO from 8 to 15. The timing loop settled
-at -905 ppm against a far end at +50 ppm and nearly every triplet was
+at -606 ppm against a far end at +50 ppm and nearly every triplet was
 wrong. In the tail case, loading the last-tap sign register after every
 sweep gives the phase 1 last taps the sign of tap 94, so they never adapt,
 and the residual stays at about 600 counts against 14 when converged. The
@@ -476,6 +520,34 @@ training error rms (in FFE output units of 16,384 per decision) shows the
 same echo. With the scrambler a span whose own transmitter sends fill
 decodes every triplet, where the earlier model without it made 3,689
 errors.
+
+6.3 ADC latency sweep
+---------------------
+
+The ADC latency sets where the far-end signal falls on the local symbol
+grid. The following table gives the runs of
+
+   ``python3 model/receive.py --case data --span SPAN --adc-latency L``
+
+for L from 26 to 152 cycles in steps of 7, 19 runs per span, with the gate
+and with ``--no-training-gate``. The data error rms is taken over all data symbols
+(2048 per level), and the triplet errors are counted as in section 6.1.
+
+==== ==== ============================== ==============================
+Gate Span Triplet errors                 Data error rms
+==== ==== ============================== ==============================
+on   A    0 in every run                 370 to 457
+on   B    0 in every run                 388 to 465
+off  A    0 in every run                 394 to 622
+off  B    8,851 of 10,957 at 33 cycles,  1,051 at 33 cycles, 1,097 at
+          9,351 of 10,968 at 54 cycles,  54 cycles, 398 to 563 in the
+          0 in the other runs            other runs
+==== ==== ============================== ==============================
+
+In the two failing runs the slicer error is about twice that of the other
+runs from the first data symbols on, and the triplet errors start at data
+triplet 846 (33 cycles) and 162 (54 cycles). ``test_training_gate.py``
+repeats these two timings on the first 1,500 data symbols.
 
 7. Choices and Open Points
 ==========================

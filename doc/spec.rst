@@ -177,15 +177,17 @@ tx_encoder     x = 0              2-PAM PRBS                triplets, trellis,
 rate_conv      clock stopped      runs                      runs
 echo taps      clock stopped      adapt every symbol        adapt 1 in N
 timing_rec     clock stopped      runs                      runs
-ffe            clock stopped      adapt every symbol        adapt 1 in N
+ffe            clock stopped      adapt on plausible        adapt 1 in N
+                                  decisions (3.7)
 dfe_slicer     clock stopped      2-PAM slicer, DFE adapts  modulo slicer, DFE
-                                                            stopped
+                                  on plausible decisions    stopped
 viterbi        clock stopped      clock stopped             decodes
 elastic_store  held empty         held empty                written
 ============== ================== ========================= ==================
 
 N is the ADAPT register field (default 8). Full load is both spans in
-training with every echo, FFE and DFE tap adapting on every symbol.
+training with every echo, FFE and DFE tap adapting, which the FFE and DFE
+do on every symbol once the far end's training signal is at the slicer.
 
 3.3 Rate converter
 ------------------
@@ -269,7 +271,8 @@ and write-backs have finished.
 The FFE has 32 T/2 taps with the cursor at tap 8, in words 0 to 31 of
 ``u_eq``. Each tap is 24-bit with the value F / 2^19, so the initial cursor
 gain of 4.0 is 0x200000. Its output q has a scale of 2048 per level unit. It adapts by
-LMS on the slicer error. It takes at most 64 cycles per far-end symbol in
+LMS on the slicer error of every symbol except the training symbols that
+section 3.7 excludes. It takes at most 64 cycles per far-end symbol in
 training and 160 in data mode, where its write-backs wait behind the
 precoder's reads of ``u_eq`` port B in a queue of up to 32 entries.
 
@@ -281,6 +284,15 @@ value D_k / 256 in FFE output units per decision) on the 2-PAM decisions
 d = +-1. The slicer input is u = sat_16(q - rnd(sum of D_k d[m-k], 8)), the
 decision is d[m] = sgn(u) and the error is u - 16384 d[m]. The trained taps,
 copied to the far end's precoder taps, remove the post-cursor ISI there.
+
+The FFE and DFE take no update from the error of a training symbol unless
+8,192 <= abs(u) <= 24,576, that is, unless u lies within 8,192 of a 2-PAM
+level. Timing recovery still takes that symbol. While the far end is
+silent, the slicer decides on residual echo with errors near 16,384, and
+without this rule the DFE trains itself into a self-sustained +-16,384
+sequence whose off-cursor FFE and DFE taps double the slicer error in data
+mode. A far-end signal that reaches the slicer more than 50% above or below
+the nominal 16,384 therefore never trains the FFE and DFE.
 
 In data mode the DFE is stopped and the slicer folds q into the 32-level
 period by wrap_16(q). The folded value goes to the Viterbi decoder, and the

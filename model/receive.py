@@ -113,6 +113,72 @@ def rms(values):
     return float(np.sqrt(np.mean(values ** 2))) if len(values) else 0.0
 
 
+def case_echo(info):
+    delays = [int(value) for value in info["echo_delays"].split()]
+    gains = [float(value) for value in info["echo_gains"].split()]
+    return DacEcho(delays, gains)
+
+
+def run_case(info, adc, span_name, schedule, echo, settings, hold_echo_data=False,
+             sign_from_previous_sweep=False, local_fill=False):
+    """Runs the span on the ADC samples with the host procedure of the case.
+    Returns the span, its transmit samples and the local symbols of the
+    MODE write to data and of the end of the silent period."""
+    # MODE is set to data mode_data_delay far-end symbols after the first data
+    # symbol reaches the ADC port, and the write reaches the span about two
+    # symbols later.
+    period = ADC_RATE_HZ / (LOCAL_BAUD * (1.0 + float(info["ppm_" + span_name]) * 1e-6))
+    local_symbols = int(len(adc) * LOCAL_BAUD / ADC_RATE_HZ) - 16
+    if int(info["data_symbols"]):
+        first_data = float(info["first_data_time_" + span_name])
+        delay = float(info["mode_data_delay"])
+        arrival = (first_data + delay * period) * CYCLES_PER_ADC_SAMPLE + settings.adc_latency
+        switch = int(arrival // CYCLES_PER_SYMBOL) + 3
+    else:
+        switch = local_symbols + 1
+    first_training = float(info["first_training_time_" + span_name])
+    far_start = int((first_training - 8 * period) * CYCLES_PER_ADC_SAMPLE // CYCLES_PER_SYMBOL)
+
+    writes = {}
+    for symbol, mu, loop in schedule:
+        writes[symbol] = (mu, loop)
+
+    def host(n, span):
+        if n == 0:
+            span.set_mode(MODE_TRAINING)
+        if n in writes:
+            apply_registers(span, *writes[n])
+        if n == far_start:
+            span.quiet_taps = span.echo.taps.copy()
+            span.quiet_dfe = span.dfe.taps.copy()
+        if n == switch:
+            span.set_mode(MODE_DATA)
+            span.switch_slot = len(span.trace["echo"])
+            span.echo_hold = hold_echo_data
+
+    local_payload = payload_triplets(Prbs15(LOCAL_SEED), local_symbols + 1)
+    span = Span(settings)
+    span.echo.last_tap_from_previous_sweep = sign_from_previous_sweep
+    source = None if local_fill else (lambda n: local_payload[n])
+    transmit = span.run(adc, local_symbols, host, echo_path=echo, triplet_source=source)
+    return span, transmit, switch, far_start
+
+
+def payload_errors(triplets, payload):
+    """Marks the decoded triplets that differ from the payload, after the
+    alignment with the fewest errors over the first 1,000. The first 16
+    triplets of data mode come from the reset survivor memory and are left
+    out, and the descrambler needs 8 more to fall in step."""
+    triplets = np.array(triplets[16:])
+    payload = np.array(payload)
+    shift = min(range(-40, 40), key=lambda s: np.sum(
+        triplets[max(0, s) + 8:max(0, s) + 1000] != payload[max(0, -s) + 8:max(0, -s) + 1000]))
+    length = min(len(triplets) - max(0, shift), len(payload) - max(0, -shift))
+    errors = (triplets[max(0, shift):max(0, shift) + length]
+              != payload[max(0, -shift):max(0, -shift) + length])
+    return errors, shift
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default="tests/cases")
@@ -129,6 +195,10 @@ def main():
                         help="stop the echo update in data mode (no register does this)")
     parser.add_argument("--local-fill", action="store_true",
                         help="the span's own transmitter sends fill (000) in data mode")
+    parser.add_argument("--adc-latency", type=int, default=ADC_LATENCY_CYCLES,
+                        help="core cycles from ADC sample time to adc_valid (40)")
+    parser.add_argument("--no-training-gate", action="store_true",
+                        help="adapt FFE and DFE on every training symbol, without the gate")
     parser.add_argument("--settle", type=int, default=2000,
                         help="data symbols skipped before counting errors")
     arguments = parser.parse_args()
@@ -142,57 +212,36 @@ def main():
     data_symbols = int(info["data_symbols"])
     schedule = (parse_schedule(arguments.schedule) if arguments.schedule is not None
                 else case_schedule(info))
-
-    # MODE is set to data mode_data_delay far-end symbols after the first data
-    # symbol reaches the ADC port, and the write reaches the span about two
-    # symbols later.
-    period = ADC_RATE_HZ / (LOCAL_BAUD * (1.0 + float(info["ppm_" + arguments.span]) * 1e-6))
-    local_symbols = int(len(adc) * LOCAL_BAUD / ADC_RATE_HZ) - 16
-    if data_symbols:
-        first_data = float(info["first_data_time_" + arguments.span])
-        delay = float(info["mode_data_delay"])
-        arrival = (first_data + delay * period) * CYCLES_PER_ADC_SAMPLE + ADC_LATENCY_CYCLES
-        switch = int(arrival // CYCLES_PER_SYMBOL) + 3
-    else:
-        switch = local_symbols + 1
-    first_training = float(info["first_training_time_" + arguments.span])
-    far_start = int((first_training - 8 * period) * CYCLES_PER_ADC_SAMPLE // CYCLES_PER_SYMBOL)
-
-    writes = {}
-    for symbol, mu, loop in schedule:
-        writes[symbol] = (mu, loop)
-
-    def host(n, span):
-        if n == 0:
-            span.set_mode(MODE_TRAINING)
-        if n in writes:
-            apply_registers(span, *writes[n])
-        if n == far_start:
-            span.quiet_taps = span.echo.taps.copy()
-        if n == switch:
-            span.set_mode(MODE_DATA)
-            span.switch_slot = len(span.trace["echo"])
-            span.echo_hold = arguments.hold_echo_data
-
-    local_payload = payload_triplets(Prbs15(LOCAL_SEED), local_symbols + 1)
-    span = Span(SpanSettings())
-    span.echo.last_tap_from_previous_sweep = arguments.sign_from_previous_sweep
     if arguments.echo == "case":
-        delays = [int(value) for value in info["echo_delays"].split()]
-        gains = [float(value) for value in info["echo_gains"].split()]
-        echo = DacEcho(delays, gains)
+        echo = case_echo(info)
     else:
         echo = {"none": None, "sparse": SparseEcho()}[arguments.echo]
-    source = None if arguments.local_fill else (lambda n: local_payload[n])
-    transmit = span.run(adc, local_symbols, host, echo_path=echo, triplet_source=source)
+    settings = SpanSettings(adc_latency=arguments.adc_latency,
+                            training_gate=not arguments.no_training_gate)
+    span, transmit, switch, far_start = run_case(
+        info, adc, arguments.span, schedule, echo, settings,
+        hold_echo_data=arguments.hold_echo_data,
+        sign_from_previous_sweep=arguments.sign_from_previous_sweep,
+        local_fill=arguments.local_fill)
 
     print("echo taps at the end of the silent period, phase 0 and 1, largest in counts per unit:")
     for phase in range(2):
         taps = span.quiet_taps[phase] / float(1 << 18)
         order = np.argsort(-np.abs(taps))[:6]
         print("  " + ", ".join("%d: %.3f" % (tap, taps[tap]) for tap in sorted(order)))
-    print("case %s span %s, echo %s, schedule %s" % (
-        arguments.case, arguments.span, arguments.echo,
+    dfe = np.abs(span.quiet_dfe) / 256.0
+    print("DFE taps at the end of the silent period: sum of |D_k| %.0f, largest %.0f (D_%d), "
+          "in FFE output units" % (dfe.sum(), dfe.max(), np.argmax(dfe) + 1))
+    symbol = np.array(span.trace["symbol"])
+    training = np.array(span.trace["mode"]) == MODE_TRAINING
+    rejected = training & ~np.array(span.trace["plausible"])
+    silent = symbol < far_start
+    print("training symbols without FFE and DFE update: %d of %d with the far end silent, "
+          "%d of %d after" % (np.sum(rejected & silent), np.sum(training & silent),
+                              np.sum(rejected & ~silent), np.sum(training & ~silent)))
+    print("case %s span %s, echo %s, ADC latency %d, training gate %s, schedule %s" % (
+        arguments.case, arguments.span, arguments.echo, arguments.adc_latency,
+        "off" if arguments.no_training_gate else "on",
         " ".join("%d:%04x:%04x" % entry for entry in schedule) or "none"))
 
     # residual echo while the far end is silent
@@ -241,15 +290,8 @@ def main():
     slicer_errors = decided != reference_levels
     data_error = error[first + start:first + start + count]
 
-    # The first 16 triplets of data mode come from the reset survivor memory,
-    # and the descrambler needs 8 more to fall in step.
-    triplets = np.array(span.triplets[16:])
-    reference_payload = np.array(payload)
-    shift = min(range(-40, 40), key=lambda s: np.sum(
-        triplets[max(0, s) + 8:max(0, s) + 1000] != reference_payload[max(0, -s) + 8:max(0, -s) + 1000]))
-    length = min(len(triplets) - max(0, shift), len(reference_payload) - max(0, -shift))
-    triplet_errors = (triplets[max(0, shift):max(0, shift) + length]
-                      != reference_payload[max(0, -shift):max(0, -shift) + length])
+    triplet_errors, shift = payload_errors(span.triplets, payload)
+    length = len(triplet_errors)
 
     settle = arguments.settle
     data_echo = echo_error[span.switch_slot + 2 * settle:]
@@ -270,7 +312,7 @@ def main():
     # store toward the other span, read once per local symbol from the switch
     store = ElasticStore()
     events = [(cycle, 1, triplet) for cycle, triplet in zip(span.triplet_cycles, span.triplets)]
-    events += [(n * CYCLES_PER_SYMBOL + 9, 0, None) for n in range(switch, local_symbols)]
+    events += [(n * CYCLES_PER_SYMBOL + 9, 0, None) for n in range(switch, len(transmit))]
     fills = []
     for cycle, kind, triplet in sorted(events):
         if kind:

@@ -54,12 +54,14 @@ as it was for that symbol, which is s[j+2] in the current line.
 * F_j = sat_24(F_j - asr(16 g asr(s[j+2], 4), mu_ffe))
 
 The tap read for the filter is the tap before this update. A sweep
-adapts, and writes its 32 taps back, only when ``adapt_ffe`` and
-``ec_fresh`` are 1 in the cycle that starts the symbol and a previous
-error exists (after reset the first symbol has none). With the reset value
-mu_ffe = 10 the update is close to asr(e s, 14) in tap units, which with
-the training signal on all 32 taps gives a loop gain of about 2^-4.5 per
-symbol and the acquisition figures of section 3.5.1.5.
+adapts, and writes its 32 taps back, only when ``adapt_ffe``, ``ec_fresh``
+and ``error_held`` are 1 in the cycle that starts the symbol. Reset clears
+``error_held``, so the first symbol has no update, and every
+``slicer_done`` loads it from ``slicer_plausible``, so a training symbol
+that section 3.6.1.4 rejects gives no update in the next sweep. With the
+reset value mu_ffe = 10 the update is close to asr(e s, 14) in tap units,
+which with the training signal on all 32 taps gives a loop gain of about
+2^-4.5 per symbol and the acquisition figures of section 3.5.1.5.
 
 Each tap passes a four-stage pipeline: the read, the sample selection, both
 products, and the accumulation with the write-back. The selection takes
@@ -85,11 +87,24 @@ rewritten as
    D_k = sat_24(D_k + d[m-1-k] delta)
 
 when the symbol is a training symbol, ``adapt_dfe`` and ``ec_fresh`` are 1
-at its start and a previous error exists. Because d is +-1, this is both
+at its start and the previous error is held. Because d is +-1, this is both
 LMS and sign-data LMS. With the reset value mu_dfe = 12 the step in FFE
 output units is 2^-8 per symbol, a time constant of 256 symbols. The taps
 have the format of the far end's precoder taps (D_k / 2^22 per transmit
 sample), so they are copied to the far end's P_k unchanged.
+
+The error of a training symbol is held for the next sweep only when
+8,192 <= abs(u) <= 24,576, the range of section 3.7 of the specification.
+``plausible_next`` decodes that range from the registered slicer input and
+is 1 in data mode. In the DECIDE state ``dfe_slicer`` registers it into its
+own ``error_held`` and into ``slicer_plausible``, so both change in the
+slicer output cycle (cycle 136 in training) together with ``slicer_error``
+and ``slicer_done``. ``ffe`` loads its ``error_held`` from
+``slicer_plausible`` on ``slicer_done``, one cycle later. The next symbol
+starts at least three cycles after the slicer output, and ``ffe`` samples
+its flag at the pop that starts the symbol and ``dfe_slicer`` at
+``sweep_start``. The decision, the history and ``ted_value`` are not
+gated, so timing recovery takes every symbol.
 
 3.6.1.5 Data-mode slicer
 ------------------------
@@ -191,6 +206,7 @@ sweep_fresh         1      ffe          ec_fresh at the symbol start
 ffe_reads_done      1      ffe          Last FFE tap read issued
 slicer_error        17     dfe_slicer   e[m], held
 slicer_done         1      dfe_slicer   Symbol sliced
+slicer_plausible    1      dfe_slicer   e[m] may adapt the next sweep
 ffe_read, ffe_addr  1, 5   ffe          Port A read of FFE tap
 dfe_read, dfe_addr  1, 7   dfe_slicer   Port A read of D_(addr+1)
 ffe_rmw, dfe_rmw    1, 1   both         The read will be written back
@@ -272,6 +288,11 @@ In every run the T/2 alternation of ``tr_half`` held, and no sample queue,
 write-back queue or detector queue overflowed. The clocks run on in idle
 mode in run idle, so the runs do not cover the unit clocks stopping, nor
 scan or the cell netlist.
+
+These runs were made before the training gate of section 3.6.1.4 and were
+not repeated with it. The gate is covered by test=reset_adc of the
+top-level testbench, which failed on span B without it, and by the
+training gate test of the H2R Span Reference Model Datasheet, section 5.
 
 3.6.1.10 Departures from the specification
 ------------------------------------------

@@ -9,6 +9,8 @@ from .ops import asr, rnd, sat, sat_array, wrap
 TAPS = 96
 TRAINING_LEVEL = 16384
 LEVEL = 2048
+PLAUSIBLE_LOW = 8192
+PLAUSIBLE_HIGH = 24576
 
 
 class DfeSlicer:
@@ -16,11 +18,13 @@ class DfeSlicer:
     symbol m is sliced. decisions[96] is d[m-97], which the delayed update
     of tap 96 uses."""
 
-    def __init__(self, mu_dfe=12):
+    def __init__(self, mu_dfe=12, training_gate=True):
         self.taps = np.zeros(TAPS, dtype=np.int64)
         self.decisions = np.ones(TAPS + 1, dtype=np.int64)
         self.mu_dfe = mu_dfe
+        self.training_gate = training_gate
         self.previous_error = None
+        self.plausible = True
 
     def training(self, q, adapt):
         feedback = rnd(int(np.dot(self.taps, self.decisions[:TAPS])), 8)
@@ -30,12 +34,19 @@ class DfeSlicer:
         value = sat(q - feedback, 16)
         decision = 1 if value >= 0 else -1
         error = value - TRAINING_LEVEL * decision
-        self.previous_error = error
+
+        # A symbol off the 2-PAM levels leaves the next FFE and DFE sweeps
+        # without an update, as if no error were held. Residual echo on a
+        # silent line otherwise trains the DFE into a self-sustained sequence.
+        self.plausible = (not self.training_gate
+                          or PLAUSIBLE_LOW <= abs(value) <= PLAUSIBLE_HIGH)
+        self.previous_error = error if self.plausible else None
         self.decisions[1:] = self.decisions[:-1]
         self.decisions[0] = decision
         return value, TRAINING_LEVEL * decision, error
 
     def data(self, q):
         folded = wrap(q, 16)
+        self.plausible = True
         decision = (2 * asr(folded, 12) + 1) * LEVEL
         return folded, decision, folded - decision

@@ -26,7 +26,8 @@ DECISION_DELAY = 69
 
 class SpanSettings:
     def __init__(self, mu_echo=8, mu_ffe=10, mu_dfe=12, adapt_period=8,
-                 loop_kp=4, loop_ki=6, rc_shift=0):
+                 loop_kp=4, loop_ki=6, rc_shift=0, adc_latency=ADC_LATENCY_CYCLES,
+                 training_gate=True):
         self.mu_echo = mu_echo
         self.mu_ffe = mu_ffe
         self.mu_dfe = mu_dfe
@@ -34,12 +35,14 @@ class SpanSettings:
         self.loop_kp = loop_kp
         self.loop_ki = loop_ki
         self.rc_shift = rc_shift
+        self.adc_latency = adc_latency
+        self.training_gate = training_gate
 
 
 class Span:
     """Receiver and transmitter of one span. adc_valid of ADC sample k is
-    taken in core cycle floor(56.58 k + 40), and symbol n starts in core
-    cycle 224 n."""
+    taken in core cycle floor(56.58 k + adc_latency), 40 by default, and
+    symbol n starts in core cycle 224 n."""
 
     def __init__(self, settings=None, precoder_taps=None):
         self.settings = settings or SpanSettings()
@@ -48,7 +51,7 @@ class Span:
         self.echo = EchoCanceller(s.mu_echo)
         self.timing = TimingRecovery(s.loop_kp, s.loop_ki)
         self.ffe = Ffe(s.mu_ffe)
-        self.dfe = DfeSlicer(s.mu_dfe)
+        self.dfe = DfeSlicer(s.mu_dfe, s.training_gate)
         self.viterbi = Viterbi()
         self.descrambler = Descrambler()
         self.transmitter = Transmitter(precoder_taps)
@@ -58,7 +61,7 @@ class Span:
         self.echo_hold = False
         self.switch_slot = 0
         self.trace = {"value": [], "decision": [], "error": [], "mode": [],
-                      "symbol": [], "freq": [], "rc_freq": [], "echo": []}
+                      "symbol": [], "freq": [], "rc_freq": [], "echo": [], "plausible": []}
         self.line_triplets = []
         self.triplets = []
         self.triplet_cycles = []
@@ -75,7 +78,7 @@ class Span:
             self.line_triplets.append(line)
             self.triplets.append(self.descrambler.descramble(line))
             self.triplet_cycles.append(cycle)
-        self.ffe.set_error(error)
+        self.ffe.set_error(error if self.dfe.plausible else None)
         self.timing.detect(value, decision, self.timing.fresh)
         trace = self.trace
         trace["value"].append(value)
@@ -84,6 +87,7 @@ class Span:
         trace["mode"].append(self.mode)
         trace["symbol"].append(n)
         trace["freq"].append(self.timing.freq)
+        trace["plausible"].append(self.dfe.plausible)
 
     def set_mode(self, mode):
         if mode == MODE_DATA and self.mode != MODE_DATA:
@@ -104,7 +108,7 @@ class Span:
         change the mode and step sizes, as register writes would."""
         adc = np.asarray(adc, dtype=np.int64)
         valid = np.floor(np.arange(len(adc)) * CYCLES_PER_ADC_SAMPLE
-                         + ADC_LATENCY_CYCLES).astype(np.int64)
+                         + self.settings.adc_latency).astype(np.int64)
         next_sample = 0
         transmit = []
         period = self.settings.adapt_period
