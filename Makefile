@@ -8,6 +8,7 @@ SIGNOFF = signoff run
 include flow/flow.mk
 include flow/own_checks.mk
 include flow/own_scan.mk
+include flow/own_power_timing.mk
 
 .DEFAULT_GOAL := help
 
@@ -20,6 +21,7 @@ help:
 	@echo "make flow-span-place, flow-top-place, span-abstract  physical design"
 	@echo "make own-checks  clock gating share, flat utilization, reset X check"
 	@echo "make own-scan    scan shift and capture through every chain"
+	@echo "make own-flat-timing, own-power-ratio  flat timing, idle and one-span power"
 
 # ----------------------------------------------------------------------------
 # Function

@@ -14,7 +14,8 @@ inputs or cannot run its tool fails.
 =========
 
 The following table gives the checks, their make targets in
-``flow/own_checks.mk`` and ``flow/own_scan.mk``, and their limits.
+``flow/own_checks.mk``, ``flow/own_scan.mk`` and
+``flow/own_power_timing.mk``, and their limits.
 
 ==================== ================================= ================== ===============
 Figure               Script                            Target             Limit
@@ -23,12 +24,14 @@ Flops behind gates   ``scripts/clock_gate_share.py``   own-clock-gates    at lea
 Flat utilization     ``scripts/flat_utilization.py``   own-utilization    50% to 54%
 Outputs after reset  ``scripts/reset_xcheck/``         own-reset-xcheck   no X or Z
 Scan chains          ``scripts/scan_sim/``             own-scan           every chain
+Flat timing          ``scripts/flat_timing/``          own-flat-timing    no negative slack
+Power ratios         ``scripts/power_ratio/``          own-power-ratio    15% idle, 45% one span
 ==================== ================================= ================== ===============
 
 The utilization band is centered on the specification's 52%, which is the
 target at RTL freeze. The band can be given with ``OWN_BAND`` (make) or
 ``--band`` (script). ``make -f flow/own_checks.mk own-checks-bad`` runs each
-script on its bad case of section 6 and fails if any of them passes. Logs are
+script on its bad case of section 8 and fails if any of them passes. Logs are
 written to ``build/own_checks/``.
 
 2. Clock Gate Share
@@ -328,7 +331,291 @@ chip flops that no capture clocked were checked in shift only. ``rst_n``
 was held high, so the reset bypasses of scan mode were not exercised, and
 only seed 1 was run.
 
-6. Bad Cases
+6. Flat Timing Across the Spans
+===============================
+
+Sign-off times each level on its own, with the span as a Liberty abstract
+at the top. ``scripts/flat_timing/flat_timing.py`` times the chip flat
+instead, so that the paths between a span and the top logic are timed
+through the span's own cells and wires. It runs one OpenSTA session for
+each mode and corner and ends with one line that starts with
+``flat_timing:`` and PASS or FAIL.
+
+6.1 Method
+----------
+
+Each session reads the Liberty of the corner, the span's netlist once and
+the top's netlist, and links ``h2r_top`` flat, so that both ``u_span_a``
+and ``u_span_b`` are built from the one span module. The top's SPEF is read
+at the top and the span's SPEF under each instance (``read_spef -path``).
+The session then reads the top's constraints of the mode with
+``SIGNOFF_MODE`` set, as sign-off does, propagates every clock and sets the
+on-chip variation of sign-off again (``set_timing_derate`` 0.95 early and
+1.05 late on cells and nets). The span's abstract views are never read.
+
+The following table gives the Liberty files of a corner. They are taken
+from ``signoff/h2r_top.toml``, so the names follow sign-off.
+
+=================== ====================================================
+Cells               Liberty file
+=================== ====================================================
+Standard cells      ``sg13g2_stdcell_<corner>.lib`` of the kit
+Pads                the corner's ``extra_lib`` in ``signoff/h2r_top.toml``
+SRAMs               the macro's ``slow``, ``typical`` or ``fast`` view
+                    (the fast view is characterised at -55 C)
+=================== ====================================================
+
+Each session reports the worst slack, the total negative slack and the
+number of violating endpoints for setup and hold, and the ten worst setup
+and hold paths through a pin of either span instance. For each such path
+it gives the blocks that the data passes, for example ``u_span_a>top``.
+The script fails on any of the following:
+
+* a negative setup or hold slack in any mode and corner,
+* a missing netlist, SPEF, constraint file or Liberty file,
+* a driver with loads whose net has no parasitics after ``read_spef``
+  (each is listed, and the report of ``report_parasitic_annotation`` is
+  kept in the output folder),
+* a session that exits with an error, prints an error, does not reach its
+  end or runs out of time (30 minutes by default),
+* no path across a span boundary.
+
+Drivers without a net or without a load are counted and left out, because
+a SPEF has nothing to give for them. The clock tree builder's dummy loads
+(``clkload*``) are the usual case, 196 in each span.
+
+The final inputs are the flow's ``6_final.v`` and ``6_final.spef`` of both
+levels (``make -f flow/own_power_timing.mk own-flat-timing``). Before the
+chip is routed, the option ``--estimate-parasitics`` with ``--top-db`` and
+``--span-db`` writes the netlists from the databases and estimates the
+wires from their placement (``estimate_parasitics -placement -spef_file``).
+The script then prints ``ESTIMATED PARASITICS`` on its first line and in
+its verdict. The make target never uses this option.
+
+6.2 Result on the stand-ins
+---------------------------
+
+The final databases do not exist yet. The following table gives the run
+of ``flat_timing.py --estimate-parasitics`` on two stand-ins, the span
+after clock tree synthesis of run 17 (``4_cts.odb``) and the top after
+placement (``3_place.odb``), with the span's abstract of the flow's work
+area. The nine sessions took 40 s to 51 s each and 153 s in all, with the
+estimate, three at a time.
+
+====== ================ ========= ========= ========= ========= ========= =========
+Mode   Corner           Setup WNS Setup TNS Setup     Hold WNS  Hold TNS  Hold
+                        (ns)      (ns)      violators (ns)      (ns)      violators
+====== ================ ========= ========= ========= ========= ========= =========
+func   slow_1p08V_125C  -3.782    -188.7    450       -6.458    -8,387.0  5,300
+func   typ_1p20V_25C    0.013     0.0       0         -5.105    -7,814.7  5,434
+func   fast_1p32V_m40C  2.108     0.0       0         -4.343    -8,236.5  5,603
+shift  slow_1p08V_125C  13.024    0.0       0         -7.971    -61,512.3 10,610
+shift  typ_1p20V_25C    13.643    0.0       0         -6.819    -57,843.6 10,780
+shift  fast_1p32V_m40C  13.864    0.0       0         -6.294    -56,081.0 10,905
+bist   slow_1p08V_125C  -3.782    -188.7    450       -6.458    -8,376.4  5,298
+bist   typ_1p20V_25C    0.013     0.0       0         -5.105    -7,806.9  5,432
+bist   fast_1p32V_m40C  2.108     0.0       0         -4.343    -8,229.9  5,599
+====== ================ ========= ========= ========= ========= ========= =========
+
+The check fails, as it must on these inputs. The top has no clock tree
+yet, so ``clk_core`` reaches the top's flops on one unbuffered net (slew up
+to 8.2 ns) after about 4 ns at the typical corner, while the span's flops
+see 9.4 ns through that net and the span's own tree. Every path from the
+top into a span therefore misses hold by about the difference (-4.483 ns
+from ``u_ring_if.span_b_req`` to ``reg_req_q`` of ``u_span_b``), and in
+``shift`` every path from ``scan_en`` into a span is among them. The same
+skew gives the worst setup path, from ``u_span_ctrl.reg_ack`` in
+``u_span_a`` to the enable of clock gate ``_1152_`` at the top (-3.782 ns at
+the slow corner). The estimate also leaves 37 nets at the top without
+parasitics, those of the input ports and of the output pads' pad pins,
+which it does not write. A routed SPEF holds them.
+
+The following table gives the worst setup paths across a span boundary of
+that run.
+
+======== ================ ============ =============================================
+Slack    Corner, mode     Blocks       Start and end
+(ns)
+======== ================ ============ =============================================
+-3.782   slow, func       u_span_a>top ``u_span_ctrl.reg_ack`` to ``_1152_/GATE``
+-3.127   slow, func       u_span_a>top ``u_span_ctrl.reg_ack`` to
+                                       ``u_ring_if.span_a_req``
+-3.121   slow, func       u_span_a>top ``u_span_ctrl.reg_ack`` to
+                                       ``u_ring_if.span_b_req``
+-3.043   slow, func       u_span_a>top ``u_span_ctrl.reg_ack`` to
+                                       ``u_ring_if.chip_req``
+-2.577   slow, func       u_span_a>top ``u_span_ctrl.reg_ack`` to
+                                       ``u_ring_if.error_timeout``
+======== ================ ============ =============================================
+
+7. Idle and One-Span Power
+==========================
+
+The specification limits the standard-cell power in two modes against
+full load. With both spans down and the AFE ports and the ring live, it
+must be at most 15% of full load. With one span in data mode and the other
+down, it must be at most 45%. ``scripts/power_ratio/power_ratio.py``
+measures both on the routed databases from the activity of the testbench's
+runs on the netlist, and ends with one line that starts with
+``power_ratio:`` and PASS or FAIL.
+
+7.1 Method
+----------
+
+The following table gives the runs of ``tb/`` that set the three modes and
+the window over which activity is taken (``scripts/power_ratio/runs.toml``).
+Each window opens a number of local symbols after the answer to a ring
+write of the run.
+
+============ ========== ================================ ========= =========
+Mode         Run        Ring write                       Offset    Length
+                                                         (symbols) (symbols)
+============ ========== ================================ ========= =========
+Full load    workload   MODE of span B set to training   60        590
+Idle         idle       SPAN_ENABLE set to 0             2         200
+One span     one_span   MODE of span A set to data       30        390
+============ ========== ================================ ========= =========
+
+The full-load and one-span windows are the testbench's own stretches
+(``WORKLOAD_SYMBOLS`` and ``ONE_SPAN_SYMBOLS``, read from ``h2r_tb.sv``)
+less 10 symbols, so they lie between the run's two count reads. Note that
+the testbench marks no window of its own, so these positions follow the
+order of its accesses and must be checked when the runs change.
+
+The script works in the following steps:
+
+1. OpenROAD writes the netlists of both databases, so that the simulated
+   names are those of the databases.
+2. Yosys models the kit's standard cells and pads from their typical
+   Liberty (``read_liberty``). The latch cells ``sg13g2_slgcp_1``,
+   ``sg13g2_lgcp_1`` and ``sg13g2_dllrq_1`` have models of their own in
+   ``scripts/power_ratio/cells/``. Cells with a layout view only (bond
+   pads, pad fillers, corners) get empty models. The SRAMs are the kit's
+   models with ``FUNCTIONAL`` defined.
+3. Verilator builds the netlist of the top and the span netlist under
+   ``power_bench.sv``, which holds ``h2r_tb`` and opens and closes the
+   window. ``power_main.cpp`` writes the SAIF (``--trace-saif
+   --trace-underscore``) over the window only.
+4. Each run is simulated, and its testbench verdict must be
+   ``BENCH PASS``. The SAIF's duration is set to the window, and any
+   ``/`` in a name is escaped, because ``read_saif`` would split there.
+5. One OpenROAD session for each mode and level (the top, ``u_span_a``
+   and ``u_span_b``) reads the database, its SPEF and the activity under
+   the level's scope, and runs ``report_power`` at the typical corner
+   (1.20 V, 25 C).
+
+The standard-cell power of a mode is the sum of the sequential,
+combinational and clock groups of the three levels. The pads and the span
+abstracts at the top are left out, and the SRAM power of both spans (the
+macro group, from the kit's Liberty) is given on its own. Note that the
+clocks are deleted after the constraints are read, because
+``report_power`` otherwise toggles every pin of a clock network at the
+clock's rate and ignores the simulated activity. With the clocks kept,
+the gated span A of the idle run in section 8.2 showed 3.2 mW of clock
+power, against 11 uW in all without them. The clock tree cells are
+therefore reported in the combinational group.
+
+All three runs simulate on the netlist within 8 minutes, so the activity
+is the netlist's own and no activity of the RTL is mapped onto it.
+
+The script fails when a ratio is above its limit, when the testbench fails
+on the netlist, when a window does not open and close, when a build, run
+or session fails or times out, or when an input is missing.
+
+7.2 Result on the stand-ins
+---------------------------
+
+The following table gives the run of ``power_ratio.py
+--estimate-parasitics`` on the stand-ins of section 7.2, with wires
+estimated from their placement. All three runs passed the testbench on the
+netlist. Power is in mW at the typical corner.
+
+========= ======== ======== ======== ========== ======== ============= =====
+Mode      Top      u_span_a u_span_b Standard   SRAMs    Share of full Limit
+                                     cells                load
+========= ======== ======== ======== ========== ======== ============= =====
+Full load 1.122    26.641   26.607   54.370     25.927   100.0%
+Idle      0.835    0.010    0.010    0.855      0.002    1.6%          15%
+One span  0.981    26.087   0.010    27.078     6.372    49.8%         45%
+========= ======== ======== ======== ========== ======== ============= =====
+
+The idle figure passes, since the span-level gates stop both spans' clocks
+and each span draws only its 10 uW of leakage. The top's flops on the
+ungated ``clk_core`` make most of the 0.835 mW. The one-span figure fails at
+49.8%. Span A in data mode draws 26.087 mW, 98% of a span in training, so
+span A alone is 48.0% of full load, above the limit before the top is
+counted. Its SRAM power halves in data mode (6.371 mW against 12.964 mW),
+but that is not part of the ratio. Note that in the one_span run span A
+enters data mode on the silent line, as the testbench's table of runs says,
+so its receiver works on the echo alone. Whether data mode with a far-end
+signal draws less has not been measured.
+
+The following table gives the times of that run, whose simulations and
+power sessions ran three at a time. The workload run is the longest,
+because all of its 1.32 ms is at full load.
+
+============================================ ==========
+Step                                         Time (s)
+============================================ ==========
+Verilator build of the netlist               323
+Run workload on the netlist (1.32 ms)        465
+Run one_span on the netlist (0.90 ms)        136
+Run idle on the netlist (1.58 ms)            27
+Netlists, cell models and 9 power sessions   22
+All, the runs side by side                   810
+============================================ ==========
+
+7.3 Bad Cases of Flat Timing and Power
+--------------------------------------
+
+The following table gives the bad case of each check and the result of
+``make -f flow/own_power_timing.mk own-power-timing-bad``, which fails when
+either check passes its bad case or fails it for another reason than the
+case's own. The power ratio's bad case simulates the databases that the
+make variables name, so it was run on the stand-ins of section 7.2 with
+``POWER_BAD=--estimate-parasitics``.
+
+============= ========================================= ===================================
+Check         Bad case                                  Result
+============= ========================================= ===================================
+flat_timing   ``flat_timing_bad/``, written by          FAIL, setup slack -1.230 ns
+              ``scripts/flat_timing/make_bad_case.py``. (``u_span_b>top``) and -1.129 ns
+              Two spans of one flop and 24 buffers      (``u_span_a>top``), and
+              under a 1 ns clock, with the net of       ``buffer_7/X`` of both spans
+              ``buffer_7`` left out of the span's SPEF  without parasitics
+power_ratio   ``power_ratio_bad/runs.toml``, the idle   FAIL, idle 96.1% of full load
+              window taken in the workload run          (52.264 mW against 54.370 mW),
+                                                        in 736 s
+============= ========================================= ===================================
+
+Both bad cases are under ``tests/cases/own_checks/``.
+
+7.4 Not Run for Flat Timing and Power
+-------------------------------------
+
+Neither check has run on the final databases, which do not exist yet, so
+no figure above is a sign-off figure. The following was not checked:
+
+* The SPEF path of both scripts on routed parasitics. The flat sessions
+  read SPEF only in the bad case, whose SPEFs are written by hand, and the
+  power sessions read none.
+* Whether OpenSTA joins the top's and the span's parasitics exactly at the
+  span pins. A top net left out of the top's SPEF was reported as a partly
+  annotated span driver in a trial of the bad case, so the boundary is seen,
+  but the delays were not compared with a flat extraction.
+* Flat timing with the top's clock tree, since the top stand-in is placed
+  only.
+* Power with a far-end signal in data mode, power at any corner other than
+  typical, and glitch power, which the zero-delay simulation cannot show.
+  The SAIF's high time is limited to the window, which is exact for the
+  toggle counts and approximate for the state of a signal before the
+  window.
+* The testbench marks no window itself. The windows follow its ring writes
+  and its ``WORKLOAD_SYMBOLS`` and ``ONE_SPAN_SYMBOLS``, and were placed for
+  the testbench as read for these runs. A change in the order of its
+  accesses can move them.
+
+8. Bad Cases
 ============
 
 The following table gives the bad case of each check, under
@@ -345,7 +632,7 @@ flat_utilization      ``utilization_bad/``, DEFs of a small span and    FAIL, 89
 reset_xcheck          ``--no-reset``, ``rst_n`` never asserted          FAIL, 2,600 X samples
 ===================== ================================================= ==================================
 
-7. Not Run
+9. Not Run
 ==========
 
 The clock gate share has not been measured on the netlist after the clock

@@ -1,0 +1,78 @@
+# ============================================================================
+# own_power_timing.mk : flat timing and power ratio checks
+# ============================================================================
+
+PT_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PT_BUILD  ?= $(PT_ROOT)/build/own_checks
+PT_CASES  := $(PT_ROOT)/tests/cases/own_checks
+PT_PYTHON ?= python3
+PT_TOP    := $(PT_ROOT)/build/flow/h2r_top/results/ihp-sg13g2/h2r_top/base
+PT_SPAN   := $(PT_ROOT)/build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base
+
+# ----------------------------------------------------------------------------
+# Inputs, the final databases of both levels
+# ----------------------------------------------------------------------------
+PT_TOP_NETLIST  ?= $(PT_TOP)/6_final.v
+PT_SPAN_NETLIST ?= $(PT_SPAN)/6_final.v
+PT_TOP_SPEF     ?= $(PT_TOP)/6_final.spef
+PT_SPAN_SPEF    ?= $(PT_SPAN)/6_final.spef
+PT_TOP_DB       ?= $(PT_TOP)/6_final.odb
+PT_SPAN_DB      ?= $(PT_SPAN)/6_final.odb
+PT_SPAN_LIB     ?= $(PT_ROOT)/build/flow/h2r_span/abstract/h2r_span_typ.lib
+PT_JOBS         ?= 3
+
+FLAT_TIMING = $(PT_PYTHON) $(PT_ROOT)/scripts/flat_timing/flat_timing.py --jobs $(PT_JOBS)
+POWER_RATIO = $(PT_PYTHON) $(PT_ROOT)/scripts/power_ratio/power_ratio.py --jobs $(PT_JOBS) \
+              --top-db $(PT_TOP_DB) --span-db $(PT_SPAN_DB) --span-lib $(PT_SPAN_LIB)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+.PHONY: own-power-timing own-flat-timing own-power-ratio own-power-timing-bad
+
+own-power-timing: own-flat-timing own-power-ratio
+
+own-flat-timing:
+	mkdir -p $(PT_BUILD)
+	$(FLAT_TIMING) --top-netlist $(PT_TOP_NETLIST) --span-netlist $(PT_SPAN_NETLIST) \
+	  --top-spef $(PT_TOP_SPEF) --span-spef $(PT_SPAN_SPEF) --out $(PT_BUILD)/flat_timing \
+	  > $(PT_BUILD)/flat_timing.log 2>&1; status=$$?; cat $(PT_BUILD)/flat_timing.log; exit $$status
+
+own-power-ratio:
+	mkdir -p $(PT_BUILD)
+	$(POWER_RATIO) --top-spef $(PT_TOP_SPEF) --span-spef $(PT_SPAN_SPEF) --out $(PT_BUILD)/power_ratio \
+	  > $(PT_BUILD)/power_ratio.log 2>&1; status=$$?; cat $(PT_BUILD)/power_ratio.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+# Each check must fail on its bad case, and for the bad case's reason: a
+# pass, or a failure for any other reason, means the check has gone blind.
+# The power ratio's bad case simulates the databases given above. POWER_BAD
+# can add options to that run, such as those of a stand-in.
+POWER_BAD ?= --top-spef $(PT_TOP_SPEF) --span-spef $(PT_SPAN_SPEF)
+
+own-power-timing-bad:
+	mkdir -p $(PT_BUILD)/bad
+	@blind=0; \
+	$(FLAT_TIMING) --top-netlist $(PT_CASES)/flat_timing_bad/top.v --span-netlist $(PT_CASES)/flat_timing_bad/span.v \
+	  --top-spef $(PT_CASES)/flat_timing_bad/top.spef --span-spef $(PT_CASES)/flat_timing_bad/span.spef \
+	  --sdc-dir $(PT_CASES)/flat_timing_bad --modes func --corners typ_1p20V_25C \
+	  --out $(PT_BUILD)/bad/flat_timing > $(PT_BUILD)/bad/flat_timing.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "own-power-timing-bad: flat_timing passed its bad case"; blind=1; \
+	elif grep -q "setup wns" $(PT_BUILD)/bad/flat_timing.log && grep -q "without parasitics" $(PT_BUILD)/bad/flat_timing.log; then \
+	  echo "own-power-timing-bad: flat_timing failed as expected: $$(tail -1 $(PT_BUILD)/bad/flat_timing.log)"; \
+	else \
+	  echo "own-power-timing-bad: flat_timing failed for another reason: $$(tail -1 $(PT_BUILD)/bad/flat_timing.log)"; blind=1; \
+	fi; \
+	$(POWER_RATIO) $(POWER_BAD) --runs $(PT_CASES)/power_ratio_bad/runs.toml --out $(PT_BUILD)/bad/power_ratio \
+	  > $(PT_BUILD)/bad/power_ratio.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "own-power-timing-bad: power_ratio passed its bad case"; blind=1; \
+	elif grep -q "^FAIL  idle: standard-cell power" $(PT_BUILD)/bad/power_ratio.log; then \
+	  echo "own-power-timing-bad: power_ratio failed as expected: $$(grep '^FAIL  idle' $(PT_BUILD)/bad/power_ratio.log)"; \
+	else \
+	  echo "own-power-timing-bad: power_ratio failed for another reason: $$(tail -1 $(PT_BUILD)/bad/power_ratio.log)"; blind=1; \
+	fi; \
+	exit $$blind
