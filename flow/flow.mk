@@ -133,14 +133,20 @@ flow-span-final: flow-span-route
 	  -- $(SPAN_ORFS) do-finish do-gds
 
 # Each corner's view is written in a session of its own, because with several
-# corners loaded every view gets the slow clock-to-output.
-span-abstract: flow-span-final
-	$(STAGE) --stamp $(SPAN_STAMPS)/abstract --after $(SPAN_STAMPS)/final \
+# corners loaded every view gets the slow clock-to-output. SPAN_VIEW_STAGE=4_cts
+# gives early views from the clock tree database, with placement parasitics,
+# so that the top can be built while the span routes.
+SPAN_VIEW_STAGE ?= 6_final
+SPAN_VIEW_AFTER  = $(if $(filter 6_final,$(SPAN_VIEW_STAGE)),final,cts)
+
+span-abstract: flow-span-$(SPAN_VIEW_AFTER)
+	$(STAGE) --stamp $(SPAN_STAMPS)/abstract --after $(SPAN_STAMPS)/$(SPAN_VIEW_AFTER) \
 	  --outputs $(SPAN_ABSTRACT)/h2r_span.lef $(SPAN_ABSTRACT)/h2r_span_slow.lib \
 	            $(SPAN_ABSTRACT)/h2r_span_fast.lib $(SPAN_ABSTRACT)/h2r_span_typ.lib \
 	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(SCRIPTS)/abstract.sh $(SCRIPTS)/write_views.tcl \
 	            $(H2R_ROOT)/constraints/h2r_span/func.sdc \
-	  -- $(H2R_ROOT)/flow/scripts/abstract.sh $(SPAN_RESULTS) $(SPAN_ABSTRACT) $(SCRIPTS)/write_views.tcl $(SPAN_ORFS)
+	  -- $(H2R_ROOT)/flow/scripts/abstract.sh $(SPAN_RESULTS) $(SPAN_ABSTRACT) $(SCRIPTS)/write_views.tcl \
+	       $(SPAN_VIEW_STAGE) $(SPAN_ORFS)
 
 # ----------------------------------------------------------------------------
 # h2r_top
@@ -188,7 +194,7 @@ flow-top-place: flow-top-gpl
 flow-top-cts: flow-top-place
 	$(STAGE) --stamp $(TOP_STAMPS)/cts --after $(TOP_STAMPS)/place \
 	  --outputs $(TOP_RESULTS)/4_cts.odb \
-	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(CTS_HOOKS) \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(SCRIPTS)/post_cts_top.tcl \
 	  -- $(TOP_ORFS) do-cts
 
 flow-top-grt: flow-top-cts

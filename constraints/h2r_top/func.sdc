@@ -39,18 +39,12 @@ set_timing_derate -late  1.05 -net_delay
 # Test controls
 # ----------------------------------------------------------------------------
 # Scan is off. BIST runs in its own mode with the mode bits held at 1.
+# scan_en is held at 0 in the flow too: the top's chains cross into the DAC
+# and converter clock domains, whose scan data paths are not functional and
+# must not be repaired against the core clock. Shift is timed in its own
+# mode.
 set_case_analysis 0 [get_ports scan_mode]
-
-# The flow leaves scan_en free, so that the stitched chains get hold repair.
-# Sign-off holds it at 0 in this mode.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-} else {
-    # scan_en only changes in shift, which sign-off times at 50 ns. A
-    # multicycle would lose to the crossing bounds below, so the flow drops
-    # its setup checks here and keeps hold.
-    set_false_path -setup -from [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Crossings

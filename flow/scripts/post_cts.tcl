@@ -3,9 +3,11 @@
 # ============================================================================
 
 # at_mean_arrival picks its reference register once the tree exists, so the
-# constraints are read again before timing repair.
+# constraints are read again before timing repair. Reading them makes the
+# clocks ideal again, so they are propagated once more.
 set ::clock_tree_built 1
 read_sdc $::env(H2R_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Paths as the tree left them, for triage

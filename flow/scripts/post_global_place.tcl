@@ -37,4 +37,27 @@ foreach channel $channels {
 }
 puts "post_global_place: $moved cells moved into their channels"
 
+# Tie cells were added after synthesis, so they have no channel of their
+# own: each goes to the cell that it holds.
+set ties 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_tie* [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if { [$sink getInst] ne $inst } {
+        $inst setLocation {*}[[$sink getInst] getLocation]
+        incr ties
+        break
+      }
+    }
+  }
+}
+puts "post_global_place: $ties tie cells moved to their loads"
+
 source $::env(H2R_ROOT)/flow/scripts/scan_stitch.tcl

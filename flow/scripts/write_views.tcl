@@ -3,14 +3,19 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+set stage $::env(H2R_VIEW_STAGE)
+load_design $stage.odb $stage.sdc
 
 # The functional constraints are read again in views form, in which the
 # clock port has no driving cell: the timing model would otherwise count
 # that cell into every arc.
 set ::clock_tree_built 1
 read_sdc $::env(H2R_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if { $stage eq "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
