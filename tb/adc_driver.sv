@@ -41,6 +41,9 @@ module adc_driver #(
     int          echo_peak;
     int          error_count;
 
+    // Constant added to every sample, set by the test
+    int          dc_offset;
+
     echo_path u_echo (
         .rst_n        (rst_n),
         .word_count   (word_count),
@@ -63,6 +66,7 @@ module adc_driver #(
         sample        = '0;
         echo_peak     = 0;
         error_count   = 0;
+        dc_offset     = 0;
     end
 
     function automatic longint now_ps();
@@ -150,7 +154,7 @@ module adc_driver #(
             echo_value = u_echo.echo_at(capture_ps);
             if (echo_value > echo_peak) echo_peak = echo_value;
             if (-echo_value > echo_peak) echo_peak = -echo_value;
-            value = far_value + echo_value;
+            value = far_value + echo_value + dc_offset;
             if (value > 32767) value = 32767;
             if (value < -32768) value = -32768;
             sample = value[15:0];

@@ -92,6 +92,16 @@ module dac_monitor #(
         expect_zero = 1'b0;
     endtask
 
+    // No check is made while the test runs the chip in scan mode, where the
+    // DAC clock is clk_core
+    bit suspended;
+
+    initial suspended = 1'b0;
+
+    task automatic suspend();
+        suspended = 1'b1;
+    endtask
+
     // The top's mask may close between the two loads of one symbol, so the
     // test allows one pair whose second word is 0 around a disable or reset.
     bit cut_allowed;
@@ -129,7 +139,7 @@ module dac_monitor #(
         longint change_ps;
         change_ps = now_ps();
         #0.001;
-        if (rst_n && change_ps > reset_release_ps && change_ps != last_fall_ps) begin
+        if (rst_n && !suspended && change_ps > reset_release_ps && change_ps != last_fall_ps) begin
             fail(0, $sformatf("outputs changed at %0d ps, away from a falling edge of the DAC clock",
                               change_ps));
         end
@@ -161,6 +171,23 @@ module dac_monitor #(
         payload_clear   = 1'b0;
     end
 
+    // Precoder taps P_1 to P_96 set by the test, and the samples sent,
+    // newest first
+    int          precoder_tap [97];
+    bit          precoding;
+    logic [11:0] sent [96];
+
+    initial begin
+        precoding = 1'b0;
+        foreach (precoder_tap[i]) precoder_tap[i] = 0;
+        foreach (sent[i]) sent[i] = '0;
+    end
+
+    task automatic set_precoder_tap(int index, int value);
+        precoder_tap[index] = value;
+        precoding           = 1'b1;
+    endtask
+
     // Transmit sequence checks
     int          previous_kind;
     logic [3:0]  trellis_state;
@@ -190,7 +217,8 @@ module dac_monitor #(
             clock_seen    = 1'b0;
             previous_kind = KIND_IDLE;
             line_bits     = 0;
-        end else begin
+            foreach (sent[i]) sent[i] = '0;
+        end else if (!suspended) begin
             check_clock();
             if (dac_frame) begin
                 if (nibble_index != 0 && nibble_index != 4) begin
@@ -272,15 +300,39 @@ module dac_monitor #(
 
     // Symbol classification
     // With the precoder taps at 0 a data sample is 128 a with a odd, a
-    // training sample is +-1024 and an idle sample is 0.
+    // training sample is +-1024 and an idle sample is 0. With taps set, a
+    // data sample plus the precoder sum over the samples sent before it is
+    // 128 a modulo 4096. A symbol after a data symbol is taken as data,
+    // because a precoded sample may equal an idle or training value.
     task automatic emit_symbol(logic [15:0] value, longint time_ps);
         logic signed [11:0] sample;
+        logic signed [11:0] carried;
+        longint             sum;
         int                 amplitude;
         int                 level;
         int                 kind;
         sample = value[15:4];
         level  = 0;
-        if (sample == 12'sd0) begin
+        sum    = 0;
+        for (int k = 1; k <= 96; k++) begin
+            sum += longint'(precoder_tap[k]) * longint'($signed(sent[k-1]));
+        end
+        carried = 12'(int'(sample) + int'((sum + 64'sd2097152) >>> 22));
+        for (int i = 95; i > 0; i--) begin
+            sent[i] = sent[i-1];
+        end
+        sent[0] = sample;
+        if (precoding && (previous_kind == KIND_DATA
+                          || !(sample == 12'sd0 || sample == 12'sd1024 || sample == -12'sd1024))) begin
+            if (carried[7:0] == 8'h80) begin
+                kind      = KIND_DATA;
+                amplitude = int'(carried) / 128;
+                level     = (amplitude + 15) / 2;
+            end else begin
+                kind = KIND_OTHER;
+                fail(6, $sformatf("precoded sample %0d carries %0d, no data value", sample, carried));
+            end
+        end else if (sample == 12'sd0) begin
             kind = KIND_IDLE;
         end else if (sample == 12'sd1024 || sample == -12'sd1024) begin
             kind = KIND_TRAINING;

@@ -31,6 +31,30 @@ module h2r_tb;
     localparam real TAIL_SUM_HIGH    = 1.2;
     localparam real TAIL_LAST_LOW    = 0.6;
 
+    // Constant-line FFE probe per span: ADC level, MU (MU_ECHO 15, MU_FFE 5
+    // and 1), LOOP with both timing shifts at 15, ADAPT, the symbols of
+    // training on the level before data mode, and the data symbols
+    localparam int          PROBE_LEVEL [2]    = '{-1800, 421};
+    localparam logic [31:0] PROBE_MU [2]       = '{32'h0000_0C5F, 32'h0000_0C1F};
+    localparam logic [31:0] PROBE_LOOP         = 32'h0000_00FF;
+    localparam logic [31:0] PROBE_ADAPT [2]    = '{32'h2, 32'h1};
+    localparam real         PROBE_FILL_SYMBOLS = 25.0;
+    localparam real         PROBE_SYMBOLS      = 30.0;
+
+    // Limits of the probe on the slicer error and on the spread of the taps
+    localparam int          PROBE_ERROR_LIMIT  = 128;
+    localparam int          PROBE_SPREAD       = 1024;
+
+    // Core cycles checked after rst_n in scan mode
+    localparam int          SCAN_CHECK_CYCLES  = 40;
+
+    // Precoder taps of span B in the disable run (P_k / 2^22)
+    localparam int          PRECODER_INDEX [3] = '{1, 2, 96};
+    localparam int          PRECODER_VALUE [3] = '{655360, -360448, 74565};
+
+    // Symbol kind of a data symbol in the DAC monitors
+    localparam int          SYMBOL_DATA        = 2;
+
     localparam logic [1:0] CHIP   = 2'd0;
     localparam logic [1:0] SPAN_A = 2'd1;
     localparam logic [1:0] SPAN_B = 2'd2;
@@ -346,7 +370,7 @@ module h2r_tb;
             total++;
         end
         if (total == 0) begin
-            $display("bench: %s made %0d checks", test_name, checks);
+            note($sformatf("%s made %0d checks", test_name, checks));
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL %s: %0d failures in %0d checks", test_name, total, checks);
@@ -370,6 +394,12 @@ module h2r_tb;
         irq_quiet_from_ps = 0;
     end
 
+    longint irq_rise_ps;
+
+    initial irq_rise_ps = 0;
+
+    always @(posedge ring_irq) irq_rise_ps = now_ps();
+
     always @(posedge clk_ring) begin
         if (started && rst_n) begin
             if (!scan_mode && scan_out !== 2'b00) begin
@@ -378,6 +408,33 @@ module h2r_tb;
             if (!irq_allowed && now_ps() > irq_quiet_from_ps && ring_irq !== 1'b0) begin
                 fail("ring_irq high with every interrupt masked");
             end
+        end
+    end
+
+    // Payload triplets of clear data symbols on each DAC against one value
+    bit         pattern_watch;
+    logic [2:0] pattern_expected;
+    int         pattern_good [2];
+    int         pattern_bad [2];
+
+    initial begin
+        pattern_watch    = 1'b0;
+        pattern_expected = 3'b000;
+        pattern_good     = '{0, 0};
+        pattern_bad      = '{0, 0};
+    end
+
+    always @(a_symbol_count) begin
+        if (pattern_watch && a_symbol_kind == SYMBOL_DATA && a_symbol_clear) begin
+            if (a_symbol_triplet == pattern_expected) pattern_good[0]++;
+            else pattern_bad[0]++;
+        end
+    end
+
+    always @(b_symbol_count) begin
+        if (pattern_watch && b_symbol_kind == SYMBOL_DATA && b_symbol_clear) begin
+            if (b_symbol_triplet == pattern_expected) pattern_good[1]++;
+            else pattern_bad[1]++;
         end
     end
 
@@ -1173,7 +1230,13 @@ module h2r_tb;
         write_reg(SPAN_A, ADAPT, 32'h5);
         write_reg(CHIP, IRQ_MASK, 32'h1);
         write_reg(SPAN_A, TAP0 + 12'd100, 32'h0012_3456);
-        wait_symbols(100.0);
+
+        // Precoder and spare words of u_eq, which the clear reaches through
+        // port B only. The precoder is not used in training.
+        write_reg(SPAN_A, EQ + 12'd256, 32'h0034_5678);
+        write_reg(SPAN_A, EQ + 12'd511, 32'h00AB_CDEF);
+        write_reg(SPAN_B, EQ + 12'd300, 32'h0076_5432);
+        wait_symbols(93.0);
 
         // rst_n alone in traffic, released between ring edges
         #(0.37 * symbol_ns);
@@ -1194,19 +1257,130 @@ module h2r_tb;
         expect_reg(SPAN_A, ADAPT,   32'h8, 32'hFFFF_FFFF, "span A ADAPT after rst_n");
         expect_reg(SPAN_A, TAP0 + 12'd100, 32'h0, 32'hFFFF_FFFF, "span A TAP0 word 100 after rst_n");
         expect_reg(SPAN_A, EQ + 12'd8, CURSOR_GAIN, 32'hFFFF_FFFF, "span A FFE cursor after rst_n");
+        expect_reg(SPAN_A, EQ + 12'd256, 32'h0, 32'hFFFF_FFFF, "span A precoder word 256 after rst_n");
+        expect_reg(SPAN_A, EQ + 12'd511, 32'h0, 32'hFFFF_FFFF, "span A EQ word 511 after rst_n");
+        expect_reg(SPAN_B, EQ + 12'd300, 32'h0, 32'hFFFF_FFFF, "span B precoder word 300 after rst_n");
         expect_reg(SPAN_B, MODE,    32'h0, 32'hFFFF_FFFF, "span B MODE after rst_n");
         expect_reg(SPAN_B, ECHO_COUNT, 32'h0, 32'hFFFF_FFFF, "span B ECHO_COUNT after rst_n");
 
-        // Training again from the cleared state
+        // Training again from the cleared state on a constant line with no
+        // echo. Span B's level is below 512, where MU_ECHO 15 keeps its echo
+        // taps at 0. Span A takes its level only for the last symbols before
+        // data mode, which fill the FFE line, because its echo taps drift.
+        u_adc_a.u_echo.clear_taps();
+        u_adc_b.u_echo.clear_taps();
+        u_adc_b.dc_offset = PROBE_LEVEL[1];
+        for (int span = 0; span < 2; span++) begin
+            write_reg(span_target(span), MU, PROBE_MU[span]);
+            write_reg(span_target(span), LOOP, PROBE_LOOP);
+            write_reg(span_target(span), ADAPT, PROBE_ADAPT[span]);
+        end
         u_dac_a.release_zero();
         u_dac_b.release_zero();
         set_mode(SPAN_A, MODE_TRAINING);
         set_mode(SPAN_B, MODE_TRAINING);
-        wait_symbols(120.0);
+        wait_symbols(120.0 - PROBE_FILL_SYMBOLS);
+        u_adc_a.dc_offset = PROBE_LEVEL[0];
+        wait_symbols(PROBE_FILL_SYMBOLS);
         check(u_dac_a.training_checked > 50 && u_dac_b.training_checked > 50,
               "training sequence after rst_n not seen on both DACs");
         read_reg(SPAN_A, ECHO_COUNT, data);
         check(data > 32'd150 && data < 32'd300, $sformatf("span A ECHO_COUNT %0d after rst_n", data));
+
+        // Data mode on the constant line, where the FFE taps must settle at
+        // a zero update
+        set_mode(SPAN_A, MODE_DATA);
+        set_mode(SPAN_B, MODE_DATA);
+        wait_symbols(PROBE_SYMBOLS);
+        for (int span = 0; span < 2; span++) begin
+            check_ffe_settled(span);
+        end
+        check_scan_reset();
+    endtask
+
+    // ========================================================================
+    // DAC outputs after rst_n in scan mode
+    // ========================================================================
+
+    // In scan mode every domain takes rst_n from the pad and the DAC clock is
+    // clk_core, so rst_n clears the serializers at once. The pulse falls and
+    // rises while clk_core is high, during a word load, so the word register
+    // and the frame flag hold a data word when it comes. The spans are
+    // disabled by the same reset, so every DAC nibble after it is 0. The
+    // frame flag is 0 until the first load, which dac_load allows from the
+    // second clk_core edge after the release.
+    task automatic check_scan_reset();
+        int bad;
+        u_dac_a.suspend();
+        u_dac_b.suspend();
+        scan_mode = 1'b1;
+        @(posedge dac_a_frame);
+        @(posedge clk_core);
+        #(core_period_ns / 8.0);
+        rst_n = 1'b0;
+        #(core_period_ns / 8.0);
+        rst_n = 1'b1;
+        bad = 0;
+        for (int cycle = 0; cycle < SCAN_CHECK_CYCLES; cycle++) begin
+            @(negedge clk_core);
+            #(core_period_ns / 4.0);
+            if (dac_a_data !== 4'h0 || dac_b_data !== 4'h0
+                || (cycle < 2 && (dac_a_frame !== 1'b0 || dac_b_frame !== 1'b0))) begin
+                bad++;
+            end
+        end
+        scan_mode = 1'b0;
+        check(bad == 0, $sformatf("DAC pins not 0 in %0d of %0d cycles after rst_n in scan mode",
+                                  bad, SCAN_CHECK_CYCLES));
+    endtask
+
+    // ========================================================================
+    // FFE on a constant line
+    // ========================================================================
+
+    // A constant r gives every FFE line sample the same value, so all 32
+    // taps take the same step and differ from their reset values by one
+    // common offset. Training does not adapt, since the slicer input lies
+    // below the plausible range. In data mode the taps move until the
+    // slicer error rounds to g = 0, or to within one step of the slicer
+    // input around that point. Span A's level gives asr(r, 4) = -113, whose
+    // radix-4 digits include -2 in bits 7 to 5, and span B's level has bit 5
+    // set. The echo taps of span A drift by 4 per sweep at its level, which
+    // leaves a few counts on r, so the taps are compared within a margin.
+    // Slicer error of data mode for a common tap offset
+    function automatic int probe_error(int offset, int level);
+        longint acc;
+        longint q;
+        acc = longint'(level) * longint'(8192 + 32 * (offset >>> 8));
+        q   = (acc + 1024) >>> 11;
+        if (q > 524287) q = 524287;
+        if (q < -524288) q = -524288;
+        return int'(q[11:0]) - 2048;
+    endfunction
+
+    function automatic bit near(int first, int second, int limit);
+        return first - second <= limit && second - first <= limit;
+    endfunction
+
+    task automatic check_ffe_settled(int span);
+        logic [1:0] target;
+        int         words [3];
+        int         offset;
+        int         error;
+        target = span_target(span);
+        read_tap(target, EQ + 12'd0, words[0]);
+        read_tap(target, EQ + 12'd8, words[1]);
+        read_tap(target, EQ + 12'd31, words[2]);
+        offset = words[0];
+        error  = probe_error(offset, PROBE_LEVEL[span]);
+        note($sformatf("%s FFE taps 0, 8, 31 at level %0d: %0d %0d %0d, slicer error %0d",
+                       span_name(target), PROBE_LEVEL[span], words[0], words[1], words[2], error));
+        check(near(words[1] - int'(CURSOR_GAIN), offset, PROBE_SPREAD)
+              && near(words[2], offset, PROBE_SPREAD),
+              $sformatf("%s FFE taps moved apart on a constant line", span_name(target)));
+        check(offset != 0 && near(error, 0, PROBE_ERROR_LIMIT),
+              $sformatf("%s FFE offset %0d leaves a slicer error of %0d on a constant line",
+                        span_name(target), offset, error));
     endtask
 
     // ========================================================================
@@ -1531,6 +1705,8 @@ module h2r_tb;
     task automatic test_bist();
         bit          ok;
         logic [31:0] data;
+        longint      start_ps;
+        real         run_ns;
 
         load_case("workload", ok);
         if (!ok) return;
@@ -1549,10 +1725,23 @@ module h2r_tb;
         expect_reg(SPAN_A, MODE, 32'h0, 32'h3, "MODE written in BIST mode");
         write_reg(SPAN_A, SPAN_MASK, 32'h2);
         write_reg(SPAN_B, SPAN_MASK, 32'h2);
+        irq_allowed = 1'b1;
+        write_reg(CHIP, IRQ_MASK, 32'h1);
+        irq_rise_ps = 0;
         write_reg(SPAN_A, BIST_CTRL, 32'h1);
+        start_ps = u_ring.request_end_ps;
         write_reg(SPAN_B, BIST_CTRL, 32'h1);
         wait_status(SPAN_A, 5, 1'b1, 160.0, "span A BIST not done");
         wait_status(SPAN_B, 5, 1'b1, 160.0, "span B BIST not done");
+
+        // A run takes 10,246 cycles from bist_start to bist_done. The start
+        // follows the last request bit by about two ring cycles, and
+        // ring_irq follows bist_done by four core cycles and three ring edges.
+        run_ns = real'(irq_rise_ps - start_ps) / 1000.0;
+        note($sformatf("span A BIST done interrupt %0.1f ns after the start request", run_ns));
+        check(irq_rise_ps > start_ps && run_ns > 10246.0 * core_period_ns
+              && run_ns < 10246.0 * core_period_ns + 12.0 * RING_PERIOD_NS,
+              $sformatf("span A BIST run took %0.1f ns, not 10,246 cycles", run_ns));
         for (int span = 0; span < 2; span++) begin
             logic [1:0] target;
             target = (span == 0) ? SPAN_A : SPAN_B;
@@ -1564,6 +1753,9 @@ module h2r_tb;
         write_reg(SPAN_A, SPAN_IRQ, 32'h2);
         write_reg(SPAN_B, SPAN_IRQ, 32'h2);
         expect_reg(CHIP, IRQ_STATUS, 32'h0, 32'h3, "chip IRQ_STATUS after clear");
+        write_reg(CHIP, IRQ_MASK, 32'h0);
+        irq_quiet_from_ps = now_ps() + 1000000;
+        irq_allowed = 1'b0;
         write_reg(SPAN_A, SPAN_MASK, 32'h0);
         write_reg(SPAN_B, SPAN_MASK, 32'h0);
         write_reg(CHIP, BIST_MODE, 32'h0);
@@ -1608,17 +1800,51 @@ module h2r_tb;
     task automatic test_disable();
         bit          ok;
         longint      off_ps;
+        longint      data_ps;
         logic [31:0] data;
 
         // Both spans go to data mode during the silent far-end period, so
         // the stores carry decisions of a silent line. The disable only
-        // needs traffic on the store link, not a trained receiver.
-        bring_up("data", 1'b0, ok);
+        // needs traffic on the store link, not a trained receiver. The echo
+        // is left out, so every slicer input is exactly 0.
+        load_case("data", ok);
         if (!ok) return;
-        wait_symbols(20.0);
+        u_adc_a.u_echo.clear_taps();
+        u_adc_b.u_echo.clear_taps();
+        release_reset(1'b1);
+        enable_spans(2'b11);
+        start_training(0, 1'b0);
+        start_training(1, 1'b0);
+        set_payload_timing();
+
+        // Span B precodes in data mode, and its DAC monitor takes the
+        // precoder sum off again
+        for (int i = 0; i < 3; i++) begin
+            write_reg(SPAN_B, EQ + 12'(255 + PRECODER_INDEX[i]), 32'(PRECODER_VALUE[i]));
+            u_dac_b.set_precoder_tap(PRECODER_INDEX[i], PRECODER_VALUE[i]);
+        end
         set_mode(SPAN_A, MODE_DATA);
         set_mode(SPAN_B, MODE_DATA);
-        wait_symbols(30.0);
+        data_ps = u_ring.request_end_ps;
+
+        // At v = 0 subsets 0 and 3 tie in every symbol and all path metrics
+        // stay equal, so the decoders trace back from state 0 and decide the
+        // line triplet 100, which descrambles to 001. The first 16 triplets
+        // come from the reset survivor memory, and the descrambler, the store
+        // and the other encoder add about 19 symbols.
+        #(real'(data_ps - now_ps()) / 1000.0 + 44.0 * symbol_ns);
+        pattern_expected = 3'b001;
+        pattern_watch    = 1'b1;
+        wait_symbols(10.0);
+        pattern_watch    = 1'b0;
+        note($sformatf("payload 001 from a silent line: %0d and %0d triplets, %0d and %0d others",
+                       pattern_good[0], pattern_good[1], pattern_bad[0], pattern_bad[1]));
+        for (int span = 0; span < 2; span++) begin
+            check(pattern_good[span] >= 8 && pattern_bad[span] == 0,
+                  $sformatf("%s DAC carries %0d payload triplets other than 001 and %0d of 001%s",
+                            span == 0 ? "span A" : "span B", pattern_bad[span], pattern_good[span],
+                            " from a silent line"));
+        end
         expect_reg(SPAN_A, STATUS, 32'h0000_0082, 32'h0000_0087, "span A STATUS before the disable");
         expect_reg(SPAN_B, STATUS, 32'h0000_0082, 32'h0000_0087, "span B STATUS before the disable");
 
