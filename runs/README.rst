@@ -67,6 +67,10 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 20  span, clock tree        -2.01    -271.50   0.05      not run  not run not read
 21  span, clock tree        -0.66    -3.50     0.05      not run  not run not read
 21  span, global route      stopped  stopped   stopped   16,144   not run not read
+22  span, clock tree        0.00     0.00      0.05      not run  not run not read
+22  span, global route      stopped  stopped   stopped   1,391    not run not read
+23  span, global route      -0.46    not read  0.05      0        not run not read
+23  span, routed (sign-off) -1.67    -33.45    -0.07     0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 Detailed routing was not run, so no DRC count exists.
