@@ -11,41 +11,36 @@ a Tomlinson-Harashima precoder. The chip has 55 pads and ten two-port SRAMs;
 the span partition `h2r_span` is hardened once and placed twice in the top
 `h2r_top`.
 
-![Placed h2r_span, run 12](runs/h2r_span_placed.png)
+![Routed h2r_span, run 23](runs/h2r_span_routed.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints
-and the flow through placement exist at full size; clock tree, routing,
-GDS and the whole sign-off run have not been run to completion, and
-gate-level simulation, coverage and mutants have not been run. The RTL is
-not frozen. The table gives the targets of the
-specification against what has been measured, with the run that measured
-each figure (runs/ holds the records).
+The design is **not signed off**. The span is routed to GDS (run 23) and
+fails sign-off's timing (setup -1.67 ns); the top has been taken through
+global route on early span views and its run to GDS with the final views
+had not finished when this was written. The RTL is not frozen. The table
+gives the targets of the specification against what has been measured,
+with the run that measured each figure (runs/ holds the records).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed span timing at the slow corner, 8.6296 ns with 5% OCV | WNS no worse than -0.43 ns | WNS -0.42 ns, TNS -1.96 ns | runs/ run 12 |
-| Placed top timing from the span abstract (estimate) | WNS >= 0 | setup +0.30 ns, hold +0.12 ns | runs/ run 13 |
-| Cells as placed, chip | about 31,000 | 69,203 (2 x 33,978 + 1,247) | runs/ runs 12 and 13 |
-| Echo lanes per span | 2 or 3, nearest 31,000 cells | 2 | runs/ run 13 |
-| Die | square | 3,029 um square (placement only) | runs/ run 13 |
-| Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 | `signoff run --only bench`, `test=workload` |
-| Decision interval, full load | <= 224.5 cycles | 224.0 | `signoff run --only bench`, `test=workload` |
-| ADC to other span's DAC latency, store centered | <= 40 symbols | 30.98 | `signoff run --only bench`, `test=data` |
-| Testbench runs passing on RTL | 12 of 12 | 11 of 12 (`test=reset_adc` fails, listed in signoff/pending) | `signoff run --only bench` |
-| Idle power ratio | <= 15% | not run | |
-| One-span power ratio | <= 45% | not run | |
-| Flops behind clock gates | >= 90% | 98.5% (96.2% without the span-level gates) | `make own-clock-gates`, netlists of runs 12 and 13 |
-| Flat core utilization | 52% at RTL freeze | 39.3% (die still sized to the span column) | `make own-utilization`, runs 12 and 13 |
-| No output X or Z after reset, four-state | none | none in 200 cycles | `make own-reset-xcheck` (Icarus, RTL) |
-| Static IR drop | <= 0.6% span, 1.0% top | span 0.44% (own estimate, not sign-off's) | runs/ run 09 |
-
-The chip places at more than twice the planned 31,000 cells. Each span
-holds 4,811 flops, most of them in the equalizer's sample line, the Viterbi
-decoder's survivor and metric registers, timing recovery, the rate
-converter and the write-back queue, and the span column and the die have
-grown with it (section 7 of the specification).
+| Routed span, sign-off setup at the slow corner, 5% OCV | >= 0 | -1.67 ns, 99 endpoints | runs/ run 23 |
+| Routed span, sign-off hold | >= 0 | -0.025 ns func fast, -0.067 ns shift | runs/ run 23 |
+| Span global route overflow | 0 | 0 | runs/ run 23 |
+| Span detailed route violations | 0 | 0 (one antenna violation left) | runs/ run 23 |
+| Top global route on early span views | no overflow, timing met | 0 overflow, no setup miss, hold +0.058 ns | runs/ run 23 views |
+| Testbench runs passing on RTL | 12 of 12 | 12 of 12 | `signoff run --only bench` |
+| Testbench time | 40 s | 51 to 57 s | `signoff run --only bench` |
+| Mutants caught, all / control | 85% / 70% | 80% / 90% | `signoff run --only mutants` |
+| Coverage, lines / branches | 90% / 90% | 97.5% / 97.3% | `signoff run --only coverage` |
+| Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 | `test=workload` |
+| Decision interval, full load | <= 224.5 cycles | 224.0 | `test=workload` |
+| ADC to other span's DAC latency, store centered | <= 40 symbols | 30.98 | `test=data` |
+| Idle power ratio | <= 15% | 1.6% (stand-in databases) | `make own-power-ratio` |
+| One-span power ratio | <= 45% | 49.8% (stand-in databases) | `make own-power-ratio` |
+| Scan chains shift and capture | every chain | pass on run 17 span and run 13 top | `make own-scan` |
+| Flops behind clock gates | >= 90% | 98.5% | `make own-clock-gates`, runs 12 and 13 |
+| Flat core utilization | 52% at RTL freeze | 39.3% | `make own-utilization`, runs 12 and 13 |
 
 ## Tools
 
