@@ -41,25 +41,25 @@ set outside [at_mean_arrival clk_core]
 
 # AFE side (adc_, dac_)
 set_input_delay  {*}$outside -max 5.0 [get_ports {adc_sample[*] adc_valid adc_hold}]
-set_input_delay  {*}$outside -min 0.2 [get_ports {adc_sample[*] adc_valid adc_hold}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {adc_sample[*] adc_valid adc_hold}]
 set_output_delay {*}$outside -max 5.0 [get_ports {dac_word[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {dac_word[*]}]
 
 # Register bus (reg_)
 set_input_delay  {*}$outside -max 5.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay  {*}$outside -min 0.2 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$outside -max 5.0 [get_ports {reg_rdata[*] reg_ack}]
 set_output_delay {*}$outside -min 0.0 [get_ports {reg_rdata[*] reg_ack}]
 
 # Span to span payload (xs_)
 set_input_delay  {*}$outside -max 5.0 [get_ports {xs_data_in[*] xs_ok_in xs_req_in}]
-set_input_delay  {*}$outside -min 0.2 [get_ports {xs_data_in[*] xs_ok_in xs_req_in}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {xs_data_in[*] xs_ok_in xs_req_in}]
 set_output_delay {*}$outside -max 5.0 [get_ports {xs_req_out xs_data_out[*] xs_ok_out}]
 set_output_delay {*}$outside -min 0.0 [get_ports {xs_req_out xs_data_out[*] xs_ok_out}]
 
 # Timer and control
 set_input_delay  {*}$outside -max 5.0 [get_ports {tx_sync enable}]
-set_input_delay  {*}$outside -min 0.2 [get_ports {tx_sync enable}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {tx_sync enable}]
 set_output_delay {*}$outside -max 5.0 [get_ports {irq idle}]
 set_output_delay {*}$outside -min 0.0 [get_ports {irq idle}]
 
@@ -67,8 +67,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {irq idle}]
 # rst_n comes from the top's clk_core reset synchronizer unregistered, so it
 # leaves 5.6 ns for the span's own reset tree.
 set_input_delay  {*}$outside -max 3.0 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0.2 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0.0 [get_ports rst_n]
 set_input_delay  {*}$outside -max 5.0 [get_ports {scan_en scan_in}]
-set_input_delay  {*}$outside -min 0.2 [get_ports {scan_en scan_in}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 5.0 [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]

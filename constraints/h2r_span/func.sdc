@@ -52,30 +52,33 @@ set_load 0.100 [all_outputs]
 # Every interface port is registered on both sides, and the wire between the
 # span edge and the top's register crosses at most the center channel and one
 # span width. The outside gets 5.0 ns of the 8.63 ns period.
+# The outside's least delay is taken as zero in every mode, as in shift: the
+# span then holds at its inputs whatever the top's wire, and the flow, which
+# reads only this file, repairs the hold that shift needs.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # AFE side (adc_, dac_)
 set_input_delay  {*}$outside -max 5.0 [get_ports {adc_sample[*] adc_valid adc_hold}]
-set_input_delay  {*}$outside -min 0.2 [get_ports {adc_sample[*] adc_valid adc_hold}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {adc_sample[*] adc_valid adc_hold}]
 set_output_delay {*}$outside -max 5.0 [get_ports {dac_word[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {dac_word[*]}]
 
 # Register bus (reg_)
 set_input_delay  {*}$outside -max 5.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay  {*}$outside -min 0.2 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$outside -max 5.0 [get_ports {reg_rdata[*] reg_ack}]
 set_output_delay {*}$outside -min 0.0 [get_ports {reg_rdata[*] reg_ack}]
 
 # Span to span payload (xs_)
 set_input_delay  {*}$outside -max 5.0 [get_ports {xs_data_in[*] xs_ok_in xs_req_in}]
-set_input_delay  {*}$outside -min 0.2 [get_ports {xs_data_in[*] xs_ok_in xs_req_in}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {xs_data_in[*] xs_ok_in xs_req_in}]
 set_output_delay {*}$outside -max 5.0 [get_ports {xs_req_out xs_data_out[*] xs_ok_out}]
 set_output_delay {*}$outside -min 0.0 [get_ports {xs_req_out xs_data_out[*] xs_ok_out}]
 
 # Timer and control
 set_input_delay  {*}$outside -max 5.0 [get_ports {tx_sync enable}]
-set_input_delay  {*}$outside -min 0.2 [get_ports {tx_sync enable}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {tx_sync enable}]
 set_output_delay {*}$outside -max 5.0 [get_ports {irq idle}]
 set_output_delay {*}$outside -min 0.0 [get_ports {irq idle}]
 
@@ -83,8 +86,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {irq idle}]
 # rst_n comes from the top's clk_core reset synchronizer unregistered, so it
 # leaves 5.6 ns for the span's own reset tree.
 set_input_delay  {*}$outside -max 3.0 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0.2 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0.0 [get_ports rst_n]
 set_input_delay  {*}$outside -max 5.0 [get_ports {scan_en scan_in}]
-set_input_delay  {*}$outside -min 0.2 [get_ports {scan_en scan_in}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 5.0 [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]

@@ -20,6 +20,7 @@ from plan_common import (ROW_HEIGHT, SITE_WIDTH, TRACK_X, TRACK_Y, cell_area_by_
 HALO = 20.0              # keep-out around every SRAM, and the outer (west) side
 STRIP = 150.0            # routing strip on the inner (east) side
 MOUTH = 20.0             # soft blockage at the ends of the lane and eq channels
+CLOCK_INNER = 60.0       # clock and reset pins lie within this of the core's inner edge
 MARGIN_X = 10 * SITE_WIDTH
 MARGIN_Y = ROW_HEIGHT
 MIN_ROWS_UM = 40.0       # least placeable height of a channel
@@ -49,7 +50,7 @@ CHANNEL_UNITS = [
 # of both lane sums and both lanes' read data.
 CHANNEL_UNITS_EQ_DOWN = [
     ("lane", r"^(g_lane|u_lane|echo_lane|u_tap|u_echo_ctrl\.(estimate|host_tap_rdata))"),
-    ("eq", r"^(u_echo_ctrl|u_hist|u_span_ctrl\.echo_cycle)"),
+    ("eq", r"^(u_echo_ctrl|u_hist|u_span_ctrl\.(echo_cycle|symbol_cycle_echo))"),
 ]
 
 # Channel of each SRAM's pins, for the vote that places the gates
@@ -327,8 +328,9 @@ def main():
         edge(groups["west_adc"] + groups["west_dac"], "west", core_y0 + ctrl_low + HALO, core_y0 + ctrl_high - HALO)
         edge(groups["east_bus"] + groups["east_payload"], "east",
              core_y0 + ctrl_low + HALO, core_y0 + ctrl_high - HALO)
-    # The clock and reset enter over the inner strip, next to the die's center line
-    edge(groups["north"], "north", strip_x0, core_x1)
+    # The clock and reset enter over the inner strip, within CLOCK_INNER of
+    # the inner corner, next to the die's center line
+    edge(groups["north"], "north", max(strip_x0, core_x1 - CLOCK_INNER), core_x1)
     rcbuf_right = core_x0 + places["rcbuf"]["x"] + places["rcbuf"]["width"]
     edge(groups["south"], "south", rcbuf_right + HALO, rcbuf_right + HALO + 40.0)
     placed = sum(len(names) for names in groups.values())

@@ -75,8 +75,13 @@ export H2R_CHANNELS           = $(PLAN_DIR)/channels.tcl
 export POST_GLOBAL_PLACE_TCL  = $(H2R_ROOT)/flow/scripts/post_global_place.tcl
 export SCAN_CHAIN_PORTS       = scan_in scan_out
 export SCAN_BAND_UM           = 30
-export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
+# Margins: run 23 lost 0.46 ns of setup from the tree to global route and
+# antenna repair, missed hold by 25 ps at sign-off after a 50 ps margin, and
+# broke slew and capacitance limits on the long crossing nets.
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.2
+export CAP_MARGIN             = 20
+export SLEW_MARGIN            = 20
 export TNS_END_PERCENT        = 100
 
 # ----------------------------------------------------------------------------

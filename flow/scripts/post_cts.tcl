@@ -10,6 +10,68 @@ read_sdc $::env(H2R_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock nets of fanout over the Liberty limit
+# The tree builder leaves some gate outputs and roots driving more than
+# eight clock pins (two buffers of fanout 16 and a gate of 26 pins at 199 ps
+# slew in run 23). Each such net's pins are split by location into groups of
+# at most eight, each behind a buffer of its own, so that every sink of the
+# net keeps the same number of stages.
+proc h2r_split_clock_fanout { limit buffer } {
+  set drivers [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *]
+  foreach cell [get_cells -quiet clkbuf_*] {
+    lappend drivers $cell
+  }
+  set split 0
+  foreach cell $drivers {
+    set out [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if { [llength $out] != 1 } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $out]
+    if { $net == "" } {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set count [llength $loads]
+    if { $count <= $limit } {
+      continue
+    }
+    set placed {}
+    foreach pin $loads {
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [[$iterm getInst] getBBox]
+      lappend placed [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for { set first 0 } { $first < $count } { incr first $size } {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        lappend pins [lindex $item 0]
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+      }
+      set x [expr {double($sum_x) / [llength $group] / $dbu}]
+      set y [expr {double($sum_y) / [llength $group] / $dbu}]
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y]
+    }
+    puts "post_cts: split [get_full_name $net] ([get_property $cell ref_name], $count clock pins) into $groups groups"
+    incr split
+  }
+  puts "post_cts: $split clock nets over a fanout of $limit split"
+  return $split
+}
+
+if { [h2r_split_clock_fanout 8 sg13g2_buf_4] > 0 } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Paths as the tree left them, for triage
 report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 \
   -fields {fanout cap slew} -format full_clock_expanded \

@@ -5,7 +5,10 @@
 module sram_2p #(
     parameter int DEPTH      = 256,
     parameter int WIDTH      = 32,
-    parameter int ADDR_WIDTH = $clog2(DEPTH)
+    parameter int ADDR_WIDTH = $clog2(DEPTH),
+    // March backgrounds, the low WIDTH bits of the BIST engine's
+    parameter logic [WIDTH-1:0] BIST_BACKGROUND_0 = '0,
+    parameter logic [WIDTH-1:0] BIST_BACKGROUND_1 = '0
 ) (
     input  logic                  clk,
     input  logic                  test_enable,
@@ -35,9 +38,11 @@ module sram_2p #(
     input  logic [ADDR_WIDTH-1:0] bist_b_addr,
     input  logic [WIDTH-1:0]      bist_b_wdata,
 
-    // BIST compare beside the SRAM
-    input  logic                  bist_check_b,
-    input  logic [WIDTH-1:0]      bist_expect,
+    // BIST compare beside the SRAM: port B's data (else port A's), the
+    // background and the inverted bit of the read two cycles earlier
+    input  logic                  bist_compare_port,
+    input  logic                  bist_compare_background,
+    input  logic                  bist_compare_bit,
     output logic                  bist_mismatch
 );
 
@@ -209,6 +214,23 @@ module sram_2p #(
     // read data has to cross the SRAM column to span_bist. The result is
     // used only in the cycle after a BIST read has returned, so it has no
     // reset.
+    // The engine's three control bits are registered here, so that only they
+    // cross the SRAM column, and the expected word is formed from them.
+    logic             bist_check_b;
+    logic             bist_background;
+    logic             bist_bit;
+    logic [WIDTH-1:0] bist_expect;
+
+    always_ff @(posedge clk) begin
+        if (bist_en) begin
+            bist_check_b    <= bist_compare_port;
+            bist_background <= bist_compare_background;
+            bist_bit        <= bist_compare_bit;
+        end
+    end
+
+    assign bist_expect = (bist_background ? BIST_BACKGROUND_1 : BIST_BACKGROUND_0) ^ {WIDTH{bist_bit}};
+
     always_ff @(posedge clk) begin
         if (bist_en) begin
             bist_mismatch <= (bist_check_b ? b_rdata : a_rdata) != bist_expect;

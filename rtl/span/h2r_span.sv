@@ -290,6 +290,10 @@ module h2r_span #(
     // ========================================================================
     // BIST ports
     // ========================================================================
+    // March backgrounds, for the engine and for the compare in each wrapper
+    localparam logic [31:0] BIST_BACKGROUND_0 = 32'h0000_0000;
+    localparam logic [31:0] BIST_BACKGROUND_1 = 32'h5555_5555;
+
     logic        bist_en;
     logic [4:0]  bist_a_read;
     logic [4:0]  bist_a_write;
@@ -300,8 +304,9 @@ module h2r_span #(
     logic [8:0]  bist_b_addr;
     logic [31:0] bist_b_wdata;
 
-    logic                        bist_check_b;
-    logic [31:0]                 bist_expect;
+    logic                        bist_compare_port;
+    logic                        bist_compare_background;
+    logic                        bist_compare_bit;
     logic [4:0]                  bist_mismatch;
     logic [ECHO_LANES-1:0][31:0] tap_a_rdata;
     logic [ECHO_LANES-1:0][31:0] tap_b_rdata;
@@ -312,7 +317,10 @@ module h2r_span #(
     logic [15:0]                 rcbuf_a_rdata;
     logic [15:0]                 rcbuf_b_rdata;
 
-    span_bist u_span_bist (
+    span_bist #(
+        .BACKGROUND_0 (BIST_BACKGROUND_0),
+        .BACKGROUND_1 (BIST_BACKGROUND_1)
+    ) u_span_bist (
         .clk           (clk_bist),
         .rst_n         (rst_n),
         .bist_start    (bist_start),
@@ -330,9 +338,10 @@ module h2r_span #(
         .bist_b_write  (bist_b_write),
         .bist_b_addr   (bist_b_addr),
         .bist_b_wdata  (bist_b_wdata),
-        .bist_check_b  (bist_check_b),
-        .bist_expect   (bist_expect),
-        .bist_mismatch (bist_mismatch)
+        .bist_compare_port       (bist_compare_port),
+        .bist_compare_background (bist_compare_background),
+        .bist_compare_bit        (bist_compare_bit),
+        .bist_mismatch           (bist_mismatch)
     );
 
     // ========================================================================
@@ -367,7 +376,9 @@ module h2r_span #(
 
     sram_2p #(
         .DEPTH (256),
-        .WIDTH (16)
+        .WIDTH (16),
+        .BIST_BACKGROUND_0 (BIST_BACKGROUND_0[15:0]),
+        .BIST_BACKGROUND_1 (BIST_BACKGROUND_1[15:0])
     ) u_rcbuf (
         .clk          (clk_front),
         .test_enable  (scan_en),
@@ -390,8 +401,9 @@ module h2r_span #(
         .bist_b_write (bist_b_write[4]),
         .bist_b_addr  (bist_b_addr[7:0]),
         .bist_b_wdata (bist_b_wdata[15:0]),
-        .bist_check_b  (bist_check_b),
-        .bist_expect   (bist_expect[15:0]),
+        .bist_compare_port       (bist_compare_port),
+        .bist_compare_background (bist_compare_background),
+        .bist_compare_bit        (bist_compare_bit),
         .bist_mismatch (bist_mismatch[4])
     );
 
@@ -471,7 +483,9 @@ module h2r_span #(
 
     sram_2p #(
         .DEPTH (256),
-        .WIDTH (32)
+        .WIDTH (32),
+        .BIST_BACKGROUND_0 (BIST_BACKGROUND_0[31:0]),
+        .BIST_BACKGROUND_1 (BIST_BACKGROUND_1[31:0])
     ) u_hist (
         .clk          (clk_echo),
         .test_enable  (scan_en),
@@ -494,8 +508,9 @@ module h2r_span #(
         .bist_b_write (bist_b_write[2]),
         .bist_b_addr  (bist_b_addr[7:0]),
         .bist_b_wdata (bist_b_wdata),
-        .bist_check_b  (bist_check_b),
-        .bist_expect   (bist_expect),
+        .bist_compare_port       (bist_compare_port),
+        .bist_compare_background (bist_compare_background),
+        .bist_compare_bit        (bist_compare_bit),
         .bist_mismatch (bist_mismatch[2])
     );
 
@@ -529,7 +544,9 @@ module h2r_span #(
 
         sram_2p #(
             .DEPTH (256),
-            .WIDTH (32)
+            .WIDTH (32),
+            .BIST_BACKGROUND_0 (BIST_BACKGROUND_0[31:0]),
+            .BIST_BACKGROUND_1 (BIST_BACKGROUND_1[31:0])
         ) u_tap (
             .clk          (clk_echo),
             .test_enable  (scan_en),
@@ -552,8 +569,9 @@ module h2r_span #(
             .bist_b_write (bist_b_write[L]),
             .bist_b_addr  (bist_b_addr[7:0]),
             .bist_b_wdata (bist_b_wdata),
-            .bist_check_b  (bist_check_b),
-            .bist_expect   (bist_expect),
+            .bist_compare_port       (bist_compare_port),
+            .bist_compare_background (bist_compare_background),
+            .bist_compare_bit        (bist_compare_bit),
             .bist_mismatch (bist_mismatch[L])
         );
     end
@@ -751,7 +769,9 @@ module h2r_span #(
 
     sram_2p #(
         .DEPTH (512),
-        .WIDTH (32)
+        .WIDTH (32),
+        .BIST_BACKGROUND_0 (BIST_BACKGROUND_0[31:0]),
+        .BIST_BACKGROUND_1 (BIST_BACKGROUND_1[31:0])
     ) u_eq (
         .clk          (clk_eq),
         .test_enable  (scan_en),
@@ -774,8 +794,9 @@ module h2r_span #(
         .bist_b_write (bist_b_write[3]),
         .bist_b_addr  (bist_b_addr),
         .bist_b_wdata (bist_b_wdata),
-        .bist_check_b  (bist_check_b),
-        .bist_expect   (bist_expect),
+        .bist_compare_port       (bist_compare_port),
+        .bist_compare_background (bist_compare_background),
+        .bist_compare_bit        (bist_compare_bit),
         .bist_mismatch (bist_mismatch[3])
     );
 

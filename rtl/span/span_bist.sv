@@ -2,7 +2,10 @@
 // span_bist.sv : March C- engine and SRAM clear for the span
 // ============================================================================
 
-module span_bist (
+module span_bist #(
+    parameter logic [31:0] BACKGROUND_0 = 32'h0000_0000,
+    parameter logic [31:0] BACKGROUND_1 = 32'h5555_5555
+) (
     input  logic        clk,
     input  logic        rst_n,
 
@@ -25,9 +28,11 @@ module span_bist (
     output logic [8:0]  bist_b_addr,
     output logic [31:0] bist_b_wdata,
 
-    // compare in the SRAM wrappers
-    output logic        bist_check_b,
-    output logic [31:0] bist_expect,
+    // compare in the SRAM wrappers, which form the expected word from
+    // these three bits one cycle later
+    output logic        bist_compare_port,
+    output logic        bist_compare_background,
+    output logic        bist_compare_bit,
     input  logic [4:0]  bist_mismatch
 );
 
@@ -39,8 +44,6 @@ module span_bist (
     localparam logic [4:0]  SRAM_DEEP     = 5'b01000;
     localparam logic [31:0] CURSOR_WORD   = 32'h0020_0000;
     localparam logic [8:0]  CURSOR_ADDR   = 9'd8;
-    localparam logic [31:0] BACKGROUND_0  = 32'h0000_0000;
-    localparam logic [31:0] BACKGROUND_1  = 32'h5555_5555;
     localparam logic [2:0]  LAST_ELEMENT  = 3'd5;
 
     typedef enum logic [2:0] {
@@ -250,8 +253,10 @@ module span_bist (
     // Read compare
     // ========================================================================
     // Read data is on the wrapper outputs two cycles after the read. The
-    // wrappers compare it with bist_expect in that cycle, and their results
-    // are taken here one cycle later.
+    // wrappers register the port, background and bit of the read one cycle
+    // after it, form the expected word from their own registers, compare in
+    // the cycle the data is there, and their results are taken here one
+    // cycle later. Only three control bits cross the SRAM column.
     logic [4:0] compare_valid_0;
     logic [4:0] compare_valid_1;
     logic [4:0] compare_valid_2;
@@ -275,8 +280,6 @@ module span_bist (
             compare_bit_1        <= 1'b0;
             compare_background_0 <= 1'b0;
             compare_background_1 <= 1'b0;
-            bist_check_b         <= 1'b0;
-            bist_expect          <= 32'd0;
         end else begin
             if (phase == PHASE_MARCH && step_is_read) begin
                 compare_valid_0 <= step_srams;
@@ -293,12 +296,14 @@ module span_bist (
             compare_background_1 <= compare_background_0;
 
             compare_valid_2 <= compare_valid_1;
-            bist_check_b    <= compare_port_1;
-            bist_expect     <= (compare_background_1 ? BACKGROUND_1 : BACKGROUND_0) ^ {32{compare_bit_1}};
 
             compare_valid_3 <= compare_valid_2;
         end
     end
+
+    assign bist_compare_port       = compare_port_1;
+    assign bist_compare_background = compare_background_1;
+    assign bist_compare_bit        = compare_bit_1;
 
     logic [4:0] mismatch;
 
