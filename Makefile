@@ -13,6 +13,7 @@ include flow/own_power_timing.mk
 .DEFAULT_GOAL := help
 
 .PHONY: help ci test print-ci-steps function-span function-top model-test vectors
+.PHONY: signoff signoff-span signoff-top
 
 help:
 	@echo "make ci          everything that CI runs (README, Tests)"
@@ -22,6 +23,7 @@ help:
 	@echo "make own-checks  clock gating share, flat utilization, reset X check"
 	@echo "make own-scan    scan shift and capture through every chain"
 	@echo "make own-flat-timing, own-power-ratio  flat timing, idle and one-span power"
+	@echo "make signoff     both levels to GDS, then signoff and the own checks on them"
 
 # ----------------------------------------------------------------------------
 # Function
@@ -51,3 +53,29 @@ print-ci-steps:
 	@echo $(CI_STEPS)
 
 test: ci
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level is built from the committed files up to its GDS and views, then
+# the sign-off command runs on each level and the project's own checks on the
+# final databases. Every step runs even when an earlier one failed; the
+# target fails when any did, and names them.
+FINAL_SPAN = build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base/6_final.odb
+FINAL_TOP  = build/flow/h2r_top/results/ihp-sg13g2/h2r_top/base/6_final.odb
+SIGNOFF_STEPS = signoff-span signoff-top own-scan own-flat-timing own-power-ratio own-checks
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step OWN_SPAN_DB=$(abspath $(FINAL_SPAN)) \
+	    OWN_TOP_DB=$(abspath $(FINAL_TOP)) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-span: span-abstract
+	$(SIGNOFF) signoff/h2r_span.toml --out build/signoff/h2r_span
+
+signoff-top: flow-top-final
+	$(SIGNOFF) signoff/h2r_top.toml --out build/signoff/h2r_top

@@ -66,7 +66,7 @@ TOP_PLANS       = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py top_pla
 # h2r_span
 # ----------------------------------------------------------------------------
 .PHONY: flow-span-synth flow-span-plan flow-span-floorplan flow-span-gpl flow-span-place
-.PHONY: flow-span-cts flow-span-grt flow-span-route flow-span-final span-abstract
+.PHONY: flow-span-cts flow-span-grt flow-span-route flow-span-eco flow-span-final span-abstract
 
 flow-span-synth:
 	$(STAGE) --stamp $(SPAN_STAMPS)/synth --outputs $(SPAN_RESULTS)/1_synth.odb \
@@ -126,8 +126,19 @@ flow-span-route: flow-span-grt
 	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) \
 	  -- $(SPAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-flow-span-final: flow-span-route
-	$(STAGE) --stamp $(SPAN_STAMPS)/final --after $(SPAN_STAMPS)/route \
+# ECO round on the routed database: repair against extracted wires, route
+# the changed nets again (flow/scripts/eco.tcl)
+ECO_SCRIPTS = $(SCRIPTS)/eco.sh $(SCRIPTS)/eco.tcl
+
+flow-span-eco: flow-span-route
+	$(STAGE) --stamp $(SPAN_STAMPS)/eco --after $(SPAN_STAMPS)/route \
+	  --outputs $(SPAN_RESULTS)/5_4_eco.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(ECO_SCRIPTS) \
+	           $(H2R_ROOT)/constraints/h2r_span/func.sdc \
+	  -- $(SCRIPTS)/eco.sh $(SPAN_RESULTS) $(SPAN_STAMPS)/route $(SCRIPTS)/eco.tcl $(SPAN_ORFS)
+
+flow-span-final: flow-span-eco
+	$(STAGE) --stamp $(SPAN_STAMPS)/final --after $(SPAN_STAMPS)/eco \
 	  --outputs $(SPAN_RESULTS)/6_final.odb $(SPAN_RESULTS)/6_final.gds $(SPAN_RESULTS)/6_final.v \
 	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) \
 	  -- $(SPAN_ORFS) do-finish do-gds
@@ -152,7 +163,7 @@ span-abstract: flow-span-$(SPAN_VIEW_AFTER)
 # h2r_top
 # ----------------------------------------------------------------------------
 .PHONY: flow-top-synth flow-top-plan flow-top-floorplan flow-top-gpl flow-top-place
-.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final top-seal
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-eco flow-top-final top-seal
 
 # SPAN_AS_BUILT=1 takes the span's views as they are, without bringing the
 # span up to date first
@@ -194,7 +205,7 @@ flow-top-place: flow-top-gpl
 flow-top-cts: flow-top-place
 	$(STAGE) --stamp $(TOP_STAMPS)/cts --after $(TOP_STAMPS)/place \
 	  --outputs $(TOP_RESULTS)/4_cts.odb \
-	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(SCRIPTS)/post_cts_top.tcl \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(SCRIPTS)/post_cts_top.tcl $(SCRIPTS)/top_flow_exceptions.tcl \
 	  -- $(TOP_ORFS) do-cts
 
 flow-top-grt: flow-top-cts
@@ -218,8 +229,15 @@ top-seal: flow-top-plan
 	  --outputs $(TOP_SEAL) --inputs $(TOP_PLAN)/plan.json \
 	  -- $(SCRIPTS)/sealring.sh $(TOP_PLAN)/plan.json $(SEALRING_PY) $(TOP_SEAL)
 
-flow-top-final: flow-top-route top-seal
-	$(STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/route $(TOP_STAMPS)/seal \
+flow-top-eco: flow-top-route
+	$(STAGE) --stamp $(TOP_STAMPS)/eco --after $(TOP_STAMPS)/route \
+	  --outputs $(TOP_RESULTS)/5_4_eco.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(ECO_SCRIPTS) \
+	           $(H2R_ROOT)/constraints/h2r_top/func.sdc $(SCRIPTS)/top_flow_exceptions.tcl \
+	  -- $(SCRIPTS)/eco.sh $(TOP_RESULTS) $(TOP_STAMPS)/route $(SCRIPTS)/eco.tcl $(TOP_ORFS)
+
+flow-top-final: flow-top-eco top-seal
+	$(STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/eco $(TOP_STAMPS)/seal \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(SPAN_RESULTS)/6_final.gds \
 	  -- $(TOP_ORFS) SEAL_GDS=$(TOP_SEAL) do-finish do-gds

@@ -40,18 +40,19 @@ sdc  = ["constraints/h2r_span/bist.sdc"]
 # sides, and the top's wire to it crosses at most the center channel and one
 # span width, so the outside gets 5.0 ns of the 8.63 ns period. rst_n comes
 # unregistered from the top's reset synchronizer and leaves the span 5.6 ns
-# for its own reset tree.
+# for its own reset tree. The least input delay is zero in every mode, so that
+# the span holds at its inputs whatever the top's wire.
 
 [[timing.port]]
 name     = "rst_n"
 modes    = ["func", "bist"]
-input_ns = [0.2, 3.0]
+input_ns = [0.0, 3.0]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
 name      = "*"
 modes     = ["func", "bist"]
-input_ns  = [0.2, 5.0]
+input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 100

@@ -88,11 +88,14 @@ STATUS.bist_done rising in b + 10,246. The specification's figure of about
 
 The read data of a BIST read issued in cycle k is on the wrapper's
 ``a_rdata`` or ``b_rdata`` in cycle k + 2. The wrapper compares it there
-with ``bist_expect`` over the SRAM's full width (32 bits, 16 for
+with the expected word over the SRAM's full width (32 bits, 16 for
 ``u_rcbuf``) and registers the result, so that only one bit per SRAM
-crosses the SRAM column to the engine; ``bist_expect`` and
-``bist_check_b`` (port B's data, else port A's) come from registers of the
-engine in cycle k + 2. The engine takes the result in cycle k + 3 for the
+crosses the SRAM column to the engine. The expected word is formed in the
+wrapper from three bits that the engine gives in cycle k + 1 and the
+wrapper registers for cycle k + 2: ``bist_compare_port`` (port B's data,
+else port A's), ``bist_compare_background`` and ``bist_compare_bit`` (the
+background inverted). Both backgrounds are parameters that ``h2r_span``
+passes to the engine and to every wrapper, so that they are defined once. The engine takes the result in cycle k + 3 for the
 SRAMs that the read addressed, and a mismatch sets the SRAM's bit of
 BIST_RESULT in cycle k + 4,
 and the bits stay set until the next run starts. STATUS.bist_fail is the OR

@@ -101,8 +101,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(H2R_ROOT)/flow/scripts/scan_stitch_top.tcl
 export SCAN_TOP_SPANS         = u_span_a u_span_b
 export SCAN_BAND_UM           = 30
-export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
+export HOLD_SLACK_MARGIN      = 0.08
+export SETUP_SLACK_MARGIN     = 0.1
+export CAP_MARGIN             = 20
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing
@@ -112,6 +114,7 @@ export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(H2R_ROOT)/flow/scripts/post_cts_top.tcl
+export H2R_FLOW_EXCEPTIONS    = $(H2R_ROOT)/flow/scripts/top_flow_exceptions.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(H2R_ROOT)/flow/scripts/span_antennas.tcl
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5

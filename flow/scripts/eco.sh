@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eco.sh : ECO round on the routed database, as a stage of its own
+# ============================================================================
+# Usage: eco.sh RESULTS_DIR ROUTE_STAMP ECO_TCL MAKE_COMMAND...
+#
+# The router's database is kept as 5_3_routed.odb, so that every run of this
+# stage starts from the router's result and not from an earlier ECO's: it is
+# taken again whenever the route stage has run since.
+set -euo pipefail
+
+results=$1
+route_stamp=$2
+eco_tcl=$3
+shift 3
+
+base="$results/eco_base.txt"
+if [ ! -f "$base" ] || ! cmp -s "$base" "$route_stamp" || [ ! -f "$results/5_3_routed.odb" ]; then
+  cp "$results/5_route.odb" "$results/5_3_routed.odb"
+  cp "$route_stamp" "$base"
+fi
+
+# The flow's run target pipes the tool into tee: a missing output is the
+# failure that shows
+rm -f "$results/5_4_eco.odb"
+"$@" run RUN_SCRIPT="$eco_tcl" RUN_LOG_NAME_STEM=5_4_eco \
+  H2R_ECO_IN=5_3_routed.odb H2R_ECO_OUT=5_4_eco.odb
+cp "$results/5_4_eco.odb" "$results/5_route.odb"

@@ -1,0 +1,139 @@
+# ============================================================================
+# eco.tcl : timing and electrical repair on the routed database
+# ============================================================================
+#
+# Run through the flow's 'run' target, with
+#   H2R_ECO_IN   database in RESULTS_DIR that the router wrote (kept as is)
+#   H2R_ECO_OUT  database in RESULTS_DIR that the finishing stage reads
+#   H2R_SDC      the level's flow constraints
+#
+# One round: extract the routed wires, repair slew, capacitance, setup and
+# hold against them, legalise only the cells that the repair added or
+# resized, take the wires off every net whose pins changed or moved, route
+# those nets again incrementally, and fill. With nothing to repair the
+# database is written unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(H2R_ECO_IN) 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(H2R_SDC)
+set_propagated_clock [all_clocks]
+# The level's exceptions for the flow only (the top's, for several corners
+# in one session), as in the repair after the clock tree
+if { [info exists ::env(H2R_FLOW_EXCEPTIONS)] } {
+  source $::env(H2R_FLOW_EXCEPTIONS)
+}
+
+set block [ord::get_db_block]
+
+proc h2r_extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+proc h2r_figures { label } {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set tns [sta::total_negative_slack_cmd max]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  puts [format "eco: %s: setup %.3f ns (TNS %.2f), hold %.3f ns, slew %d, capacitance %d, fanout %d" \
+    $label $setup $tns $hold $slew $cap $fanout]
+  return [list $setup $hold $slew $cap $fanout]
+}
+
+# Pins of every net and place of every instance, before the repair
+proc h2r_snapshot { block } {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+h2r_extract
+set before_figures [h2r_figures "routed"]
+lassign $before_figures setup hold slew cap fanout
+if { $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && $fanout == 0 } {
+  puts "eco: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(H2R_ECO_OUT)
+  exit
+}
+
+set nets_before [h2r_snapshot $block]
+set insts_before [dict create]
+foreach inst [$block getInsts] {
+  dict set insts_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repair against the extracted wires, with the flow's margins
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $insts_before $name]
+       && [lindex [dict get $insts_before $name] 0] == [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires off every net whose pins changed or moved
+set nets_after [h2r_snapshot $block]
+set rerouted 0
+dict for {name pins} $nets_after {
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] != $pins } {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $insts_before]}] cells added, $rerouted nets to route again"
+
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if { ![design_is_routed] } {
+  error "eco: nets are left unrouted"
+}
+
+h2r_extract
+h2r_figures "after the ECO"
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+orfs_write_db $::env(RESULTS_DIR)/$::env(H2R_ECO_OUT)
