@@ -31,9 +31,9 @@ help:
 function-span:
 	$(SIGNOFF) signoff/h2r_span.toml --only lock,design,bench --out build/ci/function-span
 
-# The top's mutants are drawn over the whole RTL, spans included
+# The top's coverage and mutants are drawn over the whole RTL, spans included
 function-top:
-	$(SIGNOFF) signoff/h2r_top.toml --only lock,design,bench,mutants --out build/ci/function-top
+	$(SIGNOFF) signoff/h2r_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function-top
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests

@@ -10,12 +10,68 @@ read_sdc $::env(H2R_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Chains of rebuffer cells
+# Setup repair at placement strings buffers in series on some nets (40
+# sg13g2_buf_1 in a row before u_tx_encoder.u_multiply.partial_high[6] in
+# run 24, 5.5 ns). Every chain of three or more single-fanout rebuffer
+# cells is taken out before the repair here, which then buffers those nets
+# against the built tree.
+proc h2r_rebuffer_chains { block } {
+  set chained {}
+  foreach inst [$block getInsts] {
+    if { ![string match rebuffer* [$inst getName]] } {
+      continue
+    }
+    # Walk forward from the chain's first cell only
+    set input_net [[$inst findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    if { $driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] } {
+      continue
+    }
+    set chain [list $inst]
+    set cell $inst
+    while { 1 } {
+      set net [[$cell findITerm X] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      if { [llength $loads] != 1 || [llength [$net getBTerms]] != 0 } {
+        break
+      }
+      set next [[lindex $loads 0] getInst]
+      if { ![string match rebuffer* [$next getName]] } {
+        break
+      }
+      lappend chain $next
+      set cell $next
+    }
+    if { [llength $chain] >= 3 } {
+      foreach cell $chain {
+        lappend chained [$cell getName]
+      }
+    }
+  }
+  return $chained
+}
+
+set chained [h2r_rebuffer_chains [ord::get_db_block]]
+puts "post_cts: [llength $chained] rebuffer cells in chains of three or more"
+if { [llength $chained] > 0 } {
+  # remove_buffers with no names takes every buffer, the tree's too
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+}
+
 # Clock nets of fanout over the Liberty limit
 # The tree builder leaves some gate outputs and roots driving more than
 # eight clock pins (two buffers of fanout 16 and a gate of 26 pins at 199 ps
 # slew in run 23). Each such net's pins are split by location into groups of
 # at most eight, each behind a buffer of its own, so that every sink of the
 # net keeps the same number of stages.
+set ::h2r_clock_splits 0
 proc h2r_split_clock_fanout { limit buffer } {
   set drivers [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *]
   foreach cell [get_cells -quiet clkbuf_*] {
@@ -58,7 +114,10 @@ proc h2r_split_clock_fanout { limit buffer } {
       }
       set x [expr {double($sum_x) / [llength $group] / $dbu}]
       set y [expr {double($sum_y) / [llength $group] / $dbu}]
-      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y]
+      # Without a name of its own the command crashes in this build
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name h2r_clock_split_$::h2r_clock_splits -net_name h2r_clock_split_net_$::h2r_clock_splits
+      incr ::h2r_clock_splits
     }
     puts "post_cts: split [get_full_name $net] ([get_property $cell ref_name], $count clock pins) into $groups groups"
     incr split
