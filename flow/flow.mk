@@ -128,7 +128,7 @@ flow-span-route: flow-span-grt
 
 # ECO round on the routed database: repair against extracted wires, route
 # the changed nets again (flow/scripts/eco.tcl)
-ECO_SCRIPTS = $(SCRIPTS)/eco.sh $(SCRIPTS)/eco.tcl
+ECO_SCRIPTS = $(SCRIPTS)/eco.sh $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/rebuffer_chains.tcl
 
 flow-span-eco: flow-span-route
 	$(STAGE) --stamp $(SPAN_STAMPS)/eco --after $(SPAN_STAMPS)/route \
@@ -199,7 +199,7 @@ flow-top-gpl: flow-top-floorplan
 flow-top-place: flow-top-gpl
 	$(STAGE) --stamp $(TOP_STAMPS)/place --after $(TOP_STAMPS)/gpl \
 	  --outputs $(TOP_RESULTS)/3_place.odb \
-	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(SCRIPTS)/place.sh \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(SCRIPTS)/place.sh $(SCRIPTS)/pad_buffers_top.tcl \
 	  -- $(SCRIPTS)/place.sh $(TOP_RESULTS) $(TOP_ORFS)
 
 flow-top-cts: flow-top-place

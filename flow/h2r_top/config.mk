@@ -99,6 +99,7 @@ export DONT_BUFFER_PORTS      = 1
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(H2R_ROOT)/flow/scripts/scan_stitch_top.tcl
+export PRE_RESIZE_TCL         = $(H2R_ROOT)/flow/scripts/pad_buffers_top.tcl
 export SCAN_TOP_SPANS         = u_span_a u_span_b
 export SCAN_BAND_UM           = 30
 export HOLD_SLACK_MARGIN      = 0.08

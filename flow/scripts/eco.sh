@@ -22,7 +22,10 @@ fi
 
 # The flow's run target pipes the tool into tee: a missing output is the
 # failure that shows
-rm -f "$results/5_4_eco.odb"
+rm -f "$results/5_4_eco.odb" "$results/5_3_routed.spef"
+"$@" run RUN_SCRIPT="$(dirname "$eco_tcl")/eco_extract.tcl" RUN_LOG_NAME_STEM=5_4_eco_extract \
+  H2R_ECO_IN=5_3_routed.odb H2R_ECO_SPEF=5_3_routed.spef
+test -f "$results/5_3_routed.spef"
 "$@" run RUN_SCRIPT="$eco_tcl" RUN_LOG_NAME_STEM=5_4_eco \
-  H2R_ECO_IN=5_3_routed.odb H2R_ECO_OUT=5_4_eco.odb
+  H2R_ECO_IN=5_3_routed.odb H2R_ECO_SPEF=5_3_routed.spef H2R_ECO_OUT=5_4_eco.odb
 cp "$results/5_4_eco.odb" "$results/5_route.odb"

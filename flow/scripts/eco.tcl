@@ -27,21 +27,27 @@ if { [info exists ::env(H2R_FLOW_EXCEPTIONS)] } {
 
 set block [ord::get_db_block]
 
+# Extraction in this session leaves wires that the router then rejects
+# (DRT-1010, non-orthogonal wire), so the routed wires are extracted in a
+# session of their own (eco_extract.tcl) and read here from SPEF. The figures
+# after the ECO are extracted once its database is written.
 proc h2r_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
 
 proc h2r_figures { label } {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  set tns [sta::total_negative_slack_cmd max]
+  # The commands give seconds; time_sta_ui converts to the user's unit (ns)
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
-  puts [format "eco: %s: setup %.3f ns (TNS %.2f), hold %.3f ns, slew %d, capacitance %d, fanout %d" \
-    $label $setup $tns $hold $slew $cap $fanout]
-  return [list $setup $hold $slew $cap $fanout]
+  # The fanout count (sta::max_fanout_violation_count) crashes this build
+  # on a routed top (signal 11 in CheckFanouts), so fanout is not judged here
+  puts [format "eco: %s: setup %.3f ns (TNS %.2f), hold %.3f ns, slew %d, capacitance %d" \
+    $label $setup $tns $hold $slew $cap]
+  return [list $setup $hold $slew $cap]
 }
 
 # Pins of every net and place of every instance, before the repair
@@ -61,10 +67,10 @@ proc h2r_snapshot { block } {
   return $nets
 }
 
-h2r_extract
+read_spef $::env(RESULTS_DIR)/$::env(H2R_ECO_SPEF)
 set before_figures [h2r_figures "routed"]
-lassign $before_figures setup hold slew cap fanout
-if { $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 && $fanout == 0 } {
+lassign $before_figures setup hold slew cap
+if { $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 } {
   puts "eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/$::env(H2R_ECO_OUT)
   exit
@@ -79,10 +85,25 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Chains of rebuffer cells out first
+# The flow's setup repair strings single-fanout rebuffer cells in series
+# (31 before g_lane[0].u_lane.tap_b_wdata[7] after global route in run 25,
+# 4 ns of the -1.36 ns left). Every chain of three or more is removed, and
+# the setup repair here runs without the buffer move that makes them.
+source $::env(H2R_ROOT)/flow/scripts/rebuffer_chains.tcl
+set chained [h2r_rebuffer_chains $block]
+puts "eco: [llength $chained] rebuffer cells in chains of three or more removed"
+if { [llength $chained] > 0 } {
+  # remove_buffers with no names takes every buffer, the tree's too
+  remove_buffers {*}$chained
+}
+
 # Repair against the extracted wires, with the flow's margins
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -sequence "unbuffer,sizeup,swap,clone,split" -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+h2r_figures "repaired, before routing"
 
 # Only new and resized cells move in legalisation
 set locked {}
@@ -114,9 +135,22 @@ dict for {name pins} $nets_after {
     incr rerouted
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $insts_before]}] cells added, $rerouted nets to route again"
+set added 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $insts_before [$inst getName]] } {
+    incr added
+  }
+}
+puts "eco: $added cells added, $rerouted nets to route again"
 
 global_route -end_incremental
+if { $rerouted == 0 } {
+  puts "eco: the repair changed no net"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/$::env(H2R_ECO_OUT)
+  exit
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
@@ -133,7 +167,7 @@ if { ![design_is_routed] } {
   error "eco: nets are left unrouted"
 }
 
-h2r_extract
-h2r_figures "after the ECO"
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/$::env(H2R_ECO_OUT)
+h2r_extract
+h2r_figures "after the ECO"

@@ -23,12 +23,30 @@ foreach channel $channels {
     if { $y >= $y0 && $y <= $y1 } {
       continue
     }
-    set ynew [expr { $y < $y0 ? $y0 : $y1 }]
+    # A cell in another channel's height is mapped into its own. A cell in
+    # no channel's height (beside u_rcbuf, or in a halo band) stays where it
+    # is when its own channel is the nearest: clamped to the channel's edge,
+    # such cells made a row of 161% density over u_rcbuf in run 24 and
+    # 3,412 overflow at global route.
+    set ynew ""
+    set nearest ""
+    set distance 1e30
     foreach other $channels {
       lassign $::channel_box($other) ox0 oy0 ox1 oy1
       if { $y >= $oy0 && $y <= $oy1 } {
         set ynew [expr { $y0 + round(double($y - $oy0) / ($oy1 - $oy0) * ($y1 - $y0)) }]
       }
+      set gap [expr { $y < $oy0 ? $oy0 - $y : $y - $oy1 }]
+      if { $gap < $distance } {
+        set distance $gap
+        set nearest $other
+      }
+    }
+    if { $ynew eq "" } {
+      if { $nearest eq $channel } {
+        continue
+      }
+      set ynew [expr { $y < $y0 ? $y0 : $y1 }]
     }
     set xnew [expr { min(max($x, $x0), $x1) }]
     $inst setLocation $xnew $ynew
