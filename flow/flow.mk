@@ -104,11 +104,15 @@ flow-span-place: flow-span-gpl
 	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(SCRIPTS)/place.sh \
 	  -- $(SCRIPTS)/place.sh $(SPAN_RESULTS) $(SPAN_ORFS)
 
+# Setup repair after the tree and after global route runs without the buffer
+# move, which strings rebuffer cells in series (run 25)
+H2R_SETUP_SEQUENCE = unbuffer,sizeup,swap,clone,split
+
 flow-span-cts: flow-span-place
 	$(STAGE) --stamp $(SPAN_STAMPS)/cts --after $(SPAN_STAMPS)/place \
 	  --outputs $(SPAN_RESULTS)/4_cts.odb \
-	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(CTS_HOOKS) \
-	  -- $(SPAN_ORFS) do-cts
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(CTS_HOOKS) $(SCRIPTS)/rebuffer_chains.tcl \
+	  -- $(SPAN_ORFS) H2R_SETUP_SEQUENCE=$(H2R_SETUP_SEQUENCE) do-cts
 
 # The stage ends with its congestion report even when overflow remains, so
 # that the overflow can be read and the database opened
@@ -118,7 +122,7 @@ flow-span-grt: flow-span-cts
 	$(STAGE) --stamp $(SPAN_STAMPS)/grt --after $(SPAN_STAMPS)/cts \
 	  --outputs $(SPAN_RESULTS)/5_1_grt.odb \
 	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(SCRIPTS)/fastroute.tcl \
-	  -- $(SPAN_ORFS) do-5_1_grt GLOBAL_ROUTE_ARGS='$(GRT_ARGS)'
+	  -- $(SPAN_ORFS) do-5_1_grt GLOBAL_ROUTE_ARGS='$(GRT_ARGS)' SETUP_MOVE_SEQUENCE=$(H2R_SETUP_SEQUENCE)
 
 flow-span-route: flow-span-grt
 	$(STAGE) --stamp $(SPAN_STAMPS)/route --after $(SPAN_STAMPS)/grt \

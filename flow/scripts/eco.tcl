@@ -83,7 +83,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # Chains of rebuffer cells out first
 # The flow's setup repair strings single-fanout rebuffer cells in series
@@ -97,6 +96,37 @@ if { [llength $chained] > 0 } {
   # remove_buffers with no names takes every buffer, the tree's too
   remove_buffers {*}$chained
 }
+
+# The global router follows the repair's changes from here. Removing
+# buffers while it does stops it (GRT-0703, no segment at a pin), so the
+# chains went first; their nets are routed again below with the others.
+global_route -start_incremental
+
+# The nets that the removal joined are marked for the router by taking one
+# of their loads off and on again, so that they get new routes too
+set joined 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [dict exists $nets_before [$net getName]] == 0 } {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+  }
+  if { [lsort $pins] == [dict get $nets_before [$net getName]] } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $net
+      incr joined
+      break
+    }
+  }
+}
+puts "eco: $joined joined nets marked for global routing"
 
 # Repair against the extracted wires, with the flow's margins
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose

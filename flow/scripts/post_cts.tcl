@@ -14,48 +14,11 @@ estimate_parasitics -placement
 # Setup repair at placement strings buffers in series on some nets (40
 # sg13g2_buf_1 in a row before u_tx_encoder.u_multiply.partial_high[6] in
 # run 24, 5.5 ns). Every chain of three or more single-fanout rebuffer
-# cells is taken out before the repair here, which then buffers those nets
-# against the built tree.
-proc h2r_rebuffer_chains { block } {
-  set chained {}
-  foreach inst [$block getInsts] {
-    if { ![string match rebuffer* [$inst getName]] } {
-      continue
-    }
-    # Walk forward from the chain's first cell only
-    set input_net [[$inst findITerm A] getNet]
-    set driver [$input_net getFirstOutput]
-    if { $driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] } {
-      continue
-    }
-    set chain [list $inst]
-    set cell $inst
-    while { 1 } {
-      set net [[$cell findITerm X] getNet]
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] } {
-          lappend loads $iterm
-        }
-      }
-      if { [llength $loads] != 1 || [llength [$net getBTerms]] != 0 } {
-        break
-      }
-      set next [[lindex $loads 0] getInst]
-      if { ![string match rebuffer* [$next getName]] } {
-        break
-      }
-      lappend chain $next
-      set cell $next
-    }
-    if { [llength $chain] >= 3 } {
-      foreach cell $chain {
-        lappend chained [$cell getName]
-      }
-    }
-  }
-  return $chained
-}
+# cells is taken out before the repair here. The repair's buffer move made
+# such chains again after the tree and after global route in run 25 (331
+# cells in the routed database), so the repairs from here on run without
+# it; the global route stage gets the same sequence from flow.mk.
+source $::env(H2R_ROOT)/flow/scripts/rebuffer_chains.tcl
 
 set chained [h2r_rebuffer_chains [ord::get_db_block]]
 puts "post_cts: [llength $chained] rebuffer cells in chains of three or more"
@@ -138,6 +101,7 @@ report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 \
 
 # Repair must keep every register
 set registers_before [llength [all_registers]]
+set ::env(SETUP_MOVE_SEQUENCE) $::env(H2R_SETUP_SEQUENCE)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
