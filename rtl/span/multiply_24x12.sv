@@ -11,23 +11,16 @@ module multiply_24x12 (
     output logic signed [35:0] product
 );
 
-    // Stage 1: four 24x3 partial products
-    // The three low digits of the multiplier are unsigned, so each is
-    // extended by a zero; the top digit carries the sign. Four digits of
-    // three bits keep the stage within the period at the slow corner, where
-    // two 24x6 products took 8.5 ns (run 26).
-    logic signed [27:0] partial_0;
-    logic signed [27:0] partial_1;
-    logic signed [27:0] partial_2;
-    logic signed [26:0] partial_3;
+    // Stage 1: two 24x6 partial products
+    // The low half of the multiplier is unsigned, so it is extended by a zero.
+    logic signed [30:0] partial_low;
+    logic signed [29:0] partial_high;
     logic               stage2_load;
 
     always_ff @(posedge clk) begin
         if (load) begin
-            partial_0 <= multiplicand * $signed({1'b0, multiplier[2:0]});
-            partial_1 <= multiplicand * $signed({1'b0, multiplier[5:3]});
-            partial_2 <= multiplicand * $signed({1'b0, multiplier[8:6]});
-            partial_3 <= multiplicand * $signed(multiplier[11:9]);
+            partial_low  <= multiplicand * $signed({1'b0, multiplier[5:0]});
+            partial_high <= multiplicand * $signed(multiplier[11:6]);
         end
     end
 
@@ -42,7 +35,7 @@ module multiply_24x12 (
     // Stage 2: final sum
     always_ff @(posedge clk) begin
         if (stage2_load) begin
-            product <= (36'(partial_3) <<< 9) + (36'(partial_2) <<< 6) + (36'(partial_1) <<< 3) + 36'(partial_0);
+            product <= (36'(partial_high) <<< 6) + 36'(partial_low);
         end
     end
 
