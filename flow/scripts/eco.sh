@@ -28,4 +28,8 @@ rm -f "$results/5_4_eco.odb" "$results/5_3_routed.spef"
 test -f "$results/5_3_routed.spef"
 "$@" run RUN_SCRIPT="$eco_tcl" RUN_LOG_NAME_STEM=5_4_eco \
   H2R_ECO_IN=5_3_routed.odb H2R_ECO_SPEF=5_3_routed.spef H2R_ECO_OUT=5_4_eco.odb
+test -f "$results/5_4_eco.odb"
+# The ECO's result extracted afresh, for its figures in the log
+"$@" run RUN_SCRIPT="$(dirname "$eco_tcl")/eco_extract.tcl" RUN_LOG_NAME_STEM=5_4_eco_result \
+  H2R_ECO_IN=5_4_eco.odb H2R_ECO_SPEF=5_4_eco.spef H2R_ECO_LABEL="after the ECO"
 cp "$results/5_4_eco.odb" "$results/5_route.odb"

@@ -28,14 +28,8 @@ if { [info exists ::env(H2R_FLOW_EXCEPTIONS)] } {
 set block [ord::get_db_block]
 
 # Extraction in this session leaves wires that the router then rejects
-# (DRT-1010, non-orthogonal wire), so the routed wires are extracted in a
-# session of their own (eco_extract.tcl) and read here from SPEF. The figures
-# after the ECO are extracted once its database is written.
-proc h2r_extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-}
-
+# (DRT-1010, non-orthogonal wire), so the wires are extracted in sessions of
+# their own (eco_extract.tcl), before the ECO and after it.
 proc h2r_figures { label } {
   # The commands give seconds; time_sta_ui converts to the user's unit (ns)
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -67,7 +61,10 @@ proc h2r_snapshot { block } {
   return $nets
 }
 
-read_spef $::env(RESULTS_DIR)/$::env(H2R_ECO_SPEF)
+# Each corner reads its own SPEF (wire capacitance scaled as sign-off does)
+set stem [file rootname $::env(RESULTS_DIR)/$::env(H2R_ECO_SPEF)]
+read_spef -corner slow ${stem}_slow.spef
+read_spef -corner fast ${stem}_fast.spef
 set before_figures [h2r_figures "routed"]
 lassign $before_figures setup hold slew cap
 if { $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 } {
@@ -87,8 +84,9 @@ remove_fillers
 # Chains of rebuffer cells out first
 # The flow's setup repair strings single-fanout rebuffer cells in series
 # (31 before g_lane[0].u_lane.tap_b_wdata[7] after global route in run 25,
-# 4 ns of the -1.36 ns left). Every chain of three or more is removed, and
-# the setup repair here runs without the buffer move that makes them.
+# 4 ns of the -1.36 ns left). Every chain of three or more is removed. The
+# setup repair here keeps the buffer move, which the long nets that sign-off
+# extraction shows need; on run 25's routed database it made no chain.
 source $::env(H2R_ROOT)/flow/scripts/rebuffer_chains.tcl
 set chained [h2r_rebuffer_chains $block]
 puts "eco: [llength $chained] rebuffer cells in chains of three or more removed"
@@ -130,8 +128,7 @@ puts "eco: $joined joined nets marked for global routing"
 
 # Repair against the extracted wires, with the flow's margins
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-  -sequence "unbuffer,sizeup,swap,clone,split" -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 h2r_figures "repaired, before routing"
 
@@ -199,5 +196,3 @@ if { ![design_is_routed] } {
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/$::env(H2R_ECO_OUT)
-h2r_extract
-h2r_figures "after the ECO"
