@@ -63,7 +63,12 @@
     "seconds": 40,
     "instance": "dut.u_span_a",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=data",
+      "+test=bist",
+      "+test=taps",
+      "+test=reset_span",
+      "+test=disable"
     ],
     "timescale": "1ns/1ps"
   },

@@ -183,8 +183,18 @@ module h2r_tb;
         end
     end
 
+    // rst_n falls just after time 0, so that every asynchronous reset that
+    // rst_n drives directly sees a falling edge before the first clock edge,
+    // whatever state the design starts in (sign-off's netlist runs start
+    // from random values and from all ones). Nothing is judged before the
+    // release.
     initial begin
-        rst_n     = 1'b0;
+        rst_n = 1'b1;
+        #0.1;
+        rst_n = 1'b0;
+    end
+
+    initial begin
         scan_en   = 1'b0;
         scan_mode = 1'b0;
         scan_in   = 2'b00;

@@ -148,8 +148,10 @@ module adc_rx (
         held_check_q <= held_q;
     end
 
+    // The check waits for the domain's reset, which clears new_sample's
+    // registers only at the first edge when it is low from the start
     always_ff @(posedge clk_core) begin
-        if (new_sample) begin
+        if (core_side_rst_n && new_sample) begin
             assert (held_q == held_check_q)
                 else $error("adc_rx: held sample changed before its capture");
         end

@@ -207,12 +207,16 @@ module ring_if (
         end
     end
 
+    // The checks wait for the domain's reset: a reset that is low from the
+    // start clears the registers only at the first edge, while the checks
+    // would read them before it (sign-off's netlist runs start from random
+    // values)
     always_ff @(posedge clk_ring) begin
-        if (held_check_q) begin
+        if (ring_rst_n && held_check_q) begin
             assert (frame_q == frame_check_q)
                 else $error("ring_if: held request changed before its response");
         end
-        if (response_event) begin
+        if (ring_rst_n && response_event) begin
             assert (ring_state_q == RING_WAIT)
                 else $error("ring_if: response without a request");
         end
@@ -378,7 +382,7 @@ module ring_if (
 
     // Bus checks
     always_ff @(posedge clk_core) begin
-        if (request_event) begin
+        if (core_rst_n && request_event) begin
             assert (bus_state_q == BUS_IDLE)
                 else $error("ring_if: request arrived while the bus was busy");
         end
