@@ -12,9 +12,7 @@ set_false_path -hold -from [get_clocks clk_core] \
   -to [get_clocks {clk_dac_a clk_dac_b clk_conv clk_ring}] -through [get_pins -hierarchical */SCD]
 set_false_path -setup -from [get_clocks clk_core] \
   -to [get_clocks {clk_dac_a clk_dac_b clk_conv clk_ring}] -through [get_pins -hierarchical */SCD]
-# With the slow and the fast corner loaded in one session, the DAC clocks,
-# which are generated behind a register, get the slow corner's latency at
-# the fast corner too, so hold into the DAC domains reads several ns worse
-# than it is. Sign-off times one corner at a time; the flow leaves these
-# holds to it.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_dac_a clk_dac_b}]
+# Hold into the DAC domains is repaired by the flow. Run 26's top left it to
+# sign-off, which then read -3.62 ns at the fast corner (u_tx_timer.dac_load
+# to u_dac_b.word_q), because the generated DAC clocks arrive late behind
+# their divider.
