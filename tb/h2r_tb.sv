@@ -304,12 +304,16 @@ module h2r_tb;
         .adc_frame    (adc_b_frame)
     );
 
+    // Set when rst_n is first released (release_reset)
+    bit     started;
+
     ring_host u_ring (
         .clk_ring       (clk_ring),
         .ring_in_data   (ring_in_data),
         .ring_in_frame  (ring_in_frame),
         .ring_out_data  (ring_out_data),
-        .ring_out_frame (ring_out_frame)
+        .ring_out_frame (ring_out_frame),
+        .listening      (started)
     );
 
     // Far end A's payload leaves on span B's DAC, and far end B's on span A's
@@ -394,7 +398,6 @@ module h2r_tb;
 
     // Scan outputs stay low while scan_mode is 0, and ring_irq stays low
     // while no interrupt is unmasked.
-    bit     started;
     bit     irq_allowed;
     longint irq_quiet_from_ps;
 

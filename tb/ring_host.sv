@@ -9,7 +9,11 @@ module ring_host (
     output logic ring_in_data,
     output logic ring_in_frame,
     input  logic ring_out_data,
-    input  logic ring_out_frame
+    input  logic ring_out_frame,
+    // Response frames are looked for once rst_n has been released: before
+    // that the chip's outputs are not judged (its registers may still hold
+    // their start-up values at the first clk_ring edge)
+    input  logic listening
 );
 
     // Request inputs are driven this long after the rising edge, inside the
@@ -77,7 +81,7 @@ module ring_host (
                     fail($sformatf("response %012h without a request", receive_shift));
                 end
             end
-        end else if (ring_out_frame) begin
+        end else if (ring_out_frame && listening) begin
             receiving            = 1'b1;
             received_bits        = 1;
             receive_shift        = {47'b0, ring_out_data};
