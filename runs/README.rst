@@ -71,9 +71,36 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 22  span, global route      stopped  stopped   stopped   1,391    not run not read
 23  span, global route      -0.46    not read  0.05      0        not run not read
 23  span, routed (sign-off) -1.67    -33.45    -0.07     0        0       not read
+24  span, clock tree        -1.60    not read  0.10      not run  not run not read
+24  span, global route      stopped  stopped   stopped   3,412    not run not read
+24  top, early, routed      +1.15    0.00      +0.10     0        0       not read
+25  span, clock tree        +0.01    not read  0.10      not run  not run not read
+25  span, global route      -1.36    -89.1     -0.01     0        not run not read
+25  span, routed (RCX)      -2.70    -22.41    -0.00     0        0       not read
+26  span, clock tree        -0.10    -0.20     0.10      not run  not run not read
+26  span, global route      -0.50    -10.60    0.06      0        not run not read
+26  span, routed (RCX)      -0.94    -6.91     -0.02     0        0       not read
+26  span, ECO (sign-off)    -0.52    -3.31     +0.02     0        0       728,275
+27  span, clock tree        -0.26    -0.60     0.10      not run  not run not read
+27  span, global route      stopped  stopped   stopped   123      not run not read
+28  top, routed (sign-off)  +0.91    0.00      -3.62     0        0       not read
+30  top, routed (sign-off)  +0.81    0.00      -3.60     0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
-Detailed routing was not run, so no DRC count exists.
+From run 24 on, WNS and TNS after the clock tree and after global route are
+the repair's own figures (TNS as the endpoint TNS), with propagated clocks.
+The routed rows of runs 25 and 26 come from the ECO round's extraction,
+with wire capacitance scaled by 1.12 at the slow corner as sign-off does;
+run 25's is at the typical scale. The sign-off rows give sign-off's worst
+setup and hold over every mode and corner, and its TNS. The top's hold is
+that of the DAC domains (records of runs 28 to 30). The area of run 26 is
+sign-off's cell area of the span (standard cells and SRAMs). Run 24's
+early top used the views of run 24's clock tree and four threads. Run 29
+differed from run 30 only in the scan-enable tree and is not listed.
+
+Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
+The DRC column of the routed rows is the router's violation count; the
+kit's deck through sign-off passed on run 26's span (3 of 3 items).
 
 The placed span of run 16 is shown below (SRAMs in yellow, north up, the
 grid and Metal4 and up hidden). The strip beside the SRAMs has no rows.

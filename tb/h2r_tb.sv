@@ -188,7 +188,11 @@ module h2r_tb;
     // whatever state the design starts in (sign-off's netlist runs start
     // from random values and from all ones). Nothing is judged before the
     // release.
+    // The design's own checks (immediate assertions in the RTL) are off
+    // until rst_n is first released: before that they would read registers
+    // that still hold their start-up values.
     initial begin
+        $assertoff(0, dut);
         rst_n = 1'b1;
         #0.1;
         rst_n = 1'b0;
@@ -747,6 +751,7 @@ module h2r_tb;
         #(RING_PERIOD_NS / 2.0);
         rst_n = 1'b1;
         started = 1'b1;
+        $asserton(0, dut);
         @(posedge clk_ring);
         if (first_access_check) begin
             read_reg(CHIP, CHIP_ID, data);
