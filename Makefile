@@ -68,7 +68,7 @@ SIGNOFF_STEPS = signoff-span signoff-top own-scan own-flat-timing own-power-rati
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step OWN_SPAN_DB=$(abspath $(FINAL_SPAN)) \
+	  $(MAKE) -k --no-print-directory $$step OWN_SPAN_DB=$(abspath $(FINAL_SPAN)) \
 	    OWN_TOP_DB=$(abspath $(FINAL_TOP)) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
