@@ -56,7 +56,12 @@ signoff/h2r_top.toml``) no longer finds the scan-enable slew; LVS passes
 ``signoff/pending``: hold into the DAC domains (-3.60 ns, 36 endpoints in
 func) and in shift mode (-3.01 ns at the fast corner, about 445
 endpoints), the DAC clock slew (868 ps) and shift-mode port skew, the DAC
-clock multiplexers' load (338 fF against 300), and the gate simulation,
-which stops in the span RTL's BIST_EN check before reset has acted.
+clock multiplexers' load (338 fF against 300), the routing top layer at
+the bond pads, and the levels check. The gate simulation stopped in the
+span RTL's BIST_EN check before reset had acted; with the design's checks
+off until the release of rst_n it passes (24 of 24). The kit's deck had not
+finished after 70 minutes; its finished parts gave 767 pad-frame findings
+(``Pad.fR_*``, bond pads against their frame) and 158 fill density
+findings, the top having no fill yet.
 
 .. image:: h2r_top_routed.png

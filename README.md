@@ -24,8 +24,10 @@ grid, routing, coverage and gate simulation, and misses setup by 0.52 ns,
 recovery by 0.16 ns, clock slew, slew and capacitance on some nets, the
 antenna rule on 9 nets and the mutant bars. The top passes LVS, antennas
 and coverage, and misses hold into its DAC clock domains and in shift mode,
-DAC clock slew, shift-mode port skew, equivalence at the spans' scan inputs
-and the levels check (the span is not signed off). The runs are recorded in
+DAC clock slew, shift-mode port skew, equivalence at the spans' scan inputs,
+the routing top layer at the bond pads and the levels check (the span is
+not signed off); its DRC had not finished and its finished parts show
+pad-frame and fill-density findings (the top has no fill yet). The runs are recorded in
 `runs/` (table in `runs/README.rst`), and `runs/signoff.csv` holds the
 figures of the sign-off runs.
 
@@ -52,6 +54,7 @@ with the run and commit that measured each figure.
 | Top, sign-off hold | >= 0 | -3.60 ns func (DAC domains), -3.01 ns shift (fast) | run 30 |
 | Top, global route overflow / router violations | 0 / 0 | 0 / 0 | run 30 |
 | Top, LVS / antennas | clean | pass / pass | run 30 |
+| Top, DRC (kit deck) | clean | not finished; 767 pad-frame and 158 fill-density findings in its finished parts | run 30 |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 (17 items) | `signoff run --only bench` |
 | Testbench time | 40 s | 36 to 44 s | `signoff run --only bench` |
 | Coverage, lines / branches (chip; span) | 90% / 90% | pass; pass | `signoff run --only coverage` |
