@@ -159,8 +159,12 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) between clock domains in the scan chains, open while their launching clock is low"
 
+# The top's chains reach the spans' scan_in pins through the top's own scan
+# flops after stitching, where the RTL wires them to the scan_in pads. Both
+# pins are read only while scan_en is 1, so the functional comparison holds
+# them at 0; the chains themselves are flushed by the scan simulation.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_span_a/scan_in" = 0, "u_span_b/scan_in" = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low and wires the spans' scan_in to the pads"
