@@ -132,6 +132,17 @@ flow-span-route: flow-span-grt
 
 # ECO round on the routed database: repair against extracted wires, route
 # the changed nets again (flow/scripts/eco.tcl)
+# Each round repairs what the round before it left once routed: the
+# repair gives its new nets no wires, and on the span reads 0.3 to 0.5 ns
+# better than the same nets routed
+SPAN_ECO_ROUNDS = 3
+TOP_ECO_ROUNDS  = 2
+
+# The top's clock leaves stay as the tree builder left them: split by the
+# ECO round, the converter leaves that reach both the die's centre and the
+# ADC pads got long wires to the new buffers, and 355 ps of slew at one
+# clock pin (run 32). The limit in ns above which a leaf would be split.
+TOP_ECO_CLOCK_SLEW = 1.0
 ECO_SCRIPTS = $(SCRIPTS)/eco.sh $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/rebuffer_chains.tcl
 
 flow-span-eco: flow-span-route
@@ -139,7 +150,8 @@ flow-span-eco: flow-span-route
 	  --outputs $(SPAN_RESULTS)/5_4_eco.odb \
 	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(ECO_SCRIPTS) \
 	           $(H2R_ROOT)/constraints/h2r_span/func.sdc \
-	  -- $(SCRIPTS)/eco.sh $(SPAN_RESULTS) $(SPAN_STAMPS)/route $(SCRIPTS)/eco.tcl $(SPAN_ORFS)
+	  -- env H2R_ECO_ROUNDS=$(SPAN_ECO_ROUNDS) $(SCRIPTS)/eco.sh $(SPAN_RESULTS) $(SPAN_STAMPS)/route $(SCRIPTS)/eco.tcl \
+	       $(SPAN_ORFS) H2R_ECO_PORT_BUFFERS=bist_mode
 
 flow-span-final: flow-span-eco
 	$(STAGE) --stamp $(SPAN_STAMPS)/final --after $(SPAN_STAMPS)/eco \
@@ -210,6 +222,7 @@ flow-top-cts: flow-top-place
 	$(STAGE) --stamp $(TOP_STAMPS)/cts --after $(TOP_STAMPS)/place \
 	  --outputs $(TOP_RESULTS)/4_cts.odb \
 	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(SCRIPTS)/post_cts_top.tcl $(SCRIPTS)/top_flow_exceptions.tcl \
+	           $(SCRIPTS)/dac_clock_tap.tcl \
 	  -- $(TOP_ORFS) do-cts
 
 flow-top-grt: flow-top-cts
@@ -237,8 +250,13 @@ flow-top-eco: flow-top-route
 	$(STAGE) --stamp $(TOP_STAMPS)/eco --after $(TOP_STAMPS)/route \
 	  --outputs $(TOP_RESULTS)/5_4_eco.odb \
 	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(ECO_SCRIPTS) \
-	           $(H2R_ROOT)/constraints/h2r_top/func.sdc $(SCRIPTS)/top_flow_exceptions.tcl \
-	  -- $(SCRIPTS)/eco.sh $(TOP_RESULTS) $(TOP_STAMPS)/route $(SCRIPTS)/eco.tcl $(TOP_ORFS)
+	           $(SCRIPTS)/eco_top.sh $(SCRIPTS)/shift_flow_exceptions.tcl \
+	           $(H2R_ROOT)/constraints/h2r_top/func.sdc $(H2R_ROOT)/constraints/h2r_top/shift.sdc \
+	           $(SCRIPTS)/top_flow_exceptions.tcl \
+	  -- env H2R_ECO_ROUNDS=$(TOP_ECO_ROUNDS) H2R_ECO_HOLD_CORNER=fast H2R_ECO_FANOUT=8 \
+	       H2R_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
+	       $(SCRIPTS)/eco_top.sh $(TOP_RESULTS) $(TOP_STAMPS)/route $(SCRIPTS)/eco.tcl \
+	       $(H2R_ROOT)/constraints/h2r_top/shift.sdc $(TOP_ORFS)
 
 flow-top-final: flow-top-eco top-seal
 	$(STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/eco $(TOP_STAMPS)/seal \

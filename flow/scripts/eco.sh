@@ -26,10 +26,33 @@ rm -f "$results/5_4_eco.odb" "$results/5_3_routed.spef"
 "$@" run RUN_SCRIPT="$(dirname "$eco_tcl")/eco_extract.tcl" RUN_LOG_NAME_STEM=5_4_eco_extract \
   H2R_ECO_IN=5_3_routed.odb H2R_ECO_SPEF=5_3_routed.spef
 test -f "$results/5_3_routed.spef"
-"$@" run RUN_SCRIPT="$eco_tcl" RUN_LOG_NAME_STEM=5_4_eco \
-  H2R_ECO_IN=5_3_routed.odb H2R_ECO_SPEF=5_3_routed.spef H2R_ECO_OUT=5_4_eco.odb
-test -f "$results/5_4_eco.odb"
-# The ECO's result extracted afresh, for its figures in the log
-"$@" run RUN_SCRIPT="$(dirname "$eco_tcl")/eco_extract.tcl" RUN_LOG_NAME_STEM=5_4_eco_result \
-  H2R_ECO_IN=5_4_eco.odb H2R_ECO_SPEF=5_4_eco.spef H2R_ECO_LABEL="after the ECO"
+
+# Each round repairs against the wires that the round before it routed
+rounds=${H2R_ECO_ROUNDS:-1}
+input=5_3_routed.odb
+spef=5_3_routed.spef
+# With H2R_ECO_HOLD_CORNER set, hold is repaired in a session of its own
+# with that corner alone, after the rest of the round is routed.
+for round in $(seq 1 "$rounds"); do
+  steps=all
+  if [ -n "${H2R_ECO_HOLD_CORNER:-}" ]; then
+    steps="main hold"
+  fi
+  for step in $steps; do
+    corners=()
+    if [ "$step" = hold ]; then
+      corners=(CORNERS="$H2R_ECO_HOLD_CORNER")
+    fi
+    output=5_4_eco_${round}_$step.odb
+    rm -f "$results/$output"
+    "$@" "${corners[@]}" run RUN_SCRIPT="$eco_tcl" RUN_LOG_NAME_STEM=5_4_eco_${round}_$step \
+      H2R_ECO_IN=$input H2R_ECO_SPEF=$spef H2R_ECO_OUT=$output H2R_ECO_STEP=$step
+    test -f "$results/$output"
+    "$@" run RUN_SCRIPT="$(dirname "$eco_tcl")/eco_extract.tcl" RUN_LOG_NAME_STEM=5_4_eco_result_${round}_$step \
+      H2R_ECO_IN=$output H2R_ECO_SPEF=5_4_eco_${round}_$step.spef H2R_ECO_LABEL="after ECO round $round ($step)"
+    input=$output
+    spef=5_4_eco_${round}_$step.spef
+  done
+done
+cp "$results/$input" "$results/5_4_eco.odb"
 cp "$results/5_4_eco.odb" "$results/5_route.odb"

@@ -61,13 +61,23 @@ proc h2r_snapshot { block } {
   return $nets
 }
 
-# Each corner reads its own SPEF (wire capacitance scaled as sign-off does)
+# Each corner of the session reads its own SPEF (wire capacitance scaled as
+# sign-off does)
 set stem [file rootname $::env(RESULTS_DIR)/$::env(H2R_ECO_SPEF)]
-read_spef -corner slow ${stem}_slow.spef
-read_spef -corner fast ${stem}_fast.spef
-set before_figures [h2r_figures "routed"]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner ${stem}_$corner.spef
+}
+
+# H2R_ECO_STEP: all, main (all but hold) or hold (hold alone). The top's
+# hold is repaired in a session with the fast corner alone, because with
+# both corners loaded its DAC clocks take the slow corner's latency up to
+# their dividers at the fast corner too (-3.4 ns read, -0.03 ns true).
+set step [expr { [info exists ::env(H2R_ECO_STEP)] ? $::env(H2R_ECO_STEP) : "all" }]
+set before_figures [h2r_figures "routed ($step)"]
 lassign $before_figures setup hold slew cap
-if { $setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0 } {
+if { ($step eq "hold" && $hold >= 0)
+     || ($step eq "main" && $setup >= 0 && $slew == 0 && $cap == 0)
+     || ($setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0) } {
   puts "eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/$::env(H2R_ECO_OUT)
   exit
@@ -88,7 +98,7 @@ remove_fillers
 # setup repair here keeps the buffer move, which the long nets that sign-off
 # extraction shows need; on run 25's routed database it made no chain.
 source $::env(H2R_ROOT)/flow/scripts/rebuffer_chains.tcl
-set chained [h2r_rebuffer_chains $block]
+set chained [expr { $step eq "hold" ? {} : [h2r_rebuffer_chains $block] }]
 puts "eco: [llength $chained] rebuffer cells in chains of three or more removed"
 if { [llength $chained] > 0 } {
   # remove_buffers with no names takes every buffer, the tree's too
@@ -99,6 +109,8 @@ if { [llength $chained] > 0 } {
 # buffers while it does stops it (GRT-0703, no segment at a pin), so the
 # chains went first; their nets are routed again below with the others.
 global_route -start_incremental
+
+if { $step ne "hold" } {
 
 # The nets that the removal joined are marked for the router by taking one
 # of their loads off and on again, so that they get new routes too
@@ -126,10 +138,180 @@ foreach net [$block getNets] {
 }
 puts "eco: $joined joined nets marked for global routing"
 
+# Fanout in the other modes
+# A net that the flow's mode holds constant gets no fanout repair, yet it
+# switches in another mode: at the top, the reset bypass behind scan_mode
+# drove 11 loads in shift (run 30). Sign-off holds every mode to a fanout
+# of 8, so such a net's loads are split in two behind buffers.
+if { [info exists ::env(H2R_ECO_FANOUT)] } {
+  # Nets are found in the database: the timer's pin properties crash this
+  # build on the routed top (signal 11)
+  set wide {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set count 0
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" } {
+        continue
+      }
+      if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+        set clocked 1
+      }
+      incr count
+    }
+    if { !$clocked && $count > $::env(H2R_ECO_FANOUT) } {
+      lappend wide [$net getName]
+    }
+  }
+  set wide [lmap name $wide {
+    set net [get_nets -quiet $name]
+    if { [llength $net] != 1 } {
+      error "eco: net $name has more than 8 loads and the timer does not find it"
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if { [get_property $cell ref_name] ne "sg13g2_antennanp" } {
+        lappend loads [list $pin [lindex [[sta::sta_to_db_inst $cell] getLocation] 0]]
+      }
+    }
+    list $name $loads
+  }]
+  set fanout_split 0
+  foreach entry $wide {
+    lassign $entry name loads
+    set sorted [lsort -integer -index 1 $loads]
+    set half [expr { [llength $sorted] / 2 }]
+    set part 0
+    foreach group [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]] {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $group { lindex $load 0 }] \
+        -buffer_name h2r_fanout_${fanout_split}_$part -net_name h2r_fanout_${fanout_split}_${part}_net
+      incr part
+    }
+    puts "eco: net $name with [llength $loads] loads split in two"
+    incr fanout_split
+  }
+}
+
+# Reset tree
+# Single-drive buffers in rst_n's fan-out tree took 0.4 to 0.6 ns a stage
+# across the span column, and its registers missed recovery by 0.163 ns
+# (run 26). Every buffer of the tree is given at least four times the drive.
+set reset_port [$block findBTerm rst_n]
+if { $reset_port ne "NULL" } {
+  set resized 0
+  set visited [dict create]
+  set nets [list [$reset_port getNet]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![$iterm isInputSignal] || [dict exists $visited [$inst getName]]
+           || ![regexp {^sg13g2_buf_(\d+)$} $master -> drive] } {
+        continue
+      }
+      dict set visited [$inst getName] 1
+      if { $drive < 4 } {
+        replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+        incr resized
+      }
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  puts "eco: $resized buffers of the rst_n tree resized to sg13g2_buf_4"
+}
+
+# Port buffers
+# Ports under case analysis in every flow mode get no input buffer from the
+# flow (buffer_ports skips them), yet they switch in another mode.
+if { [info exists ::env(H2R_ECO_PORT_BUFFERS)] } {
+  foreach name $::env(H2R_ECO_PORT_BUFFERS) {
+    set port [$block findBTerm $name]
+    if { $port eq "NULL" } {
+      error "eco: no port $name"
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets [[$port getNet] getName]] -filter "direction == input"] {
+      if { [get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_antennanp" } {
+        lappend loads $pin
+      }
+    }
+    if { [llength $loads] == 1
+         && [string match sg13g2_buf_* [get_property [get_cells -of_objects [lindex $loads 0]] ref_name]] } {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+      -buffer_name h2r_port_$name -net_name h2r_port_${name}_net]
+    set buffer [sta::sta_to_db_inst $buffer]
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    puts "eco: port $name buffered for [llength $loads] loads"
+  }
+}
+
+# Clock leaf nets
+# A leaf net whose registers lie far from its driver, across an SRAM, gave
+# its clock pins up to 260 ps of slew at the typical corner (run 26). Its
+# loads are split in two along the wider side of their box, each half
+# behind a buffer at its centre, so both halves stay one stage deeper.
+set clock_slew_limit [expr { [info exists ::env(H2R_ECO_CLOCK_SLEW)] ? $::env(H2R_ECO_CLOCK_SLEW) : 0.17 }]
+set slow_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max] > $clock_slew_limit } {
+    set net [get_nets -of_objects $pin]
+    dict set slow_nets [get_full_name $net] $net
+  }
+}
+set split 0
+dict for {name net} $slow_nets {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $cell ref_name] eq "sg13g2_antennanp" } {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    lappend loads [list $pin $x $y]
+  }
+  if { [llength $loads] < 2 } {
+    continue
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr { [llength $sorted] / 2 }]
+  set part 0
+  foreach group [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]] {
+    set cx [expr { round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group])) }]
+    set cy [expr { round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group])) }]
+    set buffer_name h2r_leaf_${split}_$part
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group { lindex $load 0 }] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    [sta::sta_to_db_inst $buffer] setLocation $cx $cy
+    incr part
+  }
+  incr split
+  puts "eco: clock net $name split in two for [llength $loads] loads"
+}
+puts "eco: $split clock leaf nets split"
+
+
+}
+
 # Repair against the extracted wires, with the flow's margins
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if { $step ne "hold" } {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+}
+if { $step ne "main" } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 h2r_figures "repaired, before routing"
 
 # Only new and resized cells move in legalisation
@@ -186,6 +368,15 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
+
+# Antennas on the nets routed again, as the flow's own detailed route does
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+puts "eco: $antenna_rounds rounds of antenna repair"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -81,6 +81,49 @@ while { $stages < 60 && $worst < 0.05 } {
 }
 puts "post_cts_top: $stages buffers between the root and the tree, worst hold into the spans [format %.3f $worst] ns"
 
+# DAC clocks, from the chain's tap that balances them with clk_core
+source $::env(H2R_ROOT)/flow/scripts/dac_clock_tap.tcl
+h2r_dac_clock_tap $block $root_net
+
+# Ring and converter clocks
+# In shift mode the tester drives clk_core, clk_conv and clk_ring as one
+# clock, and every register on a scan port path must lie within 1.5 ns of
+# its mean arrival. clk_core's tree carries the delay chain above, so the
+# ring and converter registers were 2.9 ns early at the slow corner. Each of
+# their trees gets a chain of its own, grown until its registers' mean
+# arrival reaches clk_core's. In the functional modes their ports and
+# crossings are timed from their own mean arrival or without latency.
+set core_mean [h2r_mean_arrival clk_core slow]
+foreach {clock pad} {clk_ring u_pad_ring.u_pad_clk_ring clk_conv u_pad_ring.u_pad_clk_conv} {
+  set net [[[$block findInst $pad] findITerm p2c] getNet]
+  while { 1 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set first [[lindex $loads 0] getInst]
+    if { [llength $loads] != 1 || [string match clkbuf_* [$first getName]]
+         || ![string match sg13g2_buf_* [[$first getMaster] getName]] } {
+      break
+    }
+    set net [[$first findITerm X] getNet]
+  }
+  set pins [get_pins [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+  set stages 0
+  set mean [h2r_mean_arrival $clock slow]
+  while { $stages < 80 && $mean < $core_mean - 0.1 } {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -buffer_name h2r_${clock}_latency_$stages -net_name h2r_${clock}_latency_net_$stages
+    estimate_parasitics -placement
+    set mean [h2r_mean_arrival $clock slow]
+    incr stages
+  }
+  puts [format "post_cts_top: %d buffers ahead of the %s tree, its registers at %.3f ns, clk_core's at %.3f ns (slow)" \
+    $stages $clock $mean $core_mean]
+}
+
 # The port budgets count from the registers' mean arrival, so the
 # constraints are read again after each stage.
 read_sdc $::env(H2R_SDC)

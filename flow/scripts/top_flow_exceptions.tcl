@@ -5,14 +5,13 @@
 # the ECO round. Sign-off does not read this file.
 
 # The kit's scan flops check their scan data pin whatever the scan enable.
-# Where a chain crosses from the core clock into the DAC, converter or ring
+# Where a chain crosses from the core clock into the converter or ring
 # domain, that check is not a functional path: shift is timed in its own
-# mode, with one scan clock, so the flow does not repair it here.
+# mode, with one scan clock, so the flow does not repair it here. The DAC
+# domains are left in: their clocks come from clk_core's tree at its
+# registers' arrival, sign-off checks their scan data pins in every mode,
+# and the flow repairs hold into them.
 set_false_path -hold -from [get_clocks clk_core] \
-  -to [get_clocks {clk_dac_a clk_dac_b clk_conv clk_ring}] -through [get_pins -hierarchical */SCD]
+  -to [get_clocks {clk_conv clk_ring}] -through [get_pins -hierarchical */SCD]
 set_false_path -setup -from [get_clocks clk_core] \
-  -to [get_clocks {clk_dac_a clk_dac_b clk_conv clk_ring}] -through [get_pins -hierarchical */SCD]
-# Hold into the DAC domains is repaired by the flow. Run 26's top left it to
-# sign-off, which then read -3.62 ns at the fast corner (u_tx_timer.dac_load
-# to u_dac_b.word_q), because the generated DAC clocks arrive late behind
-# their divider.
+  -to [get_clocks {clk_conv clk_ring}] -through [get_pins -hierarchical */SCD]

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eco_shift_hold.sh : shift-mode hold repair after the top's ECO rounds
+# ============================================================================
+# Usage: eco_shift_hold.sh RESULTS_DIR SHIFT_SDC ECO_TCL MAKE_COMMAND...
+#
+# The flow times the functional mode alone, and shift paths between the
+# top's clock domains missed hold by up to 0.67 ns at sign-off (run 32).
+# One more hold round runs with the shift constraints, in a flow variant of
+# its own so that its constraints stand as 5_route.sdc there, and its
+# result replaces the ECO's.
+set -euo pipefail
+
+results=$1
+route_stamp=$2
+eco_tcl=$3
+shift_sdc=$4
+shift 4
+scripts=$(dirname "$eco_tcl")
+
+"$scripts/eco.sh" "$results" "$route_stamp" "$eco_tcl" "$@"
+
+variant=shift_hold
+work=$(dirname "$results")/$variant
+home=$(dirname "$(dirname "$(dirname "$(dirname "$results")")")")
+design=$(basename "$(dirname "$results")")
+platform=$(basename "$(dirname "$(dirname "$results")")")
+rm -rf "$work"
+mkdir -p "$work" "$home/logs/$platform/$design/$variant" "$home/reports/$platform/$design/$variant" \
+  "$home/objects/$platform/$design/$variant"
+cp "$results/5_4_eco.odb" "$work/eco_in.odb"
+cp "$shift_sdc" "$work/5_route.sdc"
+
+# Extraction and repair, each in its own session
+"$@" FLOW_VARIANT=$variant run RUN_SCRIPT="$scripts/eco_extract.tcl" RUN_LOG_NAME_STEM=5_5_shift_extract \
+  H2R_ECO_IN=eco_in.odb H2R_ECO_SPEF=eco_in.spef
+test -f "$work/eco_in.spef"
+"$@" FLOW_VARIANT=$variant run RUN_SCRIPT="$eco_tcl" RUN_LOG_NAME_STEM=5_5_shift_hold \
+  H2R_ECO_IN=eco_in.odb H2R_ECO_SPEF=eco_in.spef H2R_ECO_OUT=eco_out.odb H2R_ECO_STEP=hold \
+  H2R_SDC="$shift_sdc" H2R_FLOW_EXCEPTIONS="$scripts/shift_flow_exceptions.tcl"
+test -f "$work/eco_out.odb"
+
+cp "$work/eco_out.odb" "$results/5_4_eco.odb"
+cp "$results/5_4_eco.odb" "$results/5_route.odb"
