@@ -68,7 +68,8 @@
       "+test=bist",
       "+test=taps",
       "+test=reset_span",
-      "+test=disable"
+      "+test=disable",
+      "+test=offset"
     ],
     "timescale": "1ns/1ps"
   },

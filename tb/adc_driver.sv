@@ -44,6 +44,9 @@ module adc_driver #(
     // Constant added to every sample, set by the test
     int          dc_offset;
 
+    // Frames still to be restarted on their fourth nibble, set by the test
+    int          frame_restarts;
+
     echo_path u_echo (
         .rst_n        (rst_n),
         .word_count   (word_count),
@@ -52,21 +55,22 @@ module adc_driver #(
     );
 
     initial begin
-        adc_data      = 4'h0;
-        adc_frame     = 1'b0;
-        far_total     = 0;
-        start_pending = 1'b0;
-        running       = 1'b0;
-        exhausted     = 1'b0;
-        first_index   = 0;
-        far_index     = 0;
-        current_index = -1;
-        start_ps      = 0;
-        conv_count    = 0;
-        sample        = '0;
-        echo_peak     = 0;
-        error_count   = 0;
-        dc_offset     = 0;
+        adc_data       = 4'h0;
+        adc_frame      = 1'b0;
+        far_total      = 0;
+        start_pending  = 1'b0;
+        running        = 1'b0;
+        exhausted      = 1'b0;
+        first_index    = 0;
+        far_index      = 0;
+        current_index  = -1;
+        start_ps       = 0;
+        conv_count     = 0;
+        sample         = '0;
+        echo_peak      = 0;
+        error_count    = 0;
+        dc_offset      = 0;
+        frame_restarts = 0;
     end
 
     function automatic longint now_ps();
@@ -133,6 +137,17 @@ module adc_driver #(
         int     value;
         longint capture_ps;
         capture_ps = now_ps() + longint'(CONV_PERIOD_NS * 1000.0);
+
+        // A frame raised again on the fourth nibble starts a new sample (H2R
+        // Regenerator Interface, section 1.1), which carries the sample cut
+        // short once more. Each restart delays the stream by three clk_conv
+        // cycles.
+        if (frame_restarts > 0 && conv_count == 3) begin
+            frame_restarts--;
+            conv_count = 0;
+            if (running) far_index = current_index;
+        end
+
         if (conv_count == 0) begin
             far_value = 0;
             if (start_pending) begin

@@ -25,6 +25,7 @@ module h2r_tb;
     localparam real DATA_SYMBOLS     = 300.0;
     localparam real ONE_SPAN_SYMBOLS = 400.0;
     localparam int  TAIL_SYMBOLS     = 1000;
+    localparam real RESTART_SYMBOLS  = 20.0;
 
     // Tail taps against the echo gain
     localparam real TAIL_SUM_LOW     = 0.8;
@@ -51,6 +52,28 @@ module h2r_tb;
     // Precoder taps of span B in the disable run (P_k / 2^22)
     localparam int          PRECODER_INDEX [3] = '{1, 2, 96};
     localparam int          PRECODER_VALUE [3] = '{655360, -360448, 74565};
+
+    // Constant level on span A's line in the disable run, and the FFE value
+    // written to tap 31 and, negated, to tap 8. Below 16 the level leaves
+    // both the echo step at MU_ECHO 15 and the FFE update sample at 0, so no
+    // tap moves, and the FFE output is exactly 0 once its line holds the
+    // level. Without tap 31 it would be -240.
+    localparam int          CANCEL_LEVEL        = 15;
+    localparam int          CANCEL_TAP          = 8_388_352;
+
+    // Echo adaptation in data mode, disable run: span A's tap of phase 0
+    // in lane 0 and of phase 1 in lane 1, the value written to both, ADAPT,
+    // the data symbols sent before the write and the symbols waited after
+    // it. An update is floor(e / 512) toward 0 with e about -4,000,000 x /
+    // 2^18, which is 3 to 58 for |x| from 128 to 1,920, and one count more
+    // either way is allowed for the level and the echo of the other taps.
+    localparam int          DECAY_TAP [2]       = '{20, 116};
+    localparam int          DECAY_VALUE         = 4_000_000;
+    localparam int          DECAY_ADAPT         = 15;
+    localparam real         DECAY_START_SYMBOLS = 120.0;
+    localparam real         DECAY_SYMBOLS       = 45.0;
+    localparam int          DECAY_STEP_LOW      = 2;
+    localparam int          DECAY_STEP_HIGH     = 59;
 
     // Symbol kind of a data symbol in the DAC monitors
     localparam int          SYMBOL_DATA        = 2;
@@ -965,6 +988,16 @@ module h2r_tb;
         $display("FIGURE echo_sample_cycles %0.1f", worst_echo);
         $display("FIGURE decision_cycles %0.1f", worst_decision);
 
+        // Two frame restarts on each ADC port delay the sample stream by six
+        // clk_conv cycles, so the lag error falls to about -0.75 samples,
+        // outside the fill loop's window. The rate converter must recenter
+        // and keep its frequency word.
+        u_adc_a.frame_restarts = 2;
+        u_adc_b.frame_restarts = 2;
+        wait_symbols(RESTART_SYMBOLS);
+        check(u_adc_a.frame_restarts == 0 && u_adc_b.frame_restarts == 0,
+              "ADC frame restarts not sent");
+
         // Rate converter near its nominal word, both spans still training
         for (int span = 0; span < 2; span++) begin
             read_reg(span_target(span), RC_FREQ, data);
@@ -1824,11 +1857,14 @@ module h2r_tb;
         // Both spans go to data mode during the silent far-end period, so
         // the stores carry decisions of a silent line. The disable only
         // needs traffic on the store link, not a trained receiver. The echo
-        // is left out, so every slicer input is exactly 0.
+        // is left out, so every slicer input is exactly 0. Span A's line is
+        // a small constant instead, which its FFE cancels between taps 8
+        // and 31.
         load_case("data", ok);
         if (!ok) return;
         u_adc_a.u_echo.clear_taps();
         u_adc_b.u_echo.clear_taps();
+        u_adc_a.dc_offset = CANCEL_LEVEL;
         release_reset(1'b1);
         enable_spans(2'b11);
         start_training(0, 1'b0);
@@ -1841,6 +1877,8 @@ module h2r_tb;
             write_reg(SPAN_B, EQ + 12'(255 + PRECODER_INDEX[i]), 32'(PRECODER_VALUE[i]));
             u_dac_b.set_precoder_tap(PRECODER_INDEX[i], PRECODER_VALUE[i]);
         end
+        write_reg(SPAN_A, EQ + 12'd8, -CANCEL_TAP);
+        write_reg(SPAN_A, EQ + 12'd31, CANCEL_TAP);
         set_mode(SPAN_A, MODE_DATA);
         set_mode(SPAN_B, MODE_DATA);
         data_ps = u_ring.request_end_ps;
@@ -1865,6 +1903,7 @@ module h2r_tb;
         end
         expect_reg(SPAN_A, STATUS, 32'h0000_0082, 32'h0000_0087, "span A STATUS before the disable");
         expect_reg(SPAN_B, STATUS, 32'h0000_0082, 32'h0000_0087, "span B STATUS before the disable");
+        check_echo_decay(data_ps);
 
         // Span A disabled in data mode without a MODE write: its DAC goes
         // to 0 and span B's encoder sends fill.
@@ -1916,6 +1955,57 @@ module h2r_tb;
         expect_reg(SPAN_A, SPAN_ID, 32'h1, 32'hFFFF_FFFF, "span A SPAN_ID after soft reset");
         expect_reg(SPAN_A, ADAPT, 32'h8, 32'hF, "span A ADAPT after soft reset");
         expect_reg(CHIP, BUS_ERROR, 32'h0, 32'hF, "BUS_ERROR after the span answered");
+    endtask
+
+    // ========================================================================
+    // Echo adaptation in data mode
+    // ========================================================================
+
+    // With no echo on the line, each phase's error is the echo of its one
+    // large tap, so the tap falls by one step at each adapting symbol, which
+    // comes every ADAPT symbols in data mode. The write lands between two
+    // sweeps and the read returns the last write-back, so the window is
+    // known to within a symbol at each end. Lane L's tap is in phase L.
+    task automatic check_echo_decay(longint data_ps);
+        logic [31:0] mu;
+        logic [31:0] adapt;
+        longint      start_ps;
+        longint      written_ps [2];
+        int          value;
+        int          drop;
+        real         window;
+        int          least;
+        int          most;
+
+        start_ps = data_ps + longint'(DECAY_START_SYMBOLS * symbol_ns * 1000.0);
+        if (start_ps > now_ps()) begin
+            #(real'(start_ps - now_ps()) / 1000.0);
+        end
+        read_reg(SPAN_A, MU, mu);
+        read_reg(SPAN_A, ADAPT, adapt);
+        write_reg(SPAN_A, MU, {mu[31:4], 4'hF});
+        write_reg(SPAN_A, ADAPT, DECAY_ADAPT);
+        for (int lane = 0; lane < 2; lane++) begin
+            write_reg(SPAN_A, echo_address(lane, DECAY_TAP[lane]), DECAY_VALUE);
+            written_ps[lane] = u_ring.request_end_ps;
+        end
+        wait_symbols(DECAY_SYMBOLS);
+
+        for (int lane = 0; lane < 2; lane++) begin
+            read_tap(SPAN_A, echo_address(lane, DECAY_TAP[lane]), value);
+            window = real'(u_ring.response_start_ps - written_ps[lane]) / (symbol_ns * 1000.0);
+            least  = int'($floor((window - 2.0) / real'(DECAY_ADAPT)));
+            most   = int'($floor((window + 2.0) / real'(DECAY_ADAPT))) + 1;
+            drop   = DECAY_VALUE - value;
+            note($sformatf("span A lane %0d tap %0d fell by %0d in %0.1f symbols at ADAPT %0d",
+                           lane, DECAY_TAP[lane], drop, window, DECAY_ADAPT));
+            check(drop >= least * DECAY_STEP_LOW && drop <= most * DECAY_STEP_HIGH,
+                  $sformatf("span A lane %0d tap %0d fell by %0d in %0.1f symbols, not %0d to %0d updates",
+                            lane, DECAY_TAP[lane], drop, window, least, most));
+            write_reg(SPAN_A, echo_address(lane, DECAY_TAP[lane]), 32'h0);
+        end
+        write_reg(SPAN_A, MU, mu);
+        write_reg(SPAN_A, ADAPT, adapt);
     endtask
 
     // ========================================================================
