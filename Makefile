@@ -77,5 +77,5 @@ signoff:
 signoff-span: span-abstract
 	$(SIGNOFF) signoff/h2r_span.toml --out build/signoff/h2r_span
 
-signoff-top: flow-top-final
+signoff-top: top-fill
 	$(SIGNOFF) signoff/h2r_top.toml --out build/signoff/h2r_top

@@ -138,11 +138,12 @@ flow-span-route: flow-span-grt
 SPAN_ECO_ROUNDS = 3
 TOP_ECO_ROUNDS  = 2
 
-# The top's clock leaves stay as the tree builder left them: split by the
-# ECO round, the converter leaves that reach both the die's centre and the
-# ADC pads got long wires to the new buffers, and 355 ps of slew at one
-# clock pin (run 32). The limit in ns above which a leaf would be split.
-TOP_ECO_CLOCK_SLEW = 1.0
+# At the top only a leaf's far loads go behind a new buffer: split in
+# halves, the converter leaves that reach both the die's centre and the ADC
+# pads got long wires on both sides, and 355 ps of slew at one clock pin
+# (run 32). Slew limit in ns at the slow corner, reach in um.
+TOP_ECO_CLOCK_SLEW = 0.17
+TOP_ECO_CLOCK_FAR  = 200
 ECO_SCRIPTS = $(SCRIPTS)/eco.sh $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/rebuffer_chains.tcl
 
 flow-span-eco: flow-span-route
@@ -179,7 +180,7 @@ span-abstract: flow-span-$(SPAN_VIEW_AFTER)
 # h2r_top
 # ----------------------------------------------------------------------------
 .PHONY: flow-top-synth flow-top-plan flow-top-floorplan flow-top-gpl flow-top-place
-.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-eco flow-top-final top-seal
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-eco flow-top-final top-seal top-fill
 
 # SPAN_AS_BUILT=1 takes the span's views as they are, without bringing the
 # span up to date first
@@ -254,7 +255,7 @@ flow-top-eco: flow-top-route
 	           $(H2R_ROOT)/constraints/h2r_top/func.sdc $(H2R_ROOT)/constraints/h2r_top/shift.sdc \
 	           $(SCRIPTS)/top_flow_exceptions.tcl \
 	  -- env H2R_ECO_ROUNDS=$(TOP_ECO_ROUNDS) H2R_ECO_HOLD_CORNER=fast H2R_ECO_FANOUT=8 \
-	       H2R_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
+	       H2R_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) H2R_ECO_CLOCK_FAR=$(TOP_ECO_CLOCK_FAR) \
 	       $(SCRIPTS)/eco_top.sh $(TOP_RESULTS) $(TOP_STAMPS)/route $(SCRIPTS)/eco.tcl \
 	       $(H2R_ROOT)/constraints/h2r_top/shift.sdc $(TOP_ORFS)
 
@@ -263,6 +264,15 @@ flow-top-final: flow-top-eco top-seal
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(SPAN_RESULTS)/6_final.gds \
 	  -- $(TOP_ORFS) SEAL_GDS=$(TOP_SEAL) do-finish do-gds
+
+# Density fill, added to the final GDS alone (flow/scripts/top_fill.py)
+TOP_FILLED = $(TOP_RESULTS)/6_final_filled.gds
+
+top-fill: flow-top-final
+	$(STAGE) --stamp $(TOP_STAMPS)/fill --after $(TOP_STAMPS)/final \
+	  --outputs $(TOP_FILLED) --inputs $(SCRIPTS)/top_fill.py \
+	  -- klayout -b -r $(SCRIPTS)/top_fill.py -rd input=$(TOP_RESULTS)/6_final.gds \
+	       -rd output=$(TOP_FILLED) -rd threads=$(NUM_CORES)
 
 # ----------------------------------------------------------------------------
 # Checks for CI
@@ -339,7 +349,7 @@ check-ci-bad:
 # ----------------------------------------------------------------------------
 # Worst paths and layout picture
 # ----------------------------------------------------------------------------
-.PHONY: span-paths span-picture top-picture
+.PHONY: span-paths span-picture top-picture routed-pictures
 
 PATH_STAGE ?= 3_place
 
@@ -370,3 +380,12 @@ top-picture:
 	klayout -b -r $(SCRIPTS)/layout_png.py -rd layout_def=$(TOP_WORK)/3_place.def \
 	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd out=$(H2R_ROOT)/runs/h2r_top_placed.png -rd width=500 -rd height=500
+
+# Routed pictures of both levels, from their final GDS
+KIT_LYP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+routed-pictures:
+	klayout -b -r $(SCRIPTS)/gds_png.py -rd gds=$(SPAN_RESULTS)/6_final.gds -rd lyp=$(KIT_LYP) \
+	  -rd out=$(H2R_ROOT)/runs/h2r_span_routed.png -rd width=320 -rd height=800
+	klayout -b -r $(SCRIPTS)/gds_png.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd lyp=$(KIT_LYP) \
+	  -rd out=$(H2R_ROOT)/runs/h2r_top_routed.png -rd width=800 -rd height=800

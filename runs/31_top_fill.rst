@@ -6,7 +6,7 @@ The top's final GDS of run 30 (``h2r_top``, 3177 x 3177 um) had no fill,
 and the kit's density deck failed eight global rules and gave 150 window
 markers on it. ``flow/scripts/top_fill.py`` now adds fill shapes on the kit's
 filler datatypes to the top cell, as plain shapes, and ``make top-fill``
-(``flow/fill.mk``) runs it from ``6_final.gds`` to ``6_final_filled.gds``.
+runs it from ``6_final.gds`` to ``6_final_filled.gds``.
 The seal ring and the cell hierarchy are not changed.
 
 1. Fill

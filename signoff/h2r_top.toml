@@ -8,7 +8,7 @@ span = "build/flow/h2r_span"
 [files]
 synth = "build/flow/h2r_top/results/ihp-sg13g2/h2r_top/base/1_2_yosys.v"
 odb   = "build/flow/h2r_top/results/ihp-sg13g2/h2r_top/base/6_final.odb"
-gds   = "build/flow/h2r_top/results/ihp-sg13g2/h2r_top/base/6_final.gds"
+gds   = "build/flow/h2r_top/results/ihp-sg13g2/h2r_top/base/6_final_filled.gds"
 
 # Corners: the kit's pad views join each corner's standard cells
 

@@ -88,13 +88,9 @@ set_load 5.0 [all_outputs]
 # ----------------------------------------------------------------------------
 # AFE ports, at the pads
 # ----------------------------------------------------------------------------
-# Port budgets count from the receiving registers' mean clock arrival
-source /opt/signoff/sdc.tcl
-
 set adc_ports [get_ports {adc_a_data[*] adc_a_frame adc_b_data[*] adc_b_frame}]
-set conv_outside [at_mean_arrival clk_conv]
-set_input_delay {*}$conv_outside -max 24.0 $adc_ports
-set_input_delay {*}$conv_outside -min 0.0  $adc_ports
+set_input_delay -clock clk_conv -max 24.0 $adc_ports
+set_input_delay -clock clk_conv -min 0.0  $adc_ports
 
 # DAC data launches on the falling edge of the divided clock and is sampled by
 # the AFE on the rising edge of the forwarded clock, 100 ns before it.
@@ -108,11 +104,10 @@ set_output_delay -clock clk_dac_b_pin -min 0.0   [get_ports {dac_b_data[*] dac_b
 # ----------------------------------------------------------------------------
 set ring_inputs  [get_ports {ring_in_data ring_in_frame}]
 set ring_outputs [get_ports {ring_out_data ring_out_frame ring_irq}]
-set ring_outside [at_mean_arrival clk_ring]
-set_input_delay  {*}$ring_outside -max 40.0 $ring_inputs
-set_input_delay  {*}$ring_outside -min 0.0  $ring_inputs
-set_output_delay {*}$ring_outside -max 40.0 $ring_outputs
-set_output_delay {*}$ring_outside -min 0.0  $ring_outputs
+set_input_delay  -clock clk_ring -max 40.0 $ring_inputs
+set_input_delay  -clock clk_ring -min 0.0  $ring_inputs
+set_output_delay -clock clk_ring -max 40.0 $ring_outputs
+set_output_delay -clock clk_ring -min 0.0  $ring_outputs
 
 # ----------------------------------------------------------------------------
 # Scan ports, at the pads
@@ -133,8 +128,7 @@ if {[llength $scan_lockups]} {
     set_false_path -hold -from $scan_lockups
 }
 
-set core_outside [at_mean_arrival clk_core]
-set_input_delay  {*}$core_outside -max 10.0 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0.0  [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core_outside -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0  [get_ports {scan_out[*]}]
+set_input_delay  -clock clk_core -max 10.0 [get_ports {scan_en scan_in[*]}]
+set_input_delay  -clock clk_core -min 0.0  [get_ports {scan_en scan_in[*]}]
+set_output_delay -clock clk_core -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -min 0.0  [get_ports {scan_out[*]}]

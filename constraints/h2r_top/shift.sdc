@@ -46,22 +46,16 @@ set_load 5.0 [all_outputs]
 # ----------------------------------------------------------------------------
 # Ports, at the pads
 # ----------------------------------------------------------------------------
-# Every port has 10 ns each way against the test clock, counted from its
-# registers' mean clock arrival. Counted from the clock's edge at the pad,
-# the least input delay of zero asked every scan-enable path for the whole
-# tree latency of about 5.5 ns at the slow corner (run 32).
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk_core]
-
+# Every port has 10 ns each way against the test clock.
 set core_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -max 10.0 $core_inputs
-set_input_delay  {*}$outside -min 0.0  $core_inputs
-set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[*]}]
+set_input_delay  -clock clk_core -max 10.0 $core_inputs
+set_input_delay  -clock clk_core -min 0.0  $core_inputs
+set_output_delay -clock clk_core -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -min 0.0  [get_ports {scan_out[*]}]
 
 set adc_ports [get_ports {adc_a_data[*] adc_a_frame adc_b_data[*] adc_b_frame}]
-set_input_delay {*}$outside -max 10.0 $adc_ports
-set_input_delay {*}$outside -min 0.0  $adc_ports
+set_input_delay -clock clk_core -max 10.0 $adc_ports
+set_input_delay -clock clk_core -min 0.0  $adc_ports
 
 set_output_delay -clock clk_dac_a_pin -max 10.0 [get_ports {dac_a_data[*] dac_a_frame}]
 set_output_delay -clock clk_dac_a_pin -min 0.0  [get_ports {dac_a_data[*] dac_a_frame}]
@@ -70,7 +64,7 @@ set_output_delay -clock clk_dac_b_pin -min 0.0  [get_ports {dac_b_data[*] dac_b_
 
 set ring_inputs  [get_ports {ring_in_data ring_in_frame}]
 set ring_outputs [get_ports {ring_out_data ring_out_frame ring_irq}]
-set_input_delay  {*}$outside -max 10.0 $ring_inputs
-set_input_delay  {*}$outside -min 0.0  $ring_inputs
-set_output_delay {*}$outside -max 10.0 $ring_outputs
-set_output_delay {*}$outside -min 0.0  $ring_outputs
+set_input_delay  -clock clk_core -max 10.0 $ring_inputs
+set_input_delay  -clock clk_core -min 0.0  $ring_inputs
+set_output_delay -clock clk_core -max 10.0 $ring_outputs
+set_output_delay -clock clk_core -min 0.0  $ring_outputs

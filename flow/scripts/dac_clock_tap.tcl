@@ -188,7 +188,10 @@ proc h2r_tree_centre { buffer } {
     if { [string match clkbuf_* [$load getName]] } {
       lassign [h2r_tree_centre $load] x y
     } else {
-      lassign [$load getLocation] x y
+      # The pin, not the cell's origin: a span's clock pin is 0.9 mm from it
+      set box [$iterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
     }
     lappend xs $x
     lappend ys $y

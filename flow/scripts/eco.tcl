@@ -286,8 +286,27 @@ dict for {name net} $slow_nets {
   set axis [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2 }]
   set sorted [lsort -integer -index $axis $loads]
   set half [expr { [llength $sorted] / 2 }]
+  set groups [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
+  # With H2R_ECO_CLOCK_FAR (um), only the loads that far from the driver go
+  # behind one buffer: at the top a leaf reaches a few registers at the pads
+  # from the die's centre, and halves then left long wires on both sides.
+  if { [info exists ::env(H2R_ECO_CLOCK_FAR)] } {
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    lassign [[sta::sta_to_db_inst $driver] getLocation] dx dy
+    set reach [expr { $::env(H2R_ECO_CLOCK_FAR) * [$block getDbUnitsPerMicron] }]
+    set far {}
+    foreach load $loads {
+      if { abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy) > $reach } {
+        lappend far $load
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    set groups [list $far]
+  }
   set part 0
-  foreach group [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]] {
+  foreach group $groups {
     set cx [expr { round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group])) }]
     set cy [expr { round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group])) }]
     set buffer_name h2r_leaf_${split}_$part
@@ -297,7 +316,7 @@ dict for {name net} $slow_nets {
     incr part
   }
   incr split
-  puts "eco: clock net $name split in two for [llength $loads] loads"
+  puts "eco: clock net $name: [llength $loads] loads, [llength $groups] groups behind new buffers"
 }
 puts "eco: $split clock leaf nets split"
 
@@ -309,6 +328,50 @@ if { $step ne "hold" } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 }
+# Hold trunks
+# A port's least input delay counts from its clock's edge at the pad, so its
+# paths must reach every register after that register's clock, 5.5 ns of
+# tree at the slow corner behind the spans' latency chain. The scan enable,
+# constant in the flow's mode, was never repaired (-4.9 ns at 440 endpoints
+# in shift, run 33). Delay cells go between its pad and its buffer tree,
+# one at a time, while the worst hold slack improves.
+if { $step ne "main" && [info exists ::env(H2R_ECO_HOLD_TRUNKS)] } {
+  foreach name $::env(H2R_ECO_HOLD_TRUNKS) {
+    set port [$block findBTerm $name]
+    if { $port eq "NULL" } {
+      error "eco: no port $name"
+    }
+    set pad ""
+    foreach iterm [[$port getNet] getITerms] {
+      if { [[$iterm getMTerm] getName] eq "pad" } {
+        set pad [$iterm getInst]
+      }
+    }
+    if { $pad eq "" } {
+      error "eco: port $name reaches no pad"
+    }
+    set loads {}
+    foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
+      if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" } {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set stages 0
+    while { $worst < 0 && $stages < 20 } {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $loads] \
+        -buffer_name h2r_${name}_delay_$stages -net_name h2r_${name}_delay_net_$stages
+      set next [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      incr stages
+      if { $next <= $worst } {
+        break
+      }
+      set worst $next
+    }
+    puts [format "eco: %d delay cells behind the %s pad, worst hold %.3f ns" $stages $name $worst]
+  }
+}
+
 if { $step ne "main" } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # ============================================================================
-# eco_shift_hold.sh : shift-mode hold repair after the top's ECO rounds
+# eco_top.sh : the top's ECO rounds, then a shift-mode hold round
 # ============================================================================
-# Usage: eco_shift_hold.sh RESULTS_DIR SHIFT_SDC ECO_TCL MAKE_COMMAND...
+# Usage: eco_top.sh RESULTS_DIR ROUTE_STAMP ECO_TCL SHIFT_SDC MAKE_COMMAND...
 #
-# The flow times the functional mode alone, and shift paths between the
-# top's clock domains missed hold by up to 0.67 ns at sign-off (run 32).
+# The flow times the functional mode alone, where the scan enable is
+# constant: in shift its paths missed hold by up to 4.9 ns, and paths
+# between the top's clock domains by up to 0.67 ns (runs 32 and 33).
 # One more hold round runs with the shift constraints, in a flow variant of
 # its own so that its constraints stand as 5_route.sdc there, and its
 # result replaces the ECO's.
@@ -37,7 +38,7 @@ cp "$shift_sdc" "$work/5_route.sdc"
 test -f "$work/eco_in.spef"
 "$@" FLOW_VARIANT=$variant run RUN_SCRIPT="$eco_tcl" RUN_LOG_NAME_STEM=5_5_shift_hold \
   H2R_ECO_IN=eco_in.odb H2R_ECO_SPEF=eco_in.spef H2R_ECO_OUT=eco_out.odb H2R_ECO_STEP=hold \
-  H2R_SDC="$shift_sdc" H2R_FLOW_EXCEPTIONS="$scripts/shift_flow_exceptions.tcl"
+  H2R_SDC="$shift_sdc" H2R_FLOW_EXCEPTIONS="$scripts/shift_flow_exceptions.tcl" H2R_ECO_HOLD_TRUNKS=scan_en
 test -f "$work/eco_out.odb"
 
 cp "$work/eco_out.odb" "$results/5_4_eco.odb"

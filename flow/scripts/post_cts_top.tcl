@@ -37,6 +37,30 @@ foreach name {u_clk_rst.u_span_a_gate.u_icg u_clk_rst.u_span_b_gate.u_icg} {
   connect_pin [get_nets [$root_net getName]] $clock_pin
 }
 estimate_parasitics -placement
+
+# Tree buffers beside their loads
+# The tree builder left the top's leaf buffers near the die's centre, while
+# the converter and DAC registers and part of the core's stand in the strips
+# beside the spans, up to 0.9 mm away: their clock pins had up to 490 ps of
+# slew (run 33). Every tree buffer goes to the centre of what it drives,
+# leaves first.
+source $::env(H2R_ROOT)/flow/scripts/dac_clock_tap.tcl
+set tree_roots {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] } {
+    continue
+  }
+  set driver [h2r_driver [[$inst findITerm A] getNet]]
+  if { $driver eq "" || ![string match clkbuf_* [$driver getName]] } {
+    lappend tree_roots $inst
+  }
+}
+foreach root $tree_roots {
+  h2r_tree_centre $root
+}
+estimate_parasitics -placement
+puts "post_cts_top: the buffers of [llength $tree_roots] trees moved to the centres of their loads"
+
 set root_pins [get_pins {clkbuf_regs_0_clk_core/A clkbuf_0_clk_core_p2c/A}]
 
 # The clock pins, and the scan ports that come straight from their pads,
@@ -82,7 +106,6 @@ while { $stages < 60 && $worst < 0.05 } {
 puts "post_cts_top: $stages buffers between the root and the tree, worst hold into the spans [format %.3f $worst] ns"
 
 # DAC clocks, from the chain's tap that balances them with clk_core
-source $::env(H2R_ROOT)/flow/scripts/dac_clock_tap.tcl
 h2r_dac_clock_tap $block $root_net
 
 # Ring and converter clocks
