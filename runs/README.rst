@@ -85,6 +85,11 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 27  span, global route      stopped  stopped   stopped   123      not run not read
 28  top, routed (sign-off)  +0.91    0.00      -3.62     0        0       not read
 30  top, routed (sign-off)  +0.81    0.00      -3.60     0        0       not read
+31  top, routed (sign-off)  +0.68    0.00      -4.25     0        0       not read
+32  top, routed (sign-off)  +0.47    0.00      -4.87     0        0       not read
+33  span, ECO (sign-off)    -0.44    -1.83     +0.10     0        0       733,180
+34  top, routed (sdc only)  not read not read  not read  0        0       not read
+35  top, routed (sign-off)  +0.38    0.00      +0.08     0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -97,6 +102,13 @@ that of the DAC domains (records of runs 28 to 30). The area of run 26 is
 sign-off's cell area of the span (standard cells and SRAMs). Run 24's
 early top used the views of run 24's clock tree and four threads. Run 29
 differed from run 30 only in the scan-enable tree and is not listed.
+
+Runs 31 to 35 were built in this order. Run 33 is run 26's route with
+three ECO rounds; runs 34 and 35 use its views. Sign-off's timing of runs
+31 and 32 is ``--only slack,clocks,electrical`` (records of runs 31 to 35
+in ``32_top_clocks.rst``); run 34's constraints failed sign-off's sdc check
+and its timing was not read further. Run 31 of the fill record is the fill
+on run 30's GDS.
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the
