@@ -38,8 +38,9 @@ change no logic. From here an RTL change needs a reason from a report, a
 review or a failing test; none was made since.
 
 The table gives the specification's targets against what was measured,
-with the run that measured each figure. Runs 33 and 35 are built from
-commit a651af9.
+with the run that measured each figure. Run 35 is built from commit
+a651af9, and run 33's ECO rounds from commit 251a6a9 (the ECO script's
+later steps act at the top only).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
