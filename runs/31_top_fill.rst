@@ -139,3 +139,6 @@ The filled GDS is 305 MB against 142 MB, with 2.5 million fill shapes.
   also lies over the SRAM macros and the spans.
 * That the seal ring's cell does not count as a cell outline is an
   assumption of this flow and must be confirmed by sign-off.
+
+On run 35's GDS (``make top-fill``), sign-off's DRC found the same seven
+density markers: ``GFil.g`` and six ``AFil.g2`` windows.

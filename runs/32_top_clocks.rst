@@ -126,3 +126,14 @@ four reset synchronizers 1.4 mm away near the die's centre, its buffer
 sits between the two groups, and all six loads lie over 200 um from it, so
 the split put them behind one buffer at the same place. Splitting such a
 leaf by clusters of its loads is the next step and was not tried.
+
+Sign-off of run 35 (``signoff run signoff/h2r_top.toml``, the filled GDS)
+passes LVS (24 of 24), antennas, equivalence, crossings, IR drop and gate
+simulation (24 of 24). The kit's deck gave the seven density markers of
+the fill record, 1,040 ``M2.d`` and 131 ``M3.d`` markers of its extra rules
+(Metal2 and Metal3 pieces of about 0.14 um2 against 0.144, inside both
+spans, whose own run leaves the extra rules out above 10,000 cells), three
+``M2.b`` notches of 5 to 10 nm inside the spans' routing that the span's
+own deck did not report, and the kit's ``Pad.fR`` markers, which sign-off
+notes and does not count. Two parts of the extra rules had not finished
+after 75 minutes when this was written.
