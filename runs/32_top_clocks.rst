@@ -128,12 +128,12 @@ the split put them behind one buffer at the same place. Splitting such a
 leaf by clusters of its loads is the next step and was not tried.
 
 Sign-off of run 35 (``signoff run signoff/h2r_top.toml``, the filled GDS)
-passes LVS (24 of 24), antennas, equivalence, crossings, IR drop and gate
-simulation (24 of 24). The kit's deck gave the seven density markers of
-the fill record, 1,040 ``M2.d`` and 131 ``M3.d`` markers of its extra rules
-(Metal2 and Metal3 pieces of about 0.14 um2 against 0.144, inside both
-spans, whose own run leaves the extra rules out above 10,000 cells), three
-``M2.b`` notches of 5 to 10 nm inside the spans' routing that the span's
-own deck did not report, and the kit's ``Pad.fR`` markers, which sign-off
-notes and does not count. Two parts of the extra rules had not finished
-after 75 minutes when this was written.
+ends OPEN: every miss is a pending row. It passes LVS (24 of 24),
+antennas, equivalence, crossings, IR drop and gate simulation (24 of 24).
+Its DRC (6,196 s) passes 3 of 5 items and fails the density rules of the
+fill record: ``GFil.g`` and six ``AFil.g2`` windows. Inside the spans, which
+it leaves to the span's own run, the kit's extra rules also marked 1,040
+``M2.d`` and 131 ``M3.d`` minimum areas (pieces of about 0.14 um2 against
+0.144) and three ``M2.b`` notches of 5 to 10 nm; the span's own run leaves
+the extra rules out above 10,000 cells, and its main deck did not report
+the notches. The kit's 767 ``Pad.fR`` markers are noted and not counted.

@@ -28,7 +28,10 @@ the electrical and constraint checks, equivalence, LVS and antennas, and
 misses clock slew at two converter registers, the mutant bar (80% against
 85%), the routing top layer at the bond pads (a limit that no chip with
 the kit's bond pads can meet) and the levels check (the span is not signed
-off). Its DRC misses are in the table below. The runs are recorded in
+off). Its DRC misses are in the table below. The top's full run ends
+SIGNOFF OPEN, every miss being a pending row. The span's full run ended
+FAIL only because four rows went stale while it ran (the checks under them
+passed), and a run of those checks afterwards ended OPEN. The runs are recorded in
 `runs/` (table in `runs/README.rst`), and `runs/signoff.csv` holds the
 figures of the sign-off runs.
 
@@ -58,7 +61,7 @@ later steps act at the top only).
 | Top, clock pin slew at typical / port skew | <= 150 ps / window | 460 ps at 2 pins / pass | run 35 |
 | Top, global route overflow / router violations | 0 / 0 | 0 / 0 | run 35 |
 | Top, LVS / antennas | clean | pass (24 items) / pass | run 35 |
-| Top, DRC (kit deck) | clean | 7 density, 1,171 minimum-area (extra rules) and 3 notch markers; two extra parts unfinished after 75 min | run 35 |
+| Top, DRC (kit deck) | clean | 3 of 5 items; GatPoly density 13.6% (15%) and six Activ windows under 25% | run 35 |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | `signoff run --only bench` |
 | Testbench time | 40 s | 34 s (span's 7 runs), 44 to 46 s (chip's 12) | `signoff run --only bench` |
 | Coverage, lines / branches (chip; span) | 90% / 90% | pass; pass | `signoff run --only coverage` |
