@@ -91,6 +91,14 @@ max = 224.5
 figure = "bench_latency_symbols"
 max = 40.0
 
+# Outline at RTL freeze: 2,504,569 um2 of cells and SRAMs at 52% core
+# utilization gives a square core of 2,194.6 um; with the pad ring's 340 um
+# a side the square die is 2,874.6 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 8.27e6
+
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
