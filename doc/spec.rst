@@ -677,17 +677,60 @@ on a track.
 -----------------
 
 The pads' inner edge lies 320 um inside the die (70 um seal ring offset,
-70 um bond pad and 180 um pad cell), and the core ring needs 20 um more.
-The core is square and holds both span columns, a 60 um strip between each
-span and the core edge for ``adc_rx`` and ``dac_tx``, a 120 um center
-channel, and 80 um north and south for ``clk_rst``, ``tx_timer``,
-``ring_if`` and scan. With the run 12 span this needs a core of
-2 x 60 + 2 x 852.48 + 120 = 1,944.96 um in width and 80 + 2,188.62 + 80 =
-2,348.62 um in height, so the square core is 2,348.64 um and the die
-3,029 um, as placed in run 13. The plan's 2.5 mm die holds a span column of at most
-about 1,660 um, which leaves 0.61 mm2 of channel rows, so each span's
-synthesized, scan and hold area must fall from 0.52 mm2 (run 12) to about
-0.31 mm2, or the die must grow. The outline is derived again at RTL freeze.
+70 um bond pad and 180 um pad cell), and the core ring needs 20 um more, so
+the core is 340 um inside the die on every side. The core holds both span
+columns, a 60 um strip between each span and the core edge for ``adc_rx``
+and ``dac_tx``, and a 120 um centre channel. The centre channel holds
+``chip_regs``, the register bus and the ``xs_`` wiring, and at its ends,
+beside their pads, the clock entry, the reset synchronizers, the span-level
+clock gates and ``tx_timer`` (north) and ``ring_if`` and scan (south). Each
+span has a 10 um halo (``MACRO_PLACE_HALO`` and ``MACRO_ROW_HALO``), set in
+the top's configuration because the platform's 40 um would not fit.
+
+The outline follows from the area at RTL freeze and the specification's
+die-area goal, as derived in the table below. The span column of run 33
+(882.72 um by 2,336.04 um) is the column of section 7.1 at the density that
+routed, so the core's width is set by the spans and the strips, and its
+height by the goal.
+
+================================================ =================
+Item                                             Value
+================================================ =================
+Cells and SRAMs at RTL freeze, both levels       2,504,569 um2
+Core at 52% utilization                          4,816,479 um2
+Die-area goal (specification)                    at most 8.27e6 um2
+Core width, 2 x 60 + 2 x 882.72 + 120            2,005.44 um
+Die width, core + 2 x 340                        2,686 um
+Die height, goal / die width, rounded down       3,078 um
+Die area                                         8,267,508 um2
+Core height, on the 3.78 um row grid             2,396.52 um
+Core area                                        4,806,077 um2
+Utilization at freeze                            52.1%
+Span height with both halos                      2,356.04 um
+Rows above and below each span                   20.24 um
+================================================ =================
+
+A square die of the same area (2,874.6 um, core 2,194.6 um) cannot hold two
+span columns. At the density that routed in run 33 (0.61 in the ctrl
+channel, 0.59 in the lane channel), a column 950 um wide needs about
+2,290 um of height, and one 2,150 um tall needs about 1,080 um of width,
+which with the strips and the centre channel is 2,400 um, more than the
+square core. Only rows in the routing strip beside the SRAMs would close
+the difference, and that strip carries the nets that cross each SRAM
+(section 7.1, runs 15 to 17).
+
+Utilization is the placed figure: the SRAMs and both levels' standard
+cells, without fill, tap and decap cells, over the chip's core. Changes
+after freeze only add cells, so the routed chip reads a little over 52%,
+and the project's check holds it to 52% to 53%.
+
+The AFE units and the DAC reset synchronizers of ``clk_rst`` are moved into
+their strip after global placement, so that each converter clock's leaves
+stay in the strip. The span-level clock gates are placed at the north end
+of the centre channel beside the spans' clock pins. The free rows of the
+top are filled with decap cells before detailed routing, because no
+front-end fill may go under filler cells and the chip's GatPoly and Activ
+density must meet GFil.g and AFil.g2.
 
 The following table gives the pads by edge, in the order of the pad script
 (north and south from west to east, west and east from south to north).

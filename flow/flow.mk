@@ -60,7 +60,8 @@ FLOORPLAN_HOOKS = $(addprefix $(SCRIPTS)/,make_tracks.tcl fastroute.tcl scan_rep
 PLACE_HOOKS     = $(addprefix $(SCRIPTS)/,post_global_place.tcl scan_stitch.tcl)
 CTS_HOOKS       = $(SCRIPTS)/post_cts.tcl
 SPAN_PLANS      = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py span_plan.py channels.py)
-TOP_PLANS       = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py top_plan.py)
+TOP_PLANS       = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py top_plan.py) \
+                  $(H2R_ROOT)/signoff/h2r_top.limits.toml
 
 # ----------------------------------------------------------------------------
 # h2r_span
@@ -195,7 +196,7 @@ flow-top-synth: $(TOP_NEEDS)
 
 flow-top-plan: flow-top-synth
 	$(STAGE) --stamp $(TOP_STAMPS)/plan --after $(TOP_STAMPS)/synth \
-	  --outputs $(addprefix $(TOP_PLAN)/,floorplan.mk macros.tcl halos.tcl pads.tcl) \
+	  --outputs $(addprefix $(TOP_PLAN)/,floorplan.mk macros.tcl halos.tcl pads.tcl strips.tcl) \
 	  --inputs $(TOP_PLANS) \
 	  -- $(OPENROAD) -python -no_splash -exit $(H2R_ROOT)/flow/floorplan/top_plan.py \
 	       --odb $(TOP_RESULTS)/1_synth.odb --out $(TOP_PLAN)
@@ -211,6 +212,7 @@ flow-top-gpl: flow-top-floorplan
 	$(STAGE) --stamp $(TOP_STAMPS)/gpl --after $(TOP_STAMPS)/floorplan \
 	  --outputs $(TOP_RESULTS)/3_3_place_gp.odb \
 	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(SCRIPTS)/scan_stitch_top.tcl \
+	           $(SCRIPTS)/post_global_place_top.tcl $(TOP_PLAN)/strips.tcl \
 	  -- $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 flow-top-place: flow-top-gpl
@@ -235,7 +237,7 @@ flow-top-grt: flow-top-cts
 flow-top-route: flow-top-grt
 	$(STAGE) --stamp $(TOP_STAMPS)/route --after $(TOP_STAMPS)/grt \
 	  --outputs $(TOP_RESULTS)/5_route.odb \
-	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(SCRIPTS)/decaps.tcl \
 	  -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The kit's seal ring, as large as the die, merged into the top's GDS

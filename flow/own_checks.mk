@@ -16,7 +16,7 @@ OWN_SPAN_NETLIST ?= $(OWN_FLOW)/h2r_span/results/ihp-sg13g2/h2r_span/base/1_2_yo
 OWN_TOP_NETLIST  ?= $(OWN_FLOW)/h2r_top/results/ihp-sg13g2/h2r_top/base/1_2_yosys.v
 OWN_SPAN_DB      ?= $(OWN_FLOW)/h2r_span/results/ihp-sg13g2/h2r_span/base/3_place.odb
 OWN_TOP_DB       ?= $(OWN_FLOW)/h2r_top/results/ihp-sg13g2/h2r_top/base/3_place.odb
-OWN_BAND         ?= 50 54
+OWN_BAND         ?= 52 53
 
 CLOCK_GATE_SHARE = $(OWN_PYTHON) $(OWN_ROOT)/scripts/clock_gate_share.py
 FLAT_UTILIZATION = $(OWN_OPENROAD) -python -no_splash -exit -threads 1 $(OWN_ROOT)/scripts/flat_utilization.py

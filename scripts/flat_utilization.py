@@ -2,7 +2,7 @@
 # flat_utilization.py : flat core utilization of the chip, both levels
 # ============================================================================
 #
-# Run as: openroad -python -no_splash -exit scripts/flat_utilization.py [--band 50 54]
+# Run as: openroad -python -no_splash -exit scripts/flat_utilization.py [--band 52 53]
 #     or: ... --span-def DEF --top-def DEF [--lef LEF ...] (reads the kit's LEFs first)
 
 import argparse
@@ -17,7 +17,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SPAN_DB = os.path.join(ROOT, "build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base/3_place.odb")
 TOP_DB = os.path.join(ROOT, "build/flow/h2r_top/results/ihp-sg13g2/h2r_top/base/3_place.odb")
 SPAN_MODULE = "h2r_span"
-BAND = (50.0, 54.0)
+BAND = (52.0, 53.0)
 
 EXCLUDED_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "PAD", "COVER", "RING")
 EXCLUDED_NAMES = re.compile(r"fill|decap|filler|tap", re.I)

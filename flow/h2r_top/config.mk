@@ -87,7 +87,10 @@ export FASTROUTE_TCL        = $(H2R_ROOT)/flow/scripts/fastroute.tcl
 export MACRO_PLACEMENT_TCL  = $(PLAN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PLAN_DIR)/halos.tcl
 export TAPCELL_TCL          = $(H2R_ROOT)/flow/scripts/cut_rows.tcl
+# The spans fill the core's height but for 40 um, so their halos are set
+# here: the platform's 40 um would not fit
 export MACRO_ROW_HALO       = 10
+export MACRO_PLACE_HALO     = 10 10
 export PDN_TCL              = $(H2R_ROOT)/flow/scripts/pdn_top.tcl
 export POST_PDN_TCL         = $(H2R_ROOT)/flow/scripts/check_grid.tcl
 
@@ -98,7 +101,8 @@ export PLACE_DENSITY          = 0.55
 export DONT_BUFFER_PORTS      = 1
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(H2R_ROOT)/flow/scripts/scan_stitch_top.tcl
+export POST_GLOBAL_PLACE_TCL  = $(H2R_ROOT)/flow/scripts/post_global_place_top.tcl
+export H2R_TOP_STRIPS         = $(PLAN_DIR)/strips.tcl
 export PRE_RESIZE_TCL         = $(H2R_ROOT)/flow/scripts/pad_buffers_top.tcl
 export SCAN_TOP_SPANS         = u_span_a u_span_b
 export SCAN_BAND_UM           = 30
@@ -115,7 +119,10 @@ export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(H2R_ROOT)/flow/scripts/post_cts_top.tcl
+export H2R_LEAF_REACH         = 200
 export H2R_FLOW_EXCEPTIONS    = $(H2R_ROOT)/flow/scripts/top_flow_exceptions.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(H2R_ROOT)/flow/scripts/span_antennas.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(H2R_ROOT)/flow/scripts/decaps.tcl
+export H2R_DECAP_CELLS        = sg13g2_decap_8 sg13g2_decap_4
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5

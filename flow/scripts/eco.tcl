@@ -287,23 +287,25 @@ dict for {name net} $slow_nets {
   set sorted [lsort -integer -index $axis $loads]
   set half [expr { [llength $sorted] / 2 }]
   set groups [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
-  # With H2R_ECO_CLOCK_FAR (um), only the loads that far from the driver go
-  # behind one buffer: at the top a leaf reaches a few registers at the pads
-  # from the die's centre, and halves then left long wires on both sides.
+  # With H2R_ECO_CLOCK_FAR (um), only the loads that far from the driver get
+  # new buffers, one for each square of that size that holds some of them.
+  # One buffer at the centre of every far load left a converter leaf with
+  # wires from the ADC strip to the reset synchronizers 1.4 mm away (run 35).
   if { [info exists ::env(H2R_ECO_CLOCK_FAR)] } {
     set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
     lassign [[sta::sta_to_db_inst $driver] getLocation] dx dy
     set reach [expr { $::env(H2R_ECO_CLOCK_FAR) * [$block getDbUnitsPerMicron] }]
-    set far {}
+    set clusters [dict create]
     foreach load $loads {
-      if { abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy) > $reach } {
-        lappend far $load
+      lassign $load pin x y
+      if { abs($x - $dx) + abs($y - $dy) > $reach } {
+        dict lappend clusters "[expr { $x / $reach }],[expr { $y / $reach }]" $load
       }
     }
-    if { [llength $far] == 0 } {
+    if { [dict size $clusters] == 0 } {
       continue
     }
-    set groups [list $far]
+    set groups [dict values $clusters]
   }
   set part 0
   foreach group $groups {
@@ -393,6 +395,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Decaps back into the free rows, before the route
+if { [info exists ::env(H2R_DECAP_CELLS)] } {
+  filler_placement $::env(H2R_DECAP_CELLS)
+  global_connect
+}
 
 # Wires off every net whose pins changed or moved
 set nets_after [h2r_snapshot $block]

@@ -38,6 +38,52 @@ foreach name {u_clk_rst.u_span_a_gate.u_icg u_clk_rst.u_span_b_gate.u_icg} {
 }
 estimate_parasitics -placement
 
+# Leaves by clusters of loads
+# Few registers share each clock at the top, so the tree builder gave one
+# leaf registers in an AFE strip and in the centre channel 0.9 mm apart, and
+# its clock pins up to 2.9 ns of slew at global route (run 36). A leaf whose
+# loads spread over more than H2R_LEAF_REACH um gets a buffer at the centre
+# of its loads in each square of that size.
+set reach [expr { round($::env(H2R_LEAF_REACH) * [$block getDbUnitsPerMicron]) }]
+set leaf_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  set net [get_nets -quiet -of_objects $pin]
+  if { [llength $net] == 1 } {
+    dict set leaf_nets [get_full_name $net] $net
+  }
+}
+set leaves_split 0
+dict for {name net} $leaf_nets {
+  set clusters [dict create]
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    dict lappend clusters "[expr { $x / $reach }],[expr { $y / $reach }]" [list $pin $x $y]
+  }
+  set extent [expr { [llength $xs] == 0 ? 0 : [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $extent <= $reach || [dict size $clusters] < 2 } {
+    continue
+  }
+  set part 0
+  foreach group [dict values $clusters] {
+    set cx [expr { round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group])) }]
+    set cy [expr { round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group])) }]
+    set buffer_name h2r_cluster_${leaves_split}_$part
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group { lindex $load 0 }] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    [sta::sta_to_db_inst $buffer] setLocation $cx $cy
+    incr part
+  }
+  incr leaves_split
+  puts "post_cts_top: leaf $name split into $part clusters"
+}
+estimate_parasitics -placement
+
 # Tree buffers beside their loads
 # The tree builder left the top's leaf buffers near the die's centre, while
 # the converter and DAC registers and part of the core's stand in the strips
@@ -63,36 +109,50 @@ puts "post_cts_top: the buffers of [llength $tree_roots] trees moved to the cent
 
 set root_pins [get_pins {clkbuf_regs_0_clk_core/A clkbuf_0_clk_core_p2c/A}]
 
-# The clock pins, and the scan ports that come straight from their pads,
-# do not move with the tree.
+# The clock pins, the scan ports that come straight from their pads, and
+# the payload ports that the other span drives do not move with the tree.
+# With both span gates beside the clock pad, a span-to-span payload path was
+# the worst and stopped the chain after one buffer (run 36).
 set span_inputs {}
 foreach pin [get_pins -of_objects [get_cells {u_span_a u_span_b}] -filter "direction == input"] {
   set name [get_full_name $pin]
-  if { ![string match */clk_core $name] && ![string match */scan_* $name] } {
+  if { ![string match */clk_core $name] && ![string match */scan_* $name] && ![string match */xs_* $name] } {
     lappend span_inputs $pin
   }
 }
 
 proc span_input_hold { pins } {
   set worst 1e30
+  set ::span_worst_pin ""
   foreach pin $pins {
     set slack [get_property $pin slack_min]
     if { [string is double -strict $slack] && $slack < $worst } {
       set worst $slack
+      set ::span_worst_pin [get_full_name $pin]
     }
   }
   return $worst
 }
 
 set worst [span_input_hold $span_inputs]
-puts "post_cts_top: worst hold into the spans [format %.3f $worst] ns before"
+puts "post_cts_top: worst hold into the spans [format %.3f $worst] ns before, at $::span_worst_pin"
 
 # Stop at a small positive margin or when a stage no longer helps; the
 # last stage may overshoot by one buffer delay.
 set stages 0
+# Each buffer goes beside the root net's driver at the clock pad. Placed
+# on the long wire to the tree's roots, at its end or where insert_buffer
+# puts it, a buffer only shared the wire's delay and the chain stopped
+# after one stage (run 36).
+set root_driver [h2r_driver $root_net]
+if { $root_driver eq "" } {
+  error "post_cts_top: the tree's root net [$root_net getName] has no driving cell"
+}
+lassign [$root_driver getLocation] root_x root_y
 while { $stages < 60 && $worst < 0.05 } {
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $root_pins \
-    -buffer_name h2r_span_latency_$stages -net_name h2r_span_latency_net_$stages
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $root_pins \
+    -buffer_name h2r_span_latency_$stages -net_name h2r_span_latency_net_$stages]
+  [sta::sta_to_db_inst $buffer] setLocation $root_x $root_y
   incr stages
   read_sdc $::env(H2R_SDC)
   set_propagated_clock [all_clocks]
@@ -103,7 +163,7 @@ while { $stages < 60 && $worst < 0.05 } {
   }
   set worst $next
 }
-puts "post_cts_top: $stages buffers between the root and the tree, worst hold into the spans [format %.3f $worst] ns"
+puts "post_cts_top: $stages buffers between the root and the tree, worst hold into the spans [format %.3f $worst] ns, at $::span_worst_pin"
 
 # DAC clocks, from the chain's tap that balances them with clk_core
 h2r_dac_clock_tap $block $root_net

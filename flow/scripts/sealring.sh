@@ -8,8 +8,8 @@ plan=$1
 script=$2
 out=$3
 
-die=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["die_um"])' "$plan")
+read -r width height < <(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["die_um"])' "$plan")
 mkdir -p "$(dirname "$out")"
 PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
-  klayout -n sg13g2 -zz -r "$script" -rd width="$die" -rd height="$die" -rd output="$out"
+  klayout -n sg13g2 -zz -r "$script" -rd width="$width" -rd height="$height" -rd output="$out"
 test -s "$out"
