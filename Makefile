@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/own_checks.mk
 include flow/own_scan.mk
 include flow/own_power_timing.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := help
 
@@ -24,6 +25,7 @@ help:
 	@echo "make own-scan    scan shift and capture through every chain"
 	@echo "make own-flat-timing, own-power-ratio  flat timing, idle and one-span power"
 	@echo "make signoff     both levels to GDS, then signoff and the own checks on them"
+	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF and SDC with a manifest"
 
 # ----------------------------------------------------------------------------
 # Function
