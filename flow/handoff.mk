@@ -30,7 +30,7 @@ HANDOFF_VIEWS = h2r_top.gds \
                 $(foreach level,h2r_span h2r_top,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
 
 .PHONY: handoff handoff-work handoff-gds handoff-span-views handoff-netlists handoff-spef
-.PHONY: handoff-sdc handoff-manifest check-handoff-bad
+.PHONY: handoff-sdc handoff-manifest check-handoff-bad pinout check-pinout-bad
 
 handoff: handoff-manifest
 
@@ -172,3 +172,26 @@ check-handoff-bad:
 	grep -q "no structure h2r_top" $(HANDOFF)/bad/gds.log || blind=1; \
 	if [ $$blind = 1 ]; then echo "check-handoff-bad: a bad case passed or failed for another reason"; exit 1; fi; \
 	echo "check-handoff-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Pinout
+# ----------------------------------------------------------------------------
+PINOUT = $(OPENROAD) -python -no_splash -exit -threads 1 $(H2R_ROOT)/scripts/pinout.py
+
+pinout:
+	mkdir -p $(HANDOFF)
+	$(PINOUT) --odb $(FINAL_TOP_BASE)/6_final.odb --run "$(HANDOFF_TOP_FROM)" --out $(H2R_ROOT)/doc/pinout.rst \
+	  --dump $(HANDOFF)/pads.json
+
+# Two pads swapped, an input on an output cell and a supply pad left out
+check-pinout-bad:
+	mkdir -p $(HANDOFF)/bad
+	@if $(PYTHON) $(H2R_ROOT)/scripts/pinout.py --pads $(H2R_ROOT)/tests/cases/pinout_bad/pads.json \
+	    --run "bad case" --out $(HANDOFF)/bad/pinout.rst > $(HANDOFF)/bad/pinout.log 2>&1; then \
+	  cat $(HANDOFF)/bad/pinout.log; echo "check-pinout-bad: the bad pad list passed"; exit 1; \
+	fi; \
+	cat $(HANDOFF)/bad/pinout.log; \
+	for problem in "54 pads" "scan_en: direction out" "west edge order" "south edge order"; do \
+	  grep -q "$$problem" $(HANDOFF)/bad/pinout.log || { echo "check-pinout-bad: '$$problem' not reported"; exit 1; }; \
+	done; \
+	echo "check-pinout-bad: failed as expected"
