@@ -106,8 +106,9 @@ span that is disabled or in soft reset, or to a span that does not answer
 within 1024 core cycles, is answered with the error bit and read data 0,
 and sets the matching BUS_ERROR bit.
 
-``ring_irq`` is high when any bit of IRQ_STATUS is set together with the
-same bit of IRQ_MASK, and is synchronized and registered on ``clk_ring``.
+A frame signal that is high again while a request is received restarts
+the reception at that bit, and no error is set. Bit 44 of the request is
+not checked. ``ring_irq`` is given in section 3.
 
 2. Span Partition Ports
 =======================
@@ -181,77 +182,172 @@ were. While ``enable`` is low, writes to MODE are ignored.
 3. Chip Registers
 =================
 
-The chip registers are target 0 of the ring. The following table gives
-them. Unlisted addresses read 0 and ignore writes.
+The chip registers are target 0 of the ring and sit in ``chip_regs`` on
+``clk_core``. An access is taken in the first cycle of ``reg_req`` and is
+acknowledged one cycle later, so a write takes effect in the cycle of its
+acknowledge. Only the bits listed below are stored. Other bits read 0 and
+ignore writes, and so do the unlisted addresses 0x008 to 0xFFF.
 
-======= ============ ====== ======== ==========================================
-Address Name         Access Reset    Fields
-======= ============ ====== ======== ==========================================
-0x000   CHIP_ID      RO     48325201 Chip identifier
-0x001   SPAN_ENABLE  RW     0        [0] span A, [1] span B
-0x002   SPAN_RESET   RW     0        [0] span A, [1] span B soft reset, held
-                                     while 1
-0x003   BIST_MODE    RW     0        [0] span A, [1] span B BIST mode request
-0x004   ADC_RESET    RW     0        [0] ADC receiver A, [1] ADC receiver B
-                                     soft reset, held while 1
-0x005   IRQ_STATUS   RO     0        [0] span A irq, [1] span B irq, [2] bus
-                                     error
-0x006   IRQ_MASK     RW     0        Same fields as IRQ_STATUS
-0x007   BUS_ERROR    W1C    0        [0] span disabled or in reset, [1] span
-                                     time-out, [2] reserved target,
-                                     [3] overrun
-======= ============ ====== ======== ==========================================
+The following table gives the access types of both register maps.
+
+====== ========================================================================
+Access Meaning
+====== ========================================================================
+RO     Read only, writes are ignored
+RW     Read and write, reads return the value written
+W1C    A write of 1 clears the bit, and an event in the same cycle sets it
+WC     Any write clears the field, whatever the data
+WO     A write acts once, reads return 0
+====== ========================================================================
+
+The following table gives the chip registers.
+
+======= =========== ====== ========= ====== ========== ====================================
+Address Register    Bits   Field     Access Reset      Behavior
+======= =========== ====== ========= ====== ========== ====================================
+0x000   CHIP_ID     [31:0] id        RO     0x48325201 Chip identifier
+0x001   SPAN_ENABLE [0]    span_a    RW     0          Span A ``enable``. While 0, span A's
+                                                       MODE is held at idle, and its clock
+                                                       stops once the span reports idle
+                                                       (section 2.3).
+0x001   SPAN_ENABLE [1]    span_b    RW     0          Span B ``enable``, as span_a
+0x002   SPAN_RESET  [0]    span_a    RW     0          Span A soft reset. The span's reset
+                                                       is asserted one cycle after a write
+                                                       of 1, held while the bit is 1 and
+                                                       released one cycle after a write of
+                                                       0. The span then clears its SRAMs
+                                                       (section 4).
+0x002   SPAN_RESET  [1]    span_b    RW     0          Span B soft reset, as span_a
+0x003   BIST_MODE   [0]    span_a    RW     0          Span A BIST mode request, accepted
+                                                       as section 5.2 gives
+0x003   BIST_MODE   [1]    span_b    RW     0          Span B BIST mode request
+0x004   ADC_RESET   [0]    adc_a     RW     0          ADC receiver A soft reset, held
+                                                       while 1. It reaches ``clk_conv``
+                                                       through a synchronizer.
+0x004   ADC_RESET   [1]    adc_b     RW     0          ADC receiver B soft reset
+0x005   IRQ_STATUS  [0]    span_a    RO     0          Span A ``irq``, registered. It is 0
+                                                       while span A is disabled or in soft
+                                                       reset, and is cleared in span A's
+                                                       IRQ_STATUS.
+0x005   IRQ_STATUS  [1]    span_b    RO     0          Span B ``irq``, as span_a
+0x005   IRQ_STATUS  [2]    bus_error RO     0          OR of the BUS_ERROR bits
+0x006   IRQ_MASK    [2:0]  mask      RW     0          Enables of the IRQ_STATUS bits on
+                                                       ``ring_irq``
+0x007   BUS_ERROR   [0]    disabled  W1C    0          A request to a span that is disabled
+                                                       or in soft reset
+0x007   BUS_ERROR   [1]    timeout   W1C    0          A span access that timed out
+                                                       (section 1.3)
+0x007   BUS_ERROR   [2]    reserved  W1C    0          A request to target 3
+0x007   BUS_ERROR   [3]    overrun   W1C    0          A request frame dropped because it
+                                                       started before the previous response
+                                                       ended
+======= =========== ====== ========= ====== ========== ====================================
+
+``ring_irq`` is the OR of IRQ_STATUS AND IRQ_MASK, registered on
+``clk_core``, then passed through a two-stage synchronizer and a register
+on ``clk_ring``. It therefore follows a status bit by one core cycle and
+two to three ``clk_ring`` edges. A span that is disabled or in soft reset
+while its access is in flight has its acknowledge masked, so that access
+ends as a time-out and sets BUS_ERROR[1].
 
 4. Span Registers
 =================
 
-The span registers are targets 1 and 2 of the ring. The following table
-gives them. Unlisted addresses read 0 and ignore writes.
+The span registers are targets 1 and 2 of the ring and sit in ``span_ctrl``
+on the span's clock. A register is acknowledged two cycles after
+``reg_req`` rises at the span's port, and a tap window within 240 cycles.
+The span receives bits [23:0] of the write data. Only the bits listed below
+are stored, and other bits read 0 and ignore writes. The unlisted addresses
+0x010 to 0x0FF, 0x300 to 0x3FF and 0x600 to 0xFFF read 0, ignore writes and
+are acknowledged at once.
 
-======= ============ ====== ======== ==========================================
-Address Name         Access Reset    Fields
-======= ============ ====== ======== ==========================================
-0x000   SPAN_ID      RO     00000001 Span identifier
-0x001   MODE         RW     0        [1:0] 0 idle, 1 training, 2 data; a write
-                                     of 3 is ignored
-0x002   STATUS       RO     see      [1:0] mode, [2] idle, [3] BIST mode
-                                     accepted, [4] BIST running, [5] BIST
-                                     done, [6] BIST fail, [7] store running,
-                                     [8] rate converter fresh
-0x003   ADAPT        RW     8        [3:0] data-mode adaptation period N
-                                     (0 is taken as 1)
-0x004   MU           RW     0x0CA8   [3:0] MU_ECHO, [7:4] MU_FFE,
-                                     [11:8] MU_DFE, [15:12] reserved
-0x005   LOOP         RW     0x0064   [3:0] timing loop proportional shift,
-                                     [7:4] integral shift, [11:8] rate
-                                     converter loop shift
-0x006   SLIP_COUNT   RW     0        [15:0] store slips, saturating; a write
-                                     clears it
-0x007   STORE_FILL   RO     0        [4:0] store fill
-0x008   IRQ_STATUS   W1C    0        [0] slip, [1] BIST done
-0x009   IRQ_MASK     RW     0        Same fields as IRQ_STATUS
-0x00A   BIST_CTRL    WO     0        [0] start, taken only while BIST mode is
-                                     accepted
-0x00B   BIST_RESULT  RO     0        [4:0] failing SRAM map: [0] u_tap[0],
-                                     [1] u_tap[1], [2] u_hist, [3] u_eq,
-                                     [4] u_rcbuf
-0x00C   ECHO_COUNT   RO     0        Echo-cancelled samples produced, 32-bit,
-                                     wrapping
-0x00D   DECISIONS    RO     0        Far-end symbols decided, 32-bit, wrapping
-0x00E   TIMING_FREQ  RO     0        Timing recovery NCO frequency word
-0x00F   RC_FREQ      RO     0        Rate converter frequency word f
-0x100   TAP0         RW     0        Words 0 to 255 of u_tap[0], to 0x1FF
-0x200   TAP1         RW     0        Words 0 to 255 of u_tap[1], to 0x2FF
-0x400   EQ           RW     0        Words 0 to 511 of u_eq, to 0x5FF
-======= ============ ====== ======== ==========================================
+The following table gives the span registers.
+
+=========== =========== ====== ============= ====== ========== ====================================
+Address     Register    Bits   Field         Access Reset      Behavior
+=========== =========== ====== ============= ====== ========== ====================================
+0x000       SPAN_ID     [31:0] id            RO     0x00000001 Span identifier
+0x001       MODE        [1:0]  request       RW     0          Requested mode: 0 idle, 1 training,
+                                                               2 data. The span takes it at the
+                                                               next symbol boundary, and
+                                                               STATUS.mode gives the mode in force.
+                                                               A write of 3 is ignored, and so is a
+                                                               write while ``enable`` is low or
+                                                               BIST mode is accepted. While
+                                                               ``enable`` is low the field is held
+                                                               at 0.
+0x002       STATUS      [1:0]  mode          RO     0          Mode in force
+0x002       STATUS      [2]    idle          RO     0          The span is in idle mode with no
+                                                               mode change pending, its SRAM
+                                                               initialization has ended and no BIST
+                                                               run or tap access is in flight. This
+                                                               bit is the span's ``idle`` output.
+0x002       STATUS      [3]    bist_accepted RO     0          BIST mode accepted (section 5.2)
+0x002       STATUS      [4]    bist_running  RO     0          BIST run in progress
+0x002       STATUS      [5]    bist_done     RO     0          Set at the end of a BIST run,
+                                                               cleared at the start of the next
+0x002       STATUS      [6]    bist_fail     RO     0          OR of BIST_RESULT. It rises at the
+                                                               first miscompare of a run.
+0x002       STATUS      [7]    store_running RO     0          Elastic store running
+0x002       STATUS      [8]    rc_fresh      RO     0          Rate converter output fresh
+0x003       ADAPT       [3:0]  period        RW     8          Data-mode adaptation period N. A
+                                                               write of 0 is stored as 1.
+0x004       MU          [3:0]  mu_echo       RW     8          Echo step size shift
+0x004       MU          [7:4]  mu_ffe        RW     0xA        FFE step size shift
+0x004       MU          [11:8] mu_dfe        RW     0xC        DFE step size shift
+0x005       LOOP        [3:0]  kp            RW     4          Timing loop proportional shift
+0x005       LOOP        [7:4]  ki            RW     6          Timing loop integral shift
+0x005       LOOP        [11:8] rc_shift      RW     0          Rate converter loop shift
+0x006       SLIP_COUNT  [15:0] count         WC     0          Store slips, stopping at 0xFFFF. A
+                                                               slip in the cycle of a clearing
+                                                               write is lost.
+0x007       STORE_FILL  [4:0]  fill          RO     0          Triplets in the store, 0 to 16
+0x008       IRQ_STATUS  [0]    slip          W1C    0          Store slip
+0x008       IRQ_STATUS  [1]    bist_done     W1C    0          End of a BIST run
+0x009       IRQ_MASK    [1:0]  mask          RW     0          Enables of the IRQ_STATUS bits on
+                                                               ``irq``
+0x00A       BIST_CTRL   [0]    start         WO     0          A write of 1 starts a BIST run while
+                                                               BIST mode is accepted and no run is
+                                                               in progress, and is ignored
+                                                               otherwise. The start clears
+                                                               BIST_RESULT and STATUS.bist_done.
+0x00B       BIST_RESULT [4:0]  fail_map      RO     0          SRAMs that failed the last run: [0]
+                                                               ``u_tap[0]``, [1] ``u_tap[1]``, [2]
+                                                               ``u_hist``, [3] ``u_eq``, [4]
+                                                               ``u_rcbuf``
+0x00C       ECHO_COUNT  [31:0] count         RO     0          Echo-cancelled samples, wrapping
+0x00D       DECISIONS   [31:0] count         RO     0          Far-end symbols decided, wrapping
+0x00E       TIMING_FREQ [31:0] freq          RO     0x01000000 Timing recovery NCO frequency word,
+                                                               unsigned 8.24 in input periods
+0x00F       RC_FREQ     [31:0] freq          RO     0x01FABBBA Rate converter frequency word f,
+                                                               unsigned 8.24 (nominal 33,209,274)
+0x100-0x1FF TAP0        [23:0] tap           RW     none       Word (address - 0x100) of
+                                                               ``u_tap[0]``
+0x200-0x2FF TAP1        [23:0] tap           RW     none       Word (address - 0x200) of
+                                                               ``u_tap[1]``
+0x400-0x5FF EQ          [23:0] tap           RW     none       Word (address - 0x400) of ``u_eq``
+=========== =========== ====== ============= ====== ========== ====================================
+
+The MU and LOOP fields reach the units in the cycle after the write's
+acknowledge. ECHO_COUNT and DECISIONS count only while their unit is
+clocked. TIMING_FREQ is 2^24 plus the loop's 17-bit signed offset, and the
+loop keeps it within 2^24 +- 2^15. RC_FREQ changes once per slot. The
+``irq`` output is the OR of IRQ_STATUS AND IRQ_MASK, registered. STATUS
+reads 0x004 in idle mode once the SRAM initialization has ended.
 
 The tap window words hold 24-bit taps in bits [23:0], sign-extended on
-read. A write stores bits [23:0]. The SRAM contents are not cleared by any
-reset, and an SRAM word reads as written. After ``rst_n`` and after a span
-soft reset, ``span_ctrl`` clears every word of the five SRAMs to 0 and then
-writes the FFE cursor tap (word 8 of ``u_eq``) to the gain of 4.0
+read. A write stores bits [23:0] and is acknowledged with read data 0. The
+word maps are given in the design specification (sections 3.4 and 3.11).
+While BIST mode is accepted, a tap window access is answered at once with
+read data 0 and the write is dropped. The SRAM contents are not cleared by
+any reset, and an SRAM word reads as written. After ``rst_n`` and after a
+span soft reset, ``span_ctrl`` clears every word of the five SRAMs to 0 and
+then writes the FFE cursor tap (word 8 of ``u_eq``) to the gain of 4.0
 (0x200000). This initialization takes at most 520 cycles, and a register
 access that arrives during it is acknowledged after it ends.
+
+The testbench reads every register above at reset except BIST_CTRL,
+TIMING_FREQ and RC_FREQ (test ``idle``).
 
 5. Collisions and Order
 =======================
