@@ -31,6 +31,7 @@ HANDOFF_VIEWS = h2r_top.gds \
 
 .PHONY: handoff handoff-work handoff-gds handoff-span-views handoff-netlists handoff-spef
 .PHONY: handoff-sdc handoff-manifest check-handoff-bad pinout check-pinout-bad
+.PHONY: regmap-check check-regmap-bad
 
 handoff: handoff-manifest
 
@@ -195,3 +196,28 @@ check-pinout-bad:
 	  grep -q "$$problem" $(HANDOFF)/bad/pinout.log || { echo "check-pinout-bad: '$$problem' not reported"; exit 1; }; \
 	done; \
 	echo "check-pinout-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Register map
+# ----------------------------------------------------------------------------
+# Icarus runs the chip's RTL and reads and writes every register of the
+# interface document's tables over the ring
+REGMAP_CHECK = $(PYTHON) $(H2R_ROOT)/scripts/regmap/regmap_check.py
+
+regmap-check:
+	$(REGMAP_CHECK) --out $(H2R_ROOT)/build/regmap
+
+check-regmap-bad:
+	mkdir -p $(H2R_ROOT)/build/regmap_bad
+	$(PYTHON) $(H2R_ROOT)/tests/cases/regmap_bad/make_regmap_bad.py $(H2R_ROOT)/doc/interface.rst \
+	  $(H2R_ROOT)/build/regmap_bad/interface.rst
+	@if $(REGMAP_CHECK) --document $(H2R_ROOT)/build/regmap_bad/interface.rst --out $(H2R_ROOT)/build/regmap_bad \
+	    > $(H2R_ROOT)/build/regmap_bad/check.log 2>&1; then \
+	  cat $(H2R_ROOT)/build/regmap_bad/check.log; echo "check-regmap-bad: the bad document passed"; exit 1; \
+	fi; \
+	cat $(H2R_ROOT)/build/regmap_bad/check.log; \
+	for problem in "TIMING_FREQ at reset" "span A MU after all ones" "chip IRQ_MASK after all ones" "MODE after all ones"; do \
+	  grep -q "$$problem" $(H2R_ROOT)/build/regmap_bad/check.log || \
+	    { echo "check-regmap-bad: '$$problem' not reported"; exit 1; }; \
+	done; \
+	echo "check-regmap-bad: failed as expected"
