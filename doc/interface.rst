@@ -346,8 +346,15 @@ then writes the FFE cursor tap (word 8 of ``u_eq``) to the gain of 4.0
 (0x200000). This initialization takes at most 520 cycles, and a register
 access that arrives during it is acknowledged after it ends.
 
-The testbench reads every register above at reset except BIST_CTRL,
-TIMING_FREQ and RC_FREQ (test ``idle``).
+``make regmap-check`` runs the chip's RTL in Icarus and makes 166 ring
+accesses from the tables of sections 3 and 4: every register of both
+targets at reset, a write of all ones to each register by its access type,
+the unlisted words, the sign extension of the tap windows, the error
+responses and the first access after a span soft reset. It passes on the
+frozen RTL. It does not exercise the events that need traffic or a BIST
+run, such as the counters, the interrupt events and a BIST start. The
+testbench reads every register at reset except BIST_CTRL, TIMING_FREQ and
+RC_FREQ (test ``idle``).
 
 5. Collisions and Order
 =======================

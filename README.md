@@ -118,7 +118,7 @@ Python 3 with numpy and pytest. `.ci/run` installs pytest.
 
 | Path | Contents |
 |---|---|
-| `doc/` | Specification, interface (ports and registers), unit documents, review table, model datasheet |
+| `doc/` | Specification, interface (ports and registers), pinout, integration notes, unit documents, review table, model datasheet |
 | `rtl/lib/` | Wrappers for the SRAMs, clock gates, clock multiplexers and synchronizers |
 | `rtl/span/`, `rtl/top/` | RTL of the span partition and of the chip top |
 | `tb/` | Self-checking top-level testbench and its test plan |
@@ -148,3 +148,12 @@ model, `make flow-span-place`, `make span-abstract` and `make
 flow-top-place` build the levels through placement, `make top-fill` builds
 the top to its filled GDS, `make span-paths` reports the worst paths by
 unit, and `make routed-pictures` draws both final GDS into `runs/`.
+
+Hand-off: `make handoff` builds the chip GDS, the span's LEF and Liberty,
+both levels' netlists, SPEF and SDC into `build/handoff/` with a SHA-256
+manifest, from the final databases of the checkout that `HANDOFF_ROOT`
+names (integration notes, section 1). `make pinout` writes `doc/pinout.rst`
+from the top's final database and checks it against the pin tables, and
+`make regmap-check` checks the interface document's register map against
+the RTL. Their bad cases are `make check-handoff-bad`, `check-pinout-bad`
+and `check-regmap-bad`.
