@@ -38,12 +38,14 @@ def digests(paths):
 # ----------------------------------------------------------------------------
 # build: run a generator and record what it read and wrote
 # ----------------------------------------------------------------------------
-def up_to_date(record, sources, inputs, views, command):
+def up_to_date(record, origin, sources, inputs, views, command):
     if not os.path.isfile(record):
         return False
     with open(record) as handle:
         old = json.load(handle)
-    if old.get("command") != command or sorted(old.get("views", {})) != sorted(views):
+    if old.get("origin") != origin or old.get("command") != command:
+        return False
+    if sorted(old.get("views", {})) != sorted(views):
         return False
     for group, paths in (("sources", sources), ("inputs", inputs)):
         if sorted(old.get(group, {})) != sorted(paths):
@@ -61,7 +63,7 @@ def build(args):
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not command:
         sys.exit("handoff build: no command")
-    if up_to_date(args.record, args.sources, args.inputs, args.views, command):
+    if up_to_date(args.record, args.origin, args.sources, args.inputs, args.views, command):
         print(f"handoff: {os.path.basename(args.record)}: sources unchanged")
         return
 
