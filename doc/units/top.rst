@@ -419,13 +419,8 @@ leaves open or states otherwise, and what the design does.
 =============================== ===============================================
 Point                           Design
 =============================== ===============================================
-ring_irq                        Section 1.3 calls it the OR of IRQ_STATUS and
-                                IRQ_MASK. It is the OR of the bits of
-                                IRQ_STATUS AND IRQ_MASK, as the name of the
-                                mask implies.
 DAC word timing                 The first DAC cycle of symbol n rises 8 core
                                 cycles after tx_sync of symbol n.
-Frame during reception          Restarts the reception and sets no error.
 Span mask timing                Follows the register bits, not the symbol.
 First tx_sync                   One cycle after the core reset releases.
 Time-out                        Also covers the chip registers, which never
