@@ -255,7 +255,8 @@ ends as a time-out and sets BUS_ERROR[1].
 
 The span registers are targets 1 and 2 of the ring and sit in ``span_ctrl``
 on the span's clock. A register is acknowledged two cycles after
-``reg_req`` rises at the span's port, and a tap window within 240 cycles.
+``reg_req`` rises at the span's port, and a tap window as section 2.1
+gives.
 The span receives bits [23:0] of the write data. Only the bits listed below
 are stored, and other bits read 0 and ignore writes. The unlisted addresses
 0x010 to 0x0FF, 0x300 to 0x3FF and 0x600 to 0xFFF read 0, ignore writes and
