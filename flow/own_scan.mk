@@ -40,8 +40,10 @@ own-scan-top:
 # Bad cases
 # ----------------------------------------------------------------------------
 # The good twin must pass and every defect must fail: otherwise the check
-# has gone blind
-SCAN_BAD_CASES = broken_chain reset_in_shift floating_input
+# has gone blind. The tester cases run the good twin with a faulty scan
+# procedure, and only the scan_en assertion may fail them.
+SCAN_BAD_CASES   = broken_chain reset_in_shift floating_input
+SCAN_BAD_TESTERS = late_scan_en
 
 own-scan-bad:
 	mkdir -p $(SCAN_BUILD)/bad
@@ -56,6 +58,16 @@ own-scan-bad:
 	    echo "own-scan-bad: $$case passed"; blind=1; \
 	  else \
 	    echo "own-scan-bad: $$case failed as expected: $$(grep -h 'FAIL' $(SCAN_BUILD)/bad/$$case.log | head -1)"; \
+	  fi; \
+	done; \
+	for case in $(SCAN_BAD_TESTERS); do \
+	  if $(SCAN_SIM) --level span --span-netlist $(SCAN_CASES)/good.v --margin 16 \
+	      --tester $(SCAN_CASES)/$$case.tester --out $(SCAN_BUILD)/bad/$$case > $(SCAN_BUILD)/bad/$$case.log 2>&1; then \
+	    echo "own-scan-bad: $$case passed"; blind=1; \
+	  elif grep -q 'FAIL scan_en assertion' $(SCAN_BUILD)/bad/$$case.log; then \
+	    echo "own-scan-bad: $$case failed as expected: $$(grep -h 'FAIL' $(SCAN_BUILD)/bad/$$case.log | head -1)"; \
+	  else \
+	    echo "own-scan-bad: $$case failed without the assertion: $$(tail -1 $(SCAN_BUILD)/bad/$$case.log)"; blind=1; \
 	  fi; \
 	done; \
 	exit $$blind

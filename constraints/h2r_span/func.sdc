@@ -29,7 +29,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # scan_en only changes in shift, which sign-off times at 50 ns, so the
-    # flow gives its fanout tree five core cycles instead of one.
+    # flow gives its fanout tree five core cycles instead of one. The scan_en
+    # settling assertion of the scan shift and capture simulation (make
+    # own-scan) fails any rising clock edge less than 5 x 8.6296 - 5.0 =
+    # 38.148 ns after a change of scan_en.
     set_multicycle_path 5 -setup -from [get_ports scan_en]
     set_multicycle_path 4 -hold  -from [get_ports scan_en]
 }

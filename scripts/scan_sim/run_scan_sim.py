@@ -24,6 +24,8 @@ from scan_model import (AND, MACRO, OR, PHYSICAL, X, Design, Function, ModelErro
 CLOCK_PORTS = ("clk_core", "clk_conv", "clk_ring")
 HELD_PORTS = {"scan_mode": 1, "rst_n": 1}
 HAND_MODELS = ("sg13g2_slgcp_1", "sg13g2_dllrq_1")
+TESTER = {"period_ns": 50.0, "inputs_ns": 10.0, "scan_en_ns": 10.0, "fall_ns": 25.0, "strobe_ns": 45.0}
+FUNCTIONAL_SDC = ROOT / "constraints" / "h2r_span" / "func.sdc"
 
 
 class Failure(Exception):
@@ -58,6 +60,48 @@ def kit_paths():
         if not path.is_file():
             raise Failure(f"missing kit file {path}")
     return liberty, refs / "sg13g2_sram" / "verilog"
+
+
+# ----------------------------------------------------------------------------
+# Tester timing and the scan_en window
+# ----------------------------------------------------------------------------
+def read_tester(path):
+    timing = dict(TESTER)
+    if path:
+        if not Path(path).is_file():
+            raise Failure(f"missing tester file {path}")
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            match = re.fullmatch(r"(\w+)\s+([0-9.]+)", line)
+            if not match or match.group(1) not in TESTER:
+                raise Failure(f"{path}:{number}: unparsed line '{line}'")
+            timing[match.group(1)] = float(match.group(2))
+    period = timing["period_ns"]
+    for key in ("inputs_ns", "scan_en_ns", "fall_ns"):
+        if not 0 < timing[key] < timing["strobe_ns"]:
+            raise Failure(f"tester {key} {timing[key]} lies outside 0 to the strobe at {timing['strobe_ns']}")
+    if not timing["strobe_ns"] < period:
+        raise Failure(f"tester strobe {timing['strobe_ns']} lies outside the period of {period}")
+    return timing
+
+
+def scan_en_window(sdc):
+    """Time that the functional SDC gives scan_en from the pin to the flops:
+    its setup multicycle in core periods less its input delay."""
+    if not Path(sdc).is_file():
+        raise Failure(f"missing constraints {sdc}")
+    text = Path(sdc).read_text()
+    period = re.search(r"create_clock\s+-name\s+clk_core\s+-period\s+([0-9.]+)", text)
+    cycles = re.search(r"set_multicycle_path\s+(\d+)\s+-setup\s+-from\s+\[get_ports\s+scan_en\]", text)
+    delay = re.search(r"set_input_delay\s+.*-max\s+([0-9.]+)\s+\[get_ports\s+\{[^}]*\bscan_en\b[^}]*\}\]", text)
+    for found, what in ((period, "clk_core period"), (cycles, "setup multicycle from scan_en"),
+                        (delay, "maximum input delay of scan_en")):
+        if not found:
+            raise Failure(f"{sdc}: no {what}")
+    period, cycles, delay = float(period.group(1)), int(cycles.group(1)), float(delay.group(1))
+    return period, cycles, delay, cycles * period - delay
 
 
 # ----------------------------------------------------------------------------
@@ -246,6 +290,8 @@ def main():
     parser.add_argument("--margin", type=int, default=256, help="shift cycles beyond the longest chain")
     parser.add_argument("--jobs", type=int, default=2, help="Verilator build jobs")
     parser.add_argument("--timeout", type=int, default=2400, help="limit of each tool run in s")
+    parser.add_argument("--tester", help="tester timing that replaces the default cycle, one 'key value' a line")
+    parser.add_argument("--sdc", default=str(FUNCTIONAL_SDC), help="functional SDC with the scan_en multicycle")
     args = parser.parse_args()
     out = Path(args.out or ROOT / "build" / "scan_sim" / args.level).resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -273,6 +319,10 @@ def check(args, out, builds):
     for tool in ("yosys", "verilator"):
         if not shutil.which(tool):
             raise Failure(f"{tool} not found")
+    tester = read_tester(args.tester)
+    core_period, multicycle, input_delay, settle = scan_en_window(args.sdc)
+    print(f"scan_sim: scan_en must settle {settle:.3f} ns before each rising clock edge "
+          f"({multicycle} x {core_period} ns less {input_delay} ns)")
 
     # Netlists
     netlists = []
@@ -329,6 +379,8 @@ def check(args, out, builds):
     inputs = [bit for port in top.ports if top.directions[port] == "input"
               for bit in top.bits(port) if bit not in CLOCK_PORTS]
     outputs = [bit for port in top.ports if top.directions[port] == "output" for bit in top.bits(port)]
+    if "scan_en" not in inputs:
+        raise Failure(f"{top_name} has no input scan_en")
     models = cell_models(liberty, out, args.timeout)
     (out / "stubs.v").write_text("\n".join(stubs))
     (out / "scan_dut.v").write_text(dut_wrapper(top, inputs, outputs))
@@ -338,7 +390,10 @@ def check(args, out, builds):
     if build_dir.exists():
         shutil.rmtree(build_dir)
     command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--top-module", "scan_tb",
-               f"-GINPUTS={len(inputs)}", f"-GOUTPUTS={len(outputs)}", "--timescale", "1ns/1ps",
+               f"-GINPUTS={len(inputs)}", f"-GOUTPUTS={len(outputs)}", f"-GSCAN_EN={inputs.index('scan_en')}",
+               f"-GPERIOD={tester['period_ns']}", f"-GINPUTS_AT={tester['inputs_ns']}",
+               f"-GSCAN_EN_AT={tester['scan_en_ns']}", f"-GFALL_AT={tester['fall_ns']}",
+               f"-GSTROBE_AT={tester['strobe_ns']}", f"-GSCAN_EN_SETTLE={settle:.4f}", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-LATCH", "-Wno-COMBDLY",
                "-Wno-MULTIDRIVEN", "--x-assign", "unique", "--x-initial", "unique",
                "-Mdir", str(build_dir), "-o", "scan_sim"] + [str(path) for path in sources]
@@ -409,6 +464,8 @@ def check(args, out, builds):
     orphans = [record["name"] for record in design.flops if record["index"] not in on_chain]
     if orphans:
         raise Failure(f"{len(orphans)} scan flops on no chain, first {orphans[0]}")
+    if tester["scan_en_ns"] >= tester["fall_ns"] and any(edge == "fall" for _, edge in clocks):
+        raise Failure("scan_en changes after the falling edge, which the capture model does not follow")
     stamp("chains traced", started)
 
     # Stimulus
@@ -520,14 +577,29 @@ def check(args, out, builds):
         raise Failure(f"Verilator build failed: {first}")
     stamp("Verilator build done", started)
     response_path = out / "response.txt"
-    run([str(build_dir / "scan_sim"), f"+stimulus={out / 'stimulus.txt'}", f"+response={response_path}",
-         f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
-        out / "simulate.log", args.timeout, "simulation")
+    try:
+        run([str(build_dir / "scan_sim"), f"+stimulus={out / 'stimulus.txt'}", f"+response={response_path}",
+             f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
+            out / "simulate.log", args.timeout, "simulation")
+    except Failure:
+        fired = [line for line in (out / "simulate.log").read_text().splitlines() if "scan_tb: scan_en" in line]
+        if fired:
+            raise Failure(f"scan_en assertion: {fired[0].split('scan_tb: ')[-1]}")
+        raise
     lines = response_path.read_text().splitlines()
     if not lines or lines[-1] != f"cycles {len(schedule)}":
-        raise Failure(f"simulation ended after {len(lines) - 1} of {len(schedule)} cycles")
+        raise Failure(f"simulation ended after {len(lines) - 2} of {len(schedule)} cycles")
+
+    # Every change of scan_en and every rising edge after the first must have
+    # been seen by the assertion
+    changes = sum(1 for cycle in range(len(schedule))
+                  if schedule[cycle][0] != (schedule[cycle - 1][0] if cycle else 0))
+    watched = f"scan_en changes {changes}, checked edges {len(schedule) - 1}"
+    if len(lines) < 2 or lines[-2] != watched:
+        raise Failure(f"scan_en assertion saw '{lines[-2] if len(lines) > 1 else ''}', not '{watched}'")
+    print(f"scan_sim: scan_en assertion held on {len(schedule) - 1} rising edges over {changes} changes")
     responses = []
-    for line in lines[:-1]:
+    for line in lines[:-2]:
         if not re.fullmatch(f"[01]{{{len(outputs)}}}", line):
             raise Failure(f"unparsed response line '{line[:40]}'")
         responses.append(line)
