@@ -218,16 +218,19 @@ fillers, corners and bond pads are empty. The three clock pads take one
 tester clock, ``rst_n`` and ``scan_mode`` are held at 1, and every other
 functional input is held at a random value.
 
-The following table gives the tester cycle of 50 ns.
+The following table gives the tester cycle of 50 ns. A tester file
+(``--tester``, one key and time in ns a line) can move any of the events
+after the rise, which is how the bad case of section 5.3 shifts ``scan_en``.
 
-===================== =================
-Event                 Time (ns)
-===================== =================
+===================== ================= ==============
+Event                 Time (ns)         Key
+===================== ================= ==============
 Clock rises           0, from cycle 1
-Inputs change         10
-Clock falls           25
-Outputs strobed       45
-===================== =================
+Inputs change         10                ``inputs_ns``
+``scan_en`` changes   10                ``scan_en_ns``
+Clock falls           25                ``fall_ns``
+Outputs strobed       45                ``strobe_ns``
+===================== ================= ==============
 
 The run has three parts, all with ``scan_mode`` at 1.
 
@@ -245,6 +248,34 @@ The run has three parts, all with ``scan_mode`` at 1.
    before the rising-edge ones, and applies asynchronous clears. An unknown
    or a differing bit fails.
 
+5.1.1 scan_en assertion
+-----------------------
+
+The span's functional constraints give the path from ``scan_en`` a setup
+multicycle of 5 and a hold multicycle of 4 on ``clk_core`` (8.6296 ns),
+after an input delay of 5.0 ns. A change of ``scan_en`` launched by a rising
+``clk_core`` edge must therefore reach the span's flops and clock gates only
+by the fifth rising edge after that one, and no edge in between may rely on
+it. The testbench ``scan_tb.sv`` asserts this at the ``scan_en`` pin of the
+simulated netlist. At every rising edge of the tester clock, which drives
+``clk_core``, ``clk_conv`` and ``clk_ring``, the last change of ``scan_en``
+must lie at least 5 x 8.6296 - 5.0 = 38.148 ns back. The script reads the
+period, the multicycle and the input delay from the span's ``func.sdc``, so
+the assertion follows the constraint, and a missing value fails the run.
+An edge that coincides with a change fails as well, which covers the hold
+side. In the default cycle the change comes 40 ns before the next rising
+edge (1.85 ns of margin).
+
+The assertion stops the simulation at its first failure and the run ends
+``scan_sim: FAIL scan_en assertion``. A run that passes must also report as
+many changes of ``scan_en`` as the stimulus holds (65 for 32 captures) and
+a check at every rising edge, or it fails.
+
+The 10 falling-edge flops of ``dac_tx`` in the top capture 15 ns after the
+change. They are not under the span's multicycle, because the top's
+functional constraints hold ``scan_en`` at 0, and the ``shift`` mode of
+sign-off times them at 50 ns. The assertion does not cover them.
+
 The following table gives the make targets in ``flow/own_scan.mk``. Logs
 and work files are written to ``build/scan_sim/``.
 
@@ -254,7 +285,8 @@ Target            Run
 own-scan-span     ``h2r_span`` from ``SCAN_SPAN_DB``
 own-scan-top      ``h2r_top`` from ``SCAN_TOP_DB`` with the span from
                   ``SCAN_SPAN_DB`` in both instances
-own-scan-bad      the good twin and the three defects of section 7.3
+own-scan-bad      the good twin, the three defects and the late ``scan_en``
+                  of section 5.3
 ================= ==============================================================
 
 ``SCAN_SPAN_DB`` and ``SCAN_TOP_DB`` default to ``6_final.odb`` in the
@@ -294,6 +326,21 @@ Level        Flops    Clocked  Changed
 ``h2r_top``  10,019   6,959    5,481
 ============ ======== ======== ========
 
+The final databases of span run 33 and top run 35 were run again with the
+``scan_en`` assertion (``make own-scan`` with ``SCAN_SPAN_DB`` and
+``SCAN_TOP_DB`` on them, seed 1). The following table gives the result.
+
+========================== ======= ======== ========= ============ ======== =======
+Level                      Flops   Falling  Captured  Edges under  Time (s) Verdict
+                                   edge     bits      assertion
+========================== ======= ======== ========= ============ ======== =======
+``h2r_span``               5,407   0        173,024   198,236      103      PASS
+top chain 0                5,491   5        175,712   209,296      175      PASS
+top chain 1                5,720   5        183,040   (shared)     (shared) PASS
+========================== ======= ======== ========= ============ ======== =======
+
+Both runs saw 65 changes of ``scan_en``.
+
 With a latch model without delay, the first run of the top found each top
 chain one cycle short (4,894 and 5,123 cycles), which is the race that the
 latch's delay now removes.
@@ -304,8 +351,11 @@ latch's delay now removes.
 The bad cases are small ``h2r_span`` netlists of eight flops under
 ``tests/cases/own_checks/scan_bad/``. They are written by
 ``make_scan_bad.py`` in that folder, and ``good.v`` is the same netlist
-without a defect. The following table gives the result of
-``own-scan-bad``, which took 17 s.
+without a defect. ``late_scan_en.tester`` runs ``good.v`` with a late
+``scan_en``, which a zero-delay run captures correctly, so only the
+assertion can fail it. ``own-scan-bad`` accepts that case only when the
+assertion is the cause. The following table gives the result of
+``own-scan-bad``, which took 19 s.
 
 ====================== ============================================= ====================================
 Case                   Defect                                        Result
@@ -315,14 +365,17 @@ Case                   Defect                                        Result
 ``reset_in_shift.v``   ``RESET_B`` of ``f6`` driven from ``f2``      FAIL, no fixed shift latency, 16
                                                                      shift and 101 captured bits wrong
 ``floating_input.v``   an input of the gate before ``f2`` undriven   FAIL, 15 captured bits unknown
+``late_scan_en``       ``good.v`` with ``scan_en`` changed at 41.4   FAIL, ``scan_en`` assertion: changed
+``.tester``            ns, one ``clk_core`` period before the        8.600 ns before the rising edge at
+                       capture edge                                  50 ns, 38.148 ns needed
 ====================== ============================================= ====================================
 
 5.4 Not Checked
 ---------------
 
-The final netlists (``6_final.odb``) did not exist yet, so the check has
-run only on the span after the clock tree and the top after placement. The
-run is functional with zero delay, so it shows the connection and the
+The first runs of section 5.2 were made before the final netlists
+(``6_final.odb``) existed, on the span after the clock tree and the top
+after placement. The run is functional with zero delay, so it shows the connection and the
 logic of shift and capture but not their timing, which is the ``shift``
 mode of sign-off. Verilator has two states, so unknown values are judged
 only in the Python model. The SRAMs are constant stubs, so the paths
@@ -330,6 +383,11 @@ through them and BIST are not exercised. The 1,290 span flops and 3,060
 chip flops that no capture clocked were checked in shift only. ``rst_n``
 was held high, so the reset bypasses of scan mode were not exercised, and
 only seed 1 was run.
+
+The ``scan_en`` assertion judges the tester's procedure against the
+constraint. The delay of the ``scan_en`` tree itself is timed by the flow
+under the multicycle and by the ``shift`` mode of sign-off, not by this
+run. Only the default tester cycle and the late case were simulated.
 
 6. Flat Timing Across the Spans
 ===============================

@@ -63,7 +63,7 @@ later steps act at the top only).
 | Top, LVS / antennas | clean | pass (24 items) / pass | run 35 |
 | Top, DRC (kit deck) | clean | 3 of 5 items; GatPoly density 13.6% (15%) and six Activ windows under 25% | run 35 |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | `signoff run --only bench` |
-| Testbench time | 40 s | 34 s (span's 7 runs), 44 to 46 s (chip's 12) | `signoff run --only bench` |
+| Testbench time | 40 s | 34 s (span's 7 runs), 43 to 46 s (chip's 12) | `signoff run --only bench` |
 | Coverage, lines / branches (chip; span) | 90% / 90% | pass; pass | `signoff run --only coverage` |
 | Mutants, all / control (chip draw) | 85% / 70% | 80% / 90% | `signoff run --only mutants` |
 | Mutants, all / control (span draw) | 85% / 70% | 87% / 75% | span sign-off, run 33 |
@@ -73,7 +73,7 @@ later steps act at the top only).
 | Idle power ratio | <= 15% | 4.9% | `make own-power-ratio`, runs 33 and 35 |
 | One-span power ratio | <= 45% | 52.7% | `make own-power-ratio`, runs 33 and 35 |
 | Static IR drop | <= 2% | pass at both levels | sign-off `ir`, runs 33 and 35 |
-| Scan chains shift and capture | every chain | pass, 3 chains | `make own-scan`, runs 33 and 35 |
+| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, runs 33 and 35 |
 | Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, runs 33 and 35 |
 | Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck` |
 | Flat timing, both levels in one STA | met | setup -0.496 ns (span), hold +0.011 ns; 67 pad nets without parasitics | `make own-flat-timing`, runs 33 and 35 |
@@ -139,7 +139,7 @@ endpoints, unmatched constraints, illegal macros and unconnected supplies,
 the floorplan check, `signoff run --early` at both levels, and the two bad
 cases that the project's own checks must fail. The top's function step
 runs the bench, coverage and mutants. The chip bench's twelve runs take
-44 to 46 s together, over the 40 s that the sign-off command asks for,
+43 to 46 s together, over the 40 s that the sign-off command asks for,
 because each trained run needs 3,000 symbols of bring-up before data; the
 span's seven take about 34 s.
 
