@@ -168,8 +168,33 @@ two lanes and two bits for three.
 -------------------
 
 Each lane and the precoder use ``multiply_24x12``, a two-stage signed
-multiplier. The first stage forms h x[5:0] (x[5:0] unsigned) and h x[11:6]
-and registers both, and the second stage adds them with a shift of 6.
+multiplier with the product registered two cycles after ``load``. The
+parameter ``CARRY_SAVE`` selects one of two forms of the first stage, and
+both give the same product in the same cycle.
+
+In the split form (``CARRY_SAVE`` = 0, the lanes) the first stage forms
+h x[5:0] (x[5:0] unsigned) and h x[11:6] and registers both, and the
+second stage adds them with a shift of 6.
+
+In the carry-save form (``CARRY_SAVE`` = 1, the precoder) the first stage
+recodes x into six radix-4 Booth digits. Each digit selects 0, h or 2h,
+inverted for a negative digit, and the six rows and their six negation
+bits are reduced by four levels of 3:2 compressors to a 36-bit sum vector
+and a 36-bit carry vector, which are registered. The rows and compressors
+are written as XOR and majority terms, so that synthesis builds no adder
+in the first stage. The second stage adds the two vectors, so every carry
+chain of the multiplier lies in the second stage.
+
+The following table gives the first-stage registers of each form.
+
+============ =============== ========================================
+Form         ``CARRY_SAVE``  First-stage registers
+============ =============== ========================================
+Split        0               ``g_split.partial_low`` (31 bits),
+                             ``g_split.partial_high`` (30 bits)
+Carry-save   1               ``g_carry_save.partial_sum`` (36 bits),
+                             ``g_carry_save.partial_carry`` (36 bits)
+============ =============== ========================================
 
 3.4.1.8 Idle and clock requirements
 -----------------------------------

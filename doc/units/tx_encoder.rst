@@ -47,11 +47,11 @@ the sample. With S the sum of P_(k+1) x[n-k] over k = 0 to 95,
 
 which is exactly wrap_12(128 a - rnd(S, 22)). The sum rides on the slot 1
 sweep of ``echo_ctrl`` and on three-cycle reads of ``u_eq`` through
-``eq_port``, and it uses its own two-stage multiplier. Both operands are
-registered in ``tx_encoder`` before the multiplier, because ``tx_encoder``
-is placed beside ``eq_port`` in the ctrl channel and the history sample
-comes from ``echo_ctrl`` in the eq channel, across ``u_eq``. No precoder tap is
-read in training or idle.
+``eq_port``, and it uses its own two-stage multiplier in the carry-save
+form of section 3.4.1.7. Both operands are registered in ``tx_encoder``
+before the multiplier, because ``tx_encoder`` is placed beside ``eq_port``
+in the ctrl channel and the history sample comes from ``echo_ctrl`` in the
+eq channel, across ``u_eq``. No precoder tap is read in training or idle.
 
 3.10.1.4 Training sequence
 --------------------------

@@ -178,7 +178,9 @@ module tx_encoder (
         end
     end
 
-    multiply_24x12 u_multiply (
+    multiply_24x12 #(
+        .CARRY_SAVE (1'b1)
+    ) u_multiply (
         .clk          (clk),
         .rst_n        (rst_n),
         .load         (mac_2),
