@@ -38,7 +38,11 @@ figures of the sign-off runs.
 **RTL freeze** is declared at commit 31fb2a0: the RTL of run 26 (commit
 9020c0f) with the reset-qualified checks of `ring_if` and `adc_rx`, which
 change no logic. From here an RTL change needs a reason from a report, a
-review or a failing test; none was made since.
+review or a failing test. One was made since, for the setup miss of run
+33: the precoder's multiplier registers its first stage in carry-save form
+and adds in its second stage (Echo Canceller Sweep and Arithmetic, section
+3.4.1.7), with the same product and latency. Runs 33 and 35 are built from
+the RTL before it.
 
 The table gives the specification's targets against what was measured,
 with the run that measured each figure. Run 35 is built from commit
