@@ -123,6 +123,6 @@ export H2R_LEAF_REACH         = 200
 export H2R_FLOW_EXCEPTIONS    = $(H2R_ROOT)/flow/scripts/top_flow_exceptions.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(H2R_ROOT)/flow/scripts/span_antennas.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(H2R_ROOT)/flow/scripts/decaps.tcl
-export H2R_DECAP_CELLS        = sg13g2_decap_8 sg13g2_decap_4
+export H2R_DECAP_CELLS        = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
