@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/own_checks.mk
 include flow/own_scan.mk
 include flow/own_power_timing.mk
+include tb/long_data.mk
 
 .DEFAULT_GOAL := help
 
@@ -23,6 +24,7 @@ help:
 	@echo "make own-checks  clock gating share, flat utilization, reset X check"
 	@echo "make own-scan    scan shift and capture through every chain"
 	@echo "make own-flat-timing, own-power-ratio  flat timing, idle and one-span power"
+	@echo "make long-data   long data run on RTL, replayed through the model (outside CI)"
 	@echo "make signoff     both levels to GDS, then signoff and the own checks on them"
 
 # ----------------------------------------------------------------------------

@@ -50,6 +50,11 @@ CASES = {
         seed=0x3E4F, isi=(1.0, 0.06, -0.03),
         echo_delays=(6, 7, 8, 9, 10), echo_gains=(5.0, -3.0, 1.6, -0.8, 0.4),
         description="Far ends at +-1000 ppm, elastic store slips"),
+    "long": dict(
+        quiet_symbols=2000, train_symbols=1000, data_symbols=16000, ppm_a=-50.0, ppm_b=50.0,
+        seed=0x5B6C, isi=(1.0, 0.08, -0.04, 0.02),
+        echo_delays=(5, 6, 7, 8, 9, 10), echo_gains=(6.5, -3.0, 1.5, -0.8, 0.4, -0.2),
+        description="Long data run outside CI, far-end ppm signs opposite to data"),
     "tail": dict(
         quiet_symbols=4000, train_symbols=8000, data_symbols=0, ppm_a=0.0, ppm_b=0.0,
         seed=0x4A5B, isi=(1.0, 0.05),

@@ -2076,6 +2076,67 @@ module h2r_tb;
     endtask
 
     // ========================================================================
+    // Test: long_data
+    // ========================================================================
+
+    // Outside the sign-off list. The case comes from +case (long by
+    // default), and the payload is checked until LONG_END_SYMBOLS before the
+    // far end's data runs out.
+    localparam real LONG_END_SYMBOLS = 400.0;
+    localparam real LONG_LEAST_SYMBOLS = 5000.0;
+
+    task automatic test_long_data();
+        bit    ok;
+        string name;
+        real   checked;
+        real   worst;
+        logic [31:0] data;
+
+        if (!$value$plusargs("case=%s", name)) begin
+            name = "long";
+        end
+        bring_up(name, 1'b1, ok);
+        if (!ok) return;
+        wait_far_data();
+        check_echo_peak();
+        enter_data();
+        u_payload_a.search(1'b0);
+        u_payload_b.search(1'b0);
+        wait_lock(0, 200.0);
+        wait_lock(1, 200.0);
+
+        checked = real'(case_data) - LONG_END_SYMBOLS;
+        check(checked >= LONG_LEAST_SYMBOLS,
+              $sformatf("case %s has %0d data symbols, too few for a long run", name, case_data));
+        check_payloads(checked);
+
+        for (int span = 0; span < 2; span++) begin
+            expect_reg(span_target(span), MODE, MODE_DATA, 32'h3, "MODE in data mode");
+            expect_reg(span_target(span), STATUS, 32'h0000_0182, 32'h0000_01F7, "STATUS in data mode");
+            expect_reg(span_target(span), SLIP_COUNT, 32'h0, 32'hFFFF, "SLIP_COUNT at +-50 ppm");
+            read_reg(span_target(span), STORE_FILL, data);
+            check(data[4:0] >= 5'd6 && data[4:0] <= 5'd10,
+                  $sformatf("%s store fill %0d is not centered", span_name(span_target(span)), data[4:0]));
+        end
+
+        check(u_payload_a.good >= int'(0.95 * checked) && u_payload_b.good >= int'(0.95 * checked),
+              $sformatf("only %0d and %0d triplets checked of %0.0f symbols", u_payload_a.good,
+                        u_payload_b.good, checked));
+        check(u_payload_a.mismatches == 0 && u_payload_b.mismatches == 0,
+              $sformatf("%0d and %0d payload triplets wrong", u_payload_a.mismatches,
+                        u_payload_b.mismatches));
+        check(u_payload_a.latency_max - u_payload_a.latency_min < 2.0
+              && u_payload_b.latency_max - u_payload_b.latency_min < 2.0,
+              "latency moved by two symbols or more");
+        worst = (u_payload_a.latency_max > u_payload_b.latency_max)
+              ? u_payload_a.latency_max : u_payload_b.latency_max;
+        check(worst <= 40.0, $sformatf("latency %0.2f symbols above 40", worst));
+        $display("FIGURE long_triplets_a %0d", u_payload_a.good);
+        $display("FIGURE long_triplets_b %0d", u_payload_b.good);
+        $display("FIGURE long_latency_symbols %0.2f", worst);
+    endtask
+
+    // ========================================================================
     // Run
     // ========================================================================
 
@@ -2098,6 +2159,7 @@ module h2r_tb;
             "bist":       watchdog_symbols = 1200.0;
             "disable":    watchdog_symbols = 800.0;
             "tail":       watchdog_symbols = 1400.0;
+            "long_data":  watchdog_symbols = 30000.0;
             default:      watchdog_symbols = 100.0;
         endcase
         #1;
@@ -2111,7 +2173,7 @@ module h2r_tb;
         note($sformatf("test %s, clk_core period %0.4f ns", test_name, core_period_ns));
         case (test_name)
             "workload", "data", "idle", "one_span", "reset_chip", "reset_span", "reset_adc",
-            "offset", "taps", "bist", "disable", "tail": ;
+            "offset", "taps", "bist", "disable", "tail", "long_data": ;
             default: begin
                 fail("unknown or missing +test");
                 finish_run();
@@ -2132,5 +2194,6 @@ module h2r_tb;
     initial begin #2; if (test_name == "bist")       begin test_bist();       finish_run(); end end
     initial begin #2; if (test_name == "disable")    begin test_disable();    finish_run(); end end
     initial begin #2; if (test_name == "tail")       begin test_tail();       finish_run(); end end
+    initial begin #2; if (test_name == "long_data")  begin test_long_data();  finish_run(); end end
 
 endmodule
