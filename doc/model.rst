@@ -58,6 +58,11 @@ Command                                                   Result
                                                           its echo and host
                                                           schedule, in about
                                                           10 s
+``python3 model/replay_probe.py --receiver TRACE``        A span trace of the
+                                                          long data run
+                                                          replayed through the
+                                                          model units, in about
+                                                          3 s
 ========================================================= ======================
 
 ``generate_vectors.py --case NAME`` rebuilds one case. The following table
@@ -298,6 +303,7 @@ Case        Delays (T/2)          Gains (counts per unit of x)  Training Data pe
 =========== ===================== ============================= ======== =========
 workload    5, 6, 7, 8, 9         6, -2.5, 1.2, -0.6, 0.3       8,478
 data        5, 6, 7, 8, 9, 10     6.5, -3, 1.5, -0.8, 0.4, -0.2 9,439    17,187
+long        5, 6, 7, 8, 9, 10     6.5, -3, 1.5, -0.8, 0.4, -0.2 9,439    17,187
 offset      6, 7, 8, 9, 10        5, -3, 1.6, -0.8, 0.4         7,233    13,391
 tail        188, 380              0.6, -0.5                     1,594
 =========== ===================== ============================= ======== =========
@@ -330,6 +336,7 @@ Case        Quiet  Training Data    ppm A   ppm B   Channel taps (T/2)    Sample
 =========== ====== ======== ======= ======= ======= ===================== ========
 workload    2,000  20,000   0       +50     -50     1, 0.08, -0.04, 0.02  87,166
 data        2,000  1,000    11,000  +50     -50     1, 0.08, -0.04, 0.02  55,493
+long        2,000  1,000    16,000  -50     +50     1, 0.08, -0.04, 0.02  75,288
 offset      2,000  1,000    11,000  +1000   -1000   1, 0.06, -0.03        55,544
 tail        4,000  8,000    0       0       0       1, 0.05               47,569
 =========== ====== ======== ======= ======= ======= ===================== ========
@@ -384,6 +391,7 @@ Case        far_a.hex    far_b.hex    payload_a.hex    payload_b.hex
 =========== ============ ============ ================ ================
 workload    435,901      435,901      71               71
 data        277,532      277,532      22,067           22,067
+long        376,507      376,507      32,067           32,067
 offset      277,789      277,789      22,069           22,069
 tail        237,912      237,912      67               67
 =========== ============ ============ ================ ================
@@ -470,6 +478,8 @@ workload    A    70.9      0 of 988   +55.7 ppm
 workload    B    70.8      0 of 986   -43.5 ppm
 data        A    78.3      0 of 1000  +50.9 ppm    1 of 10987  0 of 10963
 data        B    78.2      0 of 1000  -49.7 ppm    2 of 10985  0 of 10961
+long        A    78.2      0 of 1000  -49.8 ppm    1 of 15985  0 of 15961
+long        B    78.2      0 of 1000  +52.2 ppm    1 of 15987  0 of 15963
 offset      A    65.7      0 of 1000  +998.9 ppm   2 of 10999  0 of 10989
 offset      B    65.9      0 of 1000  -999.4 ppm   3 of 10985  0 of 10961
 tail        A    13.9      0 of 985   +1.9 ppm
@@ -555,6 +565,13 @@ repeats these two timings on the first 1,500 data symbols.
 The following points are not fixed by the specification or the unit
 documents, or differ between them. The model takes the choice given.
 
+* The rate converter starts with elapsed at 63 and writes the first
+  sample to address 0. In Rate Converter and Fill Loop, section 3.3.1,
+  elapsed saturates at 255 and is 0 while the span is idle, and the first sample after the
+  reset's hold goes to the resume address. The difference lasts about
+  1,450 slots in the testbench and is gone before the far end starts.
+  ``replay_probe.py`` takes the RTL's start (H2R Top-Level Testbench,
+  section 2.9).
 * The elastic store overflow leaves a fill of 9, as in the elastic store
   document, where section 3.9 of the specification says that the fill
   returns to 8.

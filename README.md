@@ -70,6 +70,7 @@ later steps act at the top only).
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 | `test=workload` |
 | Decision interval, full load | <= 224.5 cycles | 224.0 | `test=workload` |
 | ADC to other span's DAC latency, store centered | <= 40 symbols | 30.98 | `test=data` |
+| Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,667 to 15,670 triplets, exact, 438 to 478 rms | `make long-data` (outside CI) |
 | Idle power ratio | <= 15% | 4.9% | `make own-power-ratio`, runs 33 and 35 |
 | One-span power ratio | <= 45% | 52.7% | `make own-power-ratio`, runs 33 and 35 |
 | Static IR drop | <= 2% | pass at both levels | sign-off `ir`, runs 33 and 35 |
@@ -148,3 +149,10 @@ model, `make flow-span-place`, `make span-abstract` and `make
 flow-top-place` build the levels through placement, `make top-fill` builds
 the top to its filled GDS, `make span-paths` reports the worst paths by
 unit, and `make routed-pictures` draws both final GDS into `runs/`.
+
+`make long-data` runs outside CI. It builds the chip bench with a probe in
+both spans, runs `test=long_data` on the data case (far ends at +50 and
+-50 ppm) and on the long case (-50 and +50 ppm), and replays every span
+trace through the reference model, which must match bit for bit from the
+rate converter to the descrambler. It takes about 1 min 20 s on two
+cores. `make long-data-bad` checks that a faulted trace is rejected.
