@@ -90,7 +90,8 @@ def slot_list(trace):
 
 def replay_front(trace, start, stop):
     """Rate converter and echo canceller on the RTL's own ADC writes and
-    transmit samples. Returns the mismatch counters and the RTL streams."""
+    transmit samples. Returns the mismatch counters, the output cycles
+    after slot cycle 0 and the number of slots replayed."""
     slots = slot_list(trace)
     writes = trace.records["W"]
     transmit = trace.records["X"]
