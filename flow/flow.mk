@@ -253,7 +253,7 @@ flow-top-eco: flow-top-route
 	$(STAGE) --stamp $(TOP_STAMPS)/eco --after $(TOP_STAMPS)/route \
 	  --outputs $(TOP_RESULTS)/5_4_eco.odb \
 	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(ECO_SCRIPTS) \
-	           $(SCRIPTS)/eco_top.sh $(SCRIPTS)/shift_flow_exceptions.tcl \
+	           $(SCRIPTS)/eco_top.sh $(SCRIPTS)/shift_flow_exceptions.tcl $(SCRIPTS)/decaps.tcl \
 	           $(H2R_ROOT)/constraints/h2r_top/func.sdc $(H2R_ROOT)/constraints/h2r_top/shift.sdc \
 	           $(SCRIPTS)/top_flow_exceptions.tcl \
 	  -- env H2R_ECO_ROUNDS=$(TOP_ECO_ROUNDS) H2R_ECO_HOLD_CORNER=fast H2R_ECO_FANOUT=8 \

@@ -398,8 +398,7 @@ check_placement -verbose
 
 # Decaps back into the free rows, before the route
 if { [info exists ::env(H2R_DECAP_CELLS)] } {
-  filler_placement $::env(H2R_DECAP_CELLS)
-  global_connect
+  source $::env(H2R_ROOT)/flow/scripts/decaps.tcl
 }
 
 # Wires off every net whose pins changed or moved
