@@ -707,6 +707,28 @@ South  vdd, vss, scan_in0, scan_out0, ring_in_data, ring_in_frame, iovdd,
 Pads are spread evenly along each edge, so no two supply pads abut and I/O
 fillers close every gap. Corners are ``sg13g2_Corner``.
 
+Each supply pad's bond pad abuts the pad cell, whose pad pin joins it on
+every layer from Metal2 to TopMetal2. A signal pad's bond pad is placed
+6 um further out, 64 um from the die edge, and the gap is filled on Metal2
+to Metal5 across the 70 um width of the pad pin. No signal net then reaches
+TopMetal1 or TopMetal2 outside the bond pad itself. The gap must be at
+least 5 um, the kit's recommended TopMetal2 space between wide lines
+(TM2.bR), because the bond pad and the pad cell both draw TopMetal2 at
+their facing edges. The following table gives the layers of each signal
+pad's port and of the wire that runs from the pad pin through the gap into
+the bond pad, inside the fill.
+
+========================= ========= ===============================
+Edge                      Layer     Port
+========================= ========= ===============================
+East and west             Metal5    the gap, 6 x 70 um
+North and south           Metal4    the gap, 70 x 6 um
+========================= ========= ===============================
+
+The wire gives the extraction a net to read at every pad. The port cannot
+lie on the bond pad, because the bond pad's pin covers the whole pad and
+OpenRCX stops on a port inside an instance pin (ODB-0391, ODB-0420).
+
 7.3 Clocking
 ------------
 

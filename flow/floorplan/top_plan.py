@@ -22,6 +22,7 @@ CENTER = 120.0           # chip_regs, register bus, xs_ wiring, clk_core trunk
 NORTH = 80.0             # clk_rst, tx_timer, span clock gates
 SOUTH = 80.0             # ring_if and scan
 HALO = 10.0
+BOND_GAP = 6.0           # signal bond pad to pad cell, stub on Metal2 to Metal5
 
 # Pads by side, in the platform's order: north and south left to right, east
 # and west bottom to top. Supplies sit between signal groups, so that no two
@@ -58,6 +59,124 @@ def find_pads(block):
     if missing or extra:
         raise SystemExit(f"top_plan: pads missing {missing}, not in the plan {extra}")
     return found
+
+
+def bond_pads(pads):
+    signals = [pads[name] for names in PADS.values() for name in names if not SUPPLY.match(name)]
+    supplies = [pads[name] for names in PADS.values() for name in names if SUPPLY.match(name)]
+    lines = [
+        "# Bond pads",
+        "#",
+        "# Supply bond pads abut their pad cells and join them on every layer.",
+        "# Signal bond pads sit bond_gap further out and are joined by fill on",
+        "# Metal2 to Metal5 alone, so that no signal net reaches TopMetal1 or",
+        "# TopMetal2 outside the bond pad. The gap must be at least 5 um, the",
+        "# TopMetal2 space between wide lines (TM2.bR).",
+        f"set bond_gap {BOND_GAP}",
+        "set supply_y [expr { -1.0 * $::env(IO_BONDPAD_SIZE) }]",
+        "set signal_y [expr { -1.0 * ($::env(IO_BONDPAD_SIZE) + $bond_gap) }]",
+        "place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset \"5.0 $supply_y\" {",
+    ]
+    lines += [f"  {name}" for name in supplies]
+    lines += ["}", "place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset \"5.0 $signal_y\" {"]
+    lines += [f"  {name}" for name in signals]
+    lines += [
+        "}",
+        "",
+        "# Fill, stubs and ports",
+        "#",
+        "# Each port is placed in its gap rather than on the bond pad's TopMetal2,",
+        "# on Metal5 (east, west) or Metal4 (north, south), with a wire of that",
+        "# layer from the pad pin into the bond pad. The wire lies inside the fill",
+        "# and gives the extraction a net to read. OpenRCX stops (ODB-0391,",
+        "# ODB-0420) on a port inside an instance pin, and the bond pad's pin",
+        "# covers the whole pad.",
+        "set block [ord::get_db_block]",
+        "set tech  [ord::get_db_tech]",
+        "set stub_reach [ord::microns_to_dbu 1.5]",
+        "",
+        "foreach pad_name {",
+    ]
+    lines += [f"  {{{name}}}" for name in signals]
+    lines += [
+        "} {",
+        "  set pad_term [[$block findInst $pad_name] findITerm pad]",
+        "  set net [$pad_term getNet]",
+        "  set bond [$block findInst IO_BOND_$pad_name]",
+        "  if { $bond eq \"NULL\" || [llength [$net getBTerms]] != 1 } {",
+        "    error \"pads: $pad_name has no bond pad or not one port\"",
+        "  }",
+        "",
+        "  # place_bondpad joins a bond pad to the net, and marks the net special",
+        "  # so that the router leaves it, only where the bond pad touches the pad",
+        "  # pin. Both are done here for the signal pads.",
+        "  [$bond findITerm pad] connect $net",
+        "  $net setSpecial",
+        "  set bond_box [$bond getBBox]",
+        "  set pin_box [$pad_term getBBox]",
+        "  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]",
+        "  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]",
+        "",
+        "  # Gap between pad pin and bond pad",
+        "  if { [$pin_box dx] > [$pin_box dy] } {",
+        "    set layer [$tech findLayer Metal4]",
+        "    set gap_x0 [$pin_box xMin]",
+        "    set gap_x1 [$pin_box xMax]",
+        "    if { [$bond_box yMax] <= [$pin_box yMin] } {",
+        "      set gap_y0 [$bond_box yMax]",
+        "      set gap_y1 [$pin_box yMin]",
+        "      set end_y [expr { [$bond_box yMax] - $stub_reach }]",
+        "    } else {",
+        "      set gap_y0 [$pin_box yMax]",
+        "      set gap_y1 [$bond_box yMin]",
+        "      set end_y [expr { [$bond_box yMin] + $stub_reach }]",
+        "    }",
+        "    set end_x $pin_x",
+        "  } else {",
+        "    set layer [$tech findLayer Metal5]",
+        "    set gap_y0 [$pin_box yMin]",
+        "    set gap_y1 [$pin_box yMax]",
+        "    if { [$bond_box xMax] <= [$pin_box xMin] } {",
+        "      set gap_x0 [$bond_box xMax]",
+        "      set gap_x1 [$pin_box xMin]",
+        "      set end_x [expr { [$bond_box xMax] - $stub_reach }]",
+        "    } else {",
+        "      set gap_x0 [$pin_box xMax]",
+        "      set gap_x1 [$bond_box xMin]",
+        "      set end_x [expr { [$bond_box xMin] + $stub_reach }]",
+        "    }",
+        "    set end_y $pin_y",
+        "  }",
+        "  if { $gap_x1 - $gap_x0 <= 0 || $gap_y1 - $gap_y0 <= 0 } {",
+        "    error \"pads: $pad_name has no gap to its bond pad\"",
+        "  }",
+        "",
+        "  # Fill on Metal2 to Metal5",
+        "  set fill [odb::dbSWire_create $net ROUTED]",
+        "  foreach name {Metal2 Metal3 Metal4 Metal5} {",
+        "    odb::dbSBox_create $fill [$tech findLayer $name] $gap_x0 $gap_y0 $gap_x1 $gap_y1 NONE",
+        "  }",
+        "",
+        "  # Stub for extraction",
+        "  set encoder [odb::dbWireEncoder]",
+        "  $encoder begin [odb::dbWire_create $net]",
+        "  $encoder newPath $layer FIXED",
+        "  $encoder addPoint $pin_x $pin_y",
+        "  $encoder addPoint [expr { ($gap_x0 + $gap_x1) / 2 }] [expr { ($gap_y0 + $gap_y1) / 2 }]",
+        "  $encoder addPoint $end_x $end_y",
+        "  $encoder end",
+        "",
+        "  # Port in the gap",
+        "  set port [lindex [$net getBTerms] 0]",
+        "  foreach pin [$port getBPins] {",
+        "    odb::dbBPin_destroy $pin",
+        "  }",
+        "  set pin [odb::dbBPin_create $port]",
+        "  $pin setPlacementStatus FIRM",
+        "  odb::dbBox_create $pin $layer $gap_x0 $gap_y0 $gap_x1 $gap_y1",
+        "}",
+    ]
+    return lines
 
 
 def main():
@@ -141,8 +260,9 @@ def main():
         "",
         "connect_by_abutment",
         "",
-        "set bondpad_y [expr { double($::env(IO_BONDPAD_SIZE)) * -1.0 }]",
-        "place_bondpad -bond $::env(IO_BONDPAD_NAME) {*u_pad_*} -offset \"5.0 $bondpad_y\"",
+    ]
+    lines += bond_pads(pads)
+    lines += [
         "",
         "remove_io_rows",
     ]
