@@ -385,7 +385,10 @@ a SPEF has nothing to give for them. The clock tree builder's dummy loads
 (``clkload*``) are the usual case, 196 in each span.
 
 The final inputs are the flow's ``6_final.v`` and ``6_final.spef`` of both
-levels (``make -f flow/own_power_timing.mk own-flat-timing``). Before the
+levels (``make -f flow/own_power_timing.mk own-flat-timing``). The flow
+writes ``6_final.v`` with the antenna diodes in it
+(``flow/scripts/final_netlist.tcl``), because the SPEF runs through their
+pins and STA drops every resistor that meets a pin the netlist lacks. Before the
 chip is routed, the option ``--estimate-parasitics`` with ``--top-db`` and
 ``--span-db`` writes the netlists from the databases and estimates the
 wires from their placement (``estimate_parasitics -placement -spef_file``).

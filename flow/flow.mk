@@ -154,11 +154,16 @@ flow-span-eco: flow-span-route
 	  -- env H2R_ECO_ROUNDS=$(SPAN_ECO_ROUNDS) $(SCRIPTS)/eco.sh $(SPAN_RESULTS) $(SPAN_STAMPS)/route $(SCRIPTS)/eco.tcl \
 	       $(SPAN_ORFS) H2R_ECO_PORT_BUFFERS=bist_mode
 
+# The final netlist keeps the antenna diodes, whose pins the SPEF runs
+# through (flow/scripts/final_netlist.tcl)
+FINAL_NETLIST     = $(SCRIPTS)/final_netlist.tcl
+FINAL_NETLIST_RUN = run RUN_SCRIPT=$(FINAL_NETLIST) RUN_LOG_NAME_STEM=6_final_netlist
+
 flow-span-final: flow-span-eco
 	$(STAGE) --stamp $(SPAN_STAMPS)/final --after $(SPAN_STAMPS)/eco \
 	  --outputs $(SPAN_RESULTS)/6_final.odb $(SPAN_RESULTS)/6_final.gds $(SPAN_RESULTS)/6_final.v \
-	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) \
-	  -- $(SPAN_ORFS) do-finish do-gds
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(FINAL_NETLIST) \
+	  -- $(SPAN_ORFS) do-finish do-gds $(FINAL_NETLIST_RUN)
 
 # Each corner's view is written in a session of its own, because with several
 # corners loaded every view gets the slow clock-to-output. SPAN_VIEW_STAGE=4_cts
@@ -262,8 +267,8 @@ flow-top-eco: flow-top-route
 flow-top-final: flow-top-eco top-seal
 	$(STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/eco $(TOP_STAMPS)/seal \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
-	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(SPAN_RESULTS)/6_final.gds \
-	  -- $(TOP_ORFS) SEAL_GDS=$(TOP_SEAL) do-finish do-gds
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(SPAN_RESULTS)/6_final.gds $(FINAL_NETLIST) \
+	  -- $(TOP_ORFS) SEAL_GDS=$(TOP_SEAL) do-finish do-gds $(FINAL_NETLIST_RUN)
 
 # Density fill, added to the final GDS alone (flow/scripts/top_fill.py)
 TOP_FILLED = $(TOP_RESULTS)/6_final_filled.gds
