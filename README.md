@@ -26,10 +26,12 @@ setup by 0.437 ns in the transmitter's 24x6 partial product and the
 capacitance limit at one pin. The top passes setup and hold in every mode,
 the electrical and constraint checks, equivalence, LVS and antennas, and
 misses clock slew at two converter registers, the mutant bar (80% against
-85%), the routing top layer at the bond pads (a limit that no chip with
-the kit's bond pads can meet) and the levels check (the span is not signed
-off). Its DRC misses are in the table below. The top's full run ends
-SIGNOFF OPEN, every miss being a pending row. The span's full run ended
+85%), the routing top layer at the bond pads and the levels check (the
+span is not signed off). The pad ring has since been changed to keep every
+signal net at or below Metal5, and run 36, run 35's database with that pad
+ring applied, passes the routing check. The top's DRC misses are in the
+table below. The top's full run ends SIGNOFF OPEN, every miss being a
+pending row. The span's full run ended
 FAIL only because four rows went stale while it ran (the checks under them
 passed), and a run of those checks afterwards ended OPEN. The runs are recorded in
 `runs/` (table in `runs/README.rst`), and `runs/signoff.csv` holds the
@@ -76,7 +78,7 @@ later steps act at the top only).
 | Scan chains shift and capture | every chain | pass, 3 chains | `make own-scan`, runs 33 and 35 |
 | Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, runs 33 and 35 |
 | Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck` |
-| Flat timing, both levels in one STA | met | setup -0.496 ns (span), hold +0.011 ns; 67 pad nets without parasitics | `make own-flat-timing`, runs 33 and 35 |
+| Flat timing, both levels in one STA | met | setup -0.496 ns (span), reset recovery into span A -0.107 ns, hold +0.011 ns; every net annotated | `make own-flat-timing`, runs 33 and 36 |
 | Flat core utilization | 52% at RTL freeze | 40.5% | `make own-utilization`, runs 33 and 35 |
 
 At 52% the cells of run 26 and run 30 (2,504,569 um2, SRAMs included)
