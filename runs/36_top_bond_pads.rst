@@ -52,8 +52,8 @@ top_supply_layer pass                   pass
 ================ ====================== ======================
 
 The bond pad itself still carries the signal on TopMetal2, where the bond
-wire lands, as every wire-bond pad must. The check reads the nets' wires
-and ports, not the pins of the bond pad cell.
+wire lands, as every wire-bond pad must. The check does not count the
+bond pad cell's own pins.
 
 Kit DRC on clips
 ================
@@ -63,7 +63,7 @@ the unfilled GDS were checked (default options, one thread), each cut from
 run 35 and from run 36. The west clip (345 x 1,000 um at y 1,650) holds
 ``adc_a_frame`` and ``adc_a_data3`` to ``adc_a_data0`` and the
 ``iovdd_west`` supply pad. The north clip (850 x 345 um at x 1,100) holds
-``clk_conv``, ``clk_core``, ``rst_n`` and ``clk_ring``. The layout
+``clk_conv``, ``clk_core`` and ``rst_n``. The layout
 differs only by the moved bond pads, the 6 x 70 um fill on Metal2 to
 Metal5 at each pad and the pin shapes. The following table gives the
 markers that differ.
@@ -83,6 +83,32 @@ its gap or its pad pin. The rest lie where the clip cuts cells and vias,
 at the seal ring (``Seal.n``, cut by the clip), inside the kit's bond pad
 cell (144 ``Pad.kR``, in both) and in the clip-wide density rules (GFil.g,
 M2.j). The filled GDS and the whole chip were not checked.
+
+Other sign-off checks
+=====================
+
+Sign-off ran the checks that the pad ring can touch on run 36, one at a
+time with ``--only`` and one thread. LVS read the unfilled GDS, because
+run 36 was not filled. The following table gives the results.
+
+============ ================================ ================================
+Check        Run 35                           Run 36
+============ ================================ ================================
+parasitics   pass, 2,552 loaded nets          pass, 2,589 loaded nets
+slack        setup +0.378 ns, hold +0.084 ns  setup +0.378 ns, hold +0.083 ns
+antenna      pass                             pass
+lvs          pass, 24 items                   24 of 25 items [1]
+============ ================================ ================================
+
+[1] ``top/h2r_top`` passes on both (529,288 instances, 2,617 nets and 41
+ports compared), as do opens, shorts and ports. The item
+``inside/h2r_span``, which run 35's LVS did not list, errs on run 36
+(``nothing shows that this macro is clean``). Run 36 was checked from a
+build folder that holds no sign-off run of the span, which is the likely
+cause. That was not confirmed.
+
+The 37 loaded nets more are the pad nets, which now have a wire. The
+other checks, DRC of the whole chip among them, were not run on run 36.
 
 Parasitics of every net
 =======================
@@ -125,7 +151,7 @@ With every net annotated, reset recovery from
 (``u_ffe.line[*]`` ``RESET_B``) reads -0.107 ns, against +0.013 ns on the
 same path in run 35, and adds 32 violating endpoints. Which of the newly
 annotated nets and diode loads the path crosses was not traced. Sign-off's
-top timing, which reads the span as its Liberty view, passed setup at
-+0.378 ns on run 35 and was not run on run 36. The path is left for the
-next top run. The 111 warnings left are the 37 bond pads, which are in the
+top timing, which reads the span as its Liberty view, does not see the
+path inside the span and gives +0.378 ns on both runs. The path is left
+for the next top run. The 111 warnings left are the 37 bond pads, which are in the
 SPEF but not in the netlist, and each is a leaf of its net.
