@@ -23,8 +23,9 @@ pad pin (a 70 x 3 um strip on Metal2 to TopMetal2) touched the bond pad on
 every layer, and ``place_bondpad`` put the port on the bond pad's TopMetal2.
 The port was what the check found.
 
-Moving the port down onto the bond pad's Metal5 passes the check, but then
-the net cannot be given a wire for extraction: OpenRCX stops on a port
+Moving the port down onto the bond pad's Metal5, with no other change,
+passes the check (6 of 6 items on run 35's database), but then the net
+cannot be given a wire for extraction: OpenRCX stops on a port
 inside an instance pin, and the bond pad's pin covers the whole pad::
 
     [ERROR ODB-0420] tmg_conn::detachTilePins: tilepin inside iterm.
