@@ -144,3 +144,152 @@ S8    In training the FFE and DFE adapted     serious  A training symbol whose s
       thousands of triplet errors.
 ===== ======================================= ======== ======================================= ==========================
 
+
+1.4 Review of the outline at RTL freeze
+---------------------------------------
+
+The outline of section 7.2 of the specification (die 2,686 by 3,078 um,
+core 2,005.44 by 2,396.52 um) was checked against the first placement and
+global route of top run 36, which uses the span views of run 33. The timing
+figures come from OpenSTA sessions of one corner each on the global route
+database, with parasitics estimated from the global route. The flow's own
+session, which loads the slow and fast corners together, reads larger hold
+misses (-4.34 ns at ``u_dac_a.word_q[0]``). Sign-off has not run on this
+outline, and none of it is routed. The following table gives the findings.
+
+===== ======================================= ======== ======================================= ==========================
+No.   Failing case                            Severity Fix                                     Covering test or run
+===== ======================================= ======== ======================================= ==========================
+O1    The DAC dividers take their clock from  serious  Proposed: each DAC branch gets its own  open (top hold in func at
+      tap 5 of the delay chain, which stands           buffer at the tap and repeaters along   the fast corner)
+      in the centre channel at y 2,250 um,             the wire to its strip, so that its
+      while the dividers sit in the strips at          delay follows the cell delay of the
+      y 1,247 to 1,259 um. The tap net spans           core tree. The tap is then chosen from
+      2,955 um (half perimeter) on one                 the arrival at the DAC registers with
+      ``sg13g2_buf_8``, and the buffer in              the divider's source path included, at
+      front of each divider reads 4.66, 4.27           the slow and the fast corner.
+      and 4.05 ns at the slow, typical and
+      fast corners, since wire delay does not
+      scale with the corner. The tap was
+      chosen at tree synthesis with the DAC
+      registers 0.23 ns after ``clk_core``
+      (slow), but on the global route
+      database ``u_dac_a.word_q[0]`` is
+      clocked at 8.46 ns against 3.30 ns at
+      ``u_chip_regs``. After 476 hold buffers
+      the worst endpoint misses hold by 0.12
+      ns (slow), 1.22 ns (typical) and 1.82
+      ns (fast), and 34 ``word_q`` and
+      ``first_q`` endpoints of both DACs miss
+      at the fast corner.
+O2    Top run 36 stops before detailed        serious  Proposed: the decap list ends with      open
+      routing. The decap step places                   ``sg13g2_fill_2`` and
+      ``sg13g2_decap_8`` (7 sites) and                 ``sg13g2_fill_1``, so that the rest of
+      ``sg13g2_decap_4`` (4 sites) and fails           each gap (at most 3 sites) closes, and
+      with DPL-0002 on a gap of 446 sites at           the top is rerun from global route.
+      the core's south-west corner, because a
+      largest-first fill leaves 1 site (63 x
+      7 + 4 + 1). No routed chip of this
+      outline exists, so the 52% to 53% band,
+      the route and the chip's density rules
+      are not yet shown on it.
+O3    Section 7.2 of the specification rules  serious  Proposed: section 7.2 of the            open
+      out a square die of the goal's area              specification derives the comparison
+      with figures that the column does not            from the channel heights of the span
+      reproduce (2,290 um of height at 950 um          plan. Either a square outline is placed
+      of width, 1,080 um of width at 2,150             once (column 977 um wide, eq channel at
+      um). From the channel boxes of span run          its routed height), or the departure
+      33 (ctrl 976.82, eq 141.44 and lane              from the square die is stated with the
+      262.40 um, with 955.38 um of fixed               margin found here.
+      height), a column widened to the 977.04
+      um that the square core holds needs
+      2,168.5 um at the same density if only
+      the rows under the SRAM width (682.99
+      um) take cells, and 2,215.2 um if the
+      strip across the channels takes cells
+      and the eq channel keeps its height.
+      Against the square core's 2,192.4 um
+      less two 10 um halos, the margin is
+      +3.9 to -42.8 um, not the 95 to 205 um
+      that the text implies.
+O4    Each span-level gate                    minor    Proposed: an ``sg13g2_buf_16`` between  open
+      (``sg13g2_slgcp_1``) drives its span's           each span-level gate and its span's
+      ``clk_core`` pin (108 fF) with no                clock pin, with the number of chain
+      buffer. At global route the pin of span          stages for hold into the spans checked
+      B sees 472 ps of transition at the               again.
+      typical corner, against 150 ps for a
+      register clock pin and the 186 ps at
+      which the span's own sign-off (run 33,
+      slow) timed its clock port.
+O5    The clock gating check of ``_1143_``, a minor    Proposed: the gate is placed beside the open
+      register-level gate whose enable comes           flops that it clocks, or its enable
+      from ``u_adc_b.toggle_seen_q`` through           gets a delay cell, and hold is rerun at
+      one xor2, misses hold by 0.22 ns at the          the fast corner.
+      fast corner. Its clock arrives at 2.45
+      ns against 1.92 ns at the launching
+      flop, and the flow's hold repair at
+      global route left it.
+O6    Section 7.2 of the specification puts   minor    Proposed: sections 7.1 and 7.2 state    open
+      the reset synchronizers and                      the placed positions, or the strip
+      ``tx_timer`` at the north end of the             script also holds the north units at
+      centre channel, but in top run 36 only           the north end, and the comment in the
+      the two span-level gates are there. The          top's configuration is corrected.
+      flops of ``clk_rst`` lie at y 1,232 to
+      1,580 um, ``tx_timer`` at 1,134 to
+      1,312 um and ``chip_regs`` at 786 to
+      1,077 um, so each span's ``rst_n`` runs
+      1.1 to 1.5 mm north to its pin (met by
+      at least 4.10 ns at the typical
+      corner). Its pin table of section 7.1
+      has ``xs_req_out``, ``xs_data_in``,
+      ``xs_ok_in`` and ``dac_word`` along the
+      eq channel, while the span of run 33
+      has them along the ctrl channel (span y
+      695 to 1,135 um). The top's
+      configuration still gives the spans 40
+      um less than the core height, against
+      60.48 um.
+===== ======================================= ======== ======================================= ==========================
+
+The following table gives the parts of the outline that were checked and
+held.
+
+============================== ================================================== ====================================
+Item                           Figure                                             Run
+============================== ================================================== ====================================
+Outline table                  Every row reproduced, die 8,267,508 um2 against    top run 36, floorplan
+                               8.27e6 um2, core 634 rows, 52.11% at freeze
+Flat utilization               52.6% (2,525,681 um2), 21,540 um2 below 53%        span run 33 final, top run 36 global
+                                                                                  route
+Rows beside the spans          5 rows (18.9 um) above and below, 50 um strips,    top run 36
+                               100 um centre channel between halos
+Pads and I/O fillers           8 north at 236 um pitch, 15 west and east at 157   top run 36
+                               um, 17 south at 118 um, 263 fillers closing 4,568
+                               um of the 8,968 um of pad rows
+Span pins                      94 on each inner edge (y 539 to 1,506 um), 34 on   top run 36, span run 33 abstract
+                               the outer edge, ``clk_core`` and ``rst_n`` within
+                               50 um of the inner corner, global route overflow 0
+Static drop of the top         about 8.0 mV on VDD and 8.7 mV (0.73%) on VSS      top run 36 grid, scaled to run 35
+                               against the 1.0% share (estimate, see below)
+Span clock entry               gates 60 and 68 um from the span pins, pins at     top run 36 global route
+                               0.68 ns (fast) and 1.09 ns (typical), hold into
+                               the spans met
+``xs_`` payload                121 um across the centre channel, setup +5.73 ns   top run 36 global route
+                               (slow), hold +0.51 ns (fast)
+History and lane path          ``u_hist`` to its read registers +2.17 ns, to      span run 33, extracted
+                               ``echo_ctrl`` +5.67 ns, ``lane_x`` to the lanes
+                               +5.61 ns (slow), hold at least +0.51 ns
+============================== ================================================== ====================================
+
+The top's static drop was estimated with a resistive mesh at a 10 um step
+of the TopMetal2 stripes (4 um at 50.4 um), the TopMetal1 stripes of the top
+(75.6 um) and of the spans (25.2 um) and the 5 um core ring. The sign-off
+power of span run 33 (39.1 mW a span) and 4.7 mW of top logic are spread
+evenly, and each net is fed at its five pads. The mesh reads 3.6 mV (VDD)
+and 5.2 mV (VSS) for run 35, where sign-off measured 8.15 and 9.23 mV, and
+3.5 and 4.9 mV for run 36, which are scaled by the same ratio in the table.
+Four of the five VSS pads lie within 440 um of the south edge, so the
+mesh's worst VSS point is the north-west corner of the core. The estimate
+is not a sign-off figure. The span is unchanged by the outline, so its
+history path figures are those of its final database with the slow
+corner's extracted parasitics.
