@@ -164,10 +164,10 @@ O1    The DAC dividers take their clock from  serious  Proposed: each DAC branch
       tap 5 of the delay chain, which stands           buffer at the tap and repeaters along   the fast corner)
       in the centre channel at y 2,250 um,             the wire to its strip, so that its
       while the dividers sit in the strips at          delay follows the cell delay of the
-      y 1,247 to 1,259 um. The tap net spans           core tree. The tap is then chosen from
-      2,955 um (half perimeter) on one                 the arrival at the DAC registers with
-      ``sg13g2_buf_8``, and the buffer in              the divider's source path included, at
-      front of each divider reads 4.66, 4.27           the slow and the fast corner.
+      y 1,247 to 1,259 um. The tap net spans           core tree. The tap choice is then
+      2,955 um (half perimeter) on one                 checked against hold at the DAC
+      ``sg13g2_buf_8``, and the buffer in              registers after global route, at the
+      front of each divider reads 4.66, 4.27           slow and the fast corner.
       and 4.05 ns at the slow, typical and
       fast corners, since wire delay does not
       scale with the corner. The tap was
