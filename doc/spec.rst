@@ -659,16 +659,15 @@ The following table gives the span's pins by edge, as span A.
 Edge         Ports                                     Placed along
 ============ ========================================= ==========================
 north        ``clk_core``, ``rst_n``                   the inner strip
-west         ``adc_*``                                 the ctrl channel
-west         ``dac_word``                              the eq channel
+west         ``adc_*``, ``dac_word``                   the ctrl channel
 east         ``reg_*``, ``enable``, ``bist_mode``,     the ctrl channel
              ``irq``, ``idle``, ``tx_sync``,
-             ``xs_req_in``, ``xs_data_out``,
-             ``xs_ok_out``
-east         ``xs_req_out``, ``xs_data_in``,           the eq channel
-             ``xs_ok_in``
+             ``xs_*``
 south        ``scan_*``                                east of ``u_rcbuf``
 ============ ========================================= ==========================
+
+With ``u_eq`` facing the ctrl channel (R0, run 17), every interface port
+faces the ctrl channel, as ``flow/floorplan/span_plan.py`` places them.
 
 East and west pins are on Metal3 and north and south pins on Metal2, each
 on a track.
@@ -681,9 +680,11 @@ The pads' inner edge lies 320 um inside the die (70 um seal ring offset,
 the core is 340 um inside the die on every side. The core holds both span
 columns, a 60 um strip between each span and the core edge for ``adc_rx``
 and ``dac_tx``, and a 120 um centre channel. The centre channel holds
-``chip_regs``, the register bus and the ``xs_`` wiring, and at its ends,
-beside their pads, the clock entry, the reset synchronizers, the span-level
-clock gates and ``tx_timer`` (north) and ``ring_if`` and scan (south). Each
+``chip_regs``, the register bus, the ``xs_`` wiring, ``clk_rst``,
+``tx_timer``, ``ring_if`` and the top's scan logic, which the placer puts
+along the channel between the clock pads (north) and the ring and scan pads
+(south). Only the span-level clock gates are placed by the flow, at the
+north end beside the spans' clock pins. Each
 span has a 10 um halo (``MACRO_PLACE_HALO`` and ``MACRO_ROW_HALO``), set in
 the top's configuration because the platform's 40 um would not fit.
 
@@ -710,14 +711,15 @@ Span height with both halos                      2,356.04 um
 Rows above and below each span                   20.24 um
 ================================================ =================
 
-A square die of the same area (2,874.6 um, core 2,194.6 um) cannot hold two
-span columns. At the density that routed in run 33 (0.61 in the ctrl
-channel, 0.59 in the lane channel), a column 950 um wide needs about
-2,290 um of height, and one 2,150 um tall needs about 1,080 um of width,
-which with the strips and the centre channel is 2,400 um, more than the
-square core. Only rows in the routing strip beside the SRAMs would close
-the difference, and that strip carries the nets that cross each SRAM
-(section 7.1, runs 15 to 17).
+A square die of the same area (2,874.6 um, core 2,194.6 um) leaves no
+margin. Its core holds two columns of at most 977.04 um with the strips and
+the centre channel. From the channel heights of span run 33 (ctrl 976.82,
+eq 141.44 and lane 262.40 um, 955.38 um fixed), such a column needs
+2,168.5 um of height at the same density if only the rows under the SRAM
+width take cells, and 2,215.2 um if the strip across the channels takes
+cells too, against 2,172.4 um inside the span halos: +3.9 to -42.8 um. The
+rectangular die keeps the column that routed and leaves five rows above
+and below each span.
 
 Utilization is the placed figure: the SRAMs and both levels' standard
 cells, without fill, tap and decap cells, over the chip's core. Changes

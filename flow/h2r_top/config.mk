@@ -87,7 +87,7 @@ export FASTROUTE_TCL        = $(H2R_ROOT)/flow/scripts/fastroute.tcl
 export MACRO_PLACEMENT_TCL  = $(PLAN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PLAN_DIR)/halos.tcl
 export TAPCELL_TCL          = $(H2R_ROOT)/flow/scripts/cut_rows.tcl
-# The spans fill the core's height but for 40 um, so their halos are set
+# The spans fill the core's height but for 60 um, so their halos are set
 # here: the platform's 40 um would not fit
 export MACRO_ROW_HALO       = 10
 export MACRO_PLACE_HALO     = 10 10

@@ -36,6 +36,16 @@ foreach name {u_clk_rst.u_span_a_gate.u_icg u_clk_rst.u_span_b_gate.u_icg} {
   disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
   connect_pin [get_nets [$root_net getName]] $clock_pin
 }
+
+# A buffer between each span-level gate and its span's clock pin (108 fF),
+# which the gate alone drove with 472 ps of transition (run 36)
+foreach side {a b} {
+  set gate [$block findInst u_clk_rst.u_span_${side}_gate.u_icg]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins u_span_$side/clk_core] \
+    -buffer_name h2r_span_${side}_clock -net_name h2r_span_${side}_clock_net]
+  lassign [$gate getLocation] gate_x gate_y
+  [sta::sta_to_db_inst $buffer] setLocation $gate_x $gate_y
+}
 estimate_parasitics -placement
 
 # Leaves by clusters of loads
