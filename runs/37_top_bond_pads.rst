@@ -1,13 +1,13 @@
 ==========================================================
-Run 36: signal bond pads below Metal5, every net extracted
+Run 37: signal bond pads below Metal5, every net extracted
 ==========================================================
 
-Run 36 is not a rebuild. It is run 35's final database with the new pad
+Run 37 is not a rebuild. It is run 35's final database with the new pad
 ring applied by the same Tcl that ``top_plan.py`` now writes into
 ``pads.tcl``, then written out, extracted and streamed to GDS as the
 finishing stage does. The floorplan stage was run once with the new
 ``pads.tcl`` to show that it builds the same bond pads, fill, wires and
-ports (a dump of all 37 signal nets matched run 36's). Placement, routing,
+ports (a dump of all 37 signal nets matched run 37's). Placement, routing,
 the ECO rounds and the finishing stage were not run with it.
 
 Routing layer
@@ -42,7 +42,7 @@ specification). Supply bond pads still abut. The following table gives
 sign-off's routing items (``signoff run --only routing``).
 
 ================ ====================== ======================
-Item             Run 35                 Run 36
+Item             Run 35                 Run 37
 ================ ====================== ======================
 inside           pass                   pass
 opens            0 of 2,589 nets        0 of 2,589 nets
@@ -61,7 +61,7 @@ Kit DRC on clips
 
 The whole chip takes about two hours in the kit's deck, so two clips of
 the unfilled GDS were checked (default options, one thread), each cut from
-run 35 and from run 36. The west clip (345 x 1,000 um at y 1,650) holds
+run 35 and from run 37. The west clip (345 x 1,000 um at y 1,650) holds
 ``adc_a_frame`` and ``adc_a_data3`` to ``adc_a_data0`` and the
 ``iovdd_west`` supply pad. The north clip (850 x 345 um at x 1,100) holds
 ``clk_conv``, ``clk_core`` and ``rst_n``. The layout
@@ -78,8 +78,8 @@ every other rule             same      same      same      same
 ============================ ========= ========= ========= =========
 
 Both Pad rules are recommended ones (metal exit length 7 um, pad to Activ
-11.2 um). The 32 and 3 left in run 36 lie at the ``iovdd_west`` supply pad,
-whose bond pad still abuts. No marker of run 36 touches a signal bond pad,
+11.2 um). The 32 and 3 left in run 37 lie at the ``iovdd_west`` supply pad,
+whose bond pad still abuts. No marker of run 37 touches a signal bond pad,
 its gap or its pad pin. The rest lie where the clip cuts cells and vias,
 at the seal ring (``Seal.n``, cut by the clip), inside the kit's bond pad
 cell (144 ``Pad.kR``, in both) and in the clip-wide density rules (GFil.g,
@@ -88,12 +88,12 @@ M2.j). The filled GDS and the whole chip were not checked.
 Other sign-off checks
 =====================
 
-Sign-off ran the checks that the pad ring can touch on run 36, one at a
+Sign-off ran the checks that the pad ring can touch on run 37, one at a
 time with ``--only`` and one thread. LVS read the unfilled GDS, because
-run 36 was not filled. The following table gives the results.
+run 37 was not filled. The following table gives the results.
 
 ============ ================================ ================================
-Check        Run 35                           Run 36
+Check        Run 35                           Run 37
 ============ ================================ ================================
 parasitics   pass, 2,552 loaded nets          pass, 2,589 loaded nets
 slack        setup +0.378 ns, hold +0.084 ns  setup +0.378 ns, hold +0.083 ns
@@ -103,13 +103,13 @@ lvs          pass, 24 items                   24 of 25 items [1]
 
 [1] ``top/h2r_top`` passes on both (529,288 instances, 2,617 nets and 41
 ports compared), as do opens, shorts and ports. The item
-``inside/h2r_span``, which run 35's LVS did not list, errs on run 36
-(``nothing shows that this macro is clean``). Run 36 was checked from a
+``inside/h2r_span``, which run 35's LVS did not list, errs on run 37
+(``nothing shows that this macro is clean``). Run 37 was checked from a
 build folder that holds no sign-off run of the span, which is the likely
 cause. That was not confirmed.
 
 The 37 loaded nets more are the pad nets, which now have a wire. The
-other checks, DRC of the whole chip among them, were not run on run 36.
+other checks, DRC of the whole chip among them, were not run on run 37.
 
 Parasitics of every net
 =======================
@@ -129,11 +129,11 @@ parasitics in every session. They had two causes.
   (``flow/scripts/final_netlist.tcl``).
 
 The following table gives the flat timing at the slow corner in ``func``
-(``bist`` is the same) with run 33's span. The run 36 column uses run 36's
-SPEF and netlists written by ``final_netlist.tcl`` from run 33 and run 36.
+(``bist`` is the same) with run 33's span. The run 37 column uses run 37's
+SPEF and netlists written by ``final_netlist.tcl`` from run 33 and run 37.
 
 =============================== ============ ============== ============
-Figure                          Run 35       Run 36, stubs  Run 36
+Figure                          Run 35       Run 37, stubs  Run 37
                                              alone [1]
 =============================== ============ ============== ============
 Drivers without parasitics      67           30             0

@@ -90,7 +90,8 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 33  span, ECO (sign-off)    -0.44    -1.83     +0.10     0        0       733,180
 34  top, routed (sdc only)  not read not read  not read  0        0       not read
 35  top, routed (sign-off)  +0.38    0.00      +0.08     0        0       not read
-36  top, 35 with pad ring   not run  not run   not run   not run  0       not read
+36  top, new outline, GRT  +0.28    0.00      -0.12     0        not run not read
+37  top, 35 with pad ring   not run  not run   not run   not run  0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -111,9 +112,13 @@ in ``32_top_clocks.rst``); run 34's constraints failed sign-off's sdc check
 and its timing was not read further. Run 31 of the fill record is the fill
 on run 30's GDS.
 
-Run 36 is run 35's final database with the signal bond pads, fill, wires
-and ports of the new pad ring applied by script, not a rebuild; sign-off
-ran only its routing check on it (record in ``36_top_bond_pads.rst``).
+Run 36 is the top on the outline of RTL freeze (die 2,686 by 3,078 um)
+with run 33's span views, from synthesis on; its global route row is read
+at the slow corner alone from the global routes, and its later stages are
+in its record (``36_top_outline.rst``). Run 37 is run 35's final database
+with the signal bond pads, fill, wires and ports of the new pad ring
+applied by script, not a rebuild; sign-off ran only its routing check on it
+(record in ``37_top_bond_pads.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the

@@ -274,9 +274,12 @@ def main():
                   "}",
                   f"puts \"top_plan: $moved cells in the strip of span {side.upper()}\""]
 
-    # Span clock gates at the north end of the centre channel, beside the
-    # spans' clock pins, which lie within 60 um of each span's inner corner
+    # Span clock gates and soft resets at the north end of the centre
+    # channel, beside the spans' clock and reset pins, which lie within 60 um
+    # of each span's inner corner. Left to the placer, the reset registers sat
+    # 1.1 to 1.5 mm south of the reset pins (run 36).
     gate_y = int(round((span_y + span_height - ROW_HEIGHT) * dbu))
+    reset_y = int(round((span_y + span_height - 4 * ROW_HEIGHT) * dbu))
     gates = {"a": int(round((span_a_x + span_width + HALO) * dbu)),
              "b": int(round((span_b_x - HALO - 10.0) * dbu))}
     for side, x in gates.items():
@@ -285,7 +288,17 @@ def main():
                   "if { $gate eq \"NULL\" } {",
                   f"  error \"top_plan: no clock gate for span {side.upper()}\"",
                   "}",
-                  f"$gate setLocation {x} {gate_y}"]
+                  f"$gate setLocation {x} {gate_y}",
+                  "set moved 0",
+                  "foreach inst [$block getInsts] {",
+                  f"  if {{ [string match u_clk_rst.u_span_{side}_reset.* [$inst getName]] }} {{",
+                  f"    $inst setLocation {x} {reset_y}",
+                  "    incr moved",
+                  "  }",
+                  "}",
+                  "if { $moved == 0 } {",
+                  f"  error \"top_plan: no soft reset cells for span {side.upper()}\"",
+                  "}"]
     write(os.path.join(args.out, "strips.tcl"), "\n".join(lines) + "\n")
 
     # Pad ring, after the platform's pad.tcl with every name written out

@@ -28,7 +28,7 @@ the electrical and constraint checks, equivalence, LVS and antennas, and
 misses clock slew at two converter registers, the mutant bar (80% against
 85%), the routing top layer at the bond pads and the levels check (the
 span is not signed off). The pad ring has since been changed to keep every
-signal net at or below Metal5, and run 36, run 35's database with that pad
+signal net at or below Metal5, and run 37, run 35's database with that pad
 ring applied, passes the routing check. The top's DRC misses are in the
 table below. The top's full run ends SIGNOFF OPEN, every miss being a
 pending row. The span's full run ended
