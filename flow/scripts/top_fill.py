@@ -96,10 +96,12 @@ FEOL_KEEP = [
 
 # Activ squares with a GatPoly bar above each, then Activ and GatPoly squares
 # in what is left. Each stage keeps FEOL_SPACE from the shapes of the one
-# before, so Activ and GatPoly fill never cross and form no gate.
+# before, so Activ and GatPoly fill never cross and form no gate. The bar is
+# 3.4 um tall, because at 1.8 um the chip's GatPoly stayed at 14.39%
+# against GFil.g's 15% (run 36), while Activ had 41.55% against 35%.
 ACTIV_SIZE     = 5.00
 ACTIV_SPACE    = 1.00
-POLY_HEIGHT    = 1.80
+POLY_HEIGHT    = 3.40
 POLY_SPACE     = 0.80
 FEOL_SPACE     = 1.10
 ACTIV_SMALL    = 3.40
