@@ -36,16 +36,6 @@ foreach name {u_clk_rst.u_span_a_gate.u_icg u_clk_rst.u_span_b_gate.u_icg} {
   disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
   connect_pin [get_nets [$root_net getName]] $clock_pin
 }
-
-# A buffer between each span-level gate and its span's clock pin (108 fF),
-# which the gate alone drove with 472 ps of transition (run 36)
-foreach side {a b} {
-  set gate [$block findInst u_clk_rst.u_span_${side}_gate.u_icg]
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins u_span_$side/clk_core] \
-    -buffer_name h2r_span_${side}_clock -net_name h2r_span_${side}_clock_net]
-  lassign [$gate getLocation] gate_x gate_y
-  [sta::sta_to_db_inst $buffer] setLocation $gate_x $gate_y
-}
 estimate_parasitics -placement
 
 # Leaves by clusters of loads
@@ -150,11 +140,16 @@ puts "post_cts_top: worst hold into the spans [format %.3f $worst] ns before, at
 # Stop at a small positive margin or when a stage no longer helps; the
 # last stage may overshoot by one buffer delay.
 set stages 0
-# Each buffer goes beside the tree's roots. The first only takes over the
-# end of the long wire from the clock pad and adds nothing (run 36), so the
-# chain stops only once a later stage no longer helps. Built at the pad
-# instead, the chain left the DAC dividers' tap 2.9 mm of wire on one buffer.
-lassign [[$block findInst clkbuf_0_clk_core_p2c] getLocation] root_x root_y
+# Each buffer goes beside the root net's driver at the clock pad. Placed
+# on the long wire to the tree's roots, at its end or where insert_buffer
+# puts it, a buffer only took over part of the wire's delay, and the chain
+# stopped after one stage (run 36). The DAC dividers' tap then drives a long
+# wire to the strips, whose hold the ECO's fast-corner round repairs.
+set root_driver [h2r_driver $root_net]
+if { $root_driver eq "" } {
+  error "post_cts_top: the tree's root net [$root_net getName] has no driving cell"
+}
+lassign [$root_driver getLocation] root_x root_y
 while { $stages < 60 && $worst < 0.05 } {
   set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $root_pins \
     -buffer_name h2r_span_latency_$stages -net_name h2r_span_latency_net_$stages]
@@ -164,7 +159,7 @@ while { $stages < 60 && $worst < 0.05 } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set next [span_input_hold $span_inputs]
-  if { $stages > 1 && $next <= $worst } {
+  if { $next <= $worst } {
     break
   }
   set worst $next
