@@ -293,3 +293,28 @@ mesh's worst VSS point is the north-west corner of the core. The estimate
 is not a sign-off figure. The span is unchanged by the outline, so its
 history path figures are those of its final database with the slow
 corner's extracted parasitics.
+
+The following table gives how each finding was answered. Run 36 is the
+top on this outline with span run 33's views, routed, filled and run
+through sign-off's layout, timing and DRC checks; runs 38 and 39 are the
+span and the top of record.
+
+===== ===================================================== ============================================
+No.   Change made                                           Cover
+===== ===================================================== ============================================
+O1    None to the tap. The ECO's hold round, alone with the Run 36 sign-off: hold +0.061 ns in every
+      fast corner, repaired the DAC registers' hold.        mode and corner; run 39 sign-off
+O2    Fill cells end the decap list, and every fourth       Run 36 routed with no violation
+      decap is left out for the router's antenna diodes
+      (DPL-0036 on 19 diodes without it).
+O3    Section 7.2 of the specification takes the review's   Specification, section 7.2
+      figures (+3.9 to -42.8 um) and states the departure
+      from the square die.
+O4    None. The ECO's repair buffers the gate's output.     Run 36 sign-off: clock slew 45 ps at most
+                                                            at the typical corner, every pin passes
+O5    None. The ECO's fast-corner hold round repairs it.    Run 36 sign-off: gating hold passes
+O6    Sections 7.1 and 7.2 of the specification state the   Specification, sections 7.1 and 7.2; run 39
+      placed positions. The span soft-reset registers are
+      placed beside the spans' reset pins, and the
+      configuration's comment is corrected.
+===== ===================================================== ============================================
