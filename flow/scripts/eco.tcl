@@ -326,9 +326,19 @@ puts "eco: $split clock leaf nets split"
 }
 
 # Repair against the extracted wires, with the flow's margins
+# The setup repair can stop on a net whose global route does not reach all
+# of its pins (RSZ-0074, the span's third round of run 38). The round then
+# keeps its input database, since the repair leaves its edits half done.
 if { $step ne "hold" } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  if { [catch { repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose } message] } {
+    if { ![string match *RSZ-0074* $message] } {
+      error $message
+    }
+    puts "eco: the setup repair stopped ($message), so the round keeps its input database"
+    file copy -force $::env(RESULTS_DIR)/$::env(H2R_ECO_IN) $::env(RESULTS_DIR)/$::env(H2R_ECO_OUT)
+    exit
+  }
 }
 # Hold trunks
 # A port's least input delay counts from its clock's edge at the pad, so its
