@@ -251,7 +251,7 @@ SEALRING_PY = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 
 top-seal: flow-top-plan
 	$(STAGE) --stamp $(TOP_STAMPS)/seal --after $(TOP_STAMPS)/plan \
-	  --outputs $(TOP_SEAL) --inputs $(TOP_PLAN)/plan.json \
+	  --outputs $(TOP_SEAL) --inputs $(TOP_PLAN)/plan.json $(SCRIPTS)/sealring.sh $(SCRIPTS)/sealring_check.py \
 	  -- $(SCRIPTS)/sealring.sh $(TOP_PLAN)/plan.json $(SEALRING_PY) $(TOP_SEAL)
 
 flow-top-eco: flow-top-route
