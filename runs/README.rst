@@ -92,6 +92,9 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 35  top, routed (sign-off)  +0.38    0.00      +0.08     0        0       not read
 36  top, new outline, GRT  +0.28    0.00      -0.12     0        not run not read
 37  top, 35 with pad ring   not run  not run   not run   not run  0       not read
+38  span, global route      -0.60    -72.4     +0.10     0        not run not read
+38  span, ECO (sign-off)    -0.20    -0.65     met       0        0       not read
+39  top, routed (sign-off)  -0.02    -0.02     met       0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -119,6 +122,12 @@ in its record (``36_top_outline.rst``). Run 37 is run 35's final database
 with the signal bond pads, fill, wires and ports of the new pad ring
 applied by script, not a rebuild; sign-off ran only its routing check on it
 (record in ``37_top_bond_pads.rst``).
+
+Runs 38 and 39 are the span and the top of record, each built from
+synthesis on in a build folder of its own. Run 38 has the carry-save
+precoder multiplier and two ECO rounds, its third having stopped with
+``RSZ-0074`` (record in ``38_span_carry_save.rst``); run 39 takes run 38's
+views (record in ``39_top_record.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the

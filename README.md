@@ -15,83 +15,87 @@ the span partition `h2r_span` is hardened once and placed twice in the top
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS: the span
-in run 33 (run 26's route with three ECO rounds), the top with two copies
-of it in run 35, with its own density fill. `signoff run` has run on each
-level in every mode (`func`, `shift`, `bist`) at every corner, and each
-miss stands in `signoff/pending` with its figure and cause. The span
-passes DRC, LVS, equivalence, crossings, IR drop, the grid, routing,
-antennas, clocks, coverage, gate simulation and the mutant bars, and misses
-setup by 0.437 ns in the transmitter's 24x6 partial product and the
-capacitance limit at one pin. The top passes setup and hold in every mode,
-the electrical and constraint checks, equivalence, LVS and antennas, and
-misses clock slew at two converter registers, the mutant bar (80% against
-85%), the routing top layer at the bond pads and the levels check (the
-span is not signed off). The pad ring has since been changed to keep every
-signal net at or below Metal5, and run 37, run 35's database with that pad
-ring applied, passes the routing check. The top's DRC misses are in the
-table below. The top's full run ends SIGNOFF OPEN, every miss being a
-pending row. The span's full run ended
-FAIL only because four rows went stale while it ran (the checks under them
-passed), and a run of those checks afterwards ended OPEN. The runs are recorded in
-`runs/` (table in `runs/README.rst`), and `runs/signoff.csv` holds the
-figures of the sign-off runs.
+The design is **not signed off**. Both levels are routed to GDS on the
+outline of RTL freeze: a die of 2,686 by 3,078 um (8,267,508 um2, within
+the specification's goal of 8.27e6) derived in section 7.2 of the
+specification, with the span column of 882.72 by 2,320.92 um. The span of
+record is run 38 (its RTL has the carry-save precoder multiplier), the top
+of record run 39 with two copies of it, its decap cells, its own density
+fill and a seal ring of the die's size. `signoff run --record` ran on each
+level; the top's DRC ran as a run of its own beside the rest, and each miss
+stands in `signoff/pending` with its figure and cause.
 
-**RTL freeze** is declared at commit 31fb2a0: the RTL of run 26 (commit
-9020c0f) with the reset-qualified checks of `ring_if` and `adc_rx`, which
-change no logic. From here an RTL change needs a reason from a report, a
-review or a failing test. One was made since, for the setup miss of run
-33: the precoder's multiplier registers its first stage in carry-save form
-and adds in its second stage (Echo Canceller Sweep and Arithmetic, section
-3.4.1.7), with the same product and latency. Runs 33 and 35 are built from
-the RTL before it.
+The span passes DRC, LVS, equivalence, crossings, IR drop, power, the grid,
+routing, antennas, clocks, coverage and the constraint checks, and misses
+setup by 0.202 ns at 19 endpoints of the precoder's accumulator (the 24x6
+partial product of run 33 is closed) and the capacitance limit at ten pins
+of the slow corner. The top passes hold in every mode and corner, clock
+slew at every pin, routing (every signal net at or below Metal5, the bond
+pads joined through a Metal2 to Metal5 stub), equivalence, rtl, IR drop,
+the bench, coverage, gate simulation and the die-area goal, and misses
+setup by 0.019 ns at one endpoint, the clk_core pad's load and its shift
+port skew (both from the DAC dividers' clock on the pad's own net), one
+antenna ratio, the mutant bar (80% against 85%) and the levels check.
+The top's DRC is given in the table below. The outline was reviewed
+against the first placement of run 36 (findings O1 to O6 in the review
+document, each with its answer).
+
+**RTL freeze** is declared at commit 31fb2a0. One RTL change was made since,
+for the setup miss of run 33: the precoder's multiplier registers its first
+stage in carry-save form and adds in its second stage (Echo Canceller Sweep
+and Arithmetic, section 3.4.1.7), with the same product and latency. Run 38
+and run 39 are built from it (commits e8f27fa and later). Changes for the
+one-span power were tried on a copy of the RTL (power document) and are not
+in it.
 
 The table gives the specification's targets against what was measured,
-with the run that measured each figure. Run 35 is built from commit
-a651af9, and run 33's ECO rounds from commit 251a6a9 (the ECO script's
-later steps act at the top only).
+with the run that measured each figure. Run 38 was built from commit
+d073d76 (its stages up to global route ran from commit dbf193b with the same
+inputs) and finished by hand from its second ECO round; run 39 was built
+from commit 5a8470c. Runs 33 and 35 are the previous records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Span, sign-off setup, slow corner, 5% OCV | >= 0 | -0.437 ns, 13 endpoints | run 33 |
-| Span, sign-off hold, every mode and corner | >= 0 | +0.101 ns | run 33 |
-| Span, recovery | >= 0 | +0.239 ns | run 33 |
-| Span, DRC (kit deck) / LVS | clean | pass / pass | run 33 |
-| Span, antenna ratio | <= 200 | pass | run 33 |
-| Span, clock pin slew at typical | <= 150 ps | pass | run 33 |
-| Span, slew / capacitance / fanout | Liberty and SDC limits | pass / 1 pin at 308.7 fF / pass | run 33 |
-| Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 26 (route of run 33) |
-| Span, gate simulation from random starts | every run | 14 of 14 | run 33 |
-| Top, gate simulation from random starts | every run | 24 of 24 | run 35 |
-| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.378 ns / +0.084 ns | run 35 |
-| Top, clock pin slew at typical / port skew | <= 150 ps / window | 460 ps at 2 pins / pass | run 35 |
-| Top, global route overflow / router violations | 0 / 0 | 0 / 0 | run 35 |
-| Top, LVS / antennas | clean | pass (24 items) / pass | run 35 |
-| Top, DRC (kit deck) | clean | 3 of 5 items; GatPoly density 13.6% (15%) and six Activ windows under 25% | run 35 |
+| Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 39 |
+| Flat core utilization, routed | 52% to 53% | 52.4% | `make own-utilization`, runs 38 and 39 |
+| Span, sign-off setup, slow corner, 5% OCV | >= 0 | -0.202 ns, 19 endpoints (precoder accumulator) | run 38 |
+| Span, sign-off hold / recovery | >= 0 | pass / pass | run 38 |
+| Span, DRC (kit deck) / LVS | clean | pass / pass | run 38 |
+| Span, kit's whole deck with the extra rules | clean | clean (3,959 s) | run 33's GDS; run 38 SPAN38_FULL |
+| Span, antenna ratio / clock pin slew | <= 200 / <= 150 ps | pass / pass | run 38 |
+| Span, slew / capacitance / fanout | Liberty and SDC limits | pass / 10 pins at the slow corner, worst 345.1 fF / pass | run 38 |
+| Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 38 |
+| Span, gate simulation from random starts | every run | SPAN_GATESIM | run 38 |
+| Top, sign-off setup / hold, every mode and corner | >= 0 | -0.019 ns at 1 endpoint / pass | run 39 |
+| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / shift 1.851 ns against 1.5 | run 39 |
+| Top, slew / capacitance | Liberty limits | clk_core pad p2c 1.466 ns, 552.5 fF at the slow corner | run 39 |
+| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 39 |
+| Top, LVS / antennas | clean | TOP_LVS / 1 net at ratio 305.6 | run 39 |
+| Top, DRC (kit deck) | clean | TOP_DRC | run 39 |
+| Top, gate simulation from random starts | every run | 24 of 24 | run 39 |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | `signoff run --only bench` |
-| Testbench time | 40 s | 34 s (span's 7 runs), 43 to 46 s (chip's 12) | `signoff run --only bench` |
-| Coverage, lines / branches (chip; span) | 90% / 90% | pass; pass | `signoff run --only coverage` |
+| Testbench time | 40 s | 49 s (span's 7 runs), 43 to 46 s (chip's 12) | `signoff run --only bench` |
+| Coverage, lines / branches (chip; span) | 90% / 90% | pass; pass | runs 38 and 39 |
 | Mutants, all / control (chip draw) | 85% / 70% | 80% / 90% | `signoff run --only mutants` |
-| Mutants, all / control (span draw) | 85% / 70% | 87% / 75% | span sign-off, run 33 |
+| Mutants, all / control (span draw) | 85% / 70% | SPAN_MUTANTS | run 38 |
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 | `test=workload` |
 | Decision interval, full load | <= 224.5 cycles | 224.0 | `test=workload` |
 | ADC to other span's DAC latency, store centered | <= 40 symbols | 30.98 | `test=data` |
 | Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,667 to 15,670 triplets, exact, 438 to 478 rms | `make long-data` (outside CI) |
-| Idle power ratio | <= 15% | 4.9% | `make own-power-ratio`, runs 33 and 35 |
-| One-span power ratio | <= 45% | 52.7% | `make own-power-ratio`, runs 33 and 35 |
-| Static IR drop | <= 2% | pass at both levels | sign-off `ir`, runs 33 and 35 |
-| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, runs 33 and 35 |
-| Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, runs 33 and 35 |
+| Idle power ratio | <= 15% | POWER_IDLE | `make own-power-ratio`, runs 38 and 39 |
+| One-span power ratio | <= 45% | POWER_ONE | `make own-power-ratio`, runs 38 and 39 |
+| Static IR drop | <= 2% | pass at both levels | sign-off `ir`, runs 38 and 39 |
+| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, runs 38 and 39 |
+| Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, runs 38 and 39 |
 | Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck` |
-| Flat timing, both levels in one STA | met | setup -0.496 ns (span), reset recovery into span A -0.107 ns, hold +0.011 ns; every net annotated | `make own-flat-timing`, runs 33 and 36 |
-| Flat core utilization | 52% at RTL freeze | 40.5% | `make own-utilization`, runs 33 and 35 |
+| Flat timing, both levels in one STA | met | setup -0.230 ns, hold -0.516 ns at 2 endpoints (bist_mode into span B), every net annotated | `make own-flat-timing`, runs 38 and 39 |
 
-At 52% the cells of run 26 and run 30 (2,504,569 um2, SRAMs included)
-need a core of 4.82 mm2. With the span column (882.72 x 2336.04 um) and
-its margins, that is a core of about 1,994 x 2,416 um and, with the pad
-ring of run 30 (340 um a side), a die of about 2,674 x 3,096 um
-(die_area_um2 about 8.28e6). The die of run 35 is still 3,177 um square,
-as the plan's square die and the span column's height ask.
+The top's sign-off DRC of run 35 marked 1,040 M2.d, 131 M3.d and three M2.b
+markers inside the spans, which it leaves to the span's own run. They are
+not in the span's layout: the kit's whole deck, its extra rules included,
+found nothing in run 33's span GDS, and a clip of run 35's filled GDS at one
+marker is clean, while sign-off's working copy of the GDS lacks that
+place's vias and one wire of the span (run 38 record).
 
 ## Sign-off and the project's own checks
 
