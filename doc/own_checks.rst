@@ -21,15 +21,16 @@ The following table gives the checks, their make targets in
 Figure               Script                            Target             Limit
 ==================== ================================= ================== ===============
 Flops behind gates   ``scripts/clock_gate_share.py``   own-clock-gates    at least 90%
-Flat utilization     ``scripts/flat_utilization.py``   own-utilization    50% to 54%
+Flat utilization     ``scripts/flat_utilization.py``   own-utilization    52% to 53%
 Outputs after reset  ``scripts/reset_xcheck/``         own-reset-xcheck   no X or Z
 Scan chains          ``scripts/scan_sim/``             own-scan           every chain
 Flat timing          ``scripts/flat_timing/``          own-flat-timing    no negative slack
 Power ratios         ``scripts/power_ratio/``          own-power-ratio    15% idle, 45% one span
 ==================== ================================= ================== ===============
 
-The utilization band is centered on the specification's 52%, which is the
-target at RTL freeze. The band can be given with ``OWN_BAND`` (make) or
+The utilization band starts at the specification's 52%, the target at RTL
+freeze, and ends at 53%, because changes after freeze only add cells to a
+fixed outline. The band can be given with ``OWN_BAND`` (make) or
 ``--band`` (script). ``make -f flow/own_checks.mk own-checks-bad`` runs each
 script on its bad case of section 8 and fails if any of them passes. Logs are
 written to ``build/own_checks/``.
@@ -532,14 +533,19 @@ write of the run.
 Mode         Run        Ring write                       Offset    Length
                                                          (symbols) (symbols)
 ============ ========== ================================ ========= =========
-Full load    workload   MODE of span B set to training   60        590
+Full load    data       MODE of span B set to training   2,200     700
 Idle         idle       SPAN_ENABLE set to 0             2         200
 One span     one_span   MODE of span A set to data       30        390
 ============ ========== ================================ ========= =========
 
-The full-load and one-span windows are the testbench's own stretches
-(``WORKLOAD_SYMBOLS`` and ``ONE_SPAN_SYMBOLS``, read from ``h2r_tb.sv``)
-less 10 symbols, so they lie between the run's two count reads. Note that
+The full-load window lies in the data run's training, after both far ends
+have started their training signal, where every echo, FFE and DFE tap
+adapts on every symbol (192, 32 and 96 write-backs a symbol, counted on the
+netlist). The workload run keeps its far end silent, so its FFE and DFE
+adapted on only 54% of the symbols, and it measures the throughput only.
+The one-span window is the testbench's own stretch (``ONE_SPAN_SYMBOLS``,
+read from ``h2r_tb.sv``) less 10 symbols, so it lies between the run's two
+count reads. Note that
 the testbench marks no window of its own, so these positions follow the
 order of its accesses and must be checked when the runs change.
 
