@@ -65,30 +65,30 @@ from commit 5a8470c. Runs 33 and 35 are the previous records.
 | Span, antenna ratio / clock pin slew | <= 200 / <= 150 ps | pass / pass | run 38 |
 | Span, slew / capacitance / fanout | Liberty and SDC limits | pass / 10 pins at the slow corner, worst 345.1 fF / pass | run 38 |
 | Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 38 |
-| Span, gate simulation from random starts | every run | SPAN_GATESIM | run 38 |
+| Span, gate simulation from random starts | every run | 14 of 14 | run 38 |
 | Top, sign-off setup / hold, every mode and corner | >= 0 | -0.019 ns at 1 endpoint / pass | run 39 |
 | Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / shift 1.851 ns against 1.5 | run 39 |
 | Top, slew / capacitance | Liberty limits | clk_core pad p2c 1.466 ns, 552.5 fF at the slow corner | run 39 |
 | Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 39 |
-| Top, LVS / antennas | clean | TOP_LVS / 1 net at ratio 305.6 | run 39 |
+| Top, LVS / antennas | clean | pass (24 items) / 1 net at ratio 305.6 | run 39 |
 | Top, DRC (kit deck) | clean | TOP_DRC | run 39 |
 | Top, gate simulation from random starts | every run | 24 of 24 | run 39 |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | `signoff run --only bench` |
 | Testbench time | 40 s | 49 s (span's 7 runs), 43 to 46 s (chip's 12) | `signoff run --only bench` |
 | Coverage, lines / branches (chip; span) | 90% / 90% | pass; pass | runs 38 and 39 |
 | Mutants, all / control (chip draw) | 85% / 70% | 80% / 90% | `signoff run --only mutants` |
-| Mutants, all / control (span draw) | 85% / 70% | SPAN_MUTANTS | run 38 |
+| Mutants, all / control (span draw) | 85% / 70% | 87% / 75% | run 38 |
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 | `test=workload` |
 | Decision interval, full load | <= 224.5 cycles | 224.0 | `test=workload` |
 | ADC to other span's DAC latency, store centered | <= 40 symbols | 30.98 | `test=data` |
 | Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,667 to 15,670 triplets, exact, 438 to 478 rms | `make long-data` (outside CI) |
-| Idle power ratio | <= 15% | POWER_IDLE | `make own-power-ratio`, runs 38 and 39 |
-| One-span power ratio | <= 45% | POWER_ONE | `make own-power-ratio`, runs 38 and 39 |
+| Idle power ratio | <= 15% | 5.6% | `make own-power-ratio`, runs 38 and 39 |
+| One-span power ratio | <= 45% | 51.1% (full load in the data run's training, 63.33 mW) | `make own-power-ratio`, runs 38 and 39 |
 | Static IR drop | <= 2% | pass at both levels | sign-off `ir`, runs 38 and 39 |
 | Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, runs 38 and 39 |
 | Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, runs 38 and 39 |
 | Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck` |
-| Flat timing, both levels in one STA | met | setup -0.230 ns, hold -0.516 ns at 2 endpoints (bist_mode into span B), every net annotated | `make own-flat-timing`, runs 38 and 39 |
+| Flat timing, both levels in one STA | met | setup -0.230 ns (71 endpoints), hold -0.516 ns at 2 endpoints (bist_mode into each span), every net annotated | `make own-flat-timing`, runs 38 and 39 |
 
 The top's sign-off DRC of run 35 marked 1,040 M2.d, 131 M3.d and three M2.b
 markers inside the spans, which it leaves to the span's own run. They are
