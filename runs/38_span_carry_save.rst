@@ -42,9 +42,10 @@ a rebuild ends at the same database; that rebuild was not run here.
 2. Sign-off
 ===========
 
-Sign-off (``signoff run signoff/h2r_span.toml --record``) passes DRC, LVS,
-routing, clocks, crossings, power, IR drop, equivalence and the constraint
-checks. Setup misses by 0.202 ns at 19 endpoints, every one in the
+Sign-off (``signoff run signoff/h2r_span.toml --record``) ends SIGNOFF
+OPEN: it passes DRC, LVS, routing, clocks, crossings, power, IR drop,
+equivalence, rtl, the constraint checks, gate simulation (14 of 14) and the
+mutant bars (26 of 30, 15 of 20 in control logic). Setup misses by 0.202 ns at 19 endpoints, every one in the
 precoder's accumulator: ``u_tx_encoder.u_multiply.product[1]`` to
 ``u_tx_encoder.feedback_sum[33]``, a 34-bit ripple carry in one cycle that
 follows the new carry-save product. The partial product of run 33 is
@@ -54,8 +55,8 @@ the worst a repair buffer (``wire8549``, 345.1 fF) that drives one gate
 ten.
 
 The kit's whole DRC deck, its extra rules included (``run_drc.py`` without
-``--disable_extra_rules``), ran on run 33's final GDS in 3,959 s and found
-nothing, so the 1,040 M2.d, 131 M3.d and three M2.b markers that the top's
+``--disable_extra_rules``), found nothing in run 33's final GDS (3,959 s)
+nor in run 38's (4,948 s), so the 1,040 M2.d, 131 M3.d and three M2.b markers that the top's
 sign-off DRC of run 35 showed inside the spans are not in the span's layout.
 At one of them the filled top GDS, clipped and run through the same deck,
 is clean, while sign-off's own working copy of the GDS lacks that place's

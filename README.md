@@ -61,7 +61,7 @@ from commit 5a8470c. Runs 33 and 35 are the previous records.
 | Span, sign-off setup, slow corner, 5% OCV | >= 0 | -0.202 ns, 19 endpoints (precoder accumulator) | run 38 |
 | Span, sign-off hold / recovery | >= 0 | pass / pass | run 38 |
 | Span, DRC (kit deck) / LVS | clean | pass / pass | run 38 |
-| Span, kit's whole deck with the extra rules | clean | clean (3,959 s) | run 33's GDS; run 38 SPAN38_FULL |
+| Span, kit's whole deck with the extra rules | clean | clean | runs 33 and 38 (4,948 s on run 38's GDS) |
 | Span, antenna ratio / clock pin slew | <= 200 / <= 150 ps | pass / pass | run 38 |
 | Span, slew / capacitance / fanout | Liberty and SDC limits | pass / 10 pins at the slow corner, worst 345.1 fF / pass | run 38 |
 | Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 38 |
