@@ -23,7 +23,12 @@ record is run 38 (its RTL has the carry-save precoder multiplier), the top
 of record run 39 with two copies of it, its decap cells, its own density
 fill and a seal ring of the die's size. `signoff run --record` ran on each
 level; the top's DRC ran as a run of its own beside the rest, and each miss
-stands in `signoff/pending` with its figure and cause.
+stands in `signoff/pending` with its figure and cause. The span's whole run
+ended SIGNOFF OPEN. The top's run of every check but the DRC ended FAIL,
+because the pending rows of its new misses were written while it ran and
+its LVS found no finished span run yet; a run of those checks afterwards
+(`build/signoff/h2r_top_followup`) found each miss under its row and LVS
+passing (24 of 24).
 
 The span passes DRC, LVS, equivalence, crossings, IR drop, power, the grid,
 routing, antennas, clocks, coverage and the constraint checks, and misses
@@ -31,8 +36,9 @@ setup by 0.202 ns at 19 endpoints of the precoder's accumulator (the 24x6
 partial product of run 33 is closed) and the capacitance limit at ten pins
 of the slow corner. The top passes hold in every mode and corner, clock
 slew at every pin, routing (every signal net at or below Metal5, the bond
-pads joined through a Metal2 to Metal5 stub), equivalence, rtl, IR drop,
-the bench, coverage, gate simulation and the die-area goal, and misses
+pads joined through a Metal2 to Metal5 stub), LVS, equivalence, rtl, IR
+drop, the bench, coverage, gate simulation (24 of 24, the data and BIST
+runs included) and the die-area goal, and misses
 setup by 0.019 ns at one endpoint, the clk_core pad's load and its shift
 port skew (both from the DAC dividers' clock on the pad's own net), one
 antenna ratio, the mutant bar (80% against 85%) and the levels check.
@@ -71,7 +77,7 @@ from commit 5a8470c. Runs 33 and 35 are the previous records.
 | Top, slew / capacitance | Liberty limits | clk_core pad p2c 1.466 ns, 552.5 fF at the slow corner | run 39 |
 | Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 39 |
 | Top, LVS / antennas | clean | pass (24 items) / 1 net at ratio 305.6 | run 39 |
-| Top, DRC (kit deck) | clean | TOP_DRC | run 39 |
+| Top, DRC (kit deck) | clean | density: GatPoly 14.03% (15%), one Activ window under 25%, Activ 36.93%; TOP_DRC_REST | run 39 |
 | Top, gate simulation from random starts | every run | 24 of 24 | run 39 |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | `signoff run --only bench` |
 | Testbench time | 40 s | 49 s (span's 7 runs), 43 to 46 s (chip's 12) | `signoff run --only bench` |
