@@ -683,8 +683,9 @@ and ``dac_tx``, and a 120 um centre channel. The centre channel holds
 ``chip_regs``, the register bus, the ``xs_`` wiring, ``clk_rst``,
 ``tx_timer``, ``ring_if`` and the top's scan logic, which the placer puts
 along the channel between the clock pads (north) and the ring and scan pads
-(south). Only the span-level clock gates are placed by the flow, at the
-north end beside the spans' clock pins. Each
+(south). Only the span-level clock gates and the spans' soft-reset
+registers are placed by the flow, at the north end beside the spans' clock
+and reset pins. Each
 span has a 10 um halo (``MACRO_PLACE_HALO`` and ``MACRO_ROW_HALO``), set in
 the top's configuration because the platform's 40 um would not fit.
 
@@ -728,8 +729,7 @@ and the project's check holds it to 52% to 53%.
 
 The AFE units and the DAC reset synchronizers of ``clk_rst`` are moved into
 their strip after global placement, so that each converter clock's leaves
-stay in the strip. The span-level clock gates are placed at the north end
-of the centre channel beside the spans' clock pins. The free rows of the
+stay in the strip. The free rows of the
 top are filled with decap cells before detailed routing, because no
 front-end fill may go under filler cells and the chip's GatPoly and Activ
 density must meet GFil.g and AFil.g2.
