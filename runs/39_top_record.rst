@@ -51,7 +51,30 @@ Sign-off ran in two parts: every check but the DRC, and the DRC alone (the
 deck takes most of the time at the top). Hold, clock slew, routing (every
 signal net at or below Metal5), equivalence, rtl, crossings, IR drop,
 power, the grid, gate simulation (24 of 24), the bench and coverage pass.
-The results of the DRC are in the README's table.
+Its LVS first found no finished span run (24 of 25) and passed 24 of 24 in
+a later run of the open checks, which also found every miss under its
+pending row.
+
+The DRC (``--only drc``) gave these results by 07:08 UTC, 100 minutes in:
+
+================ =================================================
+Part             Result
+================ =================================================
+Density          GatPoly 14.03% against GFil.g's 15%; one Activ
+                 window (x 800 to 1,600, y 1,600 to 2,400 um) under
+                 AFil.g2's 25%; Activ 36.93%, every metal within
+                 its limits
+Front, wells     clean
+Back             clean but for 369 recommended Pad.fR markers at
+                 the pads (767 in run 35), which are not counted
+Extra rules      parts 1, 2, 4 and 5 clean (part 5 held run 35's
+                 M2.d and M3.d markers inside the spans); parts 0
+                 and 3 still running
+================ =================================================
+
+The front-end density is held down by the spans' free rows, whose filler
+cells take no front-end fill: decaps there, placed before the span's own
+detailed route, are the next step.
 
 3. Not run
 ==========

@@ -77,7 +77,7 @@ from commit 5a8470c. Runs 33 and 35 are the previous records.
 | Top, slew / capacitance | Liberty limits | clk_core pad p2c 1.466 ns, 552.5 fF at the slow corner | run 39 |
 | Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 39 |
 | Top, LVS / antennas | clean | pass (24 items) / 1 net at ratio 305.6 | run 39 |
-| Top, DRC (kit deck) | clean | density: GatPoly 14.03% (15%), one Activ window under 25%, Activ 36.93%; TOP_DRC_REST | run 39 |
+| Top, DRC (kit deck) | clean | GatPoly 14.03% (GFil.g, 15%) and one Activ window under 25% (AFil.g2); front, back, wells and extra rule parts 1, 2, 4 and 5 clean (369 recommended Pad.fR markers not counted); parts 0 and 3 were still running when this table was written (the run started at 05:28 UTC, run 35's took 103 min) | run 39 |
 | Top, gate simulation from random starts | every run | 24 of 24 | run 39 |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | `signoff run --only bench` |
 | Testbench time | 40 s | 49 s (span's 7 runs), 43 to 46 s (chip's 12) | `signoff run --only bench` |
@@ -97,8 +97,9 @@ from commit 5a8470c. Runs 33 and 35 are the previous records.
 | Flat timing, both levels in one STA | met | setup -0.230 ns (71 endpoints), hold -0.516 ns at 2 endpoints (bist_mode into each span), every net annotated | `make own-flat-timing`, runs 38 and 39 |
 
 The top's sign-off DRC of run 35 marked 1,040 M2.d, 131 M3.d and three M2.b
-markers inside the spans, which it leaves to the span's own run. They are
-not in the span's layout: the kit's whole deck, its extra rules included,
+markers inside the spans, which it leaves to the span's own run; run 39's
+DRC marks none there (its extra rule part 5, which held them, is clean).
+They were not in the span's layout either: the kit's whole deck, its extra rules included,
 found nothing in run 33's span GDS, and a clip of run 35's filled GDS at one
 marker is clean, while sign-off's working copy of the GDS lacks that
 place's vias and one wire of the span (run 38 record).
