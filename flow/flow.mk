@@ -128,7 +128,7 @@ flow-span-grt: flow-span-cts
 flow-span-route: flow-span-grt
 	$(STAGE) --stamp $(SPAN_STAMPS)/route --after $(SPAN_STAMPS)/grt \
 	  --outputs $(SPAN_RESULTS)/5_route.odb \
-	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(SCRIPTS)/decaps.tcl \
 	  -- $(SPAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO round on the routed database: repair against extracted wires, route
@@ -145,12 +145,13 @@ TOP_ECO_ROUNDS  = 2
 # (run 32). Slew limit in ns at the slow corner, reach in um.
 TOP_ECO_CLOCK_SLEW = 0.17
 TOP_ECO_CLOCK_FAR  = 200
-ECO_SCRIPTS = $(SCRIPTS)/eco.sh $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/rebuffer_chains.tcl
+ECO_SCRIPTS = $(SCRIPTS)/eco.sh $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_antenna.tcl \
+              $(SCRIPTS)/eco_antenna.sh $(SCRIPTS)/rebuffer_chains.tcl
 
 flow-span-eco: flow-span-route
 	$(STAGE) --stamp $(SPAN_STAMPS)/eco --after $(SPAN_STAMPS)/route \
 	  --outputs $(SPAN_RESULTS)/5_4_eco.odb \
-	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(ECO_SCRIPTS) \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(ECO_SCRIPTS) $(SCRIPTS)/decaps.tcl \
 	           $(H2R_ROOT)/constraints/h2r_span/func.sdc \
 	  -- env H2R_ECO_ROUNDS=$(SPAN_ECO_ROUNDS) $(SCRIPTS)/eco.sh $(SPAN_RESULTS) $(SPAN_STAMPS)/route $(SCRIPTS)/eco.tcl \
 	       $(SPAN_ORFS) H2R_ECO_PORT_BUFFERS=bist_mode
@@ -233,11 +234,16 @@ flow-top-cts: flow-top-place
 	           $(SCRIPTS)/dac_clock_tap.tcl \
 	  -- $(TOP_ORFS) do-cts
 
+# The stage's repair has no switch for hold, which a two-corner session
+# misreads at the top (post_cts_top.tcl): a margin of -100 ns leaves it
+# nothing to repair, and the ECO repairs hold one corner a session
+TOP_GRT_HOLD_MARGIN = -100
+
 flow-top-grt: flow-top-cts
 	$(STAGE) --stamp $(TOP_STAMPS)/grt --after $(TOP_STAMPS)/cts \
 	  --outputs $(TOP_RESULTS)/5_1_grt.odb \
 	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(SCRIPTS)/fastroute.tcl $(SCRIPTS)/span_antennas.tcl \
-	  -- $(TOP_ORFS) do-5_1_grt GLOBAL_ROUTE_ARGS='$(GRT_ARGS)'
+	  -- $(TOP_ORFS) do-5_1_grt GLOBAL_ROUTE_ARGS='$(GRT_ARGS)' HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN)
 
 flow-top-route: flow-top-grt
 	$(STAGE) --stamp $(TOP_STAMPS)/route --after $(TOP_STAMPS)/grt \
@@ -261,7 +267,7 @@ flow-top-eco: flow-top-route
 	           $(SCRIPTS)/eco_top.sh $(SCRIPTS)/shift_flow_exceptions.tcl $(SCRIPTS)/decaps.tcl \
 	           $(H2R_ROOT)/constraints/h2r_top/func.sdc $(H2R_ROOT)/constraints/h2r_top/shift.sdc \
 	           $(SCRIPTS)/top_flow_exceptions.tcl \
-	  -- env H2R_ECO_ROUNDS=$(TOP_ECO_ROUNDS) H2R_ECO_HOLD_CORNER=fast H2R_ECO_FANOUT=8 \
+	  -- env H2R_ECO_ROUNDS=$(TOP_ECO_ROUNDS) H2R_ECO_HOLD_CORNER='fast slow' H2R_ECO_FANOUT=8 \
 	       H2R_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) H2R_ECO_CLOCK_FAR=$(TOP_ECO_CLOCK_FAR) \
 	       $(SCRIPTS)/eco_top.sh $(TOP_RESULTS) $(TOP_STAMPS)/route $(SCRIPTS)/eco.tcl \
 	       $(H2R_ROOT)/constraints/h2r_top/shift.sdc $(TOP_ORFS)

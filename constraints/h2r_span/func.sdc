@@ -18,10 +18,14 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
-# Functional mode has scan and BIST off. Shift and BIST are timed in their
-# own modes, with these ports released or set to 1.
+# Functional mode has scan off. Shift is timed in its own mode, with the
+# port released. bist_mode is not held: it is a register of the top, written
+# over the ring, and its change into and out of BIST is a real transition.
+# Held at 0, its paths were timed nowhere and the span's views carried no
+# arc for it, so the top passed hold on it while the flat timing of runs 38
+# and 39 read -0.516 ns at u_span_ctrl.bist_accepted. The BIST mode still
+# holds it at 1.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports bist_mode]
 
 # The flow leaves scan_en free, so that the stitched chains get hold repair
 # at the core clock. Sign-off holds it at 0 in this mode.
@@ -80,8 +84,8 @@ set_output_delay {*}$outside -max 5.0 [get_ports {xs_req_out xs_data_out[*] xs_o
 set_output_delay {*}$outside -min 0.0 [get_ports {xs_req_out xs_data_out[*] xs_ok_out}]
 
 # Timer and control
-set_input_delay  {*}$outside -max 5.0 [get_ports {tx_sync enable}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {tx_sync enable}]
+set_input_delay  {*}$outside -max 5.0 [get_ports {tx_sync enable bist_mode}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {tx_sync enable bist_mode}]
 set_output_delay {*}$outside -max 5.0 [get_ports {irq idle}]
 set_output_delay {*}$outside -min 0.0 [get_ports {irq idle}]
 

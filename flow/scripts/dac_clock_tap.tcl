@@ -10,8 +10,10 @@
 # corner), so every path from clk_core and every scan port missed hold into
 # them, and the two-corner flow session read those paths with the slow
 # corner's latency up to the divider. The divider and the multiplexer's test
-# input are therefore taken from the delay chain, at the last tap whose DAC
-# registers' mean arrival is at most 0.3 ns after clk_core's.
+# input are therefore taken from the delay chain, at the first tap that
+# clocks the dividers no more than 1.2 ns before clk_core's mean arrival
+# (sign-off's port skew of 1.5 ns in shift, less 0.3 ns for the route),
+# with delay buffers ahead of the feeds where no tap is late enough.
 #
 # The DAC registers are placed beside their pads, while the tree builder left
 # their tree buffers near the middle of the die, 0.9 mm away: the leaf nets
@@ -223,6 +225,23 @@ proc h2r_dac_connect { pins net } {
   }
 }
 
+# The earliest slow-corner arrival at the DAC dividers' clock pins
+proc h2r_divider_arrival {} {
+  sta::worst_slack_cmd max
+  set earliest 1e30
+  foreach dac {a b} {
+    foreach cell [get_cells u_dac_$dac.divider_q*] {
+      set pin [get_pins [get_full_name $cell]/CLK]
+      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if { ![dict exists $found clk_core slow] } {
+        error "dac_clock_tap: no clk_core arrival at [get_full_name $pin] at the slow corner"
+      }
+      set earliest [expr { min($earliest, [sta::time_sta_ui [dict get $found clk_core slow]]) }]
+    }
+  }
+  return $earliest
+}
+
 proc h2r_dac_clock_tap { block root_net } {
   set taps [h2r_chain_taps $root_net]
   puts "dac_clock_tap: [llength $taps] taps on the delay chain"
@@ -230,29 +249,59 @@ proc h2r_dac_clock_tap { block root_net } {
   foreach dac {a b} {
     lappend pins {*}[h2r_dac_place $block $dac]
   }
+  set pin_names [lmap iterm $pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 
   read_sdc $::env(H2R_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set core_mean [h2r_mean_arrival clk_core slow]
-  # The DAC registers may come up to 0.3 ns after clk_core's, which the hold
-  # repair covers: with the tap at the last one below, the divider, a
-  # clk_core register on a scan port path in shift, was 1.52 ns before
-  # clk_core's mean, over the 1.5 ns that sign-off allows (run 32).
-  set late 0.3
-  set chosen 0
+  # The dividers are clk_core registers on scan port paths, which sign-off
+  # holds within 1.5 ns of clk_core's mean arrival in shift; 0.3 ns of it is
+  # kept for the route. The DAC registers then come about 0.8 ns after
+  # clk_core's, since the divider, the multiplexer and the DAC tree take
+  # some 2.3 ns at the slow corner, and the hold repair covers the paths
+  # into them. Run 39 took the earliest tap whose DAC registers were at most
+  # 0.3 ns late: none was, tap 0 was taken, the dividers came 1.851 ns
+  # before the mean and the clock pad drove both strips' wires.
+  set floor [expr { $core_mean - 1.5 + 0.3 }]
+  set chosen -1
   for { set k 0 } { $k < [llength $taps] } { incr k } {
     h2r_dac_connect $pins [lindex $taps $k]
     estimate_parasitics -placement
+    set divider [h2r_divider_arrival]
     set dac_mean [expr { max([h2r_mean_arrival clk_dac_a slow], [h2r_mean_arrival clk_dac_b slow]) }]
-    puts [format "dac_clock_tap: tap %d: DAC registers at %.3f ns, clk_core's at %.3f ns (slow)" \
-      $k $dac_mean $core_mean]
-    if { $dac_mean > $core_mean + $late } {
+    puts [format "dac_clock_tap: tap %d: dividers at %.3f ns, DAC registers at %.3f ns, clk_core's at %.3f ns (slow)" \
+      $k $divider $dac_mean $core_mean]
+    if { $divider >= $floor } {
+      set chosen $k
       break
     }
-    set chosen $k
+  }
+  if { $chosen < 0 } {
+    set chosen [expr { [llength $taps] - 1 }]
   }
   h2r_dac_connect $pins [lindex $taps $chosen]
   estimate_parasitics -placement
   puts "dac_clock_tap: DAC dividers and test clocks on tap $chosen ([[lindex $taps $chosen] getName])"
+
+  # Delay buffers beside the tap's driver, ahead of both DAC feeds, while
+  # the dividers are still early; on tap 0, the clock pad's own net, one
+  # buffer at least, so that the pad drives one input and not both wires
+  lassign [h2r_driver_location [lindex $taps $chosen]] tap_x tap_y
+  set divider [h2r_divider_arrival]
+  set added 0
+  while { $added < 16 && ($divider < $floor || ($chosen == 0 && $added == 0)) } {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin_names] \
+      -buffer_name h2r_dac_delay_$added -net_name h2r_dac_delay_net_$added]
+    [sta::sta_to_db_inst $buffer] setLocation $tap_x $tap_y
+    estimate_parasitics -placement
+    set divider [h2r_divider_arrival]
+    incr added
+  }
+  set dac_mean [expr { max([h2r_mean_arrival clk_dac_a slow], [h2r_mean_arrival clk_dac_b slow]) }]
+  puts [format "dac_clock_tap: %d delay buffers ahead of the DAC feeds: dividers at %.3f ns (floor %.3f), DAC registers at %.3f ns, clk_core's at %.3f ns (slow)" \
+    $added $divider $floor $dac_mean $core_mean]
+  if { $divider < $floor } {
+    error "dac_clock_tap: the DAC dividers stay [format %.3f [expr { $floor - $divider }]] ns before their floor"
+  }
 }

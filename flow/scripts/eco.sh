@@ -33,20 +33,21 @@ input=5_3_routed.odb
 spef=5_3_routed.spef
 # With H2R_ECO_HOLD_CORNER set, hold is repaired in a session of its own
 # with that corner alone, after the rest of the round is routed.
+# With several corners named, each gets a hold session of its own.
 for round in $(seq 1 "$rounds"); do
   steps=all
   if [ -n "${H2R_ECO_HOLD_CORNER:-}" ]; then
-    steps="main hold"
+    steps="main $(printf ' hold_%s' $H2R_ECO_HOLD_CORNER)"
   fi
   for step in $steps; do
     corners=()
-    if [ "$step" = hold ]; then
-      corners=(CORNERS="$H2R_ECO_HOLD_CORNER")
+    if [ "${step%%_*}" = hold ]; then
+      corners=(CORNERS="${step#hold_}")
     fi
     output=5_4_eco_${round}_$step.odb
     rm -f "$results/$output"
     "$@" "${corners[@]}" run RUN_SCRIPT="$eco_tcl" RUN_LOG_NAME_STEM=5_4_eco_${round}_$step \
-      H2R_ECO_IN=$input H2R_ECO_SPEF=$spef H2R_ECO_OUT=$output H2R_ECO_STEP=$step
+      H2R_ECO_IN=$input H2R_ECO_SPEF=$spef H2R_ECO_OUT=$output H2R_ECO_STEP=${step%%_*}
     test -f "$results/$output"
     "$@" run RUN_SCRIPT="$(dirname "$eco_tcl")/eco_extract.tcl" RUN_LOG_NAME_STEM=5_4_eco_result_${round}_$step \
       H2R_ECO_IN=$output H2R_ECO_SPEF=5_4_eco_${round}_$step.spef H2R_ECO_LABEL="after ECO round $round ($step)"
@@ -54,5 +55,6 @@ for round in $(seq 1 "$rounds"); do
     spef=5_4_eco_${round}_$step.spef
   done
 done
-cp "$results/$input" "$results/5_4_eco.odb"
+# Antennas on the database as read again, as sign-off reads it
+"$(dirname "$eco_tcl")/eco_antenna.sh" "$results" "$input" 5_4_eco.odb "$@"
 cp "$results/5_4_eco.odb" "$results/5_route.odb"

@@ -69,9 +69,9 @@ foreach corner $::env(CORNERS) {
 }
 
 # H2R_ECO_STEP: all, main (all but hold) or hold (hold alone). The top's
-# hold is repaired in a session with the fast corner alone, because with
-# both corners loaded its DAC clocks take the slow corner's latency up to
-# their dividers at the fast corner too (-3.4 ns read, -0.03 ns true).
+# hold is repaired in sessions with one corner each, because with both
+# corners loaded its DAC clocks take the slow corner's latency up to their
+# dividers at the fast corner too (-3.4 ns read, -0.03 ns true).
 set step [expr { [info exists ::env(H2R_ECO_STEP)] ? $::env(H2R_ECO_STEP) : "all" }]
 set before_figures [h2r_figures "routed ($step)"]
 lassign $before_figures setup hold slew cap
@@ -331,6 +331,59 @@ puts "eco: $split clock leaf nets split"
 # keeps its input database, since the repair leaves its edits half done.
 if { $step ne "hold" } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+  # Capacitance against the extracted wires
+  # repair_design judges a routed net by its placement estimate, under which
+  # the span's long nets pass: after it, run 38's second round still had all
+  # ten pins over the 300 fF limit that the extraction showed (the worst a
+  # repair buffer driving one gate 1.04 mm away, 345 fF). Each driver over
+  # the limit hands the half of its loads farthest from it to a new buffer,
+  # placed halfway between the driver and those loads, so that the wire is
+  # cut in two; a driver of one load gets the buffer halfway to it.
+  with_output_to_variable cap_text { report_check_types -max_capacitance -violators }
+  set cap_pins {}
+  foreach line [split $cap_text "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]
+         && $name ni $cap_pins } {
+      lappend cap_pins $name
+    }
+  }
+  # Names carry the round, which each round's output database names
+  regexp {_(\d+)_[a-z]+\.odb$} $::env(H2R_ECO_OUT) -> cap_round
+  set cap_split 0
+  foreach name $cap_pins {
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 } {
+      # A port over its limit has no cell to split behind
+      puts "eco: capacitance at $name is not a cell pin, left"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] dx dy
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if { [get_property $cell ref_name] eq "sg13g2_antennanp" } {
+        continue
+      }
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      lappend loads [list $load $x $y [expr { abs($x - $dx) + abs($y - $dy) }]]
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set sorted [lsort -integer -decreasing -index 3 $loads]
+    set far [lrange $sorted 0 [expr { ([llength $sorted] + 1) / 2 - 1 }]]
+    set cx [expr { [tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / double([llength $far]) }]
+    set cy [expr { [tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / double([llength $far]) }]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $far { lindex $load 0 }] \
+      -buffer_name h2r_cap_${cap_round}_$cap_split -net_name h2r_cap_${cap_round}_${cap_split}_net]
+    [sta::sta_to_db_inst $buffer] setLocation [expr { round(($dx + $cx) / 2) }] [expr { round(($dy + $cy) / 2) }]
+    puts "eco: capacitance at $name: [llength $far] of [llength $loads] loads behind h2r_cap_${cap_round}_$cap_split"
+    incr cap_split
+  }
+  puts "eco: $cap_split drivers over the capacitance limit split"
+
   if { [catch { repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose } message] } {
     if { ![string match *RSZ-0074* $message] } {
       error $message

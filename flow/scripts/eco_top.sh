@@ -32,14 +32,21 @@ mkdir -p "$work" "$home/logs/$platform/$design/$variant" "$home/reports/$platfor
 cp "$results/5_4_eco.odb" "$work/eco_in.odb"
 cp "$shift_sdc" "$work/5_route.sdc"
 
-# Extraction and repair, each in its own session
-"$@" FLOW_VARIANT=$variant run RUN_SCRIPT="$scripts/eco_extract.tcl" RUN_LOG_NAME_STEM=5_5_shift_extract \
-  H2R_ECO_IN=eco_in.odb H2R_ECO_SPEF=eco_in.spef
-test -f "$work/eco_in.spef"
-"$@" FLOW_VARIANT=$variant run RUN_SCRIPT="$eco_tcl" RUN_LOG_NAME_STEM=5_5_shift_hold \
-  H2R_ECO_IN=eco_in.odb H2R_ECO_SPEF=eco_in.spef H2R_ECO_OUT=eco_out.odb H2R_ECO_STEP=hold \
-  H2R_SDC="$shift_sdc" H2R_FLOW_EXCEPTIONS="$scripts/shift_flow_exceptions.tcl" H2R_ECO_HOLD_TRUNKS=scan_en
-test -f "$work/eco_out.odb"
+# Extraction and repair, each in its own session, one corner a session: with
+# both loaded, hold read -3.5 ns where it was -0.03 (DAC clocks, run 39)
+input=eco_in.odb
+for corner in ${H2R_ECO_HOLD_CORNER:-fast}; do
+  "$@" FLOW_VARIANT=$variant run RUN_SCRIPT="$scripts/eco_extract.tcl" RUN_LOG_NAME_STEM=5_5_shift_extract_$corner \
+    H2R_ECO_IN=$input H2R_ECO_SPEF=shift_$corner.spef
+  test -f "$work/shift_$corner.spef"
+  "$@" FLOW_VARIANT=$variant CORNERS=$corner run RUN_SCRIPT="$eco_tcl" RUN_LOG_NAME_STEM=5_5_shift_hold_$corner \
+    H2R_ECO_IN=$input H2R_ECO_SPEF=shift_$corner.spef H2R_ECO_OUT=shift_hold_$corner.odb H2R_ECO_STEP=hold \
+    H2R_SDC="$shift_sdc" H2R_FLOW_EXCEPTIONS="$scripts/shift_flow_exceptions.tcl" H2R_ECO_HOLD_TRUNKS=scan_en
+  test -f "$work/shift_hold_$corner.odb"
+  input=shift_hold_$corner.odb
+done
+cp "$work/$input" "$work/eco_out.odb"
 
-cp "$work/eco_out.odb" "$results/5_4_eco.odb"
+cp "$work/eco_out.odb" "$results/5_4_eco_shift.odb"
+"$scripts/eco_antenna.sh" "$results" 5_4_eco_shift.odb 5_4_eco.odb "$@"
 cp "$results/5_4_eco.odb" "$results/5_route.odb"

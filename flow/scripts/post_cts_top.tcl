@@ -216,8 +216,13 @@ set_propagated_clock [all_clocks]
 source $::env(H2R_FLOW_EXCEPTIONS)
 estimate_parasitics -placement
 
+# Setup only: with both corners loaded, hold reads up to 3.5 ns worse than
+# at either corner alone, and its repair put 5.6 ns of delay cells on
+# u_span_a/reg_ack to u_ring_if.span_b_req, whose hold slack at the fast
+# corner was 2.28 ns and whose setup then failed (run 39). Hold is repaired
+# in the ECO, one corner a session.
 set registers_before [llength [all_registers]]
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 set registers_after [llength [all_registers]]
