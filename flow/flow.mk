@@ -145,6 +145,10 @@ TOP_ECO_ROUNDS  = 2
 # (run 32). Slew limit in ns at the slow corner, reach in um.
 TOP_ECO_CLOCK_SLEW = 0.17
 TOP_ECO_CLOCK_FAR  = 200
+# Slew in ns at the slow corner above which a net on a failing setup path
+# is split in the ECO; data nets run at 0.1 to 0.3 ns, and run 40's worst
+# path had one at 1.78 ns
+ECO_SLOW_NET = 0.8
 ECO_SCRIPTS = $(SCRIPTS)/eco.sh $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_antenna.tcl \
               $(SCRIPTS)/eco_antenna.sh $(SCRIPTS)/rebuffer_chains.tcl
 
@@ -153,7 +157,7 @@ flow-span-eco: flow-span-route
 	  --outputs $(SPAN_RESULTS)/5_4_eco.odb \
 	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(ECO_SCRIPTS) $(SCRIPTS)/decaps.tcl \
 	           $(H2R_ROOT)/constraints/h2r_span/func.sdc \
-	  -- env H2R_ECO_ROUNDS=$(SPAN_ECO_ROUNDS) $(SCRIPTS)/eco.sh $(SPAN_RESULTS) $(SPAN_STAMPS)/route $(SCRIPTS)/eco.tcl \
+	  -- env H2R_ECO_ROUNDS=$(SPAN_ECO_ROUNDS) H2R_ECO_SLOW_NET=$(ECO_SLOW_NET) $(SCRIPTS)/eco.sh $(SPAN_RESULTS) $(SPAN_STAMPS)/route $(SCRIPTS)/eco.tcl \
 	       $(SPAN_ORFS) H2R_ECO_PORT_BUFFERS=bist_mode
 
 # The final netlist keeps the antenna diodes, whose pins the SPEF runs
@@ -267,7 +271,7 @@ flow-top-eco: flow-top-route
 	           $(SCRIPTS)/eco_top.sh $(SCRIPTS)/shift_flow_exceptions.tcl $(SCRIPTS)/decaps.tcl \
 	           $(H2R_ROOT)/constraints/h2r_top/func.sdc $(H2R_ROOT)/constraints/h2r_top/shift.sdc \
 	           $(SCRIPTS)/top_flow_exceptions.tcl \
-	  -- env H2R_ECO_ROUNDS=$(TOP_ECO_ROUNDS) H2R_ECO_HOLD_CORNER='fast slow' H2R_ECO_FANOUT=8 \
+	  -- env H2R_ECO_ROUNDS=$(TOP_ECO_ROUNDS) H2R_ECO_HOLD_CORNER='fast slow' H2R_ECO_FANOUT=8 H2R_ECO_SLOW_NET=$(ECO_SLOW_NET) \
 	       H2R_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) H2R_ECO_CLOCK_FAR=$(TOP_ECO_CLOCK_FAR) \
 	       $(SCRIPTS)/eco_top.sh $(TOP_RESULTS) $(TOP_STAMPS)/route $(SCRIPTS)/eco.tcl \
 	       $(H2R_ROOT)/constraints/h2r_top/shift.sdc $(TOP_ORFS)

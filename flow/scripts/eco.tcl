@@ -332,32 +332,69 @@ puts "eco: $split clock leaf nets split"
 if { $step ne "hold" } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
-  # Capacitance against the extracted wires
+  # Capacitance and slew against the extracted wires
   # repair_design judges a routed net by its placement estimate, under which
   # the span's long nets pass: after it, run 38's second round still had all
   # ten pins over the 300 fF limit that the extraction showed (the worst a
-  # repair buffer driving one gate 1.04 mm away, 345 fF). Each driver over
-  # the limit hands the half of its loads farthest from it to a new buffer,
-  # placed halfway between the driver and those loads, so that the wire is
-  # cut in two; a driver of one load gets the buffer halfway to it.
-  with_output_to_variable cap_text { report_check_types -max_capacitance -violators }
+  # repair buffer driving one gate 1.04 mm away, 345 fF), and run 40's first
+  # round left a nor2_2 driving 270 fF at 1.78 ns of slew on its worst setup
+  # path, under the Liberty slew limit of 2.51 ns but 1.42 ns of delay that
+  # the repair's estimate did not show. Each driver of a net over either
+  # limit, and with H2R_ECO_SLOW_NET (ns) each driver of a net slower than
+  # that on a path that misses setup, hands the half of its loads farthest
+  # from it to a new buffer, placed halfway between the driver and those
+  # loads, so that the wire is cut in two; a driver of one load gets the
+  # buffer halfway to it. Clock nets are left to the leaf split above.
+  set check_pins {}
   set cap_pins {}
-  foreach line [split $cap_text "\n"] {
-    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]
-         && $name ni $cap_pins } {
-      lappend cap_pins $name
+  with_output_to_variable cap_text { report_check_types -max_capacitance -violators }
+  with_output_to_variable slew_text { report_check_types -max_slew -violators }
+  foreach check {capacitance slew} text [list $cap_text $slew_text] {
+    foreach line [split $text "\n"] {
+      if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+        continue
+      }
+      if { [llength [get_pins -quiet $name]] != 1 } {
+        # A port over its limit has no cell to split behind
+        puts "eco: $check at $name is not a cell pin, left"
+        continue
+      }
+      lappend check_pins $name
+    }
+  }
+  if { [info exists ::env(H2R_ECO_SLOW_NET)] } {
+    set slow_pins {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        if { [get_property $pin direction] eq "input" && [get_property $pin slew_max] > $::env(H2R_ECO_SLOW_NET) } {
+          lappend slow_pins [get_full_name $pin]
+        }
+      }
+    }
+    lappend check_pins {*}[lsort -unique $slow_pins]
+  }
+  foreach name $check_pins {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      puts "eco: $name has no single driving cell, left"
+      continue
+    }
+    set clocked 0
+    foreach iterm [[sta::sta_to_db_net [get_nets -of_objects $driver]] getITerms] {
+      if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+        set clocked 1
+      }
+    }
+    set driver_name [get_full_name $driver]
+    if { !$clocked && $driver_name ni $cap_pins } {
+      lappend cap_pins $driver_name
     }
   }
   # Names carry the round, which each round's output database names
   regexp {_(\d+)_[a-z]+\.odb$} $::env(H2R_ECO_OUT) -> cap_round
   set cap_split 0
   foreach name $cap_pins {
-    set pin [get_pins -quiet $name]
-    if { [llength $pin] != 1 } {
-      # A port over its limit has no cell to split behind
-      puts "eco: capacitance at $name is not a cell pin, left"
-      continue
-    }
+    set pin [get_pins $name]
     set net [get_nets -of_objects $pin]
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] dx dy
     set loads {}
@@ -379,10 +416,10 @@ if { $step ne "hold" } {
     set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $far { lindex $load 0 }] \
       -buffer_name h2r_cap_${cap_round}_$cap_split -net_name h2r_cap_${cap_round}_${cap_split}_net]
     [sta::sta_to_db_inst $buffer] setLocation [expr { round(($dx + $cx) / 2) }] [expr { round(($dy + $cy) / 2) }]
-    puts "eco: capacitance at $name: [llength $far] of [llength $loads] loads behind h2r_cap_${cap_round}_$cap_split"
+    puts "eco: capacitance or slew at $name: [llength $far] of [llength $loads] loads behind h2r_cap_${cap_round}_$cap_split"
     incr cap_split
   }
-  puts "eco: $cap_split drivers over the capacitance limit split"
+  puts "eco: $cap_split drivers over the capacitance or slew limit split"
 
   if { [catch { repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose } message] } {
     if { ![string match *RSZ-0074* $message] } {
