@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/own_checks.mk
 include flow/own_scan.mk
 include flow/own_power_timing.mk
+include flow/own_antenna.mk
 include flow/handoff.mk
 include tb/long_data.mk
 
@@ -25,6 +26,7 @@ help:
 	@echo "make own-checks  clock gating share, flat utilization, reset X check"
 	@echo "make own-scan    scan shift and capture through every chain"
 	@echo "make own-flat-timing, own-power-ratio  flat timing, idle and one-span power"
+	@echo "make own-antenna  strict antenna deck on the chip GDS, across the span's edge"
 	@echo "make long-data   long data run on RTL, replayed through the model (outside CI)"
 	@echo "make signoff     both levels to GDS, then signoff and the own checks on them"
 	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF and SDC with a manifest"
