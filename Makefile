@@ -69,7 +69,7 @@ test: ci
 # target fails when any did, and names them.
 FINAL_SPAN = build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base/6_final.odb
 FINAL_TOP  = build/flow/h2r_top/results/ihp-sg13g2/h2r_top/base/6_final.odb
-SIGNOFF_STEPS = signoff-span signoff-top own-scan own-flat-timing own-power-ratio own-checks
+SIGNOFF_STEPS = signoff-span signoff-top own-scan own-flat-timing own-power-ratio own-checks own-antenna
 
 signoff:
 	@failed=""; \

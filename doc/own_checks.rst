@@ -14,8 +14,8 @@ inputs or cannot run its tool fails.
 =========
 
 The following table gives the checks, their make targets in
-``flow/own_checks.mk``, ``flow/own_scan.mk`` and
-``flow/own_power_timing.mk``, and their limits.
+``flow/own_checks.mk``, ``flow/own_scan.mk``, ``flow/own_power_timing.mk``
+and ``flow/own_antenna.mk``, and their limits.
 
 ==================== ================================= ================== ===============
 Figure               Script                            Target             Limit
@@ -26,6 +26,7 @@ Outputs after reset  ``scripts/reset_xcheck/``         own-reset-xcheck   no X o
 Scan chains          ``scripts/scan_sim/``             own-scan           every chain
 Flat timing          ``scripts/flat_timing/``          own-flat-timing    no negative slack
 Power ratios         ``scripts/power_ratio/``          own-power-ratio    15% idle, 45% one span
+Antennas in the GDS  ``scripts/antenna/``              own-antenna        ratio 200, via 20
 ==================== ================================= ================== ===============
 
 The utilization band starts at the specification's 52%, the target at RTL
@@ -706,3 +707,205 @@ The clock gate share has not been measured on the netlist after the clock
 tree, and the utilization has not been measured after the clock tree or
 with the final die. The reset check has not passed on the RTL as written,
 and it has not been run on a netlist.
+
+10. Strict Antenna Check
+========================
+
+Sign-off's antenna check reads the top's database, in which each span is an
+abstract whose LEF carries no antenna values, so a net that crosses the
+span's edge is judged without the gates and wires on the far side. The
+kit's antenna deck reads the whole GDS, but it takes a net as protected
+when any diffusion is on it at the end, the driver's included, even when
+only a higher metal joins that diffusion. ``scripts/antenna/antenna_check.py``
+runs a strict copy of the kit's deck on the chip's final GDS instead. It
+ends with one line that starts with ``antenna_check:`` and PASS or FAIL,
+and exits 0 only on PASS.
+
+10.1 Method
+-----------
+
+The strict copy is written at run time to ``build/own_checks/antenna/``
+from the kit's ``antenna.drc``, with the edits of the sed script in the
+sign-off command's closing notes for ihp-sg13g2. The following table gives
+them. Each must change exactly one line of the kit's deck, and the check
+fails otherwise, so a new release of the deck cannot leave a copy that is
+no longer strict.
+
+==== ==================================== ========================================
+Edit Kit's deck                           Strict copy
+==== ==================================== ========================================
+1    diode flag of the whole net,         0, so every net is held to the rules
+     ``area(d) > 0.16 ? 1 : 0``           without a diode (Ant.b, Ant.d)
+2    each layer's ratio from that layer   the diffusion layer is read with it
+3    ratio ``area(layer) / area(gate)``   0 on a layer at which more than
+                                          0.16 um2 of diffusion is joined
+4    rule values beside the deck file     rule values from the kit's deck folder
+==== ==================================== ========================================
+
+A layer's ratio therefore counts only while the gate has no diffusion to
+discharge into, and the cumulative sums of the kit's rules grow over those
+layers alone. KLayout runs the copy in deep mode on the GDS
+(``ANTENNA_GDS``, by default the top's ``6_final.gds`` in the build) with
+``threads=2`` (``ANTENNA_THREADS``) and a time-out of 5,400 s
+(``ANTENNA_TIMEOUT``).
+
+Each marker of a cumulative rule carries the gate polygon and the ratios of
+its net as values. The following table gives the ratio that the script
+judges for each rule and the limit it holds.
+
+======================================= ======================== =====
+Rules                                   Ratio judged             Limit
+======================================= ======================== =====
+``Ant.b_Metal1``                        ``m1_ratio``             200
+``Ant.b_Metal2`` to ``Ant.b_TopMetal2`` ``sum_m1_m2`` to         200
+                                        ``sum_m1_tm2``
+``Ant.d_Via1`` to ``Ant.d_TopVia2``     ``sum_v1`` to            20
+                                        ``sum_v1_tv2``
+======================================= ======================== =====
+
+The check fails on any of the following:
+
+* a ratio above its limit (the deck marks a ratio at or above it, so a
+  marker at exactly the limit stands),
+* a marker of a rule without a ratio (``Ant.a``, ``Ant.c``, ``Ant.g``,
+  ``Ant.h``, ``Ant.i``) or of the diode rules ``Ant.e`` and ``Ant.f``,
+  which the strict copy cannot raise,
+* a rule value in a category's text other than the limit above,
+* a report of another top cell, one that lacks any of the deck's 31
+  categories or holds one more, a marker with other than one shape, with a
+  value the script cannot read or without the ratio of its rule,
+* a deck that exits with an error, logs one, stops before its last rule
+  (``Ant.i``) or runs out of time, and a GDS in which it reads no Activ,
+  GatPoly, Cont, Metal1 or Metal2 (an empty file or a wrong top cell),
+* a crash of the script itself, whose traceback is printed.
+
+A marker in the span's cell stands for both span instances, so it is counted
+at both places. The gates of one net carry the same ratios, by which the
+markers are grouped into nets. For each net over the limit, the script
+finds the gate in the GDS and names the instance from the GDS's instance
+names. It extracts the standard cell or SRAM that holds the gate to find
+the pin label on the gate's net, and looks that pin up in the final
+netlists (``ANTENNA_TOP_NETLIST`` and ``ANTENNA_SPAN_NETLIST``, the
+``6_final.v`` of each level). A net on a span port is followed into the
+top. Nets whose ratios lie between 200 and 220 are counted on their own,
+for the reason of section 10.2.
+
+10.2 Limit
+----------
+
+The specification gives no antenna figure of its own. The check holds the
+kit's rules for a gate without a protection diode, 200 for the cumulative
+metal ratio (Ant.b) and 20 for the cumulative via ratio (Ant.d). Sign-off's
+antenna check takes the same 200 for metal from the technology LEF.
+
+The closing notes that give the strict copy also say that a ratio up to
+220 may stand, because the copy counts a driver without a diode strictly.
+The check does not take that allowance. It is neither a rule of the kit
+nor a limit of the specification, and no target is relaxed. The copy does
+not over-count either, because a layer adds to the sum only while no
+diffusion is joined, and that is when the gate collects charge with nowhere
+to go.
+
+10.3 Result of Top Run 39
+-------------------------
+
+``make own-antenna`` ran once on top run 39's ``6_final.gds`` (span run 38
+in both instances), with the netlists of both runs. The deck took 2,025 s
+and the whole target 2,029 s, on one core (100% CPU by ``time`` with
+``threads=2``) and at most 2.8 GB. The check fails.
+
+::
+
+    markers: all                 148
+    over the limit: 148 markers, 30 gates, 14 nets (9 of them with a metal ratio at or below 220)
+    antenna_check: FAIL, 148 markers over the limit on 14 nets, worst Ant.b_Metal2 ratio 306.0 against
+      200 at (373.660, 987.880) um, u_adc_a.u_toggle_sync.q$_DFF_PN0_ (sg13g2_sdfrbpq_2) pin SCE,
+      net h2r_pad_net_1112_tree_0_10126
+
+Every marker is a cumulative metal rule. No via, geometry or diode rule
+marked anything. The following table gives the nets, each of the span's
+in both instances (positions in u_span_a, chip coordinates in um). The
+first rule is the lowest layer at which the sum is over 200.
+
+====== ====== ==================== ============================================= ===================
+Ratio  First  Gate at (um)         Instance and pin                              Net
+       rule
+====== ====== ==================== ============================================= ===================
+306.0  Metal2 373.660, 987.880     ``u_adc_a.u_toggle_sync.q$_DFF_PN0_`` SCE     ``h2r_pad_net_1112``
+                                   (``sg13g2_sdfrbpq_2``)                        ``_tree_0_10126``
+251.1  Metal4 773.635, 2,584.618   ``g_lane[0].u_tap.g_256x32.u_macro``          ``net4763``
+                                   ``B_BIST_ADDR[4]``
+220.4  Metal3 752.725, 1,977.182   ``u_hist.g_256x32.u_macro``                   ``net4756``
+                                   ``B_BIST_ADDR[6]``
+219.8  Metal4 957.235, 2,211.528   ``g_lane[1].u_tap.g_256x32.u_macro``          ``net61``
+                                   ``A_DIN[22]``
+219.1  Metal4 939.555, 2,211.528   ``g_lane[1].u_tap.g_256x32.u_macro``          ``net60``
+                                   ``A_DIN[21]``
+213.3  Metal4 868.835, 1,941.770   ``u_hist.g_256x32.u_macro`` ``A_DIN[17]``     ``net139``
+208.7  Metal4 642.565, 1,530.722   ``u_eq.g_512x32.u_macro`` ``A_BIST_BM[12]``   ``net1596``
+201.8  Metal2 1,314.925, 692.755   ``hold1596`` A (``sg13g2_dlygate4sd3_1``)     ``reg_addr[2]``
+====== ====== ==================== ============================================= ===================
+
+The worst net is that of sign-off's open antenna item, whose 305.6 is the
+Metal2 ratio alone (the deck reads 305.6 on Metal2 and 0.4 on the cell's
+Metal1). It carries 14 antenna diodes from the repair rounds, but no
+diffusion joins the gate's Metal2 below Metal3. The net ``reg_addr[2]``
+sums 197.9 on Metal2 and 3.9 on the delay cell's own Metal1. Neither top
+net reaches a span pin in the final netlist. The other six are span nets into SRAM pins,
+where the gate is an input register of the SRAM (``RSC_IHPSG13_DFNQMX2IX1``)
+and most of the sum lies on Metal3 or Metal4 before the driver joins.
+Sign-off passes them at the span, with the antenna values of the SRAM's
+LEF, and the cause of the difference was not looked into. No net that
+crosses the span's edge is marked. With the allowance of 220, three nets (306.0,
+251.1 and 220.4, the last two in both spans) would still fail.
+
+The kit's deck, unedited, ran on the same GDS beside the check
+(``threads=1``, 2,106 s) and marked nothing, the worst net included.
+
+10.4 Bad Cases
+--------------
+
+``tests/cases/own_checks/antenna_bad/make_antenna_bad.py`` draws the bad
+case and its good twin at run time, so no GDS is committed. The gate is an
+NMOS of 0.13 by 0.5 um in a cell of its own with pin ``A`` on Metal1, as a
+gate inside the span would be. A 150 um Metal2 wire in the top runs from
+the pin to a diffusion of 1 um2, which only a Metal3 jumper joins. The
+good twin joins the wire to the diffusion on Metal2. The changed deck is
+the kit's deck with its diode flag written ``>=``, as a new release might
+write it. The following table gives the result of ``make own-antenna-bad``,
+which took 5 s and fails when any case gives another verdict or another
+reason.
+
+============ ===================================== ================================================
+Case         Input                                 Result
+============ ===================================== ================================================
+Good twin    driver joined on Metal2               PASS, no marker
+Bad case     driver joined only on Metal3          FAIL, 6 markers on 1 net, Ant.b_Metal2 to
+                                                   Ant.b_TopMetal2, ratio 463.8 at ``victim`` pin A
+Changed deck kit's deck with ``area(d) >= 0.16``   FAIL, edit "diode flag held at 0" hits 0 lines
+============ ===================================== ================================================
+
+The kit's deck, run by hand on the bad case, marked nothing. The following
+failures were also tried by hand on the bad case and are not kept as
+cases: a wrong top cell (the deck exits 1), a time-out of 1 s, a GDS of one
+Metal1 box (no Activ read), a report cut short (XML error), a report
+without the ``Ant.h`` category and a marker without its ratio. Each failed
+with its own reason.
+
+10.5 Not Checked
+----------------
+
+* The ratios were compared with another tool only on the worst net, where
+  sign-off's 305.6 matches the deck's Metal2 ratio.
+* The copy treats more than 0.16 um2 of diffusion as full protection from
+  that layer on, so a net with a diode is never held to the kit's Ant.e
+  (20,000) or Ant.f (500), nor to the technology LEF's diode-area curve.
+  The kit's own deck covers those rules, and run 39 passes it.
+* The filled GDS (``6_final_filled.gds``) was not run. The fill was taken
+  to join no net, which was not checked.
+* Naming reads the pin labels of Metal1 to Metal4 in the cell that holds
+  the gate, and takes bus bits in the netlist as MSB first. A gate whose
+  net has no label is given by its cell only. Markers are grouped into nets
+  by equal ratios, which two different nets could share.
+* The default ``ANTENNA_GDS`` has not been run, since this checkout's build
+  holds no routed chip. ``own-antenna-bad`` is not a step of ``make ci``.

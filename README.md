@@ -42,6 +42,9 @@ runs included) and the die-area goal, and misses
 setup by 0.019 ns at one endpoint, the clk_core pad's load and its shift
 port skew (both from the DAC dividers' clock on the pad's own net), one
 antenna ratio, the mutant bar (80% against 85%) and the levels check.
+The project's strict copy of the kit's antenna deck marks 14 nets in the
+chip's GDS (worst 306.0, the same net), none of them across the span's
+edge, and six in each span end at SRAM pins.
 The top's DRC is given in the table below. The outline was reviewed
 against the first placement of run 36 (findings O1 to O6 in the review
 document, each with its answer).
@@ -77,6 +80,7 @@ from commit 5a8470c. Runs 33 and 35 are the previous records.
 | Top, slew / capacitance | Liberty limits | clk_core pad p2c 1.466 ns, 552.5 fF at the slow corner | run 39 |
 | Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 39 |
 | Top, LVS / antennas | clean | pass (24 items) / 1 net at ratio 305.6 | run 39 |
+| Chip GDS, strict antenna deck | <= 200 | 14 nets, worst 306.0 (the net above), 201.8 at hold1596, 208.7 to 251.1 at SRAM pins in each span; the kit's deck marks none | `make own-antenna`, run 39 (2,025 s) |
 | Top, DRC (kit deck) | clean | GatPoly 14.03% (GFil.g, 15%) and one Activ window under 25% (AFil.g2); front, back, wells and extra rule parts 1, 2, 4 and 5 clean (369 recommended Pad.fR markers not counted); parts 0 and 3 were still running when this table was written (the run started at 05:28 UTC, run 35's took 103 min) | run 39 |
 | Top, gate simulation from random starts | every run | 24 of 24 | run 39 |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | `signoff run --only bench` |
@@ -114,9 +118,10 @@ databases: the scan shift and capture simulation through every chain
 (`own-scan`), flat timing of both levels in one STA (`own-flat-timing`),
 the idle and one-span power ratios (`own-power-ratio`), the share of flops
 behind clock gates, the flat core utilization and the four-state reset
-check (`own-checks`). Each own check has a bad input in `tests/cases/`
+check (`own-checks`), and a strict copy of the kit's antenna deck on the
+chip's GDS (`own-antenna`). Each own check has a bad input in `tests/cases/`
 that it must fail (`own-scan-bad`, `own-checks-bad`,
-`own-power-timing-bad`). Open items are rows of `signoff/pending`; rows
+`own-power-timing-bad`, `own-antenna-bad`). Open items are rows of `signoff/pending`; rows
 without a colon are the own checks'.
 
 The top's equivalence holds the spans' `scan_in` pins at 0 in its
