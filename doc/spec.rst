@@ -544,7 +544,10 @@ shift and capture cycles are timed, with the three pad clocks at 50 ns and
 timed together. The DAC dividers are bypassed by the test clock
 multiplexers, so no divided clock exists in ``shift``. In ``bist`` the
 constraints are those of ``func`` with the chip's BIST_MODE register held at
-1 by case analysis. Scan outputs are low when ``scan_mode`` is 0.
+1 by case analysis. In ``func`` the span's ``bist_mode`` port is not held:
+it is timed as an input with the budgets of section 7.3, because the write
+of BIST_MODE is a real transition, and the span's timing views then carry
+its arcs to the top. Scan outputs are low when ``scan_mode`` is 0.
 
 5.3 Clock gating
 ----------------
@@ -801,6 +804,23 @@ The divided clocks are declared on the test-mode multiplexer after the
 divider register, because the tree builder crashes on a clock declared on a
 register's output. In ``shift`` the multiplexers select clk_core, and the
 three clock pads are one 50 ns test clock.
+
+The top's registers take clk_core behind a chain of buffers beside the
+clock pad, as long as the hold into the spans' inputs needs, because the
+span's own tree puts its registers 2.4 to 3.4 ns (slow corner) behind its
+clock pin. The DAC dividers are clk_core registers on scan port paths, so
+their clock is taken from the first tap of that chain that clocks them no
+more than 1.2 ns before clk_core's mean arrival (the 1.5 ns port skew of
+``shift`` less 0.3 ns for the route), with delay buffers ahead of both DAC
+branches where no tap is late enough, and never from the pad's own net. The
+divider, the multiplexer and the DAC tree take about 2.3 ns at the slow
+corner, so the DAC registers are clocked up to about 1 ns after clk_core's,
+and hold repair covers the paths into them.
+
+Hold at the top is repaired in sessions with one corner each. With both
+corners loaded, the timer reads hold up to 3.5 ns worse than either corner
+alone, and its repair put 5.6 ns of delay cells on a path whose hold slack
+at the fast corner was 2.28 ns (run 39).
 
 Every crossing between the three pad clocks, and ``rst_n``, is bounded by
 ``set_max_delay 8.6 -ignore_clock_latency`` with no hold check: clk_conv and
