@@ -340,11 +340,14 @@ if { $step ne "hold" } {
   # round left a nor2_2 driving 270 fF at 1.78 ns of slew on its worst setup
   # path, under the Liberty slew limit of 2.51 ns but 1.42 ns of delay that
   # the repair's estimate did not show. Each driver of a net over either
-  # limit, and with H2R_ECO_SLOW_NET (ns) each driver of a net slower than
-  # that on a path that misses setup, hands the half of its loads farthest
-  # from it to a new buffer, placed halfway between the driver and those
-  # loads, so that the wire is cut in two; a driver of one load gets the
-  # buffer halfway to it. Clock nets are left to the leaf split above.
+  # limit hands the half of its loads farthest from it to a new buffer,
+  # placed halfway between the driver and those loads, so that the wire is
+  # cut in two; a driver of one load gets the buffer halfway to it. With
+  # H2R_ECO_SLOW_NET (ns), a driver of a net slower than that on a path that
+  # misses setup gets an sg13g2_buf_16 beside it for all of its loads
+  # instead: halfway buffers on such nets were legalised away from the wire
+  # and left the gate driving 330 fF (run 40, first ECO). Clock nets are
+  # left to the leaf split above.
   set check_pins {}
   set cap_pins {}
   with_output_to_variable cap_text { report_check_types -max_capacitance -violators }
@@ -371,7 +374,6 @@ if { $step ne "hold" } {
         }
       }
     }
-    lappend check_pins {*}[lsort -unique $slow_pins]
   }
   foreach name $check_pins {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
@@ -420,6 +422,47 @@ if { $step ne "hold" } {
     incr cap_split
   }
   puts "eco: $cap_split drivers over the capacitance or slew limit split"
+
+  set slow_split 0
+  if { [info exists ::env(H2R_ECO_SLOW_NET)] } {
+    set slow_drivers {}
+    foreach name [lsort -unique $slow_pins] {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+      if { [llength $driver] != 1 } {
+        continue
+      }
+      set clocked 0
+      foreach iterm [[sta::sta_to_db_net [get_nets -of_objects $driver]] getITerms] {
+        if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+          set clocked 1
+        }
+      }
+      set driver_name [get_full_name $driver]
+      if { !$clocked && $driver_name ni $slow_drivers && $driver_name ni $cap_pins
+           && ![string match sg13g2_buf_16 [get_property [get_cells -of_objects $driver] ref_name]] } {
+        lappend slow_drivers $driver_name
+      }
+    }
+    foreach name $slow_drivers {
+      set pin [get_pins $name]
+      set loads {}
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        if { [get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp" } {
+          lappend loads $load
+        }
+      }
+      if { [llength $loads] == 0 } {
+        continue
+      }
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] dx dy
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+        -buffer_name h2r_slow_${cap_round}_$slow_split -net_name h2r_slow_${cap_round}_${slow_split}_net]
+      [sta::sta_to_db_inst $buffer] setLocation $dx $dy
+      puts "eco: slow net at $name: [llength $loads] loads behind h2r_slow_${cap_round}_$slow_split"
+      incr slow_split
+    }
+  }
+  puts "eco: $slow_split drivers of slow nets on failing paths buffered"
 
   if { [catch { repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose } message] } {
     if { ![string match *RSZ-0074* $message] } {
