@@ -348,10 +348,17 @@ if { $step ne "hold" } {
   # instead: halfway buffers on such nets were legalised away from the wire
   # and left the gate driving 330 fF (run 40, first ECO). Clock nets are
   # left to the leaf split above.
+  # With H2R_ECO_NO_SPLIT the level skips both: at the top, buffers halfway
+  # across a span or the pad ring were legalised into the channels, and the
+  # incremental global route stopped with GRT-0232 (run 41).
   set check_pins {}
   set cap_pins {}
-  with_output_to_variable cap_text { report_check_types -max_capacitance -violators }
-  with_output_to_variable slew_text { report_check_types -max_slew -violators }
+  set cap_text ""
+  set slew_text ""
+  if { ![info exists ::env(H2R_ECO_NO_SPLIT)] } {
+    with_output_to_variable cap_text { report_check_types -max_capacitance -violators }
+    with_output_to_variable slew_text { report_check_types -max_slew -violators }
+  }
   foreach check {capacitance slew} text [list $cap_text $slew_text] {
     foreach line [split $text "\n"] {
       if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
@@ -365,7 +372,7 @@ if { $step ne "hold" } {
       lappend check_pins $name
     }
   }
-  if { [info exists ::env(H2R_ECO_SLOW_NET)] } {
+  if { [info exists ::env(H2R_ECO_SLOW_NET)] && ![info exists ::env(H2R_ECO_NO_SPLIT)] } {
     set slow_pins {}
     foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
       foreach pin [[$path_end path] pins] {
@@ -424,7 +431,7 @@ if { $step ne "hold" } {
   puts "eco: $cap_split drivers over the capacitance or slew limit split"
 
   set slow_split 0
-  if { [info exists ::env(H2R_ECO_SLOW_NET)] } {
+  if { [info exists ::env(H2R_ECO_SLOW_NET)] && ![info exists ::env(H2R_ECO_NO_SPLIT)] } {
     set slow_drivers {}
     foreach name [lsort -unique $slow_pins] {
       set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
