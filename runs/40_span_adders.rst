@@ -66,3 +66,61 @@ path, were legalised away from the wire: after round 1 the path from
 still had ``_54202_`` (``sg13g2_nor2_2``) driving 330 fF at 2.16 ns of
 slew, 1.69 ns of delay, and setup read -1.603 ns. That try was stopped, and
 slow nets on failing paths now get an ``sg13g2_buf_16`` beside the driver.
+
+3. Results
+==========
+
+The second ECO ran three rounds with the new buffering. The following
+table follows the span from the clock tree to sign-off; the routed rows
+are the ECO's own extraction at the slow corner.
+
+============================= ============ ============ ======== ============
+Stage                         Setup (ns)   TNS (ns)     Hold     Cap. pins
+============================= ============ ============ ======== ============
+Global route, repaired        -0.324       -4.0         +0.10    not read
+Routed                        -1.453       -37.20       -0.024   19
+ECO round 1, routed           -0.578       -4.01        -0.207   9
+ECO round 2, routed           -0.345       -12.43       +0.079   2
+ECO round 3, routed           -0.667       -245.87      +0.100   1
+Sign-off                      -0.387       not read     met      1 (slow)
+============================= ============ ============ ======== ============
+
+Global route had no overflow, and 31,927 decap cells went into the free
+rows. The precoder's accumulator is closed: no ``feedback_sum`` endpoint
+misses. The worst setup path now runs from ``g_lane[1].u_lane.step_held[0]``
+into lane 0's ``tap_b_wdata``, one register that synthesis shares between
+the two lanes. Round 3 made the reset tree slower, and sign-off reads
+recovery at -0.746 ns at 1,052 endpoints (``rst_n`` to ``u_ffe.line``).
+
+Sign-off (``signoff run signoff/h2r_span.toml --record``) ended SIGNOFF
+FAIL::
+
+    SIGNOFF FAIL h2r_span (not signed off): 24 passed; failed: rtl, slack,
+    clocks; open: electrical
+
+* ``rtl``: 2,494 registers and 296 SRAM inputs unmatched, and
+  ``u_timing_rec.state``, ``u_ffe.select1[0]`` and five address inputs of
+  ``u_eq`` differ from the RTL; nine registers of the rate converter's
+  accumulator and the Viterbi branch metrics stay undecided. The
+  equivalence of the final netlist with the synthesized one passes, so the
+  difference comes from synthesis without the generic ABC pass. Run 38's
+  netlist was proved equal to the RTL at every register.
+* ``slack``: setup -0.387 ns at 6 endpoints, recovery -0.746 ns.
+* ``clocks``: port skew 0.633 ns against 0.5 at ``u_echo_ctrl.host_count[2]``.
+* ``electrical``: one pin over 300 fF (``wire8351``, 312 fF), against ten in
+  run 38.
+
+DRC, LVS, equivalence, IR drop, power, routing, antennas, coverage, gate
+simulation (28 of 28) and the mutant bars (26 of 30, 15 of 20) pass.
+
+4. Outcome
+==========
+
+Run 40 is not the span of record, and its ``--record`` figures were not
+kept. The synthesis without the generic ABC pass is taken out of the flow
+again, since a netlist that the proof against the RTL rejects cannot be
+signed off, however the bench ran on it; why the proof fails was not found.
+The other changes stay: ``bist_mode`` timed in ``func``, the decap cells,
+and the ECO's splits, whose third round must still be kept from slowing
+the reset tree. Top run 41 was built on run 40's views, to judge the top's
+own changes.

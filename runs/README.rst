@@ -95,6 +95,8 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 38  span, global route      -0.60    -72.4     +0.10     0        not run not read
 38  span, ECO (sign-off)    -0.20    -0.65     met       0        0       not read
 39  top, routed (sign-off)  -0.02    -0.02     met       0        0       not read
+40  span, global route      -0.32    -4.0      +0.10     0        not run not read
+40  span, ECO (sign-off)    -0.39    not read  met       0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -128,6 +130,13 @@ synthesis on in a build folder of its own. Run 38 has the carry-save
 precoder multiplier and two ECO rounds, its third having stopped with
 ``RSZ-0074`` (record in ``38_span_carry_save.rst``); run 39 takes run 38's
 views (record in ``39_top_record.rst``).
+
+Run 40 is the span built without Yosys's generic ABC pass, with decap
+cells and the ECO's capacitance and slow-net splits; its netlist failed the
+proof against the RTL, so it is not the span of record (record in
+``40_span_adders.rst``). Run 41 is the top on run 40's views, with the new
+DAC clock tap, hold repaired one corner a session and antenna rounds on the
+database as read; its sign-off was running when this table was written.
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the

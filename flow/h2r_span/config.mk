@@ -38,17 +38,6 @@ export LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(A
 # Synthesis
 # ----------------------------------------------------------------------------
 export SYNTH_SCRIPT           = $(H2R_ROOT)/flow/scripts/synth.tcl
-# Adders: Yosys's generic ABC pass inside synth turned the carry trees into
-# ripple chains before the mapping ABC ran: the precoder accumulator
-# u_tx_encoder.feedback_sum took 45 gates, 7.7 ns at the slow corner, and
-# missed setup by 0.202 ns in run 38. Without that pass (-noabc) the tree
-# stays; with Yosys's Brent-Kung tree in place of the platform's
-# Kogge-Stone the span's cell area is unchanged (1,038,985 against
-# 1,039,527 um2 from run 38's RTL) and that path takes 4.09 ns instead of
-# 6.65 ns at the slow corner, unloaded (the worst unloaded slack rises from
-# 1.37 to 1.87 ns). Kogge-Stone with -noabc gave 4.8% more area.
-export SYNTH_ARGS             = -noabc
-export H2R_LCU_MAP            = none
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8630
 export CLOCK_GATE_MIN_FLOPS   = 4

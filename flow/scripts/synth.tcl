@@ -10,16 +10,8 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
-# Carry trees: the platform's Kogge-Stone map, or with H2R_LCU_MAP another
-# map file, or 'none' for Yosys's own Brent-Kung tree
-set lcu_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-if { [env_var_exists_and_non_empty H2R_LCU_MAP] } {
-  set lcu_map $::env(H2R_LCU_MAP)
-}
-set synth_args [env_var_or_empty SYNTH_ARGS]
-if { $lcu_map ne "none" } {
-  lappend synth_args -extra-map $lcu_map
-}
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
 synth -flatten -run :fine {*}$synth_args
 
