@@ -49,6 +49,17 @@ The top's DRC is given in the table below. The outline was reviewed
 against the first placement of run 36 (findings O1 to O6 in the review
 document, each with its answer).
 
+**Runs 40 and 41** (commits 1031bfd and earlier) test the next changes
+on both levels. Span run 40, synthesized without Yosys's generic ABC pass,
+closed the precoder accumulator but its netlist failed sign-off's proof
+against the RTL, so that synthesis was taken out again and run 38 stays the
+span of record (`runs/40_span_adders.rst`). Top run 41, on run 40's views,
+passes setup (+0.283 ns), hold (+0.052 ns), the shift port skew (1.135 ns),
+the clk_core pad's load and the antenna check, which were run 39's open
+timing, electrical and antenna items (`runs/41_top_one_corner_hold.rst`).
+The committed flow, with run 38's synthesis and the later layout changes,
+has not yet been built as a whole.
+
 **RTL freeze** is declared at commit 31fb2a0. One RTL change was made since,
 for the setup miss of run 33: the precoder's multiplier registers its first
 stage in carry-save form and adds in its second stage (Echo Canceller Sweep
