@@ -55,8 +55,10 @@ closed the precoder accumulator but its netlist failed sign-off's proof
 against the RTL, so that synthesis was taken out again and run 38 stays the
 span of record (`runs/40_span_adders.rst`). Top run 41, on run 40's views,
 passes setup (+0.283 ns), hold (+0.052 ns), the shift port skew (1.135 ns),
-the clk_core pad's load and the antenna check, which were run 39's open
-timing, electrical and antenna items (`runs/41_top_one_corner_hold.rst`).
+the clk_core pad's load, the antenna check and the DRC with its density
+rules, which were run 39's open timing, electrical, antenna and DRC items;
+its only open items are the mutant bar and the levels check
+(`runs/41_top_one_corner_hold.rst`).
 The committed flow, with run 38's synthesis and the later layout changes,
 has not yet been built as a whole.
 
