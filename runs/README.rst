@@ -97,6 +97,7 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 39  top, routed (sign-off)  -0.02    -0.02     met       0        0       not read
 40  span, global route      -0.32    -4.0      +0.10     0        not run not read
 40  span, ECO (sign-off)    -0.39    not read  met       0        0       not read
+41  top, routed (sign-off)  +0.28    0.00      +0.05     0        0       59,429
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -136,7 +137,8 @@ cells and the ECO's capacitance and slow-net splits; its netlist failed the
 proof against the RTL, so it is not the span of record (record in
 ``40_span_adders.rst``). Run 41 is the top on run 40's views, with the new
 DAC clock tap, hold repaired one corner a session and antenna rounds on the
-database as read; its sign-off was running when this table was written.
+database as read; its DRC passes with the density rules (record in
+``41_top_one_corner_hold.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the
