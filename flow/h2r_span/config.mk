@@ -42,6 +42,12 @@ export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8630
 export CLOCK_GATE_MIN_FLOPS   = 4
 export CLOCK_GATE_TEST_ENABLE = scan_en
+# Adders that skip the generic ABC pass of Yosys's fine step, by source line
+# (flow/scripts/synth.tcl): that pass rebuilds their Kogge-Stone carry as a
+# ripple carry. The precoder's accumulator was span run 38's setup miss
+# (-0.202 ns); unloaded at the slow corner it takes 6.82 ns through that
+# pass and 5.39 ns without it.
+export H2R_SYNTH_KEEP_ADDERS  = tx_encoder.sv:218
 
 # ----------------------------------------------------------------------------
 # Floorplan

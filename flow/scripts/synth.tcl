@@ -19,7 +19,28 @@ json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+# The fine step runs without its generic ABC pass, which is then run on
+# every cell but the wide adders listed in H2R_SYNTH_KEEP_ADDERS (source
+# lines): that pass turns their parallel-prefix carry into a ripple carry.
+synth -top $::env(DESIGN_NAME) -run fine:check -noabc {*}$synth_args
+set keep_adders [env_var_or_empty H2R_SYNTH_KEEP_ADDERS]
+set keep_sel {}
+foreach line $keep_adders {
+  lappend keep_sel "a:src=*$line*"
+}
+if { [llength $keep_sel] > 0 } {
+  select -set h2r_keep_adders {*}$keep_sel
+  # A listed line that matches no cell stops synthesis
+  foreach sel $keep_sel {
+    select -assert-min 1 $sel
+  }
+  tee -o $::env(REPORTS_DIR)/synth_keep_adders.txt select -count @h2r_keep_adders
+  abc * @h2r_keep_adders %d
+} else {
+  abc
+}
+opt -fast
+synth -top $::env(DESIGN_NAME) -run check: {*}$synth_args
 
 chformal -remove
 delete t:\$print
