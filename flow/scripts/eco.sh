@@ -51,6 +51,22 @@ for round in $(seq 1 "$rounds"); do
     test -f "$results/$output"
     "$@" run RUN_SCRIPT="$(dirname "$eco_tcl")/eco_extract.tcl" RUN_LOG_NAME_STEM=5_4_eco_result_${round}_$step \
       H2R_ECO_IN=$output H2R_ECO_SPEF=5_4_eco_${round}_$step.spef H2R_ECO_LABEL="after ECO round $round ($step)"
+    # A round that leaves the worst setup or recovery slack worse than its
+    # input is not taken, and no further round runs: run 40's third round
+    # went from -0.345 to -0.746 ns.
+    if [ "${step%%_*}" != hold ]; then
+      logs=${results/\/results\//\/logs\/}
+      before=$(sed -n 's/^eco: routed ([a-z]*): setup \([-0-9.]*\) ns.*/\1/p' "$logs/5_4_eco_${round}_$step.log" | head -1)
+      after=$(sed -n 's/^eco: after ECO round [0-9]* ([a-z_]*): setup \([-0-9.]*\) ns.*/\1/p' "$logs/5_4_eco_result_${round}_$step.log" | head -1)
+      if [ -z "$before" ] || [ -z "$after" ]; then
+        echo "eco.sh: no setup figure in the logs of round $round ($step)" >&2
+        exit 1
+      fi
+      if awk -v b="$before" -v a="$after" 'BEGIN { exit !(a < b - 0.005) }'; then
+        echo "eco.sh: round $round ($step) left setup at $after ns against $before ns before it: its input is kept"
+        break 2
+      fi
+    fi
     input=$output
     spef=5_4_eco_${round}_$step.spef
   done

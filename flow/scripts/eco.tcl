@@ -200,8 +200,14 @@ if { [info exists ::env(H2R_ECO_FANOUT)] } {
 # Single-drive buffers in rst_n's fan-out tree took 0.4 to 0.6 ns a stage
 # across the span column, and its registers missed recovery by 0.163 ns
 # (run 26). Every buffer of the tree is given at least four times the drive.
-set reset_port [$block findBTerm rst_n]
-if { $reset_port ne "NULL" } {
+# The round's own repairs add buffers to the tree, so this runs again after
+# them: run 40's third round left an sg13g2_buf_1 from its repair_design
+# driving 218 fF there (1.03 ns), and recovery fell from -0.345 to -0.746 ns.
+proc h2r_resize_reset_tree { block label } {
+  set reset_port [$block findBTerm rst_n]
+  if { $reset_port eq "NULL" } {
+    return
+  }
   set resized 0
   set visited [dict create]
   set nets [list [$reset_port getNet]]
@@ -223,8 +229,9 @@ if { $reset_port ne "NULL" } {
       lappend nets [[$inst findITerm X] getNet]
     }
   }
-  puts "eco: $resized buffers of the rst_n tree resized to sg13g2_buf_4"
+  puts "eco: $resized buffers of the rst_n tree resized to sg13g2_buf_4 ($label)"
 }
+h2r_resize_reset_tree $block "before the repairs"
 
 # Port buffers
 # Ports under case analysis in every flow mode get no input buffer from the
@@ -375,6 +382,13 @@ if { $step ne "hold" } {
   if { [info exists ::env(H2R_ECO_SLOW_NET)] && ![info exists ::env(H2R_ECO_NO_SPLIT)] } {
     set slow_pins {}
     foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+      # Recovery ends are the reset tree's, which the resizing serves: a
+      # sg13g2_buf_16 in front of its one-load buffers only adds a stage.
+      # A path's pins come endpoint first.
+      set end_pin [lindex [[$path_end path] pins] 0]
+      if { [lsearch -exact {RESET_B SET_B} [get_property $end_pin lib_pin_name]] >= 0 } {
+        continue
+      }
       foreach pin [[$path_end path] pins] {
         if { [get_property $pin direction] eq "input" && [get_property $pin slew_max] > $::env(H2R_ECO_SLOW_NET) } {
           lappend slow_pins [get_full_name $pin]
@@ -479,6 +493,7 @@ if { $step ne "hold" } {
     file copy -force $::env(RESULTS_DIR)/$::env(H2R_ECO_IN) $::env(RESULTS_DIR)/$::env(H2R_ECO_OUT)
     exit
   }
+  h2r_resize_reset_tree $block "after the repairs"
 }
 # Hold trunks
 # A port's least input delay counts from its clock's edge at the pad, so its
