@@ -419,15 +419,29 @@ from ``signoff/h2r_top.toml``, so the names follow sign-off.
 =================== ====================================================
 Cells               Liberty file
 =================== ====================================================
-Standard cells      ``sg13g2_stdcell_<corner>.lib`` of the kit
+Standard cells      ``sg13g2_stdcell_<corner>.lib`` of the flow's
+                    platform, which sign-off reads (revision 0.1.3)
 Pads                the corner's ``extra_lib`` in ``signoff/h2r_top.toml``
 SRAMs               the macro's ``slow``, ``typical`` or ``fast`` view
                     (the fast view is characterised at -55 C)
 =================== ====================================================
 
+Up to runs 40 and 41 the check read the kit's own copy of the standard
+cells (revision 0.1.4), whose slow corner is about 4% slower, and one SPEF
+for every corner, while sign-off scales the wire capacitance by corner
+(``C_UNIT`` 1.12 at the slow corner and 0.88 at the fast one). On runs 40
+and 41 that read setup 0.089 ns and hold 0.124 ns worse than sign-off did
+on the same paths (span run 40's ``step_held[0]`` to ``tap_b_wdata[13]``,
+top run 41's ``adc_b_data[1]``). Both now follow sign-off. The make target
+reads sign-off's own extraction of each level, one SPEF a corner
+(``build/signoff/h2r_top/parasitics`` and
+``build/signoff/h2r_span/parasitics``), and the check then gives the same
+slack as sign-off on those paths (-0.387 ns and +0.081 ns).
+
 Each session reports the worst slack, the total negative slack and the
-number of violating endpoints for setup and hold, and the ten worst setup
-and hold paths through a pin of either span instance. For each such path
+number of violating endpoints for setup and hold, the ten worst endpoints
+of each, and the ten worst setup and hold paths through a pin of either
+span instance. For each such path
 it gives the blocks that the data passes, for example ``u_span_a>top``.
 The script fails on any of the following:
 
@@ -444,8 +458,9 @@ Drivers without a net or without a load are counted and left out, because
 a SPEF has nothing to give for them. The clock tree builder's dummy loads
 (``clkload*``) are the usual case, 196 in each span.
 
-The final inputs are the flow's ``6_final.v`` and ``6_final.spef`` of both
-levels (``make -f flow/own_power_timing.mk own-flat-timing``). The flow
+The final inputs are the flow's ``6_final.v`` of both levels and sign-off's
+SPEFs of each corner (``make -f flow/own_power_timing.mk own-flat-timing``,
+after both sign-off runs). The flow
 writes ``6_final.v`` with the antenna diodes in it
 (``flow/scripts/final_netlist.tcl``), because the SPEF runs through their
 pins and STA drops every resistor that meets a pin the netlist lacks. Before the

@@ -16,6 +16,9 @@ PT_TOP_NETLIST  ?= $(PT_TOP)/6_final.v
 PT_SPAN_NETLIST ?= $(PT_SPAN)/6_final.v
 PT_TOP_SPEF     ?= $(PT_TOP)/6_final.spef
 PT_SPAN_SPEF    ?= $(PT_SPAN)/6_final.spef
+# Flat timing reads sign-off's extraction of each level, one SPEF a corner
+PT_TOP_SPEFS    ?= $(PT_ROOT)/build/signoff/h2r_top/parasitics
+PT_SPAN_SPEFS   ?= $(PT_ROOT)/build/signoff/h2r_span/parasitics
 PT_TOP_DB       ?= $(PT_TOP)/6_final.odb
 PT_SPAN_DB      ?= $(PT_SPAN)/6_final.odb
 PT_SPAN_LIB     ?= $(PT_ROOT)/build/flow/h2r_span/abstract/h2r_span_typ.lib
@@ -35,7 +38,7 @@ own-power-timing: own-flat-timing own-power-ratio
 own-flat-timing:
 	mkdir -p $(PT_BUILD)
 	$(FLAT_TIMING) --top-netlist $(PT_TOP_NETLIST) --span-netlist $(PT_SPAN_NETLIST) \
-	  --top-spef $(PT_TOP_SPEF) --span-spef $(PT_SPAN_SPEF) --out $(PT_BUILD)/flat_timing \
+	  --top-spef $(PT_TOP_SPEFS) --span-spef $(PT_SPAN_SPEFS) --out $(PT_BUILD)/flat_timing \
 	  > $(PT_BUILD)/flat_timing.log 2>&1; status=$$?; cat $(PT_BUILD)/flat_timing.log; exit $$status
 
 own-power-ratio:

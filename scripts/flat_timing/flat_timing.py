@@ -36,8 +36,11 @@ def corner_libs(config, corner):
     entry = next((item for item in settings.get("corner", []) if item["name"] == corner), None)
     if entry is None:
         verdict(False, f"corner {corner} is not in {config.name}")
-    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-    libs = [pdk / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{corner}.lib"]
+    # Sign-off and the flow read the platform's copy of the standard cells,
+    # an earlier revision than the kit's own (0.1.3 against 0.1.4), whose
+    # slow corner is about 4% faster
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
+    libs = [platform / f"sg13g2_stdcell_{corner}.lib"]
     libs += [Path(os.path.expandvars(path)) for path in entry.get("extra_lib", [])]
 
     # The span is linked from its netlist, so its abstract views stay out
@@ -125,8 +128,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-netlist", type=Path)
     parser.add_argument("--span-netlist", type=Path)
-    parser.add_argument("--top-spef", type=Path)
-    parser.add_argument("--span-spef", type=Path, help="read under each span instance")
+    parser.add_argument("--top-spef", type=Path, help="a SPEF, or a folder of CORNER.spef")
+    parser.add_argument("--span-spef", type=Path, help="read under each span instance; a SPEF, or a folder of CORNER.spef")
     parser.add_argument("--estimate-parasitics", action="store_true",
                         help="stand-ins only: netlists and SPEFs from the databases' placement")
     parser.add_argument("--top-db", type=Path)
@@ -158,10 +161,21 @@ def main():
         if args.top_db or args.span_db:
             verdict(False, "databases are read only with --estimate-parasitics")
         print("flat_timing: parasitics from SPEF")
-    for name in ("top_netlist", "span_netlist", "top_spef", "span_spef"):
+    for name in ("top_netlist", "span_netlist"):
         path = getattr(args, name)
         if path is None or not path.is_file():
             verdict(False, f"missing {name.replace('_', ' ')} {path}")
+
+    # Sign-off extracts each corner with its own wire capacitance (the fast
+    # corner's is 0.88 of the typical one), so a folder gives each corner
+    # its own SPEF, and a single file serves every corner.
+    def corner_spef(name, corner):
+        path = getattr(args, name)
+        if path is not None and path.is_dir():
+            path = path / f"{corner}.spef"
+        if path is None or not path.is_file():
+            verdict(False, f"missing {name.replace('_', ' ')} {path}")
+        return path.resolve()
 
     sessions = {}
     for mode in args.modes:
@@ -176,7 +190,8 @@ def main():
             env = dict(os.environ, SIGNOFF_MODE=mode, FLAT_LIBS=" ".join(map(str, libs)),
                        FLAT_TOP_NETLIST=str(args.top_netlist.resolve()),
                        FLAT_SPAN_NETLIST=str(args.span_netlist.resolve()),
-                       FLAT_TOP_SPEF=str(args.top_spef.resolve()), FLAT_SPAN_SPEF=str(args.span_spef.resolve()),
+                       FLAT_TOP_SPEF=str(corner_spef("top_spef", corner)),
+                       FLAT_SPAN_SPEF=str(corner_spef("span_spef", corner)),
                        FLAT_SDC=str(sdc.resolve()), FLAT_SPANS=" ".join(SPANS), FLAT_PATHS=str(args.paths),
                        FLAT_OUT=str(out), FLAT_SESSION=f"{mode}_{corner}")
             command = [args.sta, "-no_splash", "-exit", "-threads", "1", str(HERE / "flat_timing.tcl")]

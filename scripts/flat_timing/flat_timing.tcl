@@ -128,6 +128,15 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
+# Worst endpoints anywhere, for each check
+foreach {check delay} {setup max hold min} {
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 10 \
+                      -endpoint_path_count 1 -sort_by_slack -slack_max 0] {
+    lassign [path_row $path_end] slack start end blocks
+    puts [format "FLAT-MISS %s %.4f %s %s %s" $check [sta::time_sta_ui $slack] $blocks $start $end]
+  }
+}
+
 # Worst crossing path in full, for each check
 report_checks -through $boundary -path_delay max -fields {slew cap fanout} -digits 3
 report_checks -through $boundary -path_delay min -fields {slew cap fanout} -digits 3
