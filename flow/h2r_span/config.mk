@@ -44,10 +44,11 @@ export CLOCK_GATE_MIN_FLOPS   = 4
 export CLOCK_GATE_TEST_ENABLE = scan_en
 # Adders that skip the generic ABC pass of Yosys's fine step, by source line
 # (flow/scripts/synth.tcl): that pass rebuilds their Kogge-Stone carry as a
-# ripple carry. The precoder's accumulator was span run 38's setup miss
-# (-0.202 ns); unloaded at the slow corner it takes 6.82 ns through that
-# pass and 5.39 ns without it.
-export H2R_SYNTH_KEEP_ADDERS  = tx_encoder.sv:218
+# ripple carry. Unloaded at the slow corner, the precoder's accumulator (run
+# 38's setup miss, -0.202 ns) takes 5.11 ns kept against 6.82 ns, and the
+# echo lanes' sign-data update with its clamp (run 42's, -0.571 ns after its
+# ECO) 5.44 ns against 6.22 ns.
+export H2R_SYNTH_KEEP_ADDERS  = tx_encoder.sv:218 echo_lane.sv:187 echo_lane.sv:191 echo_lane.sv:193
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -494,6 +494,23 @@ if { $step ne "hold" } {
     exit
   }
   h2r_resize_reset_tree $block "after the repairs"
+
+  # The repairs judge new nets by their placement, and size their buffers
+  # to it: run 42's second round put four sg13g2_buf_1 in series on the
+  # fan-out of u_span_ctrl.mu[1], which routed at 1.19 ns of slew and took
+  # setup from -0.571 to -1.362 ns. Every buffer that the round added gets
+  # at least four times the drive.
+  set upsized 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $insts_before [$inst getName]] } {
+      continue
+    }
+    if { [regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive] && $drive < 4 } {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+      incr upsized
+    }
+  }
+  puts "eco: $upsized new buffers resized to sg13g2_buf_4"
 }
 # Hold trunks
 # A port's least input delay counts from its clock's edge at the pad, so its
