@@ -98,6 +98,8 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 40  span, global route      -0.32    -4.0      +0.10     0        not run not read
 40  span, ECO (sign-off)    -0.39    not read  met       0        0       not read
 41  top, routed (sign-off)  +0.28    0.00      +0.05     0        0       59,429
+42  span, global route      -0.25    not read  +0.10     0        not run not read
+42  span, ECO (RCX)         -0.57    -1.29     -0.03     0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -139,6 +141,11 @@ proof against the RTL, so it is not the span of record (record in
 DAC clock tap, hold repaired one corner a session and antenna rounds on the
 database as read; its DRC passes with the density rules (record in
 ``41_top_one_corner_hold.rst``).
+
+Run 42 is the span with the precoder accumulator's adder kept from the
+generic ABC pass; its routed row is the ECO's own extraction after round 1,
+which the ECO kept over round 2 (-1.36 ns), and sign-off was not run on it
+(record in ``42_span_kept_adder.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the
