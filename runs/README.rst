@@ -100,6 +100,8 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 41  top, routed (sign-off)  +0.28    0.00      +0.05     0        0       59,429
 42  span, global route      -0.25    not read  +0.10     0        not run not read
 42  span, ECO (RCX)         -0.57    -1.29     -0.03     0        0       not read
+43  span, global route      -0.23    -1.15     +0.10     0        not run not read
+43  span, ECO (sign-off)    -0.09    -0.43     met       0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -146,6 +148,11 @@ Run 42 is the span with the precoder accumulator's adder kept from the
 generic ABC pass; its routed row is the ECO's own extraction after round 1,
 which the ECO kept over round 2 (-1.36 ns), and sign-off was not run on it
 (record in ``42_span_kept_adder.rst``).
+
+Run 43 keeps the echo lanes' update and clamp from that pass as well, and
+the ECO sizes every buffer that a round adds to at least ``sg13g2_buf_4``;
+its sign-off row was read while its slower checks still ran (record in
+``43_span_kept_lane_update.rst``). No top has been built on it.
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the

@@ -49,18 +49,26 @@ The top's DRC is given in the table below. The outline was reviewed
 against the first placement of run 36 (findings O1 to O6 in the review
 document, each with its answer).
 
-**Runs 40 and 41** (commits 1031bfd and earlier) test the next changes
-on both levels. Span run 40, synthesized without Yosys's generic ABC pass,
-closed the precoder accumulator but its netlist failed sign-off's proof
-against the RTL, so that synthesis was taken out again and run 38 stays the
-span of record (`runs/40_span_adders.rst`). Top run 41, on run 40's views,
-passes setup (+0.283 ns), hold (+0.052 ns), the shift port skew (1.135 ns),
-the clk_core pad's load, the antenna check and the DRC with its density
-rules, which were run 39's open timing, electrical, antenna and DRC items;
+**Runs 40 to 43** (commits 1031bfd to a0d958b) test the next changes.
+Top run 41, on span run 40's views, passes setup (+0.283 ns), hold (+0.052
+ns), the shift port skew (1.135 ns), the clk_core pad's load, the antenna
+check and the DRC with its density rules, which were run 39's open items;
 its only open items are the mutant bar and the levels check
-(`runs/41_top_one_corner_hold.rst`).
-The committed flow, with run 38's synthesis and the later layout changes,
-has not yet been built as a whole.
+(`runs/41_top_one_corner_hold.rst`). Span run 40, synthesized without
+Yosys's generic ABC pass, failed sign-off's proof against the RTL. Span
+runs 42 and 43 keep only the precoder accumulator's adder and the echo
+lanes' update from that pass, and their netlists pass the proof. Span run
+43's sign-off (read while its slower checks still ran) misses setup by
+0.094 ns at 6 endpoints (run 38: 0.202 ns at 19), one SRAM output pin's
+capacitance (79.7 fF against 64; run 38: ten pins over 300 fF) and the
+span's port skew (0.532 ns against 0.5, a register behind a clock buffer
+that the ECO added), and passes LVS, routing, antennas, equivalence,
+crossings, the bench and coverage (`runs/43_span_kept_lane_update.rst`).
+No top has been built on run 43 yet, so the top of record stays run 41 on
+run 40's views.
+The project's flat timing now reads the platform's standard-cell Liberty
+and sign-off's SPEF of each corner, as sign-off does; on runs 40 and 41 it
+reads sign-off's own slack (setup -0.387 ns inside span run 40, hold met).
 
 **RTL freeze** is declared at commit 31fb2a0. One RTL change was made since,
 for the setup miss of run 33: the precoder's multiplier registers its first
@@ -74,18 +82,20 @@ The table gives the specification's targets against what was measured,
 with the run that measured each figure. Run 38 was built from commit
 d073d76 (its stages up to global route ran from commit dbf193b with the same
 inputs) and finished by hand from its second ECO round; run 39 was built
-from commit 5a8470c. Runs 33 and 35 are the previous records.
+from commit 5a8470c, run 43 from commit a0d958b and runs 40 and 41 from
+commit 1031bfd and earlier. Runs 33 and 35 are the previous records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 39 |
 | Flat core utilization, routed | 52% to 53% | 52.4% | `make own-utilization`, runs 38 and 39 |
-| Span, sign-off setup, slow corner, 5% OCV | >= 0 | -0.202 ns, 19 endpoints (precoder accumulator) | run 38 |
+| Span, sign-off setup, slow corner, 5% OCV | >= 0 | -0.094 ns, 6 endpoints (lane step register); run 38: -0.202 ns, 19 endpoints | run 43 |
 | Span, sign-off hold / recovery | >= 0 | pass / pass | run 38 |
 | Span, DRC (kit deck) / LVS | clean | pass / pass | run 38 |
 | Span, kit's whole deck with the extra rules | clean | clean | runs 33 and 38 (4,948 s on run 38's GDS) |
 | Span, antenna ratio / clock pin slew | <= 200 / <= 150 ps | pass / pass | run 38 |
-| Span, slew / capacitance / fanout | Liberty and SDC limits | pass / 10 pins at the slow corner, worst 345.1 fF / pass | run 38 |
+| Span, slew / capacitance / fanout | Liberty and SDC limits | pass / 1 pin, SRAM output A_DOUT[27] at 79.7 fF against 64 fF / pass | run 43 |
+| Span, port skew at port registers | <= 0.5 ns | 0.532 ns (u_echo_ctrl.hist_valid); run 38: pass | run 43 |
 | Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 38 |
 | Span, gate simulation from random starts | every run | 14 of 14 | run 38 |
 | Top, sign-off setup / hold, every mode and corner | >= 0 | -0.019 ns at 1 endpoint / pass | run 39 |
@@ -111,7 +121,7 @@ from commit 5a8470c. Runs 33 and 35 are the previous records.
 | Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, runs 38 and 39 |
 | Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, runs 38 and 39 |
 | Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck` |
-| Flat timing, both levels in one STA | met | setup -0.230 ns (71 endpoints), hold -0.516 ns at 2 endpoints (bist_mode into each span), every net annotated | `make own-flat-timing`, runs 38 and 39 |
+| Flat timing, both levels in one STA | met | setup -0.387 ns inside span run 40 (sign-off's figure there), hold +0.052 ns, every crossing met | `make own-flat-timing`, runs 40 and 41 |
 
 The top's sign-off DRC of run 35 marked 1,040 M2.d, 131 M3.d and three M2.b
 markers inside the spans, which it leaves to the span's own run; run 39's
