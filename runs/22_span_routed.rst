@@ -46,4 +46,5 @@ registered control bits, match the echo count copy's netlist name
 margins and slew and capacitance margins, and split clock buffers of
 fanout over 8; it was not run.
 
-.. image:: h2r_span_routed.png
+The routed picture of this run was replaced by that of run 43
+(``43_span_kept_lane_update.rst``).

@@ -81,3 +81,8 @@ check the same way (0.633 ns). The split must leave leaves that hold port
 registers alone; that is not made. The remaining setup miss is the lane
 step register that synthesis merged for both lanes, whose lane 0 loads are
 across the lane column; a copy per lane is the next change.
+
+The routed span of run 43 is shown below, drawn from its final GDS by
+``make routed-pictures`` (span part): SRAMs in yellow, north up.
+
+.. image:: h2r_span_routed.png
