@@ -46,10 +46,10 @@ three rounds, and no round made setup worse.
 2. Sign-off
 ===========
 
-``signoff run signoff/h2r_span.toml -j 8`` on run 43 (started 20:12 UTC)
-gave the following by 20:36, with the checks ``rtl``, ``gatesim``,
-``mutants``, ``macros``, ``ir`` and ``drc`` still running when this record
-was written. Its slack agrees with the ECO's last extraction (-0.094 ns).
+``signoff run signoff/h2r_span.toml -j 8`` on run 43 took 39 minutes and
+ended ``SIGNOFF FAIL`` (25 passed, failed clocks and record, open slack
+and electrical). Its slack agrees with the ECO's last extraction (-0.094
+ns). The following table gives its checks.
 
 =========== ======== ===================================================
 Check       Verdict  Figure
@@ -66,6 +66,13 @@ equiv       pass     6 of 6 items
 crossings   pass     6 of 6 items
 bench       pass     10 of 10 items (43 s of runs)
 coverage    pass     3 of 3 items
+rtl         pass     6 of 6 items (1,811 s)
+gatesim     pass     14 of 14 items
+mutants     pass     2 of 2 items
+drc         pass     3 of 3 items
+ir, macros  pass     2 of 2 and 15 of 15 items
+record      fail     exceptions 6 against 7 in ``runs/signoff.csv`` (run 38),
+                     since ``bist_mode`` is no longer held by case analysis
 =========== ======== ===================================================
 
 Against run 38, setup goes from -0.202 ns at 19 endpoints (0.651 ns in

@@ -58,12 +58,13 @@ its only open items are the mutant bar and the levels check
 Yosys's generic ABC pass, failed sign-off's proof against the RTL. Span
 runs 42 and 43 keep only the precoder accumulator's adder and the echo
 lanes' update from that pass, and their netlists pass the proof. Span run
-43's sign-off (read while its slower checks still ran) misses setup by
+43's whole sign-off misses setup by
 0.094 ns at 6 endpoints (run 38: 0.202 ns at 19), one SRAM output pin's
 capacitance (79.7 fF against 64; run 38: ten pins over 300 fF) and the
 span's port skew (0.532 ns against 0.5, a register behind a clock buffer
-that the ECO added), and passes LVS, routing, antennas, equivalence,
-crossings, the bench and coverage (`runs/43_span_kept_lane_update.rst`).
+that the ECO added), and passes DRC, LVS, rtl, equivalence, gate
+simulation, mutants, routing, antennas, crossings, IR drop, the bench and
+coverage (`runs/43_span_kept_lane_update.rst`).
 No top has been built on run 43 yet, so the top of record stays run 41 on
 run 40's views.
 The project's flat timing now reads the platform's standard-cell Liberty
@@ -90,14 +91,14 @@ commit 1031bfd and earlier. Runs 33 and 35 are the previous records.
 | Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 39 |
 | Flat core utilization, routed | 52% to 53% | 52.4% | `make own-utilization`, runs 38 and 39 |
 | Span, sign-off setup, slow corner, 5% OCV | >= 0 | -0.094 ns, 6 endpoints (lane step register); run 38: -0.202 ns, 19 endpoints | run 43 |
-| Span, sign-off hold / recovery | >= 0 | pass / pass | run 38 |
-| Span, DRC (kit deck) / LVS | clean | pass / pass | run 38 |
+| Span, sign-off hold / recovery | >= 0 | pass / pass | runs 38 and 43 |
+| Span, DRC (kit deck) / LVS | clean | pass / pass | runs 38 and 43 |
 | Span, kit's whole deck with the extra rules | clean | clean | runs 33 and 38 (4,948 s on run 38's GDS) |
 | Span, antenna ratio / clock pin slew | <= 200 / <= 150 ps | pass / pass | run 38 |
 | Span, slew / capacitance / fanout | Liberty and SDC limits | pass / 1 pin, SRAM output A_DOUT[27] at 79.7 fF against 64 fF / pass | run 43 |
 | Span, port skew at port registers | <= 0.5 ns | 0.532 ns (u_echo_ctrl.hist_valid); run 38: pass | run 43 |
 | Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 38 |
-| Span, gate simulation from random starts | every run | 14 of 14 | run 38 |
+| Span, gate simulation from random starts | every run | 14 of 14 | runs 38 and 43 |
 | Top, sign-off setup / hold, every mode and corner | >= 0 | -0.019 ns at 1 endpoint / pass | run 39 |
 | Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / shift 1.851 ns against 1.5 | run 39 |
 | Top, slew / capacitance | Liberty limits | clk_core pad p2c 1.466 ns, 552.5 fF at the slow corner | run 39 |
