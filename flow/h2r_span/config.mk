@@ -49,6 +49,10 @@ export CLOCK_GATE_TEST_ENABLE = scan_en
 # echo lanes' sign-data update with its clamp (run 42's, -0.571 ns after its
 # ECO) 5.44 ns against 6.22 ns.
 export H2R_SYNTH_KEEP_ADDERS  = tx_encoder.sv:218 echo_lane.sv:187 echo_lane.sv:191 echo_lane.sv:193
+# Registers kept one per instance (flow/scripts/synth.tcl): synthesis had
+# merged the echo lanes' step registers, so that one lane's register fed both
+# lanes' sign-data update across the lane column (run 43's setup miss).
+export H2R_SYNTH_KEEP_REGISTERS = *.u_lane.step_held
 
 # ----------------------------------------------------------------------------
 # Floorplan

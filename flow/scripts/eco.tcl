@@ -45,6 +45,15 @@ proc h2r_figures { label } {
 }
 
 # Pins of every net and place of every instance, before the repair
+# A pin by its full name; a bus bit's brackets are a pattern to get_pins
+proc h2r_get_pin { name } {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
+}
+
 proc h2r_snapshot { block } {
   set nets [dict create]
   foreach net [$block getNets] {
@@ -274,8 +283,50 @@ foreach pin [all_registers -clock_pins] {
     dict set slow_nets [get_full_name $net] $net
   }
 }
+# Registers on port paths keep their leaf: sign-off holds their clock
+# arrivals within 0.5 ns of their mean, and a register behind a split
+# buffer arrived 0.532 ns late (run 43, u_echo_ctrl.hist_valid; run 40
+# 0.633 ns). They are the registers that an input port reaches at a data
+# pin, and those that reach an output port. The reset and the scan ports
+# (scan_en, scan_mode, scan_in, held or unused in the functional modes)
+# reach every register and are left out.
+set port_registers [dict create]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if { [get_full_name $port] ni {rst_n scan_en scan_mode scan_in} } {
+    lappend data_inputs $port
+  }
+}
+if { [llength $data_inputs] > 0 } {
+  foreach pin [all_fanout -from $data_inputs -endpoints_only -flat] {
+    if { [get_property $pin lib_pin_name] in {RESET_B SET_B SCE SCD} } {
+      continue
+    }
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+if { [llength [all_outputs]] > 0 } {
+  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+    set cells [get_cells -quiet -of_objects $pin]
+    if { [llength $cells] == 1 } {
+      dict set port_registers [get_full_name $cells] 1
+    }
+  }
+}
+puts "eco: [dict size $port_registers] registers on port paths"
 set split 0
 dict for {name net} $slow_nets {
+  set port_leaf 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if { [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]] } {
+      set port_leaf 1
+      break
+    }
+  }
+  if { $port_leaf } {
+    puts "eco: clock net $name holds a register on a port path, not split"
+    continue
+  }
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
@@ -371,6 +422,10 @@ if { $step ne "hold" } {
       if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
         continue
       }
+      # A bus bit's brackets are a pattern to get_pins: look it up escaped
+      if { [llength [get_pins -quiet $name]] != 1 } {
+        set name [string map {[ \\[ ] \\]} $name]
+      }
       if { [llength [get_pins -quiet $name]] != 1 } {
         # A port over its limit has no cell to split behind
         puts "eco: $check at $name is not a cell pin, left"
@@ -397,7 +452,7 @@ if { $step ne "hold" } {
     }
   }
   foreach name $check_pins {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [h2r_get_pin $name]] -filter "direction == output"]
     if { [llength $driver] != 1 } {
       puts "eco: $name has no single driving cell, left"
       continue
@@ -417,7 +472,7 @@ if { $step ne "hold" } {
   regexp {_(\d+)_[a-z]+\.odb$} $::env(H2R_ECO_OUT) -> cap_round
   set cap_split 0
   foreach name $cap_pins {
-    set pin [get_pins $name]
+    set pin [h2r_get_pin $name]
     set net [get_nets -of_objects $pin]
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] dx dy
     set loads {}
@@ -430,6 +485,20 @@ if { $step ne "hold" } {
       lappend loads [list $load $x $y [expr { abs($x - $dx) + abs($y - $dy) }]]
     }
     if { [llength $loads] == 0 } {
+      continue
+    }
+    # An SRAM output drives its whole net from the pin: a buffer at the
+    # pin takes every load (run 43: A_DOUT[27] of the equalizer's SRAM at
+    # 79.7 fF against the SRAM's limit of 64 fF).
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [[$driver_inst getMaster] isBlock] } {
+      set iterm [$driver_inst findITerm [get_property $pin lib_pin_name]]
+      set box [$iterm getBBox]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $loads { lindex $load 0 }] \
+        -buffer_name h2r_cap_${cap_round}_$cap_split -net_name h2r_cap_${cap_round}_${cap_split}_net]
+      [sta::sta_to_db_inst $buffer] setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [$box yMin]
+      puts "eco: capacitance or slew at macro pin $name: [llength $loads] loads behind h2r_cap_${cap_round}_$cap_split at the pin"
+      incr cap_split
       continue
     }
     set sorted [lsort -integer -decreasing -index 3 $loads]
@@ -448,7 +517,7 @@ if { $step ne "hold" } {
   if { [info exists ::env(H2R_ECO_SLOW_NET)] && ![info exists ::env(H2R_ECO_NO_SPLIT)] } {
     set slow_drivers {}
     foreach name [lsort -unique $slow_pins] {
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [h2r_get_pin $name]] -filter "direction == output"]
       if { [llength $driver] != 1 } {
         continue
       }
@@ -465,7 +534,7 @@ if { $step ne "hold" } {
       }
     }
     foreach name $slow_drivers {
-      set pin [get_pins $name]
+      set pin [h2r_get_pin $name]
       set loads {}
       foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
         if { [get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp" } {

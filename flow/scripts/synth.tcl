@@ -13,7 +13,24 @@ hierarchy -check -top $::env(DESIGN_NAME)
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
-synth -flatten -run :fine {*}$synth_args
+synth -flatten -run :coarse {*}$synth_args
+yosys proc
+flatten
+
+# Registers that synthesis must not merge with an equal register elsewhere,
+# by flattened wire name (H2R_SYNTH_KEEP_REGISTERS). opt_merge folds equal
+# registers across instances, so one echo lane's step register fed both
+# lanes' sign-data update across the lane column: the span's setup miss of
+# run 43 (-0.094 ns). A kept register stays one per instance; a pattern
+# that matches fewer than two registers stops synthesis.
+foreach pattern [env_var_or_empty H2R_SYNTH_KEEP_REGISTERS] {
+  select -set h2r_keep_reg w:$pattern %ci1:+\$dff\[Q\] w:$pattern %d
+  select -assert-min 2 @h2r_keep_reg
+  setattr -set keep 1 @h2r_keep_reg
+  tee -a $::env(REPORTS_DIR)/synth_keep_registers.txt select -list @h2r_keep_reg
+}
+
+synth -flatten -run coarse:fine {*}$synth_args
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
