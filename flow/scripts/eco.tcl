@@ -286,30 +286,33 @@ foreach pin [all_registers -clock_pins] {
 # Registers on port paths keep their leaf: sign-off holds their clock
 # arrivals within 0.5 ns of their mean, and a register behind a split
 # buffer arrived 0.532 ns late (run 43, u_echo_ctrl.hist_valid; run 40
-# 0.633 ns). They are the registers that an input port reaches at a data
-# pin, and those that reach an output port. The reset and the scan ports
-# (scan_en, scan_mode, scan_in, held or unused in the functional modes)
-# reach every register and are left out.
+# 0.633 ns). They are the registers that an input port reaches and those
+# that reach an output port, scan_out's chain end among them. The reset and
+# the scan enables reach every register and are left out. OpenSTA has no
+# all_fanout, so the registers are read off the timed paths.
 set port_registers [dict create]
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if { [get_full_name $port] ni {rst_n scan_en scan_mode scan_in} } {
+  if { [get_full_name $port] ni {rst_n scan_en scan_mode} } {
     lappend data_inputs $port
   }
 }
+set port_paths {}
 if { [llength $data_inputs] > 0 } {
-  foreach pin [all_fanout -from $data_inputs -endpoints_only -flat] {
-    if { [get_property $pin lib_pin_name] in {RESET_B SET_B SCE SCD} } {
-      continue
-    }
+  set port_paths [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+}
+foreach path_end $port_paths {
+  set pin [$path_end pin]
+  if { [get_property $pin lib_pin_name] ni {RESET_B SET_B SCE} && [llength [get_cells -quiet -of_objects $pin]] == 1 } {
     dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
   }
 }
-if { [llength [all_outputs]] > 0 } {
-  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
-    set cells [get_cells -quiet -of_objects $pin]
-    if { [llength $cells] == 1 } {
-      dict set port_registers [get_full_name $cells] 1
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  foreach pin [[$path_end path] pins] {
+    if { [get_property $pin is_register_clock] } {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
 }
@@ -468,6 +471,42 @@ if { $step ne "hold" } {
       lappend cap_pins $driver_name
     }
   }
+  # SRAM outputs near their limit
+  # Sign-off's extraction of run 43 gave u_eq's A_DOUT[27] 79.7 fF, for a
+  # register 223 um from the pin, against the SRAM's 64 fF. An SRAM output
+  # whose net reads more than 85% of the SRAMs' Liberty limit here gets a
+  # buffer at its pin.
+  set sram_cap_limit 0.064
+  if { ![info exists ::env(H2R_ECO_NO_SPLIT)] } {
+    foreach inst [$block getInsts] {
+      if { ![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { [$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+          continue
+        }
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set pin [h2r_get_pin $name]
+        # with_output_to_variable runs its body in its own scope
+        sta::redirect_string_begin
+        set failed [catch { report_net -digits 5 [$net getName] } message]
+        set text [sta::redirect_string_end]
+        if { $failed } {
+          error "eco: report_net on [$net getName]: $message"
+        }
+        if { ![regexp {Total capacitance:\s+[0-9.]+-([0-9.]+)} $text -> load] } {
+          error "eco: no capacitance read for $name"
+        }
+        if { $load > 0.85 * $sram_cap_limit && $name ni $cap_pins } {
+          lappend cap_pins $name
+          puts "eco: SRAM output $name at $load pF against $sram_cap_limit"
+        }
+      }
+    }
+  }
+
   # Names carry the round, which each round's output database names
   regexp {_(\d+)_[a-z]+\.odb$} $::env(H2R_ECO_OUT) -> cap_round
   set cap_split 0
