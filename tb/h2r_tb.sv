@@ -49,6 +49,15 @@ module h2r_tb;
     // Core cycles checked after rst_n in scan mode
     localparam int          SCAN_CHECK_CYCLES  = 40;
 
+    // Scan tester clock on all three clock pads, its input delay after the
+    // rising edge, and the FFE cursor word written during the SRAM clear.
+    // The clear ends in cycle 263 after the release, and the written word
+    // must reach the span well before that.
+    localparam real         TESTER_PERIOD_NS   = 50.0;
+    localparam real         TESTER_INPUT_NS    = 10.0;
+    localparam logic [31:0] SCAN_CURSOR        = 32'h0013_5791;
+    localparam int          SCAN_ACCESS_CYCLES = 240;
+
     // Precoder taps of span B in the disable run (P_k / 2^22)
     localparam int          PRECODER_INDEX [3] = '{1, 2, 96};
     localparam int          PRECODER_VALUE [3] = '{655360, -360448, 74565};
@@ -132,6 +141,7 @@ module h2r_tb;
     logic clk_conv;
     logic clk_ring;
     logic rst_n;
+    bit   tester_clock = 1'b0;
 
     logic       scan_en;
     logic       scan_mode;
@@ -172,10 +182,10 @@ module h2r_tb;
         end
         clk_core = 1'b0;
         edge_ns  = CORE_FIRST_NS;
-        forever begin
+        while (!tester_clock) begin
             now_ns = $realtime;
             #(edge_ns - now_ns);
-            clk_core = ~clk_core;
+            if (!tester_clock) clk_core = ~clk_core;
             edge_ns  = edge_ns + period / 2.0;
         end
     end
@@ -185,10 +195,10 @@ module h2r_tb;
         real now_ns;
         clk_conv = 1'b0;
         edge_ns  = CONV_FIRST_NS;
-        forever begin
+        while (!tester_clock) begin
             now_ns = $realtime;
             #(edge_ns - now_ns);
-            clk_conv = ~clk_conv;
+            if (!tester_clock) clk_conv = ~clk_conv;
             edge_ns  = edge_ns + CONV_PERIOD_NS / 2.0;
         end
     end
@@ -198,11 +208,31 @@ module h2r_tb;
         real now_ns;
         clk_ring = 1'b0;
         edge_ns  = RING_FIRST_NS;
-        forever begin
+        while (!tester_clock) begin
             now_ns = $realtime;
             #(edge_ns - now_ns);
-            clk_ring = ~clk_ring;
+            if (!tester_clock) clk_ring = ~clk_ring;
             edge_ns  = edge_ns + RING_PERIOD_NS / 2.0;
+        end
+    end
+
+    // Scan tester clock
+    // Once the test sets tester_clock, each clock process ends at its next
+    // edge time, and this one drives all three pads from one statement
+    // list, so that no domain sees another's edge a delta cycle early. The
+    // first edge comes after the longest half period.
+    initial begin
+        wait (tester_clock);
+        #(RING_PERIOD_NS);
+        forever begin
+            clk_core = 1'b1;
+            clk_conv = 1'b1;
+            clk_ring = 1'b1;
+            #(TESTER_PERIOD_NS / 2.0);
+            clk_core = 1'b0;
+            clk_conv = 1'b0;
+            clk_ring = 1'b0;
+            #(TESTER_PERIOD_NS / 2.0);
         end
     end
 
@@ -1347,6 +1377,7 @@ module h2r_tb;
             check_ffe_settled(span);
         end
         check_scan_reset();
+        check_scan_init();
     endtask
 
     // ========================================================================
@@ -1383,6 +1414,47 @@ module h2r_tb;
         scan_mode = 1'b0;
         check(bad == 0, $sformatf("DAC pins not 0 in %0d of %0d cycles after rst_n in scan mode",
                                   bad, SCAN_CHECK_CYCLES));
+    endtask
+
+    // ========================================================================
+    // Span access during the SRAM clear, scan mode
+    // ========================================================================
+
+    // In scan mode the three clock pads take one tester clock, so the ring
+    // runs as fast as clk_core and the first span access after the
+    // SPAN_ENABLE write reaches the span during its SRAM clear. The span
+    // must answer it after the clear, so a write of the FFE cursor, the
+    // clear's last word, reads back as written. Each span gets its own
+    // rst_n, since only one access fits into a clear. A reset must not cut
+    // a clear short, because the SRAMs allow no access next to a BIST_EN
+    // change, so the clear of the scan reset before this one (at most 520
+    // cycles) is waited out first.
+    task automatic check_scan_init();
+        logic [1:0] target;
+        longint     release_ps;
+        real        cycles;
+        repeat (520) @(posedge clk_core);
+        scan_mode    = 1'b1;
+        rst_n        = 1'b0;
+        tester_clock = 1'b1;
+        for (int span = 0; span < 2; span++) begin
+            target = span_target(span);
+            rst_n  = 1'b0;
+            repeat (4) @(posedge clk_ring);
+            #(TESTER_INPUT_NS);
+            rst_n      = 1'b1;
+            release_ps = now_ps();
+            enable_spans(2'b11);
+            write_reg(target, EQ + 12'd8, SCAN_CURSOR);
+            cycles = real'(u_ring.request_end_ps - release_ps) / (TESTER_PERIOD_NS * 1000.0);
+            note($sformatf("%s cursor write ended %0.1f tester cycles after rst_n in scan mode",
+                           span_name(target), cycles));
+            check(cycles < real'(SCAN_ACCESS_CYCLES),
+                  $sformatf("%s cursor write ended %0.1f tester cycles after rst_n, after the clear",
+                            span_name(target), cycles));
+            expect_reg(target, EQ + 12'd8, SCAN_CURSOR, 32'hFFFF_FFFF,
+                       $sformatf("%s FFE cursor written during the clear", span_name(target)));
+        end
     endtask
 
     // ========================================================================
