@@ -283,7 +283,7 @@ foreach pin [all_registers -clock_pins] {
     dict set slow_nets [get_full_name $net] $net
   }
 }
-# Registers on port paths keep their leaf: sign-off holds their clock
+# Registers on port paths stay on their leaf: sign-off holds their clock
 # arrivals within 0.5 ns of their mean, and a register behind a split
 # buffer arrived 0.532 ns late (run 43, u_echo_ctrl.hist_valid; run 40
 # 0.633 ns). They are the registers that an input port reaches and those
@@ -319,21 +319,15 @@ foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_pat
 puts "eco: [dict size $port_registers] registers on port paths"
 set split 0
 dict for {name net} $slow_nets {
-  set port_leaf 0
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    if { [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]] } {
-      set port_leaf 1
-      break
-    }
-  }
-  if { $port_leaf } {
-    puts "eco: clock net $name holds a register on a port path, not split"
-    continue
-  }
   set loads {}
+  set kept 0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
     if { [get_property $cell ref_name] eq "sg13g2_antennanp" } {
+      continue
+    }
+    if { [dict exists $port_registers [get_full_name $cell]] } {
+      incr kept
       continue
     }
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
@@ -379,7 +373,7 @@ dict for {name net} $slow_nets {
     incr part
   }
   incr split
-  puts "eco: clock net $name: [llength $loads] loads, [llength $groups] groups behind new buffers"
+  puts "eco: clock net $name: [llength $loads] loads, [llength $groups] groups behind new buffers, $kept port registers kept on it"
 }
 puts "eco: $split clock leaf nets split"
 
