@@ -58,6 +58,14 @@ module h2r_tb;
     localparam logic [31:0] SCAN_CURSOR        = 32'h0013_5791;
     localparam int          SCAN_ACCESS_CYCLES = 240;
 
+    // Span A's clock stop in scan mode: the edges that the disabled span
+    // misses, the timer cycle of its first edge after it is enabled again,
+    // and the least distance in cycles between the accesses and the two
+    // symbol boundaries that the check tells apart
+    localparam int          STOP_EDGES         = 150;
+    localparam int          STOP_RESUME_CYCLE  = 3;
+    localparam int          STOP_MARGIN        = 4;
+
     // Precoder taps of span B in the disable run (P_k / 2^22)
     localparam int          PRECODER_INDEX [3] = '{1, 2, 96};
     localparam int          PRECODER_VALUE [3] = '{655360, -360448, 74565};
@@ -1378,6 +1386,7 @@ module h2r_tb;
         end
         check_scan_reset();
         check_scan_init();
+        check_scan_clock_stop();
     endtask
 
     // ========================================================================
@@ -1420,6 +1429,38 @@ module h2r_tb;
     // Span access during the SRAM clear, scan mode
     // ========================================================================
 
+    // Tester edges are counted from the last rst_n in scan mode: edge 0 is
+    // the one before the release, and the timer cycle that edge k starts is
+    // (k - 1) mod 224.
+    longint scan_release_ps;
+
+    function automatic int tester_edge(longint at_ps);
+        longint period_ps;
+        period_ps = longint'(TESTER_PERIOD_NS * 1000.0);
+        return int'((at_ps - scan_release_ps + longint'(TESTER_INPUT_NS * 1000.0) + period_ps / 2)
+                    / period_ps);
+    endfunction
+
+    function automatic int timer_cycle(int edge_index);
+        return (edge_index - 1) % 224;
+    endfunction
+
+    function automatic int next_edge_at(int from_edge, int cycle);
+        int edge_index;
+        edge_index = from_edge;
+        while (timer_cycle(edge_index) != cycle) edge_index++;
+        return edge_index;
+    endfunction
+
+    task automatic wait_tester_edge(int edge_index);
+        longint due_ps;
+        due_ps = scan_release_ps - longint'(TESTER_INPUT_NS * 1000.0)
+               + longint'(edge_index) * longint'(TESTER_PERIOD_NS * 1000.0) + 1000;
+        if (due_ps > now_ps()) begin
+            #(real'(due_ps - now_ps()) / 1000.0);
+        end
+    endtask
+
     // In scan mode the three clock pads take one tester clock, so the ring
     // runs as fast as clk_core and the first span access after the
     // SPAN_ENABLE write reaches the span during its SRAM clear. The span
@@ -1444,6 +1485,7 @@ module h2r_tb;
             #(TESTER_INPUT_NS);
             rst_n      = 1'b1;
             release_ps = now_ps();
+            scan_release_ps = release_ps;
             enable_spans(2'b11);
             write_reg(target, EQ + 12'd8, SCAN_CURSOR);
             cycles = real'(u_ring.request_end_ps - release_ps) / (TESTER_PERIOD_NS * 1000.0);
@@ -1455,6 +1497,64 @@ module h2r_tb;
             expect_reg(target, EQ + 12'd8, SCAN_CURSOR, 32'hFFFF_FFFF,
                        $sformatf("%s FFE cursor written during the clear", span_name(target)));
         end
+    endtask
+
+    // A disabled span that reports idle has its clock stopped, so its
+    // symbol count stops with it and resumes where it stood, and only the
+    // next tx_sync restarts it on the timer's grid. With the ring at the
+    // tester clock a MODE write reaches span A before that restart, and the
+    // span must take it at its own wrap.
+    task automatic check_scan_clock_stop();
+        int          post;
+        int          disable_last;
+        int          enable_last;
+        int          missed;
+        int          resume;
+        int          mode_taken;
+        int          status_sampled;
+        int          own_wrap;
+        int          restart;
+        logic [31:0] data;
+
+        expect_reg(SPAN_A, STATUS, 32'h0000_0004, 32'h0000_01FF,
+                   "span A STATUS before its clock stops");
+
+        // Disable and enable span A, STOP_EDGES apart. The last request bit
+        // follows the post by 48 edges and the span's first edge after the
+        // enable comes 9 edges after that bit.
+        post = tester_edge(now_ps()) + 1;
+        while (timer_cycle(post + STOP_EDGES + 48 + 9) != STOP_RESUME_CYCLE) post++;
+        wait_tester_edge(post);
+        write_reg(CHIP, SPAN_ENABLE, 32'h2);
+        disable_last = tester_edge(u_ring.request_end_ps) - 1;
+        wait_tester_edge(post + STOP_EDGES);
+        write_reg(CHIP, SPAN_ENABLE, 32'h3);
+        enable_last = tester_edge(u_ring.request_end_ps) - 1;
+
+        // MODE write and STATUS read before tx_sync realigns the span
+        set_mode(SPAN_A, MODE_TRAINING);
+        mode_taken = tester_edge(u_ring.request_end_ps) + 7;
+        read_reg(SPAN_A, STATUS, data);
+        status_sampled = tester_edge(u_ring.request_end_ps) + 6;
+
+        // A chip register write takes effect seven cycles after its last
+        // request bit and the gate follows one cycle later, so the span
+        // misses the edges from two cycles after the disable to one cycle
+        // after the enable. A span register is sampled seven cycles and
+        // acknowledged eight cycles after the last request bit.
+        missed   = enable_last - disable_last;
+        resume   = enable_last + 9;
+        own_wrap = next_edge_at(resume, (2 + missed) % 224);
+        restart  = next_edge_at(resume, 2);
+        note($sformatf("span A missed %0d edges; after the enable MODE %0d, own wrap %0d",
+                       missed, mode_taken - enable_last, own_wrap - enable_last));
+        note($sformatf("span A STATUS sampled %0d and tx_sync restart %0d cycles after the enable",
+                       status_sampled - enable_last, restart - enable_last));
+        check(own_wrap > mode_taken + STOP_MARGIN && status_sampled >= own_wrap + STOP_MARGIN
+              && restart > status_sampled + STOP_MARGIN,
+              "span A clock stop: the accesses do not fall between its own wrap and the restart");
+        check(data[2:0] == 3'(MODE_TRAINING),
+              $sformatf("span A STATUS %08h after its own symbol wrap, not in training", data));
     endtask
 
     // ========================================================================
