@@ -271,7 +271,7 @@ flow-top-eco: flow-top-route
 	           $(SCRIPTS)/eco_top.sh $(SCRIPTS)/shift_flow_exceptions.tcl $(SCRIPTS)/decaps.tcl \
 	           $(H2R_ROOT)/constraints/h2r_top/func.sdc $(H2R_ROOT)/constraints/h2r_top/shift.sdc \
 	           $(SCRIPTS)/top_flow_exceptions.tcl \
-	  -- env H2R_ECO_ROUNDS=$(TOP_ECO_ROUNDS) H2R_ECO_HOLD_CORNER='fast slow' H2R_ECO_FANOUT=8 H2R_ECO_NO_SPLIT=1 \
+	  -- env H2R_ECO_ROUNDS=$(TOP_ECO_ROUNDS) H2R_ECO_HOLD_CORNER='fast slow' H2R_ECO_FANOUT=8 H2R_ECO_NO_SPLIT=1 H2R_ECO_ALLOW_CONGESTION=1 \
 	       H2R_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) H2R_ECO_CLOCK_FAR=$(TOP_ECO_CLOCK_FAR) \
 	       $(SCRIPTS)/eco_top.sh $(TOP_RESULTS) $(TOP_STAMPS)/route $(SCRIPTS)/eco.tcl \
 	       $(H2R_ROOT)/constraints/h2r_top/shift.sdc $(TOP_ORFS)

@@ -706,7 +706,14 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $rerouted nets to route again"
 
-global_route -end_incremental
+# With H2R_ECO_ALLOW_CONGESTION the incremental route goes on past
+# overflow and leaves it to the detailed router: the top's second hold
+# round stopped there with GRT-0116 on 22 nets (run 44).
+if { [info exists ::env(H2R_ECO_ALLOW_CONGESTION)] } {
+  global_route -end_incremental -allow_congestion
+} else {
+  global_route -end_incremental
+}
 if { $rerouted == 0 } {
   puts "eco: the repair changed no net"
   filler_placement $::env(FILL_CELLS)
