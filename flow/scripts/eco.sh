@@ -27,6 +27,11 @@ rm -f "$results/5_4_eco.odb" "$results/5_3_routed.spef"
   H2R_ECO_IN=5_3_routed.odb H2R_ECO_SPEF=5_3_routed.spef
 test -f "$results/5_3_routed.spef"
 
+# Setup, hold, slew and capacitance of a round's log line
+figures() {
+  sed -n "s/^eco: $1: setup \([-0-9.]*\) ns (TNS [-0-9.]*), hold \([-0-9.]*\) ns, slew \([0-9]*\), capacitance \([0-9]*\)\$/\1 \2 \3 \4/p" "$2" | head -1
+}
+
 # Each round repairs against the wires that the round before it routed
 rounds=${H2R_ECO_ROUNDS:-1}
 input=5_3_routed.odb
@@ -51,19 +56,26 @@ for round in $(seq 1 "$rounds"); do
     test -f "$results/$output"
     "$@" run RUN_SCRIPT="$(dirname "$eco_tcl")/eco_extract.tcl" RUN_LOG_NAME_STEM=5_4_eco_result_${round}_$step \
       H2R_ECO_IN=$output H2R_ECO_SPEF=5_4_eco_${round}_$step.spef H2R_ECO_LABEL="after ECO round $round ($step)"
-    # A round that leaves the worst setup or recovery slack worse than its
-    # input is not taken, and no further round runs: run 40's third round
-    # went from -0.345 to -0.746 ns.
+    # A round that loses more than 50 ps of setup, or any setup without
+    # closing hold, slew or capacitance misses, is not taken, and no further
+    # round runs: run 40's third round went from -0.345 to -0.746 ns. Run
+    # 44's second round lost 31 ps (-0.421 to -0.452 ns) and closed a hold
+    # miss of -0.070 ns and two pins over their capacitance limit.
     if [ "${step%%_*}" != hold ]; then
       logs=${results/\/results\//\/logs\/}
-      before=$(sed -n 's/^eco: routed ([a-z]*): setup \([-0-9.]*\) ns.*/\1/p' "$logs/5_4_eco_${round}_$step.log" | head -1)
-      after=$(sed -n 's/^eco: after ECO round [0-9]* ([a-z_]*): setup \([-0-9.]*\) ns.*/\1/p' "$logs/5_4_eco_result_${round}_$step.log" | head -1)
+      before=$(figures 'routed ([a-z]*)' "$logs/5_4_eco_${round}_$step.log")
+      after=$(figures 'after ECO round [0-9]* ([a-z_]*)' "$logs/5_4_eco_result_${round}_$step.log")
       if [ -z "$before" ] || [ -z "$after" ]; then
-        echo "eco.sh: no setup figure in the logs of round $round ($step)" >&2
+        echo "eco.sh: no figures in the logs of round $round ($step)" >&2
         exit 1
       fi
-      if awk -v b="$before" -v a="$after" 'BEGIN { exit !(a < b - 0.005) }'; then
-        echo "eco.sh: round $round ($step) left setup at $after ns against $before ns before it: its input is kept"
+      if ! awk -v b="$before" -v a="$after" 'BEGIN {
+             split(b, x, " "); split(a, y, " ")
+             closed = (x[2] < 0 && y[2] > x[2]) || y[3] < x[3] || y[4] < x[4]
+             exit !(y[1] < x[1] - 0.05 || (y[1] < x[1] - 0.005 && !closed)) }'; then
+        :
+      else
+        echo "eco.sh: round $round ($step) left setup, hold, slew and capacitance at $after against $before before it: its input is kept"
         break 2
       fi
     fi

@@ -560,8 +560,17 @@ if { $step ne "hold" } {
           set clocked 1
         }
       }
+      # A driver whose only load is an earlier round's slow-net buffer is
+      # slow from that buffer's input: another one in front of it stacked
+      # two sg13g2_buf_16 behind an o21ai_1 in run 44 (-0.452 ns).
+      set earlier 1
+      foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        if { ![string match h2r_slow_* [get_full_name [get_cells -of_objects $load]]] } {
+          set earlier 0
+        }
+      }
       set driver_name [get_full_name $driver]
-      if { !$clocked && $driver_name ni $slow_drivers && $driver_name ni $cap_pins
+      if { !$clocked && !$earlier && $driver_name ni $slow_drivers && $driver_name ni $cap_pins
            && ![string match sg13g2_buf_16 [get_property [get_cells -of_objects $driver] ref_name]] } {
         lappend slow_drivers $driver_name
       }
