@@ -102,6 +102,8 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 42  span, ECO (RCX)         -0.57    -1.29     -0.03     0        0       not read
 43  span, global route      -0.23    -1.15     +0.10     0        not run not read
 43  span, ECO (sign-off)    -0.09    -0.43     met       0        0       not read
+44  span, global route      -0.57    -5.69     +0.09     0        not run not read
+44  span, ECO (sign-off)    -0.42    -2.05     -0.07     0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -153,6 +155,12 @@ Run 43 keeps the echo lanes' update and clamp from that pass as well, and
 the ECO sizes every buffer that a round adds to at least ``sg13g2_buf_4``;
 its sign-off row was read while its slower checks still ran (record in
 ``43_span_kept_lane_update.rst``). No top has been built on it.
+
+Run 44 builds both levels again on a new machine, with the lanes' step
+registers one per lane, port registers kept on their clock leaf and SRAM
+outputs buffered at their pins; its span ECO kept round 1 over round 2,
+which had closed hold and capacitance (record in
+``44_span_lane_registers.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the
