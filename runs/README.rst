@@ -104,6 +104,9 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 43  span, ECO (sign-off)    -0.09    -0.43     met       0        0       not read
 44  span, global route      -0.57    -5.69     +0.09     0        not run not read
 44  span, ECO (sign-off)    -0.42    -2.05     -0.07     0        0       not read
+44  top, routed (sign-off)  +0.54    0.00      +0.08     0        0       59,431
+45  span, ECO (sign-off)    -0.26    -1.36     +0.10     0        0       not read
+45  top, ECO (stopped)      +0.56    0.00      -0.43     not read not run not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -161,6 +164,11 @@ registers one per lane, port registers kept on their clock leaf and SRAM
 outputs buffered at their pins; its span ECO kept round 1 over round 2,
 which had closed hold and capacitance (record in
 ``44_span_lane_registers.rst``).
+
+Run 45 takes run 44's routed span through the ECO of commit 28cf65e,
+whose three rounds leave setup (-0.257 ns) as the span's only miss; a top
+built on its views stopped in its ECO with congested route guides (record
+in ``45_span_eco_rounds.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the

@@ -35,15 +35,25 @@ of 14), mutants, coverage, the bench, crossings, routing, antennas, IR
 drop, power, the grid and port skew, and misses setup by 0.421 ns at 13
 endpoints (lane 1's sign-data update and clamp), hold by 0.070 ns at 2
 scan inputs, the capacitance limit at two pins (308.6 and 302.5 fF against
-300) and the clock-pin slew at two pins (190.1 ps against 150). Run 43's
-span was better in setup (-0.094 ns) and met hold, capacitance of cells
-and clock slew, but its build folder was lost with the machine; run 44 is
-the span of record because it is the only one built. Its ECO kept the
-first of two rounds, whose second had closed the hold and capacitance
-misses at 31 ps of setup; the ECO now takes such a round (commit 28cf65e),
-which has not yet been run through sign-off. Each miss stands in
-`signoff/pending` with its figure and cause, and the records are
-`runs/44_span_lane_registers.rst` and the runs table.
+300) and the clock-pin slew at two pins (190.1 ps against 150)
+(`runs/44_span_lane_registers.rst`). Its ECO kept the first of two rounds,
+although the second had closed the hold and capacitance misses at 31 ps of
+setup.
+
+**Span run 45** takes run 44's routed span through the ECO of commit
+28cf65e, which takes such a round and stacks no slow-net buffer on an
+earlier one. Its three rounds leave setup as the span's only miss: -0.257
+ns at 9 endpoints, on the same path inside lane 1, with hold (+0.100 ns),
+capacitance, clock slew and port skew met and the other 25 checks
+passing (`runs/45_span_eco_rounds.rst`). It is what the committed flow
+builds for the span, and `signoff/pending` holds its miss. The top built
+on run 45's views stopped in its ECO: the slow corner's hold session read
+-2.677 ns where run 44's read none, and the second round's hold buffers
+left route guides congested (`DRT-0352`). Until that is found, the chip of
+record is run 44 (both levels), whose span misses are listed above and in
+its record, and `make signoff` from this commit is expected to stop in the
+top's ECO. Run 43's span was better in setup (-0.094 ns) but its build
+folder was lost with the earlier machine.
 
 **RTL freeze** is declared at commit 31fb2a0. One RTL change was made since,
 for the setup miss of run 33: the precoder's multiplier registers its first
@@ -60,12 +70,12 @@ named above; the testbench of its top sign-off is that of commit 420929e.
 |---|---|---|---|
 | Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 44 |
 | Flat core utilization, routed | 52% to 53% | 52.2% | `make own-utilization`, run 44 |
-| Span, sign-off setup, slow corner, 5% OCV | >= 0 | -0.421 ns, 13 endpoints (lane 1's update and clamp); run 43: -0.094 ns | run 44 |
-| Span, sign-off hold / recovery | >= 0 | -0.070 ns at 2 scan inputs (fast corner) / pass | run 44 |
+| Span, sign-off setup, slow corner, 5% OCV | >= 0 | -0.421 ns, 13 endpoints (lane 1's update and clamp); run 45: -0.257 ns, 9 endpoints | runs 44 and 45 |
+| Span, sign-off hold / recovery | >= 0 | -0.070 ns at 2 scan inputs (fast corner) / pass; run 45: +0.100 ns / pass | runs 44 and 45 |
 | Span, DRC (kit deck) / LVS | clean | pass / pass | run 44 |
 | Span, kit's whole deck with the extra rules | clean | clean | runs 33 and 38 (4,948 s on run 38's GDS) |
-| Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / 190.1 ps at 2 pins | run 44 |
-| Span, slew / capacitance / fanout | Liberty and SDC limits | pass / 2 pins at 308.6 and 302.5 fF against 300 / pass | run 44 |
+| Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / 190.1 ps at 2 pins; run 45: pass / pass | runs 44 and 45 |
+| Span, slew / capacitance / fanout | Liberty and SDC limits | pass / 2 pins at 308.6 and 302.5 fF against 300 / pass; run 45: pass | runs 44 and 45 |
 | Span, port skew at port registers | <= 0.5 ns | pass; run 43: 0.532 ns | run 44 |
 | Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 44 |
 | Span, gate simulation from random starts | every run | 14 of 14 | run 44 |
