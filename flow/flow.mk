@@ -149,6 +149,18 @@ TOP_ECO_CLOCK_FAR  = 200
 # is split in the ECO; data nets run at 0.1 to 0.3 ns, and run 40's worst
 # path had one at 1.78 ns
 ECO_SLOW_NET = 0.8
+# Setup slack in ns up to which the span's ECO delays a capture register's
+# clock pin (flow/scripts/eco.tcl, useful skew): above the flow's setup
+# margin of 0.2 ns, so that the setup repair after it leaves those paths
+# alone
+SPAN_ECO_USEFUL_SKEW = 0.25
+# The top's inputs whose least input delay counts from the clock's edge at
+# the pad: delay cells behind each pad in the functional hold sessions
+# (flow/scripts/eco.tcl, hold trunks). At the fast corner they missed hold
+# by 0.9 to 1.7 ns before the ECO on run 45's views.
+TOP_ECO_HOLD_TRUNKS = adc_a_data[0] adc_a_data[1] adc_a_data[2] adc_a_data[3] adc_a_frame \
+                      adc_b_data[0] adc_b_data[1] adc_b_data[2] adc_b_data[3] adc_b_frame \
+                      ring_in_data ring_in_frame scan_in[0] scan_in[1]
 ECO_SCRIPTS = $(SCRIPTS)/eco.sh $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco_antenna.tcl \
               $(SCRIPTS)/eco_antenna.sh $(SCRIPTS)/rebuffer_chains.tcl
 
@@ -157,7 +169,8 @@ flow-span-eco: flow-span-route
 	  --outputs $(SPAN_RESULTS)/5_4_eco.odb \
 	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(ECO_SCRIPTS) $(SCRIPTS)/decaps.tcl \
 	           $(H2R_ROOT)/constraints/h2r_span/func.sdc \
-	  -- env H2R_ECO_ROUNDS=$(SPAN_ECO_ROUNDS) H2R_ECO_SLOW_NET=$(ECO_SLOW_NET) $(SCRIPTS)/eco.sh $(SPAN_RESULTS) $(SPAN_STAMPS)/route $(SCRIPTS)/eco.tcl \
+	  -- env H2R_ECO_ROUNDS=$(SPAN_ECO_ROUNDS) H2R_ECO_SLOW_NET=$(ECO_SLOW_NET) H2R_ECO_USEFUL_SKEW=$(SPAN_ECO_USEFUL_SKEW) \
+	       $(SCRIPTS)/eco.sh $(SPAN_RESULTS) $(SPAN_STAMPS)/route $(SCRIPTS)/eco.tcl \
 	       $(SPAN_ORFS) H2R_ECO_PORT_BUFFERS=bist_mode
 
 # The final netlist keeps the antenna diodes, whose pins the SPEF runs
@@ -272,6 +285,7 @@ flow-top-eco: flow-top-route
 	           $(H2R_ROOT)/constraints/h2r_top/func.sdc $(H2R_ROOT)/constraints/h2r_top/shift.sdc \
 	           $(SCRIPTS)/top_flow_exceptions.tcl \
 	  -- env H2R_ECO_ROUNDS=$(TOP_ECO_ROUNDS) H2R_ECO_HOLD_CORNER='fast slow' H2R_ECO_FANOUT=8 H2R_ECO_NO_SPLIT=1 H2R_ECO_ALLOW_CONGESTION=1 \
+	       H2R_ECO_HOLD_TRUNKS='$(TOP_ECO_HOLD_TRUNKS)' \
 	       H2R_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) H2R_ECO_CLOCK_FAR=$(TOP_ECO_CLOCK_FAR) \
 	       $(SCRIPTS)/eco_top.sh $(TOP_RESULTS) $(TOP_STAMPS)/route $(SCRIPTS)/eco.tcl \
 	       $(H2R_ROOT)/constraints/h2r_top/shift.sdc $(TOP_ORFS)

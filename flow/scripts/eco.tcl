@@ -377,6 +377,111 @@ dict for {name net} $slow_nets {
 }
 puts "eco: $split clock leaf nets split"
 
+# Useful skew
+# With H2R_ECO_USEFUL_SKEW (ns), a register whose data input misses setup
+# by less than that, and whose own outgoing paths have slack to give, gets
+# its clock pin one sg13g2_buf_1 later, again while the endpoint improves.
+# The span's last miss of run 45 (-0.257 ns at lane 1's tap_b_wdata[2],
+# 9 endpoints) had its capture clock 0.23 ns earlier than its launch clock,
+# 7.4 ns of slack on the paths that its registers launch and 0.46 ns or more
+# of hold at their inputs; every round that rebuilt the data path read 0.4
+# to 0.6 ns better before routing than after, where a buffer beside a clock
+# pin changes no long wire. Registers on port paths keep their clocks, and
+# hold is repaired after this, as in every round.
+if { [info exists ::env(H2R_ECO_USEFUL_SKEW)] } {
+  set skew_target $::env(H2R_ECO_USEFUL_SKEW)
+  regexp {_(\d+)_[a-z]+\.odb$} $::env(H2R_ECO_OUT) -> skew_round
+  set skewed 0
+  set skew_done [dict create]
+  set skew_stages [dict create]
+  proc h2r_launch_slack { clock_pin } {
+    set worst 1e30
+    foreach path_end [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1] {
+      set worst [expr { min($worst, [sta::time_sta_ui [$path_end slack]]) }]
+    }
+    return $worst
+  }
+  proc h2r_hold_slack { pin } {
+    set worst 1e30
+    foreach path_end [find_timing_paths -to $pin -path_delay min -group_path_count 1] {
+      set worst [expr { min($worst, [sta::time_sta_ui [$path_end slack]]) }]
+    }
+    return $worst
+  }
+  proc h2r_endpoint_slack { pin } {
+    set worst 1e30
+    foreach path_end [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+      set worst [expr { min($worst, [sta::time_sta_ui [$path_end slack]]) }]
+    }
+    return $worst
+  }
+  for { set step_count 0 } { $step_count < 400 } { incr step_count } {
+    # Path ends are freed by the next search: names first
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $skew_target -group_path_count 100 \
+                        -endpoint_path_count 1] {
+      lappend ends [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+    }
+    set chosen ""
+    foreach end $ends {
+      lassign $end name slack
+      if { ![dict exists $skew_done $name] } {
+        set chosen $name
+        break
+      }
+    }
+    if { $chosen eq "" } {
+      break
+    }
+    set pin [h2r_get_pin $chosen]
+    set cell [get_cells -quiet -of_objects $pin]
+    set clock_pin {}
+    if { [llength $cell] == 1 && [get_property $pin lib_pin_name] eq "D" } {
+      foreach cell_pin [get_pins -of_objects $cell] {
+        if { [get_property $cell_pin is_register_clock] } {
+          lappend clock_pin $cell_pin
+        }
+      }
+    }
+    if { [llength $clock_pin] != 1 || [dict exists $port_registers [get_full_name $cell]] } {
+      dict set skew_done $chosen "not a register's data input off the port paths"
+      continue
+    }
+    set launch [h2r_launch_slack $clock_pin]
+    if { $launch < $skew_target + 0.3 } {
+      dict set skew_done $chosen [format "launch slack %.3f ns" $launch]
+      continue
+    }
+    # Each stage takes hold from the register's data input, and the hold
+    # repair then puts delay on that input, which its setup path may share:
+    # in run 46's first trial, u_hist.bist_mismatch took eight stages, its hold
+    # repair of the next round two sg13g2_dlygate4sd3_1 on its setup path,
+    # which routed at -0.125 ns. A register gets a stage only while its data
+    # input keeps 0.1 ns of hold beyond the flow's margin, and four at most
+    # in a round.
+    set hold_in [h2r_hold_slack $pin]
+    set register [get_full_name $cell]
+    set stages [expr { [dict exists $skew_stages $register] ? [dict get $skew_stages $register] : 0 }]
+    if { $hold_in < $::env(HOLD_SLACK_MARGIN) + 0.1 || $stages >= 4 } {
+      dict set skew_done $chosen [format "hold %.3f ns, %d stages" $hold_in $stages]
+      continue
+    }
+    dict set skew_stages $register [expr { $stages + 1 }]
+    set inst [sta::sta_to_db_inst $cell]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clock_pin \
+      -buffer_name h2r_skew_${skew_round}_$skewed -net_name h2r_skew_${skew_round}_${skewed}_net]
+    [sta::sta_to_db_inst $buffer] setLocation {*}[$inst getLocation]
+    incr skewed
+    set after [h2r_endpoint_slack $pin]
+    if { $after <= $slack } {
+      dict set skew_done $chosen [format "no gain (%.3f to %.3f ns)" $slack $after]
+    }
+  }
+  dict for {name reason} $skew_done {
+    puts "eco: useful skew left $name: $reason"
+  }
+  puts "eco: $skewed clock pins delayed by one sg13g2_buf_1 each for useful skew"
+}
 
 }
 
@@ -616,6 +721,10 @@ if { $step ne "hold" } {
     if { [dict exists $insts_before [$inst getName]] } {
       continue
     }
+    # The useful-skew stages keep the size that their delay was judged at
+    if { [string match h2r_skew_* [$inst getName]] } {
+      continue
+    }
     if { [regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive] && $drive < 4 } {
       replace_cell [get_cells [$inst getName]] sg13g2_buf_4
       incr upsized
@@ -630,6 +739,23 @@ if { $step ne "hold" } {
 # constant in the flow's mode, was never repaired (-4.9 ns at 440 endpoints
 # in shift, run 33). Delay cells go between its pad and its buffer tree,
 # one at a time, while the worst hold slack improves.
+# Each port is judged by the worst hold slack of its own paths. With the
+# worst of the design, only the first port listed got delay cells; the
+# top's converter, ring and scan inputs missed hold by 0.9 to 1.7 ns at
+# the fast corner, which the hold repair closed with 1,238 buffers on run
+# 44's views and did not close on run 45's (-1.327 ns left at
+# u_adc_b.frame_in_q after 159 endpoints).
+proc h2r_port_hold { name } {
+  set port [get_ports -quiet $name]
+  if { [llength $port] != 1 } {
+    set port [get_ports [string map {[ \\[ ] \\]} $name]]
+  }
+  set worst 1e30
+  foreach path_end [find_timing_paths -from $port -path_delay min -group_path_count 1] {
+    set worst [expr { min($worst, [sta::time_sta_ui [$path_end slack]]) }]
+  }
+  return $worst
+}
 if { $step ne "main" && [info exists ::env(H2R_ECO_HOLD_TRUNKS)] } {
   foreach name $::env(H2R_ECO_HOLD_TRUNKS) {
     set port [$block findBTerm $name]
@@ -651,12 +777,13 @@ if { $step ne "main" && [info exists ::env(H2R_ECO_HOLD_TRUNKS)] } {
         lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
-    set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set worst [h2r_port_hold $name]
     set stages 0
-    while { $worst < 0 && $stages < 20 } {
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $loads] \
-        -buffer_name h2r_${name}_delay_$stages -net_name h2r_${name}_delay_net_$stages
-      set next [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    while { $worst < $::env(HOLD_SLACK_MARGIN) && $stages < 20 } {
+      set cell_name [string map {[ _ ] _} $name]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [lmap load $loads { h2r_get_pin $load }] \
+        -buffer_name h2r_${cell_name}_delay_$stages -net_name h2r_${cell_name}_delay_net_$stages
+      set next [h2r_port_hold $name]
       incr stages
       if { $next <= $worst } {
         break
