@@ -88,3 +88,90 @@ routing. Both routed within 0.03 ns of their estimate, against 0.4 to 0.6
 ns in runs 44 and 45. The final span has 135 skew stages. Round 1's hold
 miss was a scan data input (``g_lane[1].u_lane.addr_3[1]``, -0.10 ns at
 the fast corner) behind a clock leaf that the round had split.
+
+5. Span sign-off
+================
+
+``signoff run signoff/h2r_span.toml -j 6 --record`` on run 46 took 41
+minutes (with the top's flow beside it) and gave **SIGNOFF PASS**: 28
+checks passed, and frozen, rebuilt, levels, goals, faults and record were
+not applicable (record is renewed by ``--record``).
+
+=============== =========================== ===========================
+Item            Run 45                      Run 46
+=============== =========================== ===========================
+Setup           -0.257 ns, 9 endpoints      +0.227 ns (func, slow)
+Hold            +0.100 ns                   +0.014 ns
+Capacitance     met                         met
+Clock pin slew  met                         met
+Port skew       met                         met
+DRC / LVS       pass / pass                 pass (3 of 3) / pass (12 of 12)
+Gate simulation 14 of 14                    14 of 14
+=============== =========================== ===========================
+
+The setup figure is the worst of every mode and corner; the functional
+mode's slow corner holds it. The hold figure, 14 ps, is thin: it is the
+ECO's second round's (+0.014 ns in its own extraction), and sign-off's
+extraction gave the same.
+
+6. Top
+======
+
+The top was built from synthesis on run 46's views: synthesis to
+detailed route took 7 minutes, and the whole stage to the filled GDS 34
+minutes, most of it the ECO below.
+
+==================== ========== ========= ============ ======= =====================
+Session              Setup (ns) Hold (ns) Cells added  Routed  Note
+==================== ========== ========= ============ ======= =====================
+Round 1, main        +0.538     (both)    35           13 nets setup from -0.076
+Round 1, hold, fast  +5.176     +0.081    1,135        408     trunks, 5 to 9 cells a pad
+Round 1, hold, slow  +0.539     +0.323    0            0       nothing to repair
+Round 2, main        +0.540     (both)    55           2 nets
+Round 2, hold, fast  +5.176     +0.092    0            0       nothing to repair
+Round 2, hold, slow  +0.540     +0.324    0            0       nothing to repair
+Shift, hold, fast    +13.679    +0.084    542          80      scan_en trunk, 5 cells
+Shift, hold, slow    +11.618    +0.288    0            0       nothing to repair
+==================== ========== ========= ============ ======= =====================
+
+Hold in the sessions with both corners loaded reads -1.7 to -3.6 ns, the
+known effect of the DAC clocks' latency with two corners in one session;
+the one-corner sessions are the ones that repair. Setup is at the slow
+corner, hold at the session's corner before its repair (after it for the
+rows that repaired), both against the flow's constraints with the spans'
+hold uncertainty of 0.18 ns.
+
+``signoff run signoff/h2r_top.toml -j 8 --record`` took 38 minutes and
+gave **SIGNOFF PASS**: 30 checks passed, among them levels (the span's
+report reads PASS), goals (die area 8,267,508 um2), slack (setup +0.510
+ns at ``u_span_a/reg_ack`` to ``u_ring_if.response_rdata[27]``, hold
++0.085 ns at the fast corner at a scan data input of ``u_ring_if``), DRC
+with the density rules, LVS (24 of 24), gate simulation (24 of 24),
+mutants (86.7%, control 90%) and IR drop (0.80%). Frozen, rebuilt,
+faults and record were not applicable.
+
+7. Own checks
+=============
+
+================================= ======================================================
+Check                             Run 46
+================================= ======================================================
+Flat timing (``own-flat-timing``) pass: setup +0.227 ns and hold +0.014 ns (inside the
+                                  span); across a span's edge setup +0.381 ns and hold
+                                  +0.195 ns (run 44: -0.041 ns); 9 sessions, 142 s
+Utilization (``own-utilization``) pass, 52.3%
+Clock gates                       pass, 98.6% of flops
+Reset X check                     pass
+Scan shift and capture            pass, 3 chains
+Power ratios                      fail: one span 51.3% against 45%, idle 6.0%; full load
+                                  62.62 mW of standard cells (1,029 s)
+Strict antenna deck               fail: 21 nets (186 markers), worst 273.6 at
+                                  ``B_BIST_ADDR<7>`` of lane 0's tap SRAM, 8 nets at or
+                                  below 220 (2,750 s)
+Hand-off views (``make handoff``) pass, 21 views, each from run 46
+================================= ======================================================
+
+Flat timing warns, in every session, that the top's SPEF names the bond
+pad cells (``IO_BOND_*``), which the top's netlist does not hold; no net
+was left without parasitics. The one-span power and the strict antenna
+copy stay open (``signoff/pending``); neither was worked on in this run.

@@ -107,6 +107,9 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 44  top, routed (sign-off)  +0.54    0.00      +0.08     0        0       59,431
 45  span, ECO (sign-off)    -0.26    -1.36     +0.10     0        0       not read
 45  top, ECO (stopped)      +0.56    0.00      -0.43     not read not run not read
+46  span, ECO round 1 (RCX) +0.17    0.00      -0.10     0        0       not read
+46  span, ECO (sign-off)    +0.23    0.00      +0.01     0        0       not read
+46  top, routed (sign-off)  +0.51    0.00      +0.08     0        0       59,828
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -169,6 +172,12 @@ Run 45 takes run 44's routed span through the ECO of commit 28cf65e,
 whose three rounds leave setup (-0.257 ns) as the span's only miss; a top
 built on its views stopped in its ECO with congested route guides (record
 in ``45_span_eco_rounds.rst``).
+
+Run 46 takes run 44's routed span through the ECO of commit fcfb073, whose
+useful skew at capture registers closes the span's setup, and builds the
+top on its views from synthesis on: both levels give SIGNOFF PASS (record
+in ``46_span_useful_skew.rst``). Its ECO rows are the ECO's own extraction
+(RCX) and sign-off's.
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the

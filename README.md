@@ -11,49 +11,41 @@ a Tomlinson-Harashima precoder. The chip has 55 pads and ten two-port SRAMs;
 the span partition `h2r_span` is hardened once and placed twice in the top
 `h2r_top`.
 
-![The routed chip, run 44: both spans (SRAMs in yellow), the centre channel, the AFE strips and the pad ring](runs/h2r_top_routed.png)
+![The routed chip, run 46: both spans (SRAMs in yellow), the centre channel, the AFE strips and the pad ring](runs/h2r_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. Both levels were last built from
-synthesis to GDS in run 44 (span stages to global route from commit
-380d7e2, the span's ECO from b242eed, the top from 7637c97), on the outline
-of RTL freeze: a die of 2,686 by 3,078 um (8,267,508 um2, within the
-specification's goal of 8.27e6) derived in section 7.2 of the
-specification, with the span column of 882.72 by 2,324.70 um.
+Both levels pass the sign-off command: **SIGNOFF PASS** on `h2r_span`
+and on `h2r_top` in run 46. The chip is still **not signed off** as a
+whole, because two of the project's own checks fail: the one-span power
+ratio (51.3% against 45%) and the strict copy of the kit's antenna deck
+(21 nets over the ratio of 200, worst 273.6 at an SRAM BIST address pin). Release 1.0 has not been made.
 
-The top of run 44 passes every check of its own: setup (+0.542 ns) and hold
-(+0.082 ns) in every mode and corner, clock slew and port skew, slew and
-capacitance at the board loads, routing with every signal at or below
-Metal5, the kit's DRC with its density rules, LVS, equivalence, rtl, gate
-simulation (24 of 24 runs), IR drop, the die-area goal and the mutant bar
-(26 of 30, 86.7%). Its levels check stays open, because the span's run is
-not PASS.
+Run 46 is run 44's routed span (span stages to detailed route from commit
+380d7e2, which the stages of this commit reproduce unchanged) through the
+ECO of commit fcfb073, and the top built from synthesis on its views with
+commit fcfb073's flow. The outline is that of RTL freeze: a die of 2,686
+by 3,078 um (8,267,508 um2, within the specification's goal of 8.27e6)
+derived in section 7.2 of the specification, with the span column of
+882.72 by 2,324.70 um.
 
-The span of run 44 passes DRC, LVS, rtl, equivalence, gate simulation (14
-of 14), mutants, coverage, the bench, crossings, routing, antennas, IR
-drop, power, the grid and port skew, and misses setup by 0.421 ns at 13
-endpoints (lane 1's sign-data update and clamp), hold by 0.070 ns at 2
-scan inputs, the capacitance limit at two pins (308.6 and 302.5 fF against
-300) and the clock-pin slew at two pins (190.1 ps against 150)
-(`runs/44_span_lane_registers.rst`). Its ECO kept the first of two rounds,
-although the second had closed the hold and capacitance misses at 31 ps of
-setup.
+The span's ECO now delays the clock pin of a capture register whose
+input misses setup, one `sg13g2_buf_1` at a time, bounded by the
+register's own launched slack, its input hold and four stages a round
+(useful skew, 135 stages in all). Run 45's last miss had its capture
+clock 0.23 ns earlier than its launch clock with 7.4 ns of slack behind
+the capture register, and every ECO round that rebuilt the data path had
+routed 0.4 to 0.6 ns worse than its estimate; the skew rounds routed
+within 0.03 ns of theirs. Span setup went from -0.257 ns (run 45) to
++0.227 ns, hold is +0.014 ns (`runs/46_span_useful_skew.rst`).
 
-**Span run 45** takes run 44's routed span through the ECO of commit
-28cf65e, which takes such a round and stacks no slow-net buffer on an
-earlier one. Its three rounds leave setup as the span's only miss: -0.257
-ns at 9 endpoints, on the same path inside lane 1, with hold (+0.100 ns),
-capacitance, clock slew and port skew met and the other 25 checks
-passing (`runs/45_span_eco_rounds.rst`). It is what the committed flow
-builds for the span, and `signoff/pending` holds its miss. The top built
-on run 45's views stopped in its ECO: the slow corner's hold session read
--2.677 ns where run 44's read none, and the second round's hold buffers
-left route guides congested (`DRT-0352`). Until that is found, the chip of
-record is run 44 (both levels), whose span misses are listed above and in
-its record, and `make signoff` from this commit is expected to stop in the
-top's ECO. Run 43's span was better in setup (-0.094 ns) but its build
-folder was lost with the earlier machine.
+The top's ECO puts delay cells behind each converter, ring and scan input
+pad, judged port by port, which closed its fast-corner hold where run
+45's top had stopped, and repairs hold into the spans with 0.13 ns more
+clock uncertainty at their clock pins. Flat timing's worst hold across a
+span's edge went from -0.041 ns at span B's ADC input (run 44) to +0.195
+ns at span A's (run 46). The chip's hand-off views of run 46 were built
+and checked (`make handoff`, 21 views).
 
 **RTL freeze** is declared at commit 31fb2a0. One RTL change was made since,
 for the setup miss of run 33: the precoder's multiplier registers its first
@@ -63,46 +55,46 @@ for the one-span power were tried on a copy of the RTL (power document) and
 are not in it.
 
 The table gives the specification's targets against what was measured,
-with the run that measured each figure. Run 44 was built from the commits
-named above; the testbench of its top sign-off is that of commit 420929e.
+with the run that measured each figure. Run 46 was built from the commits
+named above; the testbenches are those of commit 420929e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 44 |
-| Flat core utilization, routed | 52% to 53% | 52.2% | `make own-utilization`, run 44 |
-| Span, sign-off setup, slow corner, 5% OCV | >= 0 | -0.421 ns, 13 endpoints (lane 1's update and clamp); run 45: -0.257 ns, 9 endpoints | runs 44 and 45 |
-| Span, sign-off hold / recovery | >= 0 | -0.070 ns at 2 scan inputs (fast corner) / pass; run 45: +0.100 ns / pass | runs 44 and 45 |
-| Span, DRC (kit deck) / LVS | clean | pass / pass | run 44 |
+| Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 46 |
+| Flat core utilization, routed | 52% to 53% | 52.3% | `make own-utilization`, run 46 |
+| Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.227 ns (func, slow corner); run 45: -0.257 ns | run 46 |
+| Span, sign-off hold / recovery | >= 0 | +0.014 ns / pass | run 46 |
+| Span, DRC (kit deck) / LVS | clean | pass / pass | run 46 |
 | Span, kit's whole deck with the extra rules | clean | clean | runs 33 and 38 (4,948 s on run 38's GDS) |
-| Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / 190.1 ps at 2 pins; run 45: pass / pass | runs 44 and 45 |
-| Span, slew / capacitance / fanout | Liberty and SDC limits | pass / 2 pins at 308.6 and 302.5 fF against 300 / pass; run 45: pass | runs 44 and 45 |
-| Span, port skew at port registers | <= 0.5 ns | pass; run 43: 0.532 ns | run 44 |
-| Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 44 |
-| Span, gate simulation from random starts | every run | 14 of 14 | run 44 |
-| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.542 ns / +0.082 ns | run 44 |
-| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 44 |
-| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 44 |
-| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 44 |
-| Top, LVS / antennas | clean | pass (24 items) / pass | run 44 |
-| Chip GDS, strict antenna deck | <= 200 | 20 nets, 18 of them at SRAM BIST and data pins inside the spans (worst 273.6), a top hold buffer at 240.0 and a span hold buffer at 202.5; the kit's deck and sign-off mark none | `make own-antenna`, run 44 (2,555 s) |
-| Top, DRC (kit deck) | clean | pass, density rules included (369 recommended Pad.fR markers inside the pad cells not counted) | run 44 |
-| Top, gate simulation from random starts | every run | 24 of 24 | run 44 |
-| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 44 |
+| Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / pass | run 46 |
+| Span, slew / capacitance / fanout | Liberty and SDC limits | pass | run 46 |
+| Span, port skew at port registers | <= 0.5 ns | pass | run 46 |
+| Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 46 (route of run 44) |
+| Span, gate simulation from random starts | every run | 14 of 14 | run 46 |
+| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.510 ns / +0.085 ns | run 46 |
+| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 46 |
+| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 46 |
+| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 46 |
+| Top, LVS / antennas | clean | pass (24 items) / pass | run 46 |
+| Chip GDS, strict antenna deck | <= 200 | 21 nets, 20 of them inside the spans (ten a span: nine at SRAM BIST address and mask pins, one at an SRAM data pin, worst 273.6, and an ECO buffer's net at 200.7) and a top hold buffer at 240.0; 8 nets at or below 220; the kit's deck and sign-off mark none | `make own-antenna`, run 46 |
+| Top, DRC (kit deck) | clean | pass, density rules included | run 46 |
+| Top, gate simulation from random starts | every run | 24 of 24 | run 46 |
+| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 46 |
 | Testbench time | 40 s | 57 s (the chip's twelve, with the span's run beside them), 44 s (the span's seven) | `signoff run --only bench`, commit 420929e |
-| Coverage, lines / branches (chip; span) | 90% / 90% | pass; pass | run 44 |
-| Mutants, all / control (chip draw) | 85% / 70% | 86.7% / 90% | run 44 |
-| Mutants, all / control (span draw) | 85% / 70% | 86.7% / 75% | run 44 |
+| Coverage, lines / branches (chip; span) | 90% / 90% | pass; pass | run 46 |
+| Mutants, all / control (chip draw) | 85% / 70% | 86.7% / 90% | run 46 |
+| Mutants, all / control (span draw) | 85% / 70% | 86.7% / 75% | run 46 |
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 | `test=workload` |
 | Decision interval, full load | <= 224.5 cycles | 224.0 | `test=workload` |
 | ADC to other span's DAC latency, store centered | <= 40 symbols | 30.98 | `test=data` |
 | Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,667 to 15,670 triplets, exact, 438 to 478 rms | `make long-data` (outside CI) |
-| Idle power ratio | <= 15% | 6.1% | `make own-power-ratio`, run 44 |
-| One-span power ratio | <= 45% | 51.3% (full load in the data run's training, 62.23 mW of standard cells) | `make own-power-ratio`, run 44 |
-| Static IR drop | <= 2% | pass at both levels | sign-off `ir`, run 44 |
-| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, run 44 |
-| Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, run 44 |
-| Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck`, run 44 |
-| Flat timing, both levels in one STA | met | setup -0.421 ns and hold -0.070 ns inside the span (its own misses); hold -0.041 ns across span B's ADC input at the slow corner; setup across the edges +0.412 ns | `make own-flat-timing`, run 44 |
+| Idle power ratio | <= 15% | 6.0% | `make own-power-ratio`, run 46 |
+| One-span power ratio | <= 45% | 51.3% (full load in the data run's training, 62.62 mW of standard cells) | `make own-power-ratio`, run 46 |
+| Static IR drop | <= 2% | pass at both levels | sign-off `ir`, run 46 |
+| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, run 46 |
+| Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, run 46 |
+| Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck`, run 46 |
+| Flat timing, both levels in one STA | met | setup +0.227 ns and hold +0.014 ns (inside the span); across the edges setup +0.381 ns and hold +0.195 ns | `make own-flat-timing`, run 46 |
 
 ## Sign-off and the project's own checks
 
