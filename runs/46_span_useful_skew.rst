@@ -175,3 +175,14 @@ Flat timing warns, in every session, that the top's SPEF names the bond
 pad cells (``IO_BOND_*``), which the top's netlist does not hold; no net
 was left without parasitics. The one-span power and the strict antenna
 copy stay open (``signoff/pending``); neither was worked on in this run.
+
+The strict copy's worst net was read once more with the router's own
+check (``check_antennas -verbose`` on the span's final database): the net
+into ``B_BIST_ADDR[7]`` of lane 0's tap SRAM reads a Metal4 partial ratio
+of 184.7 and a cumulative ratio of 192.1 against 200, from the SRAM LEF's
+gate area of 0.20085 um2, where the copy reads 273.6 on the GDS. Either
+the copy finds less gate behind that pin (about 0.14 um2, if both read the
+same metal) or more metal; the two were not separated. The router's
+antenna repair, which works to the LEF's figures, had 4% of margin there.
+A repair with a ratio margin of about 30% on the nets into SRAM inputs
+would answer it; it was not tried.
