@@ -252,40 +252,25 @@ The testbench runs this sequence in its ``bist`` test.
 10. Open Items
 ==============
 
-This section lists the open items of the current run, span run 33 and top
-run 35. Each item but the last is a row of ``signoff/pending``, which holds
-its figure and cause. The die-area goal has not yet been judged by a
-sign-off run, and its figure is the die of run 35.
+This section lists the open items of the current run, span and top run
+46. Both levels give SIGNOFF PASS in that run; the items below are the
+project's own checks that fail, each a row of ``signoff/pending`` with its
+figure and cause.
 
 The following table gives the open items.
 
 =========================== ======================= ====================== ===========
 Item                        Limit                   Measured               Run
 =========================== ======================= ====================== ===========
-Span setup, slow corner     >= 0 ns                 -0.437 ns, 13 of       span 33
-                                                    11,578 endpoints
-Span capacitance            300 fF                  308.7 fF at one pin    span 33
-                                                    (u_echo_ctrl.lane_x)
-Top clock pin slew, typical <= 150 ps               460 ps at two          top 35
-                                                    converter registers
-Top mutants, all            85%                     80%                    RTL
-Top routing top layer       Metal5                  TopMetal2 at the 37    top 30
-                                                    signal bond pads
-Top levels                  span signed off         span open              top 35
-Top DRC, GatPoly density    15%                     13.6%                  top 35
-Top DRC, Activ windows      25%                     18.4 to 24.7% in six   top 35
-                                                    800 um windows
-Flat core utilization       52%                     40.5%                  span 33,
-                                                                           top 35
-One-span power ratio        <= 45% of full load     52.7%                  span 33,
-                                                                           top 35
-Flat setup, both levels     >= 0 ns                 -0.496 ns              span 33,
-                                                                           top 35
-Die area goal               <= 8.27e6 um2           10.09e6 um2            top 35
+One-span power ratio        <= 45% of full load     51.3% (idle 6.0%)      span and
+                                                                           top 46
+Strict antenna copy of the  ratio <= 200            21 nets, worst 273.6   top 46
+kit's deck, chip GDS                                at an SRAM BIST
+                                                    address pin
 =========================== ======================= ====================== ===========
 
-The flat timing of runs 33 and 35 found 67 pad nets without parasitics in
-the top's SPEF, so the pad-side wires of those nets are not in the flat
-setup figure or in the handed-off top SPEF. The chip is not signed off
-until ``signoff run`` gives SIGNOFF PASS at both levels and the project's
-own checks pass.
+The strict antenna copy marks nets that the kit's deck and sign-off pass.
+Twenty of the 21 nets lie inside the spans, eighteen of them at SRAM
+inputs, where the router's own check, working to the SRAM LEF's gate
+areas, reads the worst at a ratio of 192.1 against 200. The chip is not
+signed off until the project's own checks pass as well.

@@ -76,7 +76,7 @@ named above; the testbenches are those of commit 420929e.
 | Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 46 |
 | Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 46 |
 | Top, LVS / antennas | clean | pass (24 items) / pass | run 46 |
-| Chip GDS, strict antenna deck | <= 200 | 21 nets, 20 of them inside the spans (ten a span: nine at SRAM BIST address and mask pins, one at an SRAM data pin, worst 273.6, and an ECO buffer's net at 200.7) and a top hold buffer at 240.0; 8 nets at or below 220; the kit's deck and sign-off mark none | `make own-antenna`, run 46 |
+| Chip GDS, strict antenna deck | <= 200 | 21 nets, 20 of them inside the spans (ten a span: eight at SRAM BIST address and mask pins and one at an SRAM data pin, worst 273.6, and an ECO buffer's net at 200.7) and a top hold buffer at 240.0; 8 nets at or below 220; the kit's deck and sign-off mark none | `make own-antenna`, run 46 |
 | Top, DRC (kit deck) | clean | pass, density rules included | run 46 |
 | Top, gate simulation from random starts | every run | 24 of 24 | run 46 |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | run 46 |
