@@ -85,7 +85,11 @@ ECO round 3       nothing to repair
 Round 1 added 1,832 cells and routed 1,052 nets again, and read +0.197 ns
 before routing; round 2 added 151 cells and read +0.166 ns before
 routing. Both routed within 0.03 ns of their estimate, against 0.4 to 0.6
-ns in runs 44 and 45. The final span has 135 skew stages. Round 1's hold
+ns in runs 44 and 45. The final span has 135 skew stages on the clock
+pins of 49 registers: 20 in the echo lanes' update (``g_lane[*].u_lane``),
+8 in the precoder, 6 each in the echo control and timing recovery, 3 in
+the FFE, 2 each in the elastic store and the rate converter, and one each
+in a tap SRAM's BIST compare and the history's. Round 1's hold
 miss was a scan data input (``g_lane[1].u_lane.addr_3[1]``, -0.10 ns at
 the fast corner) behind a clock leaf that the round had split.
 
