@@ -114,7 +114,23 @@ Gate simulation 14 of 14                    14 of 14
 =============== =========================== ===========================
 
 The setup figure is the worst of every mode and corner; the functional
-mode's slow corner holds it. The hold figure, 14 ps, is thin: it is the
+mode's slow corner holds it. The worst setup path is no longer lane 1's
+clamp: it is the Viterbi decoder's clock-gate enable, abridged here from
+sign-off's report (func, slow corner, times in ns)::
+
+    u_viterbi.pair_one[1]/CLK            2.809  (launch clock, behind two gates)
+    u_viterbi.pair_one[1]/Q              3.216
+    ... 43 cells, two sg13g2_buf_8/16 fanout buffers at 5.9 to 6.1 ns
+    _54753_/Y (sg13g2_nand4_1)           9.734  (32.4 fF, 0.54 ns)
+    _58999_/GATE (sg13g2_slgcp_1)       10.195  data arrival
+    _58999_/CLK                         10.688  (capture clock 2.058 ns
+                                                 after the edge)
+    uncertainty -0.260, CRPR +0.143, gating setup -0.149
+    slack                               +0.227
+
+The worst hold path is a scan data input at the fast corner,
+``u_hist.a_rdata[18]`` to ``u_echo_ctrl.hist_x[6]/SCD``, +0.014 ns, with
+no cell between the two registers. The hold figure, 14 ps, is thin: it is the
 ECO's second round's (+0.014 ns in its own extraction), and sign-off's
 extraction gave the same.
 
