@@ -67,7 +67,8 @@ TOP_PLANS       = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py top_pla
 # h2r_span
 # ----------------------------------------------------------------------------
 .PHONY: flow-span-synth flow-span-plan flow-span-floorplan flow-span-gpl flow-span-place
-.PHONY: flow-span-cts flow-span-grt flow-span-route flow-span-eco flow-span-final span-abstract
+.PHONY: flow-span-cts flow-span-grt flow-span-route flow-span-eco flow-span-antenna flow-span-antenna-eco
+.PHONY: flow-span-final span-abstract
 
 flow-span-synth:
 	$(STAGE) --stamp $(SPAN_STAMPS)/synth --outputs $(SPAN_RESULTS)/1_synth.odb \
@@ -178,8 +179,36 @@ flow-span-eco: flow-span-route
 FINAL_NETLIST     = $(SCRIPTS)/final_netlist.tcl
 FINAL_NETLIST_RUN = run RUN_SCRIPT=$(FINAL_NETLIST) RUN_LOG_NAME_STEM=6_final_netlist
 
-flow-span-final: flow-span-eco
-	$(STAGE) --stamp $(SPAN_STAMPS)/final --after $(SPAN_STAMPS)/eco \
+# Antenna diodes where the router's cumulative ratio is above a share of
+# the limit (flow/scripts/antenna_margin.tcl): the strict copy of the kit's
+# deck read up to 1.46 times the router's ratio at SRAM inputs and 1.006
+# times at standard cells on chip run 46
+ANTENNA_MACRO_SHARE = 0.60
+ANTENNA_CELL_SHARE  = 0.90
+ANTENNA_SCRIPTS     = $(SCRIPTS)/antenna_margin.sh $(SCRIPTS)/antenna_margin.tcl $(SCRIPTS)/eco_extract.tcl \
+                      $(SCRIPTS)/decaps.tcl
+ANTENNA_ENV         = H2R_ANTENNA_MACRO_SHARE=$(ANTENNA_MACRO_SHARE) H2R_ANTENNA_CELL_SHARE=$(ANTENNA_CELL_SHARE)
+
+flow-span-antenna: flow-span-eco
+	$(STAGE) --stamp $(SPAN_STAMPS)/antenna --after $(SPAN_STAMPS)/eco \
+	  --outputs $(SPAN_RESULTS)/5_5_antenna.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(ANTENNA_SCRIPTS) \
+	           $(H2R_ROOT)/constraints/h2r_span/func.sdc \
+	  -- env $(ANTENNA_ENV) $(SCRIPTS)/antenna_margin.sh $(SPAN_RESULTS) $(SPAN_ORFS)
+
+# One more ECO round when the diodes' routes missed a limit
+ANTENNA_ECO_SCRIPTS = $(SCRIPTS)/antenna_eco.sh $(ANTENNA_SCRIPTS) $(ECO_SCRIPTS)
+
+flow-span-antenna-eco: flow-span-antenna
+	$(STAGE) --stamp $(SPAN_STAMPS)/antenna_eco --after $(SPAN_STAMPS)/antenna \
+	  --outputs $(SPAN_RESULTS)/5_6_antenna_eco.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(ANTENNA_ECO_SCRIPTS) \
+	           $(H2R_ROOT)/constraints/h2r_span/func.sdc \
+	  -- env $(ANTENNA_ENV) H2R_ECO_SLOW_NET=$(ECO_SLOW_NET) H2R_ECO_USEFUL_SKEW=$(SPAN_ECO_USEFUL_SKEW) \
+	       $(SCRIPTS)/antenna_eco.sh $(SPAN_RESULTS) $(SCRIPTS)/eco.tcl $(SPAN_ORFS) H2R_ECO_PORT_BUFFERS=bist_mode
+
+flow-span-final: flow-span-antenna-eco
+	$(STAGE) --stamp $(SPAN_STAMPS)/final --after $(SPAN_STAMPS)/antenna_eco \
 	  --outputs $(SPAN_RESULTS)/6_final.odb $(SPAN_RESULTS)/6_final.gds $(SPAN_RESULTS)/6_final.v \
 	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(FINAL_NETLIST) \
 	  -- $(SPAN_ORFS) do-finish do-gds $(FINAL_NETLIST_RUN)
@@ -204,7 +233,7 @@ span-abstract: flow-span-$(SPAN_VIEW_AFTER)
 # h2r_top
 # ----------------------------------------------------------------------------
 .PHONY: flow-top-synth flow-top-plan flow-top-floorplan flow-top-gpl flow-top-place
-.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-eco flow-top-final top-seal top-fill
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-eco flow-top-antenna flow-top-final top-seal top-fill
 
 # SPAN_AS_BUILT=1 takes the span's views as they are, without bringing the
 # span up to date first
@@ -290,8 +319,17 @@ flow-top-eco: flow-top-route
 	       $(SCRIPTS)/eco_top.sh $(TOP_RESULTS) $(TOP_STAMPS)/route $(SCRIPTS)/eco.tcl \
 	       $(H2R_ROOT)/constraints/h2r_top/shift.sdc $(TOP_ORFS)
 
-flow-top-final: flow-top-eco top-seal
-	$(STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/eco $(TOP_STAMPS)/seal \
+# The same at the top, where each gate that a span output drives also gets
+# a diode beside it, the ECO's hold buffers too
+flow-top-antenna: flow-top-eco
+	$(STAGE) --stamp $(TOP_STAMPS)/antenna --after $(TOP_STAMPS)/eco \
+	  --outputs $(TOP_RESULTS)/5_5_antenna.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(ANTENNA_SCRIPTS) \
+	           $(H2R_ROOT)/constraints/h2r_top/func.sdc \
+	  -- env $(ANTENNA_ENV) H2R_ANTENNA_BLOCK=h2r_span $(SCRIPTS)/antenna_margin.sh $(TOP_RESULTS) $(TOP_ORFS)
+
+flow-top-final: flow-top-antenna top-seal
+	$(STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/antenna $(TOP_STAMPS)/seal \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(SPAN_RESULTS)/6_final.gds $(FINAL_NETLIST) \
 	  -- $(TOP_ORFS) SEAL_GDS=$(TOP_SEAL) do-finish do-gds $(FINAL_NETLIST_RUN)
