@@ -252,10 +252,10 @@ The testbench runs this sequence in its ``bist`` test.
 10. Open Items
 ==============
 
-This section lists the open items of the current run, span and top run
-46. Both levels give SIGNOFF PASS in that run; the items below are the
-project's own checks that fail, each a row of ``signoff/pending`` with its
-figure and cause.
+This section lists the open items of the current run. Both levels gave
+SIGNOFF PASS in run 46. Run 48 adds antenna diodes at both levels and was
+built whole; its top has no sign-off yet. The items below are each a row
+of ``signoff/pending`` with its figure and cause.
 
 The following table gives the open items.
 
@@ -264,13 +264,9 @@ Item                        Limit                   Measured               Run
 =========================== ======================= ====================== ===========
 One-span power ratio        <= 45% of full load     51.3% (idle 6.0%)      span and
                                                                            top 46
-Strict antenna copy of the  ratio <= 200            21 nets, worst 273.6   top 46
-kit's deck, chip GDS                                at an SRAM BIST
-                                                    address pin
+Strict antenna copy of the  ratio <= 200            not read on run 48;   top 48
+kit's deck, chip GDS                                run 46: 21 nets
+Top sign-off                SIGNOFF PASS            not run to its end     top 48
 =========================== ======================= ====================== ===========
 
-The strict antenna copy marks nets that the kit's deck and sign-off pass.
-Twenty of the 21 nets lie inside the spans, eighteen of them at SRAM
-inputs, where the router's own check, working to the SRAM LEF's gate
-areas, reads the worst at a ratio of 192.1 against 200. The chip is not
-signed off until the project's own checks pass as well.
+The chip is not signed off until the project's own checks pass as well.

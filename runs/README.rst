@@ -110,6 +110,11 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 46  span, ECO round 1 (RCX) +0.17    0.00      -0.10     0        0       not read
 46  span, ECO (sign-off)    +0.23    0.00      +0.01     0        0       not read
 46  top, routed (sign-off)  +0.51    0.00      +0.08     0        0       59,828
+47  span, antenna (RCX)     +0.13    0.00      +0.07     0        0       not read
+48  span, global route      -0.57    -5.69     +0.09     0        not run not read
+48  span, antenna (RCX)     +0.13    0.00      +0.07     0        0       not read
+48  span, final (sign-off)  +0.13    0.00      +0.10     0        0       not read
+48  top, antenna (RCX)      +0.61    0.00      not read  0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -178,6 +183,12 @@ useful skew at capture registers closes the span's setup, and builds the
 top on its views from synthesis on: both levels give SIGNOFF PASS (record
 in ``46_span_useful_skew.rst``). Its ECO rows are the ECO's own extraction
 (RCX) and sign-off's.
+
+Run 47 takes run 46's databases through the antenna stage of commit
+7e836c2 at the span. Run 48 builds the chip from synthesis with that
+commit on a new machine; its span stages reproduce runs 44, 46 and 47
+figure for figure, and its top has no sign-off (record in
+``47_antenna_margin.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the

@@ -15,13 +15,28 @@ the span partition `h2r_span` is hardened once and placed twice in the top
 
 ## Status
 
-Both levels pass the sign-off command: **SIGNOFF PASS** on `h2r_span`
-and on `h2r_top` in run 46. The chip is still **not signed off** as a
-whole, because two of the project's own checks fail: the one-span power
-ratio (51.3% against 45%) and the strict copy of the kit's antenna deck
-(21 nets over the ratio of 200, worst 273.6 at an SRAM BIST address pin). Release 1.0 has not been made.
+Run 46 is the last run in which both levels gave **SIGNOFF PASS**. Run
+48 builds the whole chip again with the antenna stage below; the span's
+sign-off of run 48 gives **SIGNOFF PASS** (28 checks, setup +0.127 ns, hold +0.098 ns), and the top's sign-off of run 48 has not
+been run to its end (it was started before the span's had finished, and
+its LVS item stopped on the span's missing LVS record). The chip is **not
+signed off**: the one-span power ratio fails (51.3% against 45%, run 46;
+run 48's figure was not read, because the workload simulation hit its
+900 s time-out on a loaded machine), and the strict copy of the kit's
+antenna deck was started on run 48's GDS and had not finished when this was written, so run 46's 21 nets stand. Release 1.0 has not been made.
 
-Run 46 is run 44's routed span (span stages to detailed route from commit
+Run 48 builds the whole chip from synthesis with commit 7e836c2 on a new
+machine, and its span stages reproduce runs 44 and 46 figure for figure
+(global route -0.573 ns, the ECO's rounds +0.169 and +0.227 ns). That
+commit adds an antenna stage after the ECO at both levels. It reads the
+router's cumulative ratio at every pin and puts a diode beside each pin
+above 60% of the limit at SRAM and span inputs and above 90% at standard
+cells, because the strict copy of the kit's deck read up to 1.46 times the
+router's ratio at SRAM inputs on run 46. The span's 67 diodes and one more
+ECO round leave setup at +0.127 ns and hold at +0.074 ns in the ECO's own
+extraction (record in `runs/47_antenna_margin.rst`).
+
+Run 46 was run 44's routed span (span stages to detailed route from commit
 380d7e2, which the stages of this commit reproduce unchanged) through the
 ECO of commit fcfb073, and the top built from synthesis on its views with
 commit fcfb073's flow. The outline is that of RTL freeze: a die of 2,686
@@ -62,8 +77,8 @@ named above; the testbenches are those of commit 420929e.
 |---|---|---|---|
 | Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 46 |
 | Flat core utilization, routed | 52% to 53% | 52.3% | `make own-utilization`, run 46 |
-| Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.227 ns (func, slow corner); run 45: -0.257 ns | run 46 |
-| Span, sign-off hold / recovery | >= 0 | +0.014 ns / pass | run 46 |
+| Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.127 ns with 67 antenna diodes (run 46: +0.227 ns) | run 48 |
+| Span, sign-off hold / recovery | >= 0 | +0.098 ns / pass (run 46: +0.014 ns) | run 48 |
 | Span, DRC (kit deck) / LVS | clean | pass / pass | run 46 |
 | Span, kit's whole deck with the extra rules | clean | clean | runs 33 and 38 (4,948 s on run 38's GDS) |
 | Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / pass | run 46 |
@@ -94,7 +109,7 @@ named above; the testbenches are those of commit 420929e.
 | Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, run 46 |
 | Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, run 46 |
 | Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck`, run 46 |
-| Flat timing, both levels in one STA | met | setup +0.227 ns and hold +0.014 ns (inside the span); across the edges setup +0.381 ns and hold +0.195 ns | `make own-flat-timing`, run 46 |
+| Flat timing, both levels in one STA | met | setup +0.128 ns and hold +0.085 ns; across the edges setup +0.482 ns and hold +0.189 ns | `make own-flat-timing`, run 48 (top parasitics from a sign-off run stopped at LVS) |
 
 ## Sign-off and the project's own checks
 
