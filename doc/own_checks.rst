@@ -529,10 +529,12 @@ Slack    Corner, mode     Blocks       Start and end
 7. Idle and One-Span Power
 ==========================
 
-The specification limits the standard-cell power in two modes against
-full load. With both spans down and the AFE ports and the ring live, it
-must be at most 15% of full load. With one span in data mode and the other
-down, it must be at most 45%. ``scripts/power_ratio/power_ratio.py``
+The specification limits the power in two modes against full load
+(section 3.2, Modes). With both spans down and the AFE ports and the ring
+live, the standard-cell power must be at most 15% of full load's. With one
+span in data mode and the other down, the total core power, that is the
+standard cells of all levels and the SRAMs without the pads, must be at
+most 45% of full load's. ``scripts/power_ratio/power_ratio.py``
 measures both on the routed databases from the activity of the testbench's
 runs on the netlist, and ends with one line that starts with
 ``power_ratio:`` and PASS or FAIL.
@@ -589,8 +591,13 @@ The script works in the following steps:
 
 The standard-cell power of a mode is the sum of the sequential,
 combinational and clock groups of the three levels. The pads and the span
-abstracts at the top are left out, and the SRAM power of both spans (the
-macro group, from the kit's Liberty) is given on its own. Note that the
+abstracts at the top are left out. The SRAM power of both spans is the
+macro group, from the kit's Liberty. The idle ratio divides standard-cell
+power by full load's; the one-span ratio divides the core power (standard
+cells and SRAMs) by full load's. The script prints both shares for every
+mode. Until run 48 the script counted the one-span ratio in standard cells
+only, against the specification's definition; the figures of section 7.2
+and of runs 33 to 46 are of that count. Note that the
 clocks are deleted after the constraints are read, because
 ``report_power`` otherwise toggles every pin of a clock network at the
 clock's rate and ignores the simulated activity. With the clocks kept,
@@ -667,8 +674,9 @@ flat_timing   ``flat_timing_bad/``, written by          FAIL, setup slack -1.230
               under a 1 ns clock, with the net of       ``buffer_7/X`` of both spans
               ``buffer_7`` left out of the span's SPEF  without parasitics
 power_ratio   ``power_ratio_bad/runs.toml``, the idle   FAIL, idle 96.1% of full load
-              window taken in the workload run          (52.264 mW against 54.370 mW),
-                                                        in 736 s
+              window taken in the workload run (the     (52.264 mW against 54.370 mW),
+              one-span window was added to it for the   in 736 s, on the stand-ins
+              core count; see the run record of run 48)
 ============= ========================================= ===================================
 
 Both bad cases are under ``tests/cases/own_checks/``.

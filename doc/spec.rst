@@ -189,6 +189,14 @@ N is the ADAPT register field (default 8). Full load is both spans in
 training with every echo, FFE and DFE tap adapting, which the FFE and DFE
 do on every symbol once the far end's training signal is at the slicer.
 
+Two partial loads have power limits against full load. Idle (both spans
+down, the AFE ports and the ring live) may draw at most 15% of full load's
+standard-cell power, counted in standard cells only. One span in data mode
+with the other down may draw at most 45% of full load's total core power,
+counted as the standard cells of both levels and the SRAMs, the pads left
+out. Both are measured on the routed design from the activity of the
+testbench's runs on the netlist, with SRAM power from the SRAMs' Liberty.
+
 3.3 Rate converter
 ------------------
 

@@ -14,8 +14,10 @@ ANT_KIT_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/ant
 ANTENNA_GDS          ?= $(ANT_ROOT)/build/flow/h2r_top/results/ihp-sg13g2/h2r_top/base/6_final.gds
 ANTENNA_TOP_NETLIST  ?= $(dir $(ANTENNA_GDS))6_final.v
 ANTENNA_SPAN_NETLIST ?= $(ANT_ROOT)/build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base/6_final.v
-ANTENNA_TIMEOUT      ?= 5400
-ANTENNA_THREADS      ?= 2
+# Run 48's GDS took over 5,400 s with two threads beside other runs; it
+# stopped in the last layer (TopMetal2)
+ANTENNA_TIMEOUT      ?= 10800
+ANTENNA_THREADS      ?= 4
 
 ANTENNA_CHECK = $(ANT_PYTHON) $(ANT_ROOT)/scripts/antenna/antenna_check.py \
                 --kit-deck $(ANT_KIT_DECK) --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT)

@@ -73,8 +73,9 @@ own-power-timing-bad:
 	  > $(PT_BUILD)/bad/power_ratio.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	  echo "own-power-timing-bad: power_ratio passed its bad case"; blind=1; \
-	elif grep -q "^FAIL  idle: standard-cell power" $(PT_BUILD)/bad/power_ratio.log; then \
-	  echo "own-power-timing-bad: power_ratio failed as expected: $$(grep '^FAIL  idle' $(PT_BUILD)/bad/power_ratio.log)"; \
+	elif grep -q "^FAIL  idle: standard-cell power" $(PT_BUILD)/bad/power_ratio.log && \
+	     grep -q "^FAIL  one_span: core power" $(PT_BUILD)/bad/power_ratio.log; then \
+	  echo "own-power-timing-bad: power_ratio failed as expected: $$(grep '^FAIL  idle\|^FAIL  one_span' $(PT_BUILD)/bad/power_ratio.log | tr '\n' ' ')"; \
 	else \
 	  echo "own-power-timing-bad: power_ratio failed for another reason: $$(tail -1 $(PT_BUILD)/bad/power_ratio.log)"; blind=1; \
 	fi; \

@@ -23,6 +23,8 @@ SRAMS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist",
 HAND_MODELS = sorted((HERE / "cells").glob("*.v"))
 SCOPE = "power_bench/tb/dut"
 LIMITS = {"idle": 15.0, "one_span": 45.0}
+# What each ratio counts: standard cells only, or the core (cells and SRAMs)
+BASIS = {"idle": "cells", "one_span": "core"}
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 
 
@@ -247,7 +249,8 @@ def main():
     parser.add_argument("--runs", type=Path, default=HERE / "runs.toml")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--build-timeout", type=int, default=3600)
-    parser.add_argument("--sim-timeout", type=int, default=900, help="seconds per testbench run")
+    parser.add_argument("--sim-timeout", type=int, default=2400,
+                        help="seconds per testbench run (the data run took 900 s and more on a loaded machine)")
     parser.add_argument("--power-timeout", type=int, default=900)
     parser.add_argument("--out", type=Path, default=ROOT / "build/own_checks/power_ratio")
     args = parser.parse_args()
@@ -317,9 +320,13 @@ def main():
         groups = result["groups"]
         cells = sum(groups[group][3] for group in CELL_GROUPS)
         sram = groups.get("Macro", [0, 0, 0, 0])[3] if level != "top" else 0.0
-        total = totals.setdefault(mode, {"cells": 0.0, "sram": 0.0})
+        total = totals.setdefault(mode, {"cells": 0.0, "sram": 0.0, "parts": [0.0, 0.0, 0.0]})
         total["cells"] += cells
         total["sram"] += sram
+        # Internal, switching and leakage of the cells, and of the SRAMs at a span
+        counted = list(CELL_GROUPS) + (["Macro"] if level != "top" and "Macro" in groups else [])
+        for index in range(3):
+            total["parts"][index] += sum(groups[group][index] for group in counted)
         print(f"{mode:<9} {level:<9} {groups['Sequential'][3] * 1e3:>10.3f} "
               f"{(groups['Combinational'][3] + groups['Clock'][3]) * 1e3:>10.3f} "
               f"{cells * 1e3:>10.3f} {sram * 1e3:>10.3f} {result['annotated'] or 0:>8}")
@@ -327,18 +334,37 @@ def main():
     # ------------------------------------------------------------------------
     # Ratios
     # ------------------------------------------------------------------------
-    print(f"\n{'Mode':<9} {'Cells (mW)':>10} {'SRAM (mW)':>10} {'Of full load':>13} {'Limit':>7}")
+    # The specification (section 3.2, Modes) counts the idle ratio in
+    # standard cells only, and the one-span ratio in total core power: the
+    # standard cells of the three levels and the SRAMs, the pads left out.
+    print(f"\n{'Mode':<9} {'Cells (mW)':>10} {'SRAM (mW)':>10} {'Core (mW)':>10} "
+          f"{'Cells share':>12} {'Core share':>11} {'Limit':>14}")
     full = totals.get("workload", {}).get("cells", 0.0)
+    full_core = full + totals.get("workload", {}).get("sram", 0.0)
     for mode in ("workload", "idle", "one_span"):
         if mode not in totals:
             continue
-        share = 100.0 * totals[mode]["cells"] / full if full > 0 else float("nan")
-        limit = f"{LIMITS[mode]:.0f}%" if mode in LIMITS else ""
-        print(f"{mode:<9} {totals[mode]['cells'] * 1e3:>10.3f} {totals[mode]['sram'] * 1e3:>10.3f} "
-              f"{share:>12.1f}% {limit:>7}")
-        if mode in LIMITS and not share <= LIMITS[mode]:
-            failures.append(f"{mode}: standard-cell power {share:.1f}% of full load, above {LIMITS[mode]:.0f}%")
-    if full <= 0:
+        cells = totals[mode]["cells"]
+        core = cells + totals[mode]["sram"]
+        cell_share = 100.0 * cells / full if full > 0 else float("nan")
+        core_share = 100.0 * core / full_core if full_core > 0 else float("nan")
+        limit = ""
+        if mode in LIMITS:
+            limit = f"{LIMITS[mode]:.0f}% of {BASIS[mode]}"
+        print(f"{mode:<9} {cells * 1e3:>10.3f} {totals[mode]['sram'] * 1e3:>10.3f} {core * 1e3:>10.3f} "
+              f"{cell_share:>11.1f}% {core_share:>10.1f}% {limit:>14}")
+        if mode in LIMITS:
+            share = cell_share if BASIS[mode] == "cells" else core_share
+            if not share <= LIMITS[mode]:
+                what = "standard-cell power" if BASIS[mode] == "cells" else "core power (standard cells and SRAMs)"
+                failures.append(f"{mode}: {what} {share:.1f}% of full load, above {LIMITS[mode]:.0f}%")
+    print(f"\n{'Mode':<9} {'Internal':>9} {'Switching':>10} {'Leakage':>8}   (shares of core power)")
+    for mode in ("workload", "idle", "one_span"):
+        if mode in totals:
+            core = totals[mode]["cells"] + totals[mode]["sram"]
+            parts = [100.0 * part / core if core > 0 else float("nan") for part in totals[mode]["parts"]]
+            print(f"{mode:<9} {parts[0]:>8.1f}% {parts[1]:>9.1f}% {parts[2]:>7.1f}%")
+    if full <= 0 or full_core <= 0:
         failures.append("no full-load power")
 
     print(f"\npower_ratio: {time.time() - started:.0f} s in all, logs in {out}")
