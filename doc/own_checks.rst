@@ -661,9 +661,10 @@ All, the runs side by side                   810
 The following table gives the bad case of each check and the result of
 ``make -f flow/own_power_timing.mk own-power-timing-bad``, which fails when
 either check passes its bad case or fails it for another reason than the
-case's own. The power ratio's bad case simulates the databases that the
-make variables name, so it was run on the stand-ins of section 7.2 with
-``POWER_BAD=--estimate-parasitics``.
+case's own; the power ratio's bad case must fail on both ratios. It
+simulates the databases that the make variables name, so it was run on the
+stand-ins of section 7.2 with ``POWER_BAD=--estimate-parasitics``, and
+again on run 48's final databases with their SPEF.
 
 ============= ========================================= ===================================
 Check         Bad case                                  Result
@@ -673,10 +674,13 @@ flat_timing   ``flat_timing_bad/``, written by          FAIL, setup slack -1.230
               Two spans of one flop and 24 buffers      (``u_span_a>top``), and
               under a 1 ns clock, with the net of       ``buffer_7/X`` of both spans
               ``buffer_7`` left out of the span's SPEF  without parasitics
-power_ratio   ``power_ratio_bad/runs.toml``, the idle   FAIL, idle 96.1% of full load
-              window taken in the workload run (the     (52.264 mW against 54.370 mW),
-              one-span window was added to it for the   in 736 s, on the stand-ins
-              core count; see the run record of run 48)
+power_ratio   ``power_ratio_bad/runs.toml``, the idle   FAIL on run 48's databases and
+              and one-span windows taken in the         SPEF: idle 97.3% of full load's
+              workload run                              standard-cell power and one span
+                                                        98.9% of its core power, in
+                                                        1,828 s (on the stand-ins, with
+                                                        the idle window only: idle
+                                                        96.1%, in 736 s)
 ============= ========================================= ===================================
 
 Both bad cases are under ``tests/cases/own_checks/``.

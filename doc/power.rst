@@ -13,6 +13,14 @@ made and checked on a copy of the RTL and are not in the RTL or the layout
 of run 37, because together they reach only about 49% and leave one more
 mutant survivor, which needs a better test first (section 3).
 
+Note that the figures of this document are shares of standard-cell power.
+The specification counts the one-span ratio in total core power, the
+standard cells of all levels and the SRAMs (section 3.2, Modes), and only
+the idle ratio in standard cells. Counted so, run 48 measures 43.3% for
+one span (38.498 mW against 88.885 mW), under the 45% limit, while its
+standard-cell share is 51.3%, as in run 46 (run record of runs 47 and 48,
+section 6). None of the changes of section 3 is in the RTL or the layout.
+
 1. Power by Unit
 ================
 
