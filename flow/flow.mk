@@ -418,7 +418,7 @@ check-ci-bad:
 # ----------------------------------------------------------------------------
 # Worst paths and layout picture
 # ----------------------------------------------------------------------------
-.PHONY: span-paths span-picture top-picture routed-pictures
+.PHONY: span-paths span-picture top-picture routed-pictures ir-picture
 
 PATH_STAGE ?= 3_place
 
@@ -458,3 +458,11 @@ routed-pictures:
 	  -rd out=$(H2R_ROOT)/runs/h2r_span_routed.png -rd width=320 -rd height=800
 	klayout -b -r $(SCRIPTS)/gds_png.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd lyp=$(KIT_LYP) \
 	  -rd out=$(H2R_ROOT)/runs/h2r_top_routed.png -rd width=800 -rd height=800
+
+# Static IR drop map of the chip from the top's sign-off run (its ir folder),
+# on the die of the specification's section 7.2, red at the top's 1% share
+IR_DIE ?= 2686 3078
+
+ir-picture:
+	$(PYTHON) $(H2R_ROOT)/scripts/ir_map.py --ir-dir $(H2R_ROOT)/build/signoff/h2r_top/ir --die $(IR_DIE) \
+	  --volts 1.2 --limit-pct 1.0 --pixel 8 --out $(H2R_ROOT)/runs/h2r_top_ir_drop.png
