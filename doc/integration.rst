@@ -68,8 +68,12 @@ IOVSS      0 V     0 V     0 V     4, one per edge
 
 The slow corner is at 125 C and the fast corner at -40 C. The static IR
 drop limit is 2% of VDD (24 mV) at 1.25 times full-load power, shared as
-1.0% at the top and 0.6% in each span. Sign-off's IR check passes at both
-levels (runs 33 and 35).
+1.0% at the top and 0.6% in each span, at full load. Sign-off's IR check
+passes at both levels of run 48, at the power of its workload run: 0.034%
+in the span (VSS, 0.41 mV) and 0.784% at the top (VSS, 9.41 mV; VDD 0.649%,
+7.79 mV), 0.82% added. ``runs/h2r_top_ir_drop.png`` (``make ir-picture``)
+shows the top's drop, VDD left and VSS right, red at 12 mV; the spans are
+macros there and show grey.
 
 3. Clocks
 =========
@@ -252,21 +256,20 @@ The testbench runs this sequence in its ``bist`` test.
 10. Open Items
 ==============
 
-This section lists the open items of the current run. Both levels gave
-SIGNOFF PASS in run 46. Run 48 adds antenna diodes at both levels and was
-built whole; its top has no sign-off yet. The items below are each a row
-of ``signoff/pending`` with its figure and cause.
+This section lists the open items of the current run. Both levels give
+SIGNOFF PASS on run 48, and ``signoff run --release`` passes on the span.
+The one-span power ratio passes at 43.3% of full load's core power. The
+item below is the row of ``signoff/pending`` with its figure and cause.
 
 The following table gives the open items.
 
 =========================== ======================= ====================== ===========
 Item                        Limit                   Measured               Run
 =========================== ======================= ====================== ===========
-One-span power ratio        <= 45% of full load     51.3% (idle 6.0%)      span and
-                                                                           top 46
-Strict antenna copy of the  ratio <= 200            not read on run 48;   top 48
-kit's deck, chip GDS                                run 46: 21 nets
-Top sign-off                SIGNOFF PASS            not run to its end     top 48
+Strict antenna copy of the  ratio <= 200            1 net, 240.0 at the    top 48
+kit's deck, chip GDS                                top hold buffer on
+                                                    ``span_b_rdata[6]``
+                                                    (run 46: 21 nets)
 =========================== ======================= ====================== ===========
 
 The chip is not signed off until the project's own checks pass as well.

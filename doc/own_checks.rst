@@ -773,8 +773,9 @@ A layer's ratio therefore counts only while the gate has no diffusion to
 discharge into, and the cumulative sums of the kit's rules grow over those
 layers alone. KLayout runs the copy in deep mode on the GDS
 (``ANTENNA_GDS``, by default the top's ``6_final.gds`` in the build) with
-``threads=2`` (``ANTENNA_THREADS``) and a time-out of 5,400 s
-(``ANTENNA_TIMEOUT``).
+``threads=4`` (``ANTENNA_THREADS``) and a time-out of 10,800 s
+(``ANTENNA_TIMEOUT``). On run 48's GDS the copy took 6,149 s, most of it
+in the cumulative ratio step, which ran on one core.
 
 Each marker of a cumulative rule carries the gate polygon and the ratios of
 its net as values. The following table gives the ratio that the script
@@ -934,5 +935,5 @@ with its own reason.
   the gate, and takes bus bits in the netlist as MSB first. A gate whose
   net has no label is given by its cell only. Markers are grouped into nets
   by equal ratios, which two different nets could share.
-* The default ``ANTENNA_GDS`` has not been run, since this checkout's build
-  holds no routed chip. ``own-antenna-bad`` is not a step of ``make ci``.
+* The default ``ANTENNA_GDS`` ran on runs 46 and 48 (run records).
+  ``own-antenna-bad`` is not a step of ``make ci``.

@@ -95,31 +95,121 @@ flow and the strict antenna copy, took 117 minutes and gave **SIGNOFF PASS**: 28
 checks passed, with setup +0.127 ns and hold +0.098 ns (run 46: +0.227
 and +0.014 ns), gate simulation 14 of 14 and mutants passing.
 
-The top's sign-off was started while the span's was still in its gate
-simulation, to save time, and its LVS item stopped with an error on
-``h2r_span``: "nothing shows that this macro is clean", since the span's
-LVS record of the new run did not exist yet. The run was stopped there and
-was not repeated in this run, so the top of run 48 has no sign-off.
+A first top sign-off was started while the span's was still in its gate
+simulation, and its LVS item stopped with an error on ``h2r_span``
+("nothing shows that this macro is clean"), since the span's LVS record of
+the new run did not exist yet. It was stopped there. ``signoff run
+signoff/h2r_top.toml -j 8 --record`` then ran again once the span's report
+said PASS, beside the strict antenna copy and the power check, and gave
+**SIGNOFF PASS** in 80 minutes: 30 checks passed. The following table
+gives its main figures beside the span's.
+
+=========================== ======================== ========================
+Item                        Span (``h2r_span``)      Top (``h2r_top``)
+=========================== ======================== ========================
+Setup, every mode, corner   +0.127 ns                +0.611 ns
+Hold                        +0.098 ns                +0.085 ns
+Static IR drop, VDD / VSS   0.026% / 0.034%          0.649% / 0.784%
+                            (limit 0.6%)             (limit 1.0%)
+Mutants, all / control      86.7% / 75%              86.7% / 90%
+Gate simulation             14 of 14                 24 of 24
+LVS / DRC                   pass / pass (4,331 s)    pass (24 items) / pass,
+                                                     density included
+                                                     (4,211 s)
+Cell area (um2)             730,220 with SRAMs       59,886
+=========================== ======================== ========================
 
 The following table gives the project's own checks on run 48's final
-databases. Flat timing read the top's parasitics that the stopped sign-off
-had extracted.
+databases. Flat timing was run again on the parasitics of the top's
+sign-off that passed, and gave the figures of its first run.
 
 ================================= ======================================================
 Check                             Run 48
 ================================= ======================================================
 Flat timing (``own-flat-timing``) pass: setup +0.128 ns and hold +0.085 ns in 9
-                                  sessions; across a span's edge setup +0.482 ns and hold
-                                  +0.189 ns (run 46: +0.381 and +0.195 ns)
+                                  sessions (280 s); across a span's edge setup +0.482
+                                  ns and hold +0.189 ns (run 46: +0.381 and +0.195 ns)
 Utilization                       pass, 52.3%
 Clock gates                       pass, 98.6% of flops (11,116 of 11,269)
 Reset X check                     pass
 Scan shift and capture            pass, 3 chains
-Power ratios                      not read: the workload run on the netlist hit its
-                                  900 s time-out with 14 threads busy (idle and one-span
-                                  runs passed); run 46's 51.3% stands
-Strict antenna deck               not finished: started at 15:18 on run 48's GDS with
-                                  two threads beside the other runs; run 46's 21 nets
-                                  stand
+Power ratios                      pass: one span 43.3% of full load's core power
+                                  (limit 45%), idle 6.0% of full load's standard-cell
+                                  power (limit 15%); see section 6
+Strict antenna deck               fail, 1 net (10 markers on 2 gates): ``hold525`` on
+                                  ``span_b_rdata[6]`` at a Metal3 ratio of 240.0; run
+                                  46's 20 span nets are clear; see section 7
 Hand-off views (``make handoff``) pass, 21 views, each from run 48
 ================================= ======================================================
+
+6. Power of run 48
+==================
+
+``make own-power-ratio`` ran on run 48's final databases and their SPEF
+(the flow's extraction), with activity from the testbench's runs on the
+netlists of both levels in Verilator, and power at the typical corner
+(1.20 V, 25 C). The first two tries stopped at the script's 900 s limit
+for one testbench run, in the data run, which took 1,284 s beside the
+other runs; the limit is now 2,400 s. The whole check took 2,185 s.
+
+The specification counts the one-span ratio in total core power (the
+standard cells of all levels and the SRAMs, without the pads), and the
+idle ratio in standard cells only (section 3.2, Modes). Up to run 46 the
+script counted both in standard cells, and the one-span figure of 51.3%
+in the earlier records is that count. The script now prints both shares
+and judges each ratio by its own count. Power is in mW.
+
+========= ======== ======== ======== ========= ======== ======== ========= =========
+Mode      Top      Span A   Span B   Standard  SRAMs    Core     Cells     Core
+          cells    cells    cells    cells                       share     share
+========= ======== ======== ======== ========= ======== ======== ========= =========
+Full load 3.785    29.388   29.490   62.663    26.223   88.885   100.0%    100.0%
+Idle      3.712    0.035    0.035    3.782     0.002    3.784    **6.0%**  4.3%
+One span  3.747    28.339   0.035    32.121    6.377    38.498   51.3%     **43.3%**
+========= ======== ======== ======== ========= ======== ======== ========= =========
+
+The ratio that the specification limits is in bold. Of the core power,
+internal power is 79.3% at full load, 61.0% idle and 75.7% with one span;
+switching 20.6%, 36.5% and 24.1%; leakage 0.1%, 2.5% and 0.2%. The
+windows are those of ``scripts/power_ratio/runs.toml``: full load from
+4,318,691 to 5,671,812 ns of the data run, idle from 1,190,130 to
+1,576,736 ns of the idle run, and one span from 146,175 to 900,056 ns of
+the one_span run. Span A's standard cells in data mode draw 96% of their
+training power, as in run 46 (section 1 of the power document), so the
+standard-cell share alone stays above 45%; the SRAMs' power falls by half
+in data mode, which brings the core share under the limit.
+
+``runs/48_power_by_unit.txt`` gives span A's power by unit, SRAM and
+clock branch in both windows (``scripts/power_ratio/unit_power.py`` on
+``instance_power.tcl`` sessions; its sums equal the table above: 42.497
+and 34.715 mW). In data mode the equalizer SRAM and its port fall from
+2.79 to 0.71 mW, the tap SRAMs from 9.34 to 3.93 mW and the DFE from 0.98
+to 0.33 mW, while the Viterbi decoder and the transmitter's precoder start
+(1.19 and 1.39 mW with their clock branches). The clock root and the
+receive and echo trunks (7.98 mW) are the same in both windows, and lane
+0's clock branch falls only from 3.20 to 3.01 mW.
+
+7. Strict antenna copy of run 48
+================================
+
+``make own-antenna`` ran on run 48's chip GDS. The first try, with two
+threads beside the top's sign-off and the power check, reached its
+5,400 s limit in the last layer (TopMetal2); the second, with four threads
+and a limit of 10,800 s, took 6,149 s. KLayout's cumulative ratio step ran
+on one core in both.
+
+It marks one net, where run 46 gave 21: the top hold buffer ``hold525``
+(``sg13g2_dlygate4sd3_1``) on ``span_b_rdata[6]``, at a cumulative Metal3
+ratio of 240.0 against 200, and the same on every layer above. Run 46's
+hold buffer on that net read the same 240.0. All 20 span nets of run 46
+(SRAM BIST address and mask pins, an SRAM data pin and an ECO buffer's
+net) are clear with the span's 67 diodes.
+
+The antenna stage at the top put the diode ``span_antenna_208`` on that
+net, 7.5 um from the buffer's input. The copy zeroes a layer's ratio only
+where a diffusion joins the gate through that layer and those below it,
+so a ratio equal to run 46's means that the diode does not join the
+buffer's Metal1 to Metal3 wiring in the copy's reading. The route between
+the two was not traced. A top ECO that puts the diode onto the buffer's
+input below Metal4 was not run: with the top's stages after it, its
+sign-off and this check, it takes about three hours.

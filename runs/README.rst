@@ -115,6 +115,7 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 48  span, antenna (RCX)     +0.13    0.00      +0.07     0        0       not read
 48  span, final (sign-off)  +0.13    0.00      +0.10     0        0       not read
 48  top, antenna (RCX)      +0.61    0.00      not read  0        0       not read
+48  top, final (sign-off)   +0.61    0.00      +0.09     0        0       59,886
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -187,7 +188,7 @@ in ``46_span_useful_skew.rst``). Its ECO rows are the ECO's own extraction
 Run 47 takes run 46's databases through the antenna stage of commit
 7e836c2 at the span. Run 48 builds the chip from synthesis with that
 commit on a new machine; its span stages reproduce runs 44, 46 and 47
-figure for figure, and its top has no sign-off (record in
+figure for figure, and both levels give SIGNOFF PASS (record in
 ``47_antenna_margin.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.

@@ -11,19 +11,25 @@ a Tomlinson-Harashima precoder. The chip has 55 pads and ten two-port SRAMs;
 the span partition `h2r_span` is hardened once and placed twice in the top
 `h2r_top`.
 
-![The routed chip, run 46: both spans (SRAMs in yellow), the centre channel, the AFE strips and the pad ring](runs/h2r_top_routed.png)
+![The routed chip, run 48: both spans (SRAMs in yellow), the centre channel, the AFE strips and the pad ring](runs/h2r_top_routed.png)
 
 ## Status
 
-Run 46 is the last run in which both levels gave **SIGNOFF PASS**. Run
-48 builds the whole chip again with the antenna stage below; the span's
-sign-off of run 48 gives **SIGNOFF PASS** (28 checks, setup +0.127 ns, hold +0.098 ns), and the top's sign-off of run 48 has not
-been run to its end (it was started before the span's had finished, and
-its LVS item stopped on the span's missing LVS record). The chip is **not
-signed off**: the one-span power ratio fails (51.3% against 45%, run 46;
-run 48's figure was not read, because the workload simulation hit its
-900 s time-out on a loaded machine), and the strict copy of the kit's
-antenna deck was started on run 48's GDS and had not finished when this was written, so run 46's 21 nets stand. Release 1.0 has not been made.
+Run 48 is the current chip. Both levels give **SIGNOFF PASS** on it: the
+span with 28 checks (setup +0.127 ns, hold +0.098 ns) and the top with 30
+(setup +0.611 ns, hold +0.085 ns). Every own check passes on it but the
+strict copy of the kit's antenna deck, which marks one net where it marked
+21 on run 46: a top hold buffer on `span_b_rdata[6]` at a ratio of
+240.0 against 200, though the antenna stage put a diode on that net 7.5 um
+from it. The chip is therefore **not signed off** by the project's own
+checks. The power check now counts the one-span
+ratio in total core power, standard cells and SRAMs, as the specification
+defines it (section 3.2, Modes): 43.3% against 45% on run 48. Counted in
+standard cells alone, as the earlier runs did, it is 51.3%. Release 1.0
+has not been made: `signoff run --release` gives SIGNOFF PASS on the span
+(29 checks); the top's had not ended at this commit; the antenna item is open, and `make
+signoff` from a clean checkout has not been run since run 48, which was
+built from an empty build folder on a new machine.
 
 Run 48 builds the whole chip from synthesis with commit 7e836c2 on a new
 machine, and its span stages reproduce runs 44 and 46 figure for figure
@@ -59,8 +65,10 @@ pad, judged port by port, which closed its fast-corner hold where run
 45's top had stopped, and repairs hold into the spans with 0.13 ns more
 clock uncertainty at their clock pins. Flat timing's worst hold across a
 span's edge went from -0.041 ns at span B's ADC input (run 44) to +0.195
-ns at span A's (run 46). The chip's hand-off views of run 46 were built
-and checked (`make handoff`, 21 views).
+ns at span A's (run 46) and +0.189 ns (run 48). The chip's hand-off
+views of run 48 were built and checked (`make handoff`, 21 views), and
+`make pinout` and `make ir-picture` read its final database and its
+sign-off (`doc/pinout.rst`, `runs/h2r_top_ir_drop.png`).
 
 **RTL freeze** is declared at commit 31fb2a0. One RTL change was made since,
 for the setup miss of run 33: the precoder's multiplier registers its first
@@ -70,46 +78,46 @@ for the one-span power were tried on a copy of the RTL (power document) and
 are not in it.
 
 The table gives the specification's targets against what was measured,
-with the run that measured each figure. Run 46 was built from the commits
-named above; the testbenches are those of commit 420929e.
+with the run that measured each figure. Run 48 was built from commit
+7e836c2; the testbenches are those of commit 420929e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 46 |
-| Flat core utilization, routed | 52% to 53% | 52.3% | `make own-utilization`, run 46 |
+| Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 48 |
+| Flat core utilization, routed | 52% to 53% | 52.3% | `make own-utilization`, run 48 |
 | Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.127 ns with 67 antenna diodes (run 46: +0.227 ns) | run 48 |
 | Span, sign-off hold / recovery | >= 0 | +0.098 ns / pass (run 46: +0.014 ns) | run 48 |
-| Span, DRC (kit deck) / LVS | clean | pass / pass | run 46 |
+| Span, DRC (kit deck) / LVS | clean | pass / pass | run 48 |
 | Span, kit's whole deck with the extra rules | clean | clean | runs 33 and 38 (4,948 s on run 38's GDS) |
-| Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / pass | run 46 |
-| Span, slew / capacitance / fanout | Liberty and SDC limits | pass | run 46 |
-| Span, port skew at port registers | <= 0.5 ns | pass | run 46 |
-| Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 46 (route of run 44) |
-| Span, gate simulation from random starts | every run | 14 of 14 | run 46 |
-| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.510 ns / +0.085 ns | run 46 |
-| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 46 |
-| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 46 |
-| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 46 |
-| Top, LVS / antennas | clean | pass (24 items) / pass | run 46 |
-| Chip GDS, strict antenna deck | <= 200 | 21 nets, 20 of them inside the spans (ten a span: eight at SRAM BIST address and mask pins and one at an SRAM data pin, worst 273.6, and an ECO buffer's net at 200.7) and a top hold buffer at 240.0; 8 nets at or below 220; the kit's deck and sign-off mark none | `make own-antenna`, run 46 |
-| Top, DRC (kit deck) | clean | pass, density rules included | run 46 |
-| Top, gate simulation from random starts | every run | 24 of 24 | run 46 |
-| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 46 |
+| Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / pass | run 48 |
+| Span, slew / capacitance / fanout | Liberty and SDC limits | pass | run 48 |
+| Span, port skew at port registers | <= 0.5 ns | pass | run 48 |
+| Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 48 |
+| Span, gate simulation from random starts | every run | 14 of 14 | run 48 |
+| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.611 ns / +0.085 ns (run 46: +0.510 / +0.085 ns) | run 48 |
+| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 48 |
+| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 48 |
+| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 48 |
+| Top, LVS / antennas | clean | pass (24 items) / pass | run 48 |
+| Chip GDS, strict antenna deck | <= 200 | 1 net: top hold buffer `hold525` on `span_b_rdata[6]`, Metal3 ratio 240.0 (run 46: 21 nets, 20 of them in the spans); the kit's deck and sign-off mark none | `make own-antenna`, run 48 (6,149 s) |
+| Top, DRC (kit deck) | clean | pass, density rules included | run 48 |
+| Top, gate simulation from random starts | every run | 24 of 24 | run 48 |
+| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 48 |
 | Testbench time | 40 s | 57 s (the chip's twelve, with the span's run beside them), 44 s (the span's seven) | `signoff run --only bench`, commit 420929e |
-| Coverage, lines / branches (chip; span) | 90% / 90% | pass; pass | run 46 |
-| Mutants, all / control (chip draw) | 85% / 70% | 86.7% / 90% | run 46 |
-| Mutants, all / control (span draw) | 85% / 70% | 86.7% / 75% | run 46 |
+| Coverage, lines / branches (chip; span) | 90% / 90% | pass; pass | run 48 |
+| Mutants, all / control (chip draw) | 85% / 70% | 86.7% / 90% | run 48 |
+| Mutants, all / control (span draw) | 85% / 70% | 86.7% / 75% | run 48 |
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 | `test=workload` |
 | Decision interval, full load | <= 224.5 cycles | 224.0 | `test=workload` |
 | ADC to other span's DAC latency, store centered | <= 40 symbols | 30.98 | `test=data` |
 | Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,667 to 15,670 triplets, exact, 438 to 478 rms | `make long-data` (outside CI) |
-| Idle power ratio | <= 15% | 6.0% | `make own-power-ratio`, run 46 |
-| One-span power ratio | <= 45% | 51.3% (full load in the data run's training, 62.62 mW of standard cells) | `make own-power-ratio`, run 46 |
-| Static IR drop | <= 2% | pass at both levels | sign-off `ir`, run 46 |
-| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, run 46 |
-| Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, run 46 |
-| Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck`, run 46 |
-| Flat timing, both levels in one STA | met | setup +0.128 ns and hold +0.085 ns; across the edges setup +0.482 ns and hold +0.189 ns | `make own-flat-timing`, run 48 (top parasitics from a sign-off run stopped at LVS) |
+| Idle power ratio, standard cells | <= 15% | 6.0% (3.782 mW against 62.663 mW) | `make own-power-ratio`, run 48 |
+| One-span power ratio, core (standard cells and SRAMs) | <= 45% | 43.3% (38.498 mW against 88.885 mW; standard cells alone 51.3%) | `make own-power-ratio`, run 48 |
+| Static IR drop, 1.25 times full load | <= 2% (shares at full load: span 0.6%, top 1.0%) | 0.82% at sign-off's workload power (82.388 mW): span 0.034%, top 0.784%, worst rail VSS; scaled linearly to 1.25 times full load (88.885 mW of core, own power check) 1.10% | sign-off `ir`, run 48 |
+| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, run 48 |
+| Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, run 48 |
+| Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck`, run 48 |
+| Flat timing, both levels in one STA | met | setup +0.128 ns and hold +0.085 ns; across the edges setup +0.482 ns and hold +0.189 ns | `make own-flat-timing`, run 48 |
 
 ## Sign-off and the project's own checks
 
