@@ -207,9 +207,14 @@ net) are clear with the span's 67 diodes.
 
 The antenna stage at the top put the diode ``span_antenna_208`` on that
 net, 7.5 um from the buffer's input. The copy zeroes a layer's ratio only
-where a diffusion joins the gate through that layer and those below it,
-so a ratio equal to run 46's means that the diode does not join the
-buffer's Metal1 to Metal3 wiring in the copy's reading. The route between
-the two was not traced. A top ECO that puts the diode onto the buffer's
-input below Metal4 was not run: with the top's stages after it, its
-sign-off and this check, it takes about three hours.
+where a diffusion joins the gate through that layer and those below it.
+The net's route in the final DEF runs from the buffer's input on Metal3
+east to x = 1,382.40 um, down on Metal2 and east on Metal3 to span B's
+pin at (1,403.04, 782.88) um. The diode's pin is joined by Metal1 to
+Metal3 up to (1,377.12, 805.98) um, climbs to Metal4 there and comes down
+onto the buffer's Metal3 trunk at (1,377.12, 799.68) um. The diode
+therefore joins the gate only through Metal4, and the copy counts the
+buffer's Metal1 to Metal3 wiring, with the span's wiring behind its pin,
+without it. The router's own check counts the diode on every layer. A top
+ECO that joins the diode below Metal4 was not run: with the top's stages
+after it, its sign-off and this check, it takes about three hours.
