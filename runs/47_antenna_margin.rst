@@ -215,6 +215,7 @@ Metal3 up to (1,377.12, 805.98) um, climbs to Metal4 there and comes down
 onto the buffer's Metal3 trunk at (1,377.12, 799.68) um. The diode
 therefore joins the gate only through Metal4, and the copy counts the
 buffer's Metal1 to Metal3 wiring, with the span's wiring behind its pin,
-without it. The router's own check counts the diode on every layer. A top
+without it. The antenna stage's reading of the router's ratios left no
+pin of the top above its share, and sign-off's antenna check passes. A top
 ECO that joins the diode below Metal4 was not run: with the top's stages
 after it, its sign-off and this check, it takes about three hours.
