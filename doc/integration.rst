@@ -257,7 +257,7 @@ The testbench runs this sequence in its ``bist`` test.
 ==============
 
 This section lists the open items of the current run. Both levels give
-SIGNOFF PASS on run 48, and ``signoff run --release`` passes on the span.
+SIGNOFF PASS on run 48, and ``signoff run --release`` passes on both.
 The one-span power ratio passes at 43.3% of full load's core power. The
 item below is the row of ``signoff/pending`` with its figure and cause.
 

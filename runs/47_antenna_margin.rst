@@ -219,3 +219,15 @@ without it. The antenna stage's reading of the router's ratios left no
 pin of the top above its share, and sign-off's antenna check passes. A top
 ECO that joins the diode below Metal4 was not run: with the top's stages
 after it, its sign-off and this check, it takes about three hours.
+
+8. Release runs of run 48
+=========================
+
+``signoff run --release`` ran on both levels of run 48 into folders of
+their own, the span's first (-j 6, about 90 minutes) and the top's after
+it (-j 10, 74 minutes). Both gave **SIGNOFF PASS**: the span with 29 checks
+and the top with 31, each with its record item, which compares the figures
+with ``runs/signoff.csv``. Both printed that the kit's extra rules were not
+run, as at a release of over 10,000 cells. Release 1.0 was not made: the
+strict antenna copy's row stays open (section 7), and ``make signoff`` from
+a clean checkout was not run after these.

@@ -26,10 +26,11 @@ checks. The power check now counts the one-span
 ratio in total core power, standard cells and SRAMs, as the specification
 defines it (section 3.2, Modes): 43.3% against 45% on run 48. Counted in
 standard cells alone, as the earlier runs did, it is 51.3%. Release 1.0
-has not been made: `signoff run --release` gives SIGNOFF PASS on the span
-(29 checks); the top's had not ended at this commit; the antenna item is open, and `make
-signoff` from a clean checkout has not been run since run 48, which was
-built from an empty build folder on a new machine.
+has not been made. `signoff run --release` gives SIGNOFF PASS on both
+levels of run 48 (span 29 checks, top 31, each with its record item), but
+the antenna item is open, and `make signoff` from a clean checkout has not
+been run since run 48, which was built from an empty build folder on a new
+machine.
 
 Run 48 builds the whole chip from synthesis with commit 7e836c2 on a new
 machine, and its span stages reproduce runs 44 and 46 figure for figure
