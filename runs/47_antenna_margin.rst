@@ -227,7 +227,9 @@ after it, its sign-off and this check, it takes about three hours.
 their own, the span's first (-j 6, about 90 minutes) and the top's after
 it (-j 10, 74 minutes). Both gave **SIGNOFF PASS**: the span with 29 checks
 and the top with 31, each with its record item, which compares the figures
-with ``runs/signoff.csv``. Both printed that the kit's extra rules were not
-run, as at a release of over 10,000 cells. Release 1.0 was not made: the
+with ``runs/signoff.csv``. The span's DRC printed that the kit's extra
+rules were not run, as at a release of over 10,000 cells (1,623 s); the
+top's DRC, with its own 1,022 cells and the span as a black box that
+passed in the span's release run, took 4,412 s. Release 1.0 was not made: the
 strict antenna copy's row stays open (section 7), and ``make signoff`` from
 a clean checkout was not run after these.
