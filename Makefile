@@ -65,23 +65,20 @@ test: ci
 # ----------------------------------------------------------------------------
 # Every level is built from the committed files up to its GDS and views, then
 # the sign-off command runs on each level and the project's own checks on the
-# final databases. Every step runs even when an earlier one failed; the
-# target fails when any did, and names them.
+# final databases, each step as soon as what it reads exists
+# (flow/scripts/signoff_all.sh, logs in build/signoff-all). Every step runs
+# even when an earlier one failed; the target fails when any did, and names
+# them.
 FINAL_SPAN = build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base/6_final.odb
 FINAL_TOP  = build/flow/h2r_top/results/ihp-sg13g2/h2r_top/base/6_final.odb
-SIGNOFF_STEPS = signoff-span signoff-top own-scan own-flat-timing own-power-ratio own-checks own-antenna
+SIGNOFF_JOBS ?= 8
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) -k --no-print-directory $$step OWN_SPAN_DB=$(abspath $(FINAL_SPAN)) \
-	    OWN_TOP_DB=$(abspath $(FINAL_TOP)) || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	bash flow/scripts/signoff_all.sh build/signoff-all $(MAKE) -k --no-print-directory \
+	  OWN_SPAN_DB=$(abspath $(FINAL_SPAN)) OWN_TOP_DB=$(abspath $(FINAL_TOP))
 
 signoff-span: span-abstract
-	$(SIGNOFF) signoff/h2r_span.toml --out build/signoff/h2r_span
+	$(SIGNOFF) signoff/h2r_span.toml -j $(SIGNOFF_JOBS) --out build/signoff/h2r_span
 
 signoff-top: top-fill
-	$(SIGNOFF) signoff/h2r_top.toml --out build/signoff/h2r_top
+	$(SIGNOFF) signoff/h2r_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/h2r_top

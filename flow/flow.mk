@@ -233,7 +233,8 @@ span-abstract: flow-span-$(SPAN_VIEW_AFTER)
 # h2r_top
 # ----------------------------------------------------------------------------
 .PHONY: flow-top-synth flow-top-plan flow-top-floorplan flow-top-gpl flow-top-place
-.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-eco flow-top-antenna flow-top-final top-seal top-fill
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-eco flow-top-antenna flow-top-antenna-join flow-top-final top-seal top-fill
+.PHONY: check-antenna-join
 
 # SPAN_AS_BUILT=1 takes the span's views as they are, without bringing the
 # span up to date first
@@ -328,8 +329,31 @@ flow-top-antenna: flow-top-eco
 	           $(H2R_ROOT)/constraints/h2r_top/func.sdc \
 	  -- env $(ANTENNA_ENV) H2R_ANTENNA_BLOCK=h2r_span $(SCRIPTS)/antenna_margin.sh $(TOP_RESULTS) $(TOP_ORFS)
 
-flow-top-final: flow-top-antenna top-seal
-	$(STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/antenna $(TOP_STAMPS)/seal \
+# Each gate that a span output drives must have a diode joined to it at the
+# span pin's layer or below (flow/scripts/antenna_join.tcl): the strict
+# copy of the kit's antenna deck counts the span's own metal behind the pin,
+# which the router does not see
+ANTENNA_JOIN_SCRIPTS = $(SCRIPTS)/antenna_join.sh $(SCRIPTS)/antenna_join.tcl $(SCRIPTS)/eco_extract.tcl \
+                       $(SCRIPTS)/decaps.tcl
+
+flow-top-antenna-join: flow-top-antenna
+	$(STAGE) --stamp $(TOP_STAMPS)/antenna_join --after $(TOP_STAMPS)/antenna \
+	  --outputs $(TOP_RESULTS)/5_6_antenna_join.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(ANTENNA_JOIN_SCRIPTS) \
+	           $(H2R_ROOT)/constraints/h2r_top/func.sdc \
+	  -- env H2R_ANTENNA_BLOCK=h2r_span $(SCRIPTS)/antenna_join.sh $(TOP_RESULTS) $(TOP_ORFS)
+
+# The same reading alone, on any of the top's routed databases (JOIN_ODB, in
+# the top's results folder): it fails where a load has no joined diode
+JOIN_ODB ?= 6_final.odb
+
+check-antenna-join:
+	env H2R_ANTENNA_BLOCK=h2r_span H2R_JOIN_CHECK_ONLY=1 $(TOP_ORFS) run \
+	  RUN_SCRIPT=$(SCRIPTS)/antenna_join.tcl RUN_LOG_NAME_STEM=check_antenna_join_$(basename $(JOIN_ODB)) \
+	  H2R_ECO_IN=$(JOIN_ODB)
+
+flow-top-final: flow-top-antenna-join top-seal
+	$(STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/antenna_join $(TOP_STAMPS)/seal \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(SPAN_RESULTS)/6_final.gds $(FINAL_NETLIST) \
 	  -- $(TOP_ORFS) SEAL_GDS=$(TOP_SEAL) do-finish do-gds $(FINAL_NETLIST_RUN)

@@ -1,0 +1,274 @@
+# ============================================================================
+# antenna_join.tcl : each gate that a hardened block's output drives has a
+#                    diode joined to it at the block pin's layer or below
+# ============================================================================
+# Run through the flow's 'run' target, with
+#   H2R_ECO_IN          database in RESULTS_DIR (the antenna margin's result)
+#   H2R_ECO_OUT         database written in RESULTS_DIR
+#   H2R_ANTENNA_BLOCK   master of the hardened block
+#   H2R_JOIN_CHECK_ONLY (optional) 1: read and judge only, write nothing,
+#                       and fail if a gate is left without a joined diode
+#
+# The block's abstract carries no metal of its own, so the router counts a
+# gate on a block output with the top's wiring alone. In the chip's GDS the
+# strict copy of the kit's antenna deck (make own-antenna) adds the block's
+# own wiring behind its pin, and counts a diffusion only on the layers that
+# join it to the gate. On top run 48 the diode span_antenna_208 stood 7.5 um
+# from the hold buffer hold525 on span_b_rdata[6], but its route joined the
+# buffer's Metal3 trunk only through Metal4: the copy read a Metal3 ratio of
+# 240.0 against 200 there, where the router read 56.7.
+#
+# The router's verbose report (check_antennas) says for each gate and layer
+# which cumulative ratio it requires: the plain one while no diffusion of
+# the net is joined to the gate through that layer and the ones below it,
+# and a far larger one once a diffusion is. This stage reads that, for each
+# standard-cell load of a block output, on the lowest layer of the block's
+# pin: a load with the plain ratio there has no diffusion joined below the
+# block's metal. Each such load gets an sg13g2_antennanp at its pin, the
+# net is routed again, and the reading is repeated, up to three rounds. A
+# load still without a joined diode after that stops the stage.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(H2R_ECO_IN) 5_route.sdc
+
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if { $diode_master eq "NULL" } {
+  error "antenna_join: no sg13g2_antennanp in the libraries"
+}
+if { ![info exists ::env(H2R_ANTENNA_BLOCK)] } {
+  error "antenna_join: H2R_ANTENNA_BLOCK is not set"
+}
+set check_only [expr { [info exists ::env(H2R_JOIN_CHECK_ONLY)] && $::env(H2R_JOIN_CHECK_ONLY) eq "1" }]
+
+# The plain cumulative ratio of the metal layers, from the technology
+set plain {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if { [$layer getType] eq "ROUTING" && [$layer hasDefaultAntennaRule] } {
+    set ratio [[$layer getDefaultAntennaRule] getCAR]
+    if { $ratio > 0 } {
+      lappend plain $ratio
+    }
+  }
+}
+if { [llength $plain] == 0 } {
+  error "antenna_join: no metal layer of the technology has a cumulative antenna ratio"
+}
+set ::h2r_join_limit [lindex [lsort -real -decreasing $plain] 0]
+
+# Required cumulative ratio of every pin on every layer of the report:
+# dict pin -> dict layer -> required ratio; pins keyed without backslashes
+proc h2r_join_read { report } {
+  set required [dict create]
+  set pin ""
+  set layer ""
+  set lines 0
+  set read 0
+  set in [open $report r]
+  while { [gets $in line] >= 0 } {
+    incr lines
+    set line [string trim $line]
+    if { [regexp {^Net: (.+)$} $line] } {
+      set pin ""
+    } elseif { [regexp {^Pin: +(\S+) \((\S+)\)$} $line -> name master] } {
+      set pin [string map {\\ {}} $name]
+      if { ![dict exists $required $pin] } {
+        dict set required $pin [dict create]
+      }
+    } elseif { [regexp {^Layer: (\S+)$} $line -> layer] } {
+    } elseif { [regexp {^Required ratio: +([-0-9.]+) \(Cumulative area\)$} $line -> value] } {
+      if { $pin ne "" && [string match Metal* $layer] } {
+        dict set required $pin $layer $value
+        incr read
+      }
+    }
+  }
+  close $in
+  if { $read == 0 } {
+    error "antenna_join: no required cumulative ratio read from $lines lines of $report"
+  }
+  return $required
+}
+
+# Lowest routing layer of a block pin
+proc h2r_join_pin_layer { mterm } {
+  set best ""
+  set level 0
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if { $layer ne "NULL" && [$layer getType] eq "ROUTING" } {
+        if { $best eq "" || [$layer getRoutingLevel] < $level } {
+          set best [$layer getName]
+          set level [$layer getRoutingLevel]
+        }
+      }
+    }
+  }
+  if { $best eq "" } {
+    error "antenna_join: block pin [$mterm getName] has no routing layer"
+  }
+  return $best
+}
+
+# Standard-cell loads of the block's outputs that have no diffusion joined
+# at the block pin's layer; list of {iterm pin layer required}
+proc h2r_join_unjoined { report_name } {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set report $::env(REPORTS_DIR)/$report_name
+  file delete $report
+  check_antennas -verbose -report_file $report
+  if { ![file exists $report] } {
+    error "antenna_join: check_antennas wrote no report"
+  }
+  set required [h2r_join_read $report]
+  set unjoined {}
+  set loads 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $::env(H2R_ANTENNA_BLOCK) } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set layer [h2r_join_pin_layer [$iterm getMTerm]]
+      foreach sink [$net getITerms] {
+        set master [[$sink getInst] getMaster]
+        if { $master eq $diode_master || ![$sink isInputSignal] || [$master getType] ne "CORE" } {
+          continue
+        }
+        incr loads
+        set pin [string map {\\ {}} "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+        if { ![dict exists $required $pin] } {
+          error "antenna_join: $pin on [$net getName] is not in $report"
+        }
+        # A gate whose wiring does not reach the layer is not joined to the
+        # block's metal through it
+        if { ![dict exists $required $pin $layer] } {
+          continue
+        }
+        set ratio [dict get $required $pin $layer]
+        if { $ratio <= $::h2r_join_limit } {
+          lappend unjoined [list $sink $pin $layer $ratio]
+        }
+      }
+    }
+  }
+  if { $loads == 0 } {
+    error "antenna_join: no standard-cell load of a $::env(H2R_ANTENNA_BLOCK) output found"
+  }
+  puts "antenna_join: $loads loads of $::env(H2R_ANTENNA_BLOCK) outputs read, [llength $unjoined] without a diode joined at the block pin's layer"
+  foreach item $unjoined {
+    lassign $item sink pin layer ratio
+    puts [format "antenna_join: %-40s on %-30s %s requires %.2f: no diffusion joined" \
+      $pin [[$sink getNet] getName] $layer $ratio]
+  }
+  return $unjoined
+}
+
+set unjoined [h2r_join_unjoined 5_6_antenna_join_0.txt]
+if { $check_only } {
+  if { [llength $unjoined] > 0 } {
+    error "antenna_join: FAIL, [llength $unjoined] loads without a joined diode"
+  }
+  puts "antenna_join: PASS"
+  exit
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_antenna_join_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+set round 0
+set added 0
+while { [llength $unjoined] > 0 && $round < 3 } {
+  incr round
+  remove_fillers
+  global_route -start_incremental
+
+  set placed {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      lappend placed $inst
+    }
+  }
+  set index 0
+  set nets {}
+  foreach item $unjoined {
+    lassign $item sink pin layer ratio
+    set net [$sink getNet]
+    lassign [$sink getAvgXY] found x y
+    if { !$found } {
+      lassign [[$sink getInst] getLocation] x y
+    }
+    while { [$block findInst "antenna_join_$index"] ne "NULL" } {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $diode_master "antenna_join_$index"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend nets $net
+    incr added
+  }
+  # Only the diodes move in legalisation
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach item $unjoined {
+    lassign $item sink pin
+    lassign [$sink getAvgXY] found x y
+    foreach diode_iterm [[$sink getNet] getITerms] {
+      set inst [$diode_iterm getInst]
+      if { [string match antenna_join_* [$inst getName]] } {
+        lassign [$inst getLocation] dx dy
+        puts [format "antenna_join: round %d: %s at (%.2f, %.2f) um for %s at (%.2f, %.2f) um" $round \
+          [$inst getName] [expr { $dx / 1000.0 }] [expr { $dy / 1000.0 }] $pin [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+      }
+    }
+  }
+
+  if { [info exists ::env(H2R_DECAP_CELLS)] } {
+    source $::env(H2R_ROOT)/flow/scripts/decaps.tcl
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+
+  set antenna_rounds 0
+  while { [check_antennas] && $antenna_rounds < 3 } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+  puts "antenna_join: round $round: $antenna_rounds rounds of the router's antenna repair"
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  if { ![design_is_routed] } {
+    error "antenna_join: nets are left unrouted"
+  }
+  set unjoined [h2r_join_unjoined 5_6_antenna_join_$round.txt]
+}
+if { [llength $unjoined] > 0 } {
+  error "antenna_join: [llength $unjoined] loads still without a joined diode after $round rounds"
+}
+puts "antenna_join: $added diodes added in $round rounds; every load of a $::env(H2R_ANTENNA_BLOCK) output has a diode joined at the block pin's layer"
+orfs_write_db $::env(RESULTS_DIR)/$::env(H2R_ECO_OUT)
