@@ -7,7 +7,7 @@
 # stage stamps can be checked again here.
 HANDOFF_ROOT     ?= $(H2R_ROOT)
 HANDOFF_SPAN_RUN ?= 48
-HANDOFF_TOP_RUN  ?= 48
+HANDOFF_TOP_RUN  ?= 49
 HANDOFF_CORES    ?= 1
 
 HANDOFF      = $(H2R_ROOT)/build/handoff
