@@ -69,9 +69,9 @@ IOVSS      0 V     0 V     0 V     4, one per edge
 The slow corner is at 125 C and the fast corner at -40 C. The static IR
 drop limit is 2% of VDD (24 mV) at 1.25 times full-load power, shared as
 1.0% at the top and 0.6% in each span, at full load. Sign-off's IR check
-passes at both levels of run 48, at the power of its workload run: 0.034%
-in the span (VSS, 0.41 mV) and 0.784% at the top (VSS, 9.41 mV; VDD 0.649%,
-7.79 mV), 0.82% added. ``runs/h2r_top_ir_drop.png`` (``make ir-picture``)
+passes on the span of run 48 and the top of run 49, at the power of its
+workload run: 0.034% in the span (VSS, 0.41 mV) and 0.784% at the top (VSS,
+9.40 mV; VDD 0.649%, 7.79 mV), 0.82% added. ``runs/h2r_top_ir_drop.png`` (``make ir-picture``)
 shows the top's drop, VDD left and VSS right, red at 12 mV; the spans are
 macros there and show grey.
 
@@ -257,19 +257,12 @@ The testbench runs this sequence in its ``bist`` test.
 ==============
 
 This section lists the open items of the current run. Both levels give
-SIGNOFF PASS on run 48, and ``signoff run --release`` passes on both.
-The one-span power ratio passes at 43.3% of full load's core power. The
-item below is the row of ``signoff/pending`` with its figure and cause.
+SIGNOFF PASS on run 49 (the span of run 48, unchanged, and the top of run
+49), and every own check passes on it: the strict copy of the kit's
+antenna deck marks nothing on run 49's GDS, where it marked one net on run
+48. The one-span power ratio passes at 43.3% of full load's core power.
+``signoff/pending`` is empty.
 
-The following table gives the open items.
-
-=========================== ======================= ====================== ===========
-Item                        Limit                   Measured               Run
-=========================== ======================= ====================== ===========
-Strict antenna copy of the  ratio <= 200            1 net, 240.0 at the    top 48
-kit's deck, chip GDS                                top hold buffer on
-                                                    ``span_b_rdata[6]``
-                                                    (run 46: 21 nets)
-=========================== ======================= ====================== ===========
-
-The chip is not signed off until the project's own checks pass as well.
+Release 1.0 is open: ``make signoff`` from a clean checkout with an empty
+build folder has not ended on run 49's commit (runs/49_antenna_join.rst,
+section 5), and ``signoff run --release`` passed on run 48's levels.

@@ -774,8 +774,9 @@ discharge into, and the cumulative sums of the kit's rules grow over those
 layers alone. KLayout runs the copy in deep mode on the GDS
 (``ANTENNA_GDS``, by default the top's ``6_final.gds`` in the build) with
 ``threads=4`` (``ANTENNA_THREADS``) and a time-out of 10,800 s
-(``ANTENNA_TIMEOUT``). On run 48's GDS the copy took 6,149 s, most of it
-in the cumulative ratio step, which ran on one core.
+(``ANTENNA_TIMEOUT``). On run 48's GDS the copy took 6,149 s, and on run
+49's 5,868 s, most of it in the cumulative ratio step, which ran on one
+core.
 
 Each marker of a cumulative rule carries the gate polygon and the ratios of
 its net as values. The following table gives the ratio that the script
@@ -935,5 +936,6 @@ with its own reason.
   the gate, and takes bus bits in the netlist as MSB first. A gate whose
   net has no label is given by its cell only. Markers are grouped into nets
   by equal ratios, which two different nets could share.
-* The default ``ANTENNA_GDS`` ran on runs 46 and 48 (run records).
+* The default ``ANTENNA_GDS`` ran on runs 46, 48 and 49 (run records):
+  21 nets, one net and no marker.
   ``own-antenna-bad`` is not a step of ``make ci``.

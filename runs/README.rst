@@ -116,6 +116,8 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 48  span, final (sign-off)  +0.13    0.00      +0.10     0        0       not read
 48  top, antenna (RCX)      +0.61    0.00      not read  0        0       not read
 48  top, final (sign-off)   +0.61    0.00      +0.09     0        0       59,886
+49  top, antenna join (RCX) +0.61    0.00      not read  0        0       not read
+49  top, final (sign-off)   +0.61    0.00      +0.09     0        0       59,908
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -190,6 +192,12 @@ Run 47 takes run 46's databases through the antenna stage of commit
 commit on a new machine; its span stages reproduce runs 44, 46 and 47
 figure for figure, and both levels give SIGNOFF PASS (record in
 ``47_antenna_margin.rst``).
+
+Run 49 takes run 48's top from its antenna stage through the antenna join
+stage of commit 668998c and the finishing stages again; its span is run
+48's. Its antenna join row is the stage's own extraction read in the
+flow's two-corner session, whose hold is not read (record in
+``49_antenna_join.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the

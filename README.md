@@ -11,26 +11,32 @@ a Tomlinson-Harashima precoder. The chip has 55 pads and ten two-port SRAMs;
 the span partition `h2r_span` is hardened once and placed twice in the top
 `h2r_top`.
 
-![The routed chip, run 48: both spans (SRAMs in yellow), the centre channel, the AFE strips and the pad ring](runs/h2r_top_routed.png)
+![The routed chip, run 49: both spans (SRAMs in yellow), the centre channel, the AFE strips and the pad ring](runs/h2r_top_routed.png)
 
 ## Status
 
-Run 48 is the current chip. Both levels give **SIGNOFF PASS** on it: the
-span with 28 checks (setup +0.127 ns, hold +0.098 ns) and the top with 30
-(setup +0.611 ns, hold +0.085 ns). Every own check passes on it but the
-strict copy of the kit's antenna deck, which marks one net where it marked
-21 on run 46: a top hold buffer on `span_b_rdata[6]` at a ratio of
-240.0 against 200, though the antenna stage put a diode on that net 7.5 um
-from it. The chip is therefore **not signed off** by the project's own
-checks. The power check now counts the one-span
-ratio in total core power, standard cells and SRAMs, as the specification
-defines it (section 3.2, Modes): 43.3% against 45% on run 48. Counted in
-standard cells alone, as the earlier runs did, it is 51.3%. Release 1.0
-has not been made. `signoff run --release` gives SIGNOFF PASS on both
-levels of run 48 (span 29 checks, top 31, each with its record item), but
-the antenna item is open, and `make signoff` from a clean checkout has not
-been run since run 48, which was built from an empty build folder on a new
-machine.
+Run 49 is the current chip: run 48's span and run 48's top taken through
+a new top stage that joins an antenna diode to each gate on a span output
+below the span's metal (commit 668998c, record in
+`runs/49_antenna_join.rst`). Both levels give **SIGNOFF PASS**: the span
+with 28 checks on run 48 (setup +0.127 ns, hold +0.098 ns), which run 49
+keeps unchanged, and the top with 30 on run 49 (setup +0.610 ns, hold
++0.085 ns). Every own check passes on run 49, the strict copy of the
+kit's antenna deck included: it marks nothing on the chip's GDS, where it
+marked one net on run 48 (a top hold buffer on `span_b_rdata[6]` at
+240.0 against 200). `signoff/pending` is empty. The one-span power ratio
+is 43.3% of full load's core power, standard cells and SRAMs, as the
+specification defines it (section 3.2, Modes); counted in standard cells
+alone it is 51.3%.
+
+Release 1.0 has not been made. It needs `make signoff` from a clean
+checkout with an empty build folder, which takes longer than the eight
+hours of one working session here: run 48's span took five hours to its
+views and the top 72 minutes to its filled GDS, before the checks. `make
+signoff` now runs its steps side by side where their inputs allow. Such a
+run of commit 668998c was started from a clean clone and had not ended
+when this README was written. `signoff run --release` passed on both
+levels of run 48, and was not run on run 49.
 
 Run 48 builds the whole chip from synthesis with commit 7e836c2 on a new
 machine, and its span stages reproduce runs 44 and 46 figure for figure
@@ -66,10 +72,11 @@ pad, judged port by port, which closed its fast-corner hold where run
 45's top had stopped, and repairs hold into the spans with 0.13 ns more
 clock uncertainty at their clock pins. Flat timing's worst hold across a
 span's edge went from -0.041 ns at span B's ADC input (run 44) to +0.195
-ns at span A's (run 46) and +0.189 ns (run 48). The chip's hand-off
-views of run 48 were built and checked (`make handoff`, 21 views), and
-`make pinout` and `make ir-picture` read its final database and its
-sign-off (`doc/pinout.rst`, `runs/h2r_top_ir_drop.png`).
+ns at span A's (run 46) and +0.189 ns (runs 48 and 49). The chip's
+hand-off views of run 49 (the span's from run 48) were built and checked
+(`make handoff`, 21 views), and `make pinout` and `make ir-picture` read
+its final database and its sign-off (`doc/pinout.rst`,
+`runs/h2r_top_ir_drop.png`).
 
 **RTL freeze** is declared at commit 31fb2a0. One RTL change was made since,
 for the setup miss of run 33: the precoder's multiplier registers its first
@@ -80,12 +87,13 @@ are not in it.
 
 The table gives the specification's targets against what was measured,
 with the run that measured each figure. Run 48 was built from commit
-7e836c2; the testbenches are those of commit 420929e.
+7e836c2, and run 49 is its top through commit 668998c's antenna join
+stage; the testbenches are those of commit 420929e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 48 |
-| Flat core utilization, routed | 52% to 53% | 52.3% | `make own-utilization`, run 48 |
+| Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 49 |
+| Flat core utilization, routed | 52% to 53% | 52.3% | `make own-utilization`, run 49 |
 | Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.127 ns with 67 antenna diodes (run 46: +0.227 ns) | run 48 |
 | Span, sign-off hold / recovery | >= 0 | +0.098 ns / pass (run 46: +0.014 ns) | run 48 |
 | Span, DRC (kit deck) / LVS | clean | pass / pass | run 48 |
@@ -95,45 +103,49 @@ with the run that measured each figure. Run 48 was built from commit
 | Span, port skew at port registers | <= 0.5 ns | pass | run 48 |
 | Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 48 |
 | Span, gate simulation from random starts | every run | 14 of 14 | run 48 |
-| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.611 ns / +0.085 ns (run 46: +0.510 / +0.085 ns) | run 48 |
-| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 48 |
-| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 48 |
-| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 48 |
-| Top, LVS / antennas | clean | pass (24 items) / pass | run 48 |
-| Chip GDS, strict antenna deck | <= 200 | 1 net: top hold buffer `hold525` on `span_b_rdata[6]`, Metal3 ratio 240.0 (run 46: 21 nets, 20 of them in the spans); the kit's deck and sign-off mark none | `make own-antenna`, run 48 (6,149 s) |
-| Top, DRC (kit deck) | clean | pass, density rules included | run 48 |
-| Top, gate simulation from random starts | every run | 24 of 24 | run 48 |
-| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 48 |
+| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.610 ns / +0.085 ns (run 48: +0.611 / +0.085 ns) | run 49 |
+| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 49 |
+| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 49 |
+| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 49 |
+| Top, LVS / antennas | clean | pass (24 items) / pass | run 49 |
+| Chip GDS, strict antenna deck | <= 200 | no marker (run 48: 1 net, the top hold buffer `hold525` on `span_b_rdata[6]` at 240.0; run 46: 21 nets) | `make own-antenna`, run 49 (5,868 s) |
+| Top, DRC (kit deck) | clean | pass, density rules included | run 49 |
+| Top, gate simulation from random starts | every run | 24 of 24 | run 49 |
+| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 49 |
 | Testbench time | 40 s | 57 s (the chip's twelve, with the span's run beside them), 44 s (the span's seven) | `signoff run --only bench`, commit 420929e |
-| Coverage, lines / branches (chip; span) | 90% / 90% | pass; pass | run 48 |
-| Mutants, all / control (chip draw) | 85% / 70% | 86.7% / 90% | run 48 |
+| Coverage, lines / branches (chip; span) | 90% / 90% | pass (97.9% / 97.9%); pass | runs 49; 48 |
+| Mutants, all / control (chip draw) | 85% / 70% | 86.7% / 90% | run 49 |
 | Mutants, all / control (span draw) | 85% / 70% | 86.7% / 75% | run 48 |
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 | `test=workload` |
 | Decision interval, full load | <= 224.5 cycles | 224.0 | `test=workload` |
 | ADC to other span's DAC latency, store centered | <= 40 symbols | 30.98 | `test=data` |
 | Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,667 to 15,670 triplets, exact, 438 to 478 rms | `make long-data` (outside CI) |
-| Idle power ratio, standard cells | <= 15% | 6.0% (3.782 mW against 62.663 mW) | `make own-power-ratio`, run 48 |
-| One-span power ratio, core (standard cells and SRAMs) | <= 45% | 43.3% (38.498 mW against 88.885 mW; standard cells alone 51.3%) | `make own-power-ratio`, run 48 |
-| Static IR drop, 1.25 times full load | <= 2% (shares at full load: span 0.6%, top 1.0%) | 0.82% at sign-off's workload power (82.388 mW): span 0.034%, top 0.784%, worst rail VSS; scaled linearly to 1.25 times full load (88.885 mW of core, own power check) 1.10% | sign-off `ir`, run 48 |
-| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, run 48 |
-| Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, run 48 |
-| Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck`, run 48 |
-| Flat timing, both levels in one STA | met | setup +0.128 ns and hold +0.085 ns; across the edges setup +0.482 ns and hold +0.189 ns | `make own-flat-timing`, run 48 |
+| Idle power ratio, standard cells | <= 15% | 6.0% (3.781 mW against 62.663 mW) | `make own-power-ratio`, run 49 |
+| One-span power ratio, core (standard cells and SRAMs) | <= 45% | 43.3% (38.497 mW against 88.885 mW; standard cells alone 51.3%) | `make own-power-ratio`, run 49 |
+| Static IR drop, 1.25 times full load | <= 2% (shares at full load: span 0.6%, top 1.0%) | 0.82% at sign-off's workload power (82.388 mW): span 0.034%, top 0.784%, worst rail VSS; scaled linearly to 1.25 times full load (88.885 mW of core, own power check) 1.10% | sign-off `ir`, span run 48 and top run 49 |
+| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, run 49 |
+| Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, run 49 |
+| Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck`, run 49 |
+| Flat timing, both levels in one STA | met | setup +0.128 ns and hold +0.086 ns; across the edges setup +0.481 ns and hold +0.189 ns | `make own-flat-timing`, run 49 |
 
 ## Sign-off and the project's own checks
 
 `signoff` is the project's sign-off; only its SIGNOFF PASS signs a level
 off. `make signoff` builds both levels from the committed files to GDS and
 the span's views, runs `signoff run` on `signoff/h2r_span.toml` and
-`signoff/h2r_top.toml`, and then the project's own checks on the final
-databases: the scan shift and capture simulation through every chain
+`signoff/h2r_top.toml`, and the project's own checks on the final
+databases, each step as soon as what it reads exists
+(`flow/scripts/signoff_all.sh`, one log a step in `build/signoff-all/`): the scan shift and capture simulation through every chain
 (`own-scan`), flat timing of both levels in one STA (`own-flat-timing`),
 the idle and one-span power ratios (`own-power-ratio`), the share of flops
 behind clock gates, the flat core utilization and the four-state reset
 check (`own-checks`), and a strict copy of the kit's antenna deck on the
 chip's GDS (`own-antenna`). Each own check has a bad input in `tests/cases/`
 that it must fail (`own-scan-bad`, `own-checks-bad`,
-`own-power-timing-bad`, `own-antenna-bad`). Open items are rows of `signoff/pending`; rows
+`own-power-timing-bad`, `own-antenna-bad`). The top's antenna join stage
+reads the router's ratios as a check of its own (`make check-antenna-join
+JOIN_ODB=...`), which failed on run 48's antenna stage database and passes
+on run 49's final one. Open items are rows of `signoff/pending`; rows
 without a colon are the own checks'.
 
 The top's equivalence holds the spans' `scan_in` pins at 0 in its
