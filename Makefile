@@ -27,6 +27,7 @@ help:
 	@echo "make own-scan    scan shift and capture through every chain"
 	@echo "make own-flat-timing, own-power-ratio  flat timing, idle and one-span power"
 	@echo "make own-antenna  strict antenna deck on the chip GDS, across the span's edge"
+	@echo "make own-netlist-runs  data and BIST runs on the final netlists (after own-power-ratio)"
 	@echo "make long-data   long data run on RTL, replayed through the model (outside CI)"
 	@echo "make signoff     both levels to GDS, then signoff and the own checks on them"
 	@echo "make handoff     GDS, LEF, Liberty, netlists, SPEF and SDC with a manifest"

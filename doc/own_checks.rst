@@ -15,7 +15,8 @@ inputs or cannot run its tool fails.
 
 The following table gives the checks, their make targets in
 ``flow/own_checks.mk``, ``flow/own_scan.mk``, ``flow/own_power_timing.mk``
-and ``flow/own_antenna.mk``, and their limits.
+and ``flow/own_antenna.mk``, and their limits. Section 11 gives the netlist
+runs.
 
 ==================== ================================= ================== ===============
 Figure               Script                            Target             Limit
@@ -27,6 +28,7 @@ Scan chains          ``scripts/scan_sim/``             own-scan           every 
 Flat timing          ``scripts/flat_timing/``          own-flat-timing    no negative slack
 Power ratios         ``scripts/power_ratio/``          own-power-ratio    15% idle, 45% one span
 Antennas in the GDS  ``scripts/antenna/``              own-antenna        ratio 200, via 20
+Netlist runs         ``scripts/netlist_runs/``         own-netlist-runs   40 symbols, BIST
 ==================== ================================= ================== ===============
 
 The utilization band starts at the specification's 52%, the target at RTL
@@ -939,3 +941,52 @@ with its own reason.
 * The default ``ANTENNA_GDS`` ran on runs 46, 48 and 49 (run records):
   21 nets, one net and no marker.
   ``own-antenna-bad`` is not a step of ``make ci``.
+
+11. Data and BIST Runs on the Final Netlists
+=============================================
+
+The specification's latency (ADC port to the other span's DAC port within
+40 symbol periods, with the store centred, both directions) and its BIST
+of all ten SRAMs are to be shown on the final netlists of both levels.
+Sign-off's gate simulation of the top simulates the top's netlist with the
+spans as RTL, and the span's gate simulation the span alone, so neither
+shows them on both netlists at once.
+
+``scripts/netlist_runs/netlist_runs.py`` (``make own-netlist-runs``) uses
+the simulation that the power check builds (section 7): both levels'
+netlists, written by OpenROAD from the final databases, with the cells'
+Liberty functions and the kit's SRAM models, under the chip bench. The
+power check's workload run is the bench's data test on it; this check reads
+that run's log for the bench's verdict and its latency line, and runs the
+bench's bist test on the same simulation. The bist test sets BIST mode
+over the register ring, starts BIST in both spans, waits for the done
+interrupt, and reads each span's STATUS, BIST_RESULT and interrupt status
+back over the ring; it then rewrites taps and checks that a request
+during training is refused. The check passes when both runs give BENCH
+PASS, both latencies are at most 40 symbols, and the bist run made checks
+and saw span A's done interrupt. It fails when the simulation is older
+than a netlist, or the data log older than the simulation, so it runs
+after the power check (``make signoff`` chains the two).
+
+The simulation is functional: it reads no SDF, so it shows the netlists'
+logic and not their timing, which sign-off and flat timing judge. The
+SRAM models are the kit's behavioural ones, as in sign-off's gate
+simulation.
+
+The following table gives the result on run 49's netlists (the span of run
+48 and the top of run 49), from the power check's build of that run.
+
+========================== ===================================================
+Run                        Result
+========================== ===================================================
+data (the power check's    BENCH PASS; latency A to B 30.98, B to A 30.56
+workload run)              symbols; 1,025 s
+bist                       BENCH PASS; 112 checks; span A's BIST done
+                           interrupt 88,800 ns after the start request; 15 s
+========================== ===================================================
+
+``make own-netlist-runs-bad`` runs the script on hand-written logs in
+``tests/cases/own_checks/netlist_runs_bad/``: the good pair passes, and a
+data log at 41.25 symbols from B to A, a bist log ending in BENCH FAIL and
+a data log without its latency line each fail for their own reason. It is
+not a step of ``make ci``.

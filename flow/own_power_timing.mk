@@ -32,6 +32,7 @@ POWER_RATIO = $(PT_PYTHON) $(PT_ROOT)/scripts/power_ratio/power_ratio.py --jobs 
 # Checks
 # ----------------------------------------------------------------------------
 .PHONY: own-power-timing own-flat-timing own-power-ratio own-power-timing-bad
+.PHONY: own-netlist-runs own-netlist-runs-bad
 
 own-power-timing: own-flat-timing own-power-ratio
 
@@ -45,6 +46,19 @@ own-power-ratio:
 	mkdir -p $(PT_BUILD)
 	$(POWER_RATIO) --top-spef $(PT_TOP_SPEF) --span-spef $(PT_SPAN_SPEF) --out $(PT_BUILD)/power_ratio \
 	  > $(PT_BUILD)/power_ratio.log 2>&1; status=$$?; cat $(PT_BUILD)/power_ratio.log; exit $$status
+
+# The chip bench's data and bist runs on the simulation of both levels'
+# final netlists that own-power-ratio builds (its workload run is the data
+# run), so it runs after that check
+NETLIST_RUNS     = $(PT_PYTHON) $(PT_ROOT)/scripts/netlist_runs/netlist_runs.py
+NETLIST_RUNS_SIM = $(PT_BUILD)/power_ratio
+
+own-netlist-runs:
+	mkdir -p $(PT_BUILD)/netlist_runs
+	$(NETLIST_RUNS) --sim $(NETLIST_RUNS_SIM)/obj/power_sim \
+	  --netlists $(NETLIST_RUNS_SIM)/top.v $(NETLIST_RUNS_SIM)/span.v \
+	  --data-log $(NETLIST_RUNS_SIM)/workload.sim.log --bist-log $(PT_BUILD)/netlist_runs/bist.sim.log \
+	  > $(PT_BUILD)/netlist_runs.log 2>&1; status=$$?; cat $(PT_BUILD)/netlist_runs.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Bad cases
@@ -79,4 +93,24 @@ own-power-timing-bad:
 	else \
 	  echo "own-power-timing-bad: power_ratio failed for another reason: $$(tail -1 $(PT_BUILD)/bad/power_ratio.log)"; blind=1; \
 	fi; \
+	exit $$blind
+
+# Hand-written logs (tests/cases/own_checks/netlist_runs_bad): the good pair
+# must pass, and each bad log must fail for its own reason
+NR_CASES = $(PT_CASES)/netlist_runs_bad
+
+own-netlist-runs-bad:
+	@blind=0; \
+	if $(NETLIST_RUNS) --data-log $(NR_CASES)/data_good.log --bist-log $(NR_CASES)/bist_good.log > /dev/null; then \
+	  echo "own-netlist-runs-bad: the good logs pass"; \
+	else echo "own-netlist-runs-bad: the good logs failed"; blind=1; fi; \
+	for case in "data_latency bist_good latency B to A 41.25" "data_good bist_fail bist run failed" \
+	            "data_no_latency bist_good data run gave no latency"; do \
+	  set -- $$case; data=$$1; bist=$$2; shift 2; reason="$$*"; \
+	  line=$$($(NETLIST_RUNS) --data-log $(NR_CASES)/$$data.log --bist-log $(NR_CASES)/$$bist.log | tail -1); \
+	  case "$$line" in \
+	    "netlist_runs: FAIL, $$reason"*) echo "own-netlist-runs-bad: $$data/$$bist failed as expected: $$line";; \
+	    *) echo "own-netlist-runs-bad: $$data/$$bist did not fail for its reason: $$line"; blind=1;; \
+	  esac; \
+	done; \
 	exit $$blind

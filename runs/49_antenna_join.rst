@@ -110,6 +110,10 @@ Check                             Result
                                   flops), capture bits all equal, scan_en assertion held
 ``make own-checks``               PASS: clock gates 98.6%, flat utilization 52.3%, reset
                                   X check
+``make own-netlist-runs``         PASS: on the power check's simulation of both levels'
+                                  final netlists, the data run's latency is 30.98 symbols
+                                  from A to B and 30.56 from B to A, and the bist run
+                                  passes with 112 checks (15 s)
 ``make check-antenna-join``       PASS on ``6_final.odb``; FAIL on run 48's
                                   ``5_5_antenna.odb`` (section 2)
 ``make handoff``                  PASS, 21 views, the top's from run 49

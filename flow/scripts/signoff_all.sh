@@ -11,6 +11,8 @@
 #                    views that signoff-span builds
 #   own-scan, own-power-ratio, own-checks, own-antenna
 #                    side by side once top-fill has ended
+#   own-netlist-runs once own-power-ratio has ended (it runs the bench on
+#                    that check's simulation of the final netlists)
 #   signoff-top      once signoff-span and top-fill have ended (the top's
 #                    sign-off reads the span's report)
 #   own-flat-timing  once signoff-top has ended (it reads both levels'
@@ -24,7 +26,8 @@ shift
 mkdir -p "$logs"
 rm -f "$logs"/*.log "$logs"/*.rc
 
-steps=(signoff-span top-fill own-scan own-power-ratio own-checks own-antenna signoff-top own-flat-timing)
+steps=(signoff-span top-fill own-scan own-power-ratio own-netlist-runs own-checks own-antenna signoff-top
+       own-flat-timing)
 
 step() {
   local name=$1
@@ -44,10 +47,12 @@ step signoff-span &
 span=$!
 step top-fill
 own=()
-for name in own-scan own-power-ratio own-checks own-antenna; do
+for name in own-scan own-checks own-antenna; do
   step "$name" &
   own+=($!)
 done
+{ step own-power-ratio; step own-netlist-runs; } &
+own+=($!)
 wait "$span"
 step signoff-top
 step own-flat-timing

@@ -119,6 +119,8 @@ stage; the testbenches are those of commit 420929e.
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 | `test=workload` |
 | Decision interval, full load | <= 224.5 cycles | 224.0 | `test=workload` |
 | ADC to other span's DAC latency, store centered | <= 40 symbols | 30.98 | `test=data` |
+| Same, on the final netlists of both levels (functional gate-level simulation), both directions | <= 40 symbols | 30.98 A to B, 30.56 B to A | `make own-netlist-runs`, run 49 |
+| BIST of all ten SRAMs over the register ring, final netlists of both levels | pass | pass, 112 checks | `make own-netlist-runs`, run 49 |
 | Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,667 to 15,670 triplets, exact, 438 to 478 rms | `make long-data` (outside CI) |
 | Idle power ratio, standard cells | <= 15% | 6.0% (3.781 mW against 62.663 mW) | `make own-power-ratio`, run 49 |
 | One-span power ratio, core (standard cells and SRAMs) | <= 45% | 43.3% (38.497 mW against 88.885 mW; standard cells alone 51.3%) | `make own-power-ratio`, run 49 |
@@ -139,10 +141,12 @@ databases, each step as soon as what it reads exists
 (`own-scan`), flat timing of both levels in one STA (`own-flat-timing`),
 the idle and one-span power ratios (`own-power-ratio`), the share of flops
 behind clock gates, the flat core utilization and the four-state reset
-check (`own-checks`), and a strict copy of the kit's antenna deck on the
-chip's GDS (`own-antenna`). Each own check has a bad input in `tests/cases/`
+check (`own-checks`), a strict copy of the kit's antenna deck on the
+chip's GDS (`own-antenna`), and the bench's data and BIST runs on the final
+netlists of both levels (`own-netlist-runs`, on the power check's
+simulation). Each own check has a bad input in `tests/cases/`
 that it must fail (`own-scan-bad`, `own-checks-bad`,
-`own-power-timing-bad`, `own-antenna-bad`). The top's antenna join stage
+`own-power-timing-bad`, `own-antenna-bad`, `own-netlist-runs-bad`). The top's antenna join stage
 reads the router's ratios as a check of its own (`make check-antenna-join
 JOIN_ODB=...`), which failed on run 48's antenna stage database and passes
 on run 49's final one. Open items are rows of `signoff/pending`; rows
