@@ -19,7 +19,9 @@ standard cells of all levels and the SRAMs (section 3.2, Modes), and only
 the idle ratio in standard cells. Counted so, run 48 measures 43.3% for
 one span (38.498 mW against 88.885 mW), under the 45% limit, while its
 standard-cell share is 51.3%, as in run 46 (run record of runs 47 and 48,
-section 6). None of the changes of section 3 is in the RTL or the layout.
+section 6). Run 49, whose top differs from run 48's by four antenna
+diodes, measures 43.3% again (38.497 mW against 88.885 mW; run 49's record,
+section 4). None of the changes of section 3 is in the RTL or the layout.
 
 1. Power by Unit
 ================
