@@ -152,6 +152,16 @@ JOIN_ODB=...`), which failed on run 48's antenna stage database and passes
 on run 49's final one. Open items are rows of `signoff/pending`; rows
 without a colon are the own checks'.
 
+From an empty build folder, `make signoff` takes about nine hours with
+eight threads a flow: run 48's span took five hours to its views (detailed
+routing 133 minutes, the ECO 75, the two antenna stages 66), the top 72
+minutes to its filled GDS, and the checks after them about two and a half
+hours side by side (the strict antenna copy alone 98 minutes). Each flow
+stage is stamped with the content of its inputs (`flow/scripts/stage.py`),
+so a run that stops can be started again in the same checkout and build
+folder: the stages whose inputs are unchanged print `inputs unchanged` and
+are not run again, while sign-off and the own checks always run.
+
 The top's equivalence holds the spans' `scan_in` pins at 0 in its
 functional comparison (`[[inserted]]` in `signoff/h2r_top.toml`): the top's
 chains drive them after stitching, and the scan simulation flushes the
