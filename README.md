@@ -152,11 +152,13 @@ JOIN_ODB=...`), which failed on run 48's antenna stage database and passes
 on run 49's final one. Open items are rows of `signoff/pending`; rows
 without a colon are the own checks'.
 
-From an empty build folder, `make signoff` takes about nine hours with
-eight threads a flow: run 48's span took five hours to its views (detailed
-routing 133 minutes, the ECO 75, the two antenna stages 66), the top 72
-minutes to its filled GDS, and the checks after them about two and a half
-hours side by side (the strict antenna copy alone 98 minutes). Each flow
+From an empty build folder, `make signoff` takes about eight hours with
+eight threads a flow, as estimated from the stage times of runs 48 and 49:
+run 48's span took five hours to its views (detailed routing 133 minutes,
+the ECO 75, the two antenna stages 66), the top 72 minutes to its filled
+GDS beside the span's sign-off, and the checks on the top about 100
+minutes side by side (the strict antenna copy alone 98 minutes, the top's
+sign-off 73). Each flow
 stage is stamped with the content of its inputs (`flow/scripts/stage.py`),
 so a run that stops can be started again in the same checkout and build
 folder: the stages whose inputs are unchanged print `inputs unchanged` and
