@@ -265,4 +265,5 @@ antenna deck marks nothing on run 49's GDS, where it marked one net on run
 
 Release 1.0 is open: ``make signoff`` from a clean checkout with an empty
 build folder has not ended on run 49's commit (runs/49_antenna_join.rst,
-section 5), and ``signoff run --release`` passed on run 48's levels.
+section 5). ``signoff run --release`` passes on run 49's top and passed on
+run 48's span, which run 49 keeps.

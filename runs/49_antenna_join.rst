@@ -123,6 +123,12 @@ Check                             Result
 The span's sign-off of run 48 (SIGNOFF PASS, 28 checks) stands for run 49,
 whose span is run 48's.
 
+``signoff run --release`` on run 49's top, into a folder of its own
+(-j 6, 64 minutes, beside the release run of section 5), gave **SIGNOFF
+PASS** with 31 checks, its record item included (18 figures equal to
+``runs/signoff.csv``); DRC took 3,856 s with the span as a black box that
+passed in run 48's span release run.
+
 5. Release run
 ==============
 

@@ -29,14 +29,14 @@ is 43.3% of full load's core power, standard cells and SRAMs, as the
 specification defines it (section 3.2, Modes); counted in standard cells
 alone it is 51.3%.
 
-Release 1.0 has not been made. It needs `make signoff` from a clean
-checkout with an empty build folder, which takes longer than the eight
-hours of one working session here: run 48's span took five hours to its
-views and the top 72 minutes to its filled GDS, before the checks. `make
-signoff` now runs its steps side by side where their inputs allow. Such a
-run of commit 668998c was started from a clean clone and had not ended
-when this README was written. `signoff run --release` passed on both
-levels of run 48, and was not run on run 49.
+`signoff run --release` gives SIGNOFF PASS on the top of run 49 (31
+checks, with its record item) and gave it on the span of run 48 (29
+checks), which run 49 keeps. Release 1.0 has not been made: it needs
+`make signoff` from a clean checkout with an empty build folder, which
+takes about eight hours, as long as one working session here (section
+Sign-off below). `make signoff` now runs its steps side by side where
+their inputs allow. Such a run of commit 668998c was started from a clean
+clone and had not ended when this README was written.
 
 Run 48 builds the whole chip from synthesis with commit 7e836c2 on a new
 machine, and its span stages reproduce runs 44 and 46 figure for figure
