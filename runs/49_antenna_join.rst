@@ -135,4 +135,19 @@ passed in run 48's span release run.
 ``make signoff`` from a clean clone of commit 668998c, with an empty build
 folder of its own, started at 22:28 and runs its steps side by side where
 their inputs allow (``flow/scripts/signoff_all.sh``). It was not finished
-when this record was written.
+when this record was written. Its span stages so far give the same
+databases as run 48's, byte for byte (MD5 of ``5_1_grt.odb``,
+``5_2_route.odb`` and ``5_4_eco.odb``), with eight threads and beside the
+checks of section 4:
+
+=============================== ======== ============ ==============
+Span stages                     Ended    Minutes here Minutes, run 48
+=============================== ======== ============ ==============
+synthesis                       22:30    2            not read
+floorplan to global route       22:58    28           22
+detailed route                  01:23    145          133
+ECO                             03:01    98           75
+=============================== ======== ============ ==============
+
+The run here shared the machine with the checks of section 4; what ran
+beside run 48's stages was not read.
