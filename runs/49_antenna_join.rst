@@ -136,7 +136,7 @@ passed in run 48's span release run.
 folder of its own, started at 22:28 and runs its steps side by side where
 their inputs allow (``flow/scripts/signoff_all.sh``). It was not finished
 when this record was written. Its span stages so far give the same
-databases as run 48's, byte for byte (MD5 of ``5_1_grt.odb``,
+databases as run 48's, byte for byte up to the ECO (MD5 of ``5_1_grt.odb``,
 ``5_2_route.odb`` and ``5_4_eco.odb``), with eight threads and beside the
 checks of section 4:
 
@@ -147,7 +147,15 @@ synthesis                       22:30    2            not read
 floorplan to global route       22:58    28           22
 detailed route                  01:23    145          133
 ECO                             03:01    98           75
+antenna                         03:39    38           24
 =============================== ======== ============ ==============
+
+The antenna stage's database (``5_5_antenna.odb``) is not byte-identical
+to run 48's: it has the same size (75,217,431 bytes) and its
+log gives the same figures (66 diodes on 59 nets, one round of the
+router's repair, setup +0.143 ns, hold +0.013 ns, no slew and two
+capacitance items in the stage's two-corner reading), but another MD5.
+Where the two differ was not read at this record.
 
 The run here shared the machine with the checks of section 4; what ran
 beside run 48's stages was not read.
