@@ -155,7 +155,11 @@ to run 48's: it has the same size (75,217,431 bytes) and its
 log gives the same figures (66 diodes on 59 nets, one round of the
 router's repair, setup +0.143 ns, hold +0.013 ns, no slew and two
 capacitance items in the stage's two-corner reading), but another MD5.
-Where the two differ was not read at this record.
+Where the two differ was read the next morning: the DEF written from
+each database by ``write_def`` (52,224,088 bytes each) is identical, and
+the stage's SPEF differs only in its ``*DATE`` line. The databases first
+differ 18,974,323 bytes in, in data that the DEF does not carry; the
+design (cells, placement, wires and vias) is the same.
 
 The run here shared the machine with the checks of section 4; what ran
 beside run 48's stages was not read.
