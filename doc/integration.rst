@@ -263,7 +263,8 @@ antenna deck marks nothing on run 49's GDS, where it marked one net on run
 48. The one-span power ratio passes at 43.3% of full load's core power.
 ``signoff/pending`` is empty.
 
-Release 1.0 is open: ``make signoff`` from a clean checkout with an empty
-build folder has not ended on run 49's commit (runs/49_antenna_join.rst,
-section 5). ``signoff run --release`` passes on run 49's top and passed on
-run 48's span, which run 49 keeps.
+Release 1.0 is made (tag ``v1.0``): ``make signoff`` from a clean checkout
+with an empty build folder passed in run 50 (runs/50_release.rst), with
+the same netlists, parasitics and sign-off figures as runs 48 and 49.
+``signoff run --release`` passes on run 49's top and passed on run 48's
+span, which are run 50's levels too.

@@ -460,6 +460,17 @@ Drivers without a net or without a load are counted and left out, because
 a SPEF has nothing to give for them. The clock tree builder's dummy loads
 (``clkload*``) are the usual case, 196 in each span.
 
+Each session prints 111 warnings, all from ``read_spef`` on the top's SPEF
+and all of one kind: it names the bond pad (``bondpad_70x70``, instance
+``IO_BOND_*``) of each of the 37 signal pads, which the netlist does not
+hold, so 37 instances and 74 nets are not found. In each such pad net
+only the bond pad's pin node is left out; in ``adc_a_data[0]`` at the slow
+corner that is 0.20 fF behind 2.1 ohm of a net of 23.1 fF, while the rest
+of the net, from the port through the pad cell's pin, is read. The board
+load stays at the port, where the top's constraints set it. This was read
+in the session logs of run 50 and is the same count as run 49's; the
+check does not fail on it.
+
 The final inputs are the flow's ``6_final.v`` of both levels and sign-off's
 SPEFs of each corner (``make -f flow/own_power_timing.mk own-flat-timing``,
 after both sign-off runs). The flow

@@ -90,7 +90,7 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 33  span, ECO (sign-off)    -0.44    -1.83     +0.10     0        0       733,180
 34  top, routed (sdc only)  not read not read  not read  0        0       not read
 35  top, routed (sign-off)  +0.38    0.00      +0.08     0        0       not read
-36  top, new outline, GRT  +0.28    0.00      -0.12     0        not run not read
+36  top, new outline, GRT   +0.28    0.00      -0.12     0        not run not read
 37  top, 35 with pad ring   not run  not run   not run   not run  0       not read
 38  span, global route      -0.60    -72.4     +0.10     0        not run not read
 38  span, ECO (sign-off)    -0.20    -0.65     met       0        0       not read
@@ -118,6 +118,8 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 48  top, final (sign-off)   +0.61    0.00      +0.09     0        0       59,886
 49  top, antenna join (RCX) +0.61    0.00      not read  0        0       not read
 49  top, final (sign-off)   +0.61    0.00      +0.09     0        0       59,908
+50  span, final (sign-off)  +0.13    0.00      +0.10     0        0       730,218
+50  top, final (sign-off)   +0.61    0.00      +0.09     0        0       59,908
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -198,6 +200,12 @@ stage of commit 668998c and the finishing stages again; its span is run
 48's. Its antenna join row is the stage's own extraction read in the
 flow's two-corner session, whose hold is not read (record in
 ``49_antenna_join.rst``).
+
+Run 50 is the release run: ``make signoff`` from a clean clone with an
+empty build folder, stopped once by the end of a working session and
+started again in the same folder. It builds both levels from synthesis,
+and its netlists and parasitics are those of runs 48 and 49, with the
+same sign-off figures (record in ``50_release.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the

@@ -29,14 +29,20 @@ is 43.3% of full load's core power, standard cells and SRAMs, as the
 specification defines it (section 3.2, Modes); counted in standard cells
 alone it is 51.3%.
 
+**Release 1.0** is tagged `v1.0`. Its release run, run 50, is `make
+signoff` from a clean clone with an empty build folder (record in
+`runs/50_release.rst`): it built both levels from synthesis, gave SIGNOFF
+PASS on both (span 28 checks, top 30) and passed every own check, and
+each figure of the table below that `make signoff` measures came out equal
+to the one recorded from runs 48 and 49. Its netlists and parasitics are
+those of runs 48 and 49 (same MD5, and SPEF equal but for its date). The
+run began with commit 668998c, was stopped once by the end of a working
+session after the span's antenna stage, and was started again in the same
+folder at commit f9f0045, whose changes touch no flow-stage input. The
+commits from f9f0045 to the tag change documents and run records only.
 `signoff run --release` gives SIGNOFF PASS on the top of run 49 (31
 checks, with its record item) and gave it on the span of run 48 (29
-checks), which run 49 keeps. Release 1.0 has not been made: it needs
-`make signoff` from a clean checkout with an empty build folder, which
-takes about eight hours, as long as one working session here (section
-Sign-off below). `make signoff` now runs its steps side by side where
-their inputs allow. Such a run of commit 668998c was started from a clean
-clone and had not ended when this README was written.
+checks); run 50's levels are the same.
 
 Run 48 builds the whole chip from synthesis with commit 7e836c2 on a new
 machine, and its span stages reproduce runs 44 and 46 figure for figure
@@ -88,7 +94,12 @@ are not in it.
 The table gives the specification's targets against what was measured,
 with the run that measured each figure. Run 48 was built from commit
 7e836c2, and run 49 is its top through commit 668998c's antenna join
-stage; the testbenches are those of commit 420929e.
+stage; the testbenches are those of commit 420929e. Run 50, the release
+run, measured again every figure below that `make signoff` measures, and
+each is equal (the rows of `test=workload` and `test=data` through
+sign-off's bench figures); the rows of `make long-data`, the testbench
+time and the kit's deck with the extra rules come from runs that `make
+signoff` does not make.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -152,13 +163,12 @@ JOIN_ODB=...`), which failed on run 48's antenna stage database and passes
 on run 49's final one. Open items are rows of `signoff/pending`; rows
 without a colon are the own checks'.
 
-From an empty build folder, `make signoff` takes about eight hours with
-eight threads a flow, as estimated from the stage times of runs 48 and 49:
-run 48's span took five hours to its views (detailed routing 133 minutes,
-the ECO 75, the two antenna stages 66), the top 72 minutes to its filled
-GDS beside the span's sign-off, and the checks on the top about 100
-minutes side by side (the strict antenna copy alone 98 minutes, the top's
-sign-off 73). Each flow
+From an empty build folder, `make signoff` ran 8 h 48 min with eight
+threads a flow in run 50 (`runs/50_release.rst`, section 2): the span
+about six hours to its views (detailed routing 145 minutes, the ECO 98,
+the two antenna stages 91), the top 81 minutes to its filled GDS beside
+the span's sign-off (68), and the checks on the top 75 minutes side by
+side (the strict antenna copy 75, the top's sign-off 55). Each flow
 stage is stamped with the content of its inputs (`flow/scripts/stage.py`),
 so a run that stops can be started again in the same checkout and build
 folder: the stages whose inputs are unchanged print `inputs unchanged` and
