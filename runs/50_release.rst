@@ -184,5 +184,8 @@ The extra rules (the kit's ``sg13g2_maximal`` deck) were started on run
 ``run_drc.py`` with the main tables' rule groups switched off (their
 tables pass in sign-off's DRC). A first start with
 ``--table=sg13g2_maximal`` ended in 68 s with no rule run, since that
-option selects tables of the main deck only; it is not counted. See the
-README for whether the deck ended.
+option selects tables of the main deck only; it is not counted. At 09:09,
+after 99 minutes on about one core, the extra rules had written no result
+and no line after their start, as on run 48's span GDS the session
+before (95 minutes). The README's row for this deck still names runs 33
+and 38, on an earlier span.
