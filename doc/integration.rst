@@ -261,9 +261,11 @@ SIGNOFF PASS on run 49 (the span of run 48, unchanged, and the top of run
 49), and every own check passes on it: the strict copy of the kit's
 antenna deck marks nothing on run 49's GDS, where it marked one net on run
 48. The one-span power ratio passes at 43.3% of full load's core power.
-``signoff/pending`` is empty.
+Release 1.0's die, 2,686 by 3,078 um, is not the square that the
+specification asks for; ``signoff/pending`` lists it (``die_shape``)
+until the square outline of release 1.1 passes sign-off.
 
-Release 1.0 is made (tag ``v1.0``): ``make signoff`` from a clean checkout
+Release 1.0 is commit 492d25d: ``make signoff`` from a clean checkout
 with an empty build folder passed in run 50 (runs/50_release.rst), with
 the same netlists, parasitics and sign-off figures as runs 48 and 49.
 ``signoff run --release`` passes on run 49's top and passed on run 48's

@@ -596,35 +596,38 @@ its AFE edge faces east. All macros are placed with ``place_macro -exact`` on
 the 0.48 um site grid and the 3.78 um row grid, which are also the Metal2 and
 Metal3 track grids.
 
-The following table gives the column from south to north. Heights and
-positions are from run 12 (die 852.48 um by 2,188.62 um), in die
-coordinates.
+The column's width is set by the square die of section 7.2, and its height
+by the span's area budget. The span die is as wide as the square core allows
+beside the two AFE strips and the centre channel, 1,007.04 um, and its core
+is 997.44 um wide inside 4.8 um margins. The widest SRAM (702.83 um) and a
+20 um halo on the outer (west) side leave an inner routing strip of 274.45
+um on the east side. Release 1.0 had a strip of 150 um, which global route
+of run 15 showed to be the least that carries the 313 nets across
+``u_eq``, and ``flow/floorplan/span_plan.py`` stops below it.
+
+The following table gives the column from south to north, as planned for
+run 51 (die 1,007.04 um by 2,154.60 um), in die coordinates.
 
 =============== ========================== ============ ============ ============
 Element         Contents                   Orientation  Height (um)  Bottom (um)
 =============== ========================== ============ ============ ============
-``u_rcbuf``     256x16, pins up            MX           136.97       3.78
-ctrl channel    span_ctrl, rate_conv,                   873.18       143.64
+``u_rcbuf``     256x16, pins up            MX           139.86       3.78
+ctrl channel    span_ctrl, rate_conv,                   888.30       143.64
                 timing_rec, FFE, DFE,
-                Viterbi, store, BIST
-``u_eq``        512x32, pins up            MX           219.77       1,016.82
-eq channel      echo_ctrl, tx_encoder,                  283.50       1,239.84
-                eq_port
-``u_hist``      256x32, pins down          R0           136.97       1,523.34
-back to back    no cells                                22.68        1,663.20
-``u_tap[1]``    256x32, pins up            MX           136.97       1,685.88
-lane channel    echo lanes                              196.56       1,825.74
-``u_tap[0]``    256x32, pins down          R0           136.97       2,022.30
-north margin    no cells                                22.68        2,162.16
+                Viterbi, store, eq_port,
+                BIST
+``u_eq``        512x32, pins down          R0           223.02       1,031.94
+eq channel      echo_ctrl, tx_encoder                   181.44       1,254.96
+``u_hist``      256x32, pins down          R0           139.86       1,436.40
+back to back    no cells                                22.68        1,576.26
+``u_tap[1]``    256x32, pins up            MX           139.86       1,598.94
+lane channel    echo lanes                              272.16       1,738.80
+``u_tap[0]``    256x32, pins down          R0           139.86       2,010.96
 =============== ========================== ============ ============ ============
 
-The width is the widest SRAM (702.83 um) plus a 20 um halo on the outer
-(west) side and a 120 um routing strip on the inner (east) side, 842.83 um,
-which rounds up to a core of 842.88 um (1,756 sites) inside 4.8 um margins.
-The strip was first 60 um. Global route of run 06 showed that 304 nets cross
-``u_eq`` and 236 cross the ``u_hist`` and ``u_tap[1]`` pair, against 283 and
-234 vertical tracks beside the SRAMs at 60 um. At 120 um there are about 460
-and 410.
+SRAM heights are given on the row grid. ``u_tap[0]`` faces down, so nothing
+uses the space above it, and the column ends at its top edge. Release 1.0
+kept a 22.68 um margin there, which the square core has no room for.
 
 Global route of run 15 overflowed 1,561 gcells, 82% of them over the SRAMs,
 because 313 nets cross ``u_eq`` and the strip beside it holds about 294
@@ -632,37 +635,44 @@ vertical tracks. A third of the strip's tracks went to via stacks on rails
 that feed no cell, so the rows beside every SRAM in the strip are removed
 (run 16). With ``u_eq`` turned to face the ctrl channel (R0), ``eq_port``
 sits beside the FFE, DFE and span_ctrl, 244 nets cross ``u_eq``, and the
-first routing pass has no overflow (run 17). That orientation is not yet
-the flow's default, because its timing after the clock tree (-0.27 ns) has
-not been closed.
+first routing pass has no overflow (run 17).
 
 Every SRAM has a 20 um halo, made of cut rows and a hard placement blockage.
 Soft blockages keep cells out of the inner strip beside the SRAMs and out of
 a 20 um mouth at both ends of the lane and eq channels, and leave the strip
-open where it crosses a channel, for the registers at its ends.
+open where it crosses a channel, for the registers at its ends. A channel's
+rows therefore run across the whole core width.
 
 The channel heights follow from the span's area budget. The following table
-gives the budget of run 12.
+gives the budget of run 51, read from the synthesized netlist.
 
 ============================================ ============
 Item                                         Area (um2)
 ============================================ ============
-Synthesized cells, without ABC buffers       446,019
-Scan flops, 4,811 x (63.50 - 48.99)          69,833
+Synthesized cells, without ABC buffers       479,457
+Scan flops, 5,436 x (63.50 - 48.99)          78,905
 SRAM hold buffers, 341 inputs x 1.5 x 16.33  8,353
-Sum                                          524,205
-Budget, x 1.18 for clock tree and repair     618,562
+Sum                                          566,715
+Budget, x 1.18 for clock tree and repair     668,723
 ============================================ ============
 
-The budget is spread at a density of 0.60 over rows as wide as the core, so
-the channels need 1,223.1 um of rows, shared in proportion to the registers
-of their units (control 68%, eq 20%, lanes 12.5%), plus two 20 um halos
-each. With the SRAMs (767.65 um) and the two 22.68 um gaps, the core is
-2,181.06 um tall. Global placement runs at a target density of 0.64. Run 12
-placed 33,978 cells in 568,648 um2, 58.0% of the core with the SRAMs. In run
-07 the clock tree and its repair brought the cell area to 652,690 um2, 1.25
-times the synthesized, scan and hold area rather than 1.18, so the channels
-reach a density of 0.64 instead of 0.60.
+The budget is spread at a density of 0.60 over rows as wide as the core,
+so the channels need 1,117.4 um of rows. They are shared in proportion to
+the cell area that each channel's units hold (control 75.6%, eq 4.0%,
+lanes 20.5%), with at least 140 um for the eq channel, which carries the
+echo wiring to the strip, and two 20 um halos each. The channels are then
+888.30, 181.44 and 272.16 um tall, and with the SRAMs (782.46 um) and the
+22.68 um gap between ``u_hist`` and ``u_tap[1]`` the core is 2,147.04 um
+tall. The density over the channels is 0.549, and global placement runs at
+a target density of 0.59.
+
+The column fits the square core by its width. At release 1.0's width
+(core 873.12 um) the same rule gave 1,276.5 um of rows and a core of
+2,317.14 um. At 997.44 um the rows shrink by 159 um, the dropped north
+margin saves 22.68 um more, and the column fits the 2,162.16 um that the
+square core leaves inside the span halos and margins with 15.12 um (four
+rows) to spare. With the north margin kept it would miss by 7.56 um.
+Neither the target density nor the eq channel's minimum is changed.
 
 The following table gives the span's pins by edge, as span A.
 
@@ -686,52 +696,62 @@ on a track.
 7.2 Top floorplan
 -----------------
 
+The die is square, 2,875 um on a side, the largest whole number of um
+whose square (8,265,625 um2) lies within the specification's die-area goal
+of 8.27e6 um2. Width and height are set to the same number, because the
+goal over the width would give a die 1 um taller than wide.
+
 The pads' inner edge lies 320 um inside the die (70 um seal ring offset,
 70 um bond pad and 180 um pad cell), and the core ring needs 20 um more, so
 the core is 340 um inside the die on every side. The core holds both span
-columns, a 60 um strip between each span and the core edge for ``adc_rx``
-and ``dac_tx``, and a 120 um centre channel. The centre channel holds
-``chip_regs``, the register bus, the ``xs_`` wiring, ``clk_rst``,
-``tx_timer``, ``ring_if`` and the top's scan logic, which the placer puts
-along the channel between the clock pads (north) and the ring and scan pads
-(south). Only the span-level clock gates and the spans' soft-reset
-registers are placed by the flow, at the north end beside the spans' clock
-and reset pins. Each
-span has a 10 um halo (``MACRO_PLACE_HALO`` and ``MACRO_ROW_HALO``), set in
-the top's configuration because the platform's 40 um would not fit.
+columns, a 40 um strip between each span and the core edge for ``adc_rx``
+and ``dac_tx``, and a 100 um centre channel, each with the span's 10 um
+halo (``MACRO_PLACE_HALO`` and ``MACRO_ROW_HALO``) included. The centre
+channel holds ``chip_regs``, the register bus, the ``xs_`` wiring,
+``clk_rst``, ``tx_timer``, ``ring_if`` and the top's scan logic, which the
+placer puts along the channel between the clock pads (north) and the ring
+and scan pads (south). Only the span-level clock gates and the spans' soft
+reset registers are placed by the flow, at the north end beside the spans'
+clock and reset pins.
 
-The outline follows from the area at RTL freeze and the specification's
-die-area goal, as derived in the table below. The span column of run 33
-(882.72 um by 2,336.04 um) is the column of section 7.1 at the density that
-routed, so the core's width is set by the spans and the strips, and its
-height by the goal.
+The following table derives the outline. ``flow/floorplan/outline.py``
+computes it for both plans.
 
 ================================================ =================
 Item                                             Value
 ================================================ =================
-Cells and SRAMs at RTL freeze, both levels       2,504,569 um2
-Core at 52% utilization                          4,816,479 um2
 Die-area goal (specification)                    at most 8.27e6 um2
-Core width, 2 x 60 + 2 x 882.72 + 120            2,005.44 um
-Die width, core + 2 x 340                        2,686 um
-Die height, goal / die width, rounded down       3,078 um
-Die area                                         8,267,508 um2
-Core height, on the 3.78 um row grid             2,396.52 um
-Core area                                        4,806,077 um2
+Die side, square root of the goal, rounded down  2,875 um
+Die area                                         8,265,625 um2
+Core, 340 um inside the die, on the site         2,194.56 x 2,192.40 um
+and row grids
+AFE strips and centre channel                    2 x 39.84 and 100.80 um
+Span die width, on the 0.48 um track grid        1,007.04 um
+Span column height, section 7.1                  2,154.60 um
+Span height with both halos                      2,174.60 um
+Rows above and below each span                   18.90 and 18.50 um
+Cells and SRAMs at RTL freeze, both levels       2,504,569 um2
+Core area                                        4,811,353 um2
 Utilization at freeze                            52.1%
-Span height with both halos                      2,356.04 um
-Rows above and below each span                   20.24 um
 ================================================ =================
 
-A square die of the same area (2,874.6 um, core 2,194.6 um) leaves no
-margin. Its core holds two columns of at most 977.04 um with the strips and
-the centre channel. From the channel heights of span run 33 (ctrl 976.82,
-eq 141.44 and lane 262.40 um, 955.38 um fixed), such a column needs
-2,168.5 um of height at the same density if only the rows under the SRAM
-width take cells, and 2,215.2 um if the strip across the channels takes
-cells too, against 2,172.4 um inside the span halos: +3.9 to -42.8 um. The
-rectangular die keeps the column that routed and leaves five rows above
-and below each span.
+Release 1.0 used a die of 2,686 by 3,078 um with the column of run 33
+(882.72 um wide), 60 um strips and a 120 um centre channel, because an
+earlier comparison in this section gave the square case a margin of +3.9
+to -42.8 um. That comparison kept the 60 um strips and the 120 um centre,
+which leave a column of 977.04 um, and it rescaled run 33's channel boxes
+instead of applying the plan's rule. In its favourable case only the rows
+under the SRAM width took cells, at a density well above the plan's 0.60.
+With 40 um strips and a 100 um centre channel the column is 30 um wider,
+and the plan's own rule gives the column of section 7.1, four rows inside
+the square core. That derivation replaces the comparison.
+
+Above and below each span, 18.5 to 18.9 um of the core remain, of which
+the halo takes 10 um, so about two rows of cells lie in each band. The
+bands are the only Metal1 to Metal5 path between an AFE strip and the
+centre channel, because the span's own wiring fills Metal1 to Metal5 over
+its whole area. The converter clock, the ADC and DAC resets, the clocks of
+the AFE units and the scan chain cross there.
 
 Utilization is the placed figure: the SRAMs and both levels' standard
 cells, without fill, tap and decap cells, over the chip's core. Changes

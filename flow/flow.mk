@@ -413,11 +413,18 @@ ci-checks:
 	done; wait
 	$(PYTHON) $(H2R_ROOT)/flow/scripts/ci_verdict.py $(foreach mode,$(CI_MODES),$(CI_LOG)/$(mode).log)
 
+# The top's outline as top_plan.py derives it (flow/floorplan/outline.py),
+# from the die of the span that CI planned, so that CI judges the top's die
+# without building the span's views
+CI_TOP_FLOORPLAN = $(CI_LOG)/top_floorplan.mk
+
 check-floorplan:
 	mkdir -p $(CI_LOG)
 	$(SPAN_ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER > $(CI_LOG)/settings.txt
+	$(PYTHON) $(H2R_ROOT)/flow/floorplan/outline.py --out $(CI_TOP_FLOORPLAN) --span-die \
+	  $$($(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["die_um"])' $(SPAN_PLAN)/plan.json)
 	$(OPENROAD) -python -no_splash -exit $(H2R_ROOT)/scripts/check_floorplan.py \
-	  --odb $(CI_ODB) --settings $(CI_LOG)/settings.txt --stage gpl
+	  --odb $(CI_ODB) --settings $(CI_LOG)/settings.txt --stage gpl --top-floorplan $(CI_TOP_FLOORPLAN)
 
 # The bad cases must fail: a pass here means the check has gone blind
 check-floorplan-bad:
@@ -427,6 +434,12 @@ check-floorplan-bad:
 	  echo "check-floorplan-bad: the bad floorplan passed"; exit 1; \
 	else \
 	  echo "check-floorplan-bad: failed as expected"; \
+	fi
+	@if $(OPENROAD) -python -no_splash -exit $(H2R_ROOT)/scripts/check_floorplan.py \
+	    --top-floorplan $(H2R_ROOT)/tests/cases/floorplan_bad/top_floorplan.mk; then \
+	  echo "check-floorplan-bad: the top's outline of release 1.0 passed"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: the top's outline of release 1.0 failed as expected"; \
 	fi
 
 check-ci-bad:

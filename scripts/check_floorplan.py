@@ -4,12 +4,16 @@
 #
 # Run as: openroad -python -exit scripts/check_floorplan.py --odb DB --settings FILE [--stage gpl]
 #     or: ... --def DEF --settings FILE (reads the kit's LEFs first)
+#     and/or: ... --top-floorplan FILE (the top's DIE_AREA and CORE_AREA, as
+#             flow/floorplan/outline.py or top_plan.py writes them)
 
 import argparse
 import glob
 import os
 import re
 import sys
+
+import tomllib
 
 import odb
 
@@ -46,6 +50,10 @@ SETTINGS = {
 }
 SIGNAL_PIN_LAYERS = {"Metal2", "Metal3"}
 GRID_TOP_LAYER = "TopMetal1"
+
+# Top: a square die (requirements, item 7) under the die-area goal
+TOP_LIMITS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "h2r_top.limits.toml")
+TOP_CORE_EDGE_UM = 340.0     # pad depth and core ring (specification, section 7.2)
 
 
 class Report:
@@ -321,24 +329,62 @@ def check_layers(block, settings, report):
         report.check(net is not None and over == 0, f"grid: Metal5 straps of {name} over every SRAM ({over} without)")
 
 
+def read_boxes(path):
+    boxes = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*export\s+(DIE_AREA|CORE_AREA)\s*=\s*(.*)$", line)
+            if match:
+                boxes[match.group(1)] = [float(value) for value in match.group(2).split()]
+    return boxes
+
+
+def check_top(path, report):
+    boxes = read_boxes(path)
+    die = boxes.get("DIE_AREA")
+    core = boxes.get("CORE_AREA")
+    report.check(die is not None and len(die) == 4 and core is not None and len(core) == 4,
+                 f"top: DIE_AREA and CORE_AREA of four numbers each in {path}")
+    if die is None or core is None or len(die) != 4 or len(core) != 4:
+        return
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check(abs(width - height) < 1e-6, f"top: die {width:.3f} x {height:.3f} um is square")
+    with open(TOP_LIMITS, "rb") as handle:
+        goals = [goal["max"] for goal in tomllib.load(handle).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    report.check(len(goals) == 1, f"top: one die_area_um2 goal in {TOP_LIMITS} ({len(goals)} found)")
+    if len(goals) == 1:
+        report.check(width * height <= goals[0], f"top: die area {width * height:,.0f} um2 within the goal of {goals[0]:.4g}")
+    margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    report.check(min(margins) >= TOP_CORE_EDGE_UM - 1e-6,
+                 f"top: core at least {TOP_CORE_EDGE_UM} um inside the die on every side (least {min(margins):.2f} um)")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    source = parser.add_mutually_exclusive_group(required=True)
+    source = parser.add_mutually_exclusive_group()
     source.add_argument("--odb")
     source.add_argument("--def", dest="def_file")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings")
     parser.add_argument("--stage", choices=["gpl", "placed"], default="placed")
+    parser.add_argument("--top-floorplan")
     args = parser.parse_args()
+    if not (args.odb or args.def_file or args.top_floorplan):
+        parser.error("give --odb or --def with --settings, or --top-floorplan, or both")
+    if (args.odb or args.def_file) and not args.settings:
+        parser.error("--odb and --def need --settings")
 
-    block = load(args)
-    settings = read_settings(args.settings)
     report = Report()
-    found = check_macros(block, report)
-    check_keepouts(block, found, report, args.stage == "placed")
-    check_utilization(block, report)
-    check_pins(block, report)
-    check_scan(block, report)
-    check_layers(block, settings, report)
+    if args.odb or args.def_file:
+        block = load(args)
+        settings = read_settings(args.settings)
+        found = check_macros(block, report)
+        check_keepouts(block, found, report, args.stage == "placed")
+        check_utilization(block, report)
+        check_pins(block, report)
+        check_scan(block, report)
+        check_layers(block, settings, report)
+    if args.top_floorplan:
+        check_top(args.top_floorplan, report)
     print(f"check_floorplan: {len(report.failures)} failed")
     sys.exit(1 if report.failures else 0)
 

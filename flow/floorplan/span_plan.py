@@ -10,6 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channels import channel_areas, channel_tcl, label_cells  # noqa: E402
+from outline import span_core_height_max, span_die_width  # noqa: E402
 from plan_common import (ROW_HEIGHT, SITE_WIDTH, TRACK_X, TRACK_Y, cell_area_by_group,  # noqa: E402
                          load_block, macros_by_master, master_area, master_size_um,
                          ports_matching, snap, spread, tcl_list, write, write_json)
@@ -18,7 +19,7 @@ from plan_common import (ROW_HEIGHT, SITE_WIDTH, TRACK_X, TRACK_Y, cell_area_by_
 # Column rules
 # ----------------------------------------------------------------------------
 HALO = 20.0              # keep-out around every SRAM, and the outer (west) side
-STRIP = 150.0            # routing strip on the inner (east) side
+MIN_STRIP = 150.0        # least routing strip on the inner (east) side (run 33 routed at 150 um)
 MOUTH = 20.0             # soft blockage at the ends of the lane and eq channels
 CLOCK_INNER = 60.0       # clock and reset pins lie within this of the core's inner edge
 MARGIN_X = 10 * SITE_WIDTH
@@ -148,10 +149,13 @@ def budget(block, roles, units):
     }
 
 
-def column(block, roles, area, eq_orient):
+def column(block, roles, area, eq_orient, core_width):
     size = {role: master_size_um(block, inst.getMaster()) for role, inst in roles.items()}
     sram_width = max(width for width, _ in size.values())
-    core_width = snap(HALO + sram_width + STRIP, SITE_WIDTH, mode="up")
+    strip = core_width - snap(HALO, SITE_WIDTH) - sram_width
+    if strip < MIN_STRIP:
+        raise SystemExit(f"span_plan: a core {core_width:.2f} um wide leaves a strip of {strip:.2f} um, "
+                         f"under {MIN_STRIP} um")
     rows_needed = area["budget_area_um2"] / TARGET_DENSITY / core_width
     share = area["channel_share"]
     usable = {
@@ -172,15 +176,13 @@ def column(block, roles, area, eq_orient):
         ("tap1", "MX"),
         ("lane", None),
         ("tap0", "R0"),
-        ("north", None),
     ]
     places = {}
     channels = {}
     y = 0.0
     for name, orient in stack:
         if orient is None:
-            height = {"gap": snap(HALO, ROW_HEIGHT, mode="up"),
-                      "north": snap(HALO, ROW_HEIGHT, mode="up")}.get(name, channel.get(name))
+            height = {"gap": snap(HALO, ROW_HEIGHT, mode="up")}.get(name, channel.get(name))
             channels["eq_channel" if name == "eq" else name] = (y, y + height)
             y = snap(y + height, ROW_HEIGHT, mode="up")
             continue
@@ -189,7 +191,7 @@ def column(block, roles, area, eq_orient):
                         "width": width, "height": height}
         y = snap(y + height, ROW_HEIGHT, mode="up")
     core_height = y
-    return core_width, core_height, places, channels
+    return core_height, places, channels, strip
 
 
 def main():
@@ -215,9 +217,14 @@ def main():
     area["channel_share"] = {"lane": round(labelled["lane"] / total, 3),
                              "eq": round(labelled["eq"] / total, 3),
                              "other": round(labelled["ctrl"] / total, 3)}
-    core_width, core_height, places, channels = column(block, roles, area, args.eq_orient)
-
-    die_width = snap(core_width + 2 * MARGIN_X, TRACK_X, mode="up")
+    # The column is as wide as the square die allows (outline.py), and its
+    # height follows from the area budget at the target density
+    die_width = span_die_width()
+    core_width = snap(die_width - 2 * MARGIN_X, SITE_WIDTH, mode="down")
+    core_height, places, channels, strip = column(block, roles, area, args.eq_orient, core_width)
+    if core_height > span_core_height_max(margin_y=MARGIN_Y) + 1e-6:
+        raise SystemExit(f"span_plan: a column {core_height:.2f} um tall does not fit the square die's core "
+                         f"(at most {span_core_height_max(margin_y=MARGIN_Y):.2f} um)")
     die_height = snap(core_height + 2 * MARGIN_Y, ROW_HEIGHT, mode="up")
     core_x0, core_y0 = MARGIN_X, MARGIN_Y
     core_x1, core_y1 = core_x0 + core_width, core_y0 + core_height
@@ -250,7 +257,7 @@ def main():
     for place in sorted(places.values(), key=lambda item: item["y"]):
         low, high = core_y0 + place["y"], core_y0 + place["y"] + place["height"]
         x0 = core_x0 + place["x"] + place["width"]
-        if core_x1 - x0 > STRIP + HALO:
+        if core_x1 - x0 > strip + HALO:
             continue
         if boxes and abs(boxes[-1][3] - low) < 2 * HALO + ROW_HEIGHT and boxes[-1][0] == x0:
             boxes[-1] = (x0, boxes[-1][1], core_x1, high)
@@ -344,7 +351,7 @@ def main():
         "die_um": [die_width, die_height],
         "core_um": [core_x0, core_y0, core_x1, core_y1],
         "halo_um": HALO,
-        "strip_um": STRIP,
+        "strip_um": round(strip, 3),
         "target_density": TARGET_DENSITY,
         "channel_density": density,
         "place_density": place_density,

@@ -6,37 +6,22 @@ import argparse
 import os
 import re
 import sys
-import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from plan_common import (ROW_HEIGHT, SITE_WIDTH, load_block, master_size_um, snap,  # noqa: E402
-                         write, write_json)
+from outline import HALO, die_area_goal, die_side, top_outline  # noqa: E402
+from plan_common import ROW_HEIGHT, load_block, master_size_um, write, write_json  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Die rules
 # ----------------------------------------------------------------------------
-PAD_DEPTH = 320.0        # seal ring offset, bond pad and pad cell
-RING_SPACE = 20.0        # core supply ring between the pads and the core
-AFE_STRIP = 60.0         # adc_rx and dac_tx between each span and the core edge
-CENTER = 120.0           # chip_regs, bus, xs_ wiring, clock entry, resets, ring_if, scan
-HALO = 10.0              # keep-out around each span, MACRO_ROW_HALO as well
+# The die is the square of outline.py: its side is the largest whole um
+# whose square lies under the specification's die-area goal, and width and
+# height are that one number. The spans fill the core's width between the
+# AFE strips and the centre channel (span_plan.py takes its width from the
+# same module), and the units that used to sit north and south of the spans
+# go to the ends of the centre channel.
 BOND_GAP = 6.0           # signal bond pad to pad cell, stub on Metal2 to Metal5
-
-# The die's width follows the spans and the strips beside them. Its height
-# is the tallest that the specification's die-area goal allows, and the
-# units that used to sit north and south of the spans go to the ends of the
-# centre channel.
-LIMITS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "signoff", "h2r_top.limits.toml")
-
-
-def die_area_goal():
-    with open(LIMITS, "rb") as handle:
-        limits = tomllib.load(handle)
-    goals = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
-    if len(goals) != 1:
-        raise SystemExit(f"top_plan: expected one die_area_um2 goal in {LIMITS}, found {len(goals)}")
-    return float(goals[0])
 
 
 # Pads by side, in the platform's order: north and south left to right, east
@@ -207,23 +192,17 @@ def main():
         raise SystemExit(f"top_plan: wanted u_span_a and u_span_b, found {[inst.getName() for inst in spans]}")
     span_width, span_height = master_size_um(block, spans[0].getMaster())
 
-    core_width = snap(2 * AFE_STRIP + 2 * span_width + CENTER, SITE_WIDTH, mode="up")
-    edge = PAD_DEPTH + RING_SPACE
-    die_width = snap(core_width + 2 * edge, 1.0, mode="up")
     goal = die_area_goal()
-    die_height = snap(goal / die_width, 1.0, mode="down")
-    core_x0 = snap(edge, SITE_WIDTH, mode="up")
-    core_y0 = snap(edge, ROW_HEIGHT, mode="up")
-    core_x1 = snap(die_width - edge, SITE_WIDTH, mode="down")
-    core_y1 = snap(die_height - edge, ROW_HEIGHT, mode="down")
-    if span_height + 2 * HALO > core_y1 - core_y0:
-        raise SystemExit(f"top_plan: a span of {span_height:.2f} um and its halos do not fit a core "
-                         f"{core_y1 - core_y0:.2f} um tall under the die-area goal of {goal:.3g} um2")
+    outline = top_outline(span_width, span_height)
+    _, _, die_width, die_height = outline["die"]
+    core_x0, core_y0, core_x1, core_y1 = outline["core"]
+    if die_width != die_height or die_width * die_height > goal:
+        raise SystemExit(f"top_plan: die {die_width} x {die_height} um is not square under {goal:.4g} um2")
 
     # Spans: A west in R0, B east mirrored about the vertical axis
-    span_y = snap(core_y0 + (core_y1 - core_y0 - span_height) / 2, ROW_HEIGHT, core_y0)
-    span_a_x = snap(core_x0 + AFE_STRIP, SITE_WIDTH, core_x0)
-    span_b_x = snap(core_x1 - AFE_STRIP - span_width, SITE_WIDTH, core_x0)
+    span_y = outline["span_y"]
+    span_a_x = outline["span_a_x"]
+    span_b_x = outline["span_b_x"]
     places = {spans[0].getName(): (span_a_x, span_y, "R0"), spans[1].getName(): (span_b_x, span_y, "MY")}
 
     write(os.path.join(args.out, "floorplan.mk"), "".join([
@@ -346,6 +325,7 @@ def main():
         "die_um": [die_width, die_height],
         "die_area_um2": round(die_width * die_height),
         "die_area_goal_um2": goal,
+        "die_side_um": die_side(goal),
         "core_um": [core_x0, core_y0, core_x1, core_y1],
         "span_um": [span_width, span_height],
         "spans": {name: {"x": x, "y": y, "orient": orient} for name, (x, y, orient) in places.items()},

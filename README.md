@@ -29,7 +29,14 @@ is 43.3% of full load's core power, standard cells and SRAMs, as the
 specification defines it (section 3.2, Modes); counted in standard cells
 alone it is 51.3%.
 
-**Release 1.0** is tagged `v1.0`. Its release run, run 50, is `make
+**Release 1.0 does not meet the specification's square die** (requirements,
+item 7): its die is 2,686 by 3,078 um, of the area goal but not square, and
+`signoff/pending` lists it (row `die_shape`). The square outline, 2,875 by
+2,875 um (`flow/floorplan/outline.py`), is being laid out at both levels
+for release 1.1; until it passes sign-off, the figures below are those of
+release 1.0.
+
+**Release 1.0** is commit 492d25d. Its release run, run 50, is `make
 signoff` from a clean clone with an empty build folder (record in
 `runs/50_release.rst`): it built both levels from synthesis, gave SIGNOFF
 PASS on both (span 28 checks, top 30) and passed every own check, and
@@ -39,7 +46,7 @@ those of runs 48 and 49 (same MD5, and SPEF equal but for its date). The
 run began with commit 668998c, was stopped once by the end of a working
 session after the span's antenna stage, and was started again in the same
 folder at commit f9f0045, whose changes touch no flow-stage input. The
-commits from f9f0045 to the tag change documents and run records only.
+commits from f9f0045 to 492d25d change documents and run records only.
 `signoff run --release` gives SIGNOFF PASS on the top of run 49 (31
 checks, with its record item) and gave it on the span of run 48 (29
 checks); run 50's levels are the same.
@@ -104,6 +111,7 @@ signoff` does not make.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 49 |
+| Die shape | square | not square: 2,686 x 3,078 um (pending row `die_shape`) | run 49 |
 | Flat core utilization, routed | 52% to 53% | 52.3% | `make own-utilization`, run 49 |
 | Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.127 ns with 67 antenna diodes (run 46: +0.227 ns) | run 48 |
 | Span, sign-off hold / recovery | >= 0 | +0.098 ns / pass (run 46: +0.014 ns) | run 48 |
