@@ -59,8 +59,9 @@ SCRIPTS         = $(H2R_ROOT)/flow/scripts
 FLOORPLAN_HOOKS = $(addprefix $(SCRIPTS)/,make_tracks.tcl fastroute.tcl scan_replace.tcl cut_rows.tcl check_grid.tcl)
 PLACE_HOOKS     = $(addprefix $(SCRIPTS)/,post_global_place.tcl scan_stitch.tcl)
 CTS_HOOKS       = $(SCRIPTS)/post_cts.tcl
-SPAN_PLANS      = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py span_plan.py channels.py)
-TOP_PLANS       = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py top_plan.py) \
+SPAN_PLANS      = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py outline.py span_plan.py channels.py) \
+                  $(H2R_ROOT)/signoff/h2r_top.limits.toml
+TOP_PLANS       = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py outline.py top_plan.py) \
                   $(H2R_ROOT)/signoff/h2r_top.limits.toml
 
 # ----------------------------------------------------------------------------
