@@ -169,15 +169,35 @@ committed.
 ======================== ========= ====================================== =======
 Run                      rst_n     Testbench                              Verdict
 ======================== ========= ====================================== =======
-own-reset-xcheck         asserted  no X or Z in 200 cycles                PASS
+own-reset-xcheck         asserted  no X or Z in 200 cycles, no assertion  PASS
+                                   message
 ``--no-reset``           never     2,600 X samples (13 bits x 200)        FAIL
+release 1.0's testbench  asserted  28 assertion messages                  FAIL
 ======================== ========= ====================================== =======
 
 Without reset, the 13 bits of ``dac_a_*``, ``dac_b_*`` and ``ring_irq`` are
 X in every sample, so the testbench detects registers that are never reset.
-Note that in the run with reset each of the 14 immediate assertions of the
-span units fired once in each span (28 messages, all at one instant). The
-outputs stayed known, and the cause was not looked into.
+
+Release 1.0's testbench gave ``rst_n`` its low value in its declaration.
+A declaration raises no event, so no asynchronous reset saw a falling edge,
+and every reset synchronizer, soft reset and clock gate enable of the top
+stayed X up to the first rising edge of ``clk_core`` at 4.315 ns. On that
+edge each span's clock gate, whose latch still held X, passed a 0 to X
+transition, which Verilog takes as a rising edge, while the span's
+``rst_n`` was still X. Every span register then took its ``else`` branch
+with X operands, and each of the 14 immediate assertions of the span units
+fired once in each span (28 messages, which Icarus stamps 4315 in
+picoseconds). The outputs stayed known, and that testbench passed.
+
+The testbench now drives ``rst_n`` low with a nonblocking write at time
+zero, after every process waits on its edge, so each asynchronous reset
+acts at 0 ns, as it does on the chip, where reset acts on its level. It
+releases ``rst_n`` with a nonblocking write after a clock edge, so that no
+flop samples the release in the same time step. The check now fails on any
+assertion message. Run on release 1.0's testbench it fails with the 28
+messages, and on the current one it passes with none (records in
+``runs/51_square_die.rst``). The two-state testbench was not changed, and
+no RTL file was.
 
 5. Scan Shift and Capture
 =========================

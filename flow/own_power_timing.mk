@@ -6,6 +6,7 @@ PT_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 PT_BUILD  ?= $(PT_ROOT)/build/own_checks
 PT_CASES  := $(PT_ROOT)/tests/cases/own_checks
 PT_PYTHON ?= python3
+PT_STA    ?= sta
 PT_TOP    := $(PT_ROOT)/build/flow/h2r_top/results/ihp-sg13g2/h2r_top/base
 PT_SPAN   := $(PT_ROOT)/build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base
 
@@ -24,6 +25,14 @@ PT_SPAN_DB      ?= $(PT_SPAN)/6_final.odb
 PT_SPAN_LIB     ?= $(PT_ROOT)/build/flow/h2r_span/abstract/h2r_span_typ.lib
 PT_JOBS         ?= 3
 
+# Output pads, at the slow corner and the board's load
+PT_SLOW_LIBS     ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+PT_SPAN_SLOW_LIB ?= $(PT_ROOT)/build/flow/h2r_span/abstract/h2r_span_slow.lib
+PT_TOP_SLOW_SPEF ?= $(PT_TOP_SPEFS)/slow_1p08V_125C.spef
+PT_TOP_SDC       ?= $(PT_ROOT)/constraints/h2r_top/func.sdc
+PT_BOARD_LOAD    ?= 5.0
+
 FLAT_TIMING = $(PT_PYTHON) $(PT_ROOT)/scripts/flat_timing/flat_timing.py --jobs $(PT_JOBS)
 POWER_RATIO = $(PT_PYTHON) $(PT_ROOT)/scripts/power_ratio/power_ratio.py --jobs $(PT_JOBS) \
               --top-db $(PT_TOP_DB) --span-db $(PT_SPAN_DB) --span-lib $(PT_SPAN_LIB)
@@ -32,7 +41,7 @@ POWER_RATIO = $(PT_PYTHON) $(PT_ROOT)/scripts/power_ratio/power_ratio.py --jobs 
 # Checks
 # ----------------------------------------------------------------------------
 .PHONY: own-power-timing own-flat-timing own-power-ratio own-power-timing-bad
-.PHONY: own-netlist-runs own-netlist-runs-bad
+.PHONY: own-netlist-runs own-netlist-runs-bad own-pad-load
 
 own-power-timing: own-flat-timing own-power-ratio
 
@@ -46,6 +55,13 @@ own-power-ratio:
 	mkdir -p $(PT_BUILD)
 	$(POWER_RATIO) --top-spef $(PT_TOP_SPEF) --span-spef $(PT_SPAN_SPEF) --out $(PT_BUILD)/power_ratio \
 	  > $(PT_BUILD)/power_ratio.log 2>&1; status=$$?; cat $(PT_BUILD)/power_ratio.log; exit $$status
+
+own-pad-load:
+	mkdir -p $(PT_BUILD)
+	PAD_LOAD_LIBS="$(PT_SLOW_LIBS)" PAD_LOAD_SPAN_LIB=$(PT_SPAN_SLOW_LIB) PAD_LOAD_NETLIST=$(PT_TOP_NETLIST) \
+	  PAD_LOAD_SPEF=$(PT_TOP_SLOW_SPEF) PAD_LOAD_SDC=$(PT_TOP_SDC) PAD_LOAD_PF=$(PT_BOARD_LOAD) \
+	  $(PT_STA) -no_init -no_splash -threads 1 -exit $(PT_ROOT)/flow/scripts/pad_load.tcl \
+	  > $(PT_BUILD)/pad_load.log 2>&1; status=$$?; cat $(PT_BUILD)/pad_load.log; exit $$status
 
 # The chip bench's data and bist runs on the simulation of both levels'
 # final netlists that own-power-ratio builds (its workload run is the data

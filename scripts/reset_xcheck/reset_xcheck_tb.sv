@@ -23,7 +23,7 @@ module reset_xcheck_tb;
     logic       clk_core = 1'b0;
     logic       clk_conv = 1'b0;
     logic       clk_ring = 1'b0;
-    logic       rst_n    = 1'b0;
+    logic       rst_n;
     logic [3:0] adc_a_data    = 4'd0;
     logic       adc_a_frame   = 1'b0;
     logic [3:0] adc_b_data    = 4'd0;
@@ -112,11 +112,17 @@ module reset_xcheck_tb;
     // +no_reset holds rst_n high from time zero, the bad case that must fail
     initial begin
         $timeformat(-9, 1, " ns", 0);
+        // Drive rst_n low with a nonblocking write so that the asynchronous
+        // resets see a falling edge. A declaration value raises no event, and
+        // the reset flops stayed X up to the first clock edge.
         if ($test$plusargs("no_reset"))
             rst_n = 1'b1;
+        else
+            rst_n <= 1'b0;
 
+        // Release after the edge, so that no flop samples it in the same step
         repeat (RESET_CYCLES) @(posedge clk_core);
-        rst_n = 1'b1;
+        rst_n <= 1'b1;
 
         repeat (SETTLE_CYCLES) @(posedge clk_core);
 

@@ -81,12 +81,14 @@ def main():
     findings = [line for line in log.splitlines() if line.startswith("reset_xcheck:")]
     for line in findings[:-1]:
         print(line)
-    assertions = sum(1 for line in log.splitlines() if line.startswith("ERROR:"))
-    if assertions:
-        print(f"reset_xcheck: note, the RTL printed {assertions} assertion messages (simulate.log)")
+    # An assertion that fires after a proper reset is a fault of the design
+    # or of the reset sequence, so it fails the check
+    assertions = [line for line in log.splitlines() if line.startswith("ERROR:")]
     last = findings[-1] if findings else ""
-    passed = simulated.returncode == 0 and last.startswith("reset_xcheck: PASS")
+    passed = simulated.returncode == 0 and last.startswith("reset_xcheck: PASS") and not assertions
     summary = last.split(", ", 1)[1] if ", " in last else f"no verdict from the testbench (exit {simulated.returncode})"
+    if assertions:
+        summary += f"; {len(assertions)} assertion messages, first: {assertions[0]}"
     verdict(passed, summary)
 
 
