@@ -299,11 +299,15 @@ def main():
         lines.append(f"odb::dbBlockage_create $block {corners}")
     write(os.path.join(args.out, "halos.tcl"), "\n".join(lines) + "\n")
 
-    # Placeable box of each channel, between its halos and west of the strip
+    # Placeable box of each channel, between its halos and across the strip.
+    # A cell that global placement leaves beside an SRAM keeps its x, so that
+    # cells from the strip beside the SRAMs land in the strip's part of their
+    # channel. Clamped to the SRAM width instead, 1,023 lane cells were piled
+    # at its edge in run 51, and global route overflowed there.
     fences = {}
     for channel, key in (("lane", "lane"), ("eq", "eq_channel"), ("ctrl", "ctrl")):
         low, high = channels[key]
-        fences[channel] = (core_x0 + MOUTH, core_y0 + low + HALO, strip_x0 - MOUTH, core_y0 + high - HALO)
+        fences[channel] = (core_x0 + MOUTH, core_y0 + low + HALO, core_x1, core_y0 + high - HALO)
     write(os.path.join(args.out, "channels.tcl"), channel_tcl(block, labels, fences, os.path.basename(args.odb)))
 
     # Pins, each group inside the height of the channel that uses it
