@@ -641,7 +641,12 @@ Every SRAM has a 20 um halo, made of cut rows and a hard placement blockage.
 Soft blockages keep cells out of the inner strip beside the SRAMs and out of
 a 20 um mouth at both ends of the lane and eq channels, and leave the strip
 open where it crosses a channel, for the registers at its ends. A channel's
-rows therefore run across the whole core width.
+rows therefore run across the whole core width. After global placement
+each cell that lies outside its channel's height is moved into the
+channel, at the same x. In run 51 the move still stopped at the SRAM
+width, and the 1,017 lane cells that global placement had left in the
+strip beside the SRAMs were piled at the lane channel's edge, where global
+route overflowed.
 
 The channel heights follow from the span's area budget. The following table
 gives the budget of run 51, read from the synthesized netlist.

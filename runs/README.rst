@@ -120,6 +120,11 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 49  top, final (sign-off)   +0.61    0.00      +0.09     0        0       59,908
 50  span, final (sign-off)  +0.13    0.00      +0.10     0        0       730,218
 50  top, final (sign-off)   +0.61    0.00      +0.09     0        0       59,908
+51  span, clock tree        -0.96    -8.00     +0.10     not run  not run not read
+51  span, global route      stopped  stopped   stopped   stopped  not run not read
+51  top, global route       +0.49    0.00      not read  0        not run not read
+52  span, clock tree        +0.15    0.00      +0.10     not run  not run not read
+52  span, global route      -0.34    -6.10     +0.10     0        not run not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -206,6 +211,14 @@ empty build folder, stopped once by the end of a working session and
 started again in the same folder. It builds both levels from synthesis,
 and its netlists and parasitics are those of runs 48 and 49, with the
 same sign-off figures (record in ``50_release.rst``).
+
+Run 51 is the first build on the square die of the specification's section
+7.2 (``51_square_die.rst``). Its span's global route was stopped at 749 of
+overflow, because 1,017 lane cells that global placement had left in the
+strip beside the SRAMs were moved to the edge of the lane channel's box.
+Its top's row is from views of the span's clock tree. Run 52 is the same
+outline with the channel boxes across the strip, built by ``make signoff``
+from commit 3360857.
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the
