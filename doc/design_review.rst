@@ -318,3 +318,272 @@ O6    Sections 7.1 and 7.2 of the specification state the   Specification, secti
       placed beside the spans' reset pins, and the
       configuration's comment is corrected.
 ===== ===================================================== ============================================
+
+1.5 Review of the square outline
+--------------------------------
+
+The square outline of sections 7.1 and 7.2 of the specification (die 2,875
+by 2,875 um, span 1,007.04 by 2,154.60 um) was checked before detailed
+routing, against span runs 51 and 52 and the top of run 51, with release
+1.0's build at the same stages as the reference. Run 51's span was stopped
+in its global route. Run 52 is the same outline with the channel boxes
+across the strip, through global route. The top was built through global
+route on span views written from run 51's clock-tree database, whose die
+and pins are those of run 52. Timing figures come from OpenSTA sessions of
+one corner each, with placement parasitics at the clock tree and global
+route parasitics after global route. The following table gives the
+findings.
+
+===== ======================================= ======== ======================================= ==========================
+No.   Failing case                            Severity Fix proposed                            Covering test or run
+===== ======================================= ======== ======================================= ==========================
+S1    In run 51 the span's global route did   serious  Taken while this review ran (commit     Run 52  global route
+      not converge. Its first round ran all            3360857). Each channel's box runs       (done) and detailed route
+      29 extra iterations, with a total                across the strip, so a cell moved into  (open)
+      overflow of 1,119, 777 and 5,879 at              its channel keeps its x. In run 52 ,
+      iterations 5, 20 and 25, dropped the             154 nets cross x 717 um in the lane
+      NDR of a clock net and began again, and          channel, ``lane_sum[36]`` reads +0.670
+      the build was stopped in the second              ns at the clock tree, the repair after
+      round. Release 1.0 had 21 at iteration           the tree ends at +0.150 ns, and global
+      5 and none after 5 iterations. At                route ends with no overflow after 6
+      iteration 20, 452 of the lane channel's          extra iterations.
+      569 of horizontal overflow lay at x 700
+      to 750 um, where the lane channel meets
+      the strip. After global placement the
+      lane cells had been clamped to the SRAM
+      width, so the lane rows at x 650 to 775
+      um were 0.83 to 0.97 full (release 1.0,
+      0.44 to 0.75) and 730 nets had pins on
+      both sides of x 717 um in the lane
+      channel (release 1.0, 199). The lane
+      sums became wire-bound.
+      ``lane_sum[36]`` read -1.082 ns at the
+      clock tree with 3.77 ns of wire load,
+      against +0.508 ns and 2.39 ns in
+      release 1.0, and the repair after the
+      tree ended at -0.961 ns on 29 endpoints
+      (release 1.0, +0.203 ns).
+S2    After global route of run 52 the        minor    None to the ctrl channel, whose paths   Run 52  ECO rounds and the
+      repair ends at -0.344 ns with 79                 release 1.0 closed in its ECO from      span's sign-off setup
+      failing endpoints and -6.1 ns of                 similar figures. If the lane sums are   (open)
+      endpoint TNS (release 1.0 at the same            still the worst after the ECO, the lane
+      stage, -0.573 ns on 28 endpoints and             channel's part of the strip is narrowed
+      -5.5 ns). The worst paths are the lane           by a soft blockage east of about x 850
+      sums (``lane_sum[38]`` -0.329 ns,                um, and the rows that this takes are
+      release 1.0 -0.406 ns), the timing               given back from the eq channel (S3).
+      loop's accumulator (-0.321 ns, release
+      1.0 -0.573 ns), the rate converter's
+      multiplicand (-0.333 ns, release 1.0
+      -0.118 ns) and the transmitter's
+      ``feedback_sum[32]`` (-0.136 ns,
+      release 1.0 +0.194 ns). Each carries
+      2.0 to 3.3 ns of wire load, since
+      without wire load their slack is +1.7
+      to +3.2 ns, so they are wire-bound, as
+      in release 1.0. The transmitter's path
+      spans y 206 to 988 um of the ctrl
+      channel with 1,534 um between its
+      cells, and its wire load grew by 0.54
+      ns. The lane paths run from x 504 to
+      892 um across the strip's edge, and
+      lane 0's registers spread over x 216 to
+      828 um (release 1.0, 340 to 716 um).
+      The history paths are unchanged
+      (``u_hist`` to its read registers +2.13
+      ns, release 1.0 +2.17 ns).
+S3    Section 7.1 of the specification gives  minor    Section 7.1 states the placed densities Specification, section 7.1
+      a density of 0.549 over the channels,            and release 1.0's growth. The same      (open)
+      from a budget of 668,723 um2 that                column follows from the measured growth
+      allows 1.18 for the clock tree and               of 1.29 at the density that release
+      repair. The clock-tree database of run           1.0's ctrl channel was routed at
+      52 already holds 714,625 um2 of cells            (0.655), which gives 1,116 um of rows
+      (1.26 times the synthesized sum of               and the same column one row shorter, so
+      566,715 um2), and release 1.0 ended at           the plan's two constants can be set to
+      729,080 um2 (1.29 times). Placed, the            those figures. Rows that S2 may need
+      ctrl channel is 0.62 full, the lane              come from the eq channel.
+      channel 0.58 (0.66 west of the strip)
+      and the eq channel 0.25. With release
+      1.0's final area the plan's own rule
+      asks for 1,218.3 um of rows, and the
+      column (2,241.54 um of core) would miss
+      the 2,162.16 um that the square core
+      allows by 79.4 um. The four spare rows
+      thus rest on a growth that release 1.0
+      did not show. The eq channel's 140 um
+      minimum gives it 95 um of rows above
+      its share, and only 23 nets cross the
+      strip's edge there.
+S4    Section 7.2 gives 18.90 and 18.50 um of minor    The table of section 7.2 gives 18.90 um Specification, section 7.2
+      core above and below each span. Both             for both.                               (open)
+      are 18.90 um (span from y 359.10 to
+      2,513.70 um, core from 340.20 to
+      2,532.60 um), and two full-width rows
+      (7.56 um) lie outside the 10 um halo on
+      each side. Each band has 18,180 um2 of
+      rows, against 47,748 um2 (north) and
+      55,328 um2 (south) in release 1.0.
+S5    The top's timing into the spans was set minor    The top's clock-tree stage (delay       Top run on run 52 's final
+      on views written from the span's                 chain, DAC tap, and the chains of       views, own-flat-timing
+      clock-tree database. On them the top's           clk_ring and clk_conv) runs again on    (open)
+      delay chain takes 7 buffers (worst hold          the span's final views before the top
+      into the spans -0.822 ns before it),             is routed in detail, and the flat
+      against 1 buffer (-0.131 ns) in release          timing across the span edges is read on
+      1.0, and it puts clk_core's registers            that top (release 1.0, +0.189 ns of
+      at 3.535 ns instead of 3.083 ns (slow).          hold).
+      After global route the worst hold into
+      the spans is +0.211 ns on the inner
+      edge and +0.594 ns on the outer edge at
+      the fast corner (release 1.0, +0.340
+      and +0.982 ns), and ``rst_n`` meets
+      setup by +0.660 ns (release 1.0, +1.320
+      ns). The views cause this, not the
+      outline. The clock-tree view's
+      ``clk_core`` reaches the registers 1.35
+      to 1.39 ns after the pin at the fast
+      corner (release 1.0's final view, 1.06
+      to 1.11 ns) and asks 1.650 ns of setup
+      at ``rst_n`` (0.738 ns), while both
+      clock-tree databases read the same tree
+      (least latency 1.32 ns, ADC input
+      registers at 1.37 to 1.40 ns). The
+      inner-edge pins move 19.7 to 135.2 um
+      south (median 76.9 um) and their pitch
+      falls from 10.27 to 9.03 um. The
+      figures above already include that
+      move.
+S6    One row of the span, ``ROW_567_2`` (x   minor    The strip box beside ``u_tap[0]`` in    Floorplan check, no row in
+      747.84 to 1,002.24 um, y 2,147.04 to             ``span_plan.py`` runs to the core's top the strip beside an SRAM
+      2,150.82 um), is left in the strip               edge, so that the row is cut like the   (open)
+      beside ``u_tap[0]``. The strip box               others.
+      there ends at the SRAM's top edge
+      (2,147.93 um), 2.89 um below the core's
+      edge, so the row is not cut. It carries
+      both rails and 20 via stacks to the
+      TopMetal1 stripes. One VDD stack (x
+      954.11 to 958.09 um) lies about 6 um
+      below the ``clk_core`` pin, across its
+      Metal2 track. No cell is placed in the
+      row.
+===== ======================================= ======== ======================================= ==========================
+
+The following table gives the parts of the outline that were checked and
+held.
+
+==================== ================================================== ==============================
+Item                 Figure                                             Where read
+==================== ================================================== ==============================
+Outline              Die 2,875 by 2,875 um, 8,265,625 um2, 4,375 um2    top floorplan, run 51
+                     under the goal. Core 2,194.56 by 2,192.40 um.
+                     Strips 39.84 um and centre 100.80 um, span A at x
+                     380.16 um and span B at 1,488.00 um.
+Plan rule            668,723 um2 at 0.60 over 997.44 um gives 1,117.4   span plan, run 51
+                     um of rows, channels of 888.30, 181.44 and 272.16
+                     um, a core of 2,147.04 um and 15.12 um to spare.
+Flat utilization     About 52.29% with release 1.0's final cell areas,  run 52  and release 1.0,
+                     each span 718 um2 larger (its global-route         global route
+                     figure). That is 13,800 um2 above 52% and 34,300
+                     um2 below 53%.
+Bands                45 and 38 nets cross the south bands and 3 and 6   top, global route
+                     the north bands (release 1.0, 46, 42, 2 and 2).
+                     They are clock-tree nets, pad fan-out trees, reset
+                     stages, scan ends and repeated long wires. From
+                     the pad ring to the span's edge (39.1 um) Metal3
+                     and Metal5 give about 186 horizontal tracks.
+                     Global route of the top ends with no overflow.
+AFE strips           64,121 um2 of rows in each strip hold 9,751 and    top, global route
+                     10,133 um2 of cells (0.15 and 0.16), every AFE
+                     cell inside its strip. At most 65 nets cross a
+                     horizontal cut of a strip on Metal2 and Metal4,
+                     against about 166 tracks.
+Span pins            94 inner-edge pins at span y 168.0 to 1,007.6 um   span LEF, run 51  and release
+                     (release 1.0, 168.8 to 1,123.9 um), 34 outer-edge  1.0
+                     pins, ``clk_core`` and ``rst_n`` 49.9 and 19.7 um
+                     from the inner corner.
+SRAM crossings       205, 201 and 201 nets cross ``u_eq``, ``u_hist``   run 52 and release 1.0, clock
+                     and ``u_tap[1]`` (release 1.0, 204, 200 and 200),  tree
+                     beside a strip 1.74 times as wide.
+Top grid             TopMetal1 VSS at x 351.92 um in strip A and VDD at top floorplan, run 51
+                     2,506.52 um in strip B, one net in each strip
+                     (release 1.0 had both nets in strip A and VSS in
+                     strip B). The other net's rails reach the ring,
+                     and every shape of both nets is connected.
+Top static drop      7.52 mV (VSS) and 7.75 mV (VDD) against 8.15 and   top, global route, both
+                     7.61 mV for release 1.0's outline, scaled to       outlines
+                     sign-off about 8.7 mV (0.72%) and 7.9 mV (0.66%),
+                     0.90% and 0.83% at 1.25 times the load. Strip A's
+                     VDD reads 5.46 mV and strip B's VSS 6.47 mV.
+Clocks in the strips clk_conv at most 96 ps of slew (typical) in the    top, global route
+                     strips (release 1.0, 103 ps), clk_core at most 42
+                     ps and the DAC clocks at most 40 ps. The 7 chain
+                     buffers sit in the north band above span A, and
+                     the span gates 68 and 64 um from the span pins.
+DAC clocks           The dividers take tap 0 of the chain with one      top clock tree, run 51
+                     delay buffer ahead of both DAC branches. They are
+                     clocked at 2.647 ns (floor 2.335 ns) and the DAC
+                     registers at 4.113 ns, 0.58 ns after clk_core's
+                     registers (release 1.0, 0.96 ns), at the slow
+                     corner.
+Span clock pins      648 and 636 ps of slew at the typical corner,      top, global route
+                     against 476 and 472 ps in release 1.0, from the
+                     clock-tree view's 143 fF pin (release 1.0, 102
+                     fF). This is release 1.0's O4, which its ECO
+                     repaired.
+Span global route    No overflow after 6 extra iterations, 3,141,446 um run 52 
+                     of wire (release 1.0, 5 iterations and 3,157,632
+                     um).
+==================== ================================================== ==============================
+
+The top's drop was solved with the power-grid analysis of OpenROAD on the
+global-route databases of both outlines, with each span at its sign-off
+power (38.54 mW), 1.9 uW for each top cell, the kit's sheet and via
+resistances, and each net fed at its five supply bond pads. Release 1.0's
+sign-off read 9.40 mV (VSS) and 7.79 mV (VDD) on its final database, and the
+table scales those by the ratio of the two outlines. Of the five VSS pads,
+four lie on the south half of the die (west and east pads at y 389 um, south
+pads at x 501 and 2,293 um) and one on the north edge at x 2,044 um. The
+worst points on both outlines lie in the spans and the centre channel at
+mid-height, not in the strips, and on the square die they read 8% less on
+VSS and 2% more on VDD. Wire load on a path is its setup slack without wire
+resistance and capacitance less its slack with them, in two sessions of the
+same database.
+
+The following were not checked. No database is routed in detail, so track
+use in the bands and the strips, the antenna repair and the DRC of the new
+outline are not known. The top was not rebuilt on run 52's views, so its
+figures are those of run 51's span views, whose die and pins are the same.
+The spans' own drop was not solved again for the wider column. The density
+rules of the fill (GFil.g, AFil.g2), the seal ring and the pad ring's
+spacing were not checked on the new die. The flat utilization is an estimate
+from release 1.0's final areas.
+
+The databases read were those of run 51 (``4_cts.odb`` and congestion
+reports), run 52 (``3_place.odb``,
+``4_cts.odb``, ``5_1_grt.odb``), the top of run 51 (``2_floorplan.odb``,
+``5_1_grt.odb``, ``route.guide``) and release 1.0's databases, views and
+sign-off at the same stages. The scripts are in the ``scripts`` folder
+beside this file.
+
+The following table gives how each finding was answered. Run 52 is the
+span of record for the square die and is being built by ``make signoff``,
+the top on its final views.
+
+===== ===================================================== ============================================
+No.   Change made                                           Cover
+===== ===================================================== ============================================
+S1    The channel boxes run across the strip to the core's  Run 52 global route: no overflow, repair
+      east edge (commit 3360857).                           -0.344 ns; run 52 detailed route (open)
+S2    None before the ECO, whose rounds closed release      Run 52 ECO and sign-off setup (open)
+      1.0's span from -0.573 ns at global route.
+S3    Section 7.1 of the specification states the placed    Specification, section 7.1
+      densities, the growth that release 1.0 reached and
+      the margin that the column keeps at that growth.
+S4    The table of section 7.2 gives 18.90 um for both.     Specification, section 7.2
+S5    None. ``make signoff`` builds the top's clock tree    Run 52 top and own-flat-timing (open)
+      on the span's final views.
+S6    None in run 52. No cell is placed in the row, and     Run 52 detailed route and DRC (open)
+      the detailed route shows whether its via stacks
+      hinder the clock pin's wiring.
+O3    Superseded. Section 7.2 of the specification now      Specification, section 7.2
+      derives the square outline and explains why the
+      comparison of O3 did not hold.
+===== ===================================================== ============================================

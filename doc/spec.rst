@@ -679,6 +679,14 @@ square core leaves inside the span halos and margins with 15.12 um (four
 rows) to spare. With the north margin kept it would miss by 7.56 um.
 Neither the target density nor the eq channel's minimum is changed.
 
+The budget's factor of 1.18 for the clock tree and repair is a planning
+figure. Run 52's clock-tree database already holds 714,625 um2 of cells
+(1.26 times the sum), and release 1.0's span ended at 1.29 times. Placed,
+the ctrl channel is 0.62 full, the lane channel 0.58 and the eq channel
+0.25, and the channels route at those densities. At release 1.0's final
+area and the density at which its ctrl channel routed (0.655) the same
+rule gives 1,116 um of rows and the same column one row shorter.
+
 The following table gives the span's pins by edge, as span A.
 
 ============ ========================================= ==========================
@@ -734,7 +742,7 @@ AFE strips and centre channel                    2 x 39.84 and 100.80 um
 Span die width, on the 0.48 um track grid        1,007.04 um
 Span column height, section 7.1                  2,154.60 um
 Span height with both halos                      2,174.60 um
-Rows above and below each span                   18.90 and 18.50 um
+Core above and below each span                   18.90 um each
 Cells and SRAMs at RTL freeze, both levels       2,504,569 um2
 Core area                                        4,811,353 um2
 Utilization at freeze                            52.1%
@@ -751,8 +759,8 @@ With 40 um strips and a 100 um centre channel the column is 30 um wider,
 and the plan's own rule gives the column of section 7.1, four rows inside
 the square core. That derivation replaces the comparison.
 
-Above and below each span, 18.5 to 18.9 um of the core remain, of which
-the halo takes 10 um, so about two rows of cells lie in each band. The
+Above and below each span 18.90 um of the core remain, of which the halo
+takes 10 um, so two rows of cells lie in each band. The
 bands are the only Metal1 to Metal5 path between an AFE strip and the
 centre channel, because the span's own wiring fills Metal1 to Metal5 over
 its whole area. The converter clock, the ADC and DAC resets, the clocks of
