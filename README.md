@@ -32,9 +32,15 @@ alone it is 51.3%.
 **Release 1.0 does not meet the specification's square die** (requirements,
 item 7): its die is 2,686 by 3,078 um, of the area goal but not square, and
 `signoff/pending` lists it (row `die_shape`). The square outline, 2,875 by
-2,875 um (`flow/floorplan/outline.py`), is being laid out at both levels
-for release 1.1; until it passes sign-off, the figures below are those of
-release 1.0.
+2,875 um with a span column of 1,007.04 by 2,154.60 um
+(`flow/floorplan/outline.py`, specification sections 7.1 and 7.2), is
+being laid out at both levels for release 1.1. Run 51 placed it and was
+stopped in the span's global route (`runs/51_square_die.rst`); run 52,
+with the channel move fixed, reached global route without overflow at a
+repair slack of -0.344 ns (release 1.0: -0.573 ns), and `make signoff`
+is taking it through detailed routing. The review of the outline before
+routing is section 1.5 of `doc/design_review.rst`. Until the square die
+passes sign-off, the figures below are those of release 1.0.
 
 **Release 1.0** is commit 492d25d. Its release run, run 50, is `make
 signoff` from a clean clone with an empty build folder (record in
