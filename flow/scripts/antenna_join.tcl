@@ -24,9 +24,10 @@
 # and a far larger one once a diffusion is. This stage reads that, for each
 # standard-cell load of a block output, on the lowest layer of the block's
 # pin: a load with the plain ratio there has no diffusion joined below the
-# block's metal. Each such load gets an sg13g2_antennanp at its pin, the
-# net is routed again, and the reading is repeated, up to three rounds. A
-# load still without a joined diode after that stops the stage.
+# block's metal. Each such load gets an sg13g2_antennanp in the next row,
+# under its pin, the net is routed again, and the reading is repeated, up to
+# three rounds. A load still without a joined diode after that stops the
+# stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(H2R_ECO_IN) 5_route.sdc
@@ -210,6 +211,15 @@ while { [llength $unjoined] > 0 && $round < 3 } {
     while { [$block findInst "antenna_join_$index"] ne "NULL" } {
       incr index
     }
+    # The diode goes into the row next to the load, under its pin, so that
+    # a Metal2 wire along the pin's track can join the two. Beside the load
+    # in its own row, the router joined a diode through a Metal3 jog, which
+    # leaves the load unprotected at Metal2.
+    set load_y [lindex [[$sink getInst] getLocation] 1]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core [$block getCoreArea]
+    set y [expr { $load_y - $row_height >= [$core yMin] ? $load_y - $row_height : $load_y + $row_height }]
+    set x [expr { $x - [$diode_master getWidth] / 2 }]
     set diode [odb::dbInst_create $block $diode_master "antenna_join_$index"]
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
