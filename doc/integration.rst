@@ -142,8 +142,30 @@ drive of an ``sg13g2_buf_4``. The 5 pF load is above the 2.63 pF
 ``max_capacitance`` that the slow Liberty of the kit's pads gives the
 ``pad`` pin of ``sg13g2_IOPadOut30mA``. Sign-off therefore holds the output
 pads to their timing tables, which reach 10 to 30 pF, instead of that
-limit. In function ``scan_mode`` and ``scan_en`` must be held low on the
-board.
+limit. A board must load no output with more than 5 pF, which is the
+board's limit and the load of every timing figure here. In function
+``scan_mode`` and ``scan_en`` must be held low on the board.
+
+The following table gives the output pads at 5 pF at the slow corner
+(1.08 V core, 3.0 V pads, 125 C), from ``make own-pad-load`` on release
+1.0's top of run 49 with its sign-off parasitics. The delay runs from the
+pad's core input ``c2p`` to ``pad``, and the transition is the timer's,
+10% to 90%, at ``pad``. Every output pad is an ``sg13g2_IOPadOut30mA``.
+
+======================== ============== ============== =============== ===============
+Ports                    Rise (ns)      Fall (ns)      Rise delay (ns) Fall delay (ns)
+======================== ============== ============== =============== ===============
+``dac_x_clk``            1.67           1.83           3.52            3.44
+``dac_x_data``,          1.67           1.83           3.71 to 3.90    3.46 to 3.49
+``dac_x_frame``
+``ring_out_data``,       1.67           1.83           4.03 to 4.17    3.51 to 3.52
+``ring_out_frame``,
+``ring_irq``
+``scan_out``             1.67           1.83           3.71 to 3.72    3.46
+======================== ============== ============== =============== ===============
+
+The ring outputs reach their pads with 1.1 to 1.4 ns of input slew, which
+adds about 0.45 ns of pad delay against the DAC pads.
 
 6. Port Timing at the Pads
 ==========================

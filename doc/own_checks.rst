@@ -29,6 +29,7 @@ Flat timing          ``scripts/flat_timing/``          own-flat-timing    no neg
 Power ratios         ``scripts/power_ratio/``          own-power-ratio    15% idle, 45% one span
 Antennas in the GDS  ``scripts/antenna/``              own-antenna        ratio 200, via 20
 Netlist runs         ``scripts/netlist_runs/``         own-netlist-runs   40 symbols, BIST
+Output pads at 5 pF  ``flow/scripts/pad_load.tcl``     own-pad-load       figures only
 ==================== ================================= ================== ===============
 
 The utilization band starts at the specification's 52%, the target at RTL
@@ -1021,3 +1022,33 @@ bist                       BENCH PASS; 112 checks; span A's BIST done
 data log at 41.25 symbols from B to A, a bist log ending in BENCH FAIL and
 a data log without its latency line each fail for their own reason. It is
 not a step of ``make ci``.
+
+12. Output Pads at the Board Load
+=================================
+
+The specification's board load of 5 pF lies above the 2.63 pF
+``max_capacitance`` of the output pad ``sg13g2_IOPadOut30mA`` in the kit's
+slow Liberty, and sign-off holds the pads to their tables instead of that
+limit. ``make own-pad-load`` gives each output pad's transition and delay
+at that load, for the integration notes.
+
+One OpenSTA session reads the top's final netlist, the slow corner's
+standard-cell and pad Liberty, the span's slow timing view, the slow SPEF
+of the top's sign-off and the functional constraints. It records the load
+that the constraints set on each output, sets 5 pF (``PT_BOARD_LOAD``)
+and prints, for every output port, its pad cell, the slew at the pad's
+``c2p`` input and the transition and delay from ``c2p`` to ``pad``, rise
+and fall, without the sign-off derate. It fails when a file or setting is
+missing, when a port is not driven by an ``sg13g2_IOPad*`` pad of its own,
+has no parasitics or no arc, or when a figure cannot be read. Run on a
+missing SPEF it fails with ``pad_load: FAIL, missing`` and the path; a
+netlist with ``scan_out[1]`` driven by a buffer, a SPEF without the net of
+``dac_a_data[0]`` and a load given as ``5pF`` each failed with their own
+message, in trial runs outside the repository.
+
+The transitions are the timer's, which sign-off uses. They differ from a
+plain lookup in the pad's tables: at 5 pF and 0.5 ns of input slew the
+rise table gives 1.55 ns where the timer reports 1.67 ns, and the fall
+table 1.85 ns where it reports 1.83 ns. The delays agree with the tables.
+The tables are indexed at 2, 6, 14, 18, 24 and 30 pF, so 5 pF is
+interpolated.
