@@ -125,6 +125,8 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 51  top, global route       +0.49    0.00      not read  0        not run not read
 52  span, clock tree        +0.15    0.00      +0.10     not run  not run not read
 52  span, global route      -0.34    -6.10     +0.10     0        not run not read
+52  span, routed (RCX)      -0.95    -3.00     -0.05     0        0       not read
+52  span, ECO (RCX)         +0.23    0.00      +0.05     0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
