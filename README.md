@@ -37,8 +37,10 @@ item 7): its die is 2,686 by 3,078 um, of the area goal but not square, and
 being laid out at both levels for release 1.1. Run 51 placed it and was
 stopped in the span's global route (`runs/51_square_die.rst`); run 52,
 with the channel move fixed, reached global route without overflow at a
-repair slack of -0.344 ns (release 1.0: -0.573 ns), and `make signoff`
-is taking it through detailed routing. The review of the outline before
+repair slack of -0.344 ns (release 1.0: -0.573 ns), routed in 108
+minutes, and its ECO reached +0.227 ns of setup and +0.052 ns of hold in
+its own extraction (`runs/52_square_die.rst`). `make signoff` is taking
+it through the antenna stages, the span's sign-off and the top. The review of the outline before
 routing is section 1.5 of `doc/design_review.rst`. Until the square die
 passes sign-off, the figures below are those of release 1.0.
 
