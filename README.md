@@ -154,7 +154,7 @@ signoff` does not make.
 | Static IR drop, 1.25 times full load | <= 2% (shares at full load: span 0.6%, top 1.0%) | 0.82% at sign-off's workload power (82.388 mW): span 0.034%, top 0.784%, worst rail VSS; scaled linearly to 1.25 times full load (88.885 mW of core, own power check) 1.10% | sign-off `ir`, span run 48 and top run 49 |
 | Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, run 49 |
 | Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, run 49 |
-| Reset X check (Icarus, four-state) | no X | pass | `make own-reset-xcheck`, run 49 |
+| Reset X check (Icarus, four-state) | no X, no assertion message | pass (the testbench of run 49 gave 28 assertion messages, section 4.2 of `doc/own_checks.rst`) | `make own-reset-xcheck`, run 51 |
 | Flat timing, both levels in one STA | met | setup +0.128 ns and hold +0.086 ns; across the edges setup +0.481 ns and hold +0.189 ns | `make own-flat-timing`, run 49 |
 
 ## Sign-off and the project's own checks
@@ -171,7 +171,9 @@ behind clock gates, the flat core utilization and the four-state reset
 check (`own-checks`), a strict copy of the kit's antenna deck on the
 chip's GDS (`own-antenna`), and the bench's data and BIST runs on the final
 netlists of both levels (`own-netlist-runs`, on the power check's
-simulation). Each own check has a bad input in `tests/cases/`
+simulation). `make own-pad-load` gives each output pad's transition and
+delay at the board's 5 pF for the integration notes; it is not yet a step
+of `make signoff`. Each own check has a bad input in `tests/cases/`
 that it must fail (`own-scan-bad`, `own-checks-bad`,
 `own-power-timing-bad`, `own-antenna-bad`, `own-netlist-runs-bad`). The top's antenna join stage
 reads the router's ratios as a check of its own (`make check-antenna-join
