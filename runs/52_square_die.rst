@@ -6,8 +6,8 @@ Run 52 is ``make signoff`` from commit 3360857 on the square outline,
 with the channel boxes across the strip (run 51's record). It started at
 14:42 on 25 Dec in the build folder of run 51, whose span stages up to the
 plan it reran because the plan changed. This record gives the span up to
-its ECO. The run goes on through the antenna stages, the span's views and
-sign-off, and the top on those views.
+its views. The run goes on through the span's sign-off and the top on
+those views.
 
 1. Span to global route
 =======================
@@ -57,6 +57,15 @@ of ``u_tx_encoder``, whose useful skew was bounded by their hold slack
 (0.15 to 0.18 ns), and ``u_span_ctrl.reg_rdata`` on a port path, which the
 skew leaves alone. The second round's repair closed them.
 
+The antenna stage put 58 diodes where the router's cumulative ratio was
+above 60% of the limit at SRAM inputs or 90% at standard cells (run 48:
+67), and left setup at +0.227 ns and hold at +0.048 ns, with one
+capacitance miss. The antenna ECO round split the two drivers over their
+limit (an SRAM output at 54.7 fF of its 64 fF and a lane write register),
+and ended at +0.231 ns of setup and +0.010 ns of hold. The span's final
+stage wrote its GDS at 18:38, 3 h 56 min after the run started (run 50:
+about 6 h).
+
 3. Trial top
 ============
 
@@ -74,5 +83,5 @@ The trial's databases are not kept.
 4. Not yet run
 ==============
 
-At the time of this record the span's antenna stages, final stage, views
-and sign-off, the top and every own check of run 52 had not ended.
+At the time of this record the span's sign-off, the top and every own
+check of run 52 had not ended.
