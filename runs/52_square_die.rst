@@ -61,7 +61,7 @@ The antenna stage put 58 diodes where the router's cumulative ratio was
 above 60% of the limit at SRAM inputs or 90% at standard cells (run 48:
 67), and left setup at +0.227 ns and hold at +0.048 ns, with one
 capacitance miss. The antenna ECO round split the two drivers over their
-limit (an SRAM output at 54.7 fF of its 64 fF and a lane write register),
+limit (an SRAM output at 54.7 fF of its 64 fF and a register of ``u_echo_ctrl``),
 and ended at +0.231 ns of setup and +0.010 ns of hold. The span's final
 stage wrote its GDS at 18:38, 3 h 56 min after the run started (run 50:
 about 6 h).
