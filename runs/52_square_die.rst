@@ -5,9 +5,8 @@ Run 52: the square die, span routed and repaired
 Run 52 is ``make signoff`` from commit 3360857 on the square outline,
 with the channel boxes across the strip (run 51's record). It started at
 14:42 on 25 Dec in the build folder of run 51, whose span stages up to the
-plan it reran because the plan changed. This record gives the span up to
-its views. The run goes on through the span's sign-off and the top on
-those views.
+plan it reran because the plan changed. This record gives the span through
+its sign-off and the top through its filled GDS.
 
 1. Span to global route
 =======================
@@ -66,6 +65,27 @@ and ended at +0.231 ns of setup and +0.010 ns of hold. The span's final
 stage wrote its GDS at 18:38, 3 h 56 min after the run started (run 50:
 about 6 h).
 
+Sign-off of the span (``signoff run``, 46 minutes) passed 28 checks and
+failed ``record``, whose figures in ``runs/signoff.csv`` were release
+1.0's: the die and core areas of the wider column (2,169,770 and 2,141,540
+um2 against 2,052,060 and 2,023,140) and its power (39.377 mW against
+38.540) lie outside 2%. Setup is +0.231 ns (slow, every mode) and hold
++0.010 ns (fast), at a lane scan shift path whose capture clock sits
+behind a leaf buffer of the ECO. Static IR drop is 0.06% on VDD and 0.03%
+on VSS against the span's 0.6% share, and DRC and LVS pass. The record
+was renewed with ``signoff run --only placement --record`` (die, core and
+cell area); the power figure's renewal had not ended at this record, so
+the span is not yet signed off in run 52.
+
+The top, built on the span's final views, reached its filled GDS at
+19:24. Its clock stage put one buffer ahead of the tree, and hold into the
+spans went from -0.304 to +0.115 ns (``u_span_b/adc_sample[9]``). Its ECO
+ended at +0.430 ns of setup in its own extraction, with slew and
+capacitance misses at 23 and 16 pins (release 1.0: 17 and 15, the output
+pads at their 5 pF). The antenna stages added 8 diodes and joined 4 loads
+in one round. The own checks of clock gating (98.6%), flat utilization
+(52.3%) and the reset X check passed on the final databases.
+
 3. Trial top
 ============
 
@@ -83,5 +103,8 @@ The trial's databases are not kept.
 4. Not yet run
 ==============
 
-At the time of this record the span's sign-off, the top and every own
-check of run 52 had not ended.
+At the time of this record the top's sign-off, the span's record renewal
+for power, the scan simulation, the power ratios, the netlist runs, flat
+timing and the strict antenna check of run 52 had not ended. Which pins
+carry the top's six slew misses and one capacitance miss beyond release
+1.0's was not read.

@@ -127,6 +127,8 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 52  span, global route      -0.34    -6.10     +0.10     0        not run not read
 52  span, routed (RCX)      -0.95    -3.00     -0.05     0        0       not read
 52  span, ECO (RCX)         +0.23    0.00      +0.05     0        0       not read
+52  span, final (sign-off)  +0.23    0.00      +0.01     0        0       730,349
+52  top, ECO (RCX)          +0.43    0.00      not read  0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are

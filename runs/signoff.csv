@@ -2,9 +2,9 @@ name,figure,value
 h2r_span,bench_decision_cycles,224
 h2r_span,bench_echo_sample_cycles,112
 h2r_span,bench_latency_symbols,30.98
-h2r_span,cell_area_um2,730218
-h2r_span,core_area_um2,2.02314e+06
-h2r_span,die_area_um2,2.05206e+06
+h2r_span,cell_area_um2,730349
+h2r_span,core_area_um2,2.14154e+06
+h2r_span,die_area_um2,2.16977e+06
 h2r_span,excepted_endpoints,0
 h2r_span,exceptions,6
 h2r_span,hold_slack_ns,0.097943

@@ -39,8 +39,13 @@ stopped in the span's global route (`runs/51_square_die.rst`); run 52,
 with the channel move fixed, reached global route without overflow at a
 repair slack of -0.344 ns (release 1.0: -0.573 ns), routed in 108
 minutes, and its ECO reached +0.227 ns of setup and +0.052 ns of hold in
-its own extraction (`runs/52_square_die.rst`). `make signoff` is taking
-it through the antenna stages, the span's sign-off and the top. The review of the outline before
+its own extraction (`runs/52_square_die.rst`). The span's sign-off
+passed 28 checks on run 52 (setup +0.231 ns, hold +0.010 ns, IR 0.06%)
+and failed only `record`, because `runs/signoff.csv` held release 1.0's
+areas and power; the record is being renewed. The top reached its filled
+GDS on the span's final views (ECO setup +0.430 ns), and flat utilization
+is 52.3% on the square die. The top's sign-off and the remaining own
+checks of run 52 have not ended. The review of the outline before
 routing is section 1.5 of `doc/design_review.rst`. Until the square die
 passes sign-off, the figures below are those of release 1.0.
 
