@@ -86,6 +86,10 @@ pads at their 5 pF). The antenna stages added 8 diodes and joined 4 loads
 in one round. The own checks of clock gating (98.6%), flat utilization
 (52.3%) and the reset X check passed on the final databases.
 
+``runs/h2r_top_routed_52.png`` is run 52's chip GDS, drawn by
+``flow/scripts/gds_png.py`` as ``make routed-pictures`` draws it, at 800 by
+800 pixels.
+
 3. Trial top
 ============
 
