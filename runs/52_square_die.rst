@@ -74,8 +74,9 @@ um2 against 2,052,060 and 2,023,140) and its power (39.377 mW against
 behind a leaf buffer of the ECO. Static IR drop is 0.06% on VDD and 0.03%
 on VSS against the span's 0.6% share, and DRC and LVS pass. The record
 was renewed with ``signoff run --only placement --record`` (die, core and
-cell area); the power figure's renewal had not ended at this record, so
-the span is not yet signed off in run 52.
+cell area) and ``--only power,slack,routing --record`` (power, slacks and
+wire length), whose checks passed again. The whole sign-off was not run
+again after that, so run 52's span has no SIGNOFF PASS yet.
 
 The top, built on the span's final views, reached its filled GDS at
 19:24. Its clock stage put one buffer ahead of the tree, and hold into the
@@ -107,8 +108,7 @@ The trial's databases are not kept.
 4. Not yet run
 ==============
 
-At the time of this record the top's sign-off, the span's record renewal
-for power, the scan simulation, the power ratios, the netlist runs, flat
+At the time of this record the top's sign-off, the scan simulation, the power ratios, the netlist runs, flat
 timing and the strict antenna check of run 52 had not ended. Which pins
 carry the top's six slew misses and one capacitance miss beyond release
 1.0's was not read.

@@ -42,7 +42,8 @@ minutes, and its ECO reached +0.227 ns of setup and +0.052 ns of hold in
 its own extraction (`runs/52_square_die.rst`). The span's sign-off
 passed 28 checks on run 52 (setup +0.231 ns, hold +0.010 ns, IR 0.06%)
 and failed only `record`, because `runs/signoff.csv` held release 1.0's
-areas and power; the record is being renewed. The top reached its filled
+areas and power; the record now holds run 52's figures, and sign-off has
+not been run again since. The top reached its filled
 GDS on the span's final views (ECO setup +0.430 ns), and flat utilization
 is 52.3% on the square die. The top's sign-off and the remaining own
 checks of run 52 have not ended. The review of the outline before
