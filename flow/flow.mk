@@ -498,9 +498,10 @@ routed-pictures:
 	  -rd out=$(H2R_ROOT)/runs/h2r_top_routed.png -rd width=800 -rd height=800
 
 # Static IR drop map of the chip from the top's sign-off run (its ir folder),
-# on the die of the specification's section 7.2, red at the top's 1% share
-IR_DIE ?= 2686 3078
+# on the die that the top's plan wrote, red at the top's 1% share
+IR_DIE ?= $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA *= *//p' $(TOP_PLAN)/floorplan.mk 2>/dev/null))
 
 ir-picture:
+	@test -n "$(IR_DIE)" || { echo "ir-picture: no DIE_AREA in $(TOP_PLAN)/floorplan.mk"; exit 1; }
 	$(PYTHON) $(H2R_ROOT)/scripts/ir_map.py --ir-dir $(H2R_ROOT)/build/signoff/h2r_top/ir --die $(IR_DIE) \
 	  --volts 1.2 --limit-pct 1.0 --pixel 8 --out $(H2R_ROOT)/runs/h2r_top_ir_drop.png

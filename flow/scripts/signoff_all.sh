@@ -17,6 +17,8 @@
 #                    sign-off reads the span's report)
 #   own-flat-timing  once signoff-top has ended (it reads both levels'
 #                    sign-off parasitics)
+#   own-pad-load     once signoff-top has ended (it reads the top's slow
+#                    sign-off parasitics)
 # Every step runs even when an earlier one failed; the script fails when any
 # did, and names them.
 set -uo pipefail
@@ -27,7 +29,7 @@ mkdir -p "$logs"
 rm -f "$logs"/*.log "$logs"/*.rc
 
 steps=(signoff-span top-fill own-scan own-power-ratio own-netlist-runs own-checks own-antenna signoff-top
-       own-flat-timing)
+       own-flat-timing own-pad-load)
 
 step() {
   local name=$1
@@ -55,7 +57,9 @@ done
 own+=($!)
 wait "$span"
 step signoff-top
-step own-flat-timing
+step own-flat-timing &
+own+=($!)
+step own-pad-load
 wait "${own[@]}"
 
 failed=""
