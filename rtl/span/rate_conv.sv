@@ -37,9 +37,11 @@ module rate_conv (
     localparam logic signed [31:0] WINDOW             = 32'sh0080_0000;
     // ADC samples per core cycle, 2.048 / 115.88 in 0.24
     localparam logic [18:0]        CYCLE_FRACTION     = 19'd296512;
-    // The same in 2^-18 samples, and its value at the elapsed limit of 255
+    // The same in 2^-18 samples, and its value at the elapsed limits of 56
+    // (one sample interval) and 255 (through a hold)
     localparam logic [20:0]        ELAPSED_STEP       = 21'(CYCLE_FRACTION >> 6);
-    localparam logic [20:0]        ELAPSED_LIMIT      = 21'd255 * ELAPSED_STEP;
+    localparam logic [20:0]        ELAPSED_SAMPLE     = 21'd56 * ELAPSED_STEP;
+    localparam logic [20:0]        ELAPSED_HOLD       = 21'd255 * ELAPSED_STEP;
     // Loop integrator limit, 2^17 in 2^-24 units with 8 guard bits
     localparam logic signed [26:0] OFFSET_LIMIT       = 27'sd33554432;
     // 10923 with its 14 bits in reverse order
@@ -64,6 +66,9 @@ module rate_conv (
     // runs on through a hold at the tracked rate.
     // elapsed is kept as its product with the step of one cycle, so the
     // write position needs no multiplier.
+    // Outside a hold elapsed stops at one sample interval. W then stays
+    // below w + 1 when a sample goes missing, so the fill loop cannot move
+    // pos onto the unwritten word w.
     logic [7:0]  write_addr;
     logic [23:0] write_fraction;
     logic [20:0] elapsed_position;
@@ -75,8 +80,10 @@ module rate_conv (
     logic [31:0] write_position;
     logic [7:0]  resume_addr;
     logic [31:0] loop_sum;
+    logic [20:0] elapsed_limit;
 
     assign advance        = active && (slot_cycle == 7'd3);
+    assign elapsed_limit  = (adc_hold || resume) ? ELAPSED_HOLD : ELAPSED_SAMPLE;
     assign write_position = {write_addr, write_fraction} + {5'd0, elapsed_position, 6'd0};
     assign resume_addr    = write_position[31:24] - 8'(!write_position[23]);
 
@@ -114,7 +121,7 @@ module rate_conv (
             end else if (adc_hold && advance) begin
                 {write_addr, write_fraction} <= loop_sum;
                 elapsed_position             <= 21'd0;
-            end else if (elapsed_position != ELAPSED_LIMIT) begin
+            end else if (elapsed_position < elapsed_limit) begin
                 elapsed_position <= elapsed_position + ELAPSED_STEP;
             end
         end
@@ -184,7 +191,7 @@ module rate_conv (
     assign decide       = active && (slot_cycle == 7'd1);
     assign in_window    = (lag_error >= -WINDOW) && (lag_error < WINDOW);
     assign loop_run     = started && fresh && !adc_hold && in_window;
-    assign recenter     = !started || (fresh && !adc_hold && !in_window);
+    assign recenter     = !started || (!adc_hold && !in_window);
     assign base_freq    = $signed(NOMINAL_FREQ) + 32'(offset >>> 8);
 
     // The proportional term is only used inside the window, where E fits in
@@ -257,7 +264,8 @@ module rate_conv (
     // Start and freshness
     // ------------------------------------------------------------------------
     // The oldest sample a is new once i - 1 - first_new, modulo 256, is
-    // below 128.
+    // below 128. Until the first sample after a hold is written, W runs on
+    // alone and can carry i - 1 past first_new, so freshness waits for it.
     logic fresh_reached;
 
     assign fresh_reached = ((position[31:24] - 8'd1 - first_new) < 8'd128);
@@ -279,7 +287,7 @@ module rate_conv (
                 first_new <= write_addr;
             end else if (resume_write) begin
                 first_new <= buf_b_addr;
-            end else if ((slot_cycle == 7'd2) && fresh_reached) begin
+            end else if ((slot_cycle == 7'd2) && fresh_reached && !resume) begin
                 fresh <= 1'b1;
             end
         end
@@ -466,7 +474,11 @@ module rate_conv (
                 if (pass == 2'd3) begin
                     rc_valid <= 1'b1;
                     rc_fresh <= fresh;
-                    if (result_shifted > 23'sd32767) begin
+                    // A slot that is not fresh reads words from before the
+                    // hold or start, which would be decoded a second time.
+                    if (!fresh) begin
+                        rc_sample <= 16'sd0;
+                    end else if (result_shifted > 23'sd32767) begin
                         rc_sample <= 16'sh7FFF;
                     end else if (result_shifted < -23'sd32768) begin
                         rc_sample <= 16'sh8000;
