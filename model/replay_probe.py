@@ -17,7 +17,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from h2r.dfe_slicer import DfeSlicer  # noqa: E402
 from h2r.echo import EchoCanceller  # noqa: E402
 from h2r.ffe import Ffe  # noqa: E402
-from h2r.rate_conv import RateConverter  # noqa: E402
+from h2r.rate_conv import ELAPSED_HOLD, RateConverter  # noqa: E402
 from h2r.span import CYCLES_PER_ADC_SAMPLE  # noqa: E402
 from h2r.timing_rec import TimingRecovery  # noqa: E402
 from h2r.tx_encoder import Descrambler  # noqa: E402
@@ -121,7 +121,7 @@ def replay_front(trace, start, stop):
         cycle, phase, adapt, mu_echo, mode = slots[index]
         while write_index < len(writes) and writes[write_index][0] < cycle:
             if write_index == 0:
-                position = rate_conv.write_position(writes[0][0] - 1)
+                position = rate_conv.write_position(writes[0][0] - 1, ELAPSED_HOLD)
                 rate_conv.write_address = (((position + (1 << 23)) >> 24) - 1) % 256
                 rate_conv.first_new = rate_conv.write_address
             rate_conv.write(writes[write_index][2], writes[write_index][0])

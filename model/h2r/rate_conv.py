@@ -10,7 +10,9 @@ FRACTION_BITS = 24
 TARGET_LAG = 0x03800000
 WINDOW = 1 << 23
 SAMPLE_PER_CYCLE = 296512
-ELAPSED_MAX = 63
+# elapsed stops at one sample interval, and at 255 through a hold
+ELAPSED_SAMPLE = 56
+ELAPSED_HOLD = 255
 INTEGRATOR_LIMIT = 1 << 25
 
 
@@ -48,11 +50,11 @@ class RateConverter:
         self.write_address = (self.write_address + 1) % BUFFER_WORDS
         self.last_write = cycle
 
-    def write_position(self, cycle):
+    def write_position(self, cycle, limit=ELAPSED_SAMPLE):
         if self.last_write is None:
-            elapsed = ELAPSED_MAX
+            elapsed = limit
         else:
-            elapsed = min(ELAPSED_MAX, cycle - self.last_write - 1)
+            elapsed = min(limit, cycle - self.last_write - 1)
         return ((self.write_address << FRACTION_BITS) + SAMPLE_PER_CYCLE * elapsed) & 0xFFFFFFFF
 
     def lag_error(self, cycle):
@@ -70,7 +72,7 @@ class RateConverter:
             self.first_new = self.write_address
             self.fresh = False
             self.started = True
-        elif self.fresh and not -WINDOW <= error < WINDOW:
+        elif not -WINDOW <= error < WINDOW:
             self.position = (self.position + error) & 0xFFFFFFFF
             self.freq = base
         elif self.fresh:
@@ -90,4 +92,7 @@ class RateConverter:
         b = self.buffer[integer % BUFFER_WORDS]
         c = self.buffer[(integer + 1) % BUFFER_WORDS]
         d = self.buffer[(integer + 2) % BUFFER_WORDS]
-        return farrow(a, b, c, d, m), self.fresh
+        # a slot that is not fresh gives 0, so no old sample is decoded again
+        if not self.fresh:
+            return 0, False
+        return farrow(a, b, c, d, m), True

@@ -45,7 +45,7 @@ def test_farrow_end_points_and_saturation():
     assert farrow(-32768, 32767, 32767, -32768, 2048) == 32767
 
 
-def run_fill_loop(ppm, slots=20000):
+def run_fill_loop(ppm, slots=20000, dropped=()):
     converter = RateConverter()
     cycles_per_sample = 115.88e6 / 2.048e6 / (1.0 + ppm * 1e-6)
     sample = 0
@@ -53,7 +53,8 @@ def run_fill_loop(ppm, slots=20000):
     for slot in range(slots):
         cycle = slot * 112
         while int(sample * cycles_per_sample + 40) + 1 < cycle:
-            converter.write(0, int(sample * cycles_per_sample + 40) + 1)
+            if sample not in dropped:
+                converter.write(0, int(sample * cycles_per_sample + 40) + 1)
             sample += 1
         converter.slot(cycle)
         if converter.fresh:
@@ -79,3 +80,59 @@ def test_fill_loop_integrator_limit():
     _, errors, freqs = run_fill_loop(4500.0, 8000)
     expected = (4500e-6 * NOMINAL_FREQ - (INTEGRATOR_LIMIT >> 8)) * 64 / float(1 << FRACTION_BITS)
     assert abs(errors[4000:].mean() - expected) < 0.01
+
+
+def test_slot_before_fresh_gives_zero():
+    # Words from before the start hold an old signal, which must not leave
+    # the converter again
+    converter = RateConverter()
+    cycles_per_sample = 115.88e6 / 2.048e6
+    for sample in range(300):
+        converter.write(12000, int(sample * cycles_per_sample) + 1)
+    sample = 300
+    values = []
+    for slot in range(2, 12):
+        cycle = int(300 * cycles_per_sample) + slot * 112
+        while int(sample * cycles_per_sample) + 1 < cycle:
+            converter.write(-5000, int(sample * cycles_per_sample) + 1)
+            sample += 1
+        values.append(converter.slot(cycle))
+    assert values[0] == (0, False)
+    assert all(value == 0 for value, fresh in values if not fresh)
+    assert all(value == -5000 for value, fresh in values if fresh)
+    assert sum(fresh for _, fresh in values) >= 7
+
+
+def test_dropped_samples_keep_reads_behind_writes():
+    # One sample in eight is lost for 400 samples from lock, at several phases
+    # of the drops against the slot grid
+    for first in (4000, 4001, 4003, 4006):
+        dropped = set(range(first, first + 400, 8))
+        margins, errors, _ = run_fill_loop(700.0, 3000, dropped)
+        # the newest read i + 2 stays at or below w - 1
+        assert margins.min() >= 3
+        # pos is recentered back by at most the lost samples in all, and the
+        # lag returns to the window
+        settled = errors[1000:]
+        assert np.abs(settled[np.abs(settled) >= 0.5]).sum() <= len(dropped) + 0.5
+        assert np.abs(errors[-500:]).max() < 0.1
+
+
+def test_sample_dropped_before_fresh_keeps_reads_behind_writes():
+    # A sample lost in the first slots after the start moves W back before
+    # the loop may track, so the lag is corrected by a recenter
+    cycles_per_sample = 115.88e6 / 2.048e6
+    for latency in range(0, 112, 8):
+        for first in range(4):
+            converter = RateConverter()
+            sample = 0
+            for slot in range(20):
+                cycle = slot * 112
+                while int(sample * cycles_per_sample + latency) + 1 < cycle:
+                    if sample != first:
+                        converter.write(0, int(sample * cycles_per_sample + latency) + 1)
+                    sample += 1
+                converter.slot(cycle)
+                if converter.fresh:
+                    integer = ((converter.position - converter.freq) & 0xFFFFFFFF) >> FRACTION_BITS
+                    assert (converter.write_address - integer) % 256 >= 3
