@@ -434,6 +434,11 @@ ADC receiver reset  the ADC receiver and both  the span sees ``adc_hold`` high
                     sides of its crossing      and no ``adc_valid``
 =================== ========================== ================================
 
+During an ADC receiver reset its span decodes no received signal. The
+rate converter gives 0 until it holds only samples taken after the reset,
+so the payload that the far end sends in that time is lost, and none of
+the payload received before the reset is sent a second time.
+
 No port accepts a transfer while the logic behind it is in reset. An ADC
 frame during an ADC receiver reset is dropped, a ring frame during the ring
 domain's reset is dropped, and a span access during a span soft reset is

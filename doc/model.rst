@@ -110,7 +110,8 @@ toggle, then the synchronizer and the boundary register). Other values of
 L move the far-end signal on the local symbol grid (section 6.3). The
 sample is written into ``u_rcbuf`` one cycle later. The fill loop measures
 the write position in slot cycle 0, with the elapsed-cycle term counted
-from that write.
+from that write and limited to 56 cycles. A slot that is not fresh gives
+0.
 
 Within each slot the model runs the rate converter, the echo sweep and
 timing recovery in that order. Every on-time output of timing recovery
@@ -426,7 +427,11 @@ test_rate_conv.py          Farrow against cubic Lagrange within 1.5 LSB (a
                            linear interpolator fails), end points and
                            saturation, fill loop lock at -1000, 0 and
                            +1000 ppm with every read behind the writer, static
-                           lag error beyond the integrator limit
+                           lag error beyond the integrator limit, output 0
+                           before fresh, every fresh read behind the writer
+                           with one sample in eight lost after lock and with
+                           one lost before fresh, and pos moved back by no
+                           more than the lost samples
 test_echo.py               Convergence on a tail-only echo path (taps 94, 95,
                            190 and 191 of both phases), failure when the
                            last-tap sign is loaded after every sweep, no
@@ -565,11 +570,12 @@ repeats these two timings on the first 1,500 data symbols.
 The following points are not fixed by the specification or the unit
 documents, or differ between them. The model takes the choice given.
 
-* The rate converter starts with elapsed at 63 and writes the first
-  sample to address 0. In Rate Converter and Fill Loop, section 3.3.1,
-  elapsed saturates at 255 and is 0 while the span is idle, and the first sample after the
-  reset's hold goes to the resume address. The difference lasts about
-  1,450 slots in the testbench and is gone before the far end starts.
+* The rate converter starts with elapsed at its limit of 56 and writes
+  the first sample to address 0. In Rate Converter and Fill Loop, section
+  3.3.1, elapsed is 0 while the span is idle, and the first sample after
+  the reset's hold goes to the resume address. With the earlier start at
+  elapsed 63 the difference lasted about 1,450 slots in the testbench and
+  was gone before the far end started. It has not been measured with 56.
   ``replay_probe.py`` takes the RTL's start (H2R Top-Level Testbench,
   section 2.9).
 * The elastic store overflow leaves a fill of 9, as in the elastic store

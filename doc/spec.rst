@@ -227,8 +227,11 @@ After an ADC receiver reset (``adc_hold`` high) the NCO keeps advancing
 throughout, the write address is advanced by the expected number of
 samples so that the time lag is restored, and ``rate_conv`` marks its
 output as not fresh until the interpolator contains only new samples.
-Echo and FFE adaptation and the fill loop are held while the output is not
-fresh.
+While the output is not fresh, r is 0, so no sample from before the hold
+or the start is decoded a second time, and echo and FFE adaptation and
+the tracking of the fill loop are held. The payload received during an
+ADC receiver reset is lost, and none is sent twice. A missing ADC sample
+costs only itself, and no read reaches a word that is not yet written.
 
 3.4 Echo canceller
 ------------------
@@ -423,7 +426,8 @@ Signal              Width    From             To               Meaning
 =================== ======== ================ ================ =======================================
 rc_sample, rc_valid 16, 1    rate_conv        echo_ctrl        r of the slot, by slot cycle 99
 rc_fresh            1        rate_conv        echo_ctrl        r contains only samples after the last
-                                                               ADC receiver reset
+                                                               start or ADC receiver reset, r is 0
+                                                               while rc_fresh is 0
 rc_freq             32       rate_conv        span_ctrl        frequency word f
 ec_sample, ec_valid 16, 1    echo_ctrl        timing_rec       e_p[n], in slot cycle 105
 ec_fresh            1        echo_ctrl        timing_rec       e_p[n] is fresh

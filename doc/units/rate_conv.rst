@@ -20,7 +20,8 @@ Register        Bits   Format
 w               8      write address, the count of completed writes modulo 256
 w_frac          24     fraction of the write position, nonzero only after a
                        hold has started and before the first new write
-elapsed         8      core cycles since w last moved, saturating at 255, 0
+elapsed         8      core cycles since w last moved, saturating at 56, or
+                       at 255 from a hold to the first sample after it, 0
                        after reset and in every cycle whose mode is idle
 pos             32     read position, 8.24 unsigned modulo 2^32, 0 after reset
 f               32     frequency word, 8.24, 33,209,274 after reset
@@ -60,6 +61,12 @@ sample per core cycle. The elapsed term makes the measurement smooth to
 1/57 of a sample, so the loop sees no sawtooth from the integer write
 address.
 
+Outside a hold elapsed saturates at 56 cycles, one cycle below the longest
+regular interval between writes, so W stays below w + 1 even when a
+sample goes missing. While ``adc_hold`` is high, and from then until the
+first sample after the hold is written, the limit is 255 so that W keeps
+time through the hold (section 3.3.1.5).
+
 3.3.1.3 Slot schedule
 ---------------------
 
@@ -95,15 +102,18 @@ With s = ``rc_shift``, the loop in slot cycle 1 does exactly one of the
 following, in this order of priority.
 
 1. Start. In the first slot after reset or after idle, pos = pos + E, which
-   puts pos 3.5 samples behind W. first_new = w and fresh = 0.
+   puts pos 3.5 samples behind W. first_new = w and fresh = 0. When a
+   resume write falls in the cycle of the start, first_new takes w of that
+   cycle, not the resume address.
 2. Hold. While ``adc_hold`` is high, f = F0 + asr(D, 8), with F0 the
    nominal 33,209,274, and D is unchanged.
-3. Recenter. If fresh and E is outside -0.5 <= E < 0.5 (-2^23 to
-   2^23 - 1), pos = pos + E and f = F0 + asr(D, 8), D unchanged.
+3. Recenter. If E is outside -0.5 <= E < 0.5 (-2^23 to 2^23 - 1),
+   pos = pos + E and f = F0 + asr(D, 8), D unchanged. This step is taken
+   whether or not the output is fresh.
 4. Track. If fresh and E is inside that window,
    f = F0 + asr(D, 8) + rnd(E, 6 + s) and D = D + rnd(E, 6 + 2 s), with D
    then limited to +-2^25.
-5. Otherwise (not fresh), f = F0 + asr(D, 8).
+5. Otherwise (not fresh, E inside the window), f = F0 + asr(D, 8).
 
 f takes its new value at the end of slot cycle 1. The D update of the
 track step uses the E and s of slot cycle 1 and is made in slot cycle 40,
@@ -114,9 +124,17 @@ The track step is a PI loop with a proportional gain P = 2^-(6+s) and an
 integral gain of P^2 / 4 per slot, which places both closed-loop poles at
 1 - P / 2, so the loop is critically damped and does not ring or hunt. With
 s = 0 the time constant is 128 slots. The limit on D gives a lock range of
-+-131,072 / 33,209,274, which is +-3,947 ppm. The window keeps the newest
-sample read at i + 2 at or below w - 1, so a read never meets the write of
-the same word. Results of the fill-loop test are in section 3.3.1.7.
++-131,072 / 33,209,274, which is +-3,947 ppm. Results of the fill-loop
+test are in section 3.3.1.7.
+
+After the decision of a slot that is neither a hold nor the start, pos is
+at most W - 3, either inside the window or after a recenter. Because W
+stays below w + 1 (section 3.3.1.2), the newest sample read at i + 2 is at
+or below w - 1, so a read never reaches a word that is not yet written in
+this pass. When an ADC sample goes missing, for example through a frame on
+the second, third or fourth nibble, W stops at w + 0.99 until the next
+write. The lag then falls by about one sample, and a recenter moves pos
+back by that amount, so the lost sample costs only itself.
 
 3.3.1.5 ADC receiver reset
 --------------------------
@@ -125,7 +143,10 @@ While ``adc_hold`` is high, fresh is 0 and first_new follows w. In slot
 cycle 3 of the first held slot, {w, w_frac} takes the value W and elapsed
 clears. In slot cycle 3 of every later held slot, {w, w_frac} advances by
 f, the same step as pos, and elapsed clears again. W therefore runs on at
-the tracked sample rate through the hold, and the lag E is unchanged.
+the tracked sample rate through the hold, and the lag E is kept. The limit
+of 56 applies until ``adc_hold`` rises, so W can lose the few cycles
+between the 56th cycle after the last write and the rise, a small
+fraction of a sample that the rounding of the resume address absorbs.
 
 The first sample after the hold is written to the resume address
 ((W + 2^23) >> 24) - 1 modulo 256, with W taken in the cycle of its
@@ -133,12 +154,24 @@ The first sample after the hold is written to the resume address
 address, the rounding absorbs up to half a sample of error in W. first_new
 takes the resume address.
 
+The chip reset ``rst_n`` counts as an ADC receiver hold, because
+``adc_hold`` is high through it (Top Level, section 4.5.3) and the span's
+input register passes it on in the first cycle after the release. The
+first sample after the first activation following ``rst_n`` therefore goes
+to the resume address. A span soft reset alone does not raise
+``adc_hold``, and the first sample after it goes to w.
+
 fresh becomes 1 in slot cycle 2 of the first slot in which
-(i - 1 - first_new) modulo 256 is below 128, which is when the oldest of
-the four samples was written after the start or the hold. Four new samples
-are then in the interpolator. The loop neither tracks nor recenters until
-then. ``echo_ctrl`` and ``ffe`` hold their adaptation while ``rc_fresh``
-is 0.
+(i - 1 - first_new) modulo 256 is below 128 and the first sample after the
+last hold has been written. The oldest of the four samples was then
+written after the start or the hold, and four new samples are in the
+interpolator. The loop does not track until then. ``echo_ctrl`` and
+``ffe`` hold their adaptation while ``rc_fresh`` is 0.
+
+In every slot whose ``rc_fresh`` is 0, ``rc_sample`` is 0. The words read
+in such a slot were written before the hold or the start, and the decoder
+would otherwise decode that signal a second time. The payload of the held
+time is therefore lost, and none is sent twice.
 
 3.3.1.6 Idle
 ------------
@@ -152,6 +185,11 @@ the unit.
 
 3.3.1.7 Verification
 --------------------
+
+The figures of this section were taken before the elapsed limit of
+section 3.3.1.2, the recenter while not fresh, the wait for the first
+sample after a hold and the zero output of section 3.3.1.5 were added, and
+they have not been repeated on the current RTL.
 
 The unit testbench runs ``rate_conv`` with ``u_rcbuf`` (kit SRAM model) on
 Verilator 5.046 for 9,599 slots, with a sine of 12,000 counts at a sample
@@ -177,7 +215,7 @@ so no recenter follows the hold. Not covered: offsets beyond the lock
 range, rc_shift above 1, a stream that stops without ``adc_hold``, and
 ``rc_fresh`` around idle, which the span testbench must cover.
 
-The current RTL gave the same testbench output, line for line, as the
+The serial-term RTL gave the same testbench output, line for line, as the
 previous version with parallel coefficient adders. An equality testbench
 runs both versions on shared inputs and compares every port in every
 cycle. Its stimulus draws random episodes with offsets up to +-8,000 ppm,
