@@ -127,11 +127,11 @@ s = 0 the time constant is 128 slots. The limit on D gives a lock range of
 +-131,072 / 33,209,274, which is +-3,947 ppm. Results of the fill-loop
 test are in section 3.3.1.7.
 
-After the decision of a slot that is neither a hold nor the start, pos is
-at most W - 3, either inside the window or after a recenter. Because W
-stays below w + 1 (section 3.3.1.2), the newest sample read at i + 2 is at
-or below w - 1, so a read never reaches a word that is not yet written in
-this pass. When an ADC sample goes missing, for example through a frame on
+After the decision of a slot that lies outside a hold and outside the
+wait for the first sample after it, pos is at most W - 3, either inside
+the window or after a recenter. Because W then stays below w + 1 (section
+3.3.1.2), the newest sample read at i + 2 is at or below w - 1, so a read
+never reaches a word that is not yet written in this pass. When an ADC sample goes missing, for example through a frame on
 the second, third or fourth nibble, W stops at w + 0.99 until the next
 write. The lag then falls by about one sample, and a recenter moves pos
 back by that amount, so the lost sample costs only itself.
