@@ -5,9 +5,10 @@ H2R Regenerator Integration Notes
 1. Design
 =========
 
-The H2R chip ``h2r_top`` is a square die of 3,177 um with 55 pads in the
-kit's ``sg13g2_io`` ring, a seal ring and density fill (top run 35). It
-holds two copies of the span partition ``h2r_span`` (span run 33), span A
+The H2R chip ``h2r_top`` is a square die of 2,875 um (Design
+Specification, section 7.2) with 55 pads in the kit's ``sg13g2_io`` ring, a
+seal ring and density fill. It holds two copies of the span partition
+``h2r_span``, a column of 1,007.04 by 2,154.60 um, span A
 as drawn on the west side and span B mirrored on the east side, each facing
 its own AFE. The ports and registers are given in the H2R Regenerator
 Interface, and the pad positions in the H2R Regenerator Pinout.
