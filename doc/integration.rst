@@ -202,9 +202,10 @@ register.
 7. Register Ring, First Access
 ==============================
 
-The ring domain leaves reset on the second ``clk_ring`` edge after
-``rst_n`` rises. A request frame that starts in the next ``clk_ring`` cycle
-is received. The first access should read CHIP_ID, which also checks the
+A request frame whose first bit is driven in the ``clk_ring`` cycle that
+begins with the second rising ``clk_ring`` edge after ``rst_n`` rises, and
+is sampled on the third, is received. A frame that starts earlier is
+dropped. The first access should read CHIP_ID, which also checks the
 wiring of the ring. Its request is 48 zero bits with ``ring_in_frame`` high
 on the first, and the response is 0x000048325201 (no error, read, target 0,
 address 0x000, data 0x48325201) within the time that the H2R Regenerator

@@ -407,10 +407,12 @@ reset ends.
 =================== ===========================================================
 Reset               First access
 =================== ===========================================================
-rst_n               A ring request frame that starts in the first ``clk_ring``
-                    cycle after the ring domain's reset synchronizer releases
-                    is received. Span accesses are answered after the span's
-                    SRAM initialization.
+rst_n               A request frame whose first bit is driven in the
+                    ``clk_ring`` cycle that begins with the second rising
+                    ``clk_ring`` edge after ``rst_n`` rises, and is sampled on
+                    the third, is received. A frame that starts earlier is
+                    dropped. Span accesses are answered after the span's SRAM
+                    initialization.
 Span soft reset     A ring access to the span in the first cycle after
                     SPAN_RESET is cleared is answered once the SRAM
                     initialization ends.
