@@ -472,9 +472,15 @@ reset (section 4 of the interface specification) and reports
 3.13 Latency budget
 -------------------
 
-The bound is 40 symbol periods (77.3 us) from an ADC port to the other
-span's DAC port with the elastic store centered. The following table gives
-the planned share of each stage.
+The bound is 40 symbol periods (77.3 us) with the elastic store centered.
+It runs from the main-cursor instant of a far-end symbol at the ADC pins to
+the first nibble, at the other span's DAC pins, of the first word that
+carries the symbol's triplet. At the ADC pins each sample is placed at the
+``clk_conv`` edge that captures the first nibble of its frame, and the
+cursor instant is interpolated linearly between two such edges. At the DAC
+pins the instant is the rising ``dac_x_clk`` edge at which ``dac_x_frame``
+is sampled high. The following table gives the planned share of each
+stage.
 
 ================================================ =========
 Stage                                            Symbols
