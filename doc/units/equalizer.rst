@@ -68,7 +68,9 @@ products, and the accumulation with the write-back. The selection takes
 only s[j+2] from the line, for the update. The filter takes the same
 sample two taps later from a two-entry delay line, which ``sweep_start``
 loads with s[0] and s[1]. Both products use a radix-4 Booth multiplier
-(16 x 16 bits for the filter and 12 x 12 bits for the update).
+(16 x 16 bits for the filter and 12 x 12 bits for the update). mu_ffe is
+taken at each tap, in its last stage, so a MU write during an FFE sweep
+splits it between the old and the new step.
 
 3.6.1.4 DFE and training slicer
 -------------------------------
@@ -91,7 +93,9 @@ at its start and the previous error is held. Because d is +-1, this is both
 LMS and sign-data LMS. With the reset value mu_dfe = 12 the step in FFE
 output units is 2^-8 per symbol, a time constant of 256 symbols. The taps
 have the format of the far end's precoder taps (D_k / 2^22 per transmit
-sample), so they are copied to the far end's P_k unchanged.
+sample), so they are copied to the far end's P_k unchanged. mu_dfe is
+taken once per symbol, when ``sweep_start`` loads delta one cycle after the
+pop that starts the symbol, so every tap of a DFE sweep has the same step.
 
 The error of a training symbol is held for the next sweep only when
 8,192 <= abs(u) <= 24,576, the range of section 3.7 of the specification.
