@@ -19,7 +19,21 @@ queue. The queue is popped one entry per cycle while the mode is not idle,
 ``ffe`` is idle, the previous symbol is finished and the write-back path of
 ``eq_port`` is empty. A symbol in progress when the mode becomes idle is
 finished, and no new one starts, so the units leave ``u_eq`` alone in idle
-mode whether their clocks run or not. A pop shifts the sample line s[0..33] by one, with the new sample
+mode whether their clocks run or not.
+
+The queue keeps its entries in idle mode. It can then hold an on-time
+sample, either one that was waiting when idle mode began or one that
+``timing_rec`` makes from the last active slot, which is pushed in the
+first idle symbol. Such a symbol starts in the first active symbol after
+the idle period, with the pop in ``symbol_cycle`` 0. Its sweep takes
+``ec_fresh`` as the last active slot left it, and its FFE and DFE update is
+made as for any other symbol of the new mode. Its timing detector output is
+used only if its ``ted_valid`` falls in ``symbol_cycle`` 104 or earlier,
+because ``ec_fresh`` falls to 0 in cycle 105 with the first ``rc_sample``
+after idle. In training (slicer output in cycle 137) the output is
+therefore not used. In data mode without adaptation (cycle 42) it is used.
+
+A pop shifts the sample line s[0..33] by one, with the new sample
 in s[0]. A pop of an on-time sample (tr_half = 0) starts far-end symbol m
 in the next cycle, so s[0] then holds the newest on-time sample and s[8]
 the on-time sample of the cursor, four symbols older. The line is reset to
