@@ -450,10 +450,10 @@ SRAMs               the macro's ``slow``, ``typical`` or ``fast`` view
 =================== ====================================================
 
 Up to runs 40 and 41 the check read the kit's own copy of the standard
-cells (revision 0.1.4), whose slow corner is about 4% slower, and one SPEF
-for every corner, while sign-off scales the wire capacitance by corner
-(``C_UNIT`` 1.12 at the slow corner and 0.88 at the fast one). On runs 40
-and 41 that read setup 0.089 ns and hold 0.124 ns worse than sign-off did
+cells (revision 0.1.4) and one SPEF for every corner, while sign-off
+scales the wire capacitance by corner (``C_UNIT`` 1.12 at the slow corner
+and 0.88 at the fast one). On runs 40 and 41 the single SPEF gave setup
+0.089 ns and hold 0.124 ns worse than sign-off did
 on the same paths (span run 40's ``step_held[0]`` to ``tap_b_wdata[13]``,
 top run 41's ``adc_b_data[1]``). Both now follow sign-off. The make target
 reads sign-off's own extraction of each level, one SPEF a corner

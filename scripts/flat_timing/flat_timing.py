@@ -36,9 +36,8 @@ def corner_libs(config, corner):
     entry = next((item for item in settings.get("corner", []) if item["name"] == corner), None)
     if entry is None:
         verdict(False, f"corner {corner} is not in {config.name}")
-    # Sign-off and the flow read the platform's copy of the standard cells,
-    # an earlier revision than the kit's own (0.1.3 against 0.1.4), whose
-    # slow corner is about 4% faster
+    # Sign-off and the flow read the platform's copy of the standard cells
+    # (revision 0.1.3), not the kit's own (0.1.4)
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
     libs = [platform / f"sg13g2_stdcell_{corner}.lib"]
     libs += [Path(os.path.expandvars(path)) for path in entry.get("extra_lib", [])]
