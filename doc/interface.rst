@@ -334,10 +334,10 @@ acknowledge. ECHO_COUNT and DECISIONS count only while their unit is
 clocked. TIMING_FREQ is 2^24 plus the loop's 17-bit signed offset, and the
 loop keeps it within 2^24 +- 2^15. RC_FREQ changes once per slot. The
 ``irq`` output is the OR of IRQ_STATUS AND IRQ_MASK, registered. After
-reset (``rst_n`` or a span soft reset) STATUS reads 0x004 once the SRAM
-initialization has ended. In idle mode rc_fresh, bist_done and bist_fail
-keep their last values (after an activation STATUS reads 0x104, for
-example).
+reset (``rst_n`` or a span soft reset) STATUS reads 0x004 in idle mode once
+the SRAM initialization has ended. In a later idle period rc_fresh,
+bist_done and bist_fail keep their last values (after an activation STATUS
+reads 0x104, for example).
 
 The tap window words hold 24-bit taps in bits [23:0], sign-extended on
 read. A write stores bits [23:0] and is acknowledged with read data 0. The
