@@ -19,7 +19,21 @@ queue. The queue is popped one entry per cycle while the mode is not idle,
 ``ffe`` is idle, the previous symbol is finished and the write-back path of
 ``eq_port`` is empty. A symbol in progress when the mode becomes idle is
 finished, and no new one starts, so the units leave ``u_eq`` alone in idle
-mode whether their clocks run or not. A pop shifts the sample line s[0..33] by one, with the new sample
+mode whether their clocks run or not.
+
+The queue keeps its entries in idle mode. It can then hold an on-time
+sample, either one that was waiting when idle mode began or one that
+``timing_rec`` makes from the last active slot, which is pushed in the
+first idle symbol. Such a symbol starts in the first active symbol after
+the idle period, with the pop in ``symbol_cycle`` 0. Its sweep takes
+``ec_fresh`` as the last active slot left it, and its FFE and DFE update is
+made as for any other symbol of the new mode. Its timing detector output is
+used only if its ``ted_valid`` falls in ``symbol_cycle`` 104 or earlier,
+because ``ec_fresh`` falls to 0 in cycle 105 with the first ``rc_sample``
+after idle. In training (slicer output in cycle 137) the output is
+therefore not used. In data mode without adaptation (cycle 42) it is used.
+
+A pop shifts the sample line s[0..33] by one, with the new sample
 in s[0]. A pop of an on-time sample (tr_half = 0) starts far-end symbol m
 in the next cycle, so s[0] then holds the newest on-time sample and s[8]
 the on-time sample of the cursor, four symbols older. The line is reset to
@@ -68,7 +82,9 @@ products, and the accumulation with the write-back. The selection takes
 only s[j+2] from the line, for the update. The filter takes the same
 sample two taps later from a two-entry delay line, which ``sweep_start``
 loads with s[0] and s[1]. Both products use a radix-4 Booth multiplier
-(16 x 16 bits for the filter and 12 x 12 bits for the update).
+(16 x 16 bits for the filter and 12 x 12 bits for the update). mu_ffe is
+taken at each tap, in its last stage, so a MU write during an FFE sweep
+splits it between the old and the new step.
 
 3.6.1.4 DFE and training slicer
 -------------------------------
@@ -91,7 +107,9 @@ at its start and the previous error is held. Because d is +-1, this is both
 LMS and sign-data LMS. With the reset value mu_dfe = 12 the step in FFE
 output units is 2^-8 per symbol, a time constant of 256 symbols. The taps
 have the format of the far end's precoder taps (D_k / 2^22 per transmit
-sample), so they are copied to the far end's P_k unchanged.
+sample), so they are copied to the far end's P_k unchanged. mu_dfe is
+taken once per symbol, when ``sweep_start`` loads delta one cycle after the
+pop that starts the symbol, so every tap of a DFE sweep has the same step.
 
 The error of a training symbol is held for the next sweep only when
 8,192 <= abs(u) <= 24,576, the range of section 3.7 of the specification.
