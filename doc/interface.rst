@@ -380,9 +380,11 @@ bit that rises while the span is training or in data mode is not accepted
 until the span is idle, and STATUS.bist_accepted stays 0. While BIST mode is
 accepted, writes to MODE are ignored and the tap windows answer read data 0.
 Every SRAM port is held without access for at least one cycle on each side
-of a ``BIST_EN`` edge, and the engine starts two cycles after it. A BIST run
-takes about 12,000 cycles and leaves the SRAM contents undefined, so the
-host must rewrite the taps after BIST.
+of a ``BIST_EN`` edge, and the engine starts two cycles after it. This
+holds across ``rst_n`` and a span soft reset at any time, in a run and in
+the SRAM initialization too. A BIST run takes about 12,000 cycles and
+leaves the SRAM contents undefined, so the host must rewrite the taps after
+BIST.
 
 5.3 Span enable, soft reset and mode changes in traffic
 -------------------------------------------------------

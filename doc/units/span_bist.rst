@@ -31,17 +31,27 @@ e + 4           End of pass (``init_done`` or the run result), no access
 Every port is therefore without access for at least one cycle on each side
 of a ``bist_en`` edge, which is the rule that the SRAM wrapper asserts.
 
+The rule holds across every reset (``rst_n`` or a span soft reset) at any
+time. ``bist_en`` is the only engine register without a reset. The reset
+clears every port strobe of the engine and of the units at once and holds
+the engine in its reset phase, which sets ``bist_en`` to 1 at each clock
+edge. A reset in a run or in the clear therefore leaves ``bist_en`` at 1,
+and a reset in function raises it at the first clock edge in reset, when
+no strobe is set. ``bist_en`` is unknown from power-up to the first clock
+edge in reset, while no strobe is set either.
+
 3.11.1.2 Clear after reset
 --------------------------
 
-The engine leaves reset in its clear pass, so ``bist_en`` rises in the
-first cycle after reset (cycle 1, with cycle 0 the first cycle with
-``rst_n`` high). In accesses 0 to 255 (cycles 3 to 258) port A writes word
-i of every SRAM and port B writes word 256 + i of ``u_eq``, all with data 0.
-In cycle 259 port A writes word 8 of ``u_eq`` with 0x00200000, the FFE cursor
-gain of 4.0. ``bist_en`` falls in cycle 262 and ``init_done`` is 1 from cycle
-263, which meets the specification's limit of 520 cycles. The SRAM
-contents before the clear do not matter.
+The engine leaves reset in its clear pass. ``bist_en`` is already 1 when
+the reset saw a clock edge, and otherwise rises in the first cycle after
+reset (cycle 1, with cycle 0 the first cycle with ``rst_n`` high). In
+accesses 0 to 255 (cycles 3 to 258) port A writes word i of every SRAM and
+port B writes word 256 + i of ``u_eq``, all with data 0. In cycle 259 port
+A writes word 8 of ``u_eq`` with 0x00200000, the FFE cursor gain of 4.0.
+``bist_en`` falls in cycle 262 and ``init_done`` is 1 from cycle 263, which
+meets the specification's limit of 520 cycles. The SRAM contents before the
+clear do not matter.
 
 3.11.1.3 March C- run
 ---------------------

@@ -114,7 +114,6 @@ module span_bist #(
             element       <= 3'd0;
             counter       <= 9'd0;
             write_step    <= 1'b0;
-            bist_en       <= 1'b0;
             bist_a_read   <= 5'd0;
             bist_a_write  <= 5'd0;
             bist_a_addr   <= 9'd0;
@@ -132,8 +131,7 @@ module span_bist #(
 
             case (phase)
                 PHASE_RESET: begin
-                    bist_en <= 1'b1;
-                    phase   <= PHASE_ENABLE;
+                    phase <= PHASE_ENABLE;
                 end
 
                 PHASE_IDLE: begin
@@ -141,7 +139,6 @@ module span_bist #(
                         init_pass    <= 1'b0;
                         bist_running <= 1'b1;
                         bist_done    <= 1'b0;
-                        bist_en      <= 1'b1;
                         phase        <= PHASE_ENABLE;
                     end
                 end
@@ -227,8 +224,7 @@ module span_bist #(
                 end
 
                 PHASE_DISABLE: begin
-                    bist_en <= 1'b0;
-                    phase   <= PHASE_QUIET;
+                    phase <= PHASE_QUIET;
                 end
 
                 PHASE_QUIET: begin
@@ -246,6 +242,21 @@ module span_bist #(
                     phase <= PHASE_IDLE;
                 end
             endcase
+        end
+    end
+
+    // ========================================================================
+    // BIST_EN
+    // ========================================================================
+    // bist_en has no asynchronous reset. A reset clears the port strobes at
+    // once but moves bist_en only on a clock edge, to 1 while the phase is
+    // held in PHASE_RESET, so a reset in a run or in the clear never changes
+    // it next to an access.
+    always_ff @(posedge clk) begin
+        if (phase == PHASE_RESET || (phase == PHASE_IDLE && bist_start)) begin
+            bist_en <= 1'b1;
+        end else if (phase == PHASE_DISABLE) begin
+            bist_en <= 1'b0;
         end
     end
 
