@@ -257,8 +257,8 @@ ATPG pattern set has been made.
 
 Each span runs March C- on its five SRAMs at speed on ``clk_core``, started
 and read through the ring. A run takes 10,246 core cycles (88.4 us) and
-leaves the SRAM contents undefined. The following sequence tests all ten
-SRAMs.
+leaves the tap SRAM contents undefined and the transmit history at 0. The
+following sequence tests all ten SRAMs.
 
 1. Enable both spans (SPAN_ENABLE = 0x3) and leave them in idle mode.
 2. Write BIST_MODE to 0x3 and wait until STATUS.bist_accepted is 1 in both
@@ -271,7 +271,10 @@ SRAMs.
 6. Write 0x2 to IRQ_STATUS in each span, write BIST_MODE to 0 and wait
    until STATUS.bist_accepted is 0.
 7. Restore the SRAMs, either by a span soft reset (SPAN_RESET), which
-   clears them and sets the FFE cursor, or by writing every tap.
+   clears them and sets the FFE cursor, or by writing every tap. Either
+   way the echo taps adapt on the samples actually sent once training
+   starts, since the transmit history has no tap window and is 0 after
+   the run.
 
 The testbench runs this sequence in its ``bist`` test.
 

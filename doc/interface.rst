@@ -177,7 +177,8 @@ enters idle mode in any mode it was in, stops requesting triplets, and then
 raises ``idle``. The top closes the span's clock gate only while both
 ``enable`` is low and ``idle`` is high, and opens it when ``enable`` rises.
 A span that is enabled again starts in idle mode with its taps as they
-were. While ``enable`` is low, writes to MODE are ignored.
+were. Its transmit history does not advance while the clock is stopped.
+While ``enable`` is low, writes to MODE are ignored.
 
 3. Chip Registers
 =================
@@ -383,8 +384,8 @@ Every SRAM port is held without access for at least one cycle on each side
 of a ``BIST_EN`` edge, and the engine starts two cycles after it. This
 holds across ``rst_n`` and a span soft reset at any time, in a run and in
 the SRAM initialization too. A BIST run takes about 12,000 cycles and
-leaves the SRAM contents undefined, so the host must rewrite the taps after
-BIST.
+leaves the tap SRAM contents undefined, so the host must rewrite the taps
+after BIST. The transmit history (``u_hist``) holds 0 after a run.
 
 5.3 Span enable, soft reset and mode changes in traffic
 -------------------------------------------------------

@@ -119,8 +119,11 @@ fed to the timing detector before the next input slot. A symbol whose
 on-time sample comes from the slot 1 sweep starts in the next local
 symbol, so it takes the mode and adaptation flags of that symbol, as the
 RTL does. The transmit sample x[n+1] is made at the end of symbol n with
-the mode of symbol n and is pushed into the history before the sweeps of
-symbol n + 1.
+the mode of symbol n and is pushed into the precoder and echo histories
+before the sweeps of symbol n + 1, as 0 when symbol n is idle. When symbol
+n + 1 is idle, the sample made in symbol n is not sent, and it is replaced
+by 0 in both histories and in the transmit samples, so the histories hold
+the DAC samples.
 
 The following updates are delayed, as in the RTL.
 

@@ -175,7 +175,7 @@ Unit           Idle               Training                  Data
 tx_encoder     x = 0              2-PAM PRBS                triplets, trellis,
                                                             precoder
 rate_conv      clock stopped      runs                      runs
-echo taps      clock stopped      adapt every symbol        adapt 1 in N
+echo taps      history write only adapt every symbol        adapt 1 in N
 timing_rec     clock stopped      runs                      runs
 ffe            clock stopped      adapt on plausible        adapt 1 in N
                                   decisions (3.7)
@@ -244,6 +244,11 @@ symbol n the echo estimate and the echo-cancelled sample are
 The history word j of ``u_hist`` (8-bit address, bits [23:0]) holds
 {x[j], x[j-96]}, so one read feeds lane 0 with x[j] and lane 1 with
 x[j-96]. The sweep of slot p at symbol n reads words n down to n - 95.
+Here x[j] is the sample that the DAC sent in symbol j, which is 0 in idle
+mode and in the first symbol after idle. The history advances in every
+symbol, idle or not, so the samples before an idle period keep their true
+age, and it is 0 after reset and after a BIST run. The precoder of section
+2.4 uses the same history.
 
 The update is sign-data LMS with a delay of one symbol. In the sweep of
 slot p at symbol n, tap k is rewritten as
@@ -413,6 +418,9 @@ mu_echo, mu_ffe,      4 each Step size shifts from the MU register
 mu_dfe
 loop_kp, loop_ki,     4 each Loop shifts from the LOOP register
 rc_shift
+history_hold          1      SRAM initialization, BIST mode or a BIST run in
+                             progress; ``echo_ctrl`` makes no idle history
+                             write
 ===================== ====== ==================================================
 
 The following table gives the datapath signals between units. A valid

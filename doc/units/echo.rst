@@ -8,7 +8,8 @@ The echo canceller is one ``echo_ctrl`` and ``ECHO_LANES`` instances of
 ``u_hist``, hands each lane its sample, adds the lane sums and forms the
 echo-cancelled sample. Each lane reads, multiplies and rewrites one tap per
 cycle. The units run on the echo clock, which ``span_ctrl`` stops in idle
-mode except while ``host_tap_req`` is high.
+mode except for the history write of each idle symbol and while
+``host_tap_req`` is high.
 
 3.4.1.1 Number formats
 ----------------------
@@ -101,12 +102,31 @@ n + 1. It is 0 (positive) after reset.
 3.4.1.4 History
 ---------------
 
-The history pointer head is the word of x[n]. ``tx_sample`` with
+The history pointer head is the word of x[n], the sample that the DAC
+sends in symbol n. In a symbol whose mode is not idle, ``tx_sample`` with
 ``tx_sample_valid`` in symbol cycle 216 is written to word head + 1 in
 symbol cycle 217 as {x[n+1], x[n-95]}, where x[n-95] is the lane 0 sample
 of tap 95 of the slot 1 sweep. head then increments, and it is 0 after
-reset. In idle mode no sample is written and head stays, so the first
-sweeps after idle read the history of the last active symbols.
+reset.
+
+An idle symbol advances the history too. Port A reads word head - 95 in
+symbol cycle 208, as tap 95 of the slot 1 sweep does, and word head + 1 is
+written in symbol cycle 217 as {0, x[n-95]}, after which head increments.
+The last symbol before idle writes a sample that the DAC never sends,
+because ``tx_encoder`` forms it before the mode of the next symbol is
+known. Word head is therefore written again in symbol cycle 1 of the first
+idle symbol, with bits [23:12] cleared. The history thus holds 0 for every
+idle symbol and for the first symbol after idle, and the samples before an
+idle period at their true age.
+
+No idle write is made while ``history_hold`` is 1, which ``span_ctrl``
+gives during the SRAM initialization, while BIST mode is accepted and
+while a run is in progress. A BIST run leaves every word of ``u_hist`` at 0
+(section 3.11.1.3), so the history reads as zeros after a run, whichever
+way the taps are restored. While the span's clock is stopped at the top
+(the span disabled and idle) no symbol is counted, so after a re-enable
+the samples sent before the disable are younger in the history than on
+the line by the time that the clock was stopped.
 
 The samples of the slot 1 sweep go to ``tx_encoder`` on ``hist_x`` with
 ``hist_k`` = k and ``hist_valid`` in symbol cycle 116 + k (k = 0 to 95),
@@ -159,7 +179,8 @@ interfaces, the lane command ports (``lane_sweep_read``,
 ``lane_host_read[L]``, ``lane_host_write[L]``, ``lane_tap_addr``,
 ``lane_host_wdata``, ``lane_x[L]``, ``lane_adapt``, ``lane_step``) and the
 lane result ports (``lane_sum[L]``, ``lane_host_rdata[L]``), which
-``h2r_span`` connects to the lanes by name. ``hist_a_*`` and ``hist_b_*``
+``h2r_span`` connects to the lanes by name. ``history_hold`` comes from
+``span_ctrl``. ``hist_a_*`` and ``hist_b_*``
 connect to the functional ports of ``u_hist``. ``ECHO_LANES`` is passed
 down from ``h2r_span`` unchanged, and ``host_tap_lane`` is one bit wide for
 two lanes and two bits for three.
@@ -199,13 +220,15 @@ Carry-save   1               ``g_carry_save.partial_sum`` (36 bits),
 3.4.1.8 Idle and clock requirements
 -----------------------------------
 
-In idle mode ``echo_ctrl`` makes no sweep, writes no history and sends no
-``ec_valid``, so its behaviour does not depend on when ``span_ctrl`` stops
-the echo clock. The clock must run in symbol cycle 0 of the first active
-symbol, since the slot 0 sweep is issued from that cycle, and in at least
-one cycle whose ``mode`` reads 0, which clears the held freshness. Host
-accesses need the clock only while ``host_tap_req`` is high and in the
-cycle after the acknowledge.
+In idle mode ``echo_ctrl`` makes no sweep and sends no ``ec_valid``. The
+idle history write of section 3.4.1.4 needs the echo clock at the edges
+that end symbol cycles 207 to 217, and ``span_ctrl`` opens it for the edges
+that end cycles 206 to 218 of every idle symbol. The clock must also run
+in cycles 0 and 1 of the first idle symbol, for the rewrite of word head,
+in symbol cycle 0 of the first active symbol, since the slot 0 sweep is
+issued from that cycle, and in at least one cycle whose ``mode`` reads 0,
+which clears the held freshness. Host accesses need the clock only while
+``host_tap_req`` is high and in the cycle after the acknowledge.
 
 3.4.1.9 Verification
 --------------------
@@ -235,6 +258,8 @@ The same run with the last-tap sign taken from the sample that tap 95 reads
 (the defect that the held sign register removes) fails with 394 errors.
 Not covered: host accesses in the same cycle as a mode change, BIST, and
 the history word map after an idle period against the model of the span.
+These results were obtained before the idle history write of section
+3.4.1.4, and the unit testbench has not been run since.
 
 3.4.1.10 Changes to the specification
 -------------------------------------

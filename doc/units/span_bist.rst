@@ -86,12 +86,16 @@ Background  d0            d1            Reads on      Writes on
 1 (stripe)  0x55555555    0xAAAAAAAA    port B        port A
 =========== ============= ============= ============= =============
 
-``u_rcbuf`` uses bits [15:0] of each background. A background takes
-10 x 512 = 5,120 access cycles, so a run has 10,240 access cycles. With
-``bist_start`` in cycle b, ``bist_en`` rises in b + 1, the first access is
-in b + 3, the last in b + 10,242, and STATUS.bist_running falls with
-STATUS.bist_done rising in b + 10,246. The specification's figure of about
-12,000 cycles is an estimate, and the run is shorter.
+``u_rcbuf`` uses bits [15:0] of each background. M5 of background 1 reads
+on port B only, so port A writes 0 to word i - 1 of ``u_hist`` in the cycle
+that reads address i (i = 1 to 256), one cycle after that word was read.
+``u_hist`` has no tap window, and the transmit history must read as zeros
+after a run. A background takes 10 x 512 = 5,120 access cycles, so a run
+has 10,240 access cycles. With ``bist_start`` in cycle b, ``bist_en`` rises
+in b + 1, the first access is in b + 3, the last in b + 10,242, and
+STATUS.bist_running falls with STATUS.bist_done rising in b + 10,246. The
+specification's figure of about 12,000 cycles is an estimate, and the run
+is shorter.
 
 3.11.1.4 Compare and result
 ---------------------------
@@ -105,11 +109,11 @@ wrapper from three bits that the engine gives in cycle k + 1 and the
 wrapper registers for cycle k + 2: ``bist_compare_port`` (port B's data,
 else port A's), ``bist_compare_background`` and ``bist_compare_bit`` (the
 background inverted). Both backgrounds are parameters that ``h2r_span``
-passes to the engine and to every wrapper, so that they are defined once. The engine takes the result in cycle k + 3 for the
-SRAMs that the read addressed, and a mismatch sets the SRAM's bit of
-BIST_RESULT in cycle k + 4,
-and the bits stay set until the next run starts. STATUS.bist_fail is the OR
-of BIST_RESULT. The end of a run also gives ``bist_finished`` for one
-cycle, which sets IRQ_STATUS.bist_done. After a run every word holds the
-last value written, 0x55555555 (0x5555 in ``u_rcbuf``), so the host must
-rewrite the taps.
+passes to the engine and to every wrapper, so that they are defined once.
+The engine takes the result in cycle k + 3 for the SRAMs that the read
+addressed, and a mismatch sets the SRAM's bit of BIST_RESULT in cycle
+k + 4, and the bits stay set until the next run starts. STATUS.bist_fail is
+the OR of BIST_RESULT. The end of a run also gives ``bist_finished`` for one
+cycle, which sets IRQ_STATUS.bist_done. After a run every word of
+``u_hist`` holds 0 and every other word the last value written, 0x55555555
+(0x5555 in ``u_rcbuf``), so the host must rewrite the taps.

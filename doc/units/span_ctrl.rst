@@ -121,9 +121,9 @@ request asks for its mode. The following table gives the conditions.
 Group         On while                                      Units
 ============= ============================================= ==================
 Front end     active, or memory busy                        rate_conv, u_rcbuf
-Echo          active, memory busy, or ``host_tap_req`` and  echo_ctrl,
-              3 cycles after it                             echo_lane, u_tap,
-                                                            u_hist
+Echo          active, memory busy, symbol cycles 205 to     echo_ctrl,
+              217 in idle mode, or ``host_tap_req`` and 3   echo_lane, u_tap,
+              cycles after it                               u_hist
 Transmitter   active                                        tx_encoder
 Receiver      active                                        timing_rec, ffe,
                                                             dfe_slicer
@@ -135,13 +135,16 @@ BIST          memory busy                                   span_bist
 ============= ============================================= ==================
 
 Active means that the mode or the request is not idle, or that the flush
-symbol is running. Memory busy means that the initialization has not
-ended, that BIST mode is accepted or that a run is in progress, since the
-SRAM wrappers take the clocks of their units. Every enable is 1 while
-``rst_n`` is low, so that each unit is clocked while its reset is applied
-(a simulator takes an asynchronous reset that is low from time zero only at
-a clock edge). The enables take their conditions in the first cycle after
-reset.
+symbol is running. Memory busy means that the initialization has not ended,
+that BIST mode is accepted or that a run is in progress, since the SRAM
+wrappers take the clocks of their units. The echo clock runs in symbol
+cycles 205 to 217 of idle mode for the history write that ``echo_ctrl``
+makes in every idle symbol, and ``history_hold``, memory busy registered,
+stops that write while memory is busy. Every enable and ``history_hold``
+are 1 while ``rst_n`` is low, so that each unit is clocked while its reset
+is applied (a simulator takes an asynchronous reset that is low from time
+zero only at a clock edge). The enables take their conditions in the first
+cycle after reset.
 
 3.2.1.6 Enable and idle
 -----------------------

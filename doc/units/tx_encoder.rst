@@ -6,7 +6,9 @@
 x[n+1], hands it to ``echo_ctrl`` for the history and puts it on
 ``dac_word`` in symbol cycle 0 of symbol n + 1. The sample is 0 in idle, a
 2-PAM PRBS bit in training and a precoded PAM16 level in data mode. The
-mode of symbol n decides x[n+1].
+mode of symbol n decides x[n+1]. When symbol n + 1 is idle the sample is
+not sent, and ``echo_ctrl`` replaces it by 0 in the history (Echo
+Canceller Sweep and Arithmetic, section 3.4.1.4).
 
 3.10.1.1 Schedule
 -----------------
@@ -66,7 +68,11 @@ first bit after a restart is 0.
 -------------
 
 In idle mode x[n+1] is 0, ``tx_sample_valid`` stays 0 and ``dac_word`` is
-loaded with 0, so every idle symbol, including the first, sends 0.
+loaded with 0, so every idle symbol, including the first, sends 0, and so
+does the first symbol after idle. ``echo_ctrl`` writes a history word in
+every idle symbol, so the precoder sum of the first data symbols after an
+idle period uses 0 for each idle symbol and for the first symbol after
+it, and the samples before the idle period at their true age.
 
 3.10.1.6 Verification
 ---------------------

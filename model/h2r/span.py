@@ -115,7 +115,12 @@ class Span:
 
         pending = []
         for n in range(symbols):
+            before = self.mode
             host(n, self)
+            # The sample made for this symbol is not sent when it is idle.
+            if self.mode == MODE_IDLE and before != MODE_IDLE and transmit:
+                transmit[-1] = 0
+                self.echo.history[0] = 0
             if self.mode == MODE_DATA:
                 adapt = self.data_symbol % period == 0
                 self.data_symbol += 1
@@ -154,7 +159,5 @@ class Span:
             triplet = triplet_source(n) if triplet_source else None
             sample = self.transmitter.next_sample(triplet)
             transmit.append(sample)
-            # idle symbols leave the history as it was
-            if self.mode != MODE_IDLE:
-                self.echo.push_sample(sample)
+            self.echo.push_sample(sample)
         return transmit

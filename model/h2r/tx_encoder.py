@@ -145,9 +145,13 @@ class Precoder:
 # Span transmitter
 # ------------------------------------------------------------------------------
 class Transmitter:
-    """One sample per symbol. The precoder history holds every sample sent
-    outside idle mode, including the training samples before data starts.
-    The scrambler starts with all ones and keeps its state across modes."""
+    """One sample per symbol, made at the end of a symbol for the next one
+    with the mode of the current one. The precoder history holds the DAC
+    samples: the training samples before data starts, and 0 for every idle
+    symbol and for the first symbol after idle. The sample made in the last
+    symbol before idle is never sent and leaves the history when idle
+    starts. The scrambler starts with all ones and keeps its state across
+    modes."""
 
     def __init__(self, precoder_taps=None, training_seed=0x7FFF):
         self.training_seed = training_seed
@@ -159,6 +163,8 @@ class Transmitter:
         self.last_level = None
 
     def set_mode(self, mode):
+        if mode == MODE_IDLE and self.mode != MODE_IDLE:
+            self.precoder.history[0] = 0
         if mode == MODE_TRAINING and self.mode != MODE_TRAINING:
             self.prbs = Prbs15(self.training_seed)
         if mode == MODE_DATA and self.mode != MODE_DATA:
@@ -176,6 +182,6 @@ class Transmitter:
             self.last_level = level_index
             sample = self.precoder.precode(level_amplitude(level_index))
         else:
-            return 0
+            sample = 0
         self.precoder.push(sample)
         return sample

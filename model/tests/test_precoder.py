@@ -5,8 +5,8 @@
 import numpy as np
 
 from h2r.dfe_slicer import DfeSlicer, LEVEL
-from h2r.tx_encoder import (MODE_DATA, Prbs15, Transmitter, level_amplitude,
-                            payload_triplets)
+from h2r.tx_encoder import (MODE_DATA, MODE_IDLE, MODE_TRAINING, Prbs15, Transmitter,
+                            level_amplitude, payload_triplets)
 
 POST_CURSOR = {1: 0.42, 2: -0.21, 3: 0.08, 7: 0.03, 96: -0.02}
 
@@ -62,3 +62,48 @@ def test_zero_taps_send_plain_levels():
     for triplet in range(8):
         sample = transmitter.next_sample(triplet)
         assert sample == 128 * level_amplitude(transmitter.last_level)
+
+
+# ------------------------------------------------------------------------------
+# History across idle
+# ------------------------------------------------------------------------------
+# P_20 = 0x0C0000, training 40, data 40, idle 6, data 40, idle 1, training 20,
+# data 20 and idle 120 before the last data
+IDLE_SCHEDULE = ([MODE_TRAINING] * 40 + [MODE_DATA] * 40 + [MODE_IDLE] * 6 + [MODE_DATA] * 40
+                 + [MODE_IDLE] + [MODE_TRAINING] * 20 + [MODE_DATA] * 20 + [MODE_IDLE] * 120
+                 + [MODE_DATA] * 120)
+P20 = 0x0C0000
+
+
+def run_schedule(modes):
+    """Returns the sample that the DAC sends in each symbol and the precoder
+    history seen by each symbol."""
+    taps = [0] * 96
+    taps[19] = P20
+    transmitter = Transmitter(taps)
+    payload = payload_triplets(Prbs15(0x2468), len(modes))
+    sent, histories, made = [], [], 0
+    for mode, triplet in zip(modes, payload):
+        transmitter.set_mode(mode)
+        sent.append(0 if mode == MODE_IDLE else made)
+        histories.append(transmitter.precoder.history.copy())
+        made = transmitter.next_sample(triplet)
+    return sent, histories
+
+
+def test_history_holds_the_dac_samples_across_idle():
+    sent, histories = run_schedule(IDLE_SCHEDULE)
+    for n, history in enumerate(histories):
+        expected = [sent[n - k] if n - k >= 0 else 0 for k in range(96)]
+        assert list(history) == expected, "symbol %d" % n
+
+
+def test_data_samples_after_idle_stay_on_the_lattice():
+    sent, _ = run_schedule(IDLE_SCHEDULE)
+    checked = 0
+    for n in range(1, len(sent)):
+        if IDLE_SCHEDULE[n - 1] == MODE_DATA and IDLE_SCHEDULE[n] == MODE_DATA:
+            feedback = (P20 * (sent[n - 20] if n >= 20 else 0) + (1 << 21)) >> 22
+            assert (sent[n] + feedback) % 256 == 128, "symbol %d" % n
+            checked += 1
+    assert checked > 200

@@ -6,7 +6,7 @@ import numpy as np
 
 from h2r.far_end import PULSE_SPAN, Channel, DacEcho, FarEnd, SparseEcho
 from h2r.span import Span, SpanSettings
-from h2r.tx_encoder import MODE_DATA, MODE_TRAINING, Prbs15, payload_triplets
+from h2r.tx_encoder import MODE_DATA, MODE_IDLE, MODE_TRAINING, Prbs15, payload_triplets
 
 TRAIN = 1500
 DATA = 1500
@@ -85,3 +85,25 @@ def test_echo_needs_no_unsent_word():
     except ValueError:
         return
     raise AssertionError("a delay within the pulse span was accepted")
+
+
+def test_echo_history_holds_the_dac_samples_across_idle():
+    # training 40, data 30, idle 6, data 20, idle 1, training 20
+    modes = ([MODE_TRAINING] * 40 + [MODE_DATA] * 30 + [MODE_IDLE] * 6 + [MODE_DATA] * 20
+             + [MODE_IDLE] + [MODE_TRAINING] * 20)
+    checked = 0
+    for symbols in (76, 77, 78, 96, 97, 98, 117):
+        def host(n, span):
+            span.set_mode(modes[n])
+
+        span = Span(SpanSettings(mu_echo=15), precoder_taps=[0] * 19 + [0x0C0000])
+        transmit = span.run(np.zeros(int(symbols * 3.96) + 100, dtype=np.int64), symbols, host)
+        # transmit[j - 1] is the DAC sample of symbol j
+        sent = [0] + list(transmit)
+        for j in range(1, symbols):
+            if modes[j] == MODE_IDLE or modes[j - 1] == MODE_IDLE:
+                assert sent[j] == 0, "symbol %d" % j
+        expected = [sent[symbols - k] if symbols - k >= 0 else 0 for k in range(192)]
+        assert list(span.echo.history[:192]) == expected, "after %d symbols" % symbols
+        checked += 1
+    assert checked == 7

@@ -14,6 +14,7 @@ module echo_ctrl #(
     input  logic [7:0]                  symbol_cycle,
     input  logic                        adapt_echo,
     input  logic [3:0]                  mu_echo,
+    input  logic                        history_hold,
 
     // received sample from rate_conv
     input  logic signed [15:0]          rc_sample,
@@ -81,28 +82,49 @@ module echo_ctrl #(
     // History pointer and new sample write
     // ------------------------------------------------------------------------
     // head is the word of x[n]. The word of x[n+1] is written in the slot 1
-    // tail of symbol n, so head moves before the next sweep starts.
+    // tail of symbol n, so head moves before the next sweep starts. An idle
+    // symbol writes x[n+1] = 0 in the same cycle, after a single read of
+    // x[n-95], so every word keeps the age of its symbol.
     logic [7:0] head;
+    logic       head_advance;
+    logic       active_last;
+    logic       idle_read_issue;
+    logic       idle_write_issue;
+    logic       retract_issue;
     logic       hist_write_issue;
 
-    assign hist_write_issue = tx_sample_valid && active;
+    assign idle_read_issue  = !active && !history_hold && symbol_cycle == 8'd207;
+    assign idle_write_issue = !active && !history_hold && symbol_cycle == 8'd216;
+    assign hist_write_issue = (tx_sample_valid && active) || idle_write_issue;
+
+    // The last active symbol wrote a sample that the DAC never sent, because
+    // the mode of the next symbol was not known yet. The first idle symbol
+    // writes that word again with x = 0 in its cycle 1.
+    assign retract_issue = active_last && !active;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head         <= 8'd0;
+            head_advance <= 1'b0;
+            active_last  <= 1'b0;
             hist_b_write <= 1'b0;
         end else begin
-            hist_b_write <= hist_write_issue;
-            if (hist_b_write) begin
+            active_last  <= active;
+            head_advance <= hist_write_issue;
+            hist_b_write <= hist_write_issue || retract_issue;
+            if (head_advance) begin
                 head <= head + 8'd1;
             end
         end
     end
 
-    // lane_x[0] still holds x[n-95] from the slot 1 sweep at this point.
+    // lane_x[0] still holds x[n-95] from the slot 1 sweep, or from the idle
+    // read, at this point.
     always_ff @(posedge clk) begin
         if (hist_write_issue) begin
-            hist_b_wdata <= {8'd0, tx_sample, lane_x[0]};
+            hist_b_wdata <= {8'd0, active ? tx_sample : 12'sd0, lane_x[0]};
+        end else if (retract_issue) begin
+            hist_b_wdata[23:12] <= 12'd0;
         end
     end
 
@@ -114,13 +136,13 @@ module echo_ctrl #(
             hist_a_read     <= 1'b0;
             lane_sweep_read <= 1'b0;
         end else begin
-            hist_a_read     <= sweep_issue;
+            hist_a_read     <= sweep_issue || idle_read_issue;
             lane_sweep_read <= sweep_issue;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (sweep_issue) begin
+        if (sweep_issue || idle_read_issue) begin
             hist_a_addr <= head - 8'(slot_cycle);
         end
     end

@@ -124,6 +124,7 @@ module h2r_span #(
     logic        bist_finished;
     logic [4:0]  bist_result;
     logic        bist_start;
+    logic        history_hold;
 
     logic        front_clock_enable;
     logic        echo_clock_enable;
@@ -209,6 +210,7 @@ module h2r_span #(
         .bist_finished        (bist_finished),
         .bist_result          (bist_result),
         .bist_start           (bist_start),
+        .history_hold         (history_hold),
         .front_clock_enable   (front_clock_enable),
         .echo_clock_enable    (echo_clock_enable),
         .tx_clock_enable      (tx_clock_enable),
@@ -443,6 +445,7 @@ module h2r_span #(
         .symbol_cycle    (symbol_cycle_echo),
         .adapt_echo      (adapt_echo),
         .mu_echo         (mu_echo),
+        .history_hold    (history_hold),
         .rc_sample       (rc_sample),
         .rc_valid        (rc_valid),
         .rc_fresh        (rc_fresh),

@@ -39,6 +39,7 @@ module span_bist #(
     // ========================================================================
     // Constants
     // ========================================================================
+    localparam logic [4:0]  SRAM_HIST     = 5'b00100;
     localparam logic [4:0]  SRAM_EQ       = 5'b01000;
     localparam logic [4:0]  SRAM_ALL      = 5'b11111;
     localparam logic [4:0]  SRAM_DEEP     = 5'b01000;
@@ -82,6 +83,7 @@ module span_bist #(
     logic [4:0]  step_srams;
     logic [31:0] step_pattern;
     logic        last_step;
+    logic        hist_clear;
 
     assign element_reads  = element != 3'd0;
     assign element_writes = element != LAST_ELEMENT;
@@ -94,6 +96,12 @@ module span_bist #(
     assign step_srams     = step_addr[8] ? SRAM_DEEP : SRAM_ALL;
     assign step_pattern   = (background ? BACKGROUND_1 : BACKGROUND_0) ^ {32{step_bit}};
     assign last_step      = background && element == LAST_ELEMENT && counter == 9'h1FF;
+
+    // The last element of background 1 reads on port B only, so port A
+    // writes 0 to each u_hist word one cycle after its read. u_hist has no
+    // tap window, and the transmit history must read as zeros after a run.
+    assign hist_clear     = background && element == LAST_ELEMENT && counter != 9'd0
+                         && counter <= 9'h100;
 
     // ========================================================================
     // Sequencer
@@ -207,6 +215,12 @@ module span_bist #(
                                 element <= element + 3'd1;
                             end
                         end
+                    end
+
+                    if (hist_clear) begin
+                        bist_a_write <= SRAM_HIST;
+                        bist_a_addr  <= counter - 9'd1;
+                        bist_a_wdata <= 32'd0;
                     end
 
                     if (last_step) begin

@@ -68,6 +68,7 @@ module span_ctrl (
     input  logic        bist_finished,
     input  logic [4:0]  bist_result,
     output logic        bist_start,
+    output logic        history_hold,
 
     // unit clock enables
     output logic        front_clock_enable,
@@ -304,6 +305,7 @@ module span_ctrl (
     // that produced it, because a stopped unit holds its last strobe.
     logic       memory_busy;
     logic       units_on;
+    logic       history_window;
     logic       viterbi_on;
     logic [1:0] echo_hold;
     logic [1:0] eq_hold;
@@ -316,6 +318,10 @@ module span_ctrl (
     assign memory_busy = !init_done || bist_accepted || bist_running;
     assign units_on    = mode != MODE_IDLE || mode_request != MODE_IDLE || flush;
     assign viterbi_on  = mode == MODE_DATA || mode_request == MODE_DATA || flush;
+
+    // echo_ctrl writes a zero sample into the history in every idle symbol,
+    // which needs its clock from symbol cycle 206 to 218.
+    assign history_window = mode == MODE_IDLE && symbol_cycle >= 8'd205 && symbol_cycle <= 8'd217;
 
     always_ff @(posedge clk or negedge rst_n) begin
         // Every gate is open during reset so that each unit is clocked while
@@ -330,6 +336,7 @@ module span_ctrl (
             viterbi_clock_enable <= 1'b1;
             store_clock_enable   <= 1'b1;
             bist_clock_enable    <= 1'b1;
+            history_hold         <= 1'b1;
             echo_hold            <= 2'd0;
             eq_hold              <= 2'd0;
             echo_ran             <= 1'b0;
@@ -344,13 +351,15 @@ module span_ctrl (
             eq_hold   <= host_eq_req ? 2'd3 : eq_hold - {1'b0, eq_hold != 2'd0};
 
             front_clock_enable   <= units_on || memory_busy;
-            echo_clock_enable    <= units_on || memory_busy || host_tap_req || echo_hold != 2'd0;
+            echo_clock_enable    <= units_on || memory_busy || history_window || host_tap_req
+                                 || echo_hold != 2'd0;
             tx_clock_enable      <= units_on;
             rx_clock_enable      <= units_on;
             eq_clock_enable      <= units_on || memory_busy || host_eq_req || eq_hold != 2'd0;
             viterbi_clock_enable <= viterbi_on;
             store_clock_enable   <= enable;
             bist_clock_enable    <= memory_busy;
+            history_hold         <= memory_busy;
 
             echo_ran  <= echo_clock_enable;
             eq_ran    <= eq_clock_enable;
