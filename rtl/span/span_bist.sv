@@ -39,6 +39,7 @@ module span_bist #(
     // ========================================================================
     // Constants
     // ========================================================================
+    localparam logic [4:0]  SRAM_HIST     = 5'b00100;
     localparam logic [4:0]  SRAM_EQ       = 5'b01000;
     localparam logic [4:0]  SRAM_ALL      = 5'b11111;
     localparam logic [4:0]  SRAM_DEEP     = 5'b01000;
@@ -82,6 +83,7 @@ module span_bist #(
     logic [4:0]  step_srams;
     logic [31:0] step_pattern;
     logic        last_step;
+    logic        hist_clear;
 
     assign element_reads  = element != 3'd0;
     assign element_writes = element != LAST_ELEMENT;
@@ -94,6 +96,12 @@ module span_bist #(
     assign step_srams     = step_addr[8] ? SRAM_DEEP : SRAM_ALL;
     assign step_pattern   = (background ? BACKGROUND_1 : BACKGROUND_0) ^ {32{step_bit}};
     assign last_step      = background && element == LAST_ELEMENT && counter == 9'h1FF;
+
+    // The last element of background 1 reads on port B only, so port A
+    // writes 0 to each u_hist word one cycle after its read. u_hist has no
+    // tap window, and the transmit history must read as zeros after a run.
+    assign hist_clear     = background && element == LAST_ELEMENT && counter != 9'd0
+                         && counter <= 9'h100;
 
     // ========================================================================
     // Sequencer
@@ -114,7 +122,6 @@ module span_bist #(
             element       <= 3'd0;
             counter       <= 9'd0;
             write_step    <= 1'b0;
-            bist_en       <= 1'b0;
             bist_a_read   <= 5'd0;
             bist_a_write  <= 5'd0;
             bist_a_addr   <= 9'd0;
@@ -132,8 +139,7 @@ module span_bist #(
 
             case (phase)
                 PHASE_RESET: begin
-                    bist_en <= 1'b1;
-                    phase   <= PHASE_ENABLE;
+                    phase <= PHASE_ENABLE;
                 end
 
                 PHASE_IDLE: begin
@@ -141,7 +147,6 @@ module span_bist #(
                         init_pass    <= 1'b0;
                         bist_running <= 1'b1;
                         bist_done    <= 1'b0;
-                        bist_en      <= 1'b1;
                         phase        <= PHASE_ENABLE;
                     end
                 end
@@ -212,6 +217,12 @@ module span_bist #(
                         end
                     end
 
+                    if (hist_clear) begin
+                        bist_a_write <= SRAM_HIST;
+                        bist_a_addr  <= counter - 9'd1;
+                        bist_a_wdata <= 32'd0;
+                    end
+
                     if (last_step) begin
                         phase <= PHASE_DRAIN;
                     end
@@ -227,8 +238,7 @@ module span_bist #(
                 end
 
                 PHASE_DISABLE: begin
-                    bist_en <= 1'b0;
-                    phase   <= PHASE_QUIET;
+                    phase <= PHASE_QUIET;
                 end
 
                 PHASE_QUIET: begin
@@ -246,6 +256,21 @@ module span_bist #(
                     phase <= PHASE_IDLE;
                 end
             endcase
+        end
+    end
+
+    // ========================================================================
+    // BIST_EN
+    // ========================================================================
+    // bist_en has no asynchronous reset. A reset clears the port strobes at
+    // once but moves bist_en only on a clock edge, to 1 while the phase is
+    // held in PHASE_RESET, so a reset in a run or in the clear never changes
+    // it next to an access.
+    always_ff @(posedge clk) begin
+        if (phase == PHASE_RESET || (phase == PHASE_IDLE && bist_start)) begin
+            bist_en <= 1'b1;
+        end else if (phase == PHASE_DISABLE) begin
+            bist_en <= 1'b0;
         end
     end
 
