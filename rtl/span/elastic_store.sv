@@ -7,6 +7,7 @@ module elastic_store (
     input  logic       rst_n,
 
     input  logic [1:0] mode,
+    input  logic       enable,
 
     // writer
     input  logic [2:0] triplet,
@@ -30,6 +31,7 @@ module elastic_store (
     localparam logic [4:0] DEPTH         = 5'd16;
     localparam logic [4:0] CENTER        = 5'd8;
     localparam logic [8:0] ACTIVE_CYCLES = 9'd448;
+    localparam logic [4:0] DISCARD       = 5'd28;
 
     // ========================================================================
     // Reader activity
@@ -52,6 +54,30 @@ module elastic_store (
     end
 
     // ========================================================================
+    // Decoder restart
+    // ========================================================================
+    // The decoder's first DISCARD triplets after each entry to data mode are
+    // dropped, because its survivor memory and the receive chain keep their
+    // contents through a stop. The store clock stops two cycles after enable
+    // falls, while mode may still read data, so a low enable is a stop too.
+    logic       stopped;
+    logic [4:0] discarded;
+    logic       settled;
+
+    assign stopped = mode != MODE_DATA || !enable;
+    assign settled = discarded == DISCARD;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            discarded <= 5'd0;
+        end else if (stopped) begin
+            discarded <= 5'd0;
+        end else if (triplet_valid && !settled) begin
+            discarded <= discarded + 5'd1;
+        end
+    end
+
+    // ========================================================================
     // Store control
     // ========================================================================
     // The store is inactive with both flags low.
@@ -61,13 +87,15 @@ module elastic_store (
     logic [3:0] write_pointer;
     logic [4:0] fill;
 
+    logic       held;
     logic       write;
     logic       pop;
     logic       underflow;
     logic       overflow;
     logic       fill_reached;
 
-    assign write        = triplet_valid && mode == MODE_DATA && (filling || running);
+    assign held         = stopped || reader_expires;
+    assign write        = triplet_valid && !stopped && settled && (filling || running);
     assign pop          = xs_req_in && running && fill != 5'd0;
     assign underflow    = xs_req_in && running && fill == 5'd0;
     assign overflow     = write && running && fill == DEPTH && !pop;
@@ -85,9 +113,9 @@ module elastic_store (
             slip <= underflow || overflow;
 
             // The store is held empty while the reader has gone away or
-            // while its own span is not in data mode, so a span that stops
-            // decoding never hands out triplets from before the stop.
-            if (reader_expires || mode != MODE_DATA) begin
+            // while its own span is stopped, so a span that stops decoding
+            // never hands out triplets from before the stop.
+            if (held) begin
                 filling       <= 1'b0;
                 running       <= 1'b0;
                 read_pointer  <= 4'd0;
@@ -144,9 +172,15 @@ module elastic_store (
     // ========================================================================
     // Answer to the reader
     // ========================================================================
-    // Fill is answered as triplet 000 with xs_ok_out low.
+    // Fill is answered as triplet 000 with xs_ok_out low. A held store
+    // answers fill at once, without waiting for a request, because the top
+    // unmasks xs_ok_out of a span that is enabled again before the store
+    // clock runs.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            xs_data_out <= 3'd0;
+            xs_ok_out   <= 1'b0;
+        end else if (held) begin
             xs_data_out <= 3'd0;
             xs_ok_out   <= 1'b0;
         end else if (xs_req_in) begin

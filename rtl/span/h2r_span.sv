@@ -832,6 +832,7 @@ module h2r_span #(
         .clk           (clk_store),
         .rst_n         (rst_n),
         .mode          (mode),
+        .enable        (enable_q),
         .triplet       (payload),
         .triplet_valid (triplet_valid),
         .xs_req_in     (xs_req_in_q),
