@@ -313,10 +313,13 @@ def main():
     store = ElasticStore()
     events = [(cycle, 1, triplet) for cycle, triplet in zip(span.triplet_cycles, span.triplets)]
     events += [(n * CYCLES_PER_SYMBOL + 9, 0, None) for n in range(switch, len(transmit))]
+    events += [(cycle, -1, mode) for cycle, mode in span.mode_changes]
     fills = []
-    for cycle, kind, triplet in sorted(events):
-        if kind:
-            store.write(cycle, triplet)
+    for cycle, kind, value in sorted(events):
+        if kind < 0:
+            store.set_mode(cycle, value)
+        elif kind:
+            store.write(cycle, value)
         else:
             store.request(cycle)
             fills.append(store.fill)

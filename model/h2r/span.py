@@ -57,6 +57,9 @@ class Span:
         self.transmitter = Transmitter(precoder_taps)
         self.mode = MODE_IDLE
         self.data_symbol = 0
+        self.symbol = 0
+        # (cycle, mode) of each mode change, for the store model
+        self.mode_changes = []
         # model-only switch that stops the echo update, for experiments
         self.echo_hold = False
         self.switch_slot = 0
@@ -74,6 +77,9 @@ class Span:
             value, decision, error = self.dfe.training(q, adapt)
         else:
             value, decision, error = self.dfe.data(q)
+        # The decoder's clock runs only in data mode, so its survivor memory
+        # keeps the symbols from before a stop.
+        if self.mode == MODE_DATA:
             line = self.viterbi.decode(value)
             self.line_triplets.append(line)
             self.triplets.append(self.descrambler.descramble(line))
@@ -92,6 +98,8 @@ class Span:
     def set_mode(self, mode):
         if mode == MODE_DATA and self.mode != MODE_DATA:
             self.data_symbol = 0
+        if mode != self.mode:
+            self.mode_changes.append((self.symbol * CYCLES_PER_SYMBOL, mode))
         self.mode = mode
         self.transmitter.set_mode(mode)
 
@@ -115,6 +123,7 @@ class Span:
 
         pending = []
         for n in range(symbols):
+            self.symbol = n
             host(n, self)
             if self.mode == MODE_DATA:
                 adapt = self.data_symbol % period == 0

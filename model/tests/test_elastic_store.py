@@ -3,8 +3,12 @@
 # ==============================================================================
 
 from h2r.elastic_store import CENTER, DEPTH, ElasticStore
+from h2r.tx_encoder import MODE_DATA, MODE_IDLE
 
 SYMBOL = 224
+# Decisions from before a stop that reach the store after the return: the
+# decoder's survivor memory and the most that the RTL's receive chain held
+STALE = 16 + 9
 
 
 def test_inactive_reader_holds_store_empty():
@@ -80,3 +84,36 @@ def test_reader_timeout_empties_without_slip():
         store.write(last + 500 + index * SYMBOL, 3)
     assert store.fill == 0
     assert store.slip_count == 0
+
+
+def stop_and_return(store):
+    """A running store, 20 symbols in idle mode and a return to data mode.
+    The decoder's first STALE triplets after the return carry 5, the later
+    ones 2."""
+    answers = []
+    for symbol in range(12):
+        store.request(symbol * SYMBOL + 8)
+        store.write(symbol * SYMBOL + 100, 1)
+    assert store.running
+    store.set_mode(12 * SYMBOL, MODE_IDLE)
+    assert store.fill == 0
+    for symbol in range(12, 32):
+        answers.append(store.request(symbol * SYMBOL + 8))
+    store.set_mode(32 * SYMBOL, MODE_DATA)
+    for index, symbol in enumerate(range(32, 120)):
+        answers.append(store.request(symbol * SYMBOL + 8))
+        store.write(symbol * SYMBOL + 100, 5 if index < STALE else 2)
+    return answers
+
+
+def test_return_to_data_mode_hands_out_no_stale_triplet():
+    store = ElasticStore()
+    answers = stop_and_return(store)
+    assert (5, 1) not in answers
+    assert answers[-1] == (2, 1)
+    assert store.slip_count == 0
+
+
+def test_store_without_discard_hands_out_stale_triplets():
+    answers = stop_and_return(ElasticStore(discard=0))
+    assert answers.count((5, 1)) == STALE

@@ -4,9 +4,11 @@
 
 import numpy as np
 
+from h2r.elastic_store import DISCARD, ElasticStore
 from h2r.far_end import PULSE_SPAN, Channel, DacEcho, FarEnd, SparseEcho
-from h2r.span import Span, SpanSettings
-from h2r.tx_encoder import MODE_DATA, MODE_TRAINING, Prbs15, payload_triplets
+from h2r.span import CYCLES_PER_SYMBOL, Span, SpanSettings
+from h2r.tx_encoder import MODE_DATA, MODE_IDLE, MODE_TRAINING, Prbs15, payload_triplets
+from h2r.viterbi import DEPTH
 
 TRAIN = 1500
 DATA = 1500
@@ -85,3 +87,49 @@ def test_echo_needs_no_unsent_word():
     except ValueError:
         return
     raise AssertionError("a delay within the pulse span was accepted")
+
+
+def stale_triplets_after_stop(discard):
+    """Span in data mode on a silent line, idle for 20 symbols and back in
+    data mode, with the other span reading every symbol. Each triplet is
+    written with its decoder output index, and output i decides the symbol
+    of output i - 16. Returns how many triplets handed out after the return
+    decide symbols from before the stop."""
+    stop, back, symbols = 120, 140, 240
+    decoded = {}
+
+    def host(n, span):
+        if n == 0:
+            span.set_mode(MODE_TRAINING)
+        if n == 40:
+            span.set_mode(MODE_DATA)
+        if n == stop:
+            span.set_mode(MODE_IDLE)
+            decoded["stop"] = len(span.triplets)
+        if n == back:
+            span.set_mode(MODE_DATA)
+
+    span = Span()
+    span.run(np.zeros(int(symbols * 3.96) + 100, dtype=np.int64), symbols, host)
+    store = ElasticStore(discard)
+    events = [(cycle, 1, index) for index, cycle in enumerate(span.triplet_cycles)]
+    events += [(n * CYCLES_PER_SYMBOL + 9, 0, None) for n in range(40, symbols)]
+    events += [(cycle, -1, mode) for cycle, mode in span.mode_changes]
+    stale = 0
+    for cycle, kind, value in sorted(events):
+        if kind < 0:
+            store.set_mode(cycle, value)
+        elif kind:
+            store.write(cycle, value)
+        else:
+            index, ok = store.request(cycle)
+            if ok and cycle > back * CYCLES_PER_SYMBOL and index - DEPTH < decoded["stop"]:
+                stale += 1
+    return stale
+
+
+def test_span_hands_out_no_decision_from_before_a_stop():
+    # The model's receive chain runs on through idle mode, so only the
+    # survivor memory is stale.
+    assert stale_triplets_after_stop(DISCARD) == 0
+    assert stale_triplets_after_stop(0) == DEPTH
