@@ -130,6 +130,13 @@ The following sequence brings the chip up.
 5. Write MODE to 1 (training) in both spans, and to 2 (data) once the far
    ends have trained, after the precoder taps are written.
 
+A span that leaves data mode, by a MODE write or a disable, stops its
+payload toward the other span at once. When it returns to data mode the
+other span's DAC sends fill for about 36 symbols (the decoder triplets
+that the store drops and a fill of 8) before the new payload, and the first
+triplets after the fill can be wrong while the decoder and the descrambler
+converge. Payload that reached the span before the stop is never sent.
+
 The chip registers are cleared only by ``rst_n``. SPAN_RESET and ADC_RESET
 reset one span or one ADC receiver while the rest of the chip runs, as the
 H2R Regenerator Interface gives in section 6.

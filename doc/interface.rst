@@ -166,8 +166,9 @@ acknowledge.
 The encoder of the reading span asserts ``xs_req_out`` for one cycle at
 symbol cycle 8 of each symbol in data mode. The writing span's store
 answers by updating ``xs_data_out`` and ``xs_ok_out`` within three cycles
-and holds them until the next request. The reader registers
-``xs_data_in`` and ``xs_ok_in`` at symbol cycle 16.
+and holds them until the next request. A store that is held empty answers
+fill at once, without a request. The reader registers ``xs_data_in`` and
+``xs_ok_in`` at symbol cycle 16.
 
 2.3 Enable and idle
 -------------------
@@ -389,11 +390,20 @@ host must rewrite the taps after BIST.
 
 A mode change is taken at the next symbol boundary. A change from data to
 another mode stops the store requests at once, so the other span's store
-becomes inactive after two symbols and is held empty. A disable in any mode
-follows section 2.3. A span soft reset clears every register of the span
+becomes inactive after two symbols and is held empty. It also stops the
+span's own decoding, and its own store is held empty and answers fill. A
+disable in any mode follows section 2.3, and the store of a disabled span
+answers fill as well. A span soft reset clears every register of the span
 at once. While a span is disabled or in reset, the top masks its
 ``reg_ack``, ``irq``, ``xs_ok_out`` and ``dac_word`` to 0, so the other
 span's encoder sends fill and the DAC sends 0.
+
+After every entry to data mode, including a return after a stop or a
+disable, the span's store drops the decoder's first triplets, which decide symbols
+from before the stop (Design Specification, section 3.9), and then fills
+to 8 before it answers payload.
+The other span's encoder sends fill until then, and never payload that
+reached the span before the stop.
 
 5.4 First access after each reset
 ---------------------------------

@@ -29,7 +29,8 @@ Module               Contents
 ``dfe_slicer.py``    96-tap training DFE, 2-PAM slicer with the training
                      gate, modulo slicer
 ``viterbi.py``       16-state decoder with modulo branch metrics, depth 16
-``elastic_store.py`` Store states and slip rules, on core cycle times
+``elastic_store.py`` Store states, slip rules and the discard after each entry
+                     to data mode, on core cycle times
 ``tx_encoder.py``    PRBS, payload scrambler and descrambler, trellis
                      encoder, PAM16 mapper, precoder, span transmitter
 ``span.py``          One span's receiver and transmitter on ADC samples
@@ -135,8 +136,12 @@ The following updates are delayed, as in the RTL.
   output m + 3.
 
 Data-mode adaptation runs on data symbols s with s mod N = 0, counted from
-the change to data mode. The Viterbi decoder is never restarted, so the
-first 16 triplets of data mode come from its reset survivor memory.
+the change to data mode. The Viterbi decoder decodes only in data mode and
+is never restarted, so the first 16 triplets of data mode come from its
+reset survivor memory, and after a return to data mode from the symbols
+before the stop. The store model takes the span's mode changes
+(``Span.mode_changes``), is held empty outside data mode and drops the
+first 28 triplets after each entry to data mode.
 
 2.3 Host procedure
 ------------------
@@ -434,12 +439,16 @@ test_echo.py               Convergence on a tail-only echo path (taps 94, 95,
 test_timing_rec.py         Outputs per slot for nominal, fast and slow far
                            ends, interpolation of a ramp
 test_elastic_store.py      Inactive store, fill to center, underflow and
-                           overflow slips, reader time-out
+                           overflow slips, reader time-out, no stale triplet
+                           after a stop of 20 symbols, and 25 stale triplets
+                           from a store without the discard
 test_span.py               Error-free payload through the whole receiver and
                            descrambler at MU_ECHO 15 and failure at MU_ECHO 8,
                            residual below 120 counts rms of a smooth DAC echo
                            and above 500 of the stepped echo on a silent line,
-                           refusal of an echo delay within the pulse span
+                           refusal of an echo delay within the pulse span, no
+                           decision from before a stop of 20 symbols handed
+                           out after the return, and 16 without the discard
 test_training_gate.py      Span B of the data case, cut after 1,500 data
                            symbols, at ADC latencies of 33 and 54 cycles: no
                            triplet error and a data error below 600 rms with

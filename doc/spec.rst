@@ -328,9 +328,8 @@ following rules define it.
 
 * The reader is active while it has requested a triplet within the last
   two symbols (448 cycles). While the reader is not active, or the store's
-  own span is not in data mode, the store is held empty and counts no slip,
-  so a span that stops decoding never hands out triplets from before the
-  stop.
+  own span is disabled or not in data mode, the store is held empty,
+  answers fill and counts no slip.
 * On the first request of an active reader the store answers fill
   (``xs_ok_out`` = 0) and does not pop until its fill reaches 8. It is then
   running, and each request pops one triplet with ``xs_ok_out`` = 1.
@@ -339,6 +338,12 @@ following rules define it.
 * A write at fill 16 while running is a slip. The 8 oldest triplets are
   dropped and the new one is stored, so the fill becomes 9.
 * Each slip increments SLIP_COUNT and raises the slip interrupt.
+* After each entry to data mode the store drops the first 28 triplets of
+  the decoder. The decoder's survivor memory (16 symbols) and the receive
+  chain keep their contents through a stop, so these triplets decide
+  symbols that were received before it. A span therefore never hands out
+  payload from before a stop, a disable or a change of mode, and the other
+  span's encoder sends fill until the store runs again on new decisions.
 
 3.10 Transmitter
 ----------------

@@ -154,7 +154,8 @@ progress and no tap window access is in flight or in its 3 cycles of
 clock hold. It is therefore raised in symbol cycle 1 of the second symbol
 of idle mode. Span register accesses are answered meanwhile. When ``enable`` falls at
 the port in cycle t, the store takes its last clock edge at the end of
-cycle t + 1 and holds its state until the span is enabled again. A span
+cycle t + 1, where it sees the registered ``enable`` low, so it is held
+empty and answers fill until the span is enabled again. A span
 that is enabled again is in idle mode and its request is idle.
 
 3.2.1.7 BIST mode

@@ -350,7 +350,10 @@ masked before its outputs move. The mask is not aligned to the symbol, so a
 span enabled between timer cycles 8 and 120 sends one word 0 and one word of
 its ``dac_word`` in that symbol. ``xs_data_out`` and ``xs_req_out`` are not
 masked, because the partner ignores the data while ``xs_ok_in`` is 0 and a
-span stops its requests before it is idle or reset.
+span stops its requests before it is idle or reset. The mask of a span
+enabled again lifts before the span's clock runs, so its ``xs_ok_out`` must
+already read 0 then. The store clears it in its last clock edge before the
+disable stops the store clock.
 
 4.9 Pad ring (pad_ring)
 =======================

@@ -56,10 +56,13 @@ From the best state S, for j = 0 to 16 (entry j is symbol m - j):
 3. S = {S[2], S[1] xor b0, S[0] xor S[3], S[3]}
 
 A triplet is given for every symbol, from the first data-mode symbol on.
-The first 16 triplets after reset come from the reset survivor memory.
 The decoder is not restarted on entry to data mode, because the far end's
 encoder starts at its own entry to data mode and the decoder converges
-within its decision depth.
+within its decision depth. Its clock runs only in data mode, so the first
+16 triplets after an entry to data mode come from the survivor memory as it
+was left, which after reset is the reset contents and after a stop holds
+symbols from before the stop. ``elastic_store`` drops these triplets
+(Elastic Store Operation, section 3.9.1.4).
 
 3.8.1.4 Schedule
 ----------------
