@@ -968,60 +968,155 @@ module h2r_tb;
         return 1.5 * cycles / real'(items) + 0.02;
     endfunction
 
+    // Far-end symbols from the first training symbol at the ADC pins to the
+    // window, in which the FFE, DFE and timing loop of both spans pull in
+    localparam real FULL_LOAD_SETTLE = 300.0;
+
+    // Far-end training at the ADC pins, from its first symbol
+    function automatic longint far_training_ps(int span, real symbols);
+        real index;
+        index = case_training_time[span] + symbols * far_symbol_samples[span];
+        return longint'((span == 0) ? u_adc_a.sample_time_ps(index) : u_adc_b.sample_time_ps(index));
+    endfunction
+
+    function automatic longint full_load_start_ps();
+        longint start [2];
+        for (int span = 0; span < 2; span++) begin
+            start[span] = far_training_ps(span, FULL_LOAD_SETTLE);
+        end
+        return (start[0] > start[1]) ? start[0] : start[1];
+    endfunction
+
+    // Least-squares slope of read time against count, in clk_core cycles
+    // per item. A read can see the count up to one item after its last
+    // step, and the fit over all reads of the window averages that out.
+    function automatic real fit_cycles(longint times [$], longint counts [$], int reads);
+        real mean_time;
+        real mean_count;
+        real covariance;
+        real variance;
+        mean_time  = 0.0;
+        mean_count = 0.0;
+        for (int i = 0; i < reads; i++) begin
+            mean_time  += real'(times[i] - times[0]) / real'(reads);
+            mean_count += real'(counts[i] - counts[0]) / real'(reads);
+        end
+        covariance = 0.0;
+        variance   = 0.0;
+        for (int i = 0; i < reads; i++) begin
+            covariance += (real'(counts[i] - counts[0]) - mean_count)
+                        * (real'(times[i] - times[0]) - mean_time);
+            variance   += (real'(counts[i] - counts[0]) - mean_count) ** 2;
+        end
+        return covariance / variance / (core_period_ns * 1000.0);
+    endfunction
+
     task automatic test_workload();
-        bit     ok;
-        longint count [2][2][2];
-        longint stamp [2][2][2];
-        real    echo_cycles [2];
-        real    decision_cycles [2];
-        real    expected_decision;
-        real    worst_echo;
-        real    worst_decision;
+        bit          ok;
+        longint      count_times [2][2][$];
+        longint      count_values [2][2][$];
+        longint      count;
+        longint      stamp;
+        longint      items [2];
+        real         cycles [2];
+        real         expected_decision;
+        real         worst_echo;
+        real         worst_decision;
+        longint      window_end_ps;
+        logic [11:0] count_address [2];
+        logic [11:0] tap_address [2];
+        logic [31:0] tap_last [2][2];
+        int          intervals [2][2];
+        int          moved [2][2];
+        int          rounds;
         logic [31:0] data;
 
         bring_up("workload", 1'b1, ok);
         if (!ok) return;
 
-        // Full load: both spans training, every tap adapting on every symbol
-        wait_symbols(40.0);
-        for (int pass = 0; pass < 2; pass++) begin
+        // Full load: both spans training on the far ends' training signal
+        if (full_load_start_ps() > now_ps()) begin
+            #(real'(full_load_start_ps() - now_ps()) / 1000.0);
+        end
+        note($sformatf("full-load window opens at local symbol %0.1f of span B",
+                       real'(now_ps() - training_entry_ps[1]) / (symbol_ns * 1000.0)));
+
+        // Counts and taps read through the window
+        // The tap reads are host accesses on port B of u_eq beside the FFE
+        // and DFE write-backs. A tap word that reads the same in two
+        // successive rounds had no update in between, or updates that
+        // cancelled, as a trained FFE cursor's did in one round of 17. A word
+        // must therefore move in most rounds, not in every one.
+        count_address = '{ECHO_COUNT, DECISIONS};
+        tap_address   = '{EQ + 12'd8, EQ + 12'd64};
+        intervals     = '{'{0, 0}, '{0, 0}};
+        moved         = '{'{0, 0}, '{0, 0}};
+        rounds        = 0;
+        window_end_ps = now_ps() + longint'(WORKLOAD_SYMBOLS * symbol_ns * 1000.0);
+        while (rounds < 2 || now_ps() < window_end_ps) begin
             for (int span = 0; span < 2; span++) begin
-                read_count(span_target(span), ECHO_COUNT, count[pass][span][0], stamp[pass][span][0]);
-                read_count(span_target(span), DECISIONS, count[pass][span][1], stamp[pass][span][1]);
+                for (int kind = 0; kind < 2; kind++) begin
+                    read_count(span_target(span), count_address[kind], count, stamp);
+                    count_values[span][kind].push_back(count);
+                    count_times[span][kind].push_back(stamp);
+                end
             end
-            if (pass == 0) begin
-                wait_symbols(WORKLOAD_SYMBOLS);
+            for (int span = 0; span < 2; span++) begin
+                for (int unit = 0; unit < 2; unit++) begin
+                    read_reg(span_target(span), tap_address[unit], data);
+                    if (rounds > 0) begin
+                        intervals[span][unit]++;
+                        if (data != tap_last[span][unit]) moved[span][unit]++;
+                    end
+                    tap_last[span][unit] = data;
+                end
+            end
+            rounds++;
+        end
+
+        // Window inside both far ends' training
+        for (int span = 0; span < 2; span++) begin
+            check(now_ps() < far_training_ps(span, real'(case_train)),
+                  $sformatf("far end %s stopped training before the window closed", span == 0 ? "A" : "B"));
+        end
+
+        // Taps
+        for (int span = 0; span < 2; span++) begin
+            note($sformatf("%s: FFE cursor moved in %0d of %0d rounds, DFE tap 1 in %0d of %0d",
+                           span_name(span_target(span)), moved[span][0], intervals[span][0],
+                           moved[span][1], intervals[span][1]));
+            for (int unit = 0; unit < 2; unit++) begin
+                check(2 * moved[span][unit] > intervals[span][unit],
+                      $sformatf("%s %s tap held in %0d of %0d rounds", span_name(span_target(span)),
+                                unit == 0 ? "FFE" : "DFE", intervals[span][unit] - moved[span][unit],
+                                intervals[span][unit]));
             end
         end
 
+        // Intervals
         worst_echo     = 0.0;
         worst_decision = 0.0;
         for (int span = 0; span < 2; span++) begin
-            longint echo_items;
-            longint decision_items;
-            echo_items     = count[1][span][0] - count[0][span][0];
-            decision_items = count[1][span][1] - count[0][span][1];
-            check(echo_items > 0 && decision_items > 0,
-                  $sformatf("span %0d: %0d echo samples and %0d decisions in the window", span,
-                            echo_items, decision_items));
-            if (echo_items <= 0 || decision_items <= 0) continue;
-            echo_cycles[span] = real'(stamp[1][span][0] - stamp[0][span][0]) / (core_period_ns * 1000.0)
-                              / real'(echo_items);
-            decision_cycles[span] = real'(stamp[1][span][1] - stamp[0][span][1]) / (core_period_ns * 1000.0)
-                                  / real'(decision_items);
+            for (int kind = 0; kind < 2; kind++) begin
+                items[kind]  = count_values[span][kind][rounds - 1] - count_values[span][kind][0];
+                cycles[kind] = 0.0;
+                if (items[kind] > 0) begin
+                    cycles[kind] = fit_cycles(count_times[span][kind], count_values[span][kind], rounds);
+                end
+            end
             expected_decision = 224.0 / (1.0 + case_ppm[span] * 1.0e-6);
-            note($sformatf("span %s: %0.3f cycles per echo-cancelled sample, %0.3f per decision",
-                           span == 0 ? "A" : "B", echo_cycles[span], decision_cycles[span]));
-            check(echo_cycles[span] > 112.0 - rate_margin(112.0, echo_items)
-                  && echo_cycles[span] < 112.0 + rate_margin(112.0, echo_items),
-                  $sformatf("span %0d makes an echo-cancelled sample every %0.3f cycles",
-                            span, echo_cycles[span]));
-            check(decision_cycles[span] > expected_decision - rate_margin(224.0, decision_items)
-                  && decision_cycles[span] < expected_decision + rate_margin(224.0, decision_items),
-                  $sformatf("span %0d decides every %0.3f cycles, far end sends every %0.3f",
-                            span, decision_cycles[span], expected_decision));
-            if (echo_cycles[span] > worst_echo) worst_echo = echo_cycles[span];
-            if (decision_cycles[span] > worst_decision) worst_decision = decision_cycles[span];
+            note($sformatf("%s: %0.3f cycles per echo-cancelled sample, %0.3f per decision, %0d reads",
+                           span_name(span_target(span)), cycles[0], cycles[1], rounds));
+            check(items[0] > 0 && cycles[0] > 112.0 - rate_margin(112.0, items[0])
+                  && cycles[0] < 112.0 + rate_margin(112.0, items[0]),
+                  $sformatf("%s makes %0d echo-cancelled samples, one every %0.3f cycles",
+                            span_name(span_target(span)), items[0], cycles[0]));
+            check(items[1] > 0 && cycles[1] > expected_decision - rate_margin(224.0, items[1])
+                  && cycles[1] < expected_decision + rate_margin(224.0, items[1]),
+                  $sformatf("%s makes %0d decisions, one every %0.3f cycles, far end sends every %0.3f",
+                            span_name(span_target(span)), items[1], cycles[1], expected_decision));
+            if (cycles[0] > worst_echo) worst_echo = cycles[0];
+            if (cycles[1] > worst_decision) worst_decision = cycles[1];
         end
         $display("FIGURE echo_sample_cycles %0.1f", worst_echo);
         $display("FIGURE decision_cycles %0.1f", worst_decision);
@@ -2319,7 +2414,7 @@ module h2r_tb;
             test_name = "none";
         end
         case (test_name)
-            "workload":   watchdog_symbols = 1000.0;
+            "workload":   watchdog_symbols = 3500.0;
             "data":       watchdog_symbols = 4000.0;
             "idle":       watchdog_symbols = 1000.0;
             "one_span":   watchdog_symbols = 1000.0;
