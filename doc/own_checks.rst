@@ -593,8 +593,9 @@ One span     one_span   MODE of span A set to data       30        390
 The full-load window lies in the data run's training, after both far ends
 have started their training signal, where every echo, FFE and DFE tap
 adapts on every symbol (192, 32 and 96 write-backs a symbol, counted on the
-netlist). The workload run keeps its far end silent, so its FFE and DFE
-adapted on only 54% of the symbols, and it measures the throughput only.
+netlist). The workload run measures the throughput in the same state,
+from local symbol 2,277, 300 far-end symbols after the far ends' training
+reaches the ADC pins.
 The one-span window is the testbench's own stretch (``ONE_SPAN_SYMBOLS``,
 read from ``h2r_tb.sv``) less 10 symbols, so it lies between the run's two
 count reads. Note that

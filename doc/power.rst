@@ -257,9 +257,12 @@ symbols
 ``data``, 700 symbols   3.164      30.001   30.100   63.265    50.8%
 ======================= ========== ======== ======== ========= =========
 
-The own check's window stays as it is, because the testbench's workload run
-is the one that gives the activity for power. That run needs the far end's
-training signal at both slicers to be the specification's full load.
+The own check takes full load from this window of the ``data`` run (Own
+Checks: Clock Gating, Utilization and Reset State, section 7.1). The
+testbench's ``workload`` run measures the throughput in the far ends'
+training too, from local symbol 2,277 for 630 symbols, but sign-off's
+power check takes the activity of the whole run, whose first 2,000 of
+2,976 symbols lie in the quiet period.
 
 5. Further Savings
 ==================

@@ -117,10 +117,12 @@ with the run that measured each figure. Run 48 was built from commit
 7e836c2, and run 49 is its top through commit 668998c's antenna join
 stage; the testbenches are those of commit 420929e. Run 50, the release
 run, measured again every figure below that `make signoff` measures, and
-each is equal (the rows of `test=workload` and `test=data` through
-sign-off's bench figures); the rows of `make long-data`, the testbench
-time and the kit's deck with the extra rules come from runs that `make
-signoff` does not make.
+each is equal (the rows of `test=data` through sign-off's bench figures);
+the rows of `make long-data`, the testbench time and the kit's deck with
+the extra rules come from runs that `make signoff` does not make. The rows
+of `test=workload` come from the current testbench, whose workload run
+measures in the far ends' training, where every FFE and DFE tap adapts on
+every symbol (H2R Top-Level Testbench, section 2.10).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -145,12 +147,12 @@ signoff` does not make.
 | Top, DRC (kit deck) | clean | pass, density rules included | run 49 |
 | Top, gate simulation from random starts | every run | 24 of 24 | run 49 |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | run 49 |
-| Testbench time | 40 s | 57 s (the chip's twelve, with the span's run beside them), 44 s (the span's seven) | `signoff run --only bench`, commit 420929e |
+| Testbench time | 40 s | 63 s (the chip's twelve), 50 s (the span's seven) | `signoff run --only lock,design,bench,goals`, the current testbench |
 | Coverage, lines / branches (chip; span) | 90% / 90% | pass (97.9% / 97.9%); pass | runs 49; 48 |
 | Mutants, all / control (chip draw) | 85% / 70% | 86.7% / 90% | run 49 |
 | Mutants, all / control (span draw) | 85% / 70% | 86.7% / 75% | run 48 |
-| Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 | `test=workload` |
-| Decision interval, full load | <= 224.5 cycles | 224.0 | `test=workload` |
+| Echo-cancelled sample interval, full load | <= 112 cycles | 112.0 (112.011 in both spans) | `test=workload`, local symbols 2,277 to 2,907 in the far ends' training |
+| Decision interval, full load | <= 224.5 cycles | 224.0 (223.725 span A, 224.023 span B) | `test=workload`, local symbols 2,277 to 2,907 in the far ends' training |
 | ADC to other span's DAC latency, store centered | <= 40 symbols | 30.98 | `test=data` |
 | Same, on the final netlists of both levels (functional gate-level simulation), both directions | <= 40 symbols | 30.98 A to B, 30.56 B to A | `make own-netlist-runs`, run 49 |
 | BIST of all ten SRAMs over the register ring, final netlists of both levels | pass | pass, 112 checks | `make own-netlist-runs`, run 49 |
@@ -236,9 +238,9 @@ endpoints, unmatched constraints, illegal macros and unconnected supplies,
 the floorplan check, `signoff run --early` at both levels, and the two bad
 cases that the project's own checks must fail. The top's function step
 runs the bench, coverage and mutants. The chip bench's twelve runs took
-57 s together with the span's bench running beside them (commit 420929e),
-over the 40 s that the sign-off command asks for, because each trained run
-needs 3,000 symbols of bring-up before data; the span's seven took 44 s.
+63 s, over the 40 s that the sign-off command asks for, because each
+trained run needs 3,000 symbols of bring-up before data and the workload
+run 2,277 before its full-load window; the span's seven took 50 s.
 
 Other targets: `make vectors` regenerates tests/cases from the reference
 model, `make flow-span-place`, `make span-abstract` and `make
