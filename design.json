@@ -66,7 +66,9 @@
       "tb/ring_host.sv",
       "tb/h2r_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -83,7 +85,11 @@
       "+test=taps",
       "+test=bist",
       "+test=disable",
-      "+test=tail"
+      "+test=tail",
+      "+test=reenable",
+      "+test=return_data",
+      "+test=adc_hold",
+      "+test=adc_drop"
     ],
     "timescale": "1ns/1ps"
   },

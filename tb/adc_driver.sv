@@ -47,6 +47,17 @@ module adc_driver #(
     // Frames still to be restarted on their fourth nibble, set by the test
     int          frame_restarts;
 
+    // Samples to be dropped, set by the test: vector indices in rising order,
+    // each with the nibble (2 to 4) from which the frame stays high until the
+    // next regular frame
+    int          drop_index [$];
+    int          drop_nibble [$];
+    int          drops_sent;
+    int          cut_from;
+
+    // clk_conv period, set by the test when the clock runs off nominal
+    real         conv_period_ns;
+
     echo_path u_echo (
         .rst_n        (rst_n),
         .word_count   (word_count),
@@ -71,6 +82,9 @@ module adc_driver #(
         error_count    = 0;
         dc_offset      = 0;
         frame_restarts = 0;
+        drops_sent     = 0;
+        cut_from       = 0;
+        conv_period_ns = CONV_PERIOD_NS;
     end
 
     function automatic longint now_ps();
@@ -126,7 +140,7 @@ module adc_driver #(
     end
 
     function automatic real sample_time_ps(real index);
-        return real'(start_ps) + (index - real'(first_index)) * 8.0 * CONV_PERIOD_NS * 1000.0;
+        return real'(start_ps) + (index - real'(first_index)) * 8.0 * conv_period_ns * 1000.0;
     endfunction
 
     // Frames
@@ -136,7 +150,7 @@ module adc_driver #(
         int     far_value;
         int     value;
         longint capture_ps;
-        capture_ps = now_ps() + longint'(CONV_PERIOD_NS * 1000.0);
+        capture_ps = now_ps() + longint'(conv_period_ns * 1000.0);
 
         // A frame raised again on the fourth nibble starts a new sample (H2R
         // Regenerator Interface, section 1.1), which carries the sample cut
@@ -166,6 +180,18 @@ module adc_driver #(
                 current_index = far_index;
                 far_index     = far_index + 1;
             end
+            cut_from = 0;
+            while (drop_index.size() > 0 && drop_index[0] <= current_index) begin
+                if (drop_index[0] == current_index) begin
+                    cut_from = drop_nibble[0];
+                    drops_sent++;
+                end else begin
+                    fail($sformatf("drop of sample %0d came after sample %0d", drop_index[0],
+                                   current_index));
+                end
+                void'(drop_index.pop_front());
+                void'(drop_nibble.pop_front());
+            end
             echo_value = u_echo.echo_at(capture_ps);
             if (echo_value > echo_peak) echo_peak = echo_value;
             if (-echo_value > echo_peak) echo_peak = -echo_value;
@@ -182,6 +208,11 @@ module adc_driver #(
             3: begin adc_data = sample[3:0];   adc_frame = 1'b0; end
             default: begin adc_data = 4'h0; adc_frame = 1'b0; end
         endcase
+
+        // A frame from nibble cut_from on restarts the sample in every cycle
+        // up to the next regular frame, so the sample is lost and no partial
+        // sample is ever completed.
+        if (cut_from >= 2 && conv_count >= cut_from - 1) adc_frame = 1'b1;
         conv_count = (conv_count + 1) % 8;
     end
 

@@ -144,6 +144,7 @@ module h2r_tb;
 
     real  core_period_ns;
     real  symbol_ns;
+    real  conv_period_ns = CONV_PERIOD_NS;
 
     logic clk_core;
     logic clk_conv;
@@ -207,7 +208,7 @@ module h2r_tb;
             now_ns = $realtime;
             #(edge_ns - now_ns);
             if (!tester_clock) clk_conv = ~clk_conv;
-            edge_ns  = edge_ns + CONV_PERIOD_NS / 2.0;
+            edge_ns  = edge_ns + conv_period_ns / 2.0;
         end
     end
 
@@ -767,7 +768,7 @@ module h2r_tb;
         for (int span = 0; span < 2; span++) begin
             case_first[span]         = have_time[span] ? first_time[span] : real'(first_sample[span]);
             far_symbol_samples[span] = ADC_RATE_HZ / (LOCAL_BAUD * (1.0 + case_ppm[span] * 1.0e-6));
-            far_symbol_ps[span]      = far_symbol_samples[span] * 8.0 * CONV_PERIOD_NS * 1000.0;
+            far_symbol_ps[span]      = far_symbol_samples[span] * 8.0 * conv_period_ns * 1000.0;
         end
         note($sformatf("case %s: %0d samples, ppm %0.1f and %0.1f, %0d quiet, %0d training and %0d data symbols",
                        name, case_samples, case_ppm[0], case_ppm[1], case_quiet, case_train, case_data));
@@ -2308,6 +2309,8 @@ module h2r_tb;
         $display("FIGURE long_latency_symbols %0.2f", worst);
     endtask
 
+    `include "tests_payload.sv"
+
     // ========================================================================
     // Run
     // ========================================================================
@@ -2332,6 +2335,7 @@ module h2r_tb;
             "disable":    watchdog_symbols = 800.0;
             "tail":       watchdog_symbols = 1400.0;
             "long_data":  watchdog_symbols = 30000.0;
+            "reenable", "return_data", "adc_hold", "adc_drop": watchdog_symbols = payload_watchdog(test_name);
             default:      watchdog_symbols = 100.0;
         endcase
         #1;
@@ -2346,6 +2350,7 @@ module h2r_tb;
         case (test_name)
             "workload", "data", "idle", "one_span", "reset_chip", "reset_span", "reset_adc",
             "offset", "taps", "bist", "disable", "tail", "long_data": ;
+            "reenable", "return_data", "adc_hold", "adc_drop": ;
             default: begin
                 fail("unknown or missing +test");
                 finish_run();
@@ -2367,5 +2372,9 @@ module h2r_tb;
     initial begin #2; if (test_name == "disable")    begin test_disable();    finish_run(); end end
     initial begin #2; if (test_name == "tail")       begin test_tail();       finish_run(); end end
     initial begin #2; if (test_name == "long_data")  begin test_long_data();  finish_run(); end end
+    initial begin #2; if (test_name == "reenable")    begin test_reenable();    finish_run(); end end
+    initial begin #2; if (test_name == "return_data") begin test_return_data(); finish_run(); end end
+    initial begin #2; if (test_name == "adc_hold")    begin test_adc_hold();    finish_run(); end end
+    initial begin #2; if (test_name == "adc_drop")    begin test_adc_drop();    finish_run(); end end
 
 endmodule

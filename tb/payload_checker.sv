@@ -344,4 +344,104 @@ module payload_checker #(
         fill_symbols++;
     endtask
 
+    // Replay watch
+    // Every run of watch_window clear data triplets, fill left out, is
+    // looked up among the last WATCH_RANGE triplets that the far end has
+    // sent. The index of its newest triplet is marked as handed out, and a
+    // match is a replay when that index was handed out before or lies below
+    // stale_below, the first triplet sent after the last stop.
+    localparam int WATCH_RANGE = 1024;
+    localparam int WATCH_LIMIT = 16;
+
+    bit         watching;
+    int         watch_window;
+    int         stale_below;
+    bit         handed [MAX_TRIPLETS];
+    logic [2:0] watch_recent [WATCH_LIMIT];
+    int         watch_count;
+    int         replays;
+    int         replay_first;
+    int         replay_last;
+    int         watch_matches;
+
+    initial begin
+        watching      = 1'b0;
+        watch_window  = 10;
+        stale_below   = 0;
+        watch_count   = 0;
+        replays       = 0;
+        replay_first  = -1;
+        replay_last   = -1;
+        watch_matches = 0;
+    end
+
+    task automatic watch(int window);
+        for (int i = 0; i < MAX_TRIPLETS; i++) begin
+            handed[i] = 1'b0;
+        end
+        watch_window = (window > WATCH_LIMIT) ? WATCH_LIMIT : window;
+        watch_count  = 0;
+        watching     = 1'b1;
+    endtask
+
+    task automatic set_stale_below(int first_new);
+        stale_below = first_new;
+    endtask
+
+    always @(symbol_count) begin
+        if (watching) watch_symbol();
+    end
+
+    task automatic watch_symbol();
+        int  high;
+        int  low;
+        int  newest;
+        bit  match;
+        bit  zero;
+        if (symbol_kind != KIND_DATA || !symbol_clear) begin
+            watch_count = 0;
+            return;
+        end
+        for (int i = 0; i < WATCH_LIMIT - 1; i++) begin
+            watch_recent[i] = watch_recent[i + 1];
+        end
+        watch_recent[WATCH_LIMIT - 1] = symbol_triplet;
+        watch_count++;
+        if (watch_count < watch_window) return;
+
+        zero = 1'b1;
+        for (int i = WATCH_LIMIT - watch_window; i < WATCH_LIMIT; i++) begin
+            if (watch_recent[i] != 3'b000) zero = 1'b0;
+        end
+        if (zero) return;
+
+        high = symbols_sent() - watch_window;
+        if (high > payload_total - watch_window) high = payload_total - watch_window;
+        low = high - WATCH_RANGE;
+        if (low < 0) low = 0;
+        for (int start = low; start <= high; start++) begin
+            match = 1'b1;
+            for (int i = 0; i < watch_window && match; i++) begin
+                if (payload[start + i][2:0] != watch_recent[WATCH_LIMIT - watch_window + i]) begin
+                    match = 1'b0;
+                end
+            end
+            if (!match) continue;
+            newest = start + watch_window - 1;
+            watch_matches++;
+            if (handed[newest] || newest < stale_below) begin
+                replays++;
+                if (replay_first < 0) replay_first = newest;
+                replay_last = newest;
+                if (handed[newest]) begin
+                    fail($sformatf("triplets %0d to %0d handed out again", start, newest));
+                end else begin
+                    fail($sformatf("triplets %0d to %0d come from before the stop (first new triplet %0d)",
+                                   start, newest, stale_below));
+                end
+            end
+            handed[newest] = 1'b1;
+        end
+    endtask
+
 endmodule
