@@ -66,7 +66,9 @@
       "tb/ring_host.sv",
       "tb/h2r_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -80,8 +82,8 @@
       "+test=reset_span",
       "+test=reset_adc",
       "+test=offset",
-      "+test=taps",
-      "+test=bist",
+      "+test=taps +then=history,gate",
+      "+test=bist +then=bist_reset",
       "+test=disable",
       "+test=tail"
     ],

@@ -56,7 +56,9 @@
       "tb/ring_host.sv",
       "tb/h2r_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -27,6 +27,25 @@ module echo_path (
     int     tap_delay [TAP_LIMIT];
     real    tap_gain [TAP_LIMIT];
 
+    // Smooth causal echo with line noise, in place of the taps: each word
+    // adds pulse_gain x (u / 2) e^(1 - u / 2) for u > 0, with u in symbols
+    // past pulse_delay from its t0
+    localparam real PULSE_REACH = 40.0;
+
+    bit     pulse_on;
+    real    pulse_delay;
+    real    pulse_gain;
+    real    noise_rms;
+    longint noise_state;
+
+    initial begin
+        pulse_on    = 1'b0;
+        pulse_delay = 0.0;
+        pulse_gain  = 0.0;
+        noise_rms   = 0.0;
+        noise_state = 1;
+    end
+
     initial begin
         real period_ns;
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -48,6 +67,7 @@ module echo_path (
 
     task automatic clear_taps();
         tap_count = 0;
+        pulse_on  = 1'b0;
     endtask
 
     task automatic add_tap(int delay, real gain);
@@ -57,6 +77,42 @@ module echo_path (
             tap_count++;
         end
     endtask
+
+    task automatic set_pulse(real delay_symbols, real gain, real rms, int seed);
+        tap_count   = 0;
+        pulse_on    = 1'b1;
+        pulse_delay = delay_symbols;
+        pulse_gain  = gain;
+        noise_rms   = rms;
+        noise_state = longint'(seed) * 2 + 1;
+    endtask
+
+    // Uniform in (0, 1) from a 64-bit xorshift, so that the noise does not
+    // depend on the simulator's seeding of $urandom
+    function automatic real uniform();
+        noise_state = noise_state ^ (noise_state << 13);
+        noise_state = noise_state ^ (noise_state >> 7);
+        noise_state = noise_state ^ (noise_state << 17);
+        return (real'(noise_state[52:1]) + 0.5) / 4503599627370496.0;
+    endfunction
+
+    function automatic real gaussian();
+        return $sqrt(-2.0 * $ln(uniform())) * $cos(2.0 * PI * uniform());
+    endfunction
+
+    function automatic int pulse_echo_at(longint time_ps);
+        real sum;
+        real u;
+        sum = (noise_rms > 0.0) ? noise_rms * gaussian() : 0.0;
+        for (int index = newest; index >= 0 && index > newest - DEPTH; index--) begin
+            u = real'(time_ps - history_ps[index % DEPTH]) / (2.0 * half_symbol_ps) - pulse_delay;
+            if (u > PULSE_REACH) break;
+            if (u > 0.0) begin
+                sum += pulse_gain * history_x[index % DEPTH] * (u / 2.0) * $exp(1.0 - u / 2.0);
+            end
+        end
+        return int'($floor(sum + 0.5));
+    endfunction
 
     function automatic real pulse(real tau);
         real denominator;
@@ -101,6 +157,9 @@ module echo_path (
         real centre;
         real sum;
         int  last;
+        if (pulse_on) begin
+            return pulse_echo_at(time_ps);
+        end
         if (newest < 0 || tap_count == 0) begin
             return 0;
         end

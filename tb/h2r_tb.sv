@@ -442,6 +442,9 @@ module h2r_tb;
 
     task automatic finish_run();
         int total;
+        bit chained;
+        chain_next(chained);
+        if (chained) return;
         total = failures + model_errors();
         checks += u_ring.check_count;
         if (checks == 0) begin
@@ -2308,6 +2311,8 @@ module h2r_tb;
         $display("FIGURE long_latency_symbols %0.2f", worst);
     endtask
 
+    `include "tests_history.sv"
+
     // ========================================================================
     // Run
     // ========================================================================
@@ -2332,11 +2337,14 @@ module h2r_tb;
             "disable":    watchdog_symbols = 800.0;
             "tail":       watchdog_symbols = 1400.0;
             "long_data":  watchdog_symbols = 30000.0;
-            default:      watchdog_symbols = 100.0;
+            default:      watchdog_symbols = chained_symbols(test_name) > 0.0
+                                           ? chained_symbols(test_name) : 100.0;
         endcase
         #1;
+        foreach (chain[i]) watchdog_symbols += chained_symbols(chain[i]);
         #(watchdog_symbols * symbol_ns);
         fail($sformatf("watchdog after %0.0f symbols", watchdog_symbols));
+        chain_stopped = 1'b1;
         finish_run();
     end
 
@@ -2345,9 +2353,11 @@ module h2r_tb;
         note($sformatf("test %s, clk_core period %0.4f ns", test_name, core_period_ns));
         case (test_name)
             "workload", "data", "idle", "one_span", "reset_chip", "reset_span", "reset_adc",
-            "offset", "taps", "bist", "disable", "tail", "long_data": ;
+            "offset", "taps", "bist", "disable", "tail", "long_data", "history", "gate",
+            "bist_reset": ;
             default: begin
                 fail("unknown or missing +test");
+                chain_stopped = 1'b1;
                 finish_run();
             end
         endcase
@@ -2367,5 +2377,8 @@ module h2r_tb;
     initial begin #2; if (test_name == "disable")    begin test_disable();    finish_run(); end end
     initial begin #2; if (test_name == "tail")       begin test_tail();       finish_run(); end end
     initial begin #2; if (test_name == "long_data")  begin test_long_data();  finish_run(); end end
+    initial begin #2; wait_due("history");    test_history();    finish_run(); end
+    initial begin #2; wait_due("gate");       test_gate();       finish_run(); end
+    initial begin #2; wait_due("bist_reset"); test_bist_reset(); finish_run(); end
 
 endmodule
