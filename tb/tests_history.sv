@@ -410,6 +410,7 @@
         real    total;
         int     largest;
         int     largest_index;
+        real    first_symbol;
 
         load_case("workload", ok);
         if (!ok) return;
@@ -432,10 +433,13 @@
 
         // The symbol 1,900 writes of both spans are done before the reads
         due_ps = training_symbol_ps(1, GATE_READ_SYMBOL) + longint'(12.0 * symbol_ns * 1000.0);
-        #(real'(due_ps - now_ps()) / 1000.0);
+        if (due_ps > now_ps()) begin
+            #(real'(due_ps - now_ps()) / 1000.0);
+        end
         wait_ring_free();
 
         for (int span = 0; span < 2; span++) begin
+            first_symbol  = real'(now_ps() - training_entry_ps[span]) / (symbol_ns * 1000.0);
             total         = 0.0;
             largest       = 0;
             largest_index = 0;
@@ -448,8 +452,8 @@
                     largest_index = k;
                 end
             end
-            note($sformatf("%s DFE taps from symbol %0d of the silent line: sum of abs(D_k) %0.0f, largest %0.0f (D_%0d)",
-                           span_name(span_target(span)), GATE_READ_SYMBOL, total,
+            note($sformatf("%s DFE taps read from local symbol %0.0f of the silent line: sum of abs(D_k) %0.0f, largest %0.0f (D_%0d)",
+                           span_name(span_target(span)), first_symbol, total,
                            real'(largest) / 256.0, largest_index));
             check(total < GATE_DFE_LIMIT,
                   $sformatf("%s DFE taps sum to %0.0f FFE output units on the silent line, not below %0.0f",
