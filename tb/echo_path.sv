@@ -28,12 +28,13 @@ module echo_path (
     real    tap_gain [TAP_LIMIT];
 
     // Smooth causal echo with line noise, in place of the taps: each word
-    // adds pulse_gain x (u / 2) e^(1 - u / 2) for u > 0, with u in symbols
-    // past pulse_delay from its t0
-    localparam real PULSE_REACH = 40.0;
+    // adds pulse_gain x (u / T) e^(1 - u / T) for u > 0, with u in symbols
+    // past pulse_delay from its t0 and T the time constant pulse_tau
+    localparam real PULSE_REACH = 20.0;
 
     bit     pulse_on;
     real    pulse_delay;
+    real    pulse_tau;
     real    pulse_gain;
     real    noise_rms;
     longint noise_state;
@@ -41,6 +42,7 @@ module echo_path (
     initial begin
         pulse_on    = 1'b0;
         pulse_delay = 0.0;
+        pulse_tau   = 1.0;
         pulse_gain  = 0.0;
         noise_rms   = 0.0;
         noise_state = 1;
@@ -78,10 +80,11 @@ module echo_path (
         end
     endtask
 
-    task automatic set_pulse(real delay_symbols, real gain, real rms, int seed);
+    task automatic set_pulse(real delay_symbols, real tau_symbols, real gain, real rms, int seed);
         tap_count   = 0;
         pulse_on    = 1'b1;
         pulse_delay = delay_symbols;
+        pulse_tau   = tau_symbols;
         pulse_gain  = gain;
         noise_rms   = rms;
         noise_state = longint'(seed) * 2 + 1;
@@ -106,9 +109,9 @@ module echo_path (
         sum = (noise_rms > 0.0) ? noise_rms * gaussian() : 0.0;
         for (int index = newest; index >= 0 && index > newest - DEPTH; index--) begin
             u = real'(time_ps - history_ps[index % DEPTH]) / (2.0 * half_symbol_ps) - pulse_delay;
-            if (u > PULSE_REACH) break;
+            if (u > PULSE_REACH * pulse_tau) break;
             if (u > 0.0) begin
-                sum += pulse_gain * history_x[index % DEPTH] * (u / 2.0) * $exp(1.0 - u / 2.0);
+                sum += pulse_gain * history_x[index % DEPTH] * (u / pulse_tau) * $exp(1.0 - u / pulse_tau);
             end
         end
         return int'($floor(sum + 0.5));

@@ -390,6 +390,7 @@
     localparam logic [31:0] GATE_SCHEDULE_MU [3]     = '{32'h0FFF, 32'h0FF6, 32'h0CAF};
     localparam logic [31:0] GATE_SCHEDULE_LOOP [3]   = '{32'h00FF, 32'h00FF, 32'h0064};
     localparam real         GATE_ECHO_DELAY          = 1.2;
+    localparam real         GATE_ECHO_TAU            = 2.0;
     localparam real         GATE_ECHO_GAIN           = 2000.0 / 2048.0;
     localparam real         GATE_NOISE_RMS           = 30.0;
     localparam int          GATE_ECHO_LOW            = 9000;
@@ -414,8 +415,8 @@
 
         load_case("workload", ok);
         if (!ok) return;
-        u_adc_a.u_echo.set_pulse(GATE_ECHO_DELAY, GATE_ECHO_GAIN, GATE_NOISE_RMS, 17);
-        u_adc_b.u_echo.set_pulse(GATE_ECHO_DELAY, GATE_ECHO_GAIN, GATE_NOISE_RMS, 29);
+        u_adc_a.u_echo.set_pulse(GATE_ECHO_DELAY, GATE_ECHO_TAU, GATE_ECHO_GAIN, GATE_NOISE_RMS, 17);
+        u_adc_b.u_echo.set_pulse(GATE_ECHO_DELAY, GATE_ECHO_TAU, GATE_ECHO_GAIN, GATE_NOISE_RMS, 29);
         schedule_count = 3;
         for (int entry = 0; entry < 3; entry++) begin
             schedule_symbol[entry] = GATE_SCHEDULE_SYMBOL[entry];
