@@ -443,8 +443,11 @@ module h2r_tb;
     task automatic finish_run();
         int total;
         bit chained;
+
+        // A test named by +then may follow
         chain_next(chained);
         if (chained) return;
+
         total = failures + model_errors();
         checks += u_ring.check_count;
         if (checks == 0) begin
