@@ -82,8 +82,8 @@
       "+test=reset_span",
       "+test=reset_adc",
       "+test=offset",
-      "+test=taps",
-      "+test=bist",
+      "+test=taps +then=history,gate",
+      "+test=bist +then=bist_reset",
       "+test=disable",
       "+test=tail",
       "+test=reenable",

@@ -443,6 +443,12 @@ module h2r_tb;
 
     task automatic finish_run();
         int total;
+        bit chained;
+
+        // A test named by +then may follow
+        chain_next(chained);
+        if (chained) return;
+
         total = failures + model_errors();
         checks += u_ring.check_count;
         if (checks == 0) begin
@@ -2405,6 +2411,7 @@ module h2r_tb;
     endtask
 
     `include "tests_payload.sv"
+    `include "tests_history.sv"
 
     // ========================================================================
     // Run
@@ -2431,11 +2438,14 @@ module h2r_tb;
             "tail":       watchdog_symbols = 1400.0;
             "long_data":  watchdog_symbols = 30000.0;
             "reenable", "return_data", "adc_hold", "adc_drop": watchdog_symbols = payload_watchdog(test_name);
-            default:      watchdog_symbols = 100.0;
+            default:      watchdog_symbols = chained_symbols(test_name) > 0.0
+                                           ? chained_symbols(test_name) : 100.0;
         endcase
         #1;
+        foreach (chain[i]) watchdog_symbols += chained_symbols(chain[i]);
         #(watchdog_symbols * symbol_ns);
         fail($sformatf("watchdog after %0.0f symbols", watchdog_symbols));
+        chain_stopped = 1'b1;
         finish_run();
     end
 
@@ -2444,10 +2454,12 @@ module h2r_tb;
         note($sformatf("test %s, clk_core period %0.4f ns", test_name, core_period_ns));
         case (test_name)
             "workload", "data", "idle", "one_span", "reset_chip", "reset_span", "reset_adc",
-            "offset", "taps", "bist", "disable", "tail", "long_data": ;
+            "offset", "taps", "bist", "disable", "tail", "long_data", "history", "gate",
+            "bist_reset": ;
             "reenable", "return_data", "adc_hold", "adc_drop": ;
             default: begin
                 fail("unknown or missing +test");
+                chain_stopped = 1'b1;
                 finish_run();
             end
         endcase
@@ -2471,5 +2483,8 @@ module h2r_tb;
     initial begin #2; if (test_name == "return_data") begin test_return_data(); finish_run(); end end
     initial begin #2; if (test_name == "adc_hold")    begin test_adc_hold();    finish_run(); end end
     initial begin #2; if (test_name == "adc_drop")    begin test_adc_drop();    finish_run(); end end
+    initial begin #2; wait_due("history");    test_history();    finish_run(); end
+    initial begin #2; wait_due("gate");       test_gate();       finish_run(); end
+    initial begin #2; wait_due("bist_reset"); test_bist_reset(); finish_run(); end
 
 endmodule
