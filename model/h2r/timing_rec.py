@@ -12,17 +12,21 @@ FREQ_RANGE = 1 << 15
 KICK_LIMIT = 1 << 20
 LOOP_DELAY = 3
 EMPTY = None
+# holdover average over about 2^8 on-time outputs
+HOLDOVER_SHIFT = 8
 
 
 class TimingRecovery:
     """freq is the output period in input periods (8.24), so a fast far end
     gives freq below 2^24. The detector output of far-end symbol m is
-    applied at on-time output m + 3."""
+    applied at on-time output m + 3. An empty entry sets freq to the
+    holdover, the average of the tracked freq."""
 
     def __init__(self, loop_kp=4, loop_ki=6):
         self.window = [0, 0, 0, 0]
         self.phase = 0
         self.freq = ONE
+        self.holdover_sum = 0
         self.half = 0
         self.loop_kp = loop_kp
         self.loop_ki = loop_ki
@@ -34,9 +38,14 @@ class TimingRecovery:
     def _loop(self):
         tau = self.queue.popleft() if self.queue else EMPTY
         if tau is EMPTY:
-            return self.freq
+            # this output still advances by the old freq, the next ones by
+            # the holdover
+            advance = self.freq
+            self.freq = ONE + self.holdover
+            return advance
         freq = self.freq + asr(tau * 16, self.loop_ki)
         self.freq = min(max(freq, ONE - FREQ_RANGE), ONE + FREQ_RANGE)
+        self.holdover_sum += self.freq - ONE - self.holdover
         kick = min(max(asr(tau * 512, self.loop_kp), -KICK_LIMIT), KICK_LIMIT)
         return self.freq + kick
 
@@ -61,6 +70,10 @@ class TimingRecovery:
         self.previous_level = level
         self.queue.append(tau if fresh else EMPTY)
         return tau
+
+    @property
+    def holdover(self):
+        return asr(self.holdover_sum, HOLDOVER_SHIFT)
 
     @property
     def timing_freq(self):

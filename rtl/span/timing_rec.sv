@@ -30,6 +30,8 @@ module timing_rec (
     localparam logic signed [26:0] KICK_LOW     = -27'sd1048576;
     localparam logic signed [26:0] KICK_HIGH    = 27'sd1048576;
     localparam logic [4:0]         LAST_STEP    = 5'd29;
+    // Holdover average over about 2^8 on-time outputs
+    localparam int                 HOLDOVER_SHIFT = 8;
 
     typedef enum logic [1:0] {
         IDLE,
@@ -322,6 +324,27 @@ module timing_rec (
     end
 
     // ------------------------------------------------------------------------
+    // Holdover frequency
+    // ------------------------------------------------------------------------
+    // While the entries are empty the NCO runs at the average of the loop's
+    // offset, not at its last value. The loop can still be settling from
+    // the entry to data mode, and a hold of a few hundred symbols at that
+    // value leaves a phase error that the loop does not pull back.
+    logic signed [16+HOLDOVER_SHIFT:0] holdover_sum;
+    logic signed [16:0]                holdover;
+
+    assign holdover = holdover_sum[16+HOLDOVER_SHIFT:HOLDOVER_SHIFT];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            holdover_sum <= '0;
+        end else if (output_step && on_time && entry_valid) begin
+            holdover_sum <= holdover_sum + (17+HOLDOVER_SHIFT)'(offset_new)
+                          - (17+HOLDOVER_SHIFT)'(holdover);
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // NCO and output
     // ------------------------------------------------------------------------
     always_ff @(posedge clk or negedge rst_n) begin
@@ -342,6 +365,8 @@ module timing_rec (
                 phase     <= phase + advance;
                 if (on_time && entry_valid) begin
                     freq_offset <= offset_new;
+                end else if (on_time) begin
+                    freq_offset <= holdover;
                 end
             end else if (state == TEST && !instant_due) begin
                 phase <= phase - 26'h100_0000;
