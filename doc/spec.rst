@@ -281,6 +281,12 @@ fast. A queue of four samples sits between ``timing_rec`` and ``ffe``, and
 a far-end symbol starts in ``ffe`` only when the previous symbol's sweeps
 and write-backs have finished.
 
+While its input is not fresh, for example through an ADC receiver reset,
+the timing loop is held and the NCO runs at the holdover frequency, the
+loop's frequency averaged over about 256 symbols. The far end's phase is
+then kept closely enough through a hold of several hundred symbols for
+the loop to take the payload up again after it.
+
 3.6 Feed-forward equalizer
 --------------------------
 

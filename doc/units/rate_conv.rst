@@ -166,12 +166,16 @@ fresh becomes 1 in slot cycle 2 of the first slot in which
 last hold has been written. The oldest of the four samples was then
 written after the start or the hold, and four new samples are in the
 interpolator. The loop does not track until then. ``echo_ctrl`` and
-``ffe`` hold their adaptation while ``rc_fresh`` is 0.
+``ffe`` hold their adaptation while ``rc_fresh`` is 0, and timing recovery
+runs at its holdover frequency (Timing Recovery Arithmetic, section
+3.5.1.4).
 
 In every slot whose ``rc_fresh`` is 0, ``rc_sample`` is 0. The words read
 in such a slot were written before the hold or the start, and the decoder
 would otherwise decode that signal a second time. The payload of the held
-time is therefore lost, and none is sent twice.
+time is therefore lost, and none is sent twice. Because W and pos run on
+at f through the hold, the samples interpolated after it lie on the time
+grid of those before it, and the payload resumes at its old latency.
 
 3.3.1.6 Idle
 ------------
@@ -189,7 +193,16 @@ the unit.
 The figures of this section were taken before the elapsed limit of
 section 3.3.1.2, the recenter while not fresh, the wait for the first
 sample after a hold and the zero output of section 3.3.1.5 were added, and
-they have not been repeated on the current RTL.
+they have not been repeated on the current RTL, except for the hold
+measurement below.
+
+On the current RTL the adc_hold run of the top-level testbench was repeated
+with a probe on span B's ``rc_sample`` and once more without the ADC
+receiver resets. After the hold of 300 symbols the converter was fresh
+again in the third slot after the first new sample, with no recenter, and
+in the 230 fresh slots up to the second hold every ``rc_sample`` was within
+4 counts of the run without a hold (160 of them equal). The lag E stayed
+between -0.017 and +0.009 samples through both holds.
 
 The unit testbench runs ``rate_conv`` with ``u_rcbuf`` (kit SRAM model) on
 Verilator 5.046 for 9,599 slots, with a sine of 12,000 counts at a sample

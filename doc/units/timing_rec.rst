@@ -31,13 +31,16 @@ saturates or wraps, because h stays within 22 bits for any 16-bit input.
 3.5.1.2 NCO
 -----------
 
-The NCO holds two registers, reset as given in the following table.
+The NCO holds the registers given in the following table, with their
+reset values.
 
 =============== ====== ==================== ===============================
 Register        Width  Format               Reset
 =============== ====== ==================== ===============================
 phase           26     unsigned, 2.24       0
 freq            32     unsigned, 8.24       0x0100_0000 (one input period)
+holdover_sum    25     signed, 2^8 times    0
+                       the offset of freq
 half            1      toggles per output   0
 =============== ====== ==================== ===============================
 
@@ -92,8 +95,24 @@ on-time output with a non-empty entry tau
 * freq = min(max(freq + asr(tau 2^4, loop_ki), 2^24 - 2^15), 2^24 + 2^15)
 * kick = min(max(asr(tau 2^9, loop_kp), -2^20), 2^20)
 * advance = freq + kick
+* holdover_sum = holdover_sum + (freq - 2^24) - asr(holdover_sum, 8),
+  with the new freq
 
-and with an empty entry the advance is freq.
+With an empty entry the advance is freq, and freq then becomes
+2^24 + asr(holdover_sum, 8), the holdover. The holdover is the average of
+the tracked freq over about 256 symbols, so the NCO runs through an input
+that is not fresh, such as an ADC receiver reset, at that average and not
+at the last value of the loop. The loop resumes from the holdover with the
+first non-empty entry.
+
+The holdover is needed because the loop can still be far from its final
+frequency when the input stops. A span that enters data mode a few
+symbols after its far end decides those data symbols as training symbols,
+and in the testbench's data case this moves freq by about 400 ppm, which
+the loop takes 200 to 300 symbols to remove. An NCO held at such a value
+for 300 symbols ends about 0.1 input period off the far end's phase, and
+the decision-directed loop then does not pull back to it. The average
+moves by only a fraction of such a step.
 
 The loop gains follow from the detector slope. A far end of cursor
 amplitude 16384 (FFE output units) gives a slope of about 2^-10 of tau per
@@ -151,7 +170,7 @@ Steps    Operation
 11 to 17 h = t1 + asr(h m, 12)
 18 to 24 h = 6b + asr(h m, 12)
 25 to 28 rnd(10923 h, 16)
-29       saturation, NCO step and ``tr_valid`` in the next cycle
+29       saturation, NCO and holdover step, ``tr_valid`` in the next cycle
 ======== ===================================================================
 
 The following table gives the cycles after ``ec_valid`` (cycle 0), from
@@ -189,7 +208,7 @@ Port            Width  Dir   Function
 =============== ====== ===== ===============================================
 ec_sample       16     in    Echo-cancelled sample
 ec_valid        1      in    Sample strobe, one per slot
-ec_fresh        1      in    Sample is fresh, loop held while 0
+ec_fresh        1      in    Sample is fresh, NCO at the holdover while 0
 loop_kp         4      in    Proportional shift
 loop_ki         4      in    Integral shift
 ted_value       16     in    Slicer input of the decided symbol
