@@ -43,6 +43,7 @@ class RateConverter:
         self.first_new = 0
         self.fresh = False
         self.started = False
+        self.recenter_due = False
         self.last_error = 0
 
     def write(self, sample, cycle):
@@ -60,27 +61,37 @@ class RateConverter:
     def lag_error(self, cycle):
         return wrap(self.write_position(cycle) - self.position - TARGET_LAG, 32)
 
+    def stalled(self, cycle):
+        return self.last_write is None or cycle - self.last_write - 1 >= ELAPSED_SAMPLE
+
     def slot(self, cycle):
         error = self.lag_error(cycle)
         self.last_error = error
         base = NOMINAL_FREQ + asr(self.integrator, 8)
 
-        # fill loop
+        # fill loop, with a recenter made on a lag taken at the elapsed
+        # limit finished in the next slot whose W has moved again
         shift = self.rc_shift
+        stalled = self.stalled(cycle)
+        finish = self.recenter_due and not stalled
+        recentered = True
         if not self.started:
             self.position = (self.position + error) & 0xFFFFFFFF
             self.first_new = self.write_address
             self.fresh = False
             self.started = True
-        elif not -WINDOW <= error < WINDOW:
+        elif not -WINDOW <= error < WINDOW or finish:
             self.position = (self.position + error) & 0xFFFFFFFF
             self.freq = base
         elif self.fresh:
+            recentered = False
             self.freq = base + rnd(error, 6 + shift)
             self.integrator += rnd(error, 6 + 2 * shift)
             self.integrator = max(-INTEGRATOR_LIMIT, min(INTEGRATOR_LIMIT, self.integrator))
         else:
+            recentered = False
             self.freq = base
+        self.recenter_due = stalled and (recentered or self.recenter_due)
 
         integer = self.position >> FRACTION_BITS
         m = (self.position >> (FRACTION_BITS - 12)) & 0xFFF

@@ -136,3 +136,35 @@ def test_sample_dropped_before_fresh_keeps_reads_behind_writes():
                 if converter.fresh:
                     integer = ((converter.position - converter.freq) & 0xFFFFFFFF) >> FRACTION_BITS
                     assert (converter.write_address - integer) % 256 >= 3
+
+
+def test_late_stream_is_recentered_in_full():
+    # A frame restart delays the stream by 0.75 samples (42 cycles) with no
+    # sample lost. A lag taken in the last cycles of that gap is short of
+    # -0.75 but outside the window, so the recenter is finished in the next
+    # slot, and f stays at its tracked value.
+    cycles_per_sample = 115.88e6 / 2.048e6
+    first = 4000
+    last_regular = (first - 1) * cycles_per_sample
+    for gap_cycle in range(60, 100, 3):
+        # latency that puts slot cycle 0 of slot 2,021 gap_cycle cycles
+        # after the last regular write
+        latency = 2021 * 112 - gap_cycle - 1 - last_regular
+        converter = RateConverter()
+        sample = 0
+        freqs, errors = [], []
+        for slot in range(2200):
+            cycle = slot * 112
+            while True:
+                late = 0.75 * cycles_per_sample if sample >= first else 0.0
+                write_cycle = int(sample * cycles_per_sample + late + latency) + 1
+                if write_cycle >= cycle:
+                    break
+                converter.write(0, write_cycle)
+                sample += 1
+            converter.slot(cycle)
+            freqs.append(converter.freq)
+            errors.append(converter.last_error / float(1 << FRACTION_BITS))
+        assert -0.76 < min(errors[2015:2025]) < -0.05
+        assert np.abs(np.array(freqs[2023:]) / NOMINAL_FREQ - 1.0).max() < 2e-4
+        assert np.abs(errors[2030:]).max() < 0.05

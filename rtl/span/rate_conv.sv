@@ -147,6 +147,7 @@ module rate_conv (
     logic               integral_shifting;
     logic [31:0]        loop_a;
     logic [31:0]        loop_b;
+    logic               lag_stalled;
     logic               lag_cycle;
     logic               recenter_cycle;
     logic               hold_cycle;
@@ -167,7 +168,8 @@ module rate_conv (
 
     always_ff @(posedge clk) begin
         if (slot_cycle == 7'd0) begin
-            lag_error <= $signed(loop_sum);
+            lag_error   <= $signed(loop_sum);
+            lag_stalled <= (elapsed_position == ELAPSED_SAMPLE);
         end else if (integral_shifting) begin
             lag_error <= lag_error >>> 1;
         end
@@ -187,12 +189,15 @@ module rate_conv (
     logic signed [31:0]  base_freq;
     logic [31:0]         freq_next;
     logic                unused_round;
+    logic                recenter_due;
+    logic                recenter_finish;
 
-    assign decide       = active && (slot_cycle == 7'd1);
-    assign in_window    = (lag_error >= -WINDOW) && (lag_error < WINDOW);
-    assign loop_run     = started && fresh && !adc_hold && in_window;
-    assign recenter     = !started || (!adc_hold && !in_window);
-    assign base_freq    = $signed(NOMINAL_FREQ) + 32'(offset >>> 8);
+    assign decide          = active && (slot_cycle == 7'd1);
+    assign in_window       = (lag_error >= -WINDOW) && (lag_error < WINDOW);
+    assign recenter_finish = recenter_due && !lag_stalled;
+    assign loop_run        = started && fresh && !adc_hold && in_window && !recenter_finish;
+    assign recenter        = !started || (!adc_hold && (!in_window || recenter_finish));
+    assign base_freq       = $signed(NOMINAL_FREQ) + 32'(offset >>> 8);
 
     // The proportional term is only used inside the window, where E fits in
     // 24 bits. rnd(E, 6 + s) is formed as ((E >>> (5 + s)) + 1) >>> 1, with
@@ -205,6 +210,20 @@ module rate_conv (
             freq <= NOMINAL_FREQ;
         end else if (decide) begin
             freq <= freq_next;
+        end
+    end
+
+    // A lag measured while elapsed stands at its limit lacks the time by
+    // which the stream is late, so a recenter on it moves pos too little.
+    // The next slot whose W has moved again recenters once more for the
+    // rest, which would otherwise lie inside the window and pull f.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            recenter_due <= 1'b0;
+        end else if (!active || adc_hold) begin
+            recenter_due <= 1'b0;
+        end else if (decide) begin
+            recenter_due <= lag_stalled && (recenter || recenter_due);
         end
     end
 
