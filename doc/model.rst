@@ -111,8 +111,9 @@ toggle, then the synchronizer and the boundary register). Other values of
 L move the far-end signal on the local symbol grid (section 6.3). The
 sample is written into ``u_rcbuf`` one cycle later. The fill loop measures
 the write position in slot cycle 0, with the elapsed-cycle term counted
-from that write and limited to 56 cycles. A slot that is not fresh gives
-0.
+from that write and limited to 56 cycles. A recenter made on a lag taken
+at that limit is finished in the next slot whose write position has
+moved. A slot that is not fresh gives 0.
 
 Within each slot the model runs the rate converter, the echo sweep and
 timing recovery in that order. Every on-time output of timing recovery
@@ -137,7 +138,8 @@ The following updates are delayed, as in the RTL.
   and decisions of that symbol. In training there is no update when
   symbol m - 1 failed the gate of section 2.3.
 * The timing detector output of far-end symbol m is applied at on-time
-  output m + 3.
+  output m + 3. An output without a fresh detector output sets the NCO
+  frequency to the holdover, the average of the tracked frequency.
 
 Data-mode adaptation runs on data symbols s with s mod N = 0, counted from
 the change to data mode. The Viterbi decoder decodes only in data mode and

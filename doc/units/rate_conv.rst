@@ -30,6 +30,9 @@ D               27     loop integrator in units of 2^-32 sample per slot,
 first_new       8      address of the first sample after the last start or
                        hold
 fresh           1      r contains only new samples
+stalled         1      elapsed was at its limit of 56 when E was formed
+due             1      a recenter on a stalled E is still to be finished,
+                       0 after reset, in idle and while held
 =============== ====== ========================================================
 
 The Farrow values are a, b, c, d (16 bits), a term register of 20 bits,
@@ -76,7 +79,8 @@ the steps of each slot in which ``mode`` is not 0.
 ========== ===================================================================
 Slot cycle Step
 ========== ===================================================================
-0          lag error E = W - pos - 3.5 (0x03800000), signed 32-bit
+0          lag error E = W - pos - 3.5 (0x03800000), signed 32-bit, and
+           stalled
 1          start or recenter of pos, loop decision, new f
 2          i = pos[31:24], m = pos[23:12], freshness check
 2 to 36    E shifted right 5 + 2 s places for the D update
@@ -107,13 +111,16 @@ following, in this order of priority.
    cycle, not the resume address.
 2. Hold. While ``adc_hold`` is high, f = F0 + asr(D, 8), with F0 the
    nominal 33,209,274, and D is unchanged.
-3. Recenter. If E is outside -0.5 <= E < 0.5 (-2^23 to 2^23 - 1),
-   pos = pos + E and f = F0 + asr(D, 8), D unchanged. This step is taken
-   whether or not the output is fresh.
+3. Recenter. If E is outside -0.5 <= E < 0.5 (-2^23 to 2^23 - 1), or if
+   due is 1 and stalled is 0, pos = pos + E and f = F0 + asr(D, 8), D
+   unchanged. This step is taken whether or not the output is fresh.
 4. Track. If fresh and E is inside that window,
    f = F0 + asr(D, 8) + rnd(E, 6 + s) and D = D + rnd(E, 6 + 2 s), with D
    then limited to +-2^25.
 5. Otherwise (not fresh, E inside the window), f = F0 + asr(D, 8).
+
+After the decision, due becomes 1 when stalled is 1 and the slot has
+recentered or due was already 1, and 0 otherwise.
 
 f takes its new value at the end of slot cycle 1. The D update of the
 track step uses the E and s of slot cycle 1 and is made in slot cycle 40,
@@ -131,10 +138,20 @@ After the decision of a slot that lies outside a hold and outside the
 wait for the first sample after it, pos is at most W - 3, either inside
 the window or after a recenter. Because W then stays below w + 1 (section
 3.3.1.2), the newest sample read at i + 2 is at or below w - 1, so a read
-never reaches a word that is not yet written in this pass. When an ADC sample goes missing, for example through a frame on
-the second, third or fourth nibble, W stops at w + 0.99 until the next
-write. The lag then falls by about one sample, and a recenter moves pos
-back by that amount, so the lost sample costs only itself.
+never reaches a word that is not yet written in this pass. When an ADC
+sample goes missing, for example through a frame on the second, third or
+fourth nibble, W stops at w + 0.99 until the next write. The lag then
+falls by about one sample, and a recenter moves pos back by that amount,
+so the lost sample costs only itself.
+
+An E that is formed while W stands at w + 0.99 lacks the part of the delay
+that has not yet passed. A frame restart that delays the stream by 0.75
+samples, for example, can be measured as -0.57 in the last cycles of the
+gap. The recenter on such an E keeps the reads behind w but leaves the
+rest of the delay (-0.19 samples), which lies inside the window. The track
+step would then pull f by about 1,500 ppm and take more than a hundred
+slots to return, so the next slot with W moving again recenters once more,
+by the rest of the delay, instead of tracking.
 
 3.3.1.5 ADC receiver reset
 --------------------------
@@ -191,10 +208,10 @@ the unit.
 --------------------
 
 The figures of this section were taken before the elapsed limit of
-section 3.3.1.2, the recenter while not fresh, the wait for the first
-sample after a hold and the zero output of section 3.3.1.5 were added, and
-they have not been repeated on the current RTL, except for the hold
-measurement below.
+section 3.3.1.2, the recenter while not fresh and its second step after a
+stalled E, the wait for the first sample after a hold and the zero output
+of section 3.3.1.5 were added, and they have not been repeated on the
+current RTL, except for the measurements below.
 
 On the current RTL the adc_hold run of the top-level testbench was repeated
 with a probe on span B's ``rc_sample`` and once more without the ADC
@@ -203,6 +220,14 @@ again in the third slot after the first new sample, with no recenter, and
 in the 230 fresh slots up to the second hold every ``rc_sample`` was within
 4 counts of the run without a hold (160 of them equal). The lag E stayed
 between -0.017 and +0.009 samples through both holds.
+
+In the workload run of the same testbench, span B's frame restarts gave E
+of -0.567 samples in the last slot of the gap, then a recenter by the rest
+of -0.19 samples in the next slot. RC_FREQ read 20 symbols later is within
+the testbench's 0.02% of nominal in both spans. With a single recenter it
+read 33,179,615 in span A and 33,184,192 in span B (-893 and -755 ppm from
+the nominal word). The probe traces of both spans in this run replay
+through the model's rate converter with no difference in any slot.
 
 The unit testbench runs ``rate_conv`` with ``u_rcbuf`` (kit SRAM model) on
 Verilator 5.046 for 9,599 slots, with a sine of 12,000 counts at a sample
