@@ -31,7 +31,7 @@ LONG_REPLAY  = $(LONG_PYTHON) $(LONG_ROOT)/model/replay_probe.py --receiver
 long-data-build:
 	mkdir -p $(LONG_BUILD)
 	cd $(LONG_ROOT) && verilator --binary --timing -O1 -j 2 --x-initial unique --x-assign unique \
-	  --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --top-module h2r_tb \
+	  --timescale 1ns/1ps -Itb -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --top-module h2r_tb \
 	  --Mdir $(LONG_BUILD)/obj -o h2r_long \
 	  tb/kit_models.sv $(LONG_SRAMS) $(LONG_SOURCES) tb/span_probe.sv \
 	  > $(LONG_BUILD)/build.log 2>&1 || { tail -40 $(LONG_BUILD)/build.log; exit 1; }
