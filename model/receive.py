@@ -16,7 +16,8 @@ import numpy as np  # noqa: E402
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from h2r.elastic_store import ElasticStore  # noqa: E402
-from h2r.far_end import ADC_RATE_HZ, LOCAL_BAUD, DacEcho, SparseEcho  # noqa: E402
+from h2r.far_end import (ADC_RATE_HZ, LOCAL_BAUD, DacEcho, PulseEcho,  # noqa: E402
+                         SparseEcho)
 from h2r.span import (ADC_LATENCY_CYCLES, CYCLES_PER_ADC_SAMPLE,  # noqa: E402
                       CYCLES_PER_SYMBOL, Span, SpanSettings)
 from h2r.tx_encoder import (MODE_DATA, MODE_TRAINING, Prbs15,  # noqa: E402
@@ -184,9 +185,15 @@ def main():
     parser.add_argument("--cases", default="tests/cases")
     parser.add_argument("--case", default="data")
     parser.add_argument("--span", default="a", choices=["a", "b"])
-    parser.add_argument("--echo", choices=["case", "none", "sparse"], default="case",
+    parser.add_argument("--echo", choices=["case", "none", "sparse", "pulse"], default="case",
                         help="echo added to the ADC samples: the case's DAC echo path, none, "
-                             "or the stepped echo of the earlier testbench")
+                             "the stepped echo of the earlier testbench, or the pulse of --pulse")
+    parser.add_argument("--pulse", nargs=2, type=float, default=(2000.0, 2.0),
+                        metavar=("AMPLITUDE", "TAU"),
+                        help="pulse echo peak in counts per full-scale symbol and time constant "
+                             "in symbols (2000 2)")
+    parser.add_argument("--noise", type=float, default=0.0,
+                        help="white noise added to the ADC samples, in counts rms")
     parser.add_argument("--schedule", default=None,
                         help="MU and LOOP writes as symbol:mu:loop,... in hex, instead of the case's")
     parser.add_argument("--sign-from-previous-sweep", action="store_true",
@@ -199,6 +206,8 @@ def main():
                         help="core cycles from ADC sample time to adc_valid (40)")
     parser.add_argument("--no-training-gate", action="store_true",
                         help="adapt FFE and DFE on every training symbol, without the gate")
+    parser.add_argument("--no-ffe-gate", action="store_true",
+                        help="the training gate tests the slicer input only, not the FFE output")
     parser.add_argument("--settle", type=int, default=2000,
                         help="data symbols skipped before counting errors")
     arguments = parser.parse_args()
@@ -215,9 +224,15 @@ def main():
     if arguments.echo == "case":
         echo = case_echo(info)
     else:
-        echo = {"none": None, "sparse": SparseEcho()}[arguments.echo]
+        echo = {"none": None, "sparse": SparseEcho(),
+                "pulse": PulseEcho(*arguments.pulse)}[arguments.echo]
+    if arguments.noise > 0.0:
+        generator = np.random.default_rng(int(info["seed"], 16))
+        adc = np.clip(np.floor(np.asarray(adc) + generator.normal(0.0, arguments.noise, len(adc)) + 0.5),
+                      -32768, 32767).astype(np.int64)
     settings = SpanSettings(adc_latency=arguments.adc_latency,
-                            training_gate=not arguments.no_training_gate)
+                            training_gate=not arguments.no_training_gate,
+                            ffe_gate=not arguments.no_ffe_gate)
     span, transmit, switch, far_start = run_case(
         info, adc, arguments.span, schedule, echo, settings,
         hold_echo_data=arguments.hold_echo_data,
@@ -241,7 +256,7 @@ def main():
                               np.sum(rejected & ~silent), np.sum(training & ~silent)))
     print("case %s span %s, echo %s, ADC latency %d, training gate %s, schedule %s" % (
         arguments.case, arguments.span, arguments.echo, arguments.adc_latency,
-        "off" if arguments.no_training_gate else "on",
+        "off" if arguments.no_training_gate else "slicer only" if arguments.no_ffe_gate else "on",
         " ".join("%d:%04x:%04x" % entry for entry in schedule) or "none"))
 
     # residual echo while the far end is silent

@@ -18,11 +18,12 @@ class DfeSlicer:
     symbol m is sliced. decisions[96] is d[m-97], which the delayed update
     of tap 96 uses."""
 
-    def __init__(self, mu_dfe=12, training_gate=True):
+    def __init__(self, mu_dfe=12, training_gate=True, ffe_gate=True):
         self.taps = np.zeros(TAPS, dtype=np.int64)
         self.decisions = np.ones(TAPS + 1, dtype=np.int64)
         self.mu_dfe = mu_dfe
         self.training_gate = training_gate
+        self.ffe_gate = ffe_gate
         self.previous_error = None
         self.plausible = True
 
@@ -36,10 +37,12 @@ class DfeSlicer:
         error = value - TRAINING_LEVEL * decision
 
         # A symbol off the 2-PAM levels leaves the next FFE and DFE sweeps
-        # without an update, as if no error were held. Residual echo on a
-        # silent line otherwise trains the DFE into a self-sustained sequence.
-        self.plausible = (not self.training_gate
-                          or PLAUSIBLE_LOW <= abs(value) <= PLAUSIBLE_HIGH)
+        # without an update, as if no error were held. The FFE output must
+        # reach half a level as well, so that the DFE's own feedback cannot
+        # hold u near a level on a silent line.
+        on_level = PLAUSIBLE_LOW <= abs(value) <= PLAUSIBLE_HIGH
+        ffe_level = abs(q) >= PLAUSIBLE_LOW or not self.ffe_gate
+        self.plausible = not self.training_gate or (on_level and ffe_level)
         self.previous_error = error if self.plausible else None
         self.decisions[1:] = self.decisions[:-1]
         self.decisions[0] = decision

@@ -183,6 +183,39 @@ class DacEcho:
         return int(np.floor(self.value(index * self.cycles_per_sample, transmit) + 0.5))
 
 
+class PulseEcho:
+    """Echo of the DAC words through the pulse (u / tau) e^(1 - u / tau), u in
+    symbols after the delay. amplitude is the pulse peak in ADC counts for a
+    symbol of full-scale x (2048), shared equally by its two words."""
+
+    def __init__(self, amplitude, time_constant, delay=1.2, reach=64):
+        self.gain = amplitude / 2.0 / 2048.0
+        self.time_constant = time_constant
+        self.delay = delay
+        self.reach = reach
+        self.cycles_per_sample = CORE_CLOCK_HZ / ADC_RATE_HZ
+
+    def value(self, time, transmit):
+        last = int(np.floor((time - DAC_FIRST_NIBBLE) / CYCLES_PER_HALF_SYMBOL))
+        if last < 0:
+            return 0.0
+        words = np.arange(max(0, last - self.reach), last + 1)
+        # word m carries x of symbol m // 2, which is transmit[m // 2 - 1]
+        symbols = words // 2
+        sent = (symbols >= 1) & (symbols <= len(transmit))
+        if not sent.any():
+            return 0.0
+        samples = np.asarray(transmit, dtype=np.float64)[np.where(sent, symbols - 1, 0)]
+        start = words * CYCLES_PER_HALF_SYMBOL + DAC_FIRST_NIBBLE
+        u = (time - start) / (2 * CYCLES_PER_HALF_SYMBOL) - self.delay
+        ratio = np.maximum(u, 0.0) / self.time_constant
+        pulse = ratio * np.exp(1.0 - ratio)
+        return float(self.gain * np.dot(np.where(sent, samples, 0.0), pulse))
+
+    def __call__(self, index, transmit):
+        return int(np.floor(self.value(index * self.cycles_per_sample, transmit) + 0.5))
+
+
 class SparseEcho:
     """Echo as a few delayed copies of the DAC word (16 x), each given as
     (gain per DAC word unit, delay in ns from the start of the word)."""

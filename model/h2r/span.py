@@ -27,7 +27,7 @@ DECISION_DELAY = 69
 class SpanSettings:
     def __init__(self, mu_echo=8, mu_ffe=10, mu_dfe=12, adapt_period=8,
                  loop_kp=4, loop_ki=6, rc_shift=0, adc_latency=ADC_LATENCY_CYCLES,
-                 training_gate=True):
+                 training_gate=True, ffe_gate=True):
         self.mu_echo = mu_echo
         self.mu_ffe = mu_ffe
         self.mu_dfe = mu_dfe
@@ -37,6 +37,7 @@ class SpanSettings:
         self.rc_shift = rc_shift
         self.adc_latency = adc_latency
         self.training_gate = training_gate
+        self.ffe_gate = ffe_gate
 
 
 class Span:
@@ -51,7 +52,7 @@ class Span:
         self.echo = EchoCanceller(s.mu_echo)
         self.timing = TimingRecovery(s.loop_kp, s.loop_ki)
         self.ffe = Ffe(s.mu_ffe)
-        self.dfe = DfeSlicer(s.mu_dfe, s.training_gate)
+        self.dfe = DfeSlicer(s.mu_dfe, s.training_gate, s.ffe_gate)
         self.viterbi = Viterbi()
         self.descrambler = Descrambler()
         self.transmitter = Transmitter(precoder_taps)

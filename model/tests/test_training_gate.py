@@ -8,8 +8,11 @@ import numpy as np
 import pytest
 
 import receive
-from h2r.span import SpanSettings
-from h2r.tx_encoder import MODE_DATA
+from activation import CHANNELS, NOISE_RMS, QUIET_SYMBOLS, Activation
+from generate_vectors import SCHEDULE
+from h2r.far_end import Channel, PulseEcho
+from h2r.span import Span, SpanSettings
+from h2r.tx_encoder import MODE_DATA, MODE_TRAINING
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CASE = os.path.join(REPOSITORY, "tests", "cases", "data")
@@ -17,6 +20,10 @@ DATA_SYMBOLS = 1500
 
 # ADC latencies at which span B of the data case failed without the gate
 FAILING_LATENCIES = (33, 54)
+
+# Pulse echo of an activation that failed with the slicer-only gate
+PULSE_AMPLITUDE = 1500.0
+PULSE_TIME_CONSTANT = 2.0
 
 
 def receive_span_b(adc_latency, training_gate):
@@ -50,3 +57,48 @@ def test_ungated_training_doubles_the_data_error(adc_latency):
     triplet_errors, data_rms = receive_span_b(adc_latency, False)
     assert data_rms > 900.0
     assert triplet_errors > 100
+
+
+# ------------------------------------------------------------------------------
+# Silent line with a smooth echo
+# ------------------------------------------------------------------------------
+def silent_dfe_sum(ffe_gate):
+    adc = Channel(0.0, noise_rms=NOISE_RMS).adc_samples(np.zeros(QUIET_SYMBOLS + 20))
+    writes = {symbol: (mu, loop) for symbol, mu, loop in SCHEDULE}
+
+    def host(n, span):
+        if n == 0:
+            span.set_mode(MODE_TRAINING)
+        if n in writes:
+            receive.apply_registers(span, *writes[n])
+
+    span = Span(SpanSettings(ffe_gate=ffe_gate))
+    span.run(adc, 1900, host, echo_path=PulseEcho(PULSE_AMPLITUDE, PULSE_TIME_CONSTANT))
+    return np.abs(span.dfe.taps).sum() / 256.0
+
+
+def test_dfe_stays_off_the_self_sustained_state():
+    assert silent_dfe_sum(True) < 8192.0
+
+
+def test_slicer_only_gate_locks_the_dfe_on_the_silent_line():
+    assert abs(silent_dfe_sum(False) - 16384.0) < 256.0
+
+
+# ------------------------------------------------------------------------------
+# Activation with the trained DFE copied to the far-end precoder
+# ------------------------------------------------------------------------------
+def activation_result(ffe_gate):
+    return Activation(PULSE_AMPLITUDE, PULSE_TIME_CONSTANT, 1, CHANNELS["heavy"], ffe_gate).run()
+
+
+def test_activation_with_a_smooth_echo_carries_the_payload():
+    result = activation_result(True)
+    assert result.triplet_errors == 0
+    assert result.first_tap > 0.08
+
+
+def test_slicer_only_gate_fails_the_activation():
+    result = activation_result(False)
+    assert result.triplet_errors > 300
+    assert result.first_tap < 0.0
