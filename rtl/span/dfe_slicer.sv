@@ -257,12 +257,17 @@ module dfe_slicer (
 
     assign error_next = 17'(slicer_input) - 17'(level);
 
-    // Training symbol off the 2-PAM levels
+    // Training gate
+    // The FFE output must reach half a level as well, so that the DFE's own
+    // feedback cannot hold u near a level on a silent line.
+    logic on_level;
+    logic ffe_level;
     logic plausible_next;
 
-    assign plausible_next = !training
-                         || ((slicer_input >= 16'sd8192) && (slicer_input <= 16'sd24576))
+    assign on_level       = ((slicer_input >= 16'sd8192) && (slicer_input <= 16'sd24576))
                          || ((slicer_input <= -16'sd8192) && (slicer_input >= -16'sd24576));
+    assign ffe_level      = ($signed(q_value) >= 20'sd8192) || ($signed(q_value) <= -20'sd8192);
+    assign plausible_next = !training || (on_level && ffe_level);
 
     always_ff @(posedge clk) begin
         if (state == SLICE) begin
