@@ -132,15 +132,15 @@ S7    The span holds 4,811 flops and places   minor    ECHO_LANES stays 2, the s
       and the 2.5 mm die do not hold it.               specification), and the outline is
                                                        set at RTL freeze.
 S8    In training the FFE and DFE adapted     serious  A training symbol whose slicer input    test=reset_adc; the model
-      while the far end was silent, and the            lies outside 8,192 to 24,576 in         test of the training gate
-      2-PAM slicer decided on residual echo            magnitude gives no FFE or DFE update,   at ADC latencies of 33 and
-      with errors near 16,384. The DFE drove           and timing recovery still takes it. A   54 cycles
-      itself into a self-sustained +-16,384            far end whose level at the slicer is
-      sequence, and at some ADC latencies the          more than 50% off nominal never trains.
-      receiver ran at twice the model's
-      slicer error in data mode. Span B of
-      test=reset_adc failed from triplet 382,
-      and the model at 33 and 54 cycles made
+      while the far end was silent, and the            lies outside 8,192 to 24,576 in         tests of the training gate
+      2-PAM slicer decided on residual echo            magnitude, or whose FFE output lies     at ADC latencies of 33 and
+      with errors near 16,384. The DFE drove           below 8,192 in magnitude, gives no FFE  54 cycles and with the
+      itself into a self-sustained +-16,384            or DFE update, and timing recovery      pulse echo
+      sequence, and at some ADC latencies the          still takes it. The test on the FFE
+      receiver ran at twice the model's                output keeps the DFE feedback from
+      slicer error in data mode. Span B of             holding the slicer input near a level.
+      test=reset_adc failed from triplet 382,          A far end whose level at the slicer is
+      and the model at 33 and 54 cycles made           more than 50% off nominal never trains.
       thousands of triplet errors.
 ===== ======================================= ======== ======================================= ==========================
 

@@ -240,7 +240,13 @@ decision on residual echo passes the plausibility rule. In the netlist
 simulation of the window they wrote back on 53.7% (span A) and 54.4% (span
 B) of the symbols. The full-load window is therefore below the
 specification's full load. In the ``data`` run both spans adapt every tap
-on every symbol from about symbol 2,100 until data mode.
+on every symbol from about symbol 2,100 until data mode. The ``workload``
+rows were counted with a training gate that tested the slicer input only.
+The gate now also requires the FFE output to reach half a level (Design
+Specification, section 3.7). With the echo of the data case this changed
+the silent-period updates of the model by fewer than 1% (H2R Span
+Reference Model Datasheet, section 2.3), so the rows still give the
+workload window of the current RTL to that accuracy.
 
 ``power_ratio.py`` was run on runs 33 and 35 with the full-load window
 moved into the ``data`` run, from 2,200 to 2,900 local symbols after the

@@ -294,13 +294,19 @@ decision is d[m] = sgn(u) and the error is u - 16384 d[m]. The trained taps,
 copied to the far end's precoder taps, remove the post-cursor ISI there.
 
 The FFE and DFE take no update from the error of a training symbol unless
-8,192 <= abs(u) <= 24,576, that is, unless u lies within 8,192 of a 2-PAM
+8,192 <= abs(u) <= 24,576 and abs(q) >= 8,192, that is, unless u lies
+within 8,192 of a 2-PAM level and the FFE output alone reaches half a
 level. Timing recovery still takes that symbol. While the far end is
-silent, the slicer decides on residual echo with errors near 16,384, and
-without this rule the DFE trains itself into a self-sustained +-16,384
-sequence whose off-cursor FFE and DFE taps double the slicer error in data
-mode. A far-end signal that reaches the slicer more than 50% above or below
-the nominal 16,384 therefore never trains the FFE and DFE.
+silent, the slicer decides on residual echo with errors near 16,384. Each
+update on such a symbol moves the DFE toward a self-sustained +-16,384
+sequence, in which its own feedback holds u near a level whatever the line
+carries, and from which far-end training may not recover. The test on u
+keeps out the decisions near 0, and the test on q keeps out the symbols
+that only the DFE feedback has moved near a level. The DFE therefore
+adapts on the silent line only while the residual echo at the FFE output
+is large, before the echo canceller has converged. A far-end signal that
+reaches the slicer more than 50% above or below the nominal 16,384 never
+trains the FFE and DFE.
 
 In data mode the DFE is stopped and the slicer folds q into the 32-level
 period by wrap_16(q). The folded value goes to the Viterbi decoder, and the

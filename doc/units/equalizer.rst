@@ -94,17 +94,18 @@ have the format of the far end's precoder taps (D_k / 2^22 per transmit
 sample), so they are copied to the far end's P_k unchanged.
 
 The error of a training symbol is held for the next sweep only when
-8,192 <= abs(u) <= 24,576, the range of section 3.7 of the specification.
-``plausible_next`` decodes that range from the registered slicer input and
-is 1 in data mode. In the DECIDE state ``dfe_slicer`` registers it into its
-own ``error_held`` and into ``slicer_plausible``, so both change in the
-slicer output cycle (cycle 136 in training) together with ``slicer_error``
-and ``slicer_done``. ``ffe`` loads its ``error_held`` from
-``slicer_plausible`` on ``slicer_done``, one cycle later. The next symbol
-starts at least three cycles after the slicer output, and ``ffe`` samples
-its flag at the pop that starts the symbol and ``dfe_slicer`` at
-``sweep_start``. The decision, the history and ``ted_value`` are not
-gated, so timing recovery takes every symbol.
+8,192 <= abs(u) <= 24,576 and abs(q) >= 8,192, the rule of section 3.7 of
+the specification. ``plausible_next`` decodes the range of u from the
+registered slicer input and the bound on q from ``q_value``, the FFE output
+registered at ``q_valid``, and is 1 in data mode. In the DECIDE state
+``dfe_slicer`` registers it into its own ``error_held`` and into
+``slicer_plausible``, so both change in the slicer output cycle (cycle 136
+in training) together with ``slicer_error`` and ``slicer_done``. ``ffe``
+loads its ``error_held`` from ``slicer_plausible`` on ``slicer_done``, one
+cycle later. The next symbol starts at least three cycles after the slicer
+output, and ``ffe`` samples its flag at the pop that starts the symbol and
+``dfe_slicer`` at ``sweep_start``. The decision, the history and
+``ted_value`` are not gated, so timing recovery takes every symbol.
 
 3.6.1.5 Data-mode slicer
 ------------------------
@@ -290,9 +291,10 @@ mode in run idle, so the runs do not cover the unit clocks stopping, nor
 scan or the cell netlist.
 
 These runs were made before the training gate of section 3.6.1.4 and were
-not repeated with it. The gate is covered by test=reset_adc of the
-top-level testbench, which failed on span B without it, and by the
-training gate test of the H2R Span Reference Model Datasheet, section 5.
+not repeated with it. The test on u is covered by test=reset_adc of the
+top-level testbench, which failed on span B without it, and both tests by
+the training gate tests of the H2R Span Reference Model Datasheet, section
+5.
 
 3.6.1.10 Departures from the specification
 ------------------------------------------
