@@ -34,7 +34,7 @@ Module               Contents
                      encoder, PAM16 mapper, precoder, span transmitter
 ``span.py``          One span's receiver and transmitter on ADC samples
 ``far_end.py``       Far-end transmitter, raised-cosine line, ADC sampling
-                     and the DAC echo path of section 3.3
+                     and the DAC echo paths of section 3.3
 ==================== ==========================================================
 
 2. Operation
@@ -52,7 +52,7 @@ Command                                                   Result
 ``python3 model/generate_vectors.py --out tests/cases``   Every case of section
                                                           4, in about 6 s
 ``python3 -m pytest -q model/tests``                      The tests of section
-                                                          5, in about 12 s
+                                                          5, in about 28 s
 ``python3 model/receive.py --case data --span a``         The model receiver on
                                                           a committed case with
                                                           its echo and host
@@ -63,6 +63,9 @@ Command                                                   Result
                                                           replayed through the
                                                           model units, in about
                                                           3 s
+``python3 model/activation.py``                           The activation sweep
+                                                          of section 6.4, in
+                                                          about 6 minutes
 ========================================================= ======================
 
 ``generate_vectors.py --case NAME`` rebuilds one case. The following table
@@ -73,8 +76,12 @@ Option                         Meaning
 ============================== ===============================================
 ``--echo PATH``                Echo added to the ADC samples: ``case`` (the
                                DAC echo path of the case, the default),
-                               ``none`` or ``sparse`` (the stepped echo of
-                               section 3.3)
+                               ``none``, ``sparse`` (the stepped echo of
+                               section 3.3) or ``pulse``
+``--pulse A TAU``              Peak A and time constant TAU of the pulse
+                               echo of section 3.3 (2000 and 2)
+``--noise RMS``                White noise added to the ADC samples, in
+                               counts rms (0)
 ``--schedule LIST``            MU and LOOP writes as ``symbol:mu:loop`` in
                                hex, in place of the case's schedule
 ``--sign-from-previous-sweep`` The last-tap sign register is loaded after
@@ -88,6 +95,8 @@ Option                         Meaning
                                ``adc_valid`` (40, section 2.2)
 ``--no-training-gate``         The FFE and DFE adapt on every training
                                symbol, without the gate of section 2.3
+``--no-ffe-gate``              The gate tests the slicer input u only,
+                               not the FFE output q
 ``--settle S``                 Data symbols left out of the second error
                                count (2000)
 ============================== ===============================================
@@ -185,30 +194,60 @@ with the reset values of the other steps, and MODE is written to data as
 in section 2.1.
 
 The model therefore applies the training gate of section 3.7 of the
-specification, as the RTL does. A training symbol with a slicer input u
-outside 8,192 <= abs(u) <= 24,576 leaves no error for the next FFE and DFE
-sweeps, as after reset, and timing recovery still takes it. The settings
-option ``training_gate=False`` and the option ``--no-training-gate`` of
-``receive.py`` switch the gate off. The following table gives the DFE
-taps at the end of the silent period of the data case, in FFE output
-units, and the silent symbols that the gate rejected. Each row is one run
-of ``python3 model/receive.py --case data`` with the span, ADC latency and
-gate given.
+specification, as the RTL does. A training symbol whose slicer input u
+lies outside 8,192 <= abs(u) <= 24,576, or whose FFE output q lies within
+-8,192 < q < 8,192, leaves no error for the next FFE and DFE sweeps, as
+after reset, and timing recovery still takes it. With the test on u alone,
+a few hundred updates on the residual echo can move u near a level, and
+the DFE feedback then holds it there and locks the same sequence. The
+test on q leaves the feedback out. The settings options
+``training_gate=False`` and ``ffe_gate=False`` and the options
+``--no-training-gate`` and ``--no-ffe-gate`` of ``receive.py`` switch off
+the whole gate or its test on q. The following table gives the DFE taps
+at the end of the silent period of the data case, in FFE output units, the
+silent symbols that the gate rejected and the triplet errors counted as in
+section 6.1. Each row is one run of ``python3 model/receive.py --case
+data`` with the span, ADC latency and gate given, where gate off is
+``--no-training-gate``, gate u is ``--no-ffe-gate`` and gate u, q is the
+default. The pulse echo rows add ``--echo pulse --noise 30``.
 
-==== ======= ===== =============== ============ ======================
-Span Latency Gate  Sum of abs(D_k) Largest D_k  Symbols without update
-==== ======= ===== =============== ============ ======================
-A    40      off   18,731          552 (D_11)   0 of 1,999
-A    40      on    3,325           162 (D_1)    1,575 of 1,999
-B    54      off   26,363          1,943 (D_7)  0 of 2,000
-B    54      on    2,767           218 (D_1)    1,517 of 2,000
-==== ======= ===== =============== ============ ======================
+==== ======= ===== ====== =============== ============ ============ ==========
+Span Latency Echo  Gate   Sum of abs(D_k) Largest D_k  Symbols      Triplet
+                                                       without      errors
+                                                       update
+==== ======= ===== ====== =============== ============ ============ ==========
+A    40      case  off    18,731          552 (D_11)   0 of 1,999   0 of 10,963
+A    40      case  u      3,325           162 (D_1)    1,575 of     0 of 10,963
+                                                       1,999
+A    40      case  u, q   3,195           149 (D_1)    1,579 of     0 of 10,963
+                                                       1,999
+B    54      case  off    26,363          1,943 (D_7)  0 of 2,000   9,351 of
+                                                                    10,968
+B    54      case  u      2,767           218 (D_1)    1,517 of     0 of 10,961
+                                                       2,000
+B    54      case  u, q   2,791           206 (D_1)    1,516 of     0 of 10,961
+                                                       2,000
+A    40      pulse u      7,693           262 (D_1)    1,702 of     0 of 10,963
+                                                       1,999
+A    40      pulse u, q   2,994           138 (D_1)    1,755 of     0 of 10,963
+                                                       1,999
+B    54      pulse u      7,345           237 (D_1)    1,710 of     0 of 10,961
+                                                       2,000
+B    54      pulse u, q   3,396           150 (D_1)    1,748 of     0 of 10,961
+                                                       2,000
+==== ======= ===== ====== =============== ============ ============ ==========
 
 Without the gate the FFE and DFE enter far-end training with these
 off-cursor taps, and at some ADC latencies the receiver keeps twice the
-slicer error in data mode and fails (section 6.3). A far-end signal that
-reaches the slicer more than 50% above or below the nominal 16,384 never
-passes the gate, so the FFE and DFE never train on it.
+slicer error in data mode and fails (section 6.3). With the case echo the
+test on q changes little. The pulse echo is smoother. With the test on u
+alone its DFE ends the silent period above twice the sum of the case echo
+in these runs, and reaches the self-sustained sequence in the runs of
+sections 5 and 6.4. With both tests the DFE adapts on the silent line only
+while the residual echo at the FFE output is large, early in the silent
+period, and keeps those taps to its end. A far-end signal that reaches the
+slicer more than 50% above or below the nominal 16,384 never passes the
+gate, so the FFE and DFE never train on it.
 
 The schedule leaves about 100 symbols between the last write and the
 first far-end training symbol, so the entry to training can lag the first
@@ -319,6 +358,13 @@ on where the step falls between two ADC samples, and that position drifts
 with the ratio of the ADC and core clocks, so no fixed set of taps matches
 it. With a silent far end more than 500 counts rms remain, against less
 than 120 for a smooth path of the same size (``test_span.py``).
+
+``receive.py --echo pulse`` and ``activation.py`` add a smooth echo of the
+DAC words through the pulse (u / tau) e^(1 - u / tau), where u is the time
+in symbols from t0_m less a delay of 1.2 symbols. Its peak A is given in
+ADC counts for a symbol of full-scale x (2048), and each of the two words
+of a symbol carries half of it. With A = 2000 and tau = 2 the training peak
+is about 5,400 counts.
 
 4. Test Cases
 =============
@@ -444,7 +490,15 @@ test_training_gate.py      Span B of the data case, cut after 1,500 data
                            symbols, at ADC latencies of 33 and 54 cycles: no
                            triplet error and a data error below 600 rms with
                            the training gate, and above 900 rms with more
-                           than 100 triplet errors without it
+                           than 100 triplet errors without it. A silent line
+                           with the pulse echo (A = 1500, tau = 2, 30 counts
+                           rms of noise) up to symbol 1,900: a sum of
+                           abs(D_k) below 8,192 with the gate, and within 256
+                           of 16,384 with the test on u alone. The heavy
+                           activation of section 6.4 with seed 1 and the
+                           same echo: no triplet error and D_1 above 0.08
+                           with the gate, and more than 300 triplet errors
+                           with D_1 below 0 with the test on u alone
 test_vectors.py            The tail case rebuilds byte for byte, and every
                            committed file follows the format of section 4.2
 ========================== ====================================================
@@ -475,13 +529,13 @@ Case        Span Residual  Training   Far end      Slicer      Triplet
                  (counts)  errors     rate found   errors      errors
 =========== ==== ========= ========== ============ =========== =============
 workload    A    70.9      0 of 988   +55.7 ppm
-workload    B    70.8      0 of 986   -43.5 ppm
+workload    B    70.8      0 of 986   -43.4 ppm
 data        A    78.3      0 of 1000  +50.9 ppm    1 of 10987  0 of 10963
 data        B    78.2      0 of 1000  -49.7 ppm    2 of 10985  0 of 10961
 long        A    78.2      0 of 1000  -49.8 ppm    1 of 15985  0 of 15961
-long        B    78.2      0 of 1000  +52.2 ppm    1 of 15987  0 of 15963
-offset      A    65.7      0 of 1000  +998.9 ppm   2 of 10999  0 of 10989
-offset      B    65.9      0 of 1000  -999.4 ppm   3 of 10985  0 of 10961
+long        B    78.2      0 of 1000  +52.1 ppm    1 of 15987  0 of 15963
+offset      A    65.7      0 of 1000  +998.5 ppm   2 of 10999  0 of 10989
+offset      B    65.9      0 of 1000  -999.6 ppm   2 of 10985  0 of 10961
 tail        A    13.9      0 of 985   +1.9 ppm
 tail        B    13.9      0 of 985   +1.6 ppm
 =========== ==== ========= ========== ============ =========== =============
@@ -489,9 +543,8 @@ tail        B    13.9      0 of 985   +1.6 ppm
 Every data triplet after the first 24 is decoded in both spans of both
 data cases, and no counted training decision is wrong. In the offset case
 the store of span A (far end at +1000 ppm) slipped once by overflow at
-local symbol 11,435 and that of span B once by underflow at local symbol
-10,490, with
-the other span reading from the change to data mode at the local rate.
+local symbol 11,433 and that of span B once by underflow at local symbol
+10,490, with the other span reading from the change to data mode at the local rate.
 
 With ``mode_data_delay`` at 2 instead of 4 (a run on the offset case,
 span B, with the earlier vectors of 1,000 training symbols) one training
@@ -546,8 +599,8 @@ and with ``--no-training-gate``. The data error rms is taken over all data symbo
 ==== ==== ============================== ==============================
 Gate Span Triplet errors                 Data error rms
 ==== ==== ============================== ==============================
-on   A    0 in every run                 370 to 457
-on   B    0 in every run                 388 to 465
+on   A    0 in every run                 371 to 458
+on   B    0 in every run                 388 to 464
 off  A    0 in every run                 394 to 622
 off  B    8,851 of 10,957 at 33 cycles,  1,051 at 33 cycles, 1,097 at
           9,351 of 10,968 at 54 cycles,  54 cycles, 398 to 563 in the
@@ -558,6 +611,42 @@ In the two failing runs the slicer error is about twice that of the other
 runs from the first data symbols on, and the triplet errors start at data
 triplet 846 (33 cycles) and 162 (54 cycles). ``test_training_gate.py``
 repeats these two timings on the first 1,500 data symbols.
+
+6.4 Activation with a pulse echo
+--------------------------------
+
+``activation.py`` runs one span through the host procedure of section 2.3
+with the pulse echo of section 3.3 and 30 counts rms of noise. The far end
+is silent for 2,000 symbols, trains for 1,000 and sends 1,200 data
+symbols, on the ISI of the data case (channel data) or on a stronger
+post-cursor ISI of 1, 0.5, 0.3 and 0.15 at T/2 spacing (channel heavy).
+Every activation is run twice. The first run trains, and the second
+starts from the same samples with the trained DFE taps as the far end's
+precoder taps, as the host copies them at activation. Run seed s takes the
+far-end seeds of case seed 0x2C3D + 97 s, a cursor phase of 0.37 + 0.29 s
+ADC samples, +50 ppm for odd s and -50 ppm for even s, and the ADC latency
+40, 33, 54, 47 or 61 for s mod 5 from 0 to 4.
+
+The following table gives the 36 activations of ``python3
+model/activation.py`` (A of 1,500, 2,500 and 3,500, tau of 1.5 and 2,
+seeds 1 to 3) and the same 36 with ``--no-ffe-gate``. An activation
+fails when a data triplet after the first 24 is wrong.
+
+======= ====== ================= ================= =============
+Channel Gate   Sum of abs(D_k)   D_1 after         Failed
+               at the end of     training          activations
+               the silent period
+======= ====== ================= ================= =============
+data    u, q   3,206 to 6,587    0.015 to 0.026    0 of 18
+data    u      5,440 to 39,925   -0.032 to 0.022   0 of 18
+heavy   u, q   3,206 to 6,587    0.096 to 0.117    0 of 18
+heavy   u      5,440 to 39,925   -0.033 to 0.113   5 of 18
+======= ====== ================= ================= =============
+
+With the test on u alone the DFE ended the silent period at 16,260 or
+more for 11 of the 18 echoes. On the heavy channel five of those
+activations failed, four of them with D_1 between -0.033 and -0.025. With
+both tests every activation carried the payload.
 
 7. Choices and Open Points
 ==========================
