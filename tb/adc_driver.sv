@@ -139,6 +139,44 @@ module adc_driver #(
         start_pending = 1'b1;
     end
 
+    // Chained test: the driver returns to its start state while rst_n is
+    // low and the clocks are held, and the vector starts again with the
+    // first frame after the release
+    bit restart_pending;
+
+    initial restart_pending = 1'b0;
+
+    always @(posedge rst_n) begin
+        if (restart_pending) begin
+            restart_pending = 1'b0;
+            first_index     = 0;
+            start_pending   = 1'b1;
+        end
+    end
+
+    task automatic restart();
+        adc_data        = 4'h0;
+        adc_frame       = 1'b0;
+        start_pending   = 1'b0;
+        running         = 1'b0;
+        exhausted       = 1'b0;
+        first_index     = 0;
+        far_index       = 0;
+        current_index   = -1;
+        start_ps        = 0;
+        conv_count      = 0;
+        sample          = '0;
+        echo_peak       = 0;
+        dc_offset       = 0;
+        frame_restarts  = 0;
+        drops_sent      = 0;
+        cut_from        = 0;
+        conv_period_ns  = CONV_PERIOD_NS;
+        drop_index.delete();
+        drop_nibble.delete();
+        restart_pending = 1'b1;
+    endtask
+
     function automatic real sample_time_ps(real index);
         return real'(start_ps) + (index - real'(first_index)) * 8.0 * conv_period_ns * 1000.0;
     endfunction

@@ -188,6 +188,28 @@ module dac_monitor #(
         precoding           = 1'b1;
     endtask
 
+    // Chained test: controls, counters and message limits as at time 0,
+    // while rst_n is low
+    task automatic restart();
+        expect_zero      = 1'b0;
+        zero_from_ps     = 0;
+        suspended        = 1'b0;
+        cut_allowed      = 1'b0;
+        cuts             = 0;
+        precoding        = 1'b0;
+        training_checked = 0;
+        data_checked     = 0;
+        line_history     = '0;
+        payload_triplet  = '0;
+        payload_clear    = 1'b0;
+        trellis_state    = '0;
+        training_index   = 0;
+        orientation      = -1;
+        foreach (precoder_tap[i]) precoder_tap[i] = 0;
+        foreach (messages[i]) messages[i] = 0;
+        foreach (kind_count[i]) kind_count[i] = 0;
+    endtask
+
     // Transmit sequence checks
     int          previous_kind;
     logic [3:0]  trellis_state;

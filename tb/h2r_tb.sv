@@ -181,7 +181,12 @@ module h2r_tb;
     end
 
     // Each clock toggles at absolute times so that rounding to the time
-    // precision does not build up.
+    // precision does not build up. A chained test holds all three clocks
+    // low and restarts them from a new time base, so that its clocks keep
+    // the phases of a run of its own.
+    real clock_base_ns = 0.0;
+    bit  clocks_held   = 1'b0;
+
     initial begin : core_clock
         real period;
         real edge_ns;
@@ -193,9 +198,15 @@ module h2r_tb;
         edge_ns  = CORE_FIRST_NS;
         while (!tester_clock) begin
             now_ns = $realtime;
-            #(edge_ns - now_ns);
-            if (!tester_clock) clk_core = ~clk_core;
-            edge_ns  = edge_ns + period / 2.0;
+            #(clock_base_ns + edge_ns - now_ns);
+            if (clocks_held) begin
+                clk_core = 1'b0;
+                wait (!clocks_held);
+                edge_ns = CORE_FIRST_NS;
+            end else if (!tester_clock) begin
+                clk_core = ~clk_core;
+                edge_ns  = edge_ns + period / 2.0;
+            end
         end
     end
 
@@ -206,9 +217,15 @@ module h2r_tb;
         edge_ns  = CONV_FIRST_NS;
         while (!tester_clock) begin
             now_ns = $realtime;
-            #(edge_ns - now_ns);
-            if (!tester_clock) clk_conv = ~clk_conv;
-            edge_ns  = edge_ns + conv_period_ns / 2.0;
+            #(clock_base_ns + edge_ns - now_ns);
+            if (clocks_held) begin
+                clk_conv = 1'b0;
+                wait (!clocks_held);
+                edge_ns = CONV_FIRST_NS;
+            end else if (!tester_clock) begin
+                clk_conv = ~clk_conv;
+                edge_ns  = edge_ns + conv_period_ns / 2.0;
+            end
         end
     end
 
@@ -219,9 +236,15 @@ module h2r_tb;
         edge_ns  = RING_FIRST_NS;
         while (!tester_clock) begin
             now_ns = $realtime;
-            #(edge_ns - now_ns);
-            if (!tester_clock) clk_ring = ~clk_ring;
-            edge_ns  = edge_ns + RING_PERIOD_NS / 2.0;
+            #(clock_base_ns + edge_ns - now_ns);
+            if (clocks_held) begin
+                clk_ring = 1'b0;
+                wait (!clocks_held);
+                edge_ns = RING_FIRST_NS;
+            end else if (!tester_clock) begin
+                clk_ring = ~clk_ring;
+                edge_ns  = edge_ns + RING_PERIOD_NS / 2.0;
+            end
         end
     end
 
@@ -2437,7 +2460,6 @@ module h2r_tb;
             "disable":    watchdog_symbols = 800.0;
             "tail":       watchdog_symbols = 1400.0;
             "long_data":  watchdog_symbols = 30000.0;
-            "reenable", "return_data", "adc_hold", "adc_drop": watchdog_symbols = payload_watchdog(test_name);
             default:      watchdog_symbols = chained_symbols(test_name) > 0.0
                                            ? chained_symbols(test_name) : 100.0;
         endcase
@@ -2455,8 +2477,7 @@ module h2r_tb;
         case (test_name)
             "workload", "data", "idle", "one_span", "reset_chip", "reset_span", "reset_adc",
             "offset", "taps", "bist", "disable", "tail", "long_data", "history", "gate",
-            "bist_reset": ;
-            "reenable", "return_data", "adc_hold", "adc_drop": ;
+            "bist_reset", "reenable", "return_data", "adc_hold", "adc_drop": ;
             default: begin
                 fail("unknown or missing +test");
                 chain_stopped = 1'b1;
@@ -2479,12 +2500,12 @@ module h2r_tb;
     initial begin #2; if (test_name == "disable")    begin test_disable();    finish_run(); end end
     initial begin #2; if (test_name == "tail")       begin test_tail();       finish_run(); end end
     initial begin #2; if (test_name == "long_data")  begin test_long_data();  finish_run(); end end
-    initial begin #2; if (test_name == "reenable")    begin test_reenable();    finish_run(); end end
-    initial begin #2; if (test_name == "return_data") begin test_return_data(); finish_run(); end end
-    initial begin #2; if (test_name == "adc_hold")    begin test_adc_hold();    finish_run(); end end
-    initial begin #2; if (test_name == "adc_drop")    begin test_adc_drop();    finish_run(); end end
-    initial begin #2; wait_due("history");    test_history();    finish_run(); end
-    initial begin #2; wait_due("gate");       test_gate();       finish_run(); end
-    initial begin #2; wait_due("bist_reset"); test_bist_reset(); finish_run(); end
+    initial begin #2; wait_due("history");     test_history();     finish_run(); end
+    initial begin #2; wait_due("gate");        test_gate();        finish_run(); end
+    initial begin #2; wait_due("bist_reset");  test_bist_reset();  finish_run(); end
+    initial begin #2; wait_due("reenable");    test_reenable();    finish_run(); end
+    initial begin #2; wait_due("return_data"); test_return_data(); finish_run(); end
+    initial begin #2; wait_due("adc_hold");    test_adc_hold();    finish_run(); end
+    initial begin #2; wait_due("adc_drop");    test_adc_drop();    finish_run(); end
 
 endmodule

@@ -388,6 +388,33 @@ module payload_checker #(
         stale_below = first_new;
     endtask
 
+    // Chained test: state, timing, results and the replay watch as at
+    // time 0
+    task automatic restart();
+        state             = STATE_OFF;
+        allow_slips       = 1'b0;
+        tolerate_until_ps = 0;
+        fill_from_ps      = 0;
+        messages          = 0;
+        first_data_ps     = 0.0;
+        far_symbol_ps     = 1.0;
+        local_symbol_ps   = 1.0;
+        symbol_index      = 0;
+        index             = 0;
+        last_good_index   = 0;
+        last_good_symbol  = 0;
+        gap_clean         = 1'b0;
+        clear_results();
+        watching          = 1'b0;
+        watch_window      = 10;
+        stale_below       = 0;
+        watch_count       = 0;
+        replays           = 0;
+        replay_first      = -1;
+        replay_last       = -1;
+        watch_matches     = 0;
+    endtask
+
     always @(symbol_count) begin
         if (watching) watch_symbol();
     end

@@ -6,10 +6,12 @@
     // Chained tests
     // ========================================================================
 
-    // +then=NAME[,NAME] runs tests of this file after the run's own test in
-    // the same simulation, each from a new rst_n, so that the bench keeps
-    // to its number of runs. A host test must leave no process of its own
-    // running, such as a pending host schedule.
+    // +then=NAME[,NAME] runs further tests after the run's own test in the
+    // same simulation, so that the bench keeps to its number of runs. Each
+    // starts as a run does: rst_n low, the clocks restarted from time 0 of
+    // a new base, and the bench models back in their start state. A test
+    // that is followed must leave no process of its own running, such as a
+    // pending host schedule, and must not switch to the tester clock.
     string chain [$];
     int    chain_done;
     bit    chain_stopped;
@@ -35,10 +37,14 @@
 
     function automatic real chained_symbols(string name);
         case (name)
-            "history":    return 3500.0;
-            "gate":       return 3200.0;
-            "bist_reset": return 1200.0;
-            default:      return -1.0;
+            "history":     return 3500.0;
+            "gate":        return 3200.0;
+            "bist_reset":  return 1200.0;
+            "reenable":    return 4500.0;
+            "return_data": return 4500.0;
+            "adc_hold":    return 5000.0;
+            "adc_drop":    return 3000.0;
+            default:       return -1.0;
         endcase
     endfunction
 
@@ -58,12 +64,56 @@
     task automatic chain_next(output bit started_next);
         started_next = 1'b0;
         if (!chain_stopped && chain_done < chain.size()) begin
+            if (tester_clock) begin
+                fail($sformatf("test %s ends on the tester clock, so %s cannot follow it",
+                               test_name, chain[chain_done]));
+                return;
+            end
             test_name = chain[chain_done];
             chain_done++;
-            note($sformatf("chained test %s", test_name));
+            chain_restart();
+            note($sformatf("chained test %s, clocks from a time base at %0.0f ns", test_name,
+                           clock_base_ns));
             started_next = 1'b1;
             -> chain_step;
         end
+    endtask
+
+    // rst_n falls while the clocks run, as the first one does after time 0
+    // in a run. The clocks then stop low within one ring period, the bench
+    // returns to its start state, and the clocks start again from a new
+    // base. The test process starts 2 ns after the base, as in a run.
+    task automatic chain_restart();
+        real now_ns;
+        rst_n   = 1'b0;
+        started = 1'b0;
+        $assertoff(0, dut);
+        clocks_held = 1'b1;
+        #(RING_PERIOD_NS + 1.0);
+
+        // Bench models and test state
+        u_adc_a.restart();
+        u_adc_b.restart();
+        u_dac_a.restart();
+        u_dac_b.restart();
+        u_payload_a.restart();
+        u_payload_b.restart();
+        conv_period_ns    = CONV_PERIOD_NS;
+        history_watch     = 1'b0;
+        pattern_watch     = 1'b0;
+        pattern_good      = '{0, 0};
+        pattern_bad       = '{0, 0};
+        irq_allowed       = 1'b0;
+        irq_quiet_from_ps = 0;
+        irq_rise_ps       = 0;
+        training_entry_ps = '{0, 0};
+
+        // New time base on a whole nanosecond
+        now_ns        = $realtime;
+        clock_base_ns = $ceil(now_ns) + 1.0;
+        #(clock_base_ns - now_ns);
+        clocks_held = 1'b0;
+        #2;
     endtask
 
     // Returns when the named test is due, and never otherwise
@@ -78,14 +128,6 @@
             forever @(chain_step);
         end
         while (chain_done != position + 1) @(chain_step);
-    endtask
-
-    // A chained test starts with rst_n low, as the run does
-    task automatic chain_reset();
-        if (started) begin
-            rst_n = 1'b0;
-            #(3.0 * RING_PERIOD_NS + 13.0);
-        end
     endtask
 
     // ========================================================================
@@ -315,7 +357,6 @@
         u_adc_a.dc_offset = ECHO_PROBE_LINE;
         u_adc_b.dc_offset = ECHO_PROBE_LINE;
         u_dac_a.suspend();
-        chain_reset();
         release_reset(1'b1);
         history_start();
         silence_far_ends();
@@ -369,12 +410,6 @@
         check(data > 32'd20, $sformatf("span B made %0d echo-cancelled samples in training", data));
         check(u_dac_b.training_checked > 10, "span B training sequence not seen after BIST");
         check(history_bad == 0, $sformatf("%0d span A samples off the precoded lattice", history_bad));
-
-        // Bench state back for a chained test
-        history_watch     = 1'b0;
-        u_dac_a.suspended = 1'b0;
-        u_adc_a.dc_offset = 0;
-        u_adc_b.dc_offset = 0;
     endtask
 
     // ========================================================================
@@ -425,7 +460,6 @@
         end
         u_adc_a.echo_peak = 0;
         u_adc_b.echo_peak = 0;
-        chain_reset();
         release_reset(1'b1);
         silence_far_ends();
         enable_spans(2'b11);
@@ -513,7 +547,6 @@
 
         load_case("workload", ok);
         if (!ok) return;
-        chain_reset();
         release_reset(1'b1);
         enable_spans(2'b11);
 

@@ -43,30 +43,25 @@
     // starts symbol cycle 34
     localparam int          FIRST_WORD_CYCLE    = 34;
 
-    function automatic real payload_watchdog(string name);
-        case (name)
-            "reenable":    return 4500.0;
-            "return_data": return 4500.0;
-            "adc_hold":    return 5000.0;
-            "adc_drop":    return 3000.0;
-            default:       return 100.0;
-        endcase
-    endfunction
-
     // ========================================================================
     // Symbol grid
     // ========================================================================
 
+    // Clock edges from the time base of the run or of the chained test
     function automatic longint core_edge_after(longint at_ps);
+        real    first_ps;
         longint index;
-        index = longint'($floor((real'(at_ps) - CORE_FIRST_NS * 1000.0) / (core_period_ns * 1000.0))) + 1;
-        return longint'(CORE_FIRST_NS * 1000.0 + real'(index) * core_period_ns * 1000.0);
+        first_ps = (clock_base_ns + CORE_FIRST_NS) * 1000.0;
+        index = longint'($floor((real'(at_ps) - first_ps) / (core_period_ns * 1000.0))) + 1;
+        return longint'(first_ps + real'(index) * core_period_ns * 1000.0);
     endfunction
 
     function automatic longint ring_edge_after(longint at_ps);
+        real    first_ps;
         longint index;
-        index = longint'($floor((real'(at_ps) - RING_FIRST_NS * 1000.0) / (RING_PERIOD_NS * 1000.0))) + 1;
-        return longint'(RING_FIRST_NS * 1000.0 + real'(index) * RING_PERIOD_NS * 1000.0);
+        first_ps = (clock_base_ns + RING_FIRST_NS) * 1000.0;
+        index = longint'($floor((real'(at_ps) - first_ps) / (RING_PERIOD_NS * 1000.0))) + 1;
+        return longint'(first_ps + real'(index) * RING_PERIOD_NS * 1000.0);
     endfunction
 
     // Symbol cycle that the clk_core edge at at_ps starts, from DAC A's last
