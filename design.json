@@ -74,22 +74,18 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=offset",
       "+test=workload",
       "+test=data",
-      "+test=idle",
-      "+test=one_span",
+      "+test=idle +then=return_data",
+      "+test=one_span +then=adc_hold",
       "+test=reset_chip",
       "+test=reset_span",
-      "+test=reset_adc",
-      "+test=offset",
+      "+test=reset_adc +then=adc_drop",
       "+test=taps +then=history,gate",
       "+test=bist +then=bist_reset",
-      "+test=disable",
-      "+test=tail",
-      "+test=reenable",
-      "+test=return_data",
-      "+test=adc_hold",
-      "+test=adc_drop"
+      "+test=disable +then=reenable",
+      "+test=tail"
     ],
     "timescale": "1ns/1ps"
   },
