@@ -9,6 +9,7 @@ FLOP = re.compile(r"^sg13g2_s?df")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
 MAX_VOTE_FANOUT = 32
 ROUNDS = 24
+DRIVER_WEIGHT = 0.5
 
 
 def seed(inst, units, macro_channel, default):
@@ -39,6 +40,7 @@ def label_cells(block, units, macro_channel, default):
     weighted vote of their neighbours, clock gates by their registers."""
     labels = {}
     neighbours = defaultdict(list)
+    inputs = defaultdict(list)
     clock_sinks = defaultdict(list)
     for inst in block.getInsts():
         label = seed(inst, units, macro_channel, default)
@@ -53,18 +55,27 @@ def label_cells(block, units, macro_channel, default):
                                                           if other.getName() != iterm.getInst().getName()]
         if net.getSigType() == "CLOCK" or len(insts) > MAX_VOTE_FANOUT or len(insts) < 2:
             continue
-        weight = 1.0 / (len(insts) - 1)
-        names = [inst.getName() for inst in insts]
-        for name in names:
-            for other in names:
-                if other != name:
-                    neighbours[name].append((other, weight))
-
+        drivers = [iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        loads = [iterm.getInst().getName() for iterm in net.getITerms() if iterm.isInputSignal()]
+        # A gate goes where its loads are: the loads of each output share one
+        # vote, and the drivers of all its inputs share half a vote. A mux
+        # whose select and one data input come from another unit then stays
+        # with the registers that it feeds.
+        for driver in drivers:
+            for load in loads:
+                if load != driver:
+                    neighbours[driver].append((load, 1.0 / len(loads)))
+                    inputs[load].append(driver)
+    for name, drivers in inputs.items():
+        for driver in drivers:
+            neighbours[name].append((driver, DRIVER_WEIGHT / len(drivers)))
     gates = [inst.getName() for inst in block.getInsts()
              if inst.getName() not in labels and not CLOCK_GATE.match(inst.getMaster().getName())]
-    for _ in range(ROUNDS):
+    # Each gate takes its label at once and keeps it on a tie. Labels
+    # updated all together after a round let a chain of gates swap labels
+    # with its neighbours from round to round.
+    for rounds in range(ROUNDS):
         changed = 0
-        update = {}
         for name in gates:
             votes = Counter()
             for other, weight in neighbours[name]:
@@ -72,12 +83,13 @@ def label_cells(block, units, macro_channel, default):
                     votes[labels[other]] += weight
             if votes:
                 best = max(sorted(votes), key=lambda channel: votes[channel])
-                if labels.get(name) != best:
-                    update[name] = best
+                current = labels.get(name)
+                if current != best and (current is None or votes[best] > votes[current] + 1e-9):
+                    labels[name] = best
                     changed += 1
-        labels.update(update)
         if changed == 0:
             break
+    print(f"channels: {changed} gates changed channel in the last of {rounds + 1} rounds")
 
     for name in gates:
         labels.setdefault(name, default)
