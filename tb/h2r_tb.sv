@@ -27,6 +27,13 @@ module h2r_tb;
     localparam int  TAIL_SYMBOLS     = 1000;
     localparam real RESTART_SYMBOLS  = 20.0;
 
+    // Latency bounds in symbols. The FFE cursor delay, the decision depth
+    // and the centered store alone hold a triplet for 28.3 symbols (Design
+    // Specification, section 3.13), so a shorter latency means that a stage
+    // was skipped.
+    localparam real LATENCY_LEAST    = 28.0;
+    localparam real LATENCY_MOST     = 40.0;
+
     // Tail taps against the echo gain
     localparam real TAIL_SUM_LOW     = 0.8;
     localparam real TAIL_SUM_HIGH    = 1.2;
@@ -1221,7 +1228,10 @@ module h2r_tb;
                        u_payload_a.latency_first, u_payload_b.latency_first));
         worst = (u_payload_a.latency_first > u_payload_b.latency_first)
               ? u_payload_a.latency_first : u_payload_b.latency_first;
-        check(worst <= 40.0, $sformatf("latency %0.2f symbols above 40", worst));
+        check(worst <= LATENCY_MOST, $sformatf("latency %0.2f symbols above %0.0f", worst, LATENCY_MOST));
+        check(u_payload_a.latency_min >= LATENCY_LEAST && u_payload_b.latency_min >= LATENCY_LEAST,
+              $sformatf("latency A to B %0.2f, B to A %0.2f symbols, below the %0.0f of the fixed stages",
+                        u_payload_a.latency_min, u_payload_b.latency_min, LATENCY_LEAST));
         $display("FIGURE latency_symbols %0.2f", worst);
     endtask
 
@@ -1790,7 +1800,7 @@ module h2r_tb;
         check(u_payload_a.good > 150, "payload a not resumed after span B's soft reset");
         note($sformatf("latency A to B %0.2f symbols before and %0.2f after span B's soft reset",
                        latency_before, u_payload_a.latency_first));
-        check(u_payload_a.latency_first <= 40.0
+        check(u_payload_a.latency_first <= LATENCY_MOST
               && u_payload_a.latency_first - latency_before < 1.5
               && latency_before - u_payload_a.latency_first < 1.5,
               "latency after a span soft reset differs from before");
@@ -2427,7 +2437,7 @@ module h2r_tb;
               "latency moved by two symbols or more");
         worst = (u_payload_a.latency_max > u_payload_b.latency_max)
               ? u_payload_a.latency_max : u_payload_b.latency_max;
-        check(worst <= 40.0, $sformatf("latency %0.2f symbols above 40", worst));
+        check(worst <= LATENCY_MOST, $sformatf("latency %0.2f symbols above %0.0f", worst, LATENCY_MOST));
         $display("FIGURE long_triplets_a %0d", u_payload_a.good);
         $display("FIGURE long_triplets_b %0d", u_payload_b.good);
         $display("FIGURE long_latency_symbols %0.2f", worst);
