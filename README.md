@@ -149,7 +149,7 @@ every symbol (H2R Top-Level Testbench, section 2.10).
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | run 49 |
 | Testbench time | 40 s | missed: 102 s (the chip's twelve runs, seven of them with chained tests), 50 s (the span's seven) | `signoff run --only lock,design,bench`, the current testbench |
 | Coverage, lines / branches (chip; span) | 90% / 90% | pass (97.9% / 97.9%); pass | runs 49; 48 |
-| Mutants, all / control (chip draw) | 85% / 70% | 86.7% / 90% | run 49 |
+| Mutants, all / control (chip draw) | 85% / 70% | 90% / 90% | `signoff run --only mutants` (two jobs), the current testbench |
 | Mutants, all / control (span draw) | 85% / 70% | 86.7% / 75% | run 48 |
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0, rounded to 0.1 (112.045 in both spans, the rate of the case's ADC samples) | `test=workload`, local symbols 2,277 to 2,907 in the far ends' training |
 | Decision interval, full load | <= 224.5 cycles | 224.1 (224.005 span A, 224.091 span B) | `test=workload`, local symbols 2,277 to 2,907 in the far ends' training |
