@@ -93,6 +93,8 @@ module echo_ctrl #(
     logic       retract_issue;
     logic       hist_write_issue;
 
+    logic       idle_read_done;
+
     assign idle_read_issue  = !active && !history_hold && symbol_cycle == 8'd207;
     assign idle_write_issue = !active && !history_hold && symbol_cycle == 8'd216;
     assign hist_write_issue = (tx_sample_valid && active) || idle_write_issue;
@@ -101,6 +103,19 @@ module echo_ctrl #(
     // the mode of the next symbol was not known yet. The first idle symbol
     // writes that word again with x = 0 in its cycle 1.
     assign retract_issue = active_last && !active;
+
+    // A hold that ends between the idle read and its write leaves lane_x[0]
+    // stale. The hold comes from the clear or from BIST, which both leave
+    // the history at 0, so that symbol writes 0 for x[n-95].
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_read_done <= 1'b0;
+        end else if (idle_read_issue) begin
+            idle_read_done <= 1'b1;
+        end else if (symbol_cycle == 8'd216 || active) begin
+            idle_read_done <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -122,7 +137,8 @@ module echo_ctrl #(
     // read, at this point.
     always_ff @(posedge clk) begin
         if (hist_write_issue) begin
-            hist_b_wdata <= {8'd0, active ? tx_sample : 12'sd0, lane_x[0]};
+            hist_b_wdata <= {8'd0, active ? tx_sample : 12'sd0,
+                             active || idle_read_done ? lane_x[0] : 12'sd0};
         end else if (retract_issue) begin
             hist_b_wdata[23:12] <= 12'd0;
         end
