@@ -123,7 +123,10 @@ No idle write is made while ``history_hold`` is 1, which ``span_ctrl``
 gives during the SRAM initialization, while BIST mode is accepted and
 while a run is in progress. A BIST run leaves every word of ``u_hist`` at 0
 (section 3.11.1.3), so the history reads as zeros after a run, whichever
-way the taps are restored. While the span's clock is stopped at the top
+way the taps are restored. When the hold ends between the idle read in
+symbol cycle 207 and the write in cycle 216, the read was not made, and
+the write takes 0 for x[n-95], which is the value that the clear or BIST
+left. While the span's clock is stopped at the top
 (the span disabled and idle) no symbol is counted, so after a re-enable
 the samples sent before the disable are younger in the history than on
 the line by the time that the clock was stopped.
