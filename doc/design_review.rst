@@ -563,25 +563,26 @@ reports), run 52 (``3_place.odb``,
 sign-off at the same stages. The scripts are in the ``scripts`` folder
 beside this file.
 
-The following table gives how each finding was answered. Run 52 is the
-span of record for the square die and is being built by ``make signoff``,
-the top on its final views.
+The following table gives how each finding was answered. Runs 52 and 53
+built the square die with release 1.0's RTL, run 53 from a clean clone.
 
 ===== ===================================================== ============================================
 No.   Change made                                           Cover
 ===== ===================================================== ============================================
-S1    The channel boxes run across the strip to the core's  Run 52 global route: no overflow, repair
-      east edge (commit 3360857).                           -0.344 ns; run 52 detailed route (open)
-S2    None before the ECO, whose rounds closed release      Run 52 ECO and sign-off setup (open)
-      1.0's span from -0.573 ns at global route.
+S1    The channel boxes run across the strip to the core's  Runs 52 and 53 global route: no overflow,
+      east edge (commit 3360857).                           repair -0.344 ns; detailed route with no
+                                                            violation in 108 and 67 minutes
+S2    None before the ECO, whose rounds closed release      Runs 52 and 53: ECO +0.227 ns, span
+      1.0's span from -0.573 ns at global route.            sign-off setup +0.231 ns
 S3    Section 7.1 of the specification states the placed    Specification, section 7.1
       densities, the growth that release 1.0 reached and
       the margin that the column keeps at that growth.
 S4    The table of section 7.2 gives 18.90 um for both.     Specification, section 7.2
-S5    None. ``make signoff`` builds the top's clock tree    Run 52 top and own-flat-timing (open)
-      on the span's final views.
-S6    None in run 52. No cell is placed in the row, and     Run 52 detailed route and DRC (open)
-      the detailed route shows whether its via stacks
+S5    None. ``make signoff`` builds the top's clock tree    Run 53 top: hold into the spans +0.115 ns
+      on the span's final views.                            after the clock stage; own-flat-timing
+                                                            (open)
+S6    None in run 52. No cell is placed in the row, and     Runs 52 and 53: detailed route with no
+      the detailed route shows whether its via stacks       violation, span DRC pass
       hinder the clock pin's wiring.
 O3    Superseded. Section 7.2 of the specification now      Specification, section 7.2
       derives the square outline and explains why the

@@ -129,6 +129,13 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 52  span, ECO (RCX)         +0.23    0.00      +0.05     0        0       not read
 52  span, final (sign-off)  +0.23    0.00      +0.01     0        0       730,349
 52  top, ECO (RCX)          +0.43    0.00      not read  0        0       not read
+53  span, global route      -0.34    -6.10     +0.10     0        not run not read
+53  span, routed (RCX)      -0.95    -3.00     -0.05     0        0       not read
+53  span, ECO (RCX)         +0.23    0.00      +0.05     0        0       not read
+53  span, final (sign-off)  +0.23    0.00      +0.01     0        0       730,349
+53  top, ECO (RCX)          +0.43    0.00      not read  0        0       not read
+54  span, global route      -1.48    -47.20    +0.10     0        not run not read
+54  span, global route      -0.62    -3.80     +0.10     0        not run not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -222,7 +229,11 @@ overflow, because 1,017 lane cells that global placement had left in the
 strip beside the SRAMs were moved to the edge of the lane channel's box.
 Its top's row is from views of the span's clock tree. Run 52 is the same
 outline with the channel boxes across the strip, built by ``make signoff``
-from commit 3360857.
+from commit 3360857. Run 53 is ``make signoff`` from a clean clone of
+commit 39164bc on a new machine, which repeats run 52's span figure for
+figure (``53_square_die_rebuild.rst``). Run 54 is the RTL with seven
+mends: its first global route row is before the change to the plan's
+channel labels, its second after it (``54_rtl_mends.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the

@@ -519,6 +519,52 @@ if { $step ne "hold" } {
     with_output_to_variable cap_text { report_check_types -max_capacitance -violators }
     with_output_to_variable slew_text { report_check_types -max_slew -violators }
   }
+  # At the top no buffer can go halfway along a long net, which crosses a
+  # span or the pad ring, so a buffer that drives a net over its slew or
+  # capacitance limit in the extraction is made an sg13g2_buf_16 in place.
+  # In run 53 an sg13g2_buf_2 drove 672 fF over 1 mm to span B's AFE strip,
+  # at 2.95 ns of slew. Pads and clock nets are left alone.
+  if { [info exists ::env(H2R_ECO_NO_SPLIT)] } {
+    set over_text ""
+    with_output_to_variable over_text {
+      report_check_types -max_capacitance -violators
+      report_check_types -max_slew -violators
+    }
+    set upsized {}
+    foreach line [split $over_text "\n"] {
+      if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+        continue
+      }
+      if { [llength [get_pins -quiet $name]] != 1 } {
+        set name [string map {[ \\[ ] \\]} $name]
+      }
+      if { [llength [get_pins -quiet $name]] != 1 } {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+      if { [llength $driver] != 1 } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if { ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive] || $drive >= 16
+           || [$inst getName] in $upsized } {
+        continue
+      }
+      set clocked 0
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+          set clocked 1
+        }
+      }
+      if { $clocked } {
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+      lappend upsized [$inst getName]
+      puts "eco: [$inst getName] (sg13g2_buf_$drive) over a limit at $name, made sg13g2_buf_16"
+    }
+  }
+
   foreach check {capacitance slew} text [list $cap_text $slew_text] {
     foreach line [split $text "\n"] {
       if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {

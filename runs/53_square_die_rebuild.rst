@@ -1,0 +1,108 @@
+====================================================
+Run 53: the square die rebuilt from a clean checkout
+====================================================
+
+Run 53 is ``make signoff`` from a clean clone of commit 39164bc, with an
+empty build folder, on a new machine (run 52's build did not survive). It
+started at 07:03 on 26 Dec. Its RTL is release 1.0's, so it shows whether
+the square outline of the specification's section 7.2 passes sign-off at
+both levels and whether the flow repeats run 52 from committed files
+alone. It does not carry the RTL mends of run 54.
+
+1. Span
+=======
+
+Every span stage repeated run 52 figure for figure. Detailed routing took
+67 minutes (run 52: 108, with more load on the machine), and the span
+reached its final GDS at 09:37, 2 h 34 min after the start (run 52: 3 h 56
+min).
+
+===================== ============ ============ ============
+Stage                 Run 53       Run 52       Unit
+===================== ============ ============ ============
+Clock tree repair     +0.150       +0.150       ns
+Global route          0            0            overflow
+Global route repair   -0.344       -0.344       ns
+Endpoint TNS          -6.1         -6.1         ns
+Routed (ECO's RCX)    -0.951       -0.951       ns
+ECO round 1           -0.040       -0.040       ns
+ECO round 2           +0.227       +0.227       ns
+ECO round 2 hold      +0.052       +0.052       ns
+Antenna diodes        58           58
+After antenna ECO     +0.231       +0.231       ns
+===================== ============ ============ ============
+
+Sign-off of the span (``signoff run``, 11,698 s from the start of the
+step, most of it waiting for the span's views) gave the following.
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS h2r_span: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    figures: ... setup_slack_ns=0.23055 hold_slack_ns=0.010459 ...
+
+Setup is +0.2305 ns (slow corner, func and bist), hold +0.0105 ns (fast
+corner), static IR drop 0.064% (0.77 mV), DRC 0, router violations 0,
+mutants 86.7% and 75% of the control draw, gate simulation 14 of 14.
+The record item passes with the figures that ``--record`` took from run
+52, so the two runs agree in every recorded figure.
+
+2. Top
+======
+
+The top was built on the span's final views. Its clock stage put one
+buffer ahead of the tree, with hold into the spans at +0.115 ns, and took
+the DAC dividers from tap 0 of the delay chain with one delay buffer
+(dividers 2.647 ns, DAC registers 4.111 ns and clk_core's registers 2.970
+ns at the slow corner, placement estimate). Detailed route ended at 09:47,
+the ECO at 10:04 with setup +0.430 ns (slew 23, capacitance 16 in its
+session, of which 17 and 15 are board-facing pad pins), and the filled GDS
+at 10:16.
+
+Sign-off of the top failed two checks. Every other check that had ended
+when this record was written passed, LVS (24 items), IR, gate simulation
+(24 of 24), power, mutants and routing among them.
+
+::
+
+    FAIL  electrical   19 of 28 items passed, 27 s
+          fail slew/func/slow_1p08V_125C: 6 pins over; worst u_dac_b.divider_q$_DFF_PN0_/RESET_B 2.953 ns (at most 2.507), ANTENNA_7/A 2.953 ns (at most 2.507)
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout260/X 671.9 fF (at most 600)
+    FAIL  clocks       32 of 33 items passed, 32 s
+          fail port_skew/shift/slow_1p08V_125C/clk_core: 1.5472 ns (at most 1.5), u_dac_a.dac_frame$_DFF_NN0_/CLK at 4.071, mean 2.524; 1 of 397 port registers over
+
+The slew and capacitance misses are one net of the reset tree. Its driver
+``fanout260``, an ``sg13g2_buf_2`` at x = 1,462 um in the centre channel,
+drives two buffers beside it and two registers 1,050 um away in span B's
+AFE strip (``u_dac_b.divider_q`` and ``u_adc_b.u_core_reset.release_q``),
+with four antenna diodes. The top's ECO left it because it adds no buffer
+halfway along a net at the top (``H2R_ECO_NO_SPLIT``), where such a buffer
+would land in a span or the pad ring, and repair_design judged the net by
+its placement estimate. The ECO now makes a buffer over either limit in
+the extraction an ``sg13g2_buf_16`` in place (section 4).
+
+The port skew miss is the DAC A frame register in shift mode, 1.547 ns
+after the mean of clk_core's port registers. The clock stage places the
+DAC dividers no more than 1.2 ns before that mean, but does not bound the
+DAC registers after it, and the route moved them from 1.141 ns after the
+estimated mean to 1.547 ns after sign-off's. This is open.
+
+3. Own checks
+=============
+
+The following table gives the own checks that had ended when this record
+was written.
+
+==================== ========================================================
+Check                Result
+==================== ========================================================
+Flat utilization     PASS, 52.3% (band 52 to 53%)
+Clock gates          PASS, 11,116 of 11,269 flops (98.6%)
+Reset X check        PASS
+Scan shift, capture  PASS, the span's chain (5,436 flops) and the chip's
+                     two (5,662 and 5,607 flops, 3 lockup latches each),
+                     every capture bit equal
+Power ratio          PASS, idle 5.7% of the cells' full-load power, one
+                     span 43.4% of the core's (limit 45%)
+Netlist runs         PASS, latency 30.98 and 30.56 symbols, BIST 112 checks
+==================== ========================================================

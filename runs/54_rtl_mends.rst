@@ -1,0 +1,78 @@
+==================================================
+Run 54: the RTL with seven mends on the square die
+==================================================
+
+Run 54 is ``make signoff`` from a clean clone, first of commit 1f2c029,
+whose RTL carries the mends of seven faults seen at the chip pins
+(transmit history across idle and BIST, BIST_EN across a reset, the store
+after a disable and after a stop, the rate converter during a receiver hold
+and after a dropped sample, and the DFE training gate) and the timing
+recovery holdover. The run was stopped after its first global route,
+restarted from the span's plan with a change to the channel labels, and
+restarted again from synthesis with one more RTL fix (commit 3af5a24).
+
+1. First global route
+=====================
+
+The first attempt reached global route at 09:08 with no overflow, and its
+repair ended at -1.482 ns, with an endpoint TNS of -47.2 ns over 119
+endpoints (run 52 on the RTL of release 1.0: -0.344 ns and -6.1 ns). A
+trial of the same stages on the RTL with three of the mends had read
+-0.744 ns. The worst path ran from ``g_lane[1].u_lane.step_held[0]`` to
+``g_lane[1].u_lane.tap_b_wdata[8]``:
+
+::
+
+    _47213_/Y (sg13g2_nor3_2)   0.17 pF  slew 1.63   1.32 ns   11.38 ^
+    _47214_/Y (sg13g2_nor2_2)                        0.32 ns   11.81 v
+    rebuffer7200/X (sg13g2_buf_8)                    0.25 ns   12.07 v
+    fanout3812/X (sg13g2_buf_16)                     0.24 ns   12.45 v
+                                 13.12   data arrival time
+                                 -1.66   slack (VIOLATED)
+
+The nor2 ``_47214_`` and its buffer sat at y = 1,327 um, in the eq
+channel, while its driver (y = 1,833 um) and its loads (y = 1,814 um)
+were in the lane channel, so the path went 500 um down and back. The
+nor2 selects the host write of lane 1's tap words, and its select comes
+from ``u_echo_ctrl``, which is seeded in the eq channel. The plan labels
+each gate by the weighted vote of its neighbours, with every pin of a net
+of n pins weighing 1/(n - 1). Two weaknesses put the mux in eq. The
+votes of a round were applied together after it, so chains of gates
+swapped labels from round to round, and after the 24 rounds 28 of 30,463
+gates had a label against their neighbours' final vote. A tie went to the
+first channel by name. Even without those, the mux's inputs from
+``u_echo_ctrl`` outvoted the one lane register that it feeds.
+
+2. Channel labels
+=================
+
+Commit 6e4c27d changes the vote: the loads of each output share one vote,
+the drivers of all inputs of a gate share half a vote, each gate takes its
+label at once, and a tie keeps the label. On run 54's netlist the vote
+settles after 16 rounds, 128 gates change channel against the old vote
+(mostly eq to ctrl and eq to lane) and the labelled areas change by under
+1%. The mux and its select chain are then in the lane channel.
+
+The span was restarted from its plan with this change, and then from
+synthesis with commit 3af5a24, which makes an idle symbol write 0 for
+x[n-95] when ``history_hold`` held off its read (testbench document,
+section 5).
+
+3. Global route
+===============
+
+The following table gives the span's figures up to global route.
+
+=================== ============ ============ ============ ============
+Stage               Run 54       Run 54 first Run 52       Unit
+=================== ============ ============ ============ ============
+Clock tree repair   +0.201       -0.011       +0.150       ns
+Global route        0            0            0            overflow
+Global route repair -0.615       -1.482       -0.344       ns
+Endpoint TNS        -3.8         -47.2        -6.1         ns
+Violating endpoints 65           119          79
+=================== ============ ============ ============ ============
+
+The worst endpoint is now ``g_lane[1].u_lane.u_multiply.g_split.partial_low[28]``
+in the lane's multiplier, and the endpoint TNS is below run 52's, so
+detailed routing went ahead.

@@ -15,40 +15,48 @@ the span partition `h2r_span` is hardened once and placed twice in the top
 
 ## Status
 
-Run 49 is the current chip: run 48's span and run 48's top taken through
-a new top stage that joins an antenna diode to each gate on a span output
-below the span's metal (commit 668998c, record in
-`runs/49_antenna_join.rst`). Both levels give **SIGNOFF PASS**: the span
-with 28 checks on run 48 (setup +0.127 ns, hold +0.098 ns), which run 49
-keeps unchanged, and the top with 30 on run 49 (setup +0.610 ns, hold
-+0.085 ns). Every own check passes on run 49, the strict copy of the
-kit's antenna deck included: it marks nothing on the chip's GDS, where it
-marked one net on run 48 (a top hold buffer on `span_b_rdata[6]` at
-240.0 against 200). `signoff/pending` is empty. The one-span power ratio
-is 43.3% of full load's core power, standard cells and SRAMs, as the
-specification defines it (section 3.2, Modes); counted in standard cells
-alone it is 51.3%.
+The RTL of this commit carries the mends of seven faults seen at the chip
+pins, each with a directed test in the testbench (H2R Top-Level Testbench,
+sections 2.11 and 2.12): the transmit history across idle and BIST,
+BIST_EN across a reset, the elastic store after a disable and after a
+stop, the rate converter during an ADC receiver hold and after a dropped
+sample, timing recovery's holdover during a hold, and the DFE training
+gate. Every testbench run passes on it, and every run that carries a new
+test fails on the RTL of commit 39164bc. **This RTL is not laid out yet.**
+Run 54 builds it on the square die (`runs/54_rtl_mends.rst`): its span
+reached global route without overflow at -0.615 ns, after a change to the
+plan's channel labels, and had not left detailed routing when this
+commit was made. Every figure below that comes from a layout is therefore
+of the RTL of commit 39164bc, release 1.0's RTL, and the testbench rows are
+of the current RTL.
 
-**Release 1.0 does not meet the specification's square die** (requirements,
-item 7): its die is 2,686 by 3,078 um, of the area goal but not square, and
-`signoff/pending` lists it (row `die_shape`). The square outline, 2,875 by
-2,875 um with a span column of 1,007.04 by 2,154.60 um
-(`flow/floorplan/outline.py`, specification sections 7.1 and 7.2), is
-being laid out at both levels for release 1.1. Run 51 placed it and was
-stopped in the span's global route (`runs/51_square_die.rst`); run 52,
-with the channel move fixed, reached global route without overflow at a
-repair slack of -0.344 ns (release 1.0: -0.573 ns), routed in 108
-minutes, and its ECO reached +0.227 ns of setup and +0.052 ns of hold in
-its own extraction (`runs/52_square_die.rst`). The span's sign-off
-passed 28 checks on run 52 (setup +0.231 ns, hold +0.010 ns, IR 0.06%)
-and failed only `record`, because `runs/signoff.csv` held release 1.0's
-areas and power; the record now holds run 52's figures, and sign-off has
-not been run again since. The top reached its filled
-GDS on the span's final views (ECO setup +0.430 ns), and flat utilization
-is 52.3% on the square die. The top's sign-off and the remaining own
-checks of run 52 have not ended. The review of the outline before
-routing is section 1.5 of `doc/design_review.rst`. Until the square die
-passes sign-off, the figures below are those of release 1.0.
+**The square die.** Release 1.0's die, 2,686 by 3,078 um, is of the area
+goal but not square (requirements, item 7), and `signoff/pending` lists it
+(row `die_shape`). The square outline, 2,875 by 2,875 um with a span
+column of 1,007.04 by 2,154.60 um (`flow/floorplan/outline.py`,
+specification sections 7.1 and 7.2), was built by run 52 and again by run
+53, `make signoff` from a clean clone of commit 39164bc on a new machine
+(`runs/53_square_die_rebuild.rst`). Run 53's span stages repeat run 52
+figure for figure, and the span gives **SIGNOFF PASS** with 28 checks
+(setup +0.231 ns, hold +0.010 ns, IR 0.064%, record included). The top
+fails three items of sign-off on the square die: six pins of one `rst_n`
+net over the slew limit (2.953 ns against 2.507 ns) and its driver over
+the capacitance limit (671.9 fF against 600 fF), an `sg13g2_buf_2` in the
+centre channel that drives two registers 1 mm away in span B's AFE strip,
+and the port skew of `u_dac_a.dac_frame` in shift mode (1.547 ns against
+1.5 ns). The top's ECO now makes a buffer over either limit an
+`sg13g2_buf_16` in place. The review of the outline before routing is
+section 1.5 of `doc/design_review.rst`.
+
+Release 1.0's levels, run 48's span and run 49's top (run 48's top with an
+antenna diode joined to each gate on a span output below the span's
+metal, commit 668998c, `runs/49_antenna_join.rst`), give **SIGNOFF PASS**:
+the span with 28 checks (setup +0.127 ns, hold +0.098 ns) and the top
+with 30 (setup +0.610 ns, hold +0.085 ns). Every own check passes on run
+49, the strict copy of the kit's antenna deck included. The one-span
+power ratio is 43.3% of full load's core power, standard cells and SRAMs,
+as the specification defines it (section 3.2, Modes); counted in standard
+cells alone it is 51.3%.
 
 **Release 1.0** is commit 492d25d. Its release run, run 50, is `make
 signoff` from a clean clone with an empty build folder (record in
