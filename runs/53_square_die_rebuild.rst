@@ -59,9 +59,10 @@ the ECO at 10:04 with setup +0.430 ns (slew 23, capacitance 16 in its
 session, of which 17 and 15 are board-facing pad pins), and the filled GDS
 at 10:16.
 
-Sign-off of the top failed two checks. Every other check that had ended
-when this record was written passed, LVS (24 items), IR, gate simulation
-(24 of 24), power, mutants and routing among them.
+Sign-off of the top (``signoff run``, 2,254 s) failed four of its
+checks and passed 26, LVS (24 items), IR, gate simulation (24 of 24),
+power, mutants, routing and slack among them (setup +0.459 ns, hold
++0.028 ns).
 
 ::
 
@@ -70,6 +71,13 @@ when this record was written passed, LVS (24 items), IR, gate simulation
           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout260/X 671.9 fF (at most 600)
     FAIL  clocks       32 of 33 items passed, 32 s
           fail port_skew/shift/slow_1p08V_125C/clk_core: 1.5472 ns (at most 1.5), u_dac_a.dac_frame$_DFF_NN0_/CLK at 4.071, mean 2.524; 1 of 397 port registers over
+    FAIL  drc          3 of 5 items passed, 2246 s
+          fail rule/AFil.g2: 1 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' at (1600.00, 1600.00) in h2r_top
+          fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1437.50, 1437.50) in h2r_top
+    FAIL  record       16 of 18 items passed, 0 s
+          fail excepted_endpoints: 1198, recorded as 1168 (within 0.02)
+          fail wire_length_um: 4.3849e+05, recorded as 4.4797e+05 (within 8.96e+03)
+    SIGNOFF FAIL h2r_top (not signed off): 26 passed; failed: drc, clocks, electrical, record
 
 The slew and capacitance misses are one net of the reset tree. Its driver
 ``fanout260``, an ``sg13g2_buf_2`` at x = 1,462 um in the centre channel,
@@ -87,11 +95,35 @@ DAC dividers no more than 1.2 ns before that mean, but does not bound the
 DAC registers after it, and the route moved them from 1.141 ns after the
 estimated mean to 1.547 ns after sign-off's. This is open.
 
+The density misses are the top's fill. Its own report gives GatPoly at
+14.88% of the die (11.84% drawn, 3.03% fill), under the global minimum of
+15%, and Activ at 38.29% in all. The Activ window that misses 25% lies at
+x and y 1,600 to 2,400 um, almost wholly over span B, whose own sign-off
+passed its density rules. Release 1.0's die passed both rules. This is
+open: the span's fill has to hold 25% of Activ in such a window of the
+chip, and the top's fill has to add GatPoly.
+
+The record misses are the top's wire length and excepted endpoints on the
+new outline. The record is renewed once the top passes the other checks.
+
+4. Top ECO change
+=================
+
+A copy of run 53's build, with the ECO change of commit bfda2c0, ran the
+top again from its plan with the span's views as built. The first ECO
+round made ``fanout260`` an ``sg13g2_buf_16``, and the rounds ended with
+slew 17 and capacitance 15 in the ECO's session, the board-facing pad
+pins alone, as in release 1.0 (setup +0.463 ns). The antenna join then
+stopped the copy: ``hold527/A``, a new hold buffer on
+``span_b_rdata[28]``, kept no joined diode after three rounds, so the
+copy reached no GDS and no sign-off. This is open.
+
 3. Own checks
 =============
 
-The following table gives the own checks that had ended when this record
-was written.
+The following table gives the own checks of the run. ``own-pad-load``
+is not a step of this commit's ``make signoff`` and was run by hand on the
+top's slow sign-off parasitics.
 
 ==================== ========================================================
 Check                Result
@@ -105,4 +137,8 @@ Scan shift, capture  PASS, the span's chain (5,436 flops) and the chip's
 Power ratio          PASS, idle 5.7% of the cells' full-load power, one
                      span 43.4% of the core's (limit 45%)
 Netlist runs         PASS, latency 30.98 and 30.56 symbols, BIST 112 checks
+Flat timing          PASS, no negative slack over 9 sessions
+Strict antenna deck  PASS, no marker (2,902 s)
+Pad load, 5 pF       transition 1.672 ns rise and 1.829 ns fall, pad delay
+                     3.440 to 4.175 ns (``ring_out_frame``)
 ==================== ========================================================

@@ -134,6 +134,7 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 53  span, ECO (RCX)         +0.23    0.00      +0.05     0        0       not read
 53  span, final (sign-off)  +0.23    0.00      +0.01     0        0       730,349
 53  top, ECO (RCX)          +0.43    0.00      not read  0        0       not read
+53  top, final (sign-off)  +0.46    0.00      +0.03     0        2       59,414
 54  span, global route      -1.48    -47.20    +0.10     0        not run not read
 54  span, global route      -0.62    -3.80     +0.10     0        not run not read
 === ======================= ======== ========= ========= ======== ======= ==========
