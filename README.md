@@ -39,13 +39,20 @@ specification sections 7.1 and 7.2), was built by run 52 and again by run
 (`runs/53_square_die_rebuild.rst`). Run 53's span stages repeat run 52
 figure for figure, and the span gives **SIGNOFF PASS** with 28 checks
 (setup +0.231 ns, hold +0.010 ns, IR 0.064%, record included). The top
-fails three items of sign-off on the square die: six pins of one `rst_n`
-net over the slew limit (2.953 ns against 2.507 ns) and its driver over
-the capacitance limit (671.9 fF against 600 fF), an `sg13g2_buf_2` in the
-centre channel that drives two registers 1 mm away in span B's AFE strip,
-and the port skew of `u_dac_a.dac_frame` in shift mode (1.547 ns against
-1.5 ns). The top's ECO now makes a buffer over either limit an
-`sg13g2_buf_16` in place. The review of the outline before routing is
+fails four checks of sign-off on the square die and passes 26 (setup
++0.459 ns, hold +0.028 ns): DRC, on global GatPoly density (14.88%
+against 15%) and on Activ in an 800 um window over span B (under 25%);
+electrical, on one `rst_n` net whose `sg13g2_buf_2` in the centre channel
+drives two registers 1 mm away in span B's AFE strip (2.953 ns of slew
+against 2.507 ns, 671.9 fF against 600 fF); clocks, on the port skew of
+`u_dac_a.dac_frame` in shift mode (1.547 ns against 1.5 ns); and record,
+whose top figures are still release 1.0's. Every own check passes on run
+53: flat timing, the strict antenna deck (no marker), scan, power ratios
+(one span 43.4%), netlist runs, clock gates, utilization (52.3%) and the
+reset X check. The top's ECO now makes a buffer over either limit an
+`sg13g2_buf_16` in place; on a copy of run 53's top its rounds then left
+only the board-facing pad pins, but that copy stopped at the antenna join
+(run 53's record, section 4). The review of the outline before routing is
 section 1.5 of `doc/design_review.rst`.
 
 Release 1.0's levels, run 48's span and run 49's top (run 48's top with an
