@@ -578,9 +578,10 @@ S3    Section 7.1 of the specification states the placed    Specification, secti
       densities, the growth that release 1.0 reached and
       the margin that the column keeps at that growth.
 S4    The table of section 7.2 gives 18.90 um for both.     Specification, section 7.2
-S5    None. ``make signoff`` builds the top's clock tree    Run 53 top: hold into the spans +0.115 ns
-      on the span's final views.                            after the clock stage; own-flat-timing
-                                                            (open)
+S5    None. ``make signoff`` builds the top's clock tree    Run 53: hold into the spans +0.115 ns
+      on the span's final views.                            after the clock stage; flat timing across
+                                                            the spans' edges setup +0.259 ns, hold
+                                                            +0.141 ns
 S6    None in run 52. No cell is placed in the row, and     Runs 52 and 53: detailed route with no
       the detailed route shows whether its via stacks       violation, span DRC pass
       hinder the clock pin's wiring.

@@ -137,7 +137,8 @@ Scan shift, capture  PASS, the span's chain (5,436 flops) and the chip's
 Power ratio          PASS, idle 5.7% of the cells' full-load power, one
                      span 43.4% of the core's (limit 45%)
 Netlist runs         PASS, latency 30.98 and 30.56 symbols, BIST 112 checks
-Flat timing          PASS, no negative slack over 9 sessions
+Flat timing          PASS, no negative slack over 9 sessions; across the
+                     spans' edges setup +0.259 ns and hold +0.141 ns
 Strict antenna deck  PASS, no marker (2,902 s)
 Pad load, 5 pF       transition 1.672 ns rise and 1.829 ns fall, pad delay
                      3.440 to 4.175 ns (``ring_out_frame``)
