@@ -76,3 +76,23 @@ Violating endpoints 65           119          79
 The worst endpoint is now ``g_lane[1].u_lane.u_multiply.g_split.partial_low[28]``
 in the lane's multiplier, and the endpoint TNS is below run 52's, so
 detailed routing went ahead.
+
+4. Detailed route and ECO
+=========================
+
+Detailed routing ended at 10:38 with no violation (wire length 2,479,611
+um). The run was then restarted at the ECO with the top-only ECO change of
+commit bfda2c0, which leaves the span's rounds as they were, so that the
+stage's stamp matches the committed scripts. The ECO's own extraction of
+the routed span reads the following.
+
+::
+
+    eco: routed (all): setup -2.269 ns (TNS -13.49), hold -0.078 ns, slew 11, capacitance 22
+    eco: useful skew left g_lane[1].u_lane.u_multiply.g_split.partial_low[28]$_DFFE_PP_/D: hold 0.763 ns, 4 stages
+    eco: repaired, before routing: setup 0.225 ns (TNS 0.00), hold 0.100 ns, slew 0, capacitance 6
+
+The routed slack is 1.65 ns below the global route's, against 0.61 ns in
+run 52, and the worst endpoints are lane 1's multiplier registers. The
+first round's repair reached +0.225 ns on its estimate, and its routing
+had not ended when the working session stopped, which ends the run.

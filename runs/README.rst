@@ -137,6 +137,7 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 53  top, final (sign-off)  +0.46    0.00      +0.03     0        2       59,414
 54  span, global route      -1.48    -47.20    +0.10     0        not run not read
 54  span, global route      -0.62    -3.80     +0.10     0        not run not read
+54  span, routed (RCX)      -2.27    -13.49    -0.08     0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
