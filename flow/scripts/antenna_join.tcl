@@ -28,6 +28,13 @@
 # under its pin, the net is routed again, and the reading is repeated, up to
 # three rounds. A load still without a joined diode after that stops the
 # stage.
+#
+# Where that row has no free site near the pin, the diode takes one in the
+# row above or in the load's own row. Where none of the three rows has one,
+# the cells beside a slot are pushed aside by up to a diode width, clock
+# tree cells excepted. Left to the legaliser, the diode can land several
+# rows off in a full channel, where the router joins it to the load only
+# above the block pin's layer.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(H2R_ECO_IN) 5_route.sdc
@@ -112,6 +119,99 @@ proc h2r_join_pin_layer { mterm } {
   return $best
 }
 
+# Cells of every row, by the row's lower edge: dict y -> list of {xmin xmax inst}
+proc h2r_join_row_cells { block } {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if { $type eq "CORE" || $type eq "CORE_ANTENNACELL" } {
+      set box [$inst getBBox]
+      dict lappend cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  return $cells
+}
+
+# Clock tree cells and fixed cells stay where they are. A flop may be
+# pushed, and its clock net is then routed again with the others.
+proc h2r_join_movable { inst } {
+  if { [$inst getPlacementStatus] ne "PLACED" } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isOutputSignal] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Cheapest slot for a diode in a row within reach of x, with the cells that
+# make way for it: {cost x moves}, moves a list of {inst new_x}; {} if none
+proc h2r_join_slot { row cells x width reach } {
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set row_min [$box xMin]
+  set row_max [$box xMax]
+  set sorted [lsort -integer -index 0 $cells]
+  set first [expr { max($row_min, $row_min + (($x - $reach - $row_min) / $site) * $site) }]
+  set last [expr { min($x + $reach, $row_max - $width) }]
+  set best {}
+  for { set slot $first } { $slot <= $last } { incr slot $site } {
+    set moves {}
+    set cost 0
+    set fits 1
+
+    # Left of the slot
+    set edge $slot
+    foreach cell [lreverse $sorted] {
+      lassign $cell xmin xmax inst
+      if { $xmin >= $slot } {
+        continue
+      }
+      if { $xmax <= $edge } {
+        break
+      }
+      set to [expr { $edge - ($xmax - $xmin) }]
+      if { $to < $row_min || $xmin - $to > $width || ![h2r_join_movable $inst] } {
+        set fits 0
+        break
+      }
+      lappend moves [list $inst $to]
+      incr cost [expr { $xmin - $to }]
+      set edge $to
+    }
+
+    # Right of the slot
+    set edge [expr { $slot + $width }]
+    foreach cell $sorted {
+      lassign $cell xmin xmax inst
+      if { !$fits || $xmin >= $edge } {
+        break
+      }
+      if { $xmin < $slot } {
+        continue
+      }
+      set to $edge
+      if { $to + ($xmax - $xmin) > $row_max || $to - $xmin > $width || ![h2r_join_movable $inst] } {
+        set fits 0
+        break
+      }
+      lappend moves [list $inst $to]
+      incr cost [expr { $to - $xmin }]
+      set edge [expr { $to + $xmax - $xmin }]
+    }
+
+    set distance [expr { abs($slot - $x) }]
+    if { $fits && ($best eq "" || $cost < [lindex $best 0]
+                   || ($cost == [lindex $best 0] && $distance < [lindex $best 3])) } {
+      set best [list $cost $slot $moves $distance]
+    }
+  }
+  return [lrange $best 0 2]
+}
+
 # Standard-cell loads of the block's outputs that have no diffusion joined
 # at the block pin's layer; list of {iterm pin layer required}
 proc h2r_join_unjoined { report_name } {
@@ -186,8 +286,11 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
+# Slots are looked for within ten sites of the pin
+set join_reach [expr { 10 * [[[lindex [$block getRows] 0] getSite] getWidth] }]
 set round 0
 set added 0
+set shifted [dict create]
 while { [llength $unjoined] > 0 && $round < 3 } {
   incr round
   remove_fillers
@@ -214,12 +317,64 @@ while { [llength $unjoined] > 0 && $round < 3 } {
     # The diode goes into the row next to the load, under its pin, so that
     # a Metal2 wire along the pin's track can join the two. Beside the load
     # in its own row, the router joined a diode through a Metal3 jog, which
-    # leaves the load unprotected at Metal2.
+    # leaves the load unprotected at Metal2, so that row comes last. A load
+    # still unjoined starts one row further along in the next round.
     set load_y [lindex [[$sink getInst] getLocation] 1]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set width [$diode_master getWidth]
+    set x [expr { $x - $width / 2 }]
     set core [$block getCoreArea]
     set y [expr { $load_y - $row_height >= [$core yMin] ? $load_y - $row_height : $load_y + $row_height }]
-    set x [expr { $x - [$diode_master getWidth] / 2 }]
+    set cells [h2r_join_row_cells $block]
+    set row_order [list [expr { $load_y - $row_height }] [expr { $load_y + $row_height }] $load_y]
+    set turn [expr { ($round - 1) % 3 }]
+    set row_order [concat [lrange $row_order $turn end] [lrange $row_order 0 [expr { $turn - 1 }]]]
+    set slots {}
+    foreach row_y $row_order {
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if { [$box yMin] == $row_y && [$box xMin] <= $x && [$box xMax] >= $x + $width } {
+          set row_cells [expr { [dict exists $cells $row_y] ? [dict get $cells $row_y] : {} }]
+          set found [h2r_join_slot $row $row_cells $x $width $join_reach]
+          if { $found ne "" } {
+            lappend slots [list $row_y {*}$found]
+          }
+          break
+        }
+      }
+    }
+    set slot {}
+    foreach candidate $slots {
+      if { [lindex $candidate 1] == 0 } {
+        set slot $candidate
+        break
+      }
+    }
+    if { $slot eq "" && [llength $slots] > 0 } {
+      set slot [lindex $slots 0]
+    }
+
+    # Cells pushed aside
+    if { $slot ne "" } {
+      lassign $slot y cost x moves
+      foreach move $moves {
+        lassign $move inst to
+        $inst setLocation $to [lindex [$inst getLocation] 1]
+        foreach iterm [$inst getITerms] {
+          set moved_net [$iterm getNet]
+          if { $moved_net ne "NULL" && [$moved_net getSigType] ni {POWER GROUND} } {
+            lappend nets $moved_net
+          }
+        }
+        dict set shifted [$inst getName] 1
+      }
+      puts [format "antenna_join: round %d: slot at (%.2f, %.2f) um for %s, %d cells pushed aside" \
+        $round [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] $pin [llength $moves]]
+    } else {
+      puts [format "antenna_join: round %d: no slot within %.2f um of %s, left to the legaliser" \
+        $round [expr { $join_reach / 1000.0 }] $pin]
+    }
+
     set diode [odb::dbInst_create $block $diode_master "antenna_join_$index"]
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
@@ -280,5 +435,5 @@ while { [llength $unjoined] > 0 && $round < 3 } {
 if { [llength $unjoined] > 0 } {
   error "antenna_join: [llength $unjoined] loads still without a joined diode after $round rounds"
 }
-puts "antenna_join: $added diodes added in $round rounds; every load of a $::env(H2R_ANTENNA_BLOCK) output has a diode joined at the block pin's layer"
+puts "antenna_join: $added diodes added and [dict size $shifted] cells pushed aside in $round rounds; every load of a $::env(H2R_ANTENNA_BLOCK) output has a diode joined at the block pin's layer"
 orfs_write_db $::env(RESULTS_DIR)/$::env(H2R_ECO_OUT)
