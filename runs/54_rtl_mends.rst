@@ -94,5 +94,34 @@ the routed span reads the following.
 
 The routed slack is 1.65 ns below the global route's, against 0.61 ns in
 run 52, and the worst endpoints are lane 1's multiplier registers. The
-first round's repair reached +0.225 ns on its estimate, and its routing
-had not ended when the working session stopped, which ends the run.
+first round added 1,975 cells and routed 1,325 nets again. Its repair
+reached +0.225 ns on its estimate, but the routed round read worse than
+the routed span:
+
+::
+
+    eco: after ECO round 1 (all): setup -2.997 ns (TNS -30.89), hold -0.000 ns, slew 3, capacitance 1
+
+    Startpoint: g_lane[1].u_lane.u_multiply.g_split.partial_high[1]$_DFFE_PP_
+    Endpoint: g_lane[1].u_lane.u_multiply.product[29]$_DFFE_PP_
+         2    0.20    2.66    2.12   10.81 v _37713_/Y (sg13g2_nand3_1)
+                                     -3.00   slack (VIOLATED)
+
+The nand3 ``_37713_`` at (367.68, 1,874.88) um drives two gates 60 and 80
+um away (``_37724_``, ``_37802_``), yet its net carries 0.20 pF, which is
+the wire of about 1 mm, so the router took a long detour in lane 1's
+multiplier area. The ECO was not converging and the run was stopped after
+its first round. The next step is the routing congestion of that area
+after detailed routing and after the ECO's reroute, against run 52's
+lane 0 and 1 areas.
+
+The following table gives the span's figures after global route.
+
+===================== ============ ============ ============
+Stage                 Run 54       Run 52       Unit
+===================== ============ ============ ============
+Routed (ECO's RCX)    -2.269       -0.951       ns
+Routed TNS            -13.49       -3.00        ns
+ECO round 1           -2.997       -0.040       ns
+ECO round 1 TNS       -30.89       -0.05        ns
+===================== ============ ============ ============

@@ -138,6 +138,7 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 54  span, global route      -1.48    -47.20    +0.10     0        not run not read
 54  span, global route      -0.62    -3.80     +0.10     0        not run not read
 54  span, routed (RCX)      -2.27    -13.49    -0.08     0        0       not read
+54  span, ECO round 1 (RCX) -3.00    -30.89    -0.00     0        0       not read
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are

@@ -286,12 +286,15 @@ proc h2r_dac_clock_tap { block root_net } {
 
   # Delay buffers beside the tap's driver, ahead of both DAC feeds, while
   # the dividers are still early; on tap 0, the clock pad's own net, one
-  # buffer at least, so that the pad drives one input and not both wires
+  # buffer at least, so that the pad drives one input and not both wires.
+  # The last one drives both feeds' wires across the die: as an
+  # sg13g2_buf_8 it drove 792 fF in run 53, its far end took 1.55 ns, and
+  # DAC A's frame register missed the port skew in shift by 0.047 ns.
   lassign [h2r_driver_location [lindex $taps $chosen]] tap_x tap_y
   set divider [h2r_divider_arrival]
   set added 0
   while { $added < 16 && ($divider < $floor || ($chosen == 0 && $added == 0)) } {
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin_names] \
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pin_names] \
       -buffer_name h2r_dac_delay_$added -net_name h2r_dac_delay_net_$added]
     [sta::sta_to_db_inst $buffer] setLocation $tap_x $tap_y
     estimate_parasitics -placement

@@ -23,10 +23,12 @@ stop, the rate converter during an ADC receiver hold and after a dropped
 sample, timing recovery's holdover during a hold, and the DFE training
 gate. Every testbench run passes on it, and every run that carries a new
 test fails on the RTL of commit 39164bc. **This RTL is not laid out yet.**
-Run 54 builds it on the square die (`runs/54_rtl_mends.rst`): its span
+Run 54 built it on the square die (`runs/54_rtl_mends.rst`): its span
 reached global route without overflow at -0.615 ns, after a change to the
-plan's channel labels, and had not left detailed routing when this
-commit was made. Every figure below that comes from a layout is therefore
+plan's channel labels, and routed without violation at -2.269 ns, but its
+first ECO round read -2.997 ns, with a gate of lane 1's multiplier whose
+net took a detour of about 1 mm, and the run was stopped as not
+converging. Every figure below that comes from a layout is therefore
 of the RTL of commit 39164bc, release 1.0's RTL, and the testbench rows are
 of the current RTL.
 
