@@ -813,6 +813,15 @@ top are filled with decap cells before detailed routing, because no
 front-end fill may go under filler cells and the chip's GatPoly and Activ
 density must meet GFil.g and AFil.g2.
 
+The span's final GDS carries front-end fill of its own, placed by the top's
+fill script in block scope wherever the span has no cell. Most of it lies
+in the inner strip beside the SRAMs, which holds neither cells nor rows
+(sections 7.1 and 7.5). Without it that strip holds no Activ at all, and
+the 800 um window at the die's centre (x and y from 1,200 to 2,000 um),
+which holds the inner strips of both spans, falls below the 25% of
+AFil.g2. The top's fill adds metal over the spans, but no front-end fill
+inside their outlines.
+
 The following table gives the pads by edge, in the order of the pad script
 (north and south from west to east, west and east from south to north).
 

@@ -208,11 +208,18 @@ flow-span-antenna-eco: flow-span-antenna
 	  -- env $(ANTENNA_ENV) H2R_ECO_SLOW_NET=$(ECO_SLOW_NET) H2R_ECO_USEFUL_SKEW=$(SPAN_ECO_USEFUL_SKEW) \
 	       $(SCRIPTS)/antenna_eco.sh $(SPAN_RESULTS) $(SCRIPTS)/eco.tcl $(SPAN_ORFS) H2R_ECO_PORT_BUFFERS=bist_mode
 
+# The span's final GDS is its merged GDS with front-end fill where no cell
+# stands, since the top's fill places none inside the span's outline
 flow-span-final: flow-span-antenna-eco
 	$(STAGE) --stamp $(SPAN_STAMPS)/final --after $(SPAN_STAMPS)/antenna_eco \
 	  --outputs $(SPAN_RESULTS)/6_final.odb $(SPAN_RESULTS)/6_final.gds $(SPAN_RESULTS)/6_final.v \
 	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(FINAL_NETLIST) \
 	  -- $(SPAN_ORFS) do-finish do-gds $(FINAL_NETLIST_RUN)
+	$(STAGE) --stamp $(SPAN_STAMPS)/fill --after $(SPAN_STAMPS)/final \
+	  --outputs $(SPAN_RESULTS)/6_final.gds --inputs $(SCRIPTS)/top_fill.py \
+	  -- klayout -b -r $(SCRIPTS)/top_fill.py -rd input=$(SPAN_RESULTS)/6_1_merged.gds \
+	       -rd output=$(SPAN_RESULTS)/6_final.gds -rd top=h2r_span -rd scope=block \
+	       -rd threads=$(NUM_CORES)
 
 # Each corner's view is written in a session of its own, because with several
 # corners loaded every view gets the slow clock-to-output. SPAN_VIEW_STAGE=4_cts

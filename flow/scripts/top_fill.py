@@ -1,5 +1,5 @@
 # ============================================================================
-# top_fill.py : density fill for the chip top's final GDS
+# top_fill.py : density fill for the top and span final GDS
 # ============================================================================
 
 import os
@@ -39,6 +39,7 @@ INPUT    = setting("input")
 OUTPUT   = setting("output")
 TOP      = setting("top", "h2r_top")
 THREADS  = int(setting("threads", "8"))
+SCOPE    = setting("scope", "chip")
 TILE     = 200.0
 FILL_DT  = 22
 
@@ -154,28 +155,41 @@ def fill_cell(name, shapes):
     return cell
 
 
+if SCOPE not in ("chip", "block"):
+    fail("scope must be chip or block, not '%s'" % SCOPE)
+
 # ----------------------------------------------------------------------------
 # Die, seal ring and cell outlines
 # ----------------------------------------------------------------------------
-seal = flat(39, 0).merged()
-if seal.is_empty():
-    fail("no EdgeSeal (39/0) under %s: the fill boundary is the seal ring's inner edge" % TOP)
-inside_seal = seal.holes().merged()
-if inside_seal.is_empty():
-    fail("the seal ring has no inner edge")
-
-chip = flat(189, 0)
-if chip.is_empty():
-    chip = flat(39, 4)
-if chip.is_empty():
+# A block (scope=block) takes front-end fill alone, inside its own outline,
+# where no cell of its own is placed. Its metal is filled by the top, over it.
+if SCOPE == "block":
+    fill_boundary = pya.Region(top.bbox()).sized(-um(FEOL_SPACE + GRID))
     chip = pya.Region(top.bbox())
+    METALS = []
+    TOP_METALS = []
+else:
+    seal = flat(39, 0).merged()
+    if seal.is_empty():
+        fail("no EdgeSeal (39/0) under %s: the fill boundary is the seal ring's inner edge" % TOP)
+    fill_boundary = seal.holes().merged()
+    if fill_boundary.is_empty():
+        fail("the seal ring has no inner edge")
+
+    chip = flat(189, 0)
+    if chip.is_empty():
+        chip = flat(39, 4)
+    if chip.is_empty():
+        chip = pya.Region(top.bbox())
 chip_area = chip.area() * dbu * dbu
 
 # The seal ring is placed as a cell as large as the die. Its outline is not
 # taken as a cell outline, or no front-end fill would be possible at all.
 seal_index = layer_index(39, 0)
-seal_cells = {index for index in top.each_child_cell()
-              if not layout.cell(index).begin_shapes_rec(seal_index).at_end()}
+seal_cells = set()
+if seal_index is not None:
+    seal_cells = {index for index in top.each_child_cell()
+                  if not layout.cell(index).begin_shapes_rec(seal_index).at_end()}
 
 outlines = pya.Region()
 for instance in top.each_inst():
@@ -215,7 +229,7 @@ class TileRegions(pya.TileOutputReceiver):
 # ----------------------------------------------------------------------------
 
 # Fill area
-feol_area = inside_seal - outlines.sized(um(CELL_MARGIN))
+feol_area = fill_boundary - outlines.sized(um(CELL_MARGIN))
 near = feol_area.sized(um(2.0))
 feol_keep = pya.Region()
 for layer, datatype, keep in FEOL_KEEP:
@@ -257,7 +271,7 @@ def metal_free(layer, keep, wide_keep, trans_keep, shrink):
     processor.tile_origin(0, 0)
     processor.frame = top.dbbox()
     processor.tile_border(wide_keep + trans_keep, wide_keep + trans_keep)
-    processor.input("area", inside_seal)
+    processor.input("area", fill_boundary)
     sources = []
     for datatype in (0, 2, 22, 24, 29):
         index = layer_index(layer, datatype)
