@@ -401,9 +401,11 @@ def feol_drawn(layers):
     return total.value * dbu * dbu
 
 
-report = [("Activ", 1, feol_drawn([(1, 0), (1, 20)])), ("GatPoly", 5, feol_drawn([(5, 0)]))] + report
+# Front-end fill that a block brought along counts as already present
+report = [("Activ", 1, feol_drawn([(1, 0), (1, 20), (1, FILL_DT)]) - added[1]),
+          ("GatPoly", 5, feol_drawn([(5, 0), (5, FILL_DT)]) - added[5])] + report
 
-print("top_fill: layer        drawn %    fill %   total %")
+print("top_fill: layer       before %    fill %   total %")
 for name, layer, drawn_area in report:
     print("top_fill: %-10s  %7.2f  %8.2f  %8.2f" % (
         name, 100 * drawn_area / chip_area, 100 * added[layer] / chip_area,
