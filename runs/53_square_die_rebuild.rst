@@ -95,13 +95,20 @@ DAC dividers no more than 1.2 ns before that mean, but does not bound the
 DAC registers after it, and the route moved them from 1.141 ns after the
 estimated mean to 1.547 ns after sign-off's. This is open.
 
-The density misses are the top's fill. Its own report gives GatPoly at
-14.88% of the die (11.84% drawn, 3.03% fill), under the global minimum of
-15%, and Activ at 38.29% in all. The Activ window that misses 25% lies at
-x and y 1,600 to 2,400 um, almost wholly over span B, whose own sign-off
-passed its density rules. Release 1.0's die passed both rules. This is
-open: the span's fill has to hold 25% of Activ in such a window of the
-chip, and the top's fill has to add GatPoly.
+The fill's own report gives GatPoly at 14.88% of the die (11.84% drawn,
+3.03% fill), under the global minimum of 15%, and Activ at 38.29% in all.
+The Activ window that misses 25% (24.58%) is centred at (1,600, 1,600)
+um and spans x and y 1,200 to 2,000 um. It covers the strip beside the
+SRAMs in both spans, which has no rows and so no Activ or GatPoly, and
+the centre channel between them, which already holds 33.6% Activ and has
+no room for enough fill. Release 1.0's narrower column left a strip about
+half as wide. Commit 58380a3 fills the span's own GDS with front-end fill
+wherever it has no cell (``top_fill.py`` with ``scope=block`` in the
+span's final stage). On run 53's span and top, refilled outside the flow
+and merged as the final GDS merges them, the kit's density deck gave no
+marker: GatPoly 16.42% of the die and the lowest Activ window 37.32%. The
+span's fill rules were not checked on that GDS, and no flow stage or
+sign-off has run with the change.
 
 The record misses are the top's wire length and excepted endpoints on the
 new outline. The record is renewed once the top passes the other checks.

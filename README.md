@@ -43,7 +43,9 @@ figure for figure, and the span gives **SIGNOFF PASS** with 28 checks
 (setup +0.231 ns, hold +0.010 ns, IR 0.064%, record included). The top
 fails four checks of sign-off on the square die and passes 26 (setup
 +0.459 ns, hold +0.028 ns): DRC, on global GatPoly density (14.88%
-against 15%) and on Activ in an 800 um window over span B (under 25%);
+against 15%) and on Activ in the 800 um window over the centre channel and
+both spans' empty strips beside their SRAMs (24.58% against 25%), which
+the span's own front-end fill now covers (measured outside the flow);
 electrical, on one `rst_n` net whose `sg13g2_buf_2` in the centre channel
 drives two registers 1 mm away in span B's AFE strip (2.953 ns of slew
 against 2.507 ns, 671.9 fF against 600 fF); clocks, on the port skew of
