@@ -86,14 +86,14 @@ AFE strip (``u_dac_b.divider_q`` and ``u_adc_b.u_core_reset.release_q``),
 with four antenna diodes. The top's ECO left it because it adds no buffer
 halfway along a net at the top (``H2R_ECO_NO_SPLIT``), where such a buffer
 would land in a span or the pad ring, and repair_design judged the net by
-its placement estimate. The ECO now makes a buffer over either limit in
-the extraction an ``sg13g2_buf_16`` in place (section 4).
+its placement estimate. Section 4 gives the change that followed.
 
 The port skew miss is the DAC A frame register in shift mode, 1.547 ns
 after the mean of clk_core's port registers. The clock stage places the
 DAC dividers no more than 1.2 ns before that mean, but does not bound the
 DAC registers after it, and the route moved them from 1.141 ns after the
-estimated mean to 1.547 ns after sign-off's. This is open.
+estimated mean to 1.547 ns after sign-off's. Section 4 gives the change
+that followed.
 
 The fill's own report gives GatPoly at 14.88% of the die (11.84% drawn,
 3.03% fill), under the global minimum of 15%, and Activ at 38.29% in all.
@@ -113,17 +113,42 @@ sign-off has run with the change.
 The record misses are the top's wire length and excepted endpoints on the
 new outline. The record is renewed once the top passes the other checks.
 
-4. Top ECO change
-=================
+4. Top changes on a copy of run 53
+==================================
 
-A copy of run 53's build, with the ECO change of commit bfda2c0, ran the
-top again from its plan with the span's views as built. The first ECO
-round made ``fanout260`` an ``sg13g2_buf_16``, and the rounds ended with
-slew 17 and capacitance 15 in the ECO's session, the board-facing pad
-pins alone, as in release 1.0 (setup +0.463 ns). The antenna join then
-stopped the copy: ``hold527/A``, a new hold buffer on
-``span_b_rdata[28]``, kept no joined diode after three rounds, so the
-copy reached no GDS and no sign-off. This is open.
+A copy of run 53's build ran the top again from its plan on the span's
+views as built, twice, with three changes to the top's stages.
+
+* The ECO makes a buffer that drives a net over its slew or capacitance
+  limit in the extraction an ``sg13g2_buf_16`` in place (commit bfda2c0).
+  Its first round made ``fanout260`` one, and the rounds ended with slew
+  17 and capacitance 15 in the ECO's session, the board-facing pad pins
+  alone, as in release 1.0.
+* The first copy then stopped in the antenna join: ``hold527/A``, a new
+  hold buffer on ``span_b_rdata[28]`` beside the root clock buffer in the
+  centre channel, kept no joined diode after three rounds, because the
+  legaliser put each diode three rows up and the router joined them only
+  through Metal4. The join now picks the diode's site within ten sites of
+  the pin, in the row below, the row above or the load's own row, and
+  opens one by pushing neighbours aside by at most a diode width where
+  none is free (clock drivers stay). The second copy joined all four loads
+  in round 1.
+* The clock stage's delay buffer ahead of both DAC feeds is an
+  ``sg13g2_buf_16``. As an ``sg13g2_buf_8`` it drove 792 fF, and the far
+  buffer of DAC A's feed took 1.549 ns.
+
+The second copy's sign-off of those checks gave the following.
+
+::
+
+    PASS  slack        60 of 60 items passed, 13 s
+    PASS  electrical   28 of 28 items passed, 13 s
+    PASS  clocks       33 of 33 items passed, 18 s
+    figures: period_ns=8.6296 setup_slack_ns=0.49185 hold_slack_ns=0.083462
+
+The worst port skew is 1.422 ns (limit 1.5 ns). The copy's DRC, LVS and
+the other checks are not part of this record, and its span GDS is run
+53's, without the span's own fill.
 
 3. Own checks
 =============
