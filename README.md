@@ -53,10 +53,13 @@ against 2.507 ns, 671.9 fF against 600 fF); clocks, on the port skew of
 whose top figures are still release 1.0's. Every own check passes on run
 53: flat timing, the strict antenna deck (no marker), scan, power ratios
 (one span 43.4%), netlist runs, clock gates, utilization (52.3%) and the
-reset X check. The top's ECO now makes a buffer over either limit an
-`sg13g2_buf_16` in place; on a copy of run 53's top its rounds then left
-only the board-facing pad pins, but that copy stopped at the antenna join
-(run 53's record, section 4). The review of the outline before routing is
+reset X check. Three changes to the top's stages followed: the ECO makes a buffer over
+either limit an `sg13g2_buf_16` in place, the antenna join opens a site
+beside a load where the channel has none, and the delay buffer ahead of
+both DAC feeds is an `sg13g2_buf_16`. On a copy of run 53's top with them,
+slack, electrical and clocks pass (setup +0.492 ns, hold +0.083 ns, port
+skew 1.422 ns); that copy's other checks were not run to their end (run
+53's record, section 4). The review of the outline before routing is
 section 1.5 of `doc/design_review.rst`.
 
 Release 1.0's levels, run 48's span and run 49's top (run 48's top with an
