@@ -146,9 +146,11 @@ The second copy's sign-off of those checks gave the following.
     PASS  clocks       33 of 33 items passed, 18 s
     figures: period_ns=8.6296 setup_slack_ns=0.49185 hold_slack_ns=0.083462
 
-The worst port skew is 1.422 ns (limit 1.5 ns). The copy's DRC, LVS and
-the other checks are not part of this record, and its span GDS is run
-53's, without the span's own fill.
+The worst port skew is 1.422 ns (limit 1.5 ns). A second partial
+sign-off of the copy (``--only lvs,antenna,routing,grid,placement,
+structure,equiv,size,macros``) passed all nine checks, LVS with 24 items.
+The copy's DRC, power, IR, gate simulation and the remaining checks were
+not run, and its span GDS is run 53's, without the span's own fill.
 
 3. Own checks
 =============

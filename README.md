@@ -58,8 +58,8 @@ either limit an `sg13g2_buf_16` in place, the antenna join opens a site
 beside a load where the channel has none, and the delay buffer ahead of
 both DAC feeds is an `sg13g2_buf_16`. On a copy of run 53's top with them,
 slack, electrical and clocks pass (setup +0.492 ns, hold +0.083 ns, port
-skew 1.422 ns); that copy's other checks were not run to their end (run
-53's record, section 4). The review of the outline before routing is
+skew 1.422 ns), and so do LVS, antenna, routing, grid and placement; its
+DRC and the remaining checks were not run (run 53's record, section 4). The review of the outline before routing is
 section 1.5 of `doc/design_review.rst`.
 
 Release 1.0's levels, run 48's span and run 49's top (run 48's top with an
