@@ -51,8 +51,12 @@ export CLOCK_GATE_TEST_ENABLE = scan_en
 export H2R_SYNTH_KEEP_ADDERS  = tx_encoder.sv:218 echo_lane.sv:187 echo_lane.sv:191 echo_lane.sv:193
 # Registers kept one per instance (flow/scripts/synth.tcl): synthesis had
 # merged the echo lanes' step registers, so that one lane's register fed both
-# lanes' sign-data update across the lane column (run 43's setup miss).
-export H2R_SYNTH_KEEP_REGISTERS = *.u_lane.step_held
+# lanes' sign-data update across the lane column (run 43's setup miss), and
+# it merged the BIST compare's control registers of both tap SRAMs and the
+# history SRAM, so that lane 1's bist_bit fed the compares at the lane 0 tap
+# SRAM and at u_hist, 600 um away (run 54's routed span: -2.269 ns at
+# u_hist.bist_mismatch, through three sg13g2_buf_1 of 0.15 to 0.33 pF).
+export H2R_SYNTH_KEEP_REGISTERS = *.u_lane.step_held *.bist_bit *.bist_background *.bist_check_b
 
 # ----------------------------------------------------------------------------
 # Floorplan
