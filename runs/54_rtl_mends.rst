@@ -125,3 +125,54 @@ Routed TNS            -13.49       -3.00        ns
 ECO round 1           -2.997       -0.040       ns
 ECO round 1 TNS       -30.89       -0.05        ns
 ===================== ============ ============ ============
+
+5. Cause of the ECO's detours
+=============================
+
+The routed span and the ECO's first round were read after the run
+stopped (OpenROAD on ``5_3_routed.odb`` and ``5_4_eco_1_all.odb`` with
+the ECO's own extraction, and the same on run 53's routed span, which has
+release 1.0's RTL and run 52's stages).
+
+Routed detours are no larger than run 53's: 545 nets have more than 150
+um of wire above their pins' half perimeter (sum 213,085 um), against 571
+(217,573 um) in run 53. The net of ``_37713_`` was 174 um long after
+detailed routing and 928 um after the ECO's reroute, whose wire reached x
+= 809 um from a driver and loads at x = 368 to 444 um.
+
+The cell density of the lane channel differs. In 50 um columns of the
+lane channel (y = 1,775 to 2,000 um), cell area without fill and decaps
+reads:
+
+=========================== ============================================
+Database                    x = 0 to 1,000 um, 50 um columns (%)
+=========================== ============================================
+Run 53, global placement    0 2 13 49 47 59 67 54 59 70 79 69 62 70 39 73 67 22 0 0
+Run 54, global placement    0 5 27 56 59 58 74 80 78 69 76 67 64 65 37 74 59 13 0 0
+Run 53, routed              13 3 17 53 63 77 85 74 75 85 87 83 75 74 47 82 75 24 0 0
+Run 54, routed              18 5 32 70 72 75 96 99 90 86 90 80 72 70 48 81 67 14 0 0
+=========================== ============================================
+
+Lane 1's multiplier area (x = 300 to 450 um) stood at 74 to 80% after
+placement against a target density of 59%, and at 96 to 99% after the
+repairs, while the channel's right end stayed empty. The window x = 180
+to 470 um held 3,401 cells (85.7%) in run 54 and 2,835 (74.0%) in run
+53. The placement hook moves each cell that global placement left in
+another channel's height into its own channel at the same x; 2,674 cells
+moved in run 54 and 3,013 in run 53, and where they land depends on the
+placement. The densities above are the cause taken for the detours.
+
+A second cause is in the worst routed paths: ``u_hist.bist_mismatch``
+(-2.269 ns), ``g_lane[1].u_tap.bist_mismatch`` (-1.402 ns) and
+``g_lane[0].u_tap.bist_mismatch`` (-0.907 ns) all start at
+``g_lane[1].u_tap.bist_bit``. Synthesis had merged the BIST compare's
+control registers of both tap SRAMs and the history SRAM, so that one
+register fed compares 600 um apart, through three ``sg13g2_buf_1`` of
+0.15 to 0.33 pF. Run 53 had the same merge, at -0.951 ns.
+
+Both were changed in commit 82cff24: the placement hook runs global
+placement twice more from the moved cells (initial density penalty 0.01)
+and moves back the cells that it takes out, and the three registers are
+kept one per SRAM wrapper. On run 54's placement, the two rounds gave 46
+to 67% in every lane-channel column that has cells, and moved 153 cells
+back in the second round. Run 55 builds the chip with that commit.
