@@ -265,7 +265,7 @@ flow-top-plan: flow-top-synth
 flow-top-floorplan: flow-top-plan
 	$(STAGE) --stamp $(TOP_STAMPS)/floorplan --after $(TOP_STAMPS)/plan \
 	  --outputs $(TOP_RESULTS)/2_floorplan.odb \
-	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(FLOORPLAN_HOOKS) $(SCRIPTS)/pdn_top.tcl \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(FLOORPLAN_HOOKS) $(SCRIPTS)/pdn_top.tcl $(SCRIPTS)/cut_rows_top.tcl \
 	           $(addprefix $(TOP_PLAN)/,floorplan.mk macros.tcl halos.tcl pads.tcl) \
 	  -- $(TOP_ORFS) do-floorplan
 

@@ -86,10 +86,13 @@ export MAKE_TRACKS          = $(H2R_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL        = $(H2R_ROOT)/flow/scripts/fastroute.tcl
 export MACRO_PLACEMENT_TCL  = $(PLAN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PLAN_DIR)/halos.tcl
-export TAPCELL_TCL          = $(H2R_ROOT)/flow/scripts/cut_rows.tcl
+export TAPCELL_TCL          = $(H2R_ROOT)/flow/scripts/cut_rows_top.tcl
 # The spans fill the core's height but for 60 um, so their halos are set
 # here: the platform's 40 um would not fit
 export MACRO_ROW_HALO       = 10
+# Rows above and below the spans, for buffers on the nets that go round
+# them (flow/scripts/cut_rows_top.tcl)
+export H2R_ROW_HALO_Y       = 5
 export MACRO_PLACE_HALO     = 10 10
 export PDN_TCL              = $(H2R_ROOT)/flow/scripts/pdn_top.tcl
 export POST_PDN_TCL         = $(H2R_ROOT)/flow/scripts/check_grid.tcl
