@@ -2,18 +2,18 @@ name,figure,value
 h2r_span,bench_decision_cycles,224
 h2r_span,bench_echo_sample_cycles,112
 h2r_span,bench_latency_symbols,30.98
-h2r_span,cell_area_um2,730349
-h2r_span,core_area_um2,2.14154e+06
-h2r_span,die_area_um2,2.16977e+06
+h2r_span,cell_area_um2,736169
+h2r_span,core_area_um2,2.15285e+06
+h2r_span,die_area_um2,2.18119e+06
 h2r_span,excepted_endpoints,0
 h2r_span,exceptions,6
-h2r_span,hold_slack_ns,0.010459
+h2r_span,hold_slack_ns,0.056954
 h2r_span,period_ns,8.6296
-h2r_span,power_mw,39.377
-h2r_span,setup_slack_ns,0.230546
-h2r_span,synth_cells,35252
+h2r_span,power_mw,40.9822
+h2r_span,setup_slack_ns,0.1817
+h2r_span,synth_cells,36081
 h2r_span,timed_endpoints,48353
-h2r_span,wire_length_um,2.46886e+06
+h2r_span,wire_length_um,2.35137e+06
 h2r_top,bench_decision_cycles,224
 h2r_top,bench_echo_sample_cycles,112
 h2r_top,bench_latency_symbols,30.98

@@ -1,0 +1,87 @@
+=========================================================
+Run 55: the mended RTL with the channels spread again
+=========================================================
+
+Run 55 is ``make signoff`` from a clean clone of commit 82cff24, with an
+empty build folder, started at 12:36 on 26 Dec. Its RTL carries the seven
+mends of run 54. Commit 82cff24 adds two changes to the span's stages,
+after the causes that run 54's record gives in its section 5:
+
+* the placement hook runs global placement twice more from the cells that
+  it moved into their channels (initial density penalty 0.01, overflow
+  0.1), and moves back the cells that each round takes out;
+* the BIST compare's control registers (``bist_bit``, ``bist_background``,
+  ``bist_check_b``) stay one per SRAM wrapper, where synthesis had merged
+  those of both tap SRAMs and the history SRAM.
+
+1. Span
+=======
+
+The hook moved 2,618 cells into their channels, and its two spreading
+rounds moved 584 and 183 cells back. In 50 um columns of the lane channel
+(y = 1,775 to 2,000 um, x = 0 to 1,000 um), cell area without fill and
+decaps read as follows (run 54's rows are in its record, section 5).
+
+=================== ==========================================================
+Database            Columns (%)
+=================== ==========================================================
+Global placement    0 3 46 53 54 52 51 54 63 55 59 72 66 53 30 52 49 48 45 34
+Routed              19 5 50 63 63 60 63 75 80 77 77 81 76 66 37 61 56 53 47 34
+=================== ==========================================================
+
+The channel's highest column after the repairs is 81%, against 99% in run
+54, and the cells reach the channel's right end. The routed wire length is
+2,335,921 um (run 54: 2,479,611 um; run 53: 2,468,862 um), and 536 nets
+have more than 150 um of wire over their pins' half perimeter (run 54:
+545).
+
+===================== ============ ============ ============ ============
+Stage                 Run 55       Run 54       Run 53       Unit
+===================== ============ ============ ============ ============
+Clock tree repair     +0.199       +0.201       +0.150       ns
+Global route          0            0            0            overflow
+Global route repair   -0.101       -0.615       -0.344       ns
+Endpoint TNS          -0.6         -3.8         -6.1         ns
+Violating endpoints   67           65           79
+Routed (ECO's RCX)    -0.150       -2.269       -0.951       ns
+Routed TNS            -0.45        -13.49       -3.00        ns
+Routed hold           +0.018       -0.078       -0.052       ns
+ECO round 1           +0.253       -2.997       -0.040       ns
+ECO round 2           +0.266       stopped      +0.227       ns
+ECO round 2 hold      +0.062       stopped      +0.052       ns
+Antenna diodes        63           stopped      58
+After antenna margin  +0.182       stopped      +0.231       ns
+===================== ============ ============ ============ ============
+
+Detailed routing took 30 minutes (1,806 s) and ended with no violation.
+The ECO's first round added 1,348 cells and routed 762 nets again; the
+second added 154 and closed the last capacitance pin; the third changed
+nothing. The antenna stage put 63 diodes at pins above their share of the
+limit and cost 84 ps of setup. The span reached its views at 14:48, 2 h 12
+min after the start.
+
+Sign-off of the span in ``make signoff`` passed 27 checks and failed
+record alone, on three figures that the new RTL and layout change: power
+40.982 mW (recorded 39.377), synthesized cells 36,081 (35,252) and wire
+length 2,351,400 um (2,468,900). Setup is +0.1817 ns and hold +0.0570 ns.
+The record was then renewed with ``signoff run --only
+size,power,routing,placement,slack --record`` on the same span.
+
+2. Top
+======
+
+The top first stopped at global route, 2 minutes after its synthesis
+began (14:49 to 14:51): the repair placed two wire buffers (``wire737``,
+``wire745``, ``sg13g2_buf_8``) on scan nets between the centre channel and
+span B's AFE strip at y = 2,532.6 um, the top edge of the core. Such nets
+go round the span through the gaps above and below it. The mended RTL's
+span is 2,165.94 um high (run 53: 2,154.60 um, from the plan's larger area
+budget), so the gaps are 11.34 and 15.12 um high, and the 10 um row halo
+had left no row in the gap above. Commit
+370749c cut the rows with a halo of 5 um above and below the spans
+(``flow/scripts/cut_rows_top.tcl``); the top stopped again in the same way
+(``wire741``, ``wire747``), since the plan's placement blockages around
+the spans still reached 10 um above them and covered the new row. Commit
+bd069ea gives those blockages the same 5 um (``HALO_Y`` in
+``flow/floorplan/top_plan.py``), and the top was built again from its
+plan.
