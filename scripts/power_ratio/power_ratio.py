@@ -123,6 +123,8 @@ def build(args, out, netlists, models):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                "--x-initial", "unique", "--x-assign", "unique", "--top-module", "power_bench",
                "--Mdir", str(out / "obj"), "-o", "power_sim", str(HERE / "power_trace.vlt")]
+    # The bench includes files beside it (tb/tests_*.sv)
+    command += [f"-I{folder}" for folder in sorted({str(path.parent) for path in bench})]
     command += [str(path) for path in models + srams + list(netlists) + bench]
     command += [str(HERE / "power_bench.sv"), str(HERE / "power_main.cpp")]
     print(f"power_ratio: building the netlist simulation with Verilator, -j {args.jobs}")
