@@ -8,7 +8,7 @@ H2R Regenerator Integration Notes
 The H2R chip ``h2r_top`` is a square die of 2,875 um (Design
 Specification, section 7.2) with 55 pads in the kit's ``sg13g2_io`` ring, a
 seal ring and density fill. It holds two copies of the span partition
-``h2r_span``, a column of 1,007.04 by 2,154.60 um, span A
+``h2r_span``, a column of 1,007.04 by 2,165.94 um, span A
 as drawn on the west side and span B mirrored on the east side, each facing
 its own AFE. The ports and registers are given in the H2R Regenerator
 Interface, and the pad positions in the H2R Regenerator Pinout.

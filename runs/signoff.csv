@@ -17,16 +17,16 @@ h2r_span,wire_length_um,2.35137e+06
 h2r_top,bench_decision_cycles,224
 h2r_top,bench_echo_sample_cycles,112
 h2r_top,bench_latency_symbols,30.98
-h2r_top,cell_area_um2,59907.9
-h2r_top,core_area_um2,4.80608e+06
-h2r_top,die_area_um2,8.26751e+06
-h2r_top,excepted_endpoints,1168
+h2r_top,cell_area_um2,60825.9
+h2r_top,core_area_um2,4.81135e+06
+h2r_top,die_area_um2,8.26562e+06
+h2r_top,excepted_endpoints,1206
 h2r_top,exceptions,35
-h2r_top,hold_slack_ns,0.085504
+h2r_top,hold_slack_ns,0.077762
 h2r_top,max_delays_ns,58.6
 h2r_top,period_ns,8.6296
-h2r_top,power_mw,82.3878
-h2r_top,setup_slack_ns,0.610401
+h2r_top,power_mw,87.1381
+h2r_top,setup_slack_ns,0.477479
 h2r_top,synth_cells,1022
-h2r_top,timed_endpoints,4157
-h2r_top,wire_length_um,447974
+h2r_top,timed_endpoints,4176
+h2r_top,wire_length_um,445755
