@@ -70,9 +70,10 @@ IOVSS      0 V     0 V     0 V     4, one per edge
 The slow corner is at 125 C and the fast corner at -40 C. The static IR
 drop limit is 2% of VDD (24 mV) at 1.25 times full-load power, shared as
 1.0% at the top and 0.6% in each span, at full load. Sign-off's IR check
-passes on the span of run 48 and the top of run 49, at the power of its
-workload run: 0.034% in the span (VSS, 0.41 mV) and 0.784% at the top (VSS,
-9.40 mV; VDD 0.649%, 7.79 mV), 0.82% added. ``runs/h2r_top_ir_drop.png`` (``make ir-picture``)
+passes on the span and the top of run 55, at the power of its workload
+run (87.138 mW): 0.041% in the span and 0.741% at the top (VDD, 8.89 mV;
+VSS 0.711%, 8.53 mV), 0.78% added, and 1.01% scaled linearly to 1.25
+times the full-load core power of the own power check (90.051 mW). ``runs/h2r_top_ir_drop.png`` (``make ir-picture``)
 shows the top's drop, VDD left and VSS right, red at 12 mV; the spans are
 macros there and show grey.
 
@@ -155,25 +156,26 @@ board's limit and the load of every timing figure here. In function
 ``scan_mode`` and ``scan_en`` must be held low on the board.
 
 The following table gives the output pads at 5 pF at the slow corner
-(1.08 V core, 3.0 V pads, 125 C), from ``make own-pad-load`` on release
-1.0's top of run 49 with its sign-off parasitics. The delay runs from the
-pad's core input ``c2p`` to ``pad``, and the transition is the timer's,
-10% to 90%, at ``pad``. Every output pad is an ``sg13g2_IOPadOut30mA``.
+(1.08 V core, 3.0 V pads, 125 C), from ``make own-pad-load`` on the top of
+run 55 with its sign-off parasitics. The delay runs from the pad's core
+input ``c2p`` to ``pad``, and the transition is the timer's, 10% to 90%,
+at ``pad``. Every output pad is an ``sg13g2_IOPadOut30mA``.
 
 ======================== ============== ============== =============== ===============
 Ports                    Rise (ns)      Fall (ns)      Rise delay (ns) Fall delay (ns)
 ======================== ============== ============== =============== ===============
 ``dac_x_clk``            1.67           1.83           3.52            3.44
-``dac_x_data``,          1.67           1.83           3.71 to 3.90    3.46 to 3.49
+``dac_x_data``,          1.67           1.83           3.70 to 3.88    3.46 to 3.49
 ``dac_x_frame``
-``ring_out_data``,       1.67           1.83           4.03 to 4.17    3.51 to 3.52
+``ring_out_data``,       1.67           1.83           3.86 to 4.28    3.49 to 3.54
 ``ring_out_frame``,
 ``ring_irq``
-``scan_out``             1.67           1.83           3.71 to 3.72    3.46
+``scan_out``             1.67           1.83           3.69 to 3.72    3.46
 ======================== ============== ============== =============== ===============
 
-The ring outputs reach their pads with 1.1 to 1.4 ns of input slew, which
-adds about 0.45 ns of pad delay against the DAC pads.
+The ring outputs reach their pads with 0.8 to 1.6 ns of input slew (0.4
+to 0.8 ns at the DAC data and frame pads), which adds up to 0.4 ns of pad
+delay against the DAC pads.
 
 6. Port Timing at the Pads
 ==========================
@@ -291,13 +293,14 @@ The testbench runs this sequence in its ``bist`` test.
 ==============
 
 This section lists the open items of the current run. Both levels give
-SIGNOFF PASS on run 49 (the span of run 48, unchanged, and the top of run
-49), and every own check passes on it: the strict copy of the kit's
-antenna deck marks nothing on run 49's GDS, where it marked one net on run
-48. The one-span power ratio passes at 43.3% of full load's core power.
-Release 1.0's die, 2,686 by 3,078 um, is not the square that the
-specification asks for; ``signoff/pending`` lists it (``die_shape``)
-until the square outline of release 1.1 passes sign-off.
+SIGNOFF PASS on run 55, the square die with the current RTL, and every own
+check passes on it: the strict copy of the kit's antenna deck marks nothing
+on its GDS, and the one-span power ratio passes at 42.8% of full load's
+core power. Release 1.1, with run 55's layout, is not made yet: its release
+run from a clean checkout, ``signoff run --release`` on both levels, the
+hand-off views and the kit's deck with the extra rules on the final span
+GDS have not been run. The supply, pad-load and die figures of these
+notes are run 55's; their other figures were not read again on run 55.
 
 Release 1.0 is commit 492d25d: ``make signoff`` from a clean checkout
 with an empty build folder passed in run 50 (runs/50_release.rst), with

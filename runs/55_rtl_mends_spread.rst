@@ -85,3 +85,45 @@ the spans still reached 10 um above them and covered the new row. Commit
 bd069ea gives those blockages the same 5 um (``HALO_Y`` in
 ``flow/floorplan/top_plan.py``), and the top was built again from its
 plan.
+
+The third start of the top, at 15:44 from its plan, reached its filled GDS
+at 16:18 (detailed routing 3 minutes, the ECO's rounds 15). Its last ECO
+round reads setup +0.486 ns in the ECO's own extraction, with 17 slew and
+15 capacitance pins in the ECO's two-corner session, the board-facing pads
+that sign-off holds to their tables instead (as in run 53).
+
+3. Sign-off and own checks
+==========================
+
+``make signoff`` was started again at 15:51 in the same checkout, at
+commit 2e16462, and the span's stages printed ``inputs unchanged``. The
+span gives SIGNOFF PASS with 28 checks, its record included:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS h2r_span: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+
+Setup +0.1817 ns, hold +0.0570 ns, static IR 0.041%, mutants 86.7% and
+70.0% of the control draw, coverage 97.8% of lines and 97.6% of branches,
+gate simulation 14 of 14, DRC and LVS clean.
+
+The project's own checks on the final databases gave the following. The
+power check and the netlist runs failed at first, because the power
+check's Verilator build lacked the bench's folder on its include path
+(the bench includes its chained tests' files); commit b675600 adds it, and
+both were run again with ``make own-power-ratio own-netlist-runs``.
+
+===================== =========================================================
+Check                 Result
+===================== =========================================================
+Utilization           52.5% flat (band 52% to 53%)
+Clock gates           11,214 of 11,367 flops behind clock gates (98.7%)
+Reset X check         pass, no X or Z in 200 core cycles from cycle 300
+Scan                  pass, the span's chain and the chip's two
+Power ratios          idle 5.7% (3.632 against 63.827 mW of cells), one span
+                      42.8% of core power (38.560 against 90.051 mW; cells
+                      alone 50.4%)
+Netlist runs          latency 30.98 (A to B) and 30.56 (B to A) symbols, BIST
+                      112 checks
+===================== =========================================================

@@ -139,6 +139,13 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 54  span, global route      -0.62    -3.80     +0.10     0        not run not read
 54  span, routed (RCX)      -2.27    -13.49    -0.08     0        0       not read
 54  span, ECO round 1 (RCX) -3.00    -30.89    -0.00     0        0       not read
+55  span, clock tree        +0.20    0.00      +0.10     not run  not run not read
+55  span, global route      -0.10    -0.60     +0.05     0        not run not read
+55  span, routed (RCX)      -0.15    -0.45     +0.02     0        0       not read
+55  span, ECO (RCX)         +0.27    0.00      +0.06     0        0       not read
+55  span, final (sign-off)  +0.18    0.00      +0.06     0        0       736,169
+55  top, global route       stopped  stopped   stopped   stopped  not run not read
+55  top, final (sign-off)   +0.48    0.00      +0.08     0        TOPDRC  60,826
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -236,18 +243,22 @@ from commit 3360857. Run 53 is ``make signoff`` from a clean clone of
 commit 39164bc on a new machine, which repeats run 52's span figure for
 figure (``53_square_die_rebuild.rst``). Run 54 is the RTL with seven
 mends: its first global route row is before the change to the plan's
-channel labels, its second after it (``54_rtl_mends.rst``).
+channel labels, its second after it (``54_rtl_mends.rst``). Run 55 is
+the same RTL with each channel spread again after the move into it and the
+BIST compare registers kept one per SRAM wrapper; its top's global route
+row stands for two stops on a wire buffer in the band above span B, before
+the top's rows and blockages kept 5 um there (``55_rtl_mends_spread.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the
 kit's deck through sign-off passed on run 26's span (3 of 3 items).
 
-The placed span of run 16 is shown below (SRAMs in yellow, north up, the
+The placed span of run 55 is shown below (SRAMs in yellow, north up, the
 grid and Metal4 and up hidden). The strip beside the SRAMs has no rows.
 
 .. image:: h2r_span_placed.png
 
-The placed top of run 13 is shown below, with both spans as the outlines
+The placed top of run 55 is shown below, with both spans as the outlines
 of their abstract.
 
 .. image:: h2r_top_placed.png

@@ -11,7 +11,7 @@ a Tomlinson-Harashima precoder. The chip has 55 pads and ten two-port SRAMs;
 the span partition `h2r_span` is hardened once and placed twice in the top
 `h2r_top`.
 
-![The routed chip, run 49: both spans (SRAMs in yellow), the centre channel, the AFE strips and the pad ring](runs/h2r_top_routed.png)
+![The routed chip, run 55: both spans (SRAMs in yellow) on the square die, the centre channel, the AFE strips and the pad ring](runs/h2r_top_routed.png)
 
 ## Status
 
@@ -22,55 +22,47 @@ BIST_EN across a reset, the elastic store after a disable and after a
 stop, the rate converter during an ADC receiver hold and after a dropped
 sample, timing recovery's holdover during a hold, and the DFE training
 gate. Every testbench run passes on it, and every run that carries a new
-test fails on the RTL of commit 39164bc. **This RTL is not laid out yet.**
-Run 54 built it on the square die (`runs/54_rtl_mends.rst`): its span
-reached global route without overflow at -0.615 ns, after a change to the
-plan's channel labels, and routed without violation at -2.269 ns, but its
-first ECO round read -2.997 ns, with a gate of lane 1's multiplier whose
-net took a detour of about 1 mm, and the run was stopped as not
-converging. Every figure below that comes from a layout is therefore
-of the RTL of commit 39164bc, release 1.0's RTL, and the testbench rows are
-of the current RTL.
+test fails on the RTL of commit 39164bc.
 
-**The square die.** Release 1.0's die, 2,686 by 3,078 um, is of the area
-goal but not square (requirements, item 7), and `signoff/pending` lists it
-(row `die_shape`). The square outline, 2,875 by 2,875 um with a span
-column of 1,007.04 by 2,154.60 um (`flow/floorplan/outline.py`,
-specification sections 7.1 and 7.2), was built by run 52 and again by run
-53, `make signoff` from a clean clone of commit 39164bc on a new machine
-(`runs/53_square_die_rebuild.rst`). Run 53's span stages repeat run 52
-figure for figure, and the span gives **SIGNOFF PASS** with 28 checks
-(setup +0.231 ns, hold +0.010 ns, IR 0.064%, record included). The top
-fails four checks of sign-off on the square die and passes 26 (setup
-+0.459 ns, hold +0.028 ns): DRC, on global GatPoly density (14.88%
-against 15%) and on Activ in the 800 um window over the centre channel and
-both spans' empty strips beside their SRAMs (24.58% against 25%), which
-the span's own front-end fill now covers (measured outside the flow);
-electrical, on one `rst_n` net whose `sg13g2_buf_2` in the centre channel
-drives two registers 1 mm away in span B's AFE strip (2.953 ns of slew
-against 2.507 ns, 671.9 fF against 600 fF); clocks, on the port skew of
-`u_dac_a.dac_frame` in shift mode (1.547 ns against 1.5 ns); and record,
-whose top figures are still release 1.0's. Every own check passes on run
-53: flat timing, the strict antenna deck (no marker), scan, power ratios
-(one span 43.4%), netlist runs, clock gates, utilization (52.3%) and the
-reset X check. Three changes to the top's stages followed: the ECO makes a buffer over
-either limit an `sg13g2_buf_16` in place, the antenna join opens a site
-beside a load where the channel has none, and the delay buffer ahead of
-both DAC feeds is an `sg13g2_buf_16`. On a copy of run 53's top with them,
-slack, electrical and clocks pass (setup +0.492 ns, hold +0.083 ns, port
-skew 1.422 ns), and so do LVS, antenna, routing, grid and placement; its
-DRC and the remaining checks were not run (run 53's record, section 4). The review of the outline before routing is
-section 1.5 of `doc/design_review.rst`.
+**Run 55** lays this RTL out on the square die of the specification
+(2,875 by 2,875 um, sections 7.1 and 7.2; record in
+`runs/55_rtl_mends_spread.rst`). It is `make signoff` from a clean clone
+of commit 82cff24 with an empty build folder, continued in the same
+checkout and build folder through commits 370749c and bd069ea (the top's
+rows and placement blockages above and below the spans, after two stops
+of the top at global route), 2e16462 (the span's record) and b675600 (the
+power check's include path). The span's stages ran once, from synthesis;
+the top's ran again from its plan. Two changes of commit 82cff24 made the
+span close: the placement hook spreads each channel again after moving
+cells into it (run 54's lane channel had stood at 96 to 99% in lane 1's
+multiplier area after repair), and the SRAM wrappers' BIST compare
+registers stay one per wrapper.
 
-Release 1.0's levels, run 48's span and run 49's top (run 48's top with an
-antenna diode joined to each gate on a span output below the span's
-metal, commit 668998c, `runs/49_antenna_join.rst`), give **SIGNOFF PASS**:
-the span with 28 checks (setup +0.127 ns, hold +0.098 ns) and the top
-with 30 (setup +0.610 ns, hold +0.085 ns). Every own check passes on run
-49, the strict copy of the kit's antenna deck included. The one-span
-power ratio is 43.3% of full load's core power, standard cells and SRAMs,
-as the specification defines it (section 3.2, Modes); counted in standard
-cells alone it is 51.3%.
+The span gives **SIGNOFF PASS** with 28 checks: setup +0.182 ns, hold
++0.057 ns, static IR 0.041%, DRC and LVS clean, mutants 86.7% and 70.0%
+of the control draw. The top gives **SIGNOFF PASS** with 30 checks,
+its record included: setup +0.477 ns, hold +0.078 ns, static IR 0.741%,
+DRC with the density rules, LVS (24 items) and the top's clocks and
+electrical checks clean, mutants 90% and 90%. Every own check passes on
+run 55: flat timing of both levels (+0.182 / +0.057 ns), the strict copy
+of the kit's antenna deck (no marker), scan, utilization (52.5%), clock
+gates (98.7%), the reset X check, the power ratios (idle 5.7%, one span
+42.8%) and the runs on the final netlists. The power check and the
+netlist runs first stopped on a missing include path in run 55 and passed
+once commit b675600 had added it.
+
+Release 1.0's die, 2,686 by 3,078 um, is of the area goal but not
+square (requirements, item 7). `signoff/pending` lists the square die
+(row `die_shape`) until release 1.1 is made: its release run (`make
+signoff` from a clean clone of the release commit), `signoff run
+--release` on both levels, the hand-off views and the kit's deck with
+the extra rules on the final span GDS have not been run on run 55's
+layout.
+
+Release 1.0's levels, run 48's span and run 49's top, give SIGNOFF PASS
+(span 28 checks, top 30) on the die of 2,686 by 3,078 um, with the RTL of
+commit 39164bc; their runs and the changes that led to them are recorded
+in `runs/` (runs 44 to 50).
 
 **Release 1.0** is commit 492d25d. Its release run, run 50, is `make
 signoff` from a clean clone with an empty build folder (record in
@@ -87,105 +79,65 @@ commits from f9f0045 to 492d25d change documents and run records only.
 checks, with its record item) and gave it on the span of run 48 (29
 checks); run 50's levels are the same.
 
-Run 48 builds the whole chip from synthesis with commit 7e836c2 on a new
-machine, and its span stages reproduce runs 44 and 46 figure for figure
-(global route -0.573 ns, the ECO's rounds +0.169 and +0.227 ns). That
-commit adds an antenna stage after the ECO at both levels. It reads the
-router's cumulative ratio at every pin and puts a diode beside each pin
-above 60% of the limit at SRAM and span inputs and above 90% at standard
-cells, because the strict copy of the kit's deck read up to 1.46 times the
-router's ratio at SRAM inputs on run 46. The span's 67 diodes and one more
-ECO round leave setup at +0.127 ns and hold at +0.074 ns in the ECO's own
-extraction (record in `runs/47_antenna_margin.rst`).
-
-Run 46 was run 44's routed span (span stages to detailed route from commit
-380d7e2, which the stages of this commit reproduce unchanged) through the
-ECO of commit fcfb073, and the top built from synthesis on its views with
-commit fcfb073's flow. The outline is that of RTL freeze: a die of 2,686
-by 3,078 um (8,267,508 um2, within the specification's goal of 8.27e6)
-derived in section 7.2 of the specification, with the span column of
-882.72 by 2,324.70 um.
-
-The span's ECO now delays the clock pin of a capture register whose
-input misses setup, one `sg13g2_buf_1` at a time, bounded by the
-register's own launched slack, its input hold and four stages a round
-(useful skew, 135 stages in all). Run 45's last miss had its capture
-clock 0.23 ns earlier than its launch clock with 7.4 ns of slack behind
-the capture register, and every ECO round that rebuilt the data path had
-routed 0.4 to 0.6 ns worse than its estimate; the skew rounds routed
-within 0.03 ns of theirs. Span setup went from -0.257 ns (run 45) to
-+0.227 ns, hold is +0.014 ns (`runs/46_span_useful_skew.rst`).
-
-The top's ECO puts delay cells behind each converter, ring and scan input
-pad, judged port by port, which closed its fast-corner hold where run
-45's top had stopped, and repairs hold into the spans with 0.13 ns more
-clock uncertainty at their clock pins. Flat timing's worst hold across a
-span's edge went from -0.041 ns at span B's ADC input (run 44) to +0.195
-ns at span A's (run 46) and +0.189 ns (runs 48 and 49). The chip's
-hand-off views of run 49 (the span's from run 48) were built and checked
-(`make handoff`, 21 views), and `make pinout` and `make ir-picture` read
-its final database and its sign-off (`doc/pinout.rst`,
-`runs/h2r_top_ir_drop.png`).
-
-**RTL freeze** is declared at commit 31fb2a0. One RTL change was made since,
-for the setup miss of run 33: the precoder's multiplier registers its first
-stage in carry-save form and adds in its second stage (Echo Canceller Sweep
-and Arithmetic, section 3.4.1.7), with the same product and latency. Changes
-for the one-span power were tried on a copy of the RTL (power document) and
-are not in it.
+**RTL freeze** is declared at commit 31fb2a0. Two sets of RTL changes were
+made since: for the setup miss of run 33, the precoder's multiplier
+registers its first stage in carry-save form and adds in its second stage
+(Echo Canceller Sweep and Arithmetic, section 3.4.1.7), with the same
+product and latency; and the seven mends above, each with its directed
+test. Changes for the one-span power were tried on a copy of the RTL
+(power document) and are not in it.
 
 The table gives the specification's targets against what was measured,
-with the run that measured each figure. Run 48 was built from commit
-7e836c2, and run 49 is its top through commit 668998c's antenna join
-stage; the testbenches are those of commit 420929e. Run 50, the release
-run, measured again every figure below that `make signoff` measures, and
-each is equal (the rows of `test=data` through sign-off's bench figures);
-the rows of `make long-data`, the testbench time and the kit's deck with
-the extra rules come from runs that `make signoff` does not make. The rows
-of `test=workload` come from the current testbench, whose workload run
-measures in the far ends' training, where every FFE and DFE tap adapts on
-every symbol (H2R Top-Level Testbench, section 2.10).
+with the run that measured each figure. Run 55 is this RTL on the square
+die (span stages from commit 82cff24, top stages from commit bd069ea).
+The rows of `make long-data` and the testbench time come from runs that
+`make signoff` does not make. The rows of `test=workload` come from the
+current testbench, whose workload run measures in the far ends' training,
+where every FFE and DFE tap adapts on every symbol (H2R Top-Level
+Testbench, section 2.10).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Die area (goal) | <= 8.27e6 um2 | 8,267,508 um2 (2,686 x 3,078 um) | run 49 |
-| Die shape | square | not square: 2,686 x 3,078 um (pending row `die_shape`) | run 49 |
-| Flat core utilization, routed | 52% to 53% | 52.3% | `make own-utilization`, run 49 |
-| Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.127 ns with 67 antenna diodes (run 46: +0.227 ns) | run 48 |
-| Span, sign-off hold / recovery | >= 0 | +0.098 ns / pass (run 46: +0.014 ns) | run 48 |
-| Span, DRC (kit deck) / LVS | clean | pass / pass | run 48 |
-| Span, kit's whole deck with the extra rules | clean | clean | runs 33 and 38 (4,948 s on run 38's GDS) |
-| Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / pass | run 48 |
-| Span, slew / capacitance / fanout | Liberty and SDC limits | pass | run 48 |
-| Span, port skew at port registers | <= 0.5 ns | pass | run 48 |
-| Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 48 |
-| Span, gate simulation from random starts | every run | 14 of 14 | run 48 |
-| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.610 ns / +0.085 ns (run 48: +0.611 / +0.085 ns) | run 49 |
-| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 49 |
-| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 49 |
-| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 49 |
-| Top, LVS / antennas | clean | pass (24 items) / pass | run 49 |
-| Chip GDS, strict antenna deck | <= 200 | no marker (run 48: 1 net, the top hold buffer `hold525` on `span_b_rdata[6]` at 240.0; run 46: 21 nets) | `make own-antenna`, run 49 (5,868 s) |
-| Top, DRC (kit deck) | clean | pass, density rules included | run 49 |
-| Top, gate simulation from random starts | every run | 24 of 24 | run 49 |
-| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 49 |
-| Testbench time | 40 s | missed: 102 s (the chip's twelve runs, seven of them with chained tests), 50 s (the span's seven) | `signoff run --only lock,design,bench`, the current testbench |
-| Coverage, lines / branches (chip; span) | 90% / 90% | pass (97.9% / 97.9%); pass | runs 49; 48 |
-| Mutants, all / control (chip draw) | 85% / 70% | 90% / 90% | `signoff run --only mutants` (two jobs), the current testbench |
-| Mutants, all / control (span draw) | 85% / 70% | 86.7% / 75% | run 48 |
+| Die area (goal) | <= 8.27e6 um2 | 8,265,625 um2 (2,875 x 2,875 um) | run 55 |
+| Die shape | square | square: 2,875 x 2,875 um | run 55 |
+| Flat core utilization, routed | 52% to 53% | 52.5% | `make own-utilization`, run 55 |
+| Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.182 ns with 63 antenna diodes | run 55 |
+| Span, sign-off hold / recovery | >= 0 | +0.057 ns / pass | run 55 |
+| Span, DRC (kit deck) / LVS | clean | pass / pass | run 55 |
+| Span, kit's whole deck with the extra rules | clean | not run on run 55's GDS; clean on runs 33 and 38 (4,948 s on run 38's GDS), earlier spans | runs 33 and 38 |
+| Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / pass | run 55 |
+| Span, slew / capacitance / fanout | Liberty and SDC limits | pass | run 55 |
+| Span, port skew at port registers | <= 0.5 ns | pass | run 55 |
+| Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 55 |
+| Span, gate simulation from random starts | every run | 14 of 14 | run 55 |
+| Span, static IR drop | within the span's 0.6% share | 0.041% | run 55 |
+| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.477 ns / +0.078 ns | run 55 |
+| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 55 |
+| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 55 |
+| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 55 |
+| Top, LVS / antennas | clean | pass (24 items) / pass | run 55 |
+| Chip GDS, strict antenna deck | <= 200 | no marker (3,273 s) | `make own-antenna`, run 55 |
+| Top, DRC (kit deck) | clean | pass, density rules included (3 of 3 items) | run 55 |
+| Top, gate simulation from random starts | every run | 24 of 24 | run 55 |
+| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 55 |
+| Testbench time | 40 s | missed: 109 s (the chip's twelve runs, seven of them with chained tests) | sign-off's bench, run 55 |
+| Coverage, lines / branches (chip; span) | 90% / 90% | 98.0% / 98.1%; 97.8% / 97.6% | run 55 |
+| Mutants, all / control (chip draw) | 85% / 70% | 90% / 90% | run 55 |
+| Mutants, all / control (span draw) | 85% / 70% | 86.7% / 70.0% | run 55 |
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0, rounded to 0.1 (112.045 in both spans, the rate of the case's ADC samples) | `test=workload`, local symbols 2,277 to 2,907 in the far ends' training |
 | Decision interval, full load | <= 224.5 cycles | 224.1 (224.005 span A, 224.091 span B) | `test=workload`, local symbols 2,277 to 2,907 in the far ends' training |
 | Latency, store centered, from the far-end symbol's cursor at the ADC pins to the first nibble of the first word carrying its triplet at the other span's DAC pins | <= 40 symbols | 30.98 | `test=data` |
-| Same, on the final netlists of both levels (functional gate-level simulation), both directions | <= 40 symbols | 30.98 A to B, 30.56 B to A | `make own-netlist-runs`, run 49 |
-| BIST of all ten SRAMs over the register ring, final netlists of both levels | pass | pass, 112 checks | `make own-netlist-runs`, run 49 |
-| Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,667 to 15,670 triplets, exact, 438 to 478 rms | `make long-data` (outside CI) |
-| Idle power ratio, standard cells | <= 15% | 6.0% (3.781 mW against 62.663 mW) | `make own-power-ratio`, run 49 |
-| One-span power ratio, core (standard cells and SRAMs) | <= 45% | 43.3% (38.497 mW against 88.885 mW; standard cells alone 51.3%) | `make own-power-ratio`, run 49 |
-| Static IR drop, 1.25 times full load | <= 2% (shares at full load: span 0.6%, top 1.0%) | 0.82% at sign-off's workload power (82.388 mW): span 0.034%, top 0.784%, worst rail VSS; scaled linearly to 1.25 times full load (88.885 mW of core, own power check) 1.10% | sign-off `ir`, span run 48 and top run 49 |
-| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass, 3 chains; assertion held | `make own-scan`, run 49 |
-| Flops behind clock gates | >= 90% | 98.6% | `make own-clock-gates`, run 49 |
-| Reset X check (Icarus, four-state) | no X, no assertion message | pass (the testbench of run 49 gave 28 assertion messages, section 4.2 of `doc/own_checks.rst`) | `make own-reset-xcheck`, run 51 |
-| Flat timing, both levels in one STA | met | setup +0.128 ns and hold +0.086 ns; across the edges setup +0.481 ns and hold +0.189 ns | `make own-flat-timing`, run 49 |
+| Same, on the final netlists of both levels (functional gate-level simulation), both directions | <= 40 symbols | 30.98 A to B, 30.56 B to A | `make own-netlist-runs`, run 55 |
+| BIST of all ten SRAMs over the register ring, final netlists of both levels | pass | pass, 112 checks | `make own-netlist-runs`, run 55 |
+| Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,666 to 15,670 triplets, exact, 436 to 485 rms | `make long-data` (outside CI), on this commit's RTL |
+| Idle power ratio, standard cells | <= 15% | 5.7% (3.632 mW against 63.827 mW) | `make own-power-ratio`, run 55 |
+| One-span power ratio, core (standard cells and SRAMs) | <= 45% | 42.8% (38.560 mW against 90.051 mW; standard cells alone 50.4%) | `make own-power-ratio`, run 55 |
+| Static IR drop, 1.25 times full load | <= 2% (shares at full load: span 0.6%, top 1.0%) | 0.78% at sign-off's workload power (87.138 mW): span 0.041%, top 0.741% (8.89 mV), worst rail VDD; scaled linearly to 1.25 times full load (90.051 mW of core, own power check) 1.01% | sign-off `ir`, run 55 |
+| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass: the span's chain (5,485 flops) and the chip's two (5,711 and 5,656); assertion held | `make own-scan`, run 55 |
+| Flops behind clock gates | >= 90% | 98.7% | `make own-clock-gates`, run 55 |
+| Reset X check (Icarus, four-state) | no X, no assertion message | pass | `make own-reset-xcheck`, run 55 |
+| Flat timing, both levels in one STA | met | setup +0.182 ns and hold +0.057 ns; across the edges setup +0.302 ns and hold +0.223 ns | `make own-flat-timing`, run 55 |
+| Output pads at the board's 5 pF, slow corner | for the integration notes | transition up to 1.829 ns, delay up to 4.282 ns (`ring_out_data`) | `make own-pad-load`, run 55 |
 
 ## Sign-off and the project's own checks
 
@@ -202,8 +154,8 @@ check (`own-checks`), a strict copy of the kit's antenna deck on the
 chip's GDS (`own-antenna`), and the bench's data and BIST runs on the final
 netlists of both levels (`own-netlist-runs`, on the power check's
 simulation). `make own-pad-load` gives each output pad's transition and
-delay at the board's 5 pF for the integration notes; it is not yet a step
-of `make signoff`. Each own check has a bad input in `tests/cases/`
+delay at the board's 5 pF for the integration notes, as the last step of
+`make signoff`. Each own check has a bad input in `tests/cases/`
 that it must fail (`own-scan-bad`, `own-checks-bad`,
 `own-power-timing-bad`, `own-antenna-bad`, `own-netlist-runs-bad`). The top's antenna join stage
 reads the router's ratios as a check of its own (`make check-antenna-join
@@ -211,12 +163,13 @@ JOIN_ODB=...`), which failed on run 48's antenna stage database and passes
 on run 49's final one. Open items are rows of `signoff/pending`; rows
 without a colon are the own checks'.
 
-From an empty build folder, `make signoff` ran 8 h 48 min with eight
-threads a flow in run 50 (`runs/50_release.rst`, section 2): the span
-about six hours to its views (detailed routing 145 minutes, the ECO 98,
-the two antenna stages 91), the top 81 minutes to its filled GDS beside
-the span's sign-off (68), and the checks on the top 75 minutes side by
-side (the strict antenna copy 75, the top's sign-off 55). Each flow
+From an empty build folder, run 55's span took 2 h 12 min to its views
+with eight threads (detailed routing 30 minutes, the ECO's three rounds 39,
+the antenna stage 29), and the span's sign-off 49 minutes beside the top's
+flow; the top took 29 minutes from its plan to its filled GDS, and its
+sign-off and the checks on the top ran side by side after it
+(`runs/55_rtl_mends_spread.rst`). Release 1.0's run 50 took 8 h 48 min
+in all on a more loaded machine (`runs/50_release.rst`, section 2). Each flow
 stage is stamped with the content of its inputs (`flow/scripts/stage.py`),
 so a run that stops can be started again in the same checkout and build
 folder: the stages whose inputs are unchanged print `inputs unchanged` and
