@@ -52,12 +52,13 @@ netlist runs first stopped on a missing include path in run 55 and passed
 once commit b675600 had added it.
 
 Release 1.0's die, 2,686 by 3,078 um, is of the area goal but not
-square (requirements, item 7). `signoff/pending` lists the square die
-(row `die_shape`) until release 1.1 is made: its release run (`make
-signoff` from a clean clone of the release commit), `signoff run
---release` on both levels, the hand-off views and the kit's deck with
-the extra rules on the final span GDS have not been run on run 55's
-layout.
+square (requirements, item 7). Run 55's die is square and passes, so
+`signoff/pending` no longer lists the die's shape (it has no row now).
+Release 1.1 is not made yet: its release run (`make signoff` from a clean
+clone of the release commit, compared with this README figure by figure),
+`signoff run --release` on both levels, `make handoff` and the kit's deck
+with the extra rules on the final span GDS have not been run on run 55's
+layout. Until then the release is 1.0.
 
 Release 1.0's levels, run 48's span and run 49's top, give SIGNOFF PASS
 (span 28 checks, top 30) on the die of 2,686 by 3,078 um, with the RTL of
@@ -161,7 +162,7 @@ that it must fail (`own-scan-bad`, `own-checks-bad`,
 reads the router's ratios as a check of its own (`make check-antenna-join
 JOIN_ODB=...`), which failed on run 48's antenna stage database and passes
 on run 49's final one. Open items are rows of `signoff/pending`; rows
-without a colon are the own checks'.
+without a colon are the own checks'. It has no row at this commit.
 
 From an empty build folder, run 55's span took 2 h 12 min to its views
 with eight threads (detailed routing 30 minutes, the ECO's three rounds 39,
