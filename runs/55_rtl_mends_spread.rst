@@ -127,3 +127,53 @@ Power ratios          idle 5.7% (3.632 against 63.827 mW of cells), one span
 Netlist runs          latency 30.98 (A to B) and 30.56 (B to A) symbols, BIST
                       112 checks
 ===================== =========================================================
+Flat timing           setup +0.182 ns, hold +0.057 ns over 9 sessions (3 modes,
+                      3 corners); across the span edges setup +0.302 ns
+                      (``u_span_a`` ``reg_ack`` to ``u_ring_if``), hold +0.223
+                      ns (``u_ring_if.span_b_req`` into ``u_span_b``)
+Strict antenna deck   no marker on the chip GDS (3,273 s)
+Pad load at 5 pF      transition up to 1.829 ns, delay up to 4.282 ns
+                      (``ring_out_data``, input slew 1.588 ns)
+===================== =========================================================
+
+The top's sign-off in ``make signoff`` ran from 16:40 to 17:20 and gave
+SIGNOFF PASS with 30 checks:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2396 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS h2r_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Setup +0.4775 ns, hold +0.0778 ns, static IR 0.741% (VDD, 8.89 mV), power
+87.138 mW, coverage 98.0% of lines and 98.1% of branches, mutants 90% and
+90%, gate simulation 24 of 24, LVS 24 items. DRC passes with the density
+rules: the span's own front-end fill (``fill`` stage) covers the
+GatPoly and Activ densities that run 53's top missed. The top's record was
+renewed at 16:55 with ``signoff run --only
+size,placement,routing,power,slack,exceptions,constrained --record`` in
+the same checkout, while this sign-off ran, and its record item, read at
+the end of the run, compared with the renewed figures. A second full
+sign-off of the top was started at 16:59 with the renewed record from its
+start (``--out build/signoff/h2r_top-final``).
+
+``make signoff`` itself ended with status 2, on its first
+``own-power-ratio`` and ``own-netlist-runs`` steps, which were run again
+after commit b675600 as given in the table above.
+
+``make handoff HANDOFF_SPAN_RUN=55 HANDOFF_TOP_RUN=55`` at commit bb2808f
+built and checked the 21 hand-off views from run 55's final databases
+(``handoff check: PASS, 21 views``), and ``make pinout`` read the top's
+final database: 55 pads match the specification, on the same edges in the
+same order.
+
+4. Not run
+==========
+
+The release run of release 1.1 (``make signoff`` from a clean clone of the
+release commit), ``signoff run --release`` on both levels and the kit's
+deck with the extra rules on run 55's span GDS were not run.
+
+The span's recorded ``timed_endpoints`` was still run 53's (48,353, within
+the record's tolerance of run 55's 48,834) and was renewed with ``signoff
+run --only constrained,exceptions --record``.

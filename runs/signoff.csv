@@ -12,7 +12,7 @@ h2r_span,period_ns,8.6296
 h2r_span,power_mw,40.9822
 h2r_span,setup_slack_ns,0.1817
 h2r_span,synth_cells,36081
-h2r_span,timed_endpoints,48353
+h2r_span,timed_endpoints,48834
 h2r_span,wire_length_um,2.35137e+06
 h2r_top,bench_decision_cycles,224
 h2r_top,bench_echo_sample_cycles,112

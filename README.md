@@ -56,9 +56,9 @@ square (requirements, item 7). Run 55's die is square and passes, so
 `signoff/pending` no longer lists the die's shape (it has no row now).
 Release 1.1 is not made yet: its release run (`make signoff` from a clean
 clone of the release commit, compared with this README figure by figure),
-`signoff run --release` on both levels, `make handoff` and the kit's deck
-with the extra rules on the final span GDS have not been run on run 55's
-layout. Until then the release is 1.0.
+`signoff run --release` on both levels and the kit's deck with the extra
+rules on the final span GDS have not been run on run 55's layout; `make
+handoff` built and checked its 21 views. Until then the release is 1.0.
 
 Release 1.0's levels, run 48's span and run 49's top, give SIGNOFF PASS
 (span 28 checks, top 30) on the die of 2,686 by 3,078 um, with the RTL of
