@@ -69,8 +69,8 @@ in `runs/` (runs 44 to 50).
 signoff` from a clean clone with an empty build folder (record in
 `runs/50_release.rst`): it built both levels from synthesis, gave SIGNOFF
 PASS on both (span 28 checks, top 30) and passed every own check, and
-each figure of the table below that `make signoff` measures came out equal
-to the one recorded from runs 48 and 49. Its netlists and parasitics are
+each figure that `make signoff` measures came out equal to the one
+recorded from runs 48 and 49 (the table of that record). Its netlists and parasitics are
 those of runs 48 and 49 (same MD5, and SPEF equal but for its date). The
 run began with commit 668998c, was stopped once by the end of a working
 session after the span's antenna stage, and was started again in the same
