@@ -177,3 +177,13 @@ deck with the extra rules on run 55's span GDS were not run.
 The span's recorded ``timed_endpoints`` was still run 53's (48,353, within
 the record's tolerance of run 55's 48,834) and was renewed with ``signoff
 run --only constrained,exceptions --record``.
+
+The second full sign-off of the top (``--out build/signoff/h2r_top-final``,
+16:59 to 17:47), with the renewed record from its start, gave the same
+verdict and figures:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2666 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS h2r_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
