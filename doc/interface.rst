@@ -143,7 +143,8 @@ enable          in    1     Span enable from the chip registers
 bist_mode       in    1     BIST mode request from the chip registers
 irq             out   1     Span interrupt, active high
 idle            out   1     High while the span is in idle mode with no
-                            access in flight
+                            access in flight and its transmit history
+                            holds only zeros
 scan_en         in    1     Scan shift enable
 scan_mode       in    1     Scan test mode
 scan_in         in    1     Scan chain input
@@ -175,10 +176,13 @@ fill at once, without a request. The reader registers ``xs_data_in`` and
 
 When ``enable`` falls, ``span_ctrl`` lets every access in flight finish,
 enters idle mode in any mode it was in, stops requesting triplets, and then
-raises ``idle``. The top closes the span's clock gate only while both
-``enable`` is low and ``idle`` is high, and opens it when ``enable`` rises.
-A span that is enabled again starts in idle mode with its taps as they
-were. Its transmit history does not advance while the clock is stopped.
+raises ``idle`` once its transmit history holds only zeros, which is 192
+symbols after the last symbol in training or data mode. The top closes the
+span's clock gate only while both ``enable`` is low and ``idle`` is high,
+and opens it when ``enable`` rises. The history therefore loses no symbol
+while the clock is stopped. A span that is enabled again starts in idle
+mode with its taps as they were, and may return to data mode without a new
+training.
 While ``enable`` is low, writes to MODE are ignored.
 
 3. Chip Registers
@@ -283,8 +287,9 @@ Address     Register    Bits   Field         Access Reset      Behavior
 0x002       STATUS      [2]    idle          RO     0          The span is in idle mode with no
                                                                mode change pending, its SRAM
                                                                initialization has ended and no BIST
-                                                               run or tap access is in flight. This
-                                                               bit is the span's ``idle`` output.
+                                                               run or tap access is in flight. The
+                                                               span's ``idle`` output also waits
+                                                               for 192 idle symbols (section 2.3).
 0x002       STATUS      [3]    bist_accepted RO     0          BIST mode accepted (section 5.2)
 0x002       STATUS      [4]    bist_running  RO     0          BIST run in progress
 0x002       STATUS      [5]    bist_done     RO     0          Set at the end of a BIST run,

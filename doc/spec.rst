@@ -438,9 +438,9 @@ mu_echo, mu_ffe,      4 each Step size shifts from the MU register
 mu_dfe
 loop_kp, loop_ki,     4 each Loop shifts from the LOOP register
 rc_shift
-history_hold          1      SRAM initialization, BIST mode or a BIST run in
-                             progress; ``echo_ctrl`` makes no idle history
-                             write
+history_hold          1      SRAM initialization, or a BIST run from its
+                             BIST_CTRL write to its end; ``echo_ctrl`` makes
+                             no idle history write
 ===================== ====== ==================================================
 
 The following table gives the datapath signals between units. A valid

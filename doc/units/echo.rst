@@ -120,16 +120,19 @@ idle symbol and for the first symbol after idle, and the samples before an
 idle period at their true age.
 
 No idle write is made while ``history_hold`` is 1, which ``span_ctrl``
-gives during the SRAM initialization, while BIST mode is accepted and
-while a run is in progress. A BIST run leaves every word of ``u_hist`` at 0
-(section 3.11.1.3), so the history reads as zeros after a run, whichever
-way the taps are restored. When the hold ends between the idle read in
-symbol cycle 207 and the write in cycle 216, the read was not made, and
-the write takes 0 for x[n-95], which is the value that the clear or BIST
-left. While the span's clock is stopped at the top
-(the span disabled and idle) no symbol is counted, so after a re-enable
-the samples sent before the disable are younger in the history than on
-the line by the time that the clock was stopped.
+gives during the SRAM initialization and from the BIST_CTRL write that
+starts a run to the end of the run. BIST mode without a run holds nothing,
+so the history advances in every symbol of it. A BIST run leaves every
+word of ``u_hist`` at 0 (section 3.11.1.3), so the history reads as zeros
+after a run, whichever way the taps are restored. When the hold ends
+between the idle read in symbol cycle 207 and the write in cycle 216, the
+read was not made, and the write takes 0 for x[n-95], which is the value
+that the clear or BIST left.
+
+The top stops the clock of a disabled span only after 192 idle symbols
+(section 3.2.1.6), when every word of the history is 0. The history thus
+loses no symbol while the clock is stopped, and a span that is enabled
+again finds the samples before its disable at their true age, or none.
 
 The samples of the slot 1 sweep go to ``tx_encoder`` on ``hist_x`` with
 ``hist_k`` = k and ``hist_valid`` in symbol cycle 116 + k (k = 0 to 95),

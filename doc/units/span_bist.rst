@@ -56,9 +56,10 @@ clear do not matter.
 3.11.1.3 March C- run
 ---------------------
 
-A run starts when ``span_ctrl`` gives ``bist_start``, which it does for a
-write of BIST_CTRL with bit 0 set while BIST mode is accepted and no run is
-in progress. ``bist_en`` rises in the cycle after ``bist_start``. The run
+A run starts when ``span_ctrl`` gives ``bist_start``, which it does two
+cycles after a write of BIST_CTRL with bit 0 set while BIST mode is
+accepted and no run is in progress. ``bist_en`` rises in the cycle after
+``bist_start``. The run
 clears BIST_RESULT and STATUS.bist_done, sets STATUS.bist_running, and
 applies the six March C- elements below with two data backgrounds.
 

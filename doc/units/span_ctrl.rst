@@ -139,8 +139,11 @@ symbol is running. Memory busy means that the initialization has not ended,
 that BIST mode is accepted or that a run is in progress, since the SRAM
 wrappers take the clocks of their units. The echo clock runs in symbol
 cycles 205 to 217 of idle mode for the history write that ``echo_ctrl``
-makes in every idle symbol, and ``history_hold``, memory busy registered,
-stops that write while memory is busy. Every enable and ``history_hold``
+makes in every idle symbol. ``history_hold`` stops that write during the
+initialization and from a BIST_CTRL write that starts a run until the
+run has ended. It rises in the cycle after the write, and ``bist_start``
+follows the write by two cycles, so the last idle history access comes
+at least two cycles before ``bist_en`` rises. Every enable and ``history_hold``
 are 1 while ``rst_n`` is low, so that each unit is clocked while its reset
 is applied (a simulator takes an asynchronous reset that is low from time
 zero only at a clock edge). The enables take their conditions in the first
@@ -155,7 +158,15 @@ triplets with it. ``idle`` is 1 when the mode and the request are idle, the
 flush symbol has ended, the initialization has ended, no BIST run is in
 progress and no tap window access is in flight or in its 3 cycles of
 clock hold. It is therefore raised in symbol cycle 1 of the second symbol
-of idle mode. Span register accesses are answered meanwhile. When ``enable`` falls at
+of idle mode, and it is STATUS.idle. The port ``idle``, which lets the top
+stop the clock of a disabled span, is raised with it only once 192 idle
+symbols have passed since the last symbol in another mode, counted at the
+symbol boundaries, so that the transmit history holds only zeros. The
+count stands at 192 after the SRAM initialization and after a BIST run,
+which both leave the history at 0. A span disabled from training or data
+mode therefore keeps its clock for 192 symbols (about 371 us), and one
+that stayed idle stops at once. Span register accesses are answered
+meanwhile. When ``enable`` falls at
 the port in cycle t, the store takes its last clock edge at the end of
 cycle t + 1, where it sees the registered ``enable`` low, so it is held
 empty and answers fill until the span is enabled again. A span

@@ -169,7 +169,7 @@ module h2r_span #(
         .reg_rdata            (reg_rdata),
         .reg_ack              (reg_ack),
         .irq                  (irq),
-        .idle                 (idle),
+        .stop_ready           (idle),
         .mode                 (mode),
         .symbol_cycle         (symbol_cycle),
         .symbol_cycle_front   (symbol_cycle_front),

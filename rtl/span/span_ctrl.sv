@@ -19,7 +19,7 @@ module span_ctrl (
     output logic [31:0] reg_rdata,
     output logic        reg_ack,
     output logic        irq,
-    output logic        idle,
+    output logic        stop_ready,
 
     // shared control
     output logic [1:0]  mode,
@@ -164,6 +164,7 @@ module span_ctrl (
     // ========================================================================
     bus_state_t  bus_state;
     logic        served;
+    logic        idle;
     logic        bist_accepted;
     logic        access_new;
     logic        span_register;
@@ -359,7 +360,8 @@ module span_ctrl (
             viterbi_clock_enable <= viterbi_on;
             store_clock_enable   <= enable;
             bist_clock_enable    <= memory_busy;
-            history_hold         <= memory_busy;
+            history_hold         <= !init_done || bist_running || bist_start || bist_request
+                                 || bist_request_next;
 
             echo_ran  <= echo_clock_enable;
             eq_ran    <= eq_clock_enable;
@@ -373,10 +375,19 @@ module span_ctrl (
     // BIST mode
     // ========================================================================
     // BIST mode is taken only from idle and is left once the request is gone
-    // and no run is in progress.
+    // and no run is in progress. A run starts two cycles after its BIST_CTRL
+    // write, so that the history hold is up before the last idle history
+    // access and no access falls next to the BIST_EN change.
+    logic bist_request;
+    logic bist_request_next;
+
+    assign bist_request_next = write_bist_ctrl && reg_wdata[0] && bist_accepted
+                            && !bist_running && !bist_request && !bist_start;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_accepted <= 1'b0;
+            bist_request  <= 1'b0;
             bist_start    <= 1'b0;
         end else begin
             if (bist_accepted) begin
@@ -384,7 +395,8 @@ module span_ctrl (
             end else begin
                 bist_accepted <= bist_mode && idle && !write_mode;
             end
-            bist_start <= write_bist_ctrl && reg_wdata[0] && bist_accepted && !bist_running;
+            bist_request <= bist_request_next;
+            bist_start   <= bist_request;
         end
     end
 
@@ -536,15 +548,41 @@ module span_ctrl (
     assign host_eq_wdata  = reg_wdata[23:0];
 
     // ========================================================================
-    // Idle report
+    // Idle report and clock stop
     // ========================================================================
+    // The transmit history covers 192 symbols. The top may stop the clock of
+    // a disabled span only once that many idle symbols have passed since the
+    // last sample sent, so that every history word is 0 and a stopped clock
+    // loses no symbol that counts. The SRAM clear and a BIST run leave the
+    // history at 0.
+    localparam logic [7:0] HISTORY_SYMBOLS = 8'd192;
+
+    logic       idle_next;
+    logic [7:0] quiet_symbols;
+
+    assign idle_next = mode == MODE_IDLE && mode_request == MODE_IDLE && !flush && init_done
+                    && !bist_running && bus_state == BUS_IDLE && !host_tap_req && !host_eq_req
+                    && echo_hold == 2'd0 && eq_hold == 2'd0;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            idle <= 1'b0;
+            quiet_symbols <= HISTORY_SYMBOLS;
+        end else if (!init_done || bist_running) begin
+            quiet_symbols <= HISTORY_SYMBOLS;
+        end else if (mode != MODE_IDLE) begin
+            quiet_symbols <= 8'd0;
+        end else if (symbol_boundary && quiet_symbols != HISTORY_SYMBOLS) begin
+            quiet_symbols <= quiet_symbols + 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle       <= 1'b0;
+            stop_ready <= 1'b0;
         end else begin
-            idle <= mode == MODE_IDLE && mode_request == MODE_IDLE && !flush && init_done
-                 && !bist_running && bus_state == BUS_IDLE && !host_tap_req && !host_eq_req
-                 && echo_hold == 2'd0 && eq_hold == 2'd0;
+            idle       <= idle_next;
+            stop_ready <= idle_next && quiet_symbols == HISTORY_SYMBOLS;
         end
     end
 
