@@ -73,13 +73,15 @@ test: ci
 FINAL_SPAN = build/flow/h2r_span/results/ihp-sg13g2/h2r_span/base/6_final.odb
 FINAL_TOP  = build/flow/h2r_top/results/ihp-sg13g2/h2r_top/base/6_final.odb
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--release gives the release bars, with nothing open
+SIGNOFF_FLAGS ?=
 
 signoff:
 	bash flow/scripts/signoff_all.sh build/signoff-all $(MAKE) -k --no-print-directory \
 	  OWN_SPAN_DB=$(abspath $(FINAL_SPAN)) OWN_TOP_DB=$(abspath $(FINAL_TOP))
 
 signoff-span: span-abstract
-	$(SIGNOFF) signoff/h2r_span.toml -j $(SIGNOFF_JOBS) --out build/signoff/h2r_span
+	$(SIGNOFF) signoff/h2r_span.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/h2r_span
 
 signoff-top: top-fill
-	$(SIGNOFF) signoff/h2r_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/h2r_top
+	$(SIGNOFF) signoff/h2r_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/h2r_top
