@@ -84,7 +84,7 @@
       "+test=reset_adc +then=adc_drop",
       "+test=taps +then=history,gate",
       "+test=bist +then=bist_reset",
-      "+test=disable +then=reenable",
+      "+test=disable +then=reenable,echo_gap",
       "+test=tail"
     ],
     "timescale": "1ns/1ps"

@@ -70,7 +70,7 @@
       "+test=bist",
       "+test=taps",
       "+test=reset_span",
-      "+test=disable",
+      "+test=disable +then=echo_gap",
       "+test=offset"
     ],
     "timescale": "1ns/1ps"

@@ -2445,6 +2445,7 @@ module h2r_tb;
 
     `include "tests_payload.sv"
     `include "tests_history.sv"
+    `include "tests_echo_gap.sv"
 
     // ========================================================================
     // Run
@@ -2487,7 +2488,7 @@ module h2r_tb;
         case (test_name)
             "workload", "data", "idle", "one_span", "reset_chip", "reset_span", "reset_adc",
             "offset", "taps", "bist", "disable", "tail", "long_data", "history", "gate",
-            "bist_reset", "reenable", "return_data", "adc_hold", "adc_drop": ;
+            "bist_reset", "reenable", "return_data", "adc_hold", "adc_drop", "echo_gap": ;
             default: begin
                 fail("unknown or missing +test");
                 chain_stopped = 1'b1;
@@ -2517,5 +2518,6 @@ module h2r_tb;
     initial begin #2; wait_due("return_data"); test_return_data(); finish_run(); end
     initial begin #2; wait_due("adc_hold");    test_adc_hold();    finish_run(); end
     initial begin #2; wait_due("adc_drop");    test_adc_drop();    finish_run(); end
+    initial begin #2; wait_due("echo_gap");    test_echo_gap();    finish_run(); end
 
 endmodule

@@ -44,6 +44,7 @@
             "return_data": return 4500.0;
             "adc_hold":    return 5000.0;
             "adc_drop":    return 3000.0;
+            "echo_gap":    return 1500.0;
             default:       return -1.0;
         endcase
     endfunction
