@@ -116,6 +116,22 @@ module dac_monitor #(
         cut_allowed = 1'b1;
     endtask
 
+    // A precoded sample after a data symbol is taken as data, so the test
+    // announces each stop of a precoding span. The first sample of 0 after
+    // the announcement then ends the data run, since an idle or disabled
+    // span sends 0.
+    bit stop_announced;
+    int stops;
+
+    initial begin
+        stop_announced = 1'b0;
+        stops          = 0;
+    end
+
+    task automatic announce_stop();
+        stop_announced = 1'b1;
+    endtask
+
     // Output edges
     // The outputs must change on the falling edge of dac_clk. The check
     // waits 1 ps so that the clock process of the same time step has run.
@@ -197,6 +213,8 @@ module dac_monitor #(
         cut_allowed      = 1'b0;
         cuts             = 0;
         precoding        = 1'b0;
+        stop_announced   = 1'b0;
+        stops            = 0;
         training_checked = 0;
         data_checked     = 0;
         line_history     = '0;
@@ -325,7 +343,8 @@ module dac_monitor #(
     // training sample is +-1024 and an idle sample is 0. With taps set, a
     // data sample plus the precoder sum over the samples sent before it is
     // 128 a modulo 4096. A symbol after a data symbol is taken as data,
-    // because a precoded sample may equal an idle or training value.
+    // because a precoded sample may equal an idle or training value, unless
+    // it is the 0 of an announced stop.
     task automatic emit_symbol(logic [15:0] value, longint time_ps);
         logic signed [11:0] sample;
         logic signed [11:0] carried;
@@ -344,8 +363,12 @@ module dac_monitor #(
             sent[i] = sent[i-1];
         end
         sent[0] = sample;
-        if (precoding && (previous_kind == KIND_DATA
-                          || !(sample == 12'sd0 || sample == 12'sd1024 || sample == -12'sd1024))) begin
+        if (precoding && previous_kind == KIND_DATA && stop_announced && sample == 12'sd0) begin
+            kind           = KIND_IDLE;
+            stop_announced = 1'b0;
+            stops++;
+        end else if (precoding && (previous_kind == KIND_DATA
+                                   || !(sample == 12'sd0 || sample == 12'sd1024 || sample == -12'sd1024))) begin
             if (carried[7:0] == 8'h80) begin
                 kind      = KIND_DATA;
                 amplitude = int'(carried) / 128;
