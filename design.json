@@ -77,13 +77,13 @@
       "+test=offset",
       "+test=workload",
       "+test=data",
-      "+test=idle +then=return_data",
+      "+test=idle +then=return_data,history_gap",
       "+test=one_span +then=adc_hold",
       "+test=reset_chip",
       "+test=reset_span",
       "+test=reset_adc +then=adc_drop",
       "+test=taps +then=history,gate",
-      "+test=bist +then=bist_reset",
+      "+test=bist +then=echo_lms,bist_reset",
       "+test=disable +then=reenable,echo_gap",
       "+test=tail"
     ],

@@ -2488,7 +2488,8 @@ module h2r_tb;
         case (test_name)
             "workload", "data", "idle", "one_span", "reset_chip", "reset_span", "reset_adc",
             "offset", "taps", "bist", "disable", "tail", "long_data", "history", "gate",
-            "bist_reset", "reenable", "return_data", "adc_hold", "adc_drop", "echo_gap": ;
+            "bist_reset", "reenable", "return_data", "adc_hold", "adc_drop", "echo_gap",
+            "history_gap", "echo_lms": ;
             default: begin
                 fail("unknown or missing +test");
                 chain_stopped = 1'b1;
@@ -2519,5 +2520,7 @@ module h2r_tb;
     initial begin #2; wait_due("adc_hold");    test_adc_hold();    finish_run(); end
     initial begin #2; wait_due("adc_drop");    test_adc_drop();    finish_run(); end
     initial begin #2; wait_due("echo_gap");    test_echo_gap();    finish_run(); end
+    initial begin #2; wait_due("history_gap"); test_history_gap(); finish_run(); end
+    initial begin #2; wait_due("echo_lms");    test_echo_lms();    finish_run(); end
 
 endmodule

@@ -38,6 +38,8 @@
     function automatic real chained_symbols(string name);
         case (name)
             "history":     return 3500.0;
+            "history_gap": return 1400.0;
+            "echo_lms":    return 3000.0;
             "gate":        return 3200.0;
             "bist_reset":  return 1200.0;
             "reenable":    return 4500.0;
@@ -101,6 +103,7 @@
         u_payload_b.restart();
         conv_period_ns    = CONV_PERIOD_NS;
         history_watch     = 1'b0;
+        echo_lms_watch    = 1'b0;
         pattern_watch     = 1'b0;
         pattern_good      = '{0, 0};
         pattern_bad       = '{0, 0};
@@ -411,6 +414,336 @@
         check(data > 32'd20, $sformatf("span B made %0d echo-cancelled samples in training", data));
         check(u_dac_b.training_checked > 10, "span B training sequence not seen after BIST");
         check(history_bad == 0, $sformatf("%0d span A samples off the precoded lattice", history_bad));
+    endtask
+
+    // ========================================================================
+    // Test: history_gap
+    // ========================================================================
+
+    // Span A precodes with taps that reach back across three gaps in which
+    // it sends 0: a short disable, BIST mode left without a run, and a
+    // disable longer than the 192 symbols of the history. The DAC monitor
+    // keeps the samples sent at the pins, 0 in every gap, and checks each
+    // data sample against the precoded lattice.
+    localparam int  GAP_TAP_INDEX [3] = '{20, 50, 90};
+    localparam int  GAP_TAP_VALUE [3] = '{786432, -786432, 524288};
+    localparam real GAP_TRAINING      = 40.0;
+    localparam real GAP_DATA          = 100.0;
+    localparam int  GAP_LEAST_DATA    = 95;
+    localparam real GAP_DISABLE [2]   = '{11.0, 250.0};
+    localparam real GAP_BIST          = 3.0;
+
+    // A disable that takes effect in symbol cycles 0 to 5 masks both words
+    // of a symbol that the span still sends in data mode, so the line and
+    // the span's history would differ in one sample. The disable is placed
+    // after the second load of a symbol (cycle 117) instead.
+    localparam int  GAP_DISABLE_CYCLE = 160;
+
+    // Data mode for GAP_DATA symbols, then the count of data symbols on the
+    // lattice and of DAC failures since the MODE write
+    task automatic gap_send_data(string after);
+        int checked;
+        int errors;
+        checked = u_dac_a.data_checked;
+        errors  = u_dac_a.error_count;
+        set_mode(SPAN_A, MODE_DATA);
+        wait_symbols(GAP_DATA);
+        checked = u_dac_a.data_checked - checked;
+        errors  = u_dac_a.error_count - errors;
+        note($sformatf("span A sent %0d data symbols on the precoded lattice after %s, with %0d DAC failures",
+                       checked, after, errors));
+        check(checked >= GAP_LEAST_DATA && errors == 0,
+              $sformatf("span A sent %0d data symbols on the precoded lattice after %s and failed %0d DAC checks",
+                        checked, after, errors));
+    endtask
+
+    // Idle symbols at the pins since the last stop
+    int gap_zeros;
+
+    task automatic gap_stop();
+        u_dac_a.announce_stop();
+        gap_zeros = u_dac_a.kind_count[0];
+    endtask
+
+    task automatic gap_check_zeros(string what, real least);
+        int zeros;
+        zeros = u_dac_a.kind_count[0] - gap_zeros;
+        note($sformatf("span A sent 0 in %0d symbols of %s", zeros, what));
+        check(real'(zeros) >= least, $sformatf("span A sent 0 in %0d symbols of %s, not %0.0f", zeros, what, least));
+    endtask
+
+    task automatic test_history_gap();
+        bit ok;
+        int effect_cycle;
+
+        load_case("workload", ok);
+        if (!ok) return;
+        u_adc_a.u_echo.clear_taps();
+        u_adc_b.u_echo.clear_taps();
+        release_reset(1'b1);
+        silence_far_ends();
+        enable_spans(2'b01);
+        for (int i = 0; i < 3; i++) begin
+            write_reg(SPAN_A, EQ + 12'(255 + GAP_TAP_INDEX[i]), 32'(GAP_TAP_VALUE[i]));
+            u_dac_a.set_precoder_tap(GAP_TAP_INDEX[i], GAP_TAP_VALUE[i]);
+        end
+        set_mode(SPAN_A, MODE_TRAINING);
+        wait_symbols(GAP_TRAINING);
+        gap_send_data("training");
+
+        // Short disable
+        gap_stop();
+        write_in_cycle(SPAN_ENABLE, 32'h0, GAP_DISABLE_CYCLE, effect_cycle);
+        wait_symbols(GAP_DISABLE[0]);
+        enable_spans(2'b01);
+        wait_status(SPAN_A, 2, 1'b1, 10.0, "span A not idle after the enable");
+        gap_check_zeros("the short disable", GAP_DISABLE[0]);
+        gap_send_data("the short disable");
+
+        // BIST mode without a run
+        gap_stop();
+        set_mode(SPAN_A, MODE_IDLE);
+        wait_status(SPAN_A, 2, 1'b1, 10.0, "span A not idle");
+        write_reg(CHIP, BIST_MODE, 32'h1);
+        wait_status(SPAN_A, 3, 1'b1, 10.0, "span A BIST mode not accepted in idle");
+        wait_symbols(GAP_BIST);
+        write_reg(CHIP, BIST_MODE, 32'h0);
+        wait_status(SPAN_A, 3, 1'b0, 10.0, "span A BIST mode still accepted");
+        gap_check_zeros("idle and BIST mode", GAP_BIST);
+        gap_send_data("BIST mode");
+
+        // Disable longer than the whole history
+        gap_stop();
+        write_in_cycle(SPAN_ENABLE, 32'h0, GAP_DISABLE_CYCLE, effect_cycle);
+        wait_symbols(GAP_DISABLE[1]);
+        enable_spans(2'b01);
+        wait_status(SPAN_A, 2, 1'b1, 10.0, "span A not idle after the enable");
+        gap_check_zeros("the long disable", GAP_DISABLE[1]);
+        gap_send_data("the long disable");
+
+        check(u_dac_a.stops == 3, $sformatf("span A DAC showed %0d of 3 stops", u_dac_a.stops));
+    endtask
+
+    // ========================================================================
+    // Test: echo_lms
+    // ========================================================================
+
+    // Span A trains on a constant line with no echo, is disabled for a few
+    // symbols, and trains again. Every echo tap word must then equal
+    // sign-data LMS (Design Specification, section 3.4) over the samples
+    // sent at the DAC pins, 0 while the span is disabled. Written taps of
+    // both phases and lanes, several of them nearer than the gap, make the
+    // estimate depend on the history.
+    localparam int          ECHO_LMS_LINE      = 300;
+    localparam logic [31:0] ECHO_LMS_MU        = 32'h0000_0CAA;
+    localparam real         ECHO_LMS_TRAINING  = 60.0;
+    localparam real         ECHO_LMS_DISABLE   = 4.0;
+    // Written taps, numbered 0 to 383 with phase 1 from 192
+    localparam int          ECHO_LMS_WRITTEN   = 24;
+    localparam int          ECHO_LMS_TAP [24]  = '{  0,   2,   5,   9,  20,  47,  94,  95,  96, 120, 180, 191,
+                                                   193, 195, 198, 200, 222, 252, 285, 287, 289, 342, 382, 383};
+    localparam int          ECHO_LMS_REPORTS   = 5;
+
+    // The rate converter turns fresh a few slots after each entry to
+    // training, which the pins do not show. The model tries every start up
+    // to this slot of each training period.
+    localparam int          ECHO_LMS_FRESH_MOST = 8;
+
+    // Least and most symbols from the disable to the enable
+    localparam real         ECHO_LMS_OFF_LEAST  = 3.0;
+    localparam real         ECHO_LMS_OFF_MOST   = 10.0;
+
+    bit echo_lms_watch;
+    int echo_lms_sent [$];
+    int echo_lms_first [2];
+    int echo_lms_last [2];
+    int echo_lms_start [2][192];
+    int echo_lms_model [2][192];
+    int echo_lms_read [2][192];
+
+    initial echo_lms_watch = 1'b0;
+
+    always @(a_symbol_count) begin
+        if (echo_lms_watch) echo_lms_sent.push_back(int'($signed(a_word_value[15:4])));
+    end
+
+    // Written taps of alternate sign from 40,000 up, about 156 counts of
+    // estimate each for a training sample
+    function automatic int echo_lms_written(int phase, int tap);
+        for (int i = 0; i < ECHO_LMS_WRITTEN; i++) begin
+            if (ECHO_LMS_TAP[i] == 192 * phase + tap) begin
+                return (i % 2 == 0) ? 40000 + 1000 * i : -40000 - 1000 * i;
+            end
+        end
+        return 0;
+    endfunction
+
+    // Sample of DAC symbol j, counted from the first symbol that the DAC
+    // monitor paired, which is the second symbol of the first training
+    // period. Every earlier symbol sent 0.
+    function automatic int echo_lms_x(int j);
+        return (j < 0 || j >= echo_lms_sent.size()) ? 0 : echo_lms_sent[j];
+    endfunction
+
+    function automatic longint saturate(longint value, int bits);
+        longint high;
+        high = (64'sd1 <<< (bits - 1)) - 64'sd1;
+        if (value > high) return high;
+        if (value < -high - 64'sd1) return -high - 64'sd1;
+        return value;
+    endfunction
+
+    // One training period of the model on echo_lms_model. Its sweeps run
+    // from the symbol before the first training sample to the last one, the
+    // first of them on errors made stale by idle mode. An error is fresh
+    // from the given slot on.
+    task automatic echo_lms_sweeps(int period, int fresh_slot);
+        longint sum;
+        longint step;
+        longint error [2];
+        bit     fresh [2];
+        int     slot;
+        fresh = '{1'b0, 1'b0};
+        error = '{0, 0};
+        for (int n = echo_lms_first[period] - 1; n <= echo_lms_last[period]; n++) begin
+            for (int phase = 0; phase < 2; phase++) begin
+                step = (error[phase] * 64) >>> ECHO_LMS_MU[3:0];
+                sum  = 0;
+                for (int k = 0; k < 192; k++) begin
+                    sum += longint'(echo_lms_model[phase][k]) * longint'(echo_lms_x(n - k));
+                    if (fresh[phase]) begin
+                        echo_lms_model[phase][k] = int'(saturate(longint'(echo_lms_model[phase][k])
+                                                                 + (echo_lms_x(n - 1 - k) >= 0 ? step : -step), 24));
+                    end
+                end
+                slot          = 2 * (n - echo_lms_first[period] + 1) + phase;
+                fresh[phase]  = slot >= fresh_slot;
+                error[phase]  = saturate((fresh[phase] ? ECHO_LMS_LINE : 0)
+                                         - saturate((sum + 64'sd131072) >>> 18, 16), 16);
+            end
+        end
+    endtask
+
+    function automatic int echo_lms_mismatches();
+        int count;
+        count = 0;
+        for (int phase = 0; phase < 2; phase++) begin
+            for (int k = 0; k < 192; k++) begin
+                if (echo_lms_model[phase][k] != echo_lms_read[phase][k]) count++;
+            end
+        end
+        return count;
+    endfunction
+
+    task automatic test_echo_lms();
+        bit     ok;
+        int     effect_cycle;
+        int     periods;
+        int     best;
+        int     best_fresh [2];
+        int     fits;
+        int     count;
+        int     reported;
+        longint off_ps;
+        real    off_symbols;
+
+        load_case("workload", ok);
+        if (!ok) return;
+        u_adc_a.u_echo.clear_taps();
+        u_adc_b.u_echo.clear_taps();
+        u_adc_a.dc_offset = ECHO_LMS_LINE;
+        release_reset(1'b1);
+        silence_far_ends();
+        enable_spans(2'b01);
+        write_reg(SPAN_A, MU, ECHO_LMS_MU);
+        for (int i = 0; i < ECHO_LMS_WRITTEN; i++) begin
+            write_reg(SPAN_A, echo_address(ECHO_LMS_TAP[i] / 192, ECHO_LMS_TAP[i] % 192),
+                      32'(echo_lms_written(ECHO_LMS_TAP[i] / 192, ECHO_LMS_TAP[i] % 192)));
+        end
+        echo_lms_sent.delete();
+        echo_lms_watch = 1'b1;
+
+        // Training, disable, training. The disable takes effect after the
+        // second DAC load of a symbol, as in the history_gap test.
+        set_mode(SPAN_A, MODE_TRAINING);
+        wait_symbols(ECHO_LMS_TRAINING);
+        write_in_cycle(SPAN_ENABLE, 32'h0, GAP_DISABLE_CYCLE, effect_cycle);
+        off_ps = u_ring.request_end_ps;
+        wait_symbols(ECHO_LMS_DISABLE);
+        enable_spans(2'b01);
+        off_symbols = real'(u_ring.request_end_ps - off_ps) / (symbol_ns * 1000.0);
+        check(off_symbols >= ECHO_LMS_OFF_LEAST && off_symbols <= ECHO_LMS_OFF_MOST,
+              $sformatf("span A disabled for %0.1f symbols, not %0.0f to %0.0f", off_symbols,
+                        ECHO_LMS_OFF_LEAST, ECHO_LMS_OFF_MOST));
+        wait_status(SPAN_A, 2, 1'b1, 10.0, "span A not idle after the enable");
+        set_mode(SPAN_A, MODE_TRAINING);
+        wait_symbols(ECHO_LMS_TRAINING);
+        set_mode(SPAN_A, MODE_IDLE);
+        wait_status(SPAN_A, 2, 1'b1, 10.0, "span A not idle after training");
+        echo_lms_watch = 1'b0;
+
+        // Training periods at the pins: runs of nonzero samples
+        periods = 0;
+        for (int j = 0; j < echo_lms_sent.size(); j++) begin
+            if (echo_lms_sent[j] != 0 && (j == 0 || echo_lms_sent[j - 1] == 0)) begin
+                if (periods < 2) echo_lms_first[periods] = j;
+                periods++;
+            end
+            if (echo_lms_sent[j] != 0 && periods <= 2) echo_lms_last[periods - 1] = j;
+        end
+        check(periods == 2, $sformatf("span A DAC shows %0d training periods, not 2", periods));
+        if (periods != 2) return;
+        note($sformatf("span A sent %0d and %0d training samples, disabled for %0.1f symbols, with %0d symbols of 0 between",
+                       echo_lms_last[0] - echo_lms_first[0] + 1, echo_lms_last[1] - echo_lms_first[1] + 1,
+                       off_symbols, echo_lms_first[1] - echo_lms_last[0] - 1));
+
+        for (int phase = 0; phase < 2; phase++) begin
+            for (int k = 0; k < 192; k++) begin
+                read_tap(SPAN_A, echo_address(phase, k), echo_lms_read[phase][k]);
+            end
+        end
+
+        // Every fresh start of both periods
+        best = 385;
+        fits = 0;
+        for (int first = 0; first <= ECHO_LMS_FRESH_MOST; first++) begin
+            for (int phase = 0; phase < 2; phase++) begin
+                for (int k = 0; k < 192; k++) echo_lms_model[phase][k] = echo_lms_written(phase, k);
+            end
+            echo_lms_sweeps(0, first);
+            echo_lms_start = echo_lms_model;
+            for (int second = 0; second <= ECHO_LMS_FRESH_MOST; second++) begin
+                echo_lms_model = echo_lms_start;
+                echo_lms_sweeps(1, second);
+                count = echo_lms_mismatches();
+                if (count == 0) fits++;
+                if (count < best) begin
+                    best          = count;
+                    best_fresh[0] = first;
+                    best_fresh[1] = second;
+                end
+            end
+        end
+
+        // The closest model again, for the report
+        for (int phase = 0; phase < 2; phase++) begin
+            for (int k = 0; k < 192; k++) echo_lms_model[phase][k] = echo_lms_written(phase, k);
+        end
+        echo_lms_sweeps(0, best_fresh[0]);
+        echo_lms_sweeps(1, best_fresh[1]);
+        note($sformatf("span A echo taps against sign-data LMS over the samples sent: %0d of 384 differ at best, with errors fresh from slots %0d and %0d, %0d starts match",
+                       best, best_fresh[0], best_fresh[1], fits));
+        reported = 0;
+        for (int phase = 0; phase < 2; phase++) begin
+            for (int k = 0; k < 192; k++) begin
+                if (echo_lms_model[phase][k] != echo_lms_read[phase][k] && reported < ECHO_LMS_REPORTS) begin
+                    reported++;
+                    fail($sformatf("span A echo tap %0d of phase %0d reads %0d, sign-data LMS over the samples sent gives %0d",
+                                   k, phase, echo_lms_read[phase][k], echo_lms_model[phase][k]));
+                end
+            end
+        end
+        check(best == 0, $sformatf("%0d of 384 span A echo taps differ from sign-data LMS over the samples sent", best));
     endtask
 
     // ========================================================================
