@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=data",
-      "+test=bist",
+      "+test=bist +then=echo_lms",
       "+test=taps",
       "+test=reset_span",
       "+test=disable +then=echo_gap",
