@@ -14,9 +14,9 @@ from plan_common import ROW_HEIGHT, load_block, master_size_um, write, write_jso
 
 # Keep-out above and below each span, as H2R_ROW_HALO_Y in the top's
 # config: nets between the centre channel and a span's AFE strip go round
-# the span through the gaps above and below it (11.34 and 15.12 um), and
-# their buffers need a row there (flow/scripts/cut_rows_top.tcl)
-HALO_Y = 5.0
+# the span through the gaps above and below it, and their buffers and
+# diodes need rows there (flow/scripts/cut_rows_top.tcl)
+HALO_Y = 3.0
 
 # ----------------------------------------------------------------------------
 # Die rules

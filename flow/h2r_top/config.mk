@@ -92,7 +92,7 @@ export TAPCELL_TCL          = $(H2R_ROOT)/flow/scripts/cut_rows_top.tcl
 export MACRO_ROW_HALO       = 10
 # Rows above and below the spans, for buffers on the nets that go round
 # them (flow/scripts/cut_rows_top.tcl)
-export H2R_ROW_HALO_Y       = 5
+export H2R_ROW_HALO_Y       = 3
 export MACRO_PLACE_HALO     = 10 10
 export PDN_TCL              = $(H2R_ROOT)/flow/scripts/pdn_top.tcl
 export POST_PDN_TCL         = $(H2R_ROOT)/flow/scripts/check_grid.tcl

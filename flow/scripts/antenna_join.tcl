@@ -30,7 +30,8 @@
 # stage.
 #
 # Where that row has no free site near the pin, the diode takes one in the
-# row above or in the load's own row. Where none of the three rows has one,
+# row above or in the load's own row, and then one further along the three
+# rows. Where none of the three rows has one,
 # the cells beside a slot are pushed aside by up to a diode width, clock
 # tree cells excepted. Left to the legaliser, the diode can land several
 # rows off in a full channel, where the router joins it to the load only
@@ -286,8 +287,12 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# Slots are looked for within ten sites of the pin
+# Slots are looked for within ten sites of the pin, then within thirty.
+# In a full channel no slot lay within ten sites of a hold buffer (top run
+# 56, hold380 on span_a_rdata[23]), and the legaliser put each of its three
+# diodes 35 to 50 um away.
 set join_reach [expr { 10 * [[[lindex [$block getRows] 0] getSite] getWidth] }]
+set join_reach_wide [expr { 3 * $join_reach }]
 set round 0
 set added 0
 set shifted [dict create]
@@ -330,17 +335,22 @@ while { [llength $unjoined] > 0 && $round < 3 } {
     set turn [expr { ($round - 1) % 3 }]
     set row_order [concat [lrange $row_order $turn end] [lrange $row_order 0 [expr { $turn - 1 }]]]
     set slots {}
-    foreach row_y $row_order {
-      foreach row [$block getRows] {
-        set box [$row getBBox]
-        if { [$box yMin] == $row_y && [$box xMin] <= $x && [$box xMax] >= $x + $width } {
-          set row_cells [expr { [dict exists $cells $row_y] ? [dict get $cells $row_y] : {} }]
-          set found [h2r_join_slot $row $row_cells $x $width $join_reach]
-          if { $found ne "" } {
-            lappend slots [list $row_y {*}$found]
+    foreach reach [list $join_reach $join_reach_wide] {
+      foreach row_y $row_order {
+        foreach row [$block getRows] {
+          set box [$row getBBox]
+          if { [$box yMin] == $row_y && [$box xMin] <= $x && [$box xMax] >= $x + $width } {
+            set row_cells [expr { [dict exists $cells $row_y] ? [dict get $cells $row_y] : {} }]
+            set found [h2r_join_slot $row $row_cells $x $width $reach]
+            if { $found ne "" } {
+              lappend slots [list $row_y {*}$found]
+            }
+            break
           }
-          break
         }
+      }
+      if { [llength $slots] > 0 } {
+        break
       }
     }
     set slot {}
@@ -372,7 +382,7 @@ while { [llength $unjoined] > 0 && $round < 3 } {
         $round [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] $pin [llength $moves]]
     } else {
       puts [format "antenna_join: round %d: no slot within %.2f um of %s, left to the legaliser" \
-        $round [expr { $join_reach / 1000.0 }] $pin]
+        $round [expr { $join_reach_wide / 1000.0 }] $pin]
     }
 
     set diode [odb::dbInst_create $block $diode_master "antenna_join_$index"]
