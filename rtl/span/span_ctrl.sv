@@ -166,6 +166,8 @@ module span_ctrl (
     logic        served;
     logic        idle;
     logic        bist_accepted;
+    logic        bist_request;
+    logic        bist_request_next;
     logic        access_new;
     logic        span_register;
     logic        tap_window;
@@ -378,9 +380,6 @@ module span_ctrl (
     // and no run is in progress. A run starts two cycles after its BIST_CTRL
     // write, so that the history hold is up before the last idle history
     // access and no access falls next to the BIST_EN change.
-    logic bist_request;
-    logic bist_request_next;
-
     assign bist_request_next = write_bist_ctrl && reg_wdata[0] && bist_accepted
                             && !bist_running && !bist_request && !bist_start;
 
