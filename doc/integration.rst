@@ -8,7 +8,7 @@ H2R Regenerator Integration Notes
 The H2R chip ``h2r_top`` is a square die of 2,875 um (Design
 Specification, section 7.2) with 55 pads in the kit's ``sg13g2_io`` ring, a
 seal ring and density fill. It holds two copies of the span partition
-``h2r_span``, a column of 1,007.04 by 2,165.94 um, span A
+``h2r_span``, a column of 1,007.04 by 2,169.72 um, span A
 as drawn on the west side and span B mirrored on the east side, each facing
 its own AFE. The ports and registers are given in the H2R Regenerator
 Interface, and the pad positions in the H2R Regenerator Pinout.
@@ -70,10 +70,10 @@ IOVSS      0 V     0 V     0 V     4, one per edge
 The slow corner is at 125 C and the fast corner at -40 C. The static IR
 drop limit is 2% of VDD (24 mV) at 1.25 times full-load power, shared as
 1.0% at the top and 0.6% in each span, at full load. Sign-off's IR check
-passes on the span and the top of run 55, at the power of its workload
-run (87.138 mW): 0.041% in the span and 0.741% at the top (VDD, 8.89 mV;
-VSS 0.711%, 8.53 mV), 0.78% added, and 1.01% scaled linearly to 1.25
-times the full-load core power of the own power check (90.051 mW). ``runs/h2r_top_ir_drop.png`` (``make ir-picture``)
+passes on the span and the top of run 56, at the power of its workload
+run (87.825 mW): 0.030% in the span and 0.753% at the top (VSS, 9.04 mV;
+VDD 0.730%, 8.76 mV), 0.78% added, and 1.01% scaled linearly to 1.25
+times the full-load core power of the own power check (90.648 mW). ``runs/h2r_top_ir_drop.png`` (``make ir-picture``)
 shows the top's drop, VDD left and VSS right, red at 12 mV; the spans are
 macros there and show grey.
 
@@ -157,7 +157,7 @@ board's limit and the load of every timing figure here. In function
 
 The following table gives the output pads at 5 pF at the slow corner
 (1.08 V core, 3.0 V pads, 125 C), from ``make own-pad-load`` on the top of
-run 55 with its sign-off parasitics. The delay runs from the pad's core
+run 56 with its sign-off parasitics. The delay runs from the pad's core
 input ``c2p`` to ``pad``, and the transition is the timer's, 10% to 90%,
 at ``pad``. Every output pad is an ``sg13g2_IOPadOut30mA``.
 
@@ -165,15 +165,15 @@ at ``pad``. Every output pad is an ``sg13g2_IOPadOut30mA``.
 Ports                    Rise (ns)      Fall (ns)      Rise delay (ns) Fall delay (ns)
 ======================== ============== ============== =============== ===============
 ``dac_x_clk``            1.67           1.83           3.52            3.44
-``dac_x_data``,          1.67           1.83           3.70 to 3.88    3.46 to 3.49
+``dac_x_data``,          1.67           1.83           3.71 to 3.89    3.46 to 3.49
 ``dac_x_frame``
-``ring_out_data``,       1.67           1.83           3.86 to 4.28    3.49 to 3.54
+``ring_out_data``,       1.67           1.83           3.92 to 4.24    3.49 to 3.53
 ``ring_out_frame``,
 ``ring_irq``
-``scan_out``             1.67           1.83           3.69 to 3.72    3.46
+``scan_out``             1.67           1.83           3.69 to 3.71    3.46
 ======================== ============== ============== =============== ===============
 
-The ring outputs reach their pads with 0.8 to 1.6 ns of input slew (0.4
+The ring outputs reach their pads with 0.9 to 1.5 ns of input slew (0.4
 to 0.8 ns at the DAC data and frame pads), which adds up to 0.4 ns of pad
 delay against the DAC pads.
 
@@ -190,7 +190,7 @@ The ADC inputs are ``adc_x_data`` and ``adc_x_frame``, the DAC outputs
 ``ring_in_frame``, the ring outputs ``ring_out_data``, ``ring_out_frame``
 and ``ring_irq``, and the scan ports ``scan_in``, ``scan_en`` and
 ``scan_out``. The following table gives their budgets, which the sign-off
-timing of run 35 meets in every mode and corner.
+timing of run 56 meets in every mode and corner.
 
 ============ ============= ================== ========================================
 Port         Clock         Edge               Budget at the pad
@@ -237,14 +237,14 @@ scan mode every domain takes its reset from ``rst_n`` directly, the DAC
 clock multiplexers select ``clk_core``, and the span clock gates are
 opened by ``scan_en``. The SRAMs are not on the chains.
 
-The following table gives the chains of runs 33 and 35, from the project's
-scan simulation (``make own-scan``).
+The following table gives the chains of run 56, from the project's scan
+simulation (``make own-scan``).
 
 ======= ======= ================ ============== ===============
 Chain   Flops   Of which in span Lockup latches Falling edge
 ======= ======= ================ ============== ===============
-0       5,491   5,407            2              5
-1       5,720   5,407            3              5
+0       5,727   5,496            3              5
+1       5,662   5,496            3              5
 ======= ======= ================ ============== ===============
 
 The falling-edge flops are the DAC output registers. The tester applies
@@ -253,7 +253,7 @@ the following procedure.
 1. Hold ``scan_mode`` at 1 for the whole test and drive ``clk_core``,
    ``clk_conv`` and ``clk_ring`` with one tester clock of 50 ns (20 MHz).
 2. Hold ``rst_n`` at 1, except for patterns that test the resets.
-3. Shift with ``scan_en`` at 1 for 5,720 cycles, the length of chain 1.
+3. Shift with ``scan_en`` at 1 for 5,727 cycles, the length of chain 0.
    Inputs change 10 ns after the rising edge and outputs are strobed 45 ns
    after it.
 4. Capture with ``scan_en`` at 0 for one cycle, then shift out while the
@@ -292,15 +292,15 @@ The testbench runs this sequence in its ``bist`` test.
 10. Open Items
 ==============
 
-This section lists the open items of the current run. Both levels give
-SIGNOFF PASS on run 55, the square die with the current RTL, and every own
-check passes on it: the strict copy of the kit's antenna deck marks nothing
-on its GDS, and the one-span power ratio passes at 42.8% of full load's
-core power. Release 1.1, with run 55's layout, is not made yet: its release
-run from a clean checkout, ``signoff run --release`` on both levels, the
-hand-off views and the kit's deck with the extra rules on the final span
-GDS have not been run. The supply, pad-load and die figures of these
-notes are run 55's; their other figures were not read again on run 55.
+This section lists the open items of the current run. Run 56 lays out the
+current RTL on the square die. The span gives SIGNOFF PASS with
+``--release``, on the RTL before a move of two declarations in
+``span_ctrl.sv`` that changes no logic. The top's sign-off passes 28
+checks and fails two: its levels item, because the span's sign-off report
+predates that move, and its record item, on 1,164 excepted endpoints
+against the 1,206 recorded. Every own check that has ended passes on run
+56. Release 1.1 is not made, and the figures of these notes are run 56's
+where they name it.
 
 Release 1.0 is commit 492d25d: ``make signoff`` from a clean checkout
 with an empty build folder passed in run 50 (runs/50_release.rst), with

@@ -775,9 +775,9 @@ Core, 340 um inside the die, on the site         2,194.56 x 2,192.40 um
 and row grids
 AFE strips and centre channel                    2 x 39.84 and 100.80 um
 Span die width, on the 0.48 um track grid        1,007.04 um
-Span column height, section 7.1 (run 55's plan)  2,165.94 um
-Span height with 5 um above and below            2,175.94 um
-Core above and below each span                   11.34 um above, 15.12 um below
+Span column height, section 7.1 (run 56's plan)  2,169.72 um
+Span height with 3 um above and below            2,175.72 um
+Core above and below each span                   11.34 um above, 11.34 um below
 Cells and SRAMs at RTL freeze, both levels       2,504,569 um2
 Core area                                        4,811,353 um2
 Utilization at freeze                            52.1%
@@ -794,12 +794,12 @@ With 40 um strips and a 100 um centre channel the column is 30 um wider,
 and the plan's own rule gives the column of section 7.1, four rows inside
 the square core. That derivation replaces the comparison.
 
-Above each span 11.34 um of the core remain and below it 15.12 um. The
-column of run 51 was 2,154.60 um high and left 18.90 um at both ends; the
-RTL of run 55 has a larger area budget, so the span plan makes the column
-11.34 um higher. Rows and placement blockages keep 5 um from the span
-above and below it (10 um beside it), so one row of cells lies in the band
-above and two in the band below. The
+Above and below each span 11.34 um of the core remain. The column of run
+51 was 2,154.60 um high and left 18.90 um at both ends; the RTL of run 56
+has a larger area budget, so the span plan makes the column 15.12 um
+higher. Rows and placement blockages keep 3 um from the span above and
+below it (10 um beside it), so two rows of cells lie in each band, 3.78 um
+clear of the span. The
 bands are the only Metal1 to Metal5 path between an AFE strip and the
 centre channel, because the span's own wiring fills Metal1 to Metal5 over
 its whole area. The converter clock, the ADC and DAC resets, the clocks of
