@@ -145,7 +145,14 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 55  span, ECO (RCX)         +0.27    0.00      +0.06     0        0       not read
 55  span, final (sign-off)  +0.18    0.00      +0.06     0        0       736,169
 55  top, global route       stopped  stopped   stopped   stopped  not run not read
-55  top, final (sign-off)   +0.48    0.00      +0.08     0        TOPDRC  60,826
+55  top, final (sign-off)   +0.48    0.00      +0.08     0        0       60,826
+56  span, clock tree        +0.20    0.00      +0.10     not run  not run not read
+56  span, global route      -0.34    -0.76     +0.10     0        not run not read
+56  span, routed (RCX)      -0.71    -4.59     -0.06     0        0       not read
+56  span, ECO (RCX)         +0.26    0.00      +0.10     0        0       not read
+56  span, final (sign-off)  +0.26    0.00      +0.10     0        0       739,731
+56  top, antenna join       stopped  stopped   stopped   0        0       not read
+56  top, final (sign-off)   +0.48    0.00      +0.02     0        0       60,180
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -248,17 +255,20 @@ the same RTL with each channel spread again after the move into it and the
 BIST compare registers kept one per SRAM wrapper; its top's global route
 row stands for two stops on a wire buffer in the band above span B, before
 the top's rows and blockages kept 5 um there (``55_rtl_mends_spread.rst``).
+Run 56 is the transmit history mend; its top's first build stopped in the
+antenna join stage, and its final row is the second build, with two rows
+above and below each span (``56_history_mend.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the
 kit's deck through sign-off passed on run 26's span (3 of 3 items).
 
-The placed span of run 55 is shown below (SRAMs in yellow, north up, the
+The placed span of run 56 is shown below (SRAMs in yellow, north up, the
 grid and Metal4 and up hidden). The strip beside the SRAMs has no rows.
 
 .. image:: h2r_span_placed.png
 
-The placed top of run 55 is shown below, with both spans as the outlines
+The placed top of run 56 is shown below, with both spans as the outlines
 of their abstract.
 
 .. image:: h2r_top_placed.png
