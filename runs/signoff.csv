@@ -17,16 +17,16 @@ h2r_span,wire_length_um,2.35137e+06
 h2r_top,bench_decision_cycles,224
 h2r_top,bench_echo_sample_cycles,112
 h2r_top,bench_latency_symbols,30.98
-h2r_top,cell_area_um2,60825.9
+h2r_top,cell_area_um2,60180
 h2r_top,core_area_um2,4.81135e+06
 h2r_top,die_area_um2,8.26562e+06
-h2r_top,excepted_endpoints,1206
+h2r_top,excepted_endpoints,1164
 h2r_top,exceptions,35
-h2r_top,hold_slack_ns,0.077762
+h2r_top,hold_slack_ns,0.021561
 h2r_top,max_delays_ns,58.6
 h2r_top,period_ns,8.6296
-h2r_top,power_mw,87.1381
-h2r_top,setup_slack_ns,0.477479
+h2r_top,power_mw,87.8247
+h2r_top,setup_slack_ns,0.482613
 h2r_top,synth_cells,1022
-h2r_top,timed_endpoints,4176
-h2r_top,wire_length_um,445755
+h2r_top,timed_endpoints,4155
+h2r_top,wire_length_um,446245
