@@ -11,54 +11,57 @@ a Tomlinson-Harashima precoder. The chip has 55 pads and ten two-port SRAMs;
 the span partition `h2r_span` is hardened once and placed twice in the top
 `h2r_top`.
 
-![The routed chip, run 55: both spans (SRAMs in yellow) on the square die, the centre channel, the AFE strips and the pad ring](runs/h2r_top_routed.png)
+![The routed chip, run 56: both spans (SRAMs in yellow) on the square die, the centre channel, the AFE strips and the pad ring](runs/h2r_top_routed.png)
 
 ## Status
 
-The RTL of this commit carries the mends of seven faults seen at the chip
+The RTL of this commit carries the mends of eight faults seen at the chip
 pins, each with a directed test in the testbench (H2R Top-Level Testbench,
-sections 2.11 and 2.12): the transmit history across idle and BIST,
-BIST_EN across a reset, the elastic store after a disable and after a
-stop, the rate converter during an ADC receiver hold and after a dropped
-sample, timing recovery's holdover during a hold, and the DFE training
-gate. Every testbench run passes on it, and every run that carries a new
-test fails on the RTL of commit 39164bc.
+sections 2.11, 2.12 and 2.14): the transmit history across idle, across a
+disabled span's stopped clock and across BIST mode without a run, BIST_EN
+across a reset, the elastic store after a disable and after a stop, the
+rate converter during an ADC receiver hold and after a dropped sample,
+timing recovery's holdover during a hold, and the DFE training gate. Every
+testbench run passes on it. The runs that carry the history_gap and
+echo_lms tests fail on the RTL of commit 05c5ca6, before the history mend,
+and every run that carries an older mend's test fails on the RTL of commit
+39164bc.
 
-**Run 55** lays this RTL out on the square die of the specification
+**Run 56** lays this RTL out on the square die of the specification
 (2,875 by 2,875 um, sections 7.1 and 7.2; record in
-`runs/55_rtl_mends_spread.rst`). It is `make signoff` from a clean clone
-of commit 82cff24 with an empty build folder, continued in the same
-checkout and build folder through commits 370749c and bd069ea (the top's
-rows and placement blockages above and below the spans, after two stops
-of the top at global route), 2e16462 (the span's record) and b675600 (the
-power check's include path). The span's stages ran once, from synthesis;
-the top's ran again from its plan. Two changes of commit 82cff24 made the
-span close: the placement hook spreads each channel again after moving
-cells into it (run 54's lane channel had stood at 96 to 99% in lane 1's
-multiplier area after repair), and the SRAM wrappers' BIST compare
-registers stay one per wrapper.
+`runs/56_history_mend.rst`). It is `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit bd0d063 with an empty build folder, moved to
+commit 2633bd1 (bench tests only) before any step read them. The span's
+stages ran once, from synthesis. The top stopped in its antenna join
+stage and was built again from its plan at commit c39ba0c (two rows above
+and below each span, a wider diode search). Commit 0b280b9 then moved two
+declarations in `span_ctrl.sv`, which the own reset X check's Icarus could
+not bind; its synthesized netlist equals run 56's but for source
+attributes, so the layout stands, and the top's sign-off and the own
+checks were run at that commit on run 56's databases (the strict antenna
+deck had not ended when this was written).
 
-The span gives **SIGNOFF PASS** with 28 checks: setup +0.182 ns, hold
-+0.057 ns, static IR 0.041%, DRC and LVS clean, mutants 86.7% and 70.0%
-of the control draw. The top gives **SIGNOFF PASS** with 30 checks,
-its record included: setup +0.477 ns, hold +0.078 ns, static IR 0.741%,
-DRC with the density rules, LVS (24 items) and the top's clocks and
-electrical checks clean, mutants 90% and 90%. Every own check passes on
-run 55: flat timing of both levels (+0.182 / +0.057 ns), the strict copy
-of the kit's antenna deck (no marker), scan, utilization (52.5%), clock
-gates (98.7%), the reset X check, the power ratios (idle 5.7%, one span
-42.8%) and the runs on the final netlists. The power check and the
-netlist runs first stopped on a missing include path in run 55 and passed
-once commit b675600 had added it.
+The span gives **SIGNOFF PASS** with `--release` and 28 checks, at commit
+2633bd1, whose RTL differs from that of commit 0b280b9 and later only in
+that order of declarations: setup +0.258 ns, hold +0.098 ns, static IR 0.030%, DRC and
+LVS clean, mutants 86.7% and 70.0% of the control draw (the span's mutant
+draw on the later RTL gives the same, `--only
+lock,design,bench,coverage,mutants`). The top's sign-off with `--release`
+at commit 0b280b9 passes 28 checks and **fails two**: `levels`, since the
+span's report predates the move of the declarations, and `record`, on
+1,164 excepted endpoints against the 1,206 recorded from run 55. Its other
+figures: setup +0.483 ns, hold +0.022 ns, static IR 0.753%, DRC with the
+density rules and LVS (24 items) clean, mutants 90% and 90%. A second
+sign-off of the span at commit 0b280b9, which the top's `levels` item needs,
+had not ended when this was written, and the top's record was renewed but
+its sign-off not run again. So neither level is signed off on this
+commit's RTL; the items are open until both sign-offs are run again.
 
-Release 1.0's die, 2,686 by 3,078 um, is of the area goal but not
-square (requirements, item 7). Run 55's die is square and passes, so
-`signoff/pending` no longer lists the die's shape (it has no row now).
-Release 1.1 is not made yet: its release run (`make signoff` from a clean
-clone of the release commit, compared with this README figure by figure),
-`signoff run --release` on both levels and the kit's deck with the extra
-rules on the final span GDS have not been run on run 55's layout; `make
-handoff` built and checked its 21 views. Until then the release is 1.0.
+**Release 1.1 is not made.** Run 56 was started as its release run, but
+the top's fix and the declaration move came after the start, so no run is
+`make signoff` from a clean clone of one commit; the stage stamps hash the
+RTL's content, so such a run from this commit builds the span again from
+synthesis. The release is still 1.0.
 
 Release 1.0's levels, run 48's span and run 49's top, give SIGNOFF PASS
 (span 28 checks, top 30) on the die of 2,686 by 3,078 um, with the RTL of
@@ -84,13 +87,14 @@ checks); run 50's levels are the same.
 made since: for the setup miss of run 33, the precoder's multiplier
 registers its first stage in carry-save form and adds in its second stage
 (Echo Canceller Sweep and Arithmetic, section 3.4.1.7), with the same
-product and latency; and the seven mends above, each with its directed
+product and latency; and the eight mends above, each with its directed
 test. Changes for the one-span power were tried on a copy of the RTL
 (power document) and are not in it.
 
 The table gives the specification's targets against what was measured,
-with the run that measured each figure. Run 55 is this RTL on the square
-die (span stages from commit 82cff24, top stages from commit bd069ea).
+with the run that measured each figure. Run 56 is this RTL on the square
+die (span stages from commit bd0d063, top stages from commit c39ba0c,
+sign-off and own checks at commit 0b280b9).
 The rows of `make long-data` and the testbench time come from runs that
 `make signoff` does not make. The rows of `test=workload` come from the
 current testbench, whose workload run measures in the far ends' training,
@@ -99,46 +103,46 @@ Testbench, section 2.10).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Die area (goal) | <= 8.27e6 um2 | 8,265,625 um2 (2,875 x 2,875 um) | run 55 |
-| Die shape | square | square: 2,875 x 2,875 um | run 55 |
-| Flat core utilization, routed | 52% to 53% | 52.5% | `make own-utilization`, run 55 |
-| Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.182 ns with 63 antenna diodes | run 55 |
-| Span, sign-off hold / recovery | >= 0 | +0.057 ns / pass | run 55 |
-| Span, DRC (kit deck) / LVS | clean | pass / pass | run 55 |
-| Span, kit's whole deck with the extra rules | clean | not run on run 55's GDS; clean on runs 33 and 38 (4,948 s on run 38's GDS), earlier spans | runs 33 and 38 |
-| Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / pass | run 55 |
-| Span, slew / capacitance / fanout | Liberty and SDC limits | pass | run 55 |
-| Span, port skew at port registers | <= 0.5 ns | pass | run 55 |
-| Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 55 |
-| Span, gate simulation from random starts | every run | 14 of 14 | run 55 |
-| Span, static IR drop | within the span's 0.6% share | 0.041% | run 55 |
-| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.477 ns / +0.078 ns | run 55 |
-| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 55 |
-| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 55 |
-| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 55 |
-| Top, LVS / antennas | clean | pass (24 items) / pass | run 55 |
-| Chip GDS, strict antenna deck | <= 200 | no marker (3,273 s) | `make own-antenna`, run 55 |
-| Top, DRC (kit deck) | clean | pass, density rules included (3 of 3 items) | run 55 |
-| Top, gate simulation from random starts | every run | 24 of 24 | run 55 |
-| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 55 |
-| Testbench time | 40 s | missed: 109 s (the chip's twelve runs, seven of them with chained tests) | sign-off's bench, run 55 |
-| Coverage, lines / branches (chip; span) | 90% / 90% | 98.0% / 98.1%; 97.8% / 97.6% | run 55 |
-| Mutants, all / control (chip draw) | 85% / 70% | 90% / 90% | run 55 |
-| Mutants, all / control (span draw) | 85% / 70% | 86.7% / 70.0% | run 55 |
+| Die area (goal) | <= 8.27e6 um2 | 8,265,625 um2 (2,875 x 2,875 um) | run 56 |
+| Die shape | square | square: 2,875 x 2,875 um | run 56 |
+| Flat core utilization, routed | 52% to 53% | 52.7% | `make own-utilization`, run 56 |
+| Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.258 ns with 65 antenna diodes | run 56 |
+| Span, sign-off hold / recovery | >= 0 | +0.098 ns / pass | run 56 |
+| Span, DRC (kit deck) / LVS | clean | pass / pass | run 56 |
+| Span, kit's whole deck with the extra rules | clean | extra rules: 0 errors (5,198 s); the main deck's metal density rules mark the span GDS alone 43 times (M1.j to M5.j, TM2.c, M2Fil.h to M5Fil.h), since the span's metal is filled by the top, whose DRC passes the density rules | `run_drc.py` on run 56's span GDS |
+| Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / pass | run 56 |
+| Span, slew / capacitance / fanout | Liberty and SDC limits | pass | run 56 |
+| Span, port skew at port registers | <= 0.5 ns | pass | run 56 |
+| Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 56 |
+| Span, gate simulation from random starts | every run | 14 of 14 | run 56 |
+| Span, static IR drop | within the span's 0.6% share | 0.030% | run 56 |
+| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.483 ns / +0.022 ns (sign-off FAIL on `levels` and `record`, see Status) | run 56 |
+| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 56 |
+| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 56 |
+| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 56 |
+| Top, LVS / antennas | clean | pass (24 items) / pass | run 56 |
+| Chip GDS, strict antenna deck | <= 200 | not read on run 56: the deck had not ended when this was written; no marker on run 55's GDS (3,273 s) | `make own-antenna`, run 56 |
+| Top, DRC (kit deck) | clean | pass, density rules included (3 of 3 items) | run 56 |
+| Top, gate simulation from random starts | every run | 24 of 24 | run 56 |
+| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 56 |
+| Testbench time | 40 s | missed: 147 s on a loaded machine (the chip's twelve runs, eight of them with chained tests; 90 s alone with four jobs) | sign-off's bench, run 56 |
+| Coverage, lines / branches (chip; span) | 90% / 90% | 98.0% / 98.2%; 97.9% / 97.6% | run 56 |
+| Mutants, all / control (chip draw) | 85% / 70% | 90% / 90% | run 56 |
+| Mutants, all / control (span draw) | 85% / 70% | 86.7% / 70.0% | run 56 |
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0: one sample per 112-cycle slot of the local clock; the least-squares fit over the window gives 112.045 in both spans, within the fit's tolerance of about 0.15 cycles | `test=workload`, local symbols 2,277 to 2,907 in the far ends' training |
 | Decision interval, full load | <= 224.5 cycles | 224.1 (224.005 span A, 224.091 span B) | `test=workload`, local symbols 2,277 to 2,907 in the far ends' training |
 | Latency, store centered, from the far-end symbol's cursor at the ADC pins to the first nibble of the first word carrying its triplet at the other span's DAC pins | <= 40 symbols | 30.98 | `test=data` |
-| Same, on the final netlists of both levels (functional gate-level simulation), both directions | <= 40 symbols | 30.98 A to B, 30.56 B to A | `make own-netlist-runs`, run 55 |
-| BIST of all ten SRAMs over the register ring, final netlists of both levels | pass | pass, 112 checks | `make own-netlist-runs`, run 55 |
-| Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,666 to 15,670 triplets, exact, 436 to 485 rms | `make long-data` (outside CI), on this commit's RTL |
-| Idle power ratio, standard cells | <= 15% | 5.7% (3.632 mW against 63.827 mW) | `make own-power-ratio`, run 55 |
-| One-span power ratio, core (standard cells and SRAMs) | <= 45% | 42.8% (38.560 mW against 90.051 mW; standard cells alone 50.4%) | `make own-power-ratio`, run 55 |
-| Static IR drop, 1.25 times full load | <= 2% (shares at full load: span 0.6%, top 1.0%) | 0.78% at sign-off's workload power (87.138 mW): span 0.041%, top 0.741% (8.89 mV), worst rail VDD; scaled linearly to 1.25 times full load (90.051 mW of core, own power check) 1.01% | sign-off `ir`, run 55 |
-| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass: the span's chain (5,485 flops) and the chip's two (5,711 and 5,656); assertion held | `make own-scan`, run 55 |
-| Flops behind clock gates | >= 90% | 98.7% | `make own-clock-gates`, run 55 |
-| Reset X check (Icarus, four-state) | no X, no assertion message | pass | `make own-reset-xcheck`, run 55 |
-| Flat timing, both levels in one STA | met | setup +0.182 ns and hold +0.057 ns; across the edges setup +0.302 ns and hold +0.223 ns | `make own-flat-timing`, run 55 |
-| Output pads at the board's 5 pF, slow corner | for the integration notes | transition up to 1.829 ns, delay up to 4.282 ns (`ring_out_data`) | `make own-pad-load`, run 55 |
+| Same, on the final netlists of both levels (functional gate-level simulation), both directions | <= 40 symbols | 30.98 A to B, 30.56 B to A | `make own-netlist-runs`, run 56 |
+| BIST of all ten SRAMs over the register ring, final netlists of both levels | pass | pass, 112 checks | `make own-netlist-runs`, run 56 |
+| Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,666 to 15,670 triplets, exact, 436 to 485 rms | `make long-data` (outside CI), on the RTL of commit 8d44bb5, whose logic this commit's RTL keeps |
+| Idle power ratio, standard cells | <= 15% | 5.6% (3.607 mW against 64.423 mW) | `make own-power-ratio`, run 56 |
+| One-span power ratio, core (standard cells and SRAMs) | <= 45% | 42.8% (38.833 mW against 90.648 mW; standard cells alone 50.4%) | `make own-power-ratio`, run 56 |
+| Static IR drop, 1.25 times full load | <= 2% (shares at full load: span 0.6%, top 1.0%) | 0.78% at sign-off's workload power (87.825 mW): span 0.030%, top 0.753% (9.04 mV), worst rail VSS; scaled linearly to 1.25 times full load (90.648 mW of core, own power check) 1.01% | sign-off `ir`, run 56 |
+| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass: the span's chain (5,496 flops) and the chip's two (5,727 and 5,662); assertion held | `make own-scan`, run 56 |
+| Flops behind clock gates | >= 90% | 98.7% | `make own-clock-gates`, run 56 |
+| Reset X check (Icarus, four-state) | no X, no assertion message | pass | `make own-reset-xcheck`, run 56 |
+| Flat timing, both levels in one STA | met | setup +0.258 ns and hold +0.017 ns; across the edges setup +0.322 ns and hold +0.228 ns | `make own-flat-timing`, run 56 |
+| Output pads at the board's 5 pF, slow corner | for the integration notes | transition up to 1.829 ns, delay up to 4.238 ns (`ring_out_frame`) | `make own-pad-load`, run 56 |
 
 ## Sign-off and the project's own checks
 
@@ -164,13 +168,14 @@ JOIN_ODB=...`), which failed on run 48's antenna stage database and passes
 on run 49's final one. Open items are rows of `signoff/pending`; rows
 without a colon are the own checks'. It has no row at this commit.
 
-From an empty build folder, run 55's span took 2 h 12 min to its views
-with eight threads (detailed routing 30 minutes, the ECO's three rounds 39,
-the antenna stage 29), and the span's sign-off 49 minutes beside the top's
-flow; the top took 29 minutes from its plan to its filled GDS, and its
-sign-off and the checks on the top ran side by side after it
-(`runs/55_rtl_mends_spread.rst`). Release 1.0's run 50 took 8 h 48 min
-in all on a more loaded machine (`runs/50_release.rst`, section 2). Each flow
+From an empty build folder, run 56's span took 2 h 43 min to its views
+with eight threads (detailed routing 32 minutes, the ECO's three rounds 67,
+the antenna stage 21), and the span's sign-off 40 minutes beside the top's
+flow; the top took 53 minutes from its plan to its filled GDS on its second
+build, beside other work, and its sign-off and the checks on the top ran
+side by side after it (`runs/56_history_mend.rst`). Release 1.0's run 50
+took 8 h 48 min in all on a more loaded machine (`runs/50_release.rst`,
+section 2). Each flow
 stage is stamped with the content of its inputs (`flow/scripts/stage.py`),
 so a run that stops can be started again in the same checkout and build
 folder: the stages whose inputs are unchanged print `inputs unchanged` and
