@@ -298,8 +298,10 @@ current RTL on the square die. The span gives SIGNOFF PASS with
 ``span_ctrl.sv`` that changes no logic. The top's sign-off passes 28
 checks and fails two: its levels item, because the span's sign-off report
 predates that move, and its record item, on 1,164 excepted endpoints
-against the 1,206 recorded. Every own check that has ended passes on run
-56. Release 1.1 is not made, and the figures of these notes are run 56's
+against the 1,206 recorded. Every own check passes on run 56 but the
+strict copy of the kit's antenna deck, which marks a Metal3 ratio of 234.4
+at ``A_BIST_ADDR[4]`` of ``u_eq`` in both spans and 209.2 at a hold buffer
+of span B on ``reg_wdata[6]``. Release 1.1 is not made, and the figures of these notes are run 56's
 where they name it.
 
 Release 1.0 is commit 492d25d: ``make signoff`` from a clean checkout

@@ -161,9 +161,10 @@ Flat timing           setup +0.258 ns, hold +0.017 ns over 9 sessions (3 modes,
                       3 corners); across the span edges setup +0.322 ns
                       (``u_span_a`` ``reg_ack`` to ``u_ring_if``), hold +0.228
                       ns (``u_ring_if.span_b_req`` into ``u_span_b``)
-Strict antenna deck   not read: the deck, started at 23:27 on the chip GDS,
-                      had not ended when this record was written (run 55's
-                      took 3,273 s)
+Strict antenna deck   FAIL: 30 markers on 3 nets. Metal3 ratio 234.4 at
+                      ``A_BIST_ADDR[4]`` of ``u_eq`` in both spans (the span's
+                      antenna stage read 161.1 there and left it), and 209.2
+                      at span B's ``hold7480`` on ``reg_wdata[6]``
 Pad load at 5 pF      transition up to 1.829 ns, delay up to 4.238 ns
                       (``ring_out_frame``, input slew 1.506 ns)
 ===================== =========================================================
@@ -198,6 +199,11 @@ builds the span again from synthesis, since the stage stamps hash the
 RTL's content. Neither level is signed off at commit 0b280b9: the span's
 second sign-off had not ended, and the top's sign-off was not run again
 after its record was renewed.
+
+The strict antenna deck's three nets need a diode each: at ``u_eq``'s
+``A_BIST_ADDR[4]`` inside the span, which the span's antenna stage must
+take at the strict deck's reading rather than the router's, and at span
+B's ``hold7480``. No ECO was made for them.
 
 The span's recorded figures are still run 55's; its record item passed,
 since each of run 56's lies within 2% of them.

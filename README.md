@@ -38,8 +38,8 @@ and below each span, a wider diode search). Commit 0b280b9 then moved two
 declarations in `span_ctrl.sv`, which the own reset X check's Icarus could
 not bind; its synthesized netlist equals run 56's but for source
 attributes, so the layout stands, and the top's sign-off and the own
-checks were run at that commit on run 56's databases (the strict antenna
-deck had not ended when this was written).
+checks were run at that commit on run 56's databases. Every own check
+passes but the strict antenna deck, which marks three nets (table below).
 
 The span gives **SIGNOFF PASS** with `--release` and 28 checks, at commit
 2633bd1, whose RTL differs from that of commit 0b280b9 and later only in
@@ -121,7 +121,7 @@ Testbench, section 2.10).
 | Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 56 |
 | Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 56 |
 | Top, LVS / antennas | clean | pass (24 items) / pass | run 56 |
-| Chip GDS, strict antenna deck | <= 200 | not read on run 56: the deck had not ended when this was written; no marker on run 55's GDS (3,273 s) | `make own-antenna`, run 56 |
+| Chip GDS, strict antenna deck | <= 200 | **missed on run 56**: 30 markers on 3 nets, worst Metal3 ratio 234.4 at `A_BIST_ADDR[4]` of `u_eq` in both spans (the span's antenna stage read 161.1 there), and 209.2 at span B's hold buffer `hold7480` on `reg_wdata[6]`; no marker on run 55's GDS | `make own-antenna`, run 56 |
 | Top, DRC (kit deck) | clean | pass, density rules included (3 of 3 items) | run 56 |
 | Top, gate simulation from random starts | every run | 24 of 24 | run 56 |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | run 56 |
