@@ -69,6 +69,7 @@ TOP_PLANS       = $(addprefix $(H2R_ROOT)/flow/floorplan/,plan_common.py outline
 # ----------------------------------------------------------------------------
 .PHONY: flow-span-synth flow-span-plan flow-span-floorplan flow-span-gpl flow-span-place
 .PHONY: flow-span-cts flow-span-grt flow-span-route flow-span-eco flow-span-antenna flow-span-antenna-eco
+.PHONY: flow-span-antenna-join check-span-antenna-join
 .PHONY: flow-span-final span-abstract
 
 flow-span-synth:
@@ -208,10 +209,33 @@ flow-span-antenna-eco: flow-span-antenna
 	  -- env $(ANTENNA_ENV) H2R_ECO_SLOW_NET=$(ECO_SLOW_NET) H2R_ECO_USEFUL_SKEW=$(SPAN_ECO_USEFUL_SKEW) \
 	       $(SCRIPTS)/antenna_eco.sh $(SPAN_RESULTS) $(SCRIPTS)/eco.tcl $(SPAN_ORFS) H2R_ECO_PORT_BUFFERS=bist_mode
 
+# Each gate on an input port, whose metal in front of the pin only the top
+# sees, and each SRAM input still above its share after the diodes' route
+# gets a diode joined at its layer (flow/scripts/antenna_join.tcl)
+ANTENNA_JOIN_SCRIPTS = $(SCRIPTS)/antenna_join.sh $(SCRIPTS)/antenna_join.tcl $(SCRIPTS)/eco_extract.tcl \
+                       $(SCRIPTS)/decaps.tcl
+
+flow-span-antenna-join: flow-span-antenna-eco
+	$(STAGE) --stamp $(SPAN_STAMPS)/antenna_join --after $(SPAN_STAMPS)/antenna_eco \
+	  --outputs $(SPAN_RESULTS)/5_7_antenna_join.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(ANTENNA_JOIN_SCRIPTS) \
+	           $(H2R_ROOT)/constraints/h2r_span/func.sdc \
+	  -- env H2R_JOIN_PORTS=1 H2R_ANTENNA_MACRO_SHARE=$(ANTENNA_MACRO_SHARE) \
+	       $(SCRIPTS)/antenna_join.sh $(SPAN_RESULTS) 5_6_antenna_eco.odb 5_7_antenna_join $(SPAN_ORFS)
+
+# The same reading alone on the span's routed databases (SPAN_JOIN_ODB, in
+# the span's results folder): it fails where a gate has no joined diode
+SPAN_JOIN_ODB ?= 6_final.odb
+
+check-span-antenna-join:
+	env H2R_JOIN_PORTS=1 H2R_ANTENNA_MACRO_SHARE=$(ANTENNA_MACRO_SHARE) H2R_JOIN_CHECK_ONLY=1 $(SPAN_ORFS) run \
+	  RUN_SCRIPT=$(SCRIPTS)/antenna_join.tcl RUN_LOG_NAME_STEM=check_antenna_join_$(basename $(SPAN_JOIN_ODB)) \
+	  H2R_ECO_IN=$(SPAN_JOIN_ODB) H2R_JOIN_STEM=check_antenna_join_$(basename $(SPAN_JOIN_ODB))
+
 # The span's final GDS is its merged GDS with front-end fill where no cell
 # stands, since the top's fill places none inside the span's outline
-flow-span-final: flow-span-antenna-eco
-	$(STAGE) --stamp $(SPAN_STAMPS)/final --after $(SPAN_STAMPS)/antenna_eco \
+flow-span-final: flow-span-antenna-join
+	$(STAGE) --stamp $(SPAN_STAMPS)/final --after $(SPAN_STAMPS)/antenna_join \
 	  --outputs $(SPAN_RESULTS)/6_final.odb $(SPAN_RESULTS)/6_final.gds $(SPAN_RESULTS)/6_final.v \
 	  --inputs $(H2R_ROOT)/flow/h2r_span/config.mk $(ROUTE_CONFIG) $(FINAL_NETLIST) \
 	  -- $(SPAN_ORFS) do-finish do-gds $(FINAL_NETLIST_RUN)
@@ -341,15 +365,14 @@ flow-top-antenna: flow-top-eco
 # span pin's layer or below (flow/scripts/antenna_join.tcl): the strict
 # copy of the kit's antenna deck counts the span's own metal behind the pin,
 # which the router does not see
-ANTENNA_JOIN_SCRIPTS = $(SCRIPTS)/antenna_join.sh $(SCRIPTS)/antenna_join.tcl $(SCRIPTS)/eco_extract.tcl \
-                       $(SCRIPTS)/decaps.tcl
 
 flow-top-antenna-join: flow-top-antenna
 	$(STAGE) --stamp $(TOP_STAMPS)/antenna_join --after $(TOP_STAMPS)/antenna \
 	  --outputs $(TOP_RESULTS)/5_6_antenna_join.odb \
 	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(ANTENNA_JOIN_SCRIPTS) \
 	           $(H2R_ROOT)/constraints/h2r_top/func.sdc \
-	  -- env H2R_ANTENNA_BLOCK=h2r_span $(SCRIPTS)/antenna_join.sh $(TOP_RESULTS) $(TOP_ORFS)
+	  -- env H2R_ANTENNA_BLOCK=h2r_span $(SCRIPTS)/antenna_join.sh $(TOP_RESULTS) 5_5_antenna.odb 5_6_antenna_join \
+	       $(TOP_ORFS)
 
 # The same reading alone, on any of the top's routed databases (JOIN_ODB, in
 # the top's results folder): it fails where a load has no joined diode
@@ -358,7 +381,7 @@ JOIN_ODB ?= 6_final.odb
 check-antenna-join:
 	env H2R_ANTENNA_BLOCK=h2r_span H2R_JOIN_CHECK_ONLY=1 $(TOP_ORFS) run \
 	  RUN_SCRIPT=$(SCRIPTS)/antenna_join.tcl RUN_LOG_NAME_STEM=check_antenna_join_$(basename $(JOIN_ODB)) \
-	  H2R_ECO_IN=$(JOIN_ODB)
+	  H2R_ECO_IN=$(JOIN_ODB) H2R_JOIN_STEM=check_antenna_join_$(basename $(JOIN_ODB))
 
 flow-top-final: flow-top-antenna-join top-seal
 	$(STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/antenna_join $(TOP_STAMPS)/seal \

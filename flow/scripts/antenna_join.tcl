@@ -1,11 +1,18 @@
 # ============================================================================
-# antenna_join.tcl : each gate that a hardened block's output drives has a
-#                    diode joined to it at the block pin's layer or below
+# antenna_join.tcl : each gate that metal outside the level's own view
+#                    reaches has a diode joined to it at that metal's layer
+#                    or below
 # ============================================================================
 # Run through the flow's 'run' target, with
-#   H2R_ECO_IN          database in RESULTS_DIR (the antenna margin's result)
+#   H2R_ECO_IN          database in RESULTS_DIR
 #   H2R_ECO_OUT         database written in RESULTS_DIR
-#   H2R_ANTENNA_BLOCK   master of the hardened block
+#   H2R_JOIN_STEM       (optional) stem of the reports, 5_6_antenna_join by
+#                       default
+#   H2R_ANTENNA_BLOCK   at the top: master of the hardened block
+#   H2R_JOIN_PORTS      in the block: 1 to judge the loads of its input
+#                       ports and its macros' inputs
+#   H2R_ANTENNA_MACRO_SHARE  with H2R_JOIN_PORTS: share of the plain ratio
+#                       above which a macro's input needs a joined diode
 #   H2R_JOIN_CHECK_ONLY (optional) 1: read and judge only, write nothing,
 #                       and fail if a gate is left without a joined diode
 #
@@ -18,16 +25,31 @@
 # buffer's Metal3 trunk only through Metal4: the copy read a Metal3 ratio of
 # 240.0 against 200 there, where the router read 56.7.
 #
+# Inside the block the same holds the other way round for a gate on one of
+# its input ports: the block's router cannot see the top's wiring in front
+# of the pin. On chip run 56 the copy read 209.2 on Metal3 at span B's
+# hold7480, on the input port reg_wdata[6]. With H2R_JOIN_PORTS, each
+# standard-cell load of an input port is judged at the port pin's lowest
+# layer, as a load of a block output is at the top.
+#
+# A macro input is judged on every metal layer on which the router's
+# cumulative ratio is above H2R_ANTENNA_MACRO_SHARE of the plain ratio:
+# behind the SRAMs' pins the copy reads up to 1.46 times the router (see
+# antenna_margin.tcl), and the diode that the antenna margin stage puts in
+# the nearest row does not always end up joined. On run 56 the diode of
+# u_eq's A_BIST_ADDR[4] stood 42 um below the pin and joined it only
+# through Metal4; the router read 161.1 on Metal3 and the copy 234.4.
+#
 # The router's verbose report (check_antennas) says for each gate and layer
 # which cumulative ratio it requires: the plain one while no diffusion of
 # the net is joined to the gate through that layer and the ones below it,
 # and a far larger one once a diffusion is. This stage reads that, for each
-# standard-cell load of a block output, on the lowest layer of the block's
-# pin: a load with the plain ratio there has no diffusion joined below the
-# block's metal. Each such load gets an sg13g2_antennanp in the next row,
-# under its pin, the net is routed again, and the reading is repeated, up to
-# three rounds. A load still without a joined diode after that stops the
-# stage.
+# gate it judges, on the layer it judges it at: a gate with the plain ratio
+# there has no diffusion joined below that metal. Each such gate gets an
+# sg13g2_antennanp in the next row, under its pin (for a macro, the rows
+# nearest its pin), the net is routed again, and the reading is repeated,
+# up to three rounds. A gate still without a joined diode after that stops
+# the stage.
 #
 # Where that row has no free site near the pin, the diode takes one in the
 # row above or in the load's own row, and then one further along the three
@@ -45,9 +67,14 @@ set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 if { $diode_master eq "NULL" } {
   error "antenna_join: no sg13g2_antennanp in the libraries"
 }
-if { ![info exists ::env(H2R_ANTENNA_BLOCK)] } {
-  error "antenna_join: H2R_ANTENNA_BLOCK is not set"
+set ::h2r_join_ports [expr { [info exists ::env(H2R_JOIN_PORTS)] && $::env(H2R_JOIN_PORTS) eq "1" }]
+if { !$::h2r_join_ports && ![info exists ::env(H2R_ANTENNA_BLOCK)] } {
+  error "antenna_join: neither H2R_ANTENNA_BLOCK nor H2R_JOIN_PORTS is set"
 }
+if { $::h2r_join_ports && ![info exists ::env(H2R_ANTENNA_MACRO_SHARE)] } {
+  error "antenna_join: H2R_JOIN_PORTS needs H2R_ANTENNA_MACRO_SHARE"
+}
+set ::h2r_join_stem [expr { [info exists ::env(H2R_JOIN_STEM)] ? $::env(H2R_JOIN_STEM) : "5_6_antenna_join" }]
 set check_only [expr { [info exists ::env(H2R_JOIN_CHECK_ONLY)] && $::env(H2R_JOIN_CHECK_ONLY) eq "1" }]
 
 # The plain cumulative ratio of the metal layers, from the technology
@@ -66,9 +93,12 @@ if { [llength $plain] == 0 } {
 set ::h2r_join_limit [lindex [lsort -real -decreasing $plain] 0]
 
 # Required cumulative ratio of every pin on every layer of the report:
-# dict pin -> dict layer -> required ratio; pins keyed without backslashes
+# dict pin -> dict layer -> required ratio; pins keyed without backslashes.
+# The cumulative ratios themselves go to ::h2r_join_ratio, keyed the same.
 proc h2r_join_read { report } {
   set required [dict create]
+  set ::h2r_join_ratio [dict create]
+  set ratio ""
   set pin ""
   set layer ""
   set lines 0
@@ -85,11 +115,18 @@ proc h2r_join_read { report } {
         dict set required $pin [dict create]
       }
     } elseif { [regexp {^Layer: (\S+)$} $line -> layer] } {
+      set ratio ""
+    } elseif { [regexp {^Cumulative area ratio: +([-0-9.]+)$} $line -> value] } {
+      set ratio $value
     } elseif { [regexp {^Required ratio: +([-0-9.]+) \(Cumulative area\)$} $line -> value] } {
       if { $pin ne "" && [string match Metal* $layer] } {
         dict set required $pin $layer $value
+        if { $ratio ne "" } {
+          dict set ::h2r_join_ratio $pin $layer $ratio
+        }
         incr read
       }
+      set ratio ""
     }
   }
   close $in
@@ -118,6 +155,38 @@ proc h2r_join_pin_layer { mterm } {
     error "antenna_join: block pin [$mterm getName] has no routing layer"
   }
   return $best
+}
+
+# Lowest routing layer of one of the block's own ports
+proc h2r_join_port_layer { bterm } {
+  set best ""
+  set level 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if { $layer ne "NULL" && [$layer getType] eq "ROUTING" } {
+        if { $best eq "" || [$layer getRoutingLevel] < $level } {
+          set best [$layer getName]
+          set level [$layer getRoutingLevel]
+        }
+      }
+    }
+  }
+  if { $best eq "" } {
+    error "antenna_join: port [$bterm getName] has no routing layer"
+  }
+  return $best
+}
+
+# Metal layers in routing order
+proc h2r_join_metal_order { } {
+  set order {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] eq "ROUTING" } {
+      lappend order [$layer getName]
+    }
+  }
+  return $order
 }
 
 # Cells of every row, by the row's lower edge: dict y -> list of {xmin xmax inst}
@@ -213,8 +282,30 @@ proc h2r_join_slot { row cells x width reach } {
   return [lrange $best 0 2]
 }
 
-# Standard-cell loads of the block's outputs that have no diffusion joined
-# at the block pin's layer; list of {iterm pin layer required}
+# Judge one standard-cell load at a layer: appended to the caller's
+# unjoined list when the router requires the plain ratio there
+proc h2r_join_judge_load { required sink layer report unjoined_var } {
+  upvar $unjoined_var unjoined
+  set pin [string map {\\ {}} "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+  if { ![dict exists $required $pin] } {
+    error "antenna_join: $pin on [[$sink getNet] getName] is not in $report"
+  }
+  # A gate whose wiring does not reach the layer is not joined to the
+  # outside metal through it
+  if { ![dict exists $required $pin $layer] } {
+    return
+  }
+  set ratio [dict get $required $pin $layer]
+  if { $ratio <= $::h2r_join_limit } {
+    lappend unjoined [list $sink $pin $layer $ratio]
+  }
+}
+
+# Gates without a diffusion joined at the layer they are judged at; list of
+# {iterm pin layer required}. At the top: the standard-cell loads of the
+# block's outputs, at the block pin's layer. In a block (H2R_JOIN_PORTS):
+# the standard-cell loads of its input ports, at the port's layer, and its
+# macros' inputs, at the lowest metal layer whose ratio is above the share.
 proc h2r_join_unjoined { report_name } {
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -227,42 +318,87 @@ proc h2r_join_unjoined { report_name } {
   set required [h2r_join_read $report]
   set unjoined {}
   set loads 0
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] ne $::env(H2R_ANTENNA_BLOCK) } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+  set macro_pins 0
+  if { !$::h2r_join_ports } {
+    set what "loads of $::env(H2R_ANTENNA_BLOCK) outputs"
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getName] ne $::env(H2R_ANTENNA_BLOCK) } {
         continue
       }
-      set layer [h2r_join_pin_layer [$iterm getMTerm]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+          continue
+        }
+        set layer [h2r_join_pin_layer [$iterm getMTerm]]
+        foreach sink [$net getITerms] {
+          set master [[$sink getInst] getMaster]
+          if { $master eq $diode_master || ![$sink isInputSignal] || [$master getType] ne "CORE" } {
+            continue
+          }
+          incr loads
+          h2r_join_judge_load $required $sink $layer $report unjoined
+        }
+      }
+    }
+    if { $loads == 0 } {
+      error "antenna_join: no standard-cell load of a $::env(H2R_ANTENNA_BLOCK) output found"
+    }
+  } else {
+    set what "loads of input ports and macro inputs"
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set layer [h2r_join_port_layer $bterm]
       foreach sink [$net getITerms] {
         set master [[$sink getInst] getMaster]
         if { $master eq $diode_master || ![$sink isInputSignal] || [$master getType] ne "CORE" } {
           continue
         }
         incr loads
-        set pin [string map {\\ {}} "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+        h2r_join_judge_load $required $sink $layer $report unjoined
+      }
+    }
+    if { $loads == 0 } {
+      error "antenna_join: no standard-cell load of an input port found"
+    }
+    set share $::env(H2R_ANTENNA_MACRO_SHARE)
+    set order [h2r_join_metal_order]
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getType] ne "BLOCK" } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+          continue
+        }
+        incr macro_pins
+        set pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
         if { ![dict exists $required $pin] } {
           error "antenna_join: $pin on [$net getName] is not in $report"
         }
-        # A gate whose wiring does not reach the layer is not joined to the
-        # block's metal through it
-        if { ![dict exists $required $pin $layer] } {
-          continue
-        }
-        set ratio [dict get $required $pin $layer]
-        if { $ratio <= $::h2r_join_limit } {
-          lappend unjoined [list $sink $pin $layer $ratio]
+        foreach layer $order {
+          if { ![dict exists $required $pin $layer] || ![dict exists $::h2r_join_ratio $pin $layer] } {
+            continue
+          }
+          set plain [dict get $required $pin $layer]
+          set ratio [dict get $::h2r_join_ratio $pin $layer]
+          if { $plain > 0 && $plain <= $::h2r_join_limit && $ratio > $share * $plain } {
+            lappend unjoined [list $iterm $pin $layer $plain]
+            puts [format "antenna_join: %-50s %s ratio %.1f, above %.2f of %g" $pin $layer $ratio $share $plain]
+            break
+          }
         }
       }
     }
+    if { $macro_pins == 0 } {
+      error "antenna_join: no macro input found"
+    }
   }
-  if { $loads == 0 } {
-    error "antenna_join: no standard-cell load of a $::env(H2R_ANTENNA_BLOCK) output found"
-  }
-  puts "antenna_join: $loads loads of $::env(H2R_ANTENNA_BLOCK) outputs read, [llength $unjoined] without a diode joined at the block pin's layer"
+  puts "antenna_join: $loads standard-cell $what read ($macro_pins macro inputs), [llength $unjoined] without a diode joined at their layer"
   foreach item $unjoined {
     lassign $item sink pin layer ratio
     puts [format "antenna_join: %-40s on %-30s %s requires %.2f: no diffusion joined" \
@@ -271,7 +407,7 @@ proc h2r_join_unjoined { report_name } {
   return $unjoined
 }
 
-set unjoined [h2r_join_unjoined 5_6_antenna_join_0.txt]
+set unjoined [h2r_join_unjoined ${::h2r_join_stem}_0.txt]
 if { $check_only } {
   if { [llength $unjoined] > 0 } {
     error "antenna_join: FAIL, [llength $unjoined] loads without a joined diode"
@@ -280,7 +416,7 @@ if { $check_only } {
   exit
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_antenna_join_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${::h2r_join_stem}_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -329,9 +465,30 @@ while { [llength $unjoined] > 0 && $round < 3 } {
     set width [$diode_master getWidth]
     set x [expr { $x - $width / 2 }]
     set core [$block getCoreArea]
+    set pin_y $y
     set y [expr { $load_y - $row_height >= [$core yMin] ? $load_y - $row_height : $load_y + $row_height }]
     set cells [h2r_join_row_cells $block]
     set row_order [list [expr { $load_y - $row_height }] [expr { $load_y + $row_height }] $load_y]
+    # A macro's pin stands on its edge, beyond its halo: the three rows
+    # nearest the pin, nearest first
+    if { [[[$sink getInst] getMaster] getType] eq "BLOCK" } {
+      set near {}
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if { [$box xMin] <= $x && [$box xMax] >= $x + $width } {
+          lappend near [list [expr { abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) }] [$box yMin]]
+        }
+      }
+      set near [lsort -integer -index 0 [lsort -unique -integer -index 1 $near]]
+      if { [llength $near] == 0 } {
+        error "antenna_join: no row under x [expr { $x / 1000.0 }] um for $pin"
+      }
+      set row_order {}
+      foreach item [lrange $near 0 2] {
+        lappend row_order [lindex $item 1]
+      }
+      set y [lindex $row_order 0]
+    }
     set turn [expr { ($round - 1) % 3 }]
     set row_order [concat [lrange $row_order $turn end] [lrange $row_order 0 [expr { $turn - 1 }]]]
     set slots {}
@@ -440,10 +597,10 @@ while { [llength $unjoined] > 0 && $round < 3 } {
   if { ![design_is_routed] } {
     error "antenna_join: nets are left unrouted"
   }
-  set unjoined [h2r_join_unjoined 5_6_antenna_join_$round.txt]
+  set unjoined [h2r_join_unjoined ${::h2r_join_stem}_$round.txt]
 }
 if { [llength $unjoined] > 0 } {
-  error "antenna_join: [llength $unjoined] loads still without a joined diode after $round rounds"
+  error "antenna_join: [llength $unjoined] gates still without a joined diode after $round rounds"
 }
-puts "antenna_join: $added diodes added and [dict size $shifted] cells pushed aside in $round rounds; every load of a $::env(H2R_ANTENNA_BLOCK) output has a diode joined at the block pin's layer"
+puts "antenna_join: $added diodes added and [dict size $shifted] cells pushed aside in $round rounds; every gate judged has a diode joined at its layer"
 orfs_write_db $::env(RESULTS_DIR)/$::env(H2R_ECO_OUT)

@@ -165,7 +165,10 @@ that it must fail (`own-scan-bad`, `own-checks-bad`,
 `own-power-timing-bad`, `own-antenna-bad`, `own-netlist-runs-bad`). The top's antenna join stage
 reads the router's ratios as a check of its own (`make check-antenna-join
 JOIN_ODB=...`), which failed on run 48's antenna stage database and passes
-on run 49's final one. Open items are rows of `signoff/pending`; rows
+on run 49's final one. The span's antenna join stage does the same for the
+loads of the span's input ports and for SRAM inputs above their share
+(`make check-span-antenna-join SPAN_JOIN_ODB=...`), which fails on run
+56's final span database (63 gates without a joined diode). Open items are rows of `signoff/pending`; rows
 without a colon are the own checks'. It has no row at this commit.
 
 From an empty build folder, run 56's span took 2 h 43 min to its views
