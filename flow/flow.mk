@@ -265,7 +265,8 @@ span-abstract: flow-span-$(SPAN_VIEW_AFTER)
 # h2r_top
 # ----------------------------------------------------------------------------
 .PHONY: flow-top-synth flow-top-plan flow-top-floorplan flow-top-gpl flow-top-place
-.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-eco flow-top-antenna flow-top-antenna-join flow-top-final top-seal top-fill
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-eco flow-top-antenna flow-top-antenna-join flow-top-hold-patch
+.PHONY: flow-top-final top-seal top-fill
 .PHONY: check-antenna-join
 
 # SPAN_AS_BUILT=1 takes the span's views as they are, without bringing the
@@ -383,8 +384,27 @@ check-antenna-join:
 	  RUN_SCRIPT=$(SCRIPTS)/antenna_join.tcl RUN_LOG_NAME_STEM=check_antenna_join_$(basename $(JOIN_ODB)) \
 	  H2R_ECO_IN=$(JOIN_ODB) H2R_JOIN_STEM=check_antenna_join_$(basename $(JOIN_ODB))
 
-flow-top-final: flow-top-antenna-join top-seal
-	$(STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/antenna_join $(TOP_STAMPS)/seal \
+# Register pins that get a delay cell in front of them on the routed
+# database (flow/scripts/hold_patch.tcl), each for a hold miss that sign-off
+# reads after the ECO has judged the path as met:
+#   u_chip_regs.reg_rdata[27]: -0.007 ns at the fast corner in func and
+#   shift on run 57, from u_ring_if.reg_addr[0]; its capture clock passes
+#   the clock gate _1149_ 0.47 ns late, where the ECO's hold session read
+#   the top's worst hold as +0.042 ns. The path's setup is on a register
+#   read, with the capture clock late.
+TOP_HOLD_PATCH      = u_chip_regs.reg_rdata\[27\]$$_DFFE_PN0P_/D
+TOP_HOLD_PATCH_CELL = sg13g2_dlygate4sd3_1
+
+flow-top-hold-patch: flow-top-antenna-join
+	$(STAGE) --stamp $(TOP_STAMPS)/hold_patch --after $(TOP_STAMPS)/antenna_join \
+	  --outputs $(TOP_RESULTS)/5_7_hold_patch.odb \
+	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(SCRIPTS)/hold_patch.sh $(SCRIPTS)/hold_patch.tcl \
+	           $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/decaps.tcl $(H2R_ROOT)/constraints/h2r_top/func.sdc \
+	  -- env H2R_HOLD_PATCH='$(TOP_HOLD_PATCH)' H2R_HOLD_PATCH_CELL=$(TOP_HOLD_PATCH_CELL) \
+	       $(SCRIPTS)/hold_patch.sh $(TOP_RESULTS) 5_6_antenna_join.odb $(TOP_ORFS)
+
+flow-top-final: flow-top-hold-patch top-seal
+	$(STAGE) --stamp $(TOP_STAMPS)/final --after $(TOP_STAMPS)/hold_patch $(TOP_STAMPS)/seal \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
 	  --inputs $(H2R_ROOT)/flow/h2r_top/config.mk $(ROUTE_CONFIG) $(SPAN_RESULTS)/6_final.gds $(FINAL_NETLIST) \
 	  -- $(TOP_ORFS) SEAL_GDS=$(TOP_SEAL) do-finish do-gds $(FINAL_NETLIST_RUN)
