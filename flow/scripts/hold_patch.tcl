@@ -70,12 +70,23 @@ foreach name $pins {
   }
   insert_buffer -buffer_cell $cell -load_pins $pin \
     -buffer_name hold_patch_$index -net_name hold_patch_net_$index
-  set new_net [$block findNet hold_patch_net_$index]
-  if { $new_net eq "NULL" } {
-    error "hold_patch: no net hold_patch_net_$index after the insertion"
+  # insert_buffer may number the names it is given: the pin's net is now
+  # the new one, driven by the new cell
+  set new_net [$iterm getNet]
+  if { $new_net eq "NULL" || $new_net eq $net } {
+    error "hold_patch: $name is still on [$net getName] after the insertion"
+  }
+  set driver ""
+  foreach other [$new_net getITerms] {
+    if { [$other isOutputSignal] } {
+      set driver [$other getInst]
+    }
+  }
+  if { $driver eq "" || [[$driver getMaster] getName] ne $cell } {
+    error "hold_patch: [$new_net getName] in front of $name is not driven by a $cell"
   }
   lappend nets $new_net
-  puts "hold_patch: hold_patch_$index ($cell) in front of $name, from [$net getName]"
+  puts "hold_patch: [$driver getName] ($cell) in front of $name on [$new_net getName], from [$net getName]"
 }
 
 # Only the new cells move in legalisation
