@@ -20,7 +20,7 @@ h2r_top,bench_latency_symbols,30.98
 h2r_top,cell_area_um2,60180
 h2r_top,core_area_um2,4.81135e+06
 h2r_top,die_area_um2,8.26562e+06
-h2r_top,excepted_endpoints,1164
+h2r_top,excepted_endpoints,1190
 h2r_top,exceptions,35
 h2r_top,hold_slack_ns,0.021561
 h2r_top,max_delays_ns,58.6
@@ -28,5 +28,5 @@ h2r_top,period_ns,8.6296
 h2r_top,power_mw,87.8247
 h2r_top,setup_slack_ns,0.482613
 h2r_top,synth_cells,1022
-h2r_top,timed_endpoints,4155
+h2r_top,timed_endpoints,4168
 h2r_top,wire_length_um,446245
