@@ -16,10 +16,10 @@ mutant survivor, which needs a better test first (section 3).
 Note that the figures of this document are shares of standard-cell power.
 The specification counts the one-span ratio in total core power, the
 standard cells of all levels and the SRAMs (section 3.2, Modes), and only
-the idle ratio in standard cells. Counted so, run 56 measures 42.8% for
-one span (38.833 mW against 90.648 mW), under the 45% limit, while its
-standard-cell share is 50.4% (``make own-power-ratio``, run 56's record,
-section 4). Run 48 measured 43.3% (38.498 mW against 88.885 mW) with a
+the idle ratio in standard cells. Counted so, run 57 measures 42.8% for
+one span (38.843 mW against 90.659 mW), under the 45% limit, while its
+standard-cell share is 50.4% (``make own-power-ratio``, run 57's record,
+section 5). Run 48 measured 43.3% (38.498 mW against 88.885 mW) with a
 standard-cell share of 51.3%. None of the changes of section 3 is in the RTL or the layout.
 
 1. Power by Unit

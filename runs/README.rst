@@ -153,6 +153,11 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 56  span, final (sign-off)  +0.26    0.00      +0.10     0        0       739,731
 56  top, antenna join       stopped  stopped   stopped   0        0       not read
 56  top, final (sign-off)   +0.48    0.00      +0.02     0        0       60,180
+57  span, ECO (RCX)         +0.26    0.00      +0.10     0        0       not read
+57  span, antenna join      +0.26    0.00      +0.10     0        0       not read
+57  span, final (sign-off)  +0.26    0.00      +0.10     0        0       740,079
+57  top, final (sign-off)   not read not read  -0.01     0        0       not read
+57  top, patched (sign-off) +0.36    0.00      +0.01     0        0       60,122
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -257,7 +262,11 @@ row stands for two stops on a wire buffer in the band above span B, before
 the top's rows and blockages kept 5 um there (``55_rtl_mends_spread.rst``).
 Run 56 is the transmit history mend; its top's first build stopped in the
 antenna join stage, and its final row is the second build, with two rows
-above and below each span (``56_history_mend.rst``).
+above and below each span (``56_history_mend.rst``). Run 57 is run 56's RTL with the
+span's antenna join stage: its span stages up to the ECO gave a database
+equal to run 56's (same MD5), so its rows start at the ECO; its top's
+sign-off missed hold by 7 ps on one path, and its last row is after the
+hold patch stage put a delay cell there (``57_span_antenna_join.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the
