@@ -392,7 +392,13 @@ check-antenna-join:
 #   the clock gate _1149_ 0.47 ns late, where the ECO's hold session read
 #   the top's worst hold as +0.042 ns. The path's setup is on a register
 #   read, with the capture clock late.
-TOP_HOLD_PATCH      = u_chip_regs.reg_rdata\[27\]$$_DFFE_PN0P_/D
+#   u_chip_regs.reg_rdata[1] scan data pin SCD: -0.0002 ns at the fast
+#   corner in func and shift on run 57 in the flat timing of both levels
+#   (make own-flat-timing), from u_chip_regs.bist_mode[1], a direct scan
+#   chain link, which the top's sign-off alone reads as met. The link has
+#   no logic, so its setup has a full cycle less a clock-to-output delay.
+TOP_HOLD_PATCH      = u_chip_regs.reg_rdata\[27\]$$_DFFE_PN0P_/D \
+                      u_chip_regs.reg_rdata\[1\]$$_DFFE_PN0P_/SCD
 TOP_HOLD_PATCH_CELL = sg13g2_dlygate4sd3_1
 
 flow-top-hold-patch: flow-top-antenna-join
