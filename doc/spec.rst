@@ -248,7 +248,10 @@ The history word j of ``u_hist`` (8-bit address, bits [23:0]) holds
 {x[j], x[j-96]}, so one read feeds lane 0 with x[j] and lane 1 with
 x[j-96]. The sweep of slot p at symbol n reads words n down to n - 95.
 Here x[j] is the sample that the DAC sent in symbol j, which is 0 in idle
-mode and in the first symbol after idle. The history advances in every
+mode and in the first symbol after idle. In a symbol that the span forms in
+training or data mode, x[j] is the span's own sample, also when the top
+masks one or both of its DAC words after a disable (Top Level, section
+4.8). The history advances in every
 symbol, idle or not, so the samples before an idle period keep their true
 age, and it is 0 after reset and after a BIST run. The precoder of section
 2.4 uses the same history.

@@ -103,7 +103,9 @@ n + 1. It is 0 (positive) after reset.
 ---------------
 
 The history pointer head is the word of x[n], the sample that the DAC
-sends in symbol n. In a symbol whose mode is not idle, ``tx_sample`` with
+sends in symbol n. In a symbol that the span forms in training or data
+mode, x[n] is the span's own sample, also when the top masks one or both
+of its DAC words after a disable (Top Level, section 4.8). In a symbol whose mode is not idle, ``tx_sample`` with
 ``tx_sample_valid`` in symbol cycle 216 is written to word head + 1 in
 symbol cycle 217 as {x[n+1], x[n-95]}, where x[n-95] is the lane 0 sample
 of tap 95 of the slot 1 sweep. head then increments, and it is 0 after
