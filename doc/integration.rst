@@ -70,8 +70,8 @@ IOVSS      0 V     0 V     0 V     4, one per edge
 The slow corner is at 125 C and the fast corner at -40 C. The static IR
 drop limit is 2% of VDD (24 mV) at 1.25 times full-load power, shared as
 1.0% at the top and 0.6% in each span, at full load. Sign-off's IR check
-passes on the span and the top of run 57, at the power of its workload
-run (87.836 mW): 0.029% in the span and 0.752% at the top (VSS, 9.03 mV;
+passes on the span of run 57 and the top of run 58, at the power of its
+workload run (87.836 mW): 0.029% in the span and 0.752% at the top (VSS, 9.03 mV;
 VDD 0.72%, 8.68 mV), 0.78% added, and 1.01% scaled linearly to 1.25
 times the full-load core power of the own power check (90.659 mW). ``runs/h2r_top_ir_drop.png`` (``make ir-picture``)
 shows the top's drop, VDD left and VSS right, red at 12 mV; the spans are
@@ -157,7 +157,7 @@ board's limit and the load of every timing figure here. In function
 
 The following table gives the output pads at 5 pF at the slow corner
 (1.08 V core, 3.0 V pads, 125 C), from ``make own-pad-load`` on the top of
-run 57 with its sign-off parasitics. The delay runs from the pad's core
+run 58 with its sign-off parasitics. The delay runs from the pad's core
 input ``c2p`` to ``pad``, and the transition is the timer's, 10% to 90%,
 at ``pad``. Every output pad is an ``sg13g2_IOPadOut30mA``.
 
@@ -190,7 +190,7 @@ The ADC inputs are ``adc_x_data`` and ``adc_x_frame``, the DAC outputs
 ``ring_in_frame``, the ring outputs ``ring_out_data``, ``ring_out_frame``
 and ``ring_irq``, and the scan ports ``scan_in``, ``scan_en`` and
 ``scan_out``. The following table gives their budgets, which the sign-off
-timing of run 57 meets in every mode and corner.
+timing of run 58 meets in every mode and corner.
 
 ============ ============= ================== ========================================
 Port         Clock         Edge               Budget at the pad
@@ -237,7 +237,7 @@ scan mode every domain takes its reset from ``rst_n`` directly, the DAC
 clock multiplexers select ``clk_core``, and the span clock gates are
 opened by ``scan_en``. The SRAMs are not on the chains.
 
-The following table gives the chains of run 57, from the project's scan
+The following table gives the chains of run 58, from the project's scan
 simulation (``make own-scan``).
 
 ======= ======= ================ ============== ===============
@@ -293,17 +293,16 @@ The testbench runs this sequence in its ``bist`` test.
 ==============
 
 This section lists the open items of the current run. Run 57 lays out the
-current RTL on the square die, with the span's antenna join stage and a
-hold patch on one of the top's register paths. Both levels give SIGNOFF
-PASS with ``--release``, and every own check passes but flat timing: the
-strict copy of the kit's antenna deck marks nothing, while flat timing of
-both levels in one STA misses hold by 0.2 ps on one path inside the top
-(``u_chip_regs.bist_mode[1]`` to the scan data pin of
-``u_chip_regs.reg_rdata[1]``, fast corner), which the top's sign-off
-reads as met. Release 1.1 is not made: run
-57 is not ``make signoff`` from a clean checkout of one commit
-(runs/57_span_antenna_join.rst). The figures of these notes are run 57's
-where they name it.
+current RTL on the square die, with the span's antenna join stage, and
+run 58 finishes its top with a hold patch of two pins, one register path
+and one scan link. Both levels give SIGNOFF PASS with ``--release``, and
+every own check passes on run 58: flat timing of both levels in one STA
+meets setup by 0.207 ns and hold by 0.023 ns, and the strict copy of the
+kit's antenna deck marks nothing. No item is open in
+``signoff/pending``. Release 1.1 is not made: runs 57 and 58 are not
+``make signoff`` from a clean checkout of one commit
+(runs/57_span_antenna_join.rst, runs/58_top_hold_patch.rst). The figures
+of these notes are those of the run they name.
 
 Release 1.0 is commit 492d25d: ``make signoff`` from a clean checkout
 with an empty build folder passed in run 50 (runs/50_release.rst), with

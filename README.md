@@ -11,7 +11,7 @@ a Tomlinson-Harashima precoder. The chip has 55 pads and ten two-port SRAMs;
 the span partition `h2r_span` is hardened once and placed twice in the top
 `h2r_top`.
 
-![The routed chip, run 57: both spans (SRAMs in yellow) on the square die, the centre channel, the AFE strips and the pad ring](runs/h2r_top_routed.png)
+![The routed chip, run 58: both spans (SRAMs in yellow) on the square die, the centre channel, the AFE strips and the pad ring](runs/h2r_top_routed.png)
 
 ## Status
 
@@ -29,31 +29,29 @@ and every run that carries an older mend's test fails on the RTL of commit
 
 **Run 57** lays this RTL out on the square die of the specification
 (2,875 by 2,875 um, sections 7.1 and 7.2; record in
-`runs/57_span_antenna_join.rst`). It built both levels from an empty
+`runs/57_span_antenna_join.rst`), and **run 58** finishes its top
+(`runs/58_top_hold_patch.rst`). Run 57 built both levels from an empty
 build folder in one clean clone: the span from synthesis through its ECO
 at commit 9aae339 (`make flow-span-eco`), then `make signoff` at commit
 fe0f2b3, which adds the span's antenna join stage and whose stage stamps
 found every span stage through the ECO unchanged. The top's sign-off
 failed hold by 7 ps on one register path, and the top's hold patch stage
 (commits 4fd5c21 and 1df9fbe) put a delay cell there on the routed
-database; the top's final stage, its sign-off and every own check on the
-top ran again at that commit. The RTL and every flow input of this commit
-are those of the run.
+database. Flat timing of both levels then missed hold by 0.2 ps on a scan
+link inside the top, and run 58, in the same clone at commit 3c85bdb,
+put a second delay cell in front of that scan data pin and ran the top's
+final stage, its sign-off and every own check on the top again. The RTL
+and every flow input of this commit are those of run 58.
 
 The span gives **SIGNOFF PASS** with `--release` and 28 checks, at commit
-fe0f2b3: setup +0.257 ns, hold +0.096 ns, static IR 0.029%, DRC and LVS
-clean, mutants 86.7% and 70.0% of the control draw. The patched top
-gives **SIGNOFF PASS** with `--release` and 30 checks, at commit 377e7e7: setup +0.358 ns, hold +0.010 ns,
-static IR 0.752%, DRC with the density rules and LVS (24 items) clean,
-mutants 90% and 90%. Every own check passes on run 57 but one: the strict
-copy of the kit's antenna deck marks nothing on the chip's GDS, before
-and after the hold patch, while **flat timing misses hold by 0.2 ps**
-(-0.0002 ns) on one path inside the top, from `u_chip_regs.bist_mode[1]`
-to the scan data pin `SCD` of `u_chip_regs.reg_rdata[1]`, at the fast
-corner in func and shift; the top's sign-off reads its worst hold as
-+0.010 ns. That miss is open: the hold patch stage lists one pin, and a
-second one, with the top's sign-off and own checks again, was not run,
-so not every own check passes on this layout.
+fe0f2b3 (run 57): setup +0.257 ns, hold +0.096 ns, static IR 0.029%, DRC
+and LVS clean, mutants 86.7% and 70.0% of the control draw. The patched
+top gives **SIGNOFF PASS** with `--release` and 30 checks, at commit
+3c85bdb (run 58): setup +0.368 ns, hold +0.0106 ns, static IR 0.752%, DRC
+with the density rules and LVS (24 items) clean, mutants 90% and 90%.
+Every own check passes on run 58: flat timing of both levels meets setup
+by 0.207 ns and hold by 0.023 ns, and the strict copy of the kit's
+antenna deck marks nothing on the chip's GDS. `signoff/pending` is empty.
 
 Run 57's sign-offs ran outside `make signoff`'s own steps: that run was
 started with `SIGNOFF_FLAGS="--release --record"`, which `signoff`
@@ -61,17 +59,16 @@ refuses (`SIGNOFF ERROR: CI and releases compare figures with the record;
 write it in a run of your own`), so both sign-offs, and the flat timing
 and pad load that follow the top's, were run again by hand with
 `--release` alone, as `make signoff-span` and `make signoff-top` give them
-with `SIGNOFF_FLAGS=--release`. The record item compares with
-`runs/signoff.csv` as committed. The span's rows are still run 55's,
-within 2% of run 57's. The top's are run 56's but for its endpoint
-counts: its sign-off on the patched top failed only the record item, on
-1,190 excepted endpoints against 1,164, and `signoff run --only
-exceptions,constrained --record` renewed them (commit 377e7e7) before the
-top's last sign-off.
+with `SIGNOFF_FLAGS=--release`; run 58 ran the top's the same way. The
+record item compares with `runs/signoff.csv` as committed. The span's
+rows are still run 55's, within 2% of run 57's. The top's are run 56's
+but for its endpoint counts, which were renewed from run 57 (commit
+377e7e7).
 
-**Release 1.1 is not made.** Run 57 is not `make signoff` from a clean
-clone of one commit: its span stages through the ECO ran at commit
-9aae339, and its top was patched and finished again at a later commit.
+**Release 1.1 is not made.** Runs 57 and 58 are not `make signoff` from
+a clean clone of one commit: the span stages through the ECO ran at
+commit 9aae339, and the top was patched and finished again at two later
+commits.
 The release is still 1.0.
 
 Release 1.0's levels, run 48's span and run 49's top, give SIGNOFF PASS
@@ -106,8 +103,8 @@ The table gives the specification's targets against what was measured,
 with the run that measured each figure. Run 57 is this RTL on the square
 die (span stages through the ECO from commit 9aae339, which give a
 database equal to run 56's; the span's later stages and the top from
-commit fe0f2b3; the top's hold patch, final stage, sign-off and own
-checks on the top from commit 1df9fbe).
+commit fe0f2b3). Run 58 is run 57 with the top's hold patch stage, final
+stage, sign-off and own checks on the top run again at commit 3c85bdb.
 The rows of `make long-data` and the testbench time come from runs that
 `make signoff` does not make. The rows of `test=workload` come from the
 current testbench, whose workload run measures in the far ends' training,
@@ -118,7 +115,7 @@ Testbench, section 2.10).
 |---|---|---|---|
 | Die area (goal) | <= 8.27e6 um2 | 8,265,625 um2 (2,875 x 2,875 um) | run 57 |
 | Die shape | square | square: 2,875 x 2,875 um | run 57 |
-| Flat core utilization, routed | 52% to 53% | 52.7% | `make own-utilization`, run 57 |
+| Flat core utilization, routed | 52% to 53% | 52.7% | `make own-utilization`, run 58 |
 | Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.257 ns with 129 antenna diodes (65 of the antenna stage, 64 of the join stage) | run 57 |
 | Span, sign-off hold / recovery | >= 0 | +0.096 ns / pass | run 57 |
 | Span, DRC (kit deck) / LVS | clean | pass / pass | run 57 |
@@ -129,33 +126,33 @@ Testbench, section 2.10).
 | Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 57 |
 | Span, gate simulation from random starts | every run | 14 of 14 | run 57 |
 | Span, static IR drop | within the span's 0.6% share | 0.029% | run 57 |
-| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.358 ns / +0.010 ns, after the hold patch (before it: -0.007 ns at one endpoint) | run 57 |
-| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 57 |
-| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 57 |
-| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 57 |
-| Top, LVS / antennas | clean | pass (24 items) / pass | run 57 |
-| Chip GDS, strict antenna deck | <= 200 | pass: no marker, on the chip GDS before the top's hold patch (4,153 s) and after it (4,168 s) | `make own-antenna`, run 57 |
-| Top, DRC (kit deck) | clean | pass, density rules included (3 of 3 items) | run 57 |
-| Top, gate simulation from random starts | every run | 24 of 24 | run 57 |
-| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 57 |
-| Testbench time | 40 s | missed: 141 s on a loaded machine (the chip's twelve runs, eight of them with chained tests) | sign-off's bench, run 57 |
-| Coverage, lines / branches (chip; span) | 90% / 90% | 98.0% / 98.2%; 97.9% / 97.6% | run 57 |
-| Mutants, all / control (chip draw) | 85% / 70% | 90% / 90% | run 57 |
+| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.368 ns / +0.0106 ns, after the hold patch of two pins (before it: -0.007 ns at one endpoint, run 57) | run 58 |
+| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 58 |
+| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 58 |
+| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 58 |
+| Top, LVS / antennas | clean | pass (24 items) / pass | run 58 |
+| Chip GDS, strict antenna deck | <= 200 | pass: no marker (3,899 s) | `make own-antenna`, run 58 |
+| Top, DRC (kit deck) | clean | pass, density rules included (3 of 3 items) | run 58 |
+| Top, gate simulation from random starts | every run | 24 of 24 | run 58 |
+| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 58 |
+| Testbench time | 40 s | missed: 129 s on a loaded machine (the chip's twelve runs, eight of them with chained tests) | sign-off's bench, run 58 |
+| Coverage, lines / branches (chip; span) | 90% / 90% | 98.0% / 98.2% (run 58); 97.9% / 97.6% (run 57) | runs 58 and 57 |
+| Mutants, all / control (chip draw) | 85% / 70% | 90% / 90% | run 58 |
 | Mutants, all / control (span draw) | 85% / 70% | 86.7% / 70.0% | run 57 |
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0: one sample per 112-cycle slot of the local clock; the least-squares fit over the window gives 112.045 in both spans, within the fit's tolerance of about 0.15 cycles | `test=workload`, local symbols 2,277 to 2,907 in the far ends' training |
 | Decision interval, full load | <= 224.5 cycles | 224.1 (224.005 span A, 224.091 span B) | `test=workload`, local symbols 2,277 to 2,907 in the far ends' training |
 | Latency, store centered, from the far-end symbol's cursor at the ADC pins to the first nibble of the first word carrying its triplet at the other span's DAC pins | <= 40 symbols | 30.98 | `test=data` |
-| Same, on the final netlists of both levels (functional gate-level simulation), both directions | <= 40 symbols | 30.98 A to B, 30.56 B to A | `make own-netlist-runs`, run 57 |
-| BIST of all ten SRAMs over the register ring, final netlists of both levels | pass | pass, 112 checks | `make own-netlist-runs`, run 57 |
+| Same, on the final netlists of both levels (functional gate-level simulation), both directions | <= 40 symbols | 30.98 A to B, 30.56 B to A | `make own-netlist-runs`, run 58 |
+| BIST of all ten SRAMs over the register ring, final netlists of both levels | pass | pass, 112 checks | `make own-netlist-runs`, run 58 |
 | Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,666 to 15,670 triplets, exact, 436 to 485 rms | `make long-data` (outside CI), on the RTL of commit 8d44bb5, whose logic this commit's RTL keeps |
-| Idle power ratio, standard cells | <= 15% | 5.6% (3.615 mW against 64.434 mW) | `make own-power-ratio`, run 57 |
-| One-span power ratio, core (standard cells and SRAMs) | <= 45% | 42.8% (38.843 mW against 90.659 mW; standard cells alone 50.4%) | `make own-power-ratio`, run 57 |
-| Static IR drop, 1.25 times full load | <= 2% (shares at full load: span 0.6%, top 1.0%) | 0.78% at sign-off's workload power (87.836 mW): span 0.029%, top 0.752% (9.03 mV); scaled linearly to 1.25 times full load (90.659 mW of core, own power check) 1.01% | sign-off `ir`, run 57 |
-| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass: the span's chain (5,496 flops) and the chip's two (5,727 and 5,662); assertion held | `make own-scan`, run 57 |
-| Flops behind clock gates | >= 90% | 98.7% | `make own-clock-gates`, run 57 |
-| Reset X check (Icarus, four-state) | no X, no assertion message | pass | `make own-reset-xcheck`, run 57 |
-| Flat timing, both levels in one STA | met | **missed**: setup +0.198 ns; hold -0.0002 ns on one path inside the top (`u_chip_regs.bist_mode[1]` to the `SCD` pin of `u_chip_regs.reg_rdata[1]`, fast corner, func and shift), which the top's sign-off reads as met; across the edges setup +0.198 ns and hold +0.183 ns | `make own-flat-timing`, run 57 |
-| Output pads at the board's 5 pF, slow corner | for the integration notes | transition up to 1.829 ns, delay up to 4.203 ns (`ring_out_data`) | `make own-pad-load`, run 57 |
+| Idle power ratio, standard cells | <= 15% | 5.6% (3.615 mW against 64.434 mW) | `make own-power-ratio`, run 58 |
+| One-span power ratio, core (standard cells and SRAMs) | <= 45% | 42.8% (38.843 mW against 90.659 mW; standard cells alone 50.4%) | `make own-power-ratio`, run 58 |
+| Static IR drop, 1.25 times full load | <= 2% (shares at full load: span 0.6%, top 1.0%) | 0.78% at sign-off's workload power (87.836 mW): span 0.029% (run 57), top 0.752% (9.03 mV, run 58); scaled linearly to 1.25 times full load (90.659 mW of core, own power check) 1.01% | sign-off `ir`, runs 57 and 58 |
+| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass: the span's chain (5,496 flops) and the chip's two (5,727 and 5,662); assertion held | `make own-scan`, run 58 |
+| Flops behind clock gates | >= 90% | 98.7% | `make own-clock-gates`, run 58 |
+| Reset X check (Icarus, four-state) | no X, no assertion message | pass | `make own-reset-xcheck`, run 58 |
+| Flat timing, both levels in one STA | met | setup +0.207 ns, hold +0.023 ns; across the edges setup +0.207 ns and hold +0.183 ns (run 57, before the second hold patch: hold -0.0002 ns on one scan link inside the top) | `make own-flat-timing`, run 58 |
+| Output pads at the board's 5 pF, slow corner | for the integration notes | transition up to 1.829 ns, delay up to 4.201 ns (`ring_out_data`) | `make own-pad-load`, run 58 |
 
 ## Sign-off and the project's own checks
 
@@ -182,8 +179,7 @@ on run 49's final one. The span's antenna join stage does the same for the
 loads of the span's input ports and for SRAM inputs above their share
 (`make check-span-antenna-join SPAN_JOIN_ODB=...`), which fails on run
 56's final span database (63 gates without a joined diode). Open items are rows of `signoff/pending`; rows
-without a colon are the own checks'. At this commit it has one row,
-`flat_timing`, for run 57's hold miss of 0.2 ps in flat timing.
+without a colon are the own checks'. At this commit it is empty.
 
 From an empty build folder, run 57's span took 3 h 18 min to its views
 with eight threads (the ECO's three rounds 75 minutes, the antenna stage
