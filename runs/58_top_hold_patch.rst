@@ -115,6 +115,14 @@ symbols with 112 BIST checks.
   ir-picture``); the span's are run 57's.
 * The span was not built or signed off again; its sign-off of run 57
   stands (SIGNOFF PASS, 28 checks, at commit fe0f2b3).
+* The kit's whole DRC deck (``run_drc.py`` without
+  ``--disable_extra_rules``, ``--mp=2``) ran on run 57's span GDS in
+  5,321 s. Its extra rules found no error
+  (``Number of DRC errors for maximum rule set: 0``). The main deck's
+  metal density rules marked the span alone 43 times, as on run 56's
+  (M1.j to M5.j and TM2.c once each, M2Fil.h, M4Fil.h and M5Fil.h 10
+  times each, M3Fil.h 7 times). The span's metal is filled by the top
+  over it, whose sign-off DRC passes the density rules.
 * The top's mutant survivors are those of run 57
   (``u_span_b.u_dfe_slicer.dfe_push`` without reset,
   ``u_ring_if.error_timeout`` stuck at 0, ``u_clk_rst.gate_open_q``

@@ -119,7 +119,7 @@ Testbench, section 2.10).
 | Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.257 ns with 129 antenna diodes (65 of the antenna stage, 64 of the join stage) | run 57 |
 | Span, sign-off hold / recovery | >= 0 | +0.096 ns / pass | run 57 |
 | Span, DRC (kit deck) / LVS | clean | pass / pass | run 57 |
-| Span, kit's whole deck with the extra rules | clean | not run on run 57's span GDS. On run 56's, which lacks only the 64 diodes of the join stage: extra rules 0 errors (5,198 s); the main deck's metal density rules mark the span GDS alone 43 times (M1.j to M5.j, TM2.c, M2Fil.h to M5Fil.h), since the span's metal is filled by the top, whose DRC passes the density rules | `run_drc.py` on run 56's span GDS |
+| Span, kit's whole deck with the extra rules | clean | extra rules 0 errors (5,321 s); the main deck's metal density rules mark the span GDS alone 43 times (M1.j to M5.j, TM2.c, M2Fil.h to M5Fil.h), since the span's metal is filled by the top, whose DRC passes the density rules | `run_drc.py` on run 57's span GDS |
 | Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / pass | run 57 |
 | Span, slew / capacitance / fanout | Liberty and SDC limits | pass | run 57 |
 | Span, port skew at port registers | <= 0.5 ns | pass | run 57 |
