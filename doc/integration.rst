@@ -292,17 +292,15 @@ The testbench runs this sequence in its ``bist`` test.
 10. Open Items
 ==============
 
-This section lists the open items of the current run. Run 57 lays out the
-current RTL on the square die, with the span's antenna join stage, and
-run 58 finishes its top with a hold patch of two pins, one register path
-and one scan link. Both levels give SIGNOFF PASS with ``--release``, and
-every own check passes on run 58: flat timing of both levels in one STA
-meets setup by 0.207 ns and hold by 0.023 ns, and the strict copy of the
-kit's antenna deck marks nothing. No item is open in
-``signoff/pending``. Release 1.1 is not made: runs 57 and 58 are not
-``make signoff`` from a clean checkout of one commit
-(runs/57_span_antenna_join.rst, runs/58_top_hold_patch.rst). The figures
-of these notes are those of the run they name.
+This section lists the open items of the current run. Run 59 is the
+release run of release 1.1, ``make signoff`` from a clean checkout of one
+commit (runs/59_release.rst). Both levels give SIGNOFF PASS with
+``--release``, and every own check passes: flat timing of both levels in
+one STA meets setup by 0.207 ns and hold by 0.023 ns, and the strict copy
+of the kit's antenna deck marks nothing. No item is open in
+``signoff/pending``. Run 59 repeats runs 57 and 58, which reached the
+layout (runs/57_span_antenna_join.rst, runs/58_top_hold_patch.rst), and
+their figures are run 59's where these notes name them.
 
 Release 1.0 is commit 492d25d: ``make signoff`` from a clean checkout
 with an empty build folder passed in run 50 (runs/50_release.rst), with

@@ -973,7 +973,7 @@ with its own reason.
   by equal ratios, which two different nets could share.
 * The default ``ANTENNA_GDS`` ran on runs 46, 48 and 49 (run records):
   21 nets, one net and no marker; on run 56: 3 nets; on run 57, before
-  and after its top's hold patch, and on run 58: no marker.
+  and after its top's hold patch, and on runs 58 and 59: no marker.
   ``own-antenna-bad`` is not a step of ``make ci``.
 
 11. Data and BIST Runs on the Final Netlists

@@ -6,8 +6,8 @@
 # Its paths are spelt as that checkout's flow spelt them, so that the flow's
 # stage stamps can be checked again here.
 HANDOFF_ROOT     ?= $(H2R_ROOT)
-HANDOFF_SPAN_RUN ?= 48
-HANDOFF_TOP_RUN  ?= 49
+HANDOFF_SPAN_RUN ?= 59
+HANDOFF_TOP_RUN  ?= 59
 HANDOFF_CORES    ?= 1
 
 HANDOFF      = $(H2R_ROOT)/build/handoff

@@ -159,6 +159,8 @@ Run Stage                   WNS (ns) TNS (ns)  Hold (ns) Overflow DRC     Area (
 57  top, final (sign-off)   not read not read  -0.01     0        0       not read
 57  top, patched (sign-off) +0.36    0.00      +0.01     0        0       60,122
 58  top, patched (sign-off) +0.37    0.00      +0.01     0        0       60,138
+59  span, final (sign-off)  +0.26    0.00      +0.10     0        0       740,079
+59  top, patched (sign-off) +0.37    0.00      +0.01     0        0       60,138
 === ======================= ======== ========= ========= ======== ======= ==========
 
 From run 24 on, WNS and TNS after the clock tree and after global route are
@@ -269,7 +271,9 @@ equal to run 56's (same MD5), so its rows start at the ECO; its top's
 sign-off missed hold by 7 ps on one path, and its last row is after the
 hold patch stage put a delay cell there (``57_span_antenna_join.rst``). Run 58 is
 run 57's top with a second delay cell, in front of the scan data pin where
-run 57's flat timing missed hold by 0.2 ps (``58_top_hold_patch.rst``).
+run 57's flat timing missed hold by 0.2 ps (``58_top_hold_patch.rst``). Run 59
+is the release run, ``make signoff`` from a clean clone, which repeats runs
+57 and 58 figure for figure (``59_release.rst``).
 
 Runs 01 to 21 did not reach detailed routing, so they have no DRC count.
 The DRC column of the routed rows is the router's violation count; the

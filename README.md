@@ -27,49 +27,35 @@ echo_lms tests fail on the RTL of commit 05c5ca6, before the history mend,
 and every run that carries an older mend's test fails on the RTL of commit
 39164bc.
 
-**Run 57** lays this RTL out on the square die of the specification
-(2,875 by 2,875 um, sections 7.1 and 7.2; record in
-`runs/57_span_antenna_join.rst`), and **run 58** finishes its top
-(`runs/58_top_hold_patch.rst`). Run 57 built both levels from an empty
-build folder in one clean clone: the span from synthesis through its ECO
-at commit 9aae339 (`make flow-span-eco`), then `make signoff` at commit
-fe0f2b3, which adds the span's antenna join stage and whose stage stamps
-found every span stage through the ECO unchanged. The top's sign-off
-failed hold by 7 ps on one register path, and the top's hold patch stage
-(commits 4fd5c21 and 1df9fbe) put a delay cell there on the routed
-database. Flat timing of both levels then missed hold by 0.2 ps on a scan
-link inside the top, and run 58, in the same clone at commit 3c85bdb,
-put a second delay cell in front of that scan data pin and ran the top's
-final stage, its sign-off and every own check on the top again. The RTL
-and every flow input of this commit are those of run 58.
+**Release 1.1** is this RTL, built by **run 59** (record in
+`runs/59_release.rst`): `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of commit b7c2c86 with an empty build folder. It built both
+levels from synthesis on the square die of the specification (2,875 by
+2,875 um, sections 7.1 and 7.2), gave **SIGNOFF PASS** with `--release`
+on both, and every own check passed. The commits after b7c2c86 change
+documents, run records, pictures, `signoff/pending` and the run numbers
+that `make handoff` writes into its manifest only, so this commit's flow
+inputs are those of run 59.
 
-The span gives **SIGNOFF PASS** with `--release` and 28 checks, at commit
-fe0f2b3 (run 57): setup +0.257 ns, hold +0.096 ns, static IR 0.029%, DRC
-and LVS clean, mutants 86.7% and 70.0% of the control draw. The patched
-top gives **SIGNOFF PASS** with `--release` and 30 checks, at commit
-3c85bdb (run 58): setup +0.368 ns, hold +0.0106 ns, static IR 0.752%, DRC
-with the density rules and LVS (24 items) clean, mutants 90% and 90%.
-Every own check passes on run 58: flat timing of both levels meets setup
+The span gives SIGNOFF PASS with 28 checks: setup +0.257 ns, hold +0.096
+ns, static IR 0.029%, DRC and LVS clean, mutants 86.7% and 70.0% of the
+control draw. The top gives SIGNOFF PASS with 30 checks: setup +0.368 ns,
+hold +0.0106 ns, static IR 0.752%, DRC with the density rules and LVS (24
+items) clean, mutants 90% and 90%. Flat timing of both levels meets setup
 by 0.207 ns and hold by 0.023 ns, and the strict copy of the kit's
 antenna deck marks nothing on the chip's GDS. `signoff/pending` is empty.
 
-Run 57's sign-offs ran outside `make signoff`'s own steps: that run was
-started with `SIGNOFF_FLAGS="--release --record"`, which `signoff`
-refuses (`SIGNOFF ERROR: CI and releases compare figures with the record;
-write it in a run of your own`), so both sign-offs, and the flat timing
-and pad load that follow the top's, were run again by hand with
-`--release` alone, as `make signoff-span` and `make signoff-top` give them
-with `SIGNOFF_FLAGS=--release`; run 58 ran the top's the same way. The
-record item compares with `runs/signoff.csv` as committed. The span's
-rows are still run 55's, within 2% of run 57's. The top's are run 56's
-but for its endpoint counts, which were renewed from run 57 (commit
+Run 59 repeats runs 57 and 58, which reached this layout, figure for
+figure: the final netlists of both levels and the span's GDS have their
+MD5, and the top's final database writes the same DEF as run 58's. Run 57
+(`runs/57_span_antenna_join.rst`) added the span's antenna join stage and
+the top's hold patch stage, for a hold miss of 7 ps at the top's
+sign-off. Run 58 (`runs/58_top_hold_patch.rst`) gave that stage a second
+pin, a scan link inside the top where run 57's flat timing missed hold by
+0.2 ps. The record item compares with `runs/signoff.csv` as committed:
+the span's rows are still run 55's, within 2% of run 59's, and the top's
+are run 56's but for its endpoint counts, renewed from run 57 (commit
 377e7e7).
-
-**Release 1.1 is not made.** Runs 57 and 58 are not `make signoff` from
-a clean clone of one commit: the span stages through the ECO ran at
-commit 9aae339, and the top was patched and finished again at two later
-commits.
-The release is still 1.0.
 
 Release 1.0's levels, run 48's span and run 49's top, give SIGNOFF PASS
 (span 28 checks, top 30) on the die of 2,686 by 3,078 um, with the RTL of
@@ -100,12 +86,9 @@ test. Changes for the one-span power were tried on a copy of the RTL
 (power document) and are not in it.
 
 The table gives the specification's targets against what was measured,
-with the run that measured each figure. Run 57 is this RTL on the square
-die (span stages through the ECO from commit 9aae339, which give a
-database equal to run 56's; the span's later stages and the top from
-commit fe0f2b3). Run 58 is run 57 with the top's hold patch stage, final
-stage, sign-off and own checks on the top run again at commit 3c85bdb.
-The rows of `make long-data` and the testbench time come from runs that
+with the run that measured each figure. Run 59 is the release run of
+this RTL, `make signoff` from a clean clone of commit b7c2c86. The rows of
+`make long-data` and of the kit's whole DRC deck come from runs that
 `make signoff` does not make. The rows of `test=workload` come from the
 current testbench, whose workload run measures in the far ends' training,
 where every FFE and DFE tap adapts on every symbol (H2R Top-Level
@@ -113,46 +96,46 @@ Testbench, section 2.10).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Die area (goal) | <= 8.27e6 um2 | 8,265,625 um2 (2,875 x 2,875 um) | run 57 |
-| Die shape | square | square: 2,875 x 2,875 um | run 57 |
-| Flat core utilization, routed | 52% to 53% | 52.7% | `make own-utilization`, run 58 |
-| Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.257 ns with 129 antenna diodes (65 of the antenna stage, 64 of the join stage) | run 57 |
-| Span, sign-off hold / recovery | >= 0 | +0.096 ns / pass | run 57 |
-| Span, DRC (kit deck) / LVS | clean | pass / pass | run 57 |
+| Die area (goal) | <= 8.27e6 um2 | 8,265,625 um2 (2,875 x 2,875 um) | run 59 |
+| Die shape | square | square: 2,875 x 2,875 um | run 59 |
+| Flat core utilization, routed | 52% to 53% | 52.7% | `make own-utilization`, run 59 |
+| Span, sign-off setup, every mode and corner, 5% OCV | >= 0 | +0.257 ns with 129 antenna diodes (65 of the antenna stage, 64 of the join stage) | run 59 |
+| Span, sign-off hold / recovery | >= 0 | +0.096 ns / pass | run 59 |
+| Span, DRC (kit deck) / LVS | clean | pass / pass | run 59 |
 | Span, kit's whole deck with the extra rules | clean | extra rules 0 errors (5,321 s); the main deck's metal density rules mark the span GDS alone 43 times (M1.j to M5.j, TM2.c, M2Fil.h to M5Fil.h), since the span's metal is filled by the top, whose DRC passes the density rules | `run_drc.py` on run 57's span GDS |
-| Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / pass | run 57 |
-| Span, slew / capacitance / fanout | Liberty and SDC limits | pass | run 57 |
-| Span, port skew at port registers | <= 0.5 ns | pass | run 57 |
-| Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 57 |
-| Span, gate simulation from random starts | every run | 14 of 14 | run 57 |
-| Span, static IR drop | within the span's 0.6% share | 0.029% | run 57 |
-| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.368 ns / +0.0106 ns, after the hold patch of two pins (before it: -0.007 ns at one endpoint, run 57) | run 58 |
-| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 58 |
-| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 58 |
-| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 58 |
-| Top, LVS / antennas | clean | pass (24 items) / pass | run 58 |
-| Chip GDS, strict antenna deck | <= 200 | pass: no marker (3,899 s) | `make own-antenna`, run 58 |
-| Top, DRC (kit deck) | clean | pass, density rules included (3 of 3 items) | run 58 |
-| Top, gate simulation from random starts | every run | 24 of 24 | run 58 |
-| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 58 |
-| Testbench time | 40 s | missed: 129 s on a loaded machine (the chip's twelve runs, eight of them with chained tests) | sign-off's bench, run 58 |
-| Coverage, lines / branches (chip; span) | 90% / 90% | 98.0% / 98.2% (run 58); 97.9% / 97.6% (run 57) | runs 58 and 57 |
-| Mutants, all / control (chip draw) | 85% / 70% | 90% / 90% | run 58 |
-| Mutants, all / control (span draw) | 85% / 70% | 86.7% / 70.0% | run 57 |
+| Span, antenna ratio / clock pin slew at typical | <= 200 / <= 150 ps | pass / pass | run 59 |
+| Span, slew / capacitance / fanout | Liberty and SDC limits | pass | run 59 |
+| Span, port skew at port registers | <= 0.5 ns | pass | run 59 |
+| Span, global route overflow / router violations | 0 / 0 | 0 / 0 | run 59 |
+| Span, gate simulation from random starts | every run | 14 of 14 | run 59 |
+| Span, static IR drop | within the span's 0.6% share | 0.029% | run 59 |
+| Top, sign-off setup / hold, every mode and corner | >= 0 | +0.368 ns / +0.0106 ns, after the hold patch of two pins (before it: -0.007 ns at one endpoint, run 57) | run 59 |
+| Top, clock pin slew at typical / port skew | <= 150 ps / window | pass / pass | run 59 |
+| Top, slew / capacitance | Liberty limits, board loads at the pads | pass | run 59 |
+| Top, routing top layer / router violations | Metal5 / 0 | pass / 0 | run 59 |
+| Top, LVS / antennas | clean | pass (24 items) / pass | run 59 |
+| Chip GDS, strict antenna deck | <= 200 | pass: no marker (3,582 s) | `make own-antenna`, run 59 |
+| Top, DRC (kit deck) | clean | pass, density rules included (3 of 3 items) | run 59 |
+| Top, gate simulation from random starts | every run | 24 of 24 | run 59 |
+| Testbench runs on RTL | 12 of 12 | 12 of 12 | run 59 |
+| Testbench time | 40 s | missed: 122 s on a loaded machine (the chip's twelve runs, eight of them with chained tests) | sign-off's bench, run 59 |
+| Coverage, lines / branches (chip; span) | 90% / 90% | 98.0% / 98.2%; 97.9% / 97.6% | run 59 |
+| Mutants, all / control (chip draw) | 85% / 70% | 90% / 90% | run 59 |
+| Mutants, all / control (span draw) | 85% / 70% | 86.7% / 70.0% | run 59 |
 | Echo-cancelled sample interval, full load | <= 112 cycles | 112.0: one sample per 112-cycle slot of the local clock; the least-squares fit over the window gives 112.045 in both spans, within the fit's tolerance of about 0.15 cycles | `test=workload`, local symbols 2,277 to 2,907 in the far ends' training |
 | Decision interval, full load | <= 224.5 cycles | 224.1 (224.005 span A, 224.091 span B) | `test=workload`, local symbols 2,277 to 2,907 in the far ends' training |
 | Latency, store centered, from the far-end symbol's cursor at the ADC pins to the first nibble of the first word carrying its triplet at the other span's DAC pins | <= 40 symbols | 30.98 | `test=data` |
-| Same, on the final netlists of both levels (functional gate-level simulation), both directions | <= 40 symbols | 30.98 A to B, 30.56 B to A | `make own-netlist-runs`, run 58 |
-| BIST of all ten SRAMs over the register ring, final netlists of both levels | pass | pass, 112 checks | `make own-netlist-runs`, run 58 |
+| Same, on the final netlists of both levels (functional gate-level simulation), both directions | <= 40 symbols | 30.98 A to B, 30.56 B to A | `make own-netlist-runs`, run 59 |
+| BIST of all ten SRAMs over the register ring, final netlists of both levels | pass | pass, 112 checks | `make own-netlist-runs`, run 59 |
 | Long data run, both directions and ppm signs: payload, model replay, slicer error | no error, exact, <= 600 rms | 0 errors in 10,666 to 15,670 triplets, exact, 436 to 485 rms | `make long-data` (outside CI), on the RTL of commit 8d44bb5, whose logic this commit's RTL keeps |
-| Idle power ratio, standard cells | <= 15% | 5.6% (3.615 mW against 64.434 mW) | `make own-power-ratio`, run 58 |
-| One-span power ratio, core (standard cells and SRAMs) | <= 45% | 42.8% (38.843 mW against 90.659 mW; standard cells alone 50.4%) | `make own-power-ratio`, run 58 |
-| Static IR drop, 1.25 times full load | <= 2% (shares at full load: span 0.6%, top 1.0%) | 0.78% at sign-off's workload power (87.836 mW): span 0.029% (run 57), top 0.752% (9.03 mV, run 58); scaled linearly to 1.25 times full load (90.659 mW of core, own power check) 1.01% | sign-off `ir`, runs 57 and 58 |
-| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass: the span's chain (5,496 flops) and the chip's two (5,727 and 5,662); assertion held | `make own-scan`, run 58 |
-| Flops behind clock gates | >= 90% | 98.7% | `make own-clock-gates`, run 58 |
-| Reset X check (Icarus, four-state) | no X, no assertion message | pass | `make own-reset-xcheck`, run 58 |
-| Flat timing, both levels in one STA | met | setup +0.207 ns, hold +0.023 ns; across the edges setup +0.207 ns and hold +0.183 ns (run 57, before the second hold patch: hold -0.0002 ns on one scan link inside the top) | `make own-flat-timing`, run 58 |
-| Output pads at the board's 5 pF, slow corner | for the integration notes | transition up to 1.829 ns, delay up to 4.201 ns (`ring_out_data`) | `make own-pad-load`, run 58 |
+| Idle power ratio, standard cells | <= 15% | 5.6% (3.615 mW against 64.434 mW) | `make own-power-ratio`, run 59 |
+| One-span power ratio, core (standard cells and SRAMs) | <= 45% | 42.8% (38.843 mW against 90.659 mW; standard cells alone 50.4%) | `make own-power-ratio`, run 59 |
+| Static IR drop, 1.25 times full load | <= 2% (shares at full load: span 0.6%, top 1.0%) | 0.78% at sign-off's workload power (87.836 mW): span 0.029%, top 0.752% (9.03 mV); scaled linearly to 1.25 times full load (90.659 mW of core, own power check) 1.01% | sign-off `ir`, run 59 |
+| Scan chains shift and capture, scan_en settling | every chain, 38.148 ns | pass: the span's chain (5,496 flops) and the chip's two (5,727 and 5,662); assertion held | `make own-scan`, run 59 |
+| Flops behind clock gates | >= 90% | 98.7% | `make own-clock-gates`, run 59 |
+| Reset X check (Icarus, four-state) | no X, no assertion message | pass | `make own-reset-xcheck`, run 59 |
+| Flat timing, both levels in one STA | met | setup +0.207 ns, hold +0.023 ns; across the edges setup +0.207 ns and hold +0.183 ns (run 57, before the second hold patch: hold -0.0002 ns on one scan link inside the top) | `make own-flat-timing`, run 59 |
+| Output pads at the board's 5 pF, slow corner | for the integration notes | transition up to 1.829 ns, delay up to 4.201 ns (`ring_out_data`) | `make own-pad-load`, run 59 |
 
 ## Sign-off and the project's own checks
 
@@ -181,12 +164,13 @@ loads of the span's input ports and for SRAM inputs above their share
 56's final span database (63 gates without a joined diode). Open items are rows of `signoff/pending`; rows
 without a colon are the own checks'. At this commit it is empty.
 
-From an empty build folder, run 57's span took 3 h 18 min to its views
-with eight threads (the ECO's three rounds 75 minutes, the antenna stage
-24, the antenna join stage 26), and the span's sign-off 36 minutes beside
-the top's flow; the top took 46 minutes from its plan to its filled GDS,
-and its sign-off and the checks on the top ran side by side after it
-(`runs/57_span_antenna_join.rst`). Release 1.0's run 50
+From an empty build folder, run 59's span took 3 h 19 min to its views
+with eight threads (the ECO's three rounds 78 minutes, the antenna stage
+23, the antenna join stage 22), and the span's sign-off 39 minutes beside
+the top's flow; the top took 58 minutes from the span's views to its
+filled GDS, and its sign-off (44 minutes) and the checks on the top ran
+side by side after it. `make signoff` took 5 h 17 min in all
+(`runs/59_release.rst`, section 2). Release 1.0's run 50
 took 8 h 48 min in all on a more loaded machine (`runs/50_release.rst`,
 section 2). Each flow
 stage is stamped with the content of its inputs (`flow/scripts/stage.py`),
