@@ -80,7 +80,7 @@
       "+test=idle +then=return_data,history_gap",
       "+test=one_span +then=adc_hold",
       "+test=reset_chip",
-      "+test=reset_span",
+      "+test=reset_span +then=rails",
       "+test=reset_adc +then=adc_drop",
       "+test=taps +then=history,gate",
       "+test=bist +then=echo_lms,bist_reset",

@@ -69,7 +69,7 @@
       "+test=data",
       "+test=bist +then=echo_lms",
       "+test=taps",
-      "+test=reset_span",
+      "+test=reset_span +then=rails",
       "+test=disable +then=echo_gap",
       "+test=offset"
     ],

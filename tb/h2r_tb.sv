@@ -2446,6 +2446,7 @@ module h2r_tb;
     `include "tests_payload.sv"
     `include "tests_history.sv"
     `include "tests_echo_gap.sv"
+    `include "tests_rails.sv"
 
     // ========================================================================
     // Run
@@ -2489,7 +2490,7 @@ module h2r_tb;
             "workload", "data", "idle", "one_span", "reset_chip", "reset_span", "reset_adc",
             "offset", "taps", "bist", "disable", "tail", "long_data", "history", "gate",
             "bist_reset", "reenable", "return_data", "adc_hold", "adc_drop", "echo_gap",
-            "history_gap", "echo_lms": ;
+            "history_gap", "echo_lms", "rails": ;
             default: begin
                 fail("unknown or missing +test");
                 chain_stopped = 1'b1;
@@ -2522,5 +2523,6 @@ module h2r_tb;
     initial begin #2; wait_due("echo_gap");    test_echo_gap();    finish_run(); end
     initial begin #2; wait_due("history_gap"); test_history_gap(); finish_run(); end
     initial begin #2; wait_due("echo_lms");    test_echo_lms();    finish_run(); end
+    initial begin #2; wait_due("rails");       test_rails();       finish_run(); end
 
 endmodule

@@ -47,6 +47,7 @@
             "adc_hold":    return 5000.0;
             "adc_drop":    return 3000.0;
             "echo_gap":    return 1500.0;
+            "rails":       return 400.0;
             default:       return -1.0;
         endcase
     endfunction

@@ -34,8 +34,15 @@ levels from synthesis on the square die of the specification (2,875 by
 2,875 um, sections 7.1 and 7.2), gave **SIGNOFF PASS** with `--release`
 on both, and every own check passed. The commits after b7c2c86 change
 documents, run records, pictures, `signoff/pending` and the run numbers
-that `make handoff` writes into its manifest only, so this commit's flow
-inputs are those of run 59.
+that `make handoff` writes into its manifest, and the testbench, so this
+commit's RTL and flow inputs are those of run 59. The testbench has since
+gained the rails test (H2R Top-Level Testbench, section 2.6), chained
+after reset_span in both levels' lists. It drives FFE taps onto both
+rails and the timing loop's offset onto both limits, and fails on copies
+of the RTL with the offset's low clamp removed or the FFE's low tap rail
+one unit high. It passed on the RTL in `make function-top` and `make
+function-span`; sign-off's gate simulation of it on run 59's netlists has
+not been run.
 
 The span gives SIGNOFF PASS with 28 checks: setup +0.257 ns, hold +0.096
 ns, static IR 0.029%, DRC and LVS clean, mutants 86.7% and 70.0% of the
@@ -118,7 +125,7 @@ Testbench, section 2.10).
 | Top, DRC (kit deck) | clean | pass, density rules included (3 of 3 items) | run 59 |
 | Top, gate simulation from random starts | every run | 24 of 24 | run 59 |
 | Testbench runs on RTL | 12 of 12 | 12 of 12 | run 59 |
-| Testbench time | 40 s | missed: 122 s on a loaded machine (the chip's twelve runs, eight of them with chained tests) | sign-off's bench, run 59 |
+| Testbench time | 40 s | missed: 122 s on a loaded machine (run 59: the chip's twelve runs, six of them with chained tests); 121 s with the rails test chained after reset_span | sign-off's bench, run 59; `make function-top` on the testbench with the rails test |
 | Coverage, lines / branches (chip; span) | 90% / 90% | 98.0% / 98.2%; 97.9% / 97.6% | run 59 |
 | Mutants, all / control (chip draw) | 85% / 70% | 90% / 90% | run 59 |
 | Mutants, all / control (span draw) | 85% / 70% | 86.7% / 70.0% | run 59 |
